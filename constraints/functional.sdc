@@ -1,0 +1,106 @@
+# ============================================================
+# functional.sdc  Functional clocks, port budgets and crossings
+# ============================================================
+
+# ------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------
+
+# clk_core
+create_clock -name clk_core -period 7.142 [get_ports clk_core]
+set_clock_uncertainty -setup 0.215 [get_clocks clk_core]
+set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
+
+# clk_cfg
+# The divided clock is defined on the output of its root gate, whose enable
+# comes from the divide-by-2 toggle. Its source is the gate's own clock pin,
+# so that its latency follows the CLK to GCLK arc and never the enable
+# register, as a combinational clock would; -combinational itself is not
+# accepted together with -edges.
+create_generated_clock -name clk_cfg -master_clock clk_core \
+    -source [get_pins u_clk_ctrl.u_cfg_gate.u_cell/CLK] -edges {1 2 5} \
+    [get_pins u_clk_ctrl.u_cfg_gate.u_cell/GCLK]
+set_clock_uncertainty -setup 0.429 [get_clocks clk_cfg]
+set_clock_uncertainty -hold  0.050 [get_clocks clk_cfg]
+
+# clk_mem
+create_clock -name clk_mem -period 8.000 [get_ports clk_mem]
+set_clock_uncertainty -setup 0.240 [get_clocks clk_mem]
+set_clock_uncertainty -hold  0.050 [get_clocks clk_mem]
+
+# ------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+proc port_budget {clock inputs outputs max} {
+    set outside [at_mean_arrival $clock]
+    if {[llength $inputs]} {
+        set_input_delay  {*}$outside -max $max $inputs
+        set_input_delay  {*}$outside -min 0.5  $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$outside -max $max $outputs
+        set_output_delay {*}$outside -min 0.0  $outputs
+    }
+}
+
+# Replica ports
+port_budget clk_core \
+    [get_ports {rep0_*} -filter "direction == input"] \
+    [get_ports {rep0_*} -filter "direction == output"] 3.2
+port_budget clk_core \
+    [get_ports {rep1_*} -filter "direction == input"] \
+    [get_ports {rep1_*} -filter "direction == output"] 3.2
+port_budget clk_core \
+    [get_ports {rep2_*} -filter "direction == input"] \
+    [get_ports {rep2_*} -filter "direction == output"] 3.2
+
+# Memory port
+port_budget clk_mem \
+    [get_ports {mem_*} -filter "direction == input"] \
+    [get_ports {mem_*} -filter "direction == output"] 3.2
+
+# Configuration port
+port_budget clk_cfg \
+    [get_ports {csr_*} -filter "direction == input"] \
+    [get_ports {csr_*} -filter "direction == output"] 7.8
+
+# Lockstep, stop and phase ports
+port_budget clk_core [get_ports lock_resync_ack] \
+    [get_ports {lock_resync_req stop_core_ack cfg_phase}] 3.2
+port_budget clk_mem {} [get_ports stop_mem_ack] 3.2
+
+# ------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------
+
+# Each stop request and reset enters a two-flop synchronizer of its own
+# domain. The path to the first stage is bounded by one period of that
+# domain from an arrival at the clock edge, and hold is left out because the
+# arrival is random.
+set core_async [get_ports {stop_core_req rst_core_n}]
+set_input_delay 0.0 -clock clk_core $core_async
+set_max_delay 7.142 -ignore_clock_latency -from $core_async
+set_false_path -hold -from $core_async
+
+set mem_async [get_ports {stop_mem_req rst_mem_n}]
+set_input_delay 0.0 -clock clk_mem $mem_async
+set_max_delay 8.000 -ignore_clock_latency -from $mem_async
+set_false_path -hold -from $mem_async
+
+# ------------------------------------------------------------
+# Crossings between clk_core and clk_mem
+# ------------------------------------------------------------
+
+# The two domains are asynchronous. Every crossing is a Gray pointer, a
+# synchronizer or a flop word read under a synchronized pointer, so each
+# path is bounded by the shorter period to hold the pointer bits within one
+# source cycle of each other, and hold is left out.
+set_max_delay 7.142 -ignore_clock_latency \
+    -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_mem]
+set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_mem]
+set_max_delay 7.142 -ignore_clock_latency \
+    -from [get_clocks clk_mem] -to [get_clocks {clk_core clk_cfg}]
+set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks {clk_core clk_cfg}]

@@ -1,0 +1,66 @@
+# ============================================================
+# config.mk  Layout settings for sense_dob on ihp-sg13g2
+# ============================================================
+
+export DESIGN_NAME     = sense_dob
+export DESIGN_NICKNAME = sense_dob
+export PLATFORM        = ihp-sg13g2
+
+# Inputs from the project Makefile
+export VERILOG_FILES = $(SYNTH_NETLIST)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/flow.sdc
+
+# ------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------
+
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+# Slow and fast corners
+export CORNERS = slow fast
+
+# The pin script counts as a footprint, so the platform must not add the
+# pad ring's views.
+export LOAD_ADDITIONAL_FILES = 0
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+# Cells at synthesis plus the macros fill 53% of the core, and the core is
+# 1.4 times as wide as it is high (aspect ratio = height / width).
+export CORE_UTILIZATION  = 53
+export CORE_ASPECT_RATIO = 0.714286
+
+# Two rows of 3.78 um between core and die give the pin wires room to turn
+# into the core without crossing the first row's rails.
+export CORE_MARGIN = 7.56
+
+export FOOTPRINT_TCL       = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+# The standard cells take about 45% of the area left beside the macros.
+# A target of 60% keeps each unit together without crowding the channels.
+export PLACE_DENSITY = 0.60
+
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,103 @@
+# ============================================================
+# flow.mk  Synthesis, floorplan and placement targets
+# ============================================================
+
+FLOW_SDC  := constraints/flow.sdc
+MODE_SDCS := constraints/func.sdc constraints/shift.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+ORFS_DIR := $(BUILD)/orfs
+RESULTS  := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/base
+
+PLACE_DIR                  := $(BUILD)/place
+PLACED_DEF                 := $(PLACE_DIR)/$(DESIGN).def
+PLACED_NETLIST             := $(PLACE_DIR)/$(DESIGN).v
+PLACED_NETLIST_NO_SCAN_OUT := $(PLACE_DIR)/$(DESIGN).no_scan_out.v
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
+
+# The layout flow starts from the synthesized netlist and the flow SDC.
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(filter-out $(MODE_SDCS),$(SDC_FILES)) flow/config.mk
+	mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(LAYOUT) do-1_synth
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+	$(LAYOUT) do-floorplan
+
+.PHONY: floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# ------------------------------------------------------------
+# Placement, through global placement
+# ------------------------------------------------------------
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_chains.tcl
+	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_NETLIST_NO_SCAN_OUT): $(RESULTS)/3_3_place_gp.odb flow/write_placed.tcl
+	mkdir -p $(PLACE_DIR)
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb PLACE_DIR=$(PLACE_DIR) DESIGN=$(DESIGN) \
+	    $(LAYOUT_TCL) flow/write_placed.tcl > $(PLACE_DIR)/write.log 2>&1 || { tail $(PLACE_DIR)/write.log; exit 1; }
+
+# Every endpoint constrained, every constraint matched, macros legal and
+# every supply connected, in each SDC
+$(PLACE_DIR)/checked: $(PLACED_DEF) flow/check_placed.tcl $(SDC_FILES)
+	for sdc in $(FLOW_SDC) $(MODE_SDCS); do \
+	    PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(LAYOUT_TCL) flow/check_placed.tcl > $(PLACE_DIR)/check_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { tail -20 $(PLACE_DIR)/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	    tail -1 $(PLACE_DIR)/check_$$(basename $$sdc .sdc).log; \
+	done
+	touch $@
+
+.PHONY: place
+place: $(PLACED_DEF) $(PLACE_DIR)/checked
+
+# ------------------------------------------------------------
+# Checks of the placed design
+# ------------------------------------------------------------
+
+.PHONY: eqcheck
+eqcheck: $(BUILD)/eqcheck/pass
+
+.PHONY: early
+early: $(PLACED_DEF)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF)
+
+FLOORPLAN_CHECK = openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
+
+.PHONY: check-floorplan
+check-floorplan: $(PLACED_DEF)
+	PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(FLOORPLAN_CHECK)
+
+# The check must reject a placed design that breaks the targets.
+BAD_CASE := tests/cases/floorplan_bad
+
+.PHONY: check-floorplan-fault
+check-floorplan-fault:
+	@if PLACED_DEF=$(BAD_CASE)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan_fault.log 2>&1; then \
+	    cat $(BUILD)/check_floorplan_fault.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
+	fi; grep '^FAIL' $(BUILD)/check_floorplan_fault.log; echo "bad floorplan rejected"
