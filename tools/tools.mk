@@ -1,0 +1,72 @@
+# ============================================================
+# tools.mk  Tool commands behind the flow targets
+# ============================================================
+
+SYNTH_EXE  := gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+EQUIV_EXE  := eqcheck
+
+THREADS ?= 8
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+# synth.tcl reads these from the environment.
+SYNTH_ENV = \
+    SYNTH_TOP=$(DESIGN) \
+    SYNTH_SOURCES="$(RTL_FILES)" \
+    SYNTH_SDC=$(FLOW_SDC) \
+    SYNTH_OUT=$(SYNTH_DIR) \
+    SYNTH_THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    SRAM_DIR=$(SRAM_DIR)
+
+SYNTHESIZE = $(SYNTH_ENV) $(SYNTH_EXE) tools/synth.tcl
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+# The stock flow runs each stage in the layout tool. Its do- targets run a
+# stage unconditionally; the project Makefile keeps the dependencies.
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+    WORK_HOME=$(PROJECT_DIR)/$(ORFS_DIR) \
+    OPENROAD_EXE=$(LAYOUT_EXE) \
+    NUM_CORES=$(THREADS) \
+    PROJECT_DIR=$(PROJECT_DIR) \
+    SYNTH_NETLIST=$(PROJECT_DIR)/$(SYNTH_NETLIST)
+
+# A Tcl script of OpenROAD commands, run in the layout tool
+LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
+
+# ------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------
+
+# The checker refuses paths through a link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one below.
+EQUIV_DIR_REAL = $(realpath $(BUILD))/eqcheck
+EQUIV_LIBS = \
+    $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIBLIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
+
+$(BUILD)/eqcheck/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
+	rm -rf $(BUILD)/eqcheck
+	mkdir -p $(BUILD)/eqcheck/in
+	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --threads $(THREADS) \
+	    -o $(BUILD)/eqcheck/in/ref.v --findings $(BUILD)/eqcheck/in/ref.findings $(RTL_FILES)
+	cp $(PLACED_NETLIST_NO_SCAN_OUT) $(BUILD)/eqcheck/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(BUILD)/eqcheck/in/
+	sed -e "s|@LIBLIST@|$(EQUIV_LIBLIST)|" -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/eqcheck/job.yaml
+	cd $(EQUIV_DIR_REAL) && $(EQUIV_EXE) --config job.yaml > log.txt 2>&1; \
+	    status=$$?; tail -5 log.txt; test $$status -eq 0
+	touch $@
