@@ -1,0 +1,499 @@
+=============================
+Sense-DOB interface reference
+=============================
+
+Sense-DOB connects three lockstep CPU replicas to one memory fabric. This
+document gives every port, register and ordering outcome that can be seen
+from outside the block, to the level needed to verify it. The function,
+pipeline and structure are described in the Sense-DOB specification.
+
+1. Conventions
+==============
+
+All AXI ports follow the AXI4 and AXI4-Lite protocols. A transfer takes
+place on a rising edge of the port's clock where VALID and READY are both
+high. Every output is driven from a register, and no combinational path runs
+from an input port to an output port. Active-low signals end in ``_n``.
+
+A *word* is an aligned 8-byte location, identified by address bits [31:3].
+A *beat* is one transfer on a W or R channel. Response codes are OKAY (0),
+SLVERR (2) and DECERR (3). EXOKAY is never returned.
+
+2. Ports
+========
+
+2.1 Clocks, resets and test
+---------------------------
+
+The clock, reset and test ports are listed in the table below. All of them
+enter at the southwest corner of the block, except the scan data ports on
+the south end of the west edge.
+
+.. table:: Clock, reset and test ports
+
+   ==============  ====  =====  ========  ==================================================
+   Port            Dir   Width  Clock     Function
+   ==============  ====  =====  ========  ==================================================
+   clk_core        in    1      \-        core clock, 140 MHz (7.142 ns)
+   clk_mem         in    1      \-        memory fabric clock, 125 MHz (8.000 ns)
+   clk_scan        in    1      \-        scan shift clock, 25 MHz (40.0 ns)
+   rst_core_n      in    1      async     core and configuration reset, asserted low
+   rst_mem_n       in    1      async     memory-side reset, asserted low
+   test_mode       in    1      static    1 selects clk_scan for every flop and bypasses
+                                          the reset synchronizers
+   scan_en         in    1      clk_scan  1 shifts the scan chains
+   scan_in         in    16     clk_scan  scan chain inputs
+   scan_out        out   16     clk_scan  scan chain outputs
+   ==============  ====  =====  ========  ==================================================
+
+2.2 Replica ports
+-----------------
+
+Each replica has one AXI4 subordinate port with the prefix ``rep0_``,
+``rep1_`` or ``rep2_``, clocked by clk_core. The signals are listed below
+for ``rep0_``. LOCK, QOS, REGION and USER are not present.
+
+.. table:: Replica port signals (prefix rep0\_, rep1\_, rep2\_)
+
+   ==========  ====  =====  ==========================================
+   Signal      Dir   Width  Notes
+   ==========  ====  =====  ==========================================
+   awvalid     in    1
+   awready     out   1
+   awid        in    4
+   awaddr      in    32
+   awlen       in    8      1 to 256 beats
+   awsize      in    3      0 to 3 (1 to 8 bytes)
+   awburst     in    2      FIXED, INCR or WRAP
+   awcache     in    4      carried to the memory port
+   awprot      in    3      carried to the memory port
+   wvalid      in    1
+   wready      out   1
+   wdata       in    64
+   wstrb       in    8
+   wlast       in    1
+   bvalid      out   1
+   bready      in    1
+   bid         out   4
+   bresp       out   2
+   arvalid     in    1
+   arready     out   1
+   arid        in    4
+   araddr      in    32
+   arlen       in    8
+   arsize      in    3
+   arburst     in    2
+   arcache     in    4
+   arprot      in    3
+   rvalid      out   1
+   rready      in    1
+   rid         out   4
+   rdata       out   64
+   rresp       out   2
+   rlast       out   1
+   ==========  ====  =====  ==========================================
+
+2.3 Memory port
+---------------
+
+The memory port is one AXI4 manager with the prefix ``mem_``, clocked by
+clk_mem. Its signals are listed below.
+
+.. table:: Memory port signals (prefix mem\_)
+
+   ==========  ====  =====  ==================================================
+   Signal      Dir   Width  Notes
+   ==========  ====  =====  ==================================================
+   awvalid     out   1
+   awready     in    1
+   awid        out   5      always 0
+   awaddr      out   32     word aligned, bits [2:0] are 0
+   awlen       out   8      always 0 (single beat)
+   awsize      out   3      always 3 (8 bytes)
+   awburst     out   2      always INCR
+   awcache     out   4      from the replica write
+   awprot      out   3      from the replica write
+   wvalid      out   1
+   wready      in    1
+   wdata       out   64
+   wstrb       out   8      always 0xFF
+   wlast       out   1      always 1
+   wuser       out   8      SEC-DED check bits of wdata (section 6)
+   bvalid      in    1
+   bready      out   1
+   bid         in    5      expected 0; any other value is a response error
+   bresp       in    2
+   arvalid     out   1
+   arready     in    1
+   arid        out   5      replica ARID (0 to 15), or 16 + n for a fill of
+                            window entry n
+   araddr      out   32
+   arlen       out   8
+   arsize      out   3
+   arburst     out   2
+   arcache     out   4
+   arprot      out   3
+   rvalid      in    1
+   rready      out   1
+   rid         in    5
+   rdata       in    64
+   rresp       in    2
+   rlast       in    1
+   ruser       in    8      SEC-DED check bits of rdata
+   ==========  ====  =====  ==================================================
+
+2.4 Configuration port
+----------------------
+
+The configuration port is an AXI4-Lite subordinate with the prefix ``csr_``,
+clocked by clk_cfg, the divide-by-2 of clk_core. The protection signals
+(AWPROT and ARPROT) are not present, since every register is accessible at
+every privilege level.
+
+.. table:: Configuration port signals
+
+   ==========  ====  =====  ==========================================
+   Port        Dir   Width  Notes
+   ==========  ====  =====  ==========================================
+   csr_awvalid in    1
+   csr_awready out   1
+   csr_awaddr  in    12     bits [1:0] are ignored
+   csr_wvalid  in    1
+   csr_wready  out   1
+   csr_wdata   in    32
+   csr_wstrb   in    4
+   csr_bvalid  out   1
+   csr_bready  in    1
+   csr_bresp   out   2
+   csr_arvalid in    1
+   csr_arready out   1
+   csr_araddr  in    12
+   csr_rvalid  out   1
+   csr_rready  in    1
+   csr_rdata   out   32
+   csr_rresp   out   2
+   csr_irq     out   1      level, high while any enabled interrupt is pending
+   ==========  ====  =====  ==========================================
+
+2.5 Lockstep, stop and phase ports
+----------------------------------
+
+The ports below connect to the lockstep controller and the clock unit.
+
+.. table:: Lockstep, stop and phase ports
+
+   ===============  ====  =====  ==========  =====================================================
+   Port             Dir   Width  Clock       Function
+   ===============  ====  =====  ==========  =====================================================
+   lock_resync_req  out   3      clk_core    bit i high while replica i is flagged and waits for
+                                             resynchronization
+   lock_resync_ack  in    3      clk_core    bit i high when replica i has been resynchronized
+   stop_core_req    in    1      async       request to stop clk_core inside the block
+   stop_core_ack    out   1      clk_core    high while the core clock is stopped
+   stop_mem_req     in    1      async       request to stop clk_mem inside the block
+   stop_mem_ack     out   1      clk_mem     high while the memory clock is stopped
+   cfg_phase        out   1      clk_core    high in the core cycle that ends with a rising
+                                             edge of clk_cfg
+   ===============  ====  =====  ==========  =====================================================
+
+3. Replica writes
+=================
+
+3.1 Acceptance
+--------------
+
+Every admitted replica must present the same requests in the same cycles,
+and every admitted replica sees the same ready values in the same cycles.
+Each port holds one pending AW in a register and accepts the W beats of the
+active burst. Beat addresses are generated from AWADDR, AWLEN, AWSIZE and
+AWBURST as AXI4 defines them, for FIXED, INCR and WRAP bursts of 1 to 256
+beats and sizes of 1 to 8 bytes. The byte lanes written are the lanes whose
+WSTRB bit is set. A port writes at most one entry into its request queue in
+a cycle, either a W beat or an AR. A burst must not cross a 4 KB boundary.
+
+With full-strobe single-beat writes presented back to back on AW and W, each
+port accepts one write a cycle while the queues and the merge window have
+room. AWREADY, WREADY and ARREADY come from registers and can be low for any
+number of cycles, for example during a clock stop, a reset, a readmission or
+while the write buffer is full.
+
+3.2 Completion
+--------------
+
+A write transaction receives one B response, after the last memory write
+that carries any of its beats has completed on the memory port. B responses
+of one ID are returned in the order in which their AWs were accepted. B
+responses of different IDs can be returned in any order. BRESP is OKAY,
+unless one of the transaction's words had an error (section 5), in which
+case BRESP is SLVERR.
+
+3.3 Merge and read-modify-write
+-------------------------------
+
+Voted write beats enter a window of 16 word entries. A beat whose word
+matches a pending entry with the same AWCACHE and AWPROT is merged into that
+entry, lane by lane, so the later beat's lanes win. A full-strobe beat that
+matches no entry takes a free entry. A partial beat that matches no entry
+takes a free entry and a fill read of the word (ARID 16 + entry number), and
+the entry becomes ready once the fill has returned and the beat's lanes have
+been laid over it. Memory receives only whole words (WSTRB 0xFF).
+
+A beat that matches a pending entry's word with different AWCACHE or AWPROT
+waits in the vote stage until that entry has been written into the write
+buffer. It then takes a new entry.
+
+The window writes its oldest ready entry into the write buffer. An entry
+that waits for its fill is passed over, and a beat that hits the entry being
+written to the buffer in the same cycle cancels that write, so the entry is
+written again later with the merged lanes. An entry is freed once it has
+been written to the buffer and its fill, if any, has returned.
+
+A fill read, and every replica read, is issued on the memory port only after
+every word that was written into the drain register before it was voted has
+been written to memory and has received its B response. This includes a
+word that was in the drain register and not yet in the write buffer.
+
+4. Replica reads
+================
+
+Each replica read is issued on the memory port as one read with the same
+ARADDR, ARLEN, ARSIZE, ARBURST, ARCACHE and ARPROT, and with ARID equal to
+the replica's ARID. The read is issued only when the read buffer has room
+for all of its beats. The R beats are returned to all three replicas in the
+order in which they arrived from the memory port, with the same RID, RLAST
+and corrected data. RRESP is the memory port's RRESP, or SLVERR where the
+beat had an uncorrectable data error.
+
+A read first waits while the window or the drain register holds a word
+inside the read's address range, and is then ordered behind the buffered
+words as stated in section 3.3. Its data therefore contains every write
+beat to its words that was voted before the read.
+
+5. Ordering and collision outcomes
+==================================
+
+The table below gives the outcome wherever two requests can meet on one
+word, ID or resource. "Voted order" is the order in which beats leave the
+vote stage, which is the order in which the ports accepted them.
+
+.. table:: Ordering and collision outcomes
+
+   ===  ============================================  ==============================================================
+   No.  Case                                          Outcome
+   ===  ============================================  ==============================================================
+   1    Two writes to one word, same attributes       Memory holds the lanes of the later beat over the earlier.
+                                                      Both transactions get OKAY after the merged word is written.
+   2    Full write, then partial write, one word      The partial beat merges into the pending entry, or, if that
+                                                      entry has already been written to the buffer, takes a fill
+                                                      that is issued after the full word's B. Memory holds the full
+                                                      word with the partial lanes laid over it.
+   3    Partial write, then full write, one word,     The full beat merges into the entry that waits for its fill.
+        same attributes                               Memory holds the full word.
+   4    Partial write, then full write, one word,     The full beat waits in the vote stage until the partial
+        different attributes                          entry has been written to the buffer. Memory holds the full
+                                                      word, written with its own attributes.
+   5    Writes of one ID                              B responses in AW order.
+   6    Writes of different IDs                       B order is free.
+   7    Window full, or write buffer full             The beat waits in the vote stage. The queues fill and the
+                                                      ports stop accepting. Nothing is dropped.
+   8    Fill returns SLVERR, DECERR or an             The entry is discarded and nothing is written to that word.
+        uncorrectable error                           Every transaction with a beat in the entry gets SLVERR.
+   9    Fill returns a correctable error              The fill data is corrected and the write proceeds.
+   10   Read of a word with a write voted earlier     The read returns data that includes that write.
+   11   Read of a word with a write voted later       Order free: old or new data.
+   12   Reads of one ID                               R beats in AR order, as the memory port returns them.
+   13   Reads of different IDs                        Order and interleaving free, as the memory port returns them.
+   14   Write and read of one ID                      The B and R channels are independent. Order free.
+   15   Memory write error (BRESP not OKAY, or a      Every transaction with a beat in that word gets SLVERR.
+        BID other than 0)
+   16   Write buffer parity error on a data half      The word is written with check bits that always decode as
+                                                      uncorrectable. The owning transactions get SLVERR.
+   17   Write buffer parity error on the address      Nothing is written. The owning transactions get SLVERR.
+   18   Read beat with an uncorrectable error         RRESP is SLVERR and the data is passed uncorrected.
+   19   Requests from a flagged replica               Not accepted. Its ready outputs are low until readmission.
+   20   Responses to a flagged replica                Its B and R outputs keep mirroring the other replicas'.
+   ===  ============================================  ==============================================================
+
+Errors of cases 8, 9, 15, 16, 17 and 18 are also counted and logged in the
+configuration registers (section 8).
+
+6. SEC-DED code
+===============
+
+The memory port carries a (72,64) SEC-DED code of odd-weight columns. Each
+data bit j has an 8-bit column. Columns 0 to 55 are the 56 values with
+exactly three bits set, in increasing numeric order (0x07, 0x0B, 0x0D,
+0x0E, 0x13, ...). Columns 56 to 63 are the first eight values with exactly
+five bits set, in increasing numeric order (0x1F, 0x2F, 0x37, 0x3B, 0x3D,
+0x3E, 0x4F, 0x57). Check bit i is the XOR of every data bit whose column has
+bit i set, and WUSER[i] carries check bit i.
+
+On a read, the syndrome is the received check bits XOR the check bits
+computed from the received data. A zero syndrome is no error. A syndrome
+equal to a data column flips that data bit, and a syndrome with one bit set
+marks a check bit in error. Both are correctable. Every other syndrome is
+uncorrectable. A poisoned word carries the check bits of its data with bits
+0 and 1 inverted, so its syndrome always has two bits set.
+
+7. Replica voting and resynchronization
+=======================================
+
+7.1 Vote
+--------
+
+Each cycle the heads of the three request queues are voted bit by bit, two
+of three, over every field of the entry. A replica whose head differs from
+the voted entry in any bit is flagged. When two heads are present and the
+third is missing, the vote waits one cycle. If the third head is still
+missing, the two present heads are voted and the missing replica is
+flagged. The B and R ready inputs of the admitted replicas are voted in the
+same way while the matching valid output is high.
+
+A disagreement reaches ``lock_resync_req`` within five core cycles of the
+cycle in which the port accepted the disagreeing beat.
+
+7.2 Flagged replica
+-------------------
+
+A flagged replica is left out of the vote at once. Its AWREADY, WREADY and
+ARREADY stay low, and its B and R outputs keep mirroring the other two.
+``lock_resync_req[i]`` stays high until ``lock_resync_ack[i]`` rises. The
+block then flushes the replica's queue, head register and port state, and
+lowers ``lock_resync_req[i]``. Once ``lock_resync_ack[i]`` has fallen, the
+replica is readmitted as follows. New AWs and ARs are refused on all three
+ports, the open write bursts of the other two ports are completed, and the
+block waits until their queues and heads are empty. All three ports then
+open together, in the same cycle.
+
+With one replica out, the other two must agree. A disagreement between them,
+or between all three, is fatal. A fatal error stops acceptance on every
+port until ``rst_core_n``, is logged, and raises ``csr_irq``. Responses owed
+for transactions already voted are still returned.
+
+8. Configuration registers
+==========================
+
+The registers below are reached through the configuration port. Addresses
+are byte addresses. An access to an address not listed returns SLVERR,
+with read data 0. A write to a read-only field is ignored. WSTRB selects the
+bytes written.
+
+.. table:: Register map
+
+   =======  ==============  ======  ===========  =================================================
+   Address  Name            Access  Reset        Function
+   =======  ==============  ======  ===========  =================================================
+   0x000    ID              RO      0x5D0B0100   block identification
+   0x004    STATUS          RO      0x00000000   [2:0] flagged replicas, [3] fatal error,
+                                                 [4] memory side in reset, [5] ports held closed
+                                                 after a reset
+   0x008    IRQ_STATUS      W1C     0x00000000   pending events, bits below
+   0x00C    IRQ_ENABLE      RW      0x00000001   enables for IRQ_STATUS bits, bit 0 always 1
+   0x010    ERR_INFO        RO/W1C  0x00000000   first error since cleared: [3:0] event bit
+                                                 number plus 1, [8:4] memory-side ID, [11:9]
+                                                 replica mask, [31] valid (write 1 to clear all)
+   0x014    ERR_CORR_COUNT  RO/WC   0x00000000   corrected errors, 16 bits, saturating; a write
+                                                 clears it
+   0x018    ERR_UNC_COUNT   RO/WC   0x00000000   uncorrectable and response errors, 16 bits,
+                                                 saturating; a write clears it
+   0x01C    RESYNC_COUNT    RO/WC   0x00000000   flags per replica, 8 bits each ([7:0] replica 0),
+                                                 saturating; a write clears it
+   0x020    ERR_INJECT      RW      0x00000000   error injection, bits below, each clears itself
+                                                 when used
+   =======  ==============  ======  ===========  =================================================
+
+The interrupt events are these. ``csr_irq`` is high while any bit of
+IRQ_STATUS AND IRQ_ENABLE is set.
+
+.. table:: IRQ_STATUS bits
+
+   ===  ===========  ==========================================================
+   Bit  Name         Set when
+   ===  ===========  ==========================================================
+   0    FATAL        a fatal vote error occurs
+   1    RESYNC       a replica is flagged
+   2    ECC_CORR     a read beat or a fill had a correctable error
+   3    ECC_UNC      a read beat or a fill had an uncorrectable error
+   4    WBUF_PARITY  a write buffer word had a parity error
+   5    RBUF_CTRL    a read buffer control field had an uncorrectable error,
+                     which is also fatal
+   6    MEM_RESP     the memory port returned BRESP or RRESP other than OKAY,
+                     or a BID other than 0
+   ===  ===========  ==========================================================
+
+Error injection flips stored bits so that every check can be exercised in
+the field. The bits of ERR_INJECT are listed below. Each acts on the next
+write buffer write or the next read buffer read, then clears itself.
+
+.. table:: ERR_INJECT bits
+
+   ===  ============================================================
+   Bit  Effect
+   ===  ============================================================
+   0    flip data bit 0 of the next write buffer word
+   1    flip data bit 32 of the next write buffer word
+   2    flip address bit 3 of the next write buffer word
+   3    flip data bit 5 of the next read buffer beat (correctable)
+   4    flip data bits 5 and 6 of the next read buffer beat
+   5    flip one control bit of the next read buffer beat (correctable)
+   6    flip two control bits of the next read buffer beat
+   ===  ============================================================
+
+9. Clock stops
+==============
+
+Each functional domain can be stopped inside the block. ``stop_core_req``
+and ``stop_mem_req`` are asynchronous levels. After a request rises, the
+domain stops accepting new transfers, completes every handshake in progress
+and waits until all its valid and ready outputs are low. For the memory
+domain it also waits until every read and write issued on the memory port
+has been answered. The domain's root clock gate then closes and the
+acknowledge rises. When the request falls, the gate opens and the
+acknowledge falls. The gate's latch keeps every clock pulse whole. clk_cfg
+stops with clk_core, and ``cfg_phase`` keeps toggling during a stop, so
+clk_cfg restarts in phase.
+
+10. Resets
+==========
+
+``rst_core_n`` resets the core and configuration logic, and ``rst_mem_n``
+the memory-side logic. Each asserts asynchronously and releases through a
+two-flop synchronizer of its own domain. Each must be held low for at
+least 64 ns (eight clk_mem cycles, nine clk_core cycles), so that the other
+domain has seen it, isolated its side of every crossing and cleared it.
+After release the domain's ports accept transfers again only once the other
+domain is out of reset and, after a core reset, once the memory side has
+reported that it has drained every response owed for earlier transactions.
+
+A memory reset alone leaves the core logic running. The core refuses new
+AWs and ARs until the memory side is back, accepts and discards the rest of
+any write burst already open, and ends every outstanding replica
+transaction: each write with a B of SLVERR, each read with its remaining
+beats (RRESP SLVERR, data 0). Words still in the window or the write buffer
+are not written. ``rst_mem_n`` also resets the memory fabric, so no
+response is owed on the memory port after it.
+
+A core reset alone leaves the memory logic running. Words still in the
+write buffer are discarded, and a write already issued on the memory port
+completes. The memory side keeps RREADY and BREADY high and discards the
+responses owed for earlier transactions, then reports the drain to the core.
+
+In shift mode (``test_mode`` = 1) the reset synchronizers are bypassed, so
+the reset ports act on every flop directly.
+
+11. Performance
+===============
+
+The figures below hold with the write buffer not full and the memory port
+always ready, and are those that the testbench measures.
+
+.. table:: Latency and throughput
+
+   ==================================================  ======================================
+   Quantity                                            Value
+   ==================================================  ======================================
+   Full-strobe write beat, port to write buffer        at most 7 core cycles
+   Disagreement, port to ``lock_resync_req``           at most 5 core cycles
+   Full-strobe writes voted                            one beat per core cycle
+   Full-strobe writes sustained on the memory port     one per clk_mem cycle (1000 MB/s)
+   ==================================================  ======================================
