@@ -1,0 +1,81 @@
+=========================
+Sense-DOB design review
+=========================
+
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it. The first review's findings are numbered DR-1 to
+DR-13 and the second review's R2-1 to R2-6. Each row below gives the failing
+case, its severity, the change made, and the test or run that covers it.
+Bench runs are named by their plusargs, and the Murphi models are described
+in the chapter on protocol models.
+
+1. Findings
+===========
+
+The findings and their disposition are listed below.
+
+.. table:: Review findings
+
+   =====  ========  ============================================  ==============================================  ====================================
+   No.    Severity  Failing case                                  Fix                                             Covered by
+   =====  ========  ============================================  ==============================================  ====================================
+   DR-1   high      A full write to word X waits in the write     A fill carries the write sequence at its        test=mixed (full then partial write
+                    buffer. A partial write to X misses the       request, and the memory manager issues it       with a deep buffer), message model
+                    window, and its fill returns the old X,       only after every earlier buffered word has
+                    which then overwrites the full write.         been written and answered.
+   DR-2   high      A partial write merges into the entry on      A hit on the entry selected for drain cancels   test=mixed (full and partial writes
+                    the same edge as the drain loads it, so its   that drain, and the entry drains again with     at every drain phase), pipeline
+                    bytes are lost.                               the merged bytes.                               model
+   DR-3   high      An entry freed before its fill returns is     Fill ID is 16 plus the entry number, and an     test=mixed (delayed fills with entry
+                    reused, and the stale fill is merged into     entry is freed only after its own fill has      reuse), pipeline model
+                    the new word.                                 returned.
+   DR-4   high      Single-port tracker SRAMs with 64-bit         32-bit records banked by tag parity with a      test=single_stream
+                    records cap single-beat writes near           conflict queue, and write completions in a      (single_write_mbps), test=workload
+                    560 MB/s.                                     flop FIFO in drain order.
+   DR-5   high      No path carries reads or fills to the         An 8-entry asynchronous request crossing        every read test (test=mixed,
+                    memory clock, so no read completes.           (dob_req_cdc).                                  test=errors)
+   DR-6   high      A reset of one domain leaves stale            Either reset clears both sides of every         test=resets
+                    pointers and owed responses, which are        crossing; owed responses are drained before
+                    later matched to new transactions.            the ports reopen; rst_mem_n resets the fabric.
+   DR-7   high      A flipped address bit in the write buffer     An address parity error writes nothing and      test=errors (every ERR_INJECT bit)
+                    writes elsewhere; a flipped RLAST or RID      ends the transaction with SLVERR; read buffer
+                    in the read buffer cuts a burst.              control fields carry their own SEC-DED code.
+   DR-8   high      A divider behind the stop gate freezes        The divider and cfg_phase run on the            test=stops (CSR accesses across
+                    cfg_phase, and a CSR transfer after a stop    free-running root; the clk_cfg gate enable      stops of odd and even lengths)
+                    misses its input budget.                      is the toggle ANDed with the core gate state.
+   DR-9   high      Two lag cycles miss the five-cycle resync     One lag cycle with the flag loaded from the     test=vote (latency, throughput with
+                    limit, a replica out of service slows every   lag counter, a flagged replica left out of      one replica out, readmission)
+                    beat, and a late beat stays out of step.      the vote at once, its queue flushed on ack.
+   DR-10  medium    In-order drain holds full-strobe beats        The drain takes the oldest ready entry and      test=mixed (partial writes among
+                    behind a partial write that waits for its     passes over entries waiting for a fill.         full-strobe streams)
+                    fill.
+   DR-11  medium    A 90 um strip beside the macro column         A strip of about 150 um, with the column        trial placement (density map of the
+                    cannot hold the memory-side logic after       moved west.                                     strip)
+                    scan and repair.
+   DR-12  medium    Ties, port buffers and the clock tree add     Size is counted as logic cells at synthesis,    first synthesis record
+                    about 9,000 instances, so the size is         buffers and ties aside; every count is
+                    missed at every queue depth.                  reported.
+   DR-13  medium    The write buffer entry has no room for        An attribute FIFO beside the buffer, one        test=mixed (mixed attributes at the
+                    AWCACHE and AWPROT.                           entry per change; no merge across attributes.   memory port)
+   R2-1   high      A partial write to W waits for its fill. A    A beat that matches a pending entry's word      test=mixed, message model
+                    full write to W with other attributes takes   but not its attributes waits in C2 until that
+                    a second entry and drains first; the fill     entry is in the write buffer.
+                    returns old data and the partial entry then
+                    overwrites the full write.
+   R2-2   high      A full write to W sits in the drain register  The fill's write sequence counts the word in    test=mixed, message model
+                    behind a full buffer. A partial write to W    the drain register.
+                    requests a fill whose pointer does not
+                    include it, so the fill returns old data.
+   R2-3   high      A burst's last beat drains while its first    Unfinished words are counted per transaction,   test=mixed (two-beat burst with a
+                    beat waits for a fill, and B is returned      and the tags of merged beats travel with each   fill on its first beat), message
+                    before the first word is in memory.           entry; B waits until the count is zero.         model
+   R2-4   high      One domain's reset clears crossing state      Each reset's assertion is synchronized on the   test=resets (reset swept across each
+                    that the other, running domain samples.       peer's free-running root; the peer isolates     cycle of a crossing transfer)
+                                                                  its logic, then clears its side.
+   R2-5   high      A replica readmitted under load compares      Before readmission all three ports stay         test=vote (readmission under load)
+                    its next beat against older beats of the      closed until the healthy queues are empty,
+                    others and is flagged again.                  then open together.
+   R2-6   high      A fixed poison check pattern decodes as       Poison is the data's own check bits with bits   test=errors (poison over many data
+                    good or correctable for 73 of 256 syndromes.  0 and 1 inverted, so the syndrome always has    values)
+                                                                  two bits set.
+   =====  ========  ============================================  ==============================================  ====================================

@@ -1,0 +1,429 @@
+=========================
+Sense-DOB specification
+=========================
+
+Sense-DOB is the DMA ordering bridge of a fault-tolerant avionics processor.
+It sits between three CPU replicas that run in lockstep and one memory
+fabric. Every request beat of the three replicas is voted two of three, so a
+single faulty replica can neither corrupt memory nor stall the others. Voted
+writes are ordered per AXI ID, merged in a 16-word window or completed by a
+SEC-DED read-modify-write, and moved from the core clock to the memory clock
+through SRAM buffers. Read data returns through a second set of buffers and
+is corrected before it reaches all three replicas.
+
+The block is one flat level, ``sense_dob``, in IHP SG13G2, at 140 MHz on the
+core clock and 125 MHz on the memory clock, with eight SRAM macros and about
+32,000 standard cells. The ports, registers and the outcome of every
+collision are given in the Sense-DOB interface reference, which is part of
+this specification.
+
+1. Function
+===========
+
+1.1 Data flow
+-------------
+
+Each replica drives an AXI4 subordinate port (32-bit address, 64-bit data,
+4-bit ID). The port turns AW and W into one queue entry a write beat, with
+the beat's word address generated from the burst, and AR into one queue
+entry a read. The three request queues are held in flops. Their heads are
+voted bit by bit, and a replica whose head disagrees is flagged to the
+lockstep controller for resynchronization.
+
+Voted write beats enter the merge window. A beat that hits a pending entry
+of the same word and attributes is merged into it lane by lane. A full-strobe
+beat that misses takes a free entry. A partial beat that misses takes a free
+entry and a fill read of the word, and becomes ready once the fill returns.
+The window writes its oldest ready entry to the write buffer, which crosses
+to the memory clock. The memory manager reads the buffer, adds the SEC-DED
+check bits on WUSER and writes each word as one single-beat, full-strobe
+AXI4 write.
+
+Voted reads wait until no window entry covers their address range, cross to
+the memory clock through the request crossing, and are issued with the
+replica's ARID once the write buffer ahead of them has drained to memory.
+Read data and fill data return through the read buffer, are corrected on
+the core side, and go to the three replicas (reads) or to the window
+(fills).
+
+The tracker keeps the transaction records. A write's B response is returned
+once every memory write that carries one of its beats has completed, in
+order per ID.
+
+1.2 Units
+---------
+
+The units are listed below in data-flow order, with the clock they run on.
+
+.. table:: Units
+
+   =====================  ===========  ====================================================
+   Unit                   Clock        Function
+   =====================  ===========  ====================================================
+   dob_rep_port (x3)      clk_core     AXI4 subordinate, burst address generation,
+                                       request queue, head register
+   dob_voter              clk_core     two-of-three vote of the heads and of B/R ready,
+                                       mismatch and lag detection, resync and readmission
+   dob_merge_window       clk_core     16 word entries, match, merge, allocation, fill
+                                       requests, drain register
+   dob_tracker            clk_core     transaction records in two single-port SRAMs,
+                                       B attribution and per-ID order
+   dob_wbuf               both         write buffer control, Gray pointers, parity,
+                                       attribute FIFO
+   dob_req_cdc            both         read and fill request crossing, 8 entries
+   dob_ecc_enc            clk_mem      (72,64) SEC-DED encoder
+   dob_mem_mgr            clk_mem      AXI4 manager, outstanding counts, completion
+                                       crossing
+   dob_rbuf               both         read buffer control, control-field code
+   dob_ecc_dec            clk_core     (72,64) SEC-DED corrector
+   dob_resp               clk_core     R and B delivery to three replicas
+   dob_csr                clk_cfg      AXI4-Lite registers, error log, interrupt
+   dob_csr_events         clk_core     event collection for the registers
+   dob_clk_ctrl           roots        test muxes, root gates, stop handshakes,
+                                       divide-by-2 gate
+   dob_rst_sync           roots        reset synchronizers
+   =====================  ===========  ====================================================
+
+The SRAMs, clock gates, clock multiplexers and synchronizers are used only
+through the wrappers ``dob_sram_1p``, ``dob_sram_2p``, ``dob_icg``,
+``dob_clk_mux`` and ``dob_sync``.
+
+1.3 Pipeline
+------------
+
+A full-strobe write beat passes the stages below. The stage numbers are core
+cycles counted from the port handshake.
+
+.. table:: Write beat pipeline
+
+   =====  ====================================================================
+   Cycle  Stage
+   =====  ====================================================================
+   C1     AW/W handshake, beat written into the replica queue or its head
+   C2     heads voted, word address matched against the 16 entries, lanes
+          merged or an entry allocated
+   C3     oldest ready entry selected for drain, mismatch flag registered
+   C4     drain register drives the write buffer, ``lock_resync_req`` registered
+   C5-C6  spare, for a register stage that placement may need
+   =====  ====================================================================
+
+The loop of C2 runs from the three head registers through the vote, the
+address match and the lane select back to the window entries in one cycle,
+because back-to-back partial writes to one word must see each other. The
+limit from the port to the buffer write is seven cycles, and five from a
+disagreement to the resynchronization request.
+
+1.4 Voting and resynchronization
+--------------------------------
+
+A head that is missing while the other two are present is waited for one
+cycle and then outvoted, and the missing replica is flagged. A flagged
+replica is left out of the vote at once, so throughput does not fall while
+it is out. Readmission after the lockstep controller's handshake follows
+section 7.2 of the interface reference. It closes all three ports until the
+two healthy queues are empty, because a returning replica with an empty
+queue would otherwise compare its next beat against older beats of the
+others.
+
+1.5 Ordering rules
+------------------
+
+Every memory-side write has AWID 0, so the fabric completes them in issue
+order. The rules that keep memory equal to the voted write order are these.
+
+* The window drains its oldest ready entry and passes over entries waiting
+  for a fill. Later beats to such a word merge into its entry, so order per
+  word holds.
+* A beat that matches a pending entry's word but not its attributes waits
+  in C2 until that entry is in the write buffer, because the two cannot
+  merge and the later one must not reach memory first.
+* A beat that hits the entry selected for drain cancels the drain, and the
+  entry is selected again with the merged lanes.
+* A fill of window entry n uses ARID 16 + n, and the entry is freed only
+  after its fill has returned, so a late fill can never land in a reused
+  entry.
+* Every fill and every replica read carries the count of words that have
+  entered the drain register before it, and the memory manager issues it
+  only when that many buffered words have been written and answered. AXI
+  does not order a read behind an earlier write to the same word, so this
+  is the only guarantee that a read-modify-write sees the last write.
+
+A write's B response waits for every word that carries one of its beats,
+not only for the word of its last beat, since the drain passes over
+entries that wait for fills.
+
+2. Memories
+===========
+
+The block holds eight SRAM macros of the PDK, each behind a wrapper. Every
+BIST input is tied inactive, A_DLY and B_DLY are tied to 1, and every read
+output is captured by a flop next to the macro's pins. The read access is
+5.25 to 5.40 ns at the slow corner (two-port) and 5.13 to 5.26 ns
+(single-port), which leaves about 0.9 ns of the core period for the capture
+after uncertainty and OCV.
+
+.. table:: SRAM macros
+
+   ======================  ==============================  ===========================  =============
+   Instance                Macro                           Role                         Clocks
+   ======================  ==============================  ===========================  =============
+   u_trk_ram0, u_trk_ram1  RM_IHPSG13_1P_256x32_c2_bm_bist tracker records, even and    clk_core
+                                                           odd tags
+   u_wbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist write buffer, 256 words      A clk_core,
+                                                                                        B clk_mem
+   u_rbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist read buffer, 256 beats       A clk_mem,
+                                                                                        B clk_core
+   ======================  ==============================  ===========================  =============
+
+Each buffer is three macros side by side, one 96-bit entry. The entry
+layouts are these.
+
+.. table:: Buffer entry layouts
+
+   ============  ===========  ==================================================
+   Buffer        Bits         Field
+   ============  ===========  ==================================================
+   write buffer  [63:0]       data
+                 [92:64]      word address [31:3]
+                 [95:93]      parity of data [31:0], data [63:32], address
+   read buffer   [63:0]       data
+                 [71:64]      SEC-DED check bits from RUSER
+                 [84:72]      RID, RRESP, RLAST and their own SEC-DED check bits
+                 [95:85]      unused, written as 0
+   ============  ===========  ==================================================
+
+The write buffer has no room for check bits, since 64 data bits, 29 address
+bits and 8 check bits do not fit in 96. The check bits are therefore
+computed on the memory side after the buffer read, and the buffer itself is
+covered by parity. A parity error on a data half writes the word poisoned
+(its check bits with bits 0 and 1 inverted, which always decodes as
+uncorrectable, whatever the data). A parity error on the address writes
+nothing, since the address cannot be trusted. AWCACHE and AWPROT cross in a
+small flop FIFO beside the buffer, with one entry per change of attributes.
+
+3. Clocks
+=========
+
+3.1 Clock domains
+-----------------
+
+The four clocks are listed below. Setup uncertainty is 3% of each period and
+hold uncertainty is 50 ps.
+
+.. table:: Clocks
+
+   =========  ==============================  =========  ===========  ==========
+   Clock      Source                          Period     Setup unc.   Mode
+   =========  ==============================  =========  ===========  ==========
+   clk_core   port clk_core                   7.142 ns   0.214 ns     func
+   clk_cfg    divide-by-2 gate of clk_core    14.284 ns  0.429 ns     func
+   clk_mem    port clk_mem                    8.000 ns   0.240 ns     func
+   clk_scan   port clk_scan                   40.0 ns    1.200 ns     shift
+   =========  ==============================  =========  ===========  ==========
+
+clk_core and clk_mem are asynchronous to each other. clk_cfg has a fixed
+phase to clk_core, so paths between them are timed both ways without
+synchronizers.
+
+3.2 Clock structure
+-------------------
+
+Each functional root is a test multiplexer (``test_mode`` selects
+clk_scan), then a root clock gate (``sg13g2_slgcp_1``, test enable on
+``test_mode``), then the tree. The root gate is opened and closed by the
+stop handshake. clk_cfg is made by a second gate beside the core gate, on
+the same free-running root net. Its enable is a divide-by-2 toggle ANDed
+with the core gate's open state. The toggle and ``cfg_phase`` are clocked
+by the free-running root, so the phase of clk_cfg never freezes or slips
+across a stop, and an external CSR transfer started on the free-running
+clock keeps its full 7.8 ns budget. The generated clock is defined on that
+gate's output with edges 1, 2 and 5 of clk_core. Register banks have their
+own clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``).
+
+3.3 Stop handshake
+------------------
+
+A stop request is synchronized on the free-running root clock of its
+domain. The domain then stops accepting new work, completes every
+handshake in progress, and closes its root gate only when all its valid and
+ready outputs are low. The memory domain also waits until nothing is
+outstanding on the memory port. The acknowledge then rises. Reopening is
+the reverse. The gate's latch keeps every clock pulse whole, and the enables
+come from registers on the free-running clock, so no gated clock can show a
+pulse shorter than the period's high or low phase.
+
+4. Resets
+=========
+
+4.1 Reset structure
+-------------------
+
+``rst_core_n`` resets the core and configuration logic, and ``rst_mem_n``
+the memory-side logic. Each asserts asynchronously and releases through a
+two-flop synchronizer on its domain's free-running root, placed at the
+domain's load centroid, whose output reaches every flop of the domain within
+one cycle. In shift mode ``test_mode`` bypasses the synchronizers, so the
+reset ports control the flops directly.
+
+Every crossing (buffer pointers and their synchronizer stages, the request
+crossing, the completion crossing) has state on both sides. When one
+domain's reset asserts, the other domain sees it through a synchronizer on
+its own free-running root, first isolates its logic from the crossing, and
+only then clears its side. Clearing the far side directly from the raw
+reset would change signals that the running domain samples at arbitrary
+times. Because the peer synchronizer runs on the free-running root, the far
+side is cleared even while that domain's clock is stopped at its gate.
+
+4.2 Minimum reset length
+------------------------
+
+Each reset must be held long enough for the other domain to see it, isolate
+and clear, and for its own synchronizer to have been cleared. The steps and
+their lengths are these.
+
+.. table:: Minimum reset length
+
+   ==================================================  ==============  ===============
+   Step                                                rst_core_n      rst_mem_n
+   ==================================================  ==============  ===============
+   peer synchronizer, two stages                       2 clk_mem       2 clk_core
+   isolate the peer's logic                            1 clk_mem       1 clk_core
+   clear the peer's side of the crossings              1 clk_mem       1 clk_core
+   total                                               32.0 ns         28.6 ns
+   required length, with a factor of two               64 ns           64 ns
+   ==================================================  ==============  ===============
+
+Both resets are therefore specified at 64 ns, eight clk_mem cycles or nine
+clk_core cycles. The factor of two covers the synchronizer's metastability
+window and an edge that falls just after the reset's assertion.
+
+4.3 One domain in reset
+-----------------------
+
+A domain that sees the other in reset never lets its ports accept a new
+transfer. After a memory reset, the core ends every outstanding replica
+transaction (section 10 of the interface reference). After a core reset,
+the memory manager keeps RREADY and BREADY high and discards responses
+until its outstanding counts reach zero, and the core keeps its ports closed
+until that drain is reported. ``rst_mem_n`` also resets the memory fabric,
+so no response is owed on the memory port after it.
+
+5. Modes and scan
+=================
+
+The two modes are listed below.
+
+.. table:: Modes
+
+   =======  ==========  =======  ==============================================
+   Mode     test_mode   scan_en  Clocks
+   =======  ==========  =======  ==============================================
+   func     0           0        clk_core, clk_cfg, clk_mem
+   shift    1           1        clk_scan on every flop through the test muxes
+   =======  ==========  =======  ==============================================
+
+Scan is full, with 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``,
+stitched by location after placement. No chain mixes the flops of the core
+and memory trees, so no lockup latch is needed, and no chain ends on the
+first stage of a synchronizer.
+
+6. Floorplan and power
+======================
+
+6.1 Outline
+-----------
+
+The core is a rectangle with its width 1.4 times its height, sized so that
+the standard-cell area at synthesis plus the macro area is 53% of the core.
+The macros take 676,600 um2 (six two-port macros of 702.83 x 136.97 um and
+two single-port macros of 416.64 x 118.78 um). With the plan's 620,000 um2
+of cells, the core is 2.45 mm2, about 1,850 x 1,320 um. The outline is
+computed from the first synthesis and then frozen.
+
+6.2 Placement
+-------------
+
+The replica ports lie on the north edge, rep0 to rep2 from west to east,
+each in AXI channel order, so each replica's queue sits under its own pins
+and the three copies stay apart. The memory port is on the east edge, its
+R and AR channels in the north part and its AW, W and B channels in the
+south part. The configuration and lockstep ports are on the west edge, the
+stop, phase and scan ports at its south end, and the clocks and resets at
+the southwest corner.
+
+The six two-port macros stand in a column near the east edge as three
+facing pairs, their pin edges toward a shared channel of at least 70 um.
+The north pair and the upper half of the middle pair hold the read buffer,
+the rest the write buffer. A strip about 150 um wide between the column and
+the east edge holds the memory manager, the encoder, the request crossing
+and the memory-side pointers. The two single-port macros lie along the
+south edge under the window, pins facing north. The voter and window are
+in the centre and the configuration registers at the west edge.
+
+6.3 Power grid
+--------------
+
+The power grid has Metal1 follow-pin rails, Metal5 horizontal straps that
+cross every macro's Metal4 supply pins, and TopMetal1 vertical straps, which
+are the block's supply pins. TopMetal2 is left to the chip. Signals route on
+Metal1 to Metal5. The static IR drop is at most 3% of the supply on each
+rail.
+
+6.4 Clock distribution
+----------------------
+
+Every clock and reset enters at the southwest corner and the loads lie
+north and east. clk_core and clk_mem each get a trunk from the corner along
+the south side and up the macro column's channel, with buffers placed by
+script on Metal4 and Metal5 at double width and spacing, and the tree
+builder fills the leaves below. The targets are an insertion delay of at
+most 2.7 ns and a skew of at most 0.6 ns in each functional domain.
+
+7. Budgets
+==========
+
+7.1 Timing
+----------
+
+The main timing budgets at the slow corner are derived below.
+
+.. table:: Timing budgets
+
+   =====================================  ==========  ==================================
+   Path                                   Available   Derivation
+   =====================================  ==========  ==================================
+   core cycle                             6.928 ns    7.142 - 0.214 uncertainty
+   replica input or output, inside        3.728 ns    6.928 - 3.2 outside
+   memory input or output, inside         4.560 ns    8.000 - 0.240 - 3.2 outside
+   CSR input or output, inside            6.055 ns    14.284 - 0.429 - 7.8 outside
+   SRAM read to capture flop              about 0.9   6.928 - 5.40 access - setup and
+                                                      5% derate
+   C2 loop                                6.928 ns    estimated at 3.5 to 4.5 ns
+   =====================================  ==========  ==================================
+
+Every port has a register next to its pin, and no combinational path runs
+from an input to an output. The voted B and R ready reach the three
+replicas' output registers within the 3.7 ns inside budget, so those
+registers lie near their pins. They hold equal values by design, and
+synthesis keeps the three copies apart, since one merged register would be
+a single point of failure driving three pin groups 600 um apart.
+
+7.2 Throughput
+--------------
+
+The memory port carries one 8-byte word per clk_mem cycle, 1000 MB/s. The
+replica ports vote one beat per clk_core cycle, 1120 MB/s, so under
+sustained full-strobe writes the write buffer fills at 15 M words a second
+and is full after about 17 us, after which the ports are held at the memory
+rate.
+
+7.3 Size
+--------
+
+The size is counted as logic cells of the synthesized netlist, without
+buffers and tie cells, since ties, port buffers and the clock tree add about
+9,000 instances that depend on settings. One queue entry holds one beat
+(kind, ID, word address, length, size, burst, cache, prot, 64 data bits,
+8 strobes, last), about 125 bits, and one entry more or less in each of the
+three queues moves the total by about 750 cells. ``QUEUE_DEPTH`` is set once,
+at the first synthesis, within 6 to 10, to come nearest 32,000.
