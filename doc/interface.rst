@@ -416,7 +416,8 @@ IRQ_STATUS AND IRQ_ENABLE is set.
    3    ECC_UNC      a read beat or a fill had an uncorrectable error
    4    WBUF_PARITY  a write buffer word had a parity error
    5    RBUF_CTRL    a read buffer control field had an uncorrectable error,
-                     which is also fatal
+                     which is also fatal (the beat is still delivered, with
+                     RRESP SLVERR)
    6    MEM_RESP     the memory port returned BRESP or RRESP other than OKAY,
                      or a BID other than 0
    ===  ===========  ==========================================================
@@ -434,7 +435,7 @@ write buffer write or the next read buffer read, then clears itself.
    1    flip data bit 32 of the next write buffer word
    2    flip address bit 3 of the next write buffer word
    3    flip data bit 5 of the next read buffer beat (correctable)
-   4    flip data bits 5 and 6 of the next read buffer beat
+   4    flip data bits 5 and 7 of the next read buffer beat
    5    flip one control bit of the next read buffer beat (correctable)
    6    flip two control bits of the next read buffer beat
    ===  ============================================================
@@ -474,8 +475,9 @@ are not written. ``rst_mem_n`` also resets the memory fabric, so no
 response is owed on the memory port after it.
 
 A core reset alone leaves the memory logic running. Words still in the
-write buffer are discarded, and a write already issued on the memory port
-completes. The memory side keeps RREADY and BREADY high and discards the
+write buffer when the memory side sees the reset, three clk_mem cycles after
+its assertion at the latest, are discarded, and a write already issued on
+the memory port completes. The memory side keeps RREADY and BREADY high and discards the
 responses owed for earlier transactions, then reports the drain to the core.
 
 In shift mode (``test_mode`` = 1) the reset synchronizers are bypassed, so
