@@ -50,15 +50,16 @@ module dob_csr (
   // Register map
   // --------------------------------------------------------------------------
 
-  localparam logic [9:0]  ADDR_ID             = 10'h000;
-  localparam logic [9:0]  ADDR_STATUS         = 10'h001;
-  localparam logic [9:0]  ADDR_IRQ_STATUS     = 10'h002;
-  localparam logic [9:0]  ADDR_IRQ_ENABLE     = 10'h003;
-  localparam logic [9:0]  ADDR_ERR_INFO       = 10'h004;
-  localparam logic [9:0]  ADDR_ERR_CORR_COUNT = 10'h005;
-  localparam logic [9:0]  ADDR_ERR_UNC_COUNT  = 10'h006;
-  localparam logic [9:0]  ADDR_RESYNC_COUNT   = 10'h007;
-  localparam logic [9:0]  ADDR_ERR_INJECT     = 10'h008;
+  // Word addresses, byte address divided by 4
+  localparam logic [9:0]  WORD_ID             = 10'd0;
+  localparam logic [9:0]  WORD_STATUS         = 10'd1;
+  localparam logic [9:0]  WORD_IRQ_STATUS     = 10'd2;
+  localparam logic [9:0]  WORD_IRQ_ENABLE     = 10'd3;
+  localparam logic [9:0]  WORD_ERR_INFO       = 10'd4;
+  localparam logic [9:0]  WORD_ERR_CORR_COUNT = 10'd5;
+  localparam logic [9:0]  WORD_ERR_UNC_COUNT  = 10'd6;
+  localparam logic [9:0]  WORD_RESYNC_COUNT   = 10'd7;
+  localparam logic [9:0]  WORD_ERR_INJECT     = 10'd8;
 
   localparam logic [31:0] BLOCK_ID            = 32'h5D0B_0100;
   localparam logic [1:0]  RESP_OKAY           = 2'b00;
@@ -154,15 +155,15 @@ module dob_csr (
     write_resync_count = 1'b0;
     write_err_inject   = 1'b0;
     case (aw_word)
-      ADDR_ID:             ;
-      ADDR_STATUS:         ;
-      ADDR_IRQ_STATUS:     write_irq_status   = write_fire;
-      ADDR_IRQ_ENABLE:     write_irq_enable   = write_fire;
-      ADDR_ERR_INFO:       write_err_info     = write_fire;
-      ADDR_ERR_CORR_COUNT: write_corr_count   = write_fire;
-      ADDR_ERR_UNC_COUNT:  write_unc_count    = write_fire;
-      ADDR_RESYNC_COUNT:   write_resync_count = write_fire;
-      ADDR_ERR_INJECT:     write_err_inject   = write_fire;
+      WORD_ID:             ;
+      WORD_STATUS:         ;
+      WORD_IRQ_STATUS:     write_irq_status   = write_fire;
+      WORD_IRQ_ENABLE:     write_irq_enable   = write_fire;
+      WORD_ERR_INFO:       write_err_info     = write_fire;
+      WORD_ERR_CORR_COUNT: write_corr_count   = write_fire;
+      WORD_ERR_UNC_COUNT:  write_unc_count    = write_fire;
+      WORD_RESYNC_COUNT:   write_resync_count = write_fire;
+      WORD_ERR_INJECT:     write_err_inject   = write_fire;
       default:             write_known        = 1'b0;
     endcase
   end
@@ -305,15 +306,15 @@ module dob_csr (
     read_known = 1'b1;
     read_value = 32'd0;
     case (ar_word)
-      ADDR_ID:             read_value = BLOCK_ID;
-      ADDR_STATUS:         read_value = {26'd0, status};
-      ADDR_IRQ_STATUS:     read_value = {25'd0, irq_status};
-      ADDR_IRQ_ENABLE:     read_value = {25'd0, irq_enable};
-      ADDR_ERR_INFO:       read_value = {info_valid, 19'd0, info_replica, info_id, info_event};
-      ADDR_ERR_CORR_COUNT: read_value = {16'd0, corr_count};
-      ADDR_ERR_UNC_COUNT:  read_value = {16'd0, unc_count};
-      ADDR_RESYNC_COUNT:   read_value = {8'd0, resync_count[2], resync_count[1], resync_count[0]};
-      ADDR_ERR_INJECT:     read_value = {25'd0, inject_armed & ~window_inject_used};
+      WORD_ID:             read_value = BLOCK_ID;
+      WORD_STATUS:         read_value = {26'd0, status};
+      WORD_IRQ_STATUS:     read_value = {25'd0, irq_status};
+      WORD_IRQ_ENABLE:     read_value = {25'd0, irq_enable};
+      WORD_ERR_INFO:       read_value = {info_valid, 19'd0, info_replica, info_id, info_event};
+      WORD_ERR_CORR_COUNT: read_value = {16'd0, corr_count};
+      WORD_ERR_UNC_COUNT:  read_value = {16'd0, unc_count};
+      WORD_RESYNC_COUNT:   read_value = {8'd0, resync_count[2], resync_count[1], resync_count[0]};
+      WORD_ERR_INJECT:     read_value = {25'd0, inject_armed & ~window_inject_used};
       default:             read_known = 1'b0;
     endcase
   end
