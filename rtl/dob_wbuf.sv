@@ -342,6 +342,9 @@ module dob_wbuf (
     end
   end
 
+  // The current attributes may change before the launch of the first word
+  // that carries them, since every earlier word has been read. This keeps
+  // the late credit out of their enables.
   always_ff @(posedge clk_mem_gated or negedge mem_link_rst_n) begin
     if (!mem_link_rst_n) begin
       word_pending  <= 1'b0;
@@ -350,12 +353,12 @@ module dob_wbuf (
       pending_cache <= 4'd0;
       pending_prot  <= 3'd0;
     end else begin
-      word_pending <= launch;
-      if (launch) begin
-        current_cache <= launch_cache;
-        current_prot  <= launch_prot;
-        pending_cache <= launch_cache;
-        pending_prot  <= launch_prot;
+      word_pending  <= launch;
+      pending_cache <= launch_cache;
+      pending_prot  <= launch_prot;
+      if (attr_hit) begin
+        current_cache <= attr_head[15:12];
+        current_prot  <= attr_head[11:9];
       end
     end
   end
