@@ -305,10 +305,11 @@ module dob_rbuf (
   assign beat_resp_fixed       = control_fixed[6:5];
 
   // The memory's error response is kept. An OKAY beat with uncorrectable
-  // data is returned as SLVERR.
+  // data, or with control fields that cannot be trusted, is returned as
+  // SLVERR.
   assign decoded[63:0]  = dec_data_out;
   assign decoded[68:64] = control_fixed[4:0];
-  assign decoded[70:69] = (beat_resp_fixed != 2'b00) ? beat_resp_fixed : (dec_uncorrectable ? SLVERR : 2'b00);
+  assign decoded[70:69] = control_uncorrectable ? SLVERR : ((beat_resp_fixed != 2'b00) ? beat_resp_fixed : (dec_uncorrectable ? SLVERR : 2'b00));
   assign decoded[71]    = control_fixed[7];
 
   // --------------------------------------------------------------------------
