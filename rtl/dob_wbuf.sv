@@ -201,13 +201,22 @@ module dob_wbuf (
     write_data <= {parity, wb_addr ^ addr_flip, wb_data ^ data_flip};
   end
 
-  always_ff @(posedge clk_core_gated or negedge core_link_rst_n) begin
-    if (!core_link_rst_n) begin
+  // The SRAM write enable is cleared by the core reset alone. A crossing
+  // clear after a memory reset then never moves an SRAM write pin just after
+  // the edge that samples it, and the word it writes is never published.
+  always_ff @(posedge clk_core_gated or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
       write_valid <= 1'b0;
-      written     <= 1'b0;
     end else begin
       write_valid <= accept;
-      written     <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core_gated or negedge core_link_rst_n) begin
+    if (!core_link_rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= write_valid;
     end
   end
 
