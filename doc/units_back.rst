@@ -1,0 +1,592 @@
+============================================
+Sense-DOB buffers, crossings and memory port
+============================================
+
+The memory side of Sense-DOB is built from six units. ``dob_wbuf`` carries
+write words from the core clock to the memory clock through three two-port
+SRAMs, ``dob_req_cdc`` carries read and fill requests through a FIFO of
+flops, and ``dob_rbuf`` carries read beats back through three more two-port
+SRAMs. ``dob_mem_mgr`` is the AXI4 manager on the memory port. It also holds
+the completion crossing and the logic that isolates and clears every
+crossing when one clock domain is reset. ``dob_ecc_enc`` and ``dob_ecc_dec``
+implement the SEC-DED code of the memory port.
+
+Every crossing keeps one pointer pair in Gray code, passed through the
+two-flop synchronizer ``dob_sync`` of the reading side. Every SRAM output is
+captured by a register next to the macro in the cycle in which it appears
+and decoded in the next stage. Register banks load through ``dob_icg`` clock
+gates with ``scan_en`` as test enable.
+
+1. Units
+========
+
+The units, their clocks and their contents are listed below.
+
+.. table:: Units of the memory side
+
+   ===========  ==============================  =====================================================
+   Unit         Clocks                          Contents
+   ===========  ==============================  =====================================================
+   dob_wbuf     clk_core_gated, clk_mem_gated   write stage and parity, attribute FIFO, buffer
+                                                pointers, memory-side read, capture and parity check
+   dob_req_cdc  clk_core_gated, clk_mem_gated   8-entry request FIFO, pointers
+   dob_rbuf     clk_mem_gated, clk_core_gated   beat write and control-field code, space
+                                                reservation, core-side read, decode, output queue,
+                                                event merge
+   dob_mem_mgr  clk_mem_gated, clk_core_gated,  AW/W issue, completion order, B and R channels,
+                clk_mem_free, clk_core_free     AR issue, completion crossing, peer reset watch,
+                                                crossing clears, drain, stop handshake
+   dob_ecc_enc  none (combinational)            check bits and poison, between the write buffer
+                                                capture register and the issue registers
+   dob_ecc_dec  none (combinational)            syndrome and correction, between the read buffer
+                                                capture register and the output queue
+   ===========  ==============================  =====================================================
+
+2. Signals between the units
+============================
+
+The signals to and from the core logic, the SRAM wrappers, the clock
+controller and the configuration events keep the names of the block's unit
+boundaries. The signals below run only between the six units, and the top
+connects them by name. Signals marked core are in the clk_core_gated domain,
+the others in clk_mem_gated, and the crossing clears are asynchronous.
+
+.. table:: Signals between the memory-side units
+
+   ==================  =====  ============  ============  ============================================
+   Signal              Width  From          To            Function
+   ==================  =====  ============  ============  ============================================
+   core_xclr_n         1      dob_mem_mgr   dob_wbuf,     core-side crossing clear, active low,
+                                            dob_req_cdc,  asynchronous assertion
+                                            dob_rbuf
+   core_link_up        1      dob_mem_mgr   the same      the core side may use the crossings (core)
+   mem_xclr_n          1      dob_mem_mgr   the same      memory-side crossing clear
+   mem_link_up         1      dob_mem_mgr   the same      the memory side may use the crossings
+   word_base           10     dob_wbuf      dob_req_cdc   words handed over before the last link-up
+                                                          (core)
+   word_credit         1      dob_mem_mgr   dob_wbuf      a buffer read may start this cycle
+   word_pending        1      dob_wbuf      dob_mem_mgr   a buffer read started in the last cycle
+   word_valid          1      dob_wbuf      dob_mem_mgr   the capture register holds a word
+   word_data           64     dob_wbuf      dob_mem_mgr,  data in the capture register (encoder
+                                            dob_ecc_enc   input data)
+   word_addr           29     dob_wbuf      dob_mem_mgr   word address [31:3]
+   word_cache          4      dob_wbuf      dob_mem_mgr   AWCACHE of the word
+   word_prot           3      dob_wbuf      dob_mem_mgr   AWPROT of the word
+   word_data_error     1      dob_wbuf      dob_mem_mgr,  parity error on a data half (encoder
+                                            dob_ecc_enc   input poison)
+   word_addr_error     1      dob_wbuf      dob_mem_mgr   parity error on the address
+   word_check          8      dob_ecc_enc   dob_mem_mgr   check bits of the word (encoder output check)
+   word_take           1      dob_mem_mgr   dob_wbuf      the captured word is taken
+   req_valid           1      dob_req_cdc   dob_mem_mgr   the request FIFO has a head
+   req_id              5      dob_req_cdc   dob_mem_mgr   head ARID
+   req_addr            32     dob_req_cdc   dob_mem_mgr   head ARADDR
+   req_len             8      dob_req_cdc   dob_mem_mgr   head ARLEN
+   req_size            3      dob_req_cdc   dob_mem_mgr   head ARSIZE
+   req_burst           2      dob_req_cdc   dob_mem_mgr   head ARBURST
+   req_cache           4      dob_req_cdc   dob_mem_mgr   head ARCACHE
+   req_prot            3      dob_req_cdc   dob_mem_mgr   head ARPROT
+   req_wseq            10     dob_req_cdc   dob_mem_mgr   head write count, relative to word_base
+   req_take            1      dob_mem_mgr   dob_req_cdc   the head is taken
+   reserve_valid       1      dob_mem_mgr   dob_rbuf      a read is issued
+   reserve_beats       9      dob_mem_mgr   dob_rbuf      its beats, ARLEN + 1
+   rbuf_free           9      dob_rbuf      dob_mem_mgr   unreserved beats, 0 to 256
+   beat_valid          1      dob_mem_mgr   dob_rbuf      an R beat was captured at the port
+   beat_id             5      dob_mem_mgr   dob_rbuf      its RID
+   beat_data           64     dob_mem_mgr   dob_rbuf      its RDATA
+   beat_resp           2      dob_mem_mgr   dob_rbuf      its RRESP
+   beat_last           1      dob_mem_mgr   dob_rbuf      its RLAST
+   beat_check          8      dob_mem_mgr   dob_rbuf      its RUSER
+   dec_data_in         64     dob_rbuf      dob_ecc_dec   captured data with flips (decoder data_in,
+                                                          core)
+   dec_check_in        8      dob_rbuf      dob_ecc_dec   captured check bits (decoder check_in, core)
+   dec_data_out        64     dob_ecc_dec   dob_rbuf      corrected data (decoder data_out, core)
+   dec_corrected       1      dob_ecc_dec   dob_rbuf      a single error was corrected (core)
+   dec_uncorrectable   1      dob_ecc_dec   dob_rbuf      the data is uncorrectable (core)
+   wevt_parity         1      dob_mem_mgr   dob_rbuf      WBUF_PARITY at a completion (core)
+   wevt_resp           1      dob_mem_mgr   dob_rbuf      MEM_RESP at a completion (core)
+   wevt_hold           1      dob_rbuf      dob_mem_mgr   a MEM_RESP event is owed (core)
+   ==================  =====  ============  ============  ============================================
+
+Bits 2 to 0 of ``inject_req`` and ``inject_done`` connect to ``dob_wbuf``
+and bits 6 to 3 to ``dob_rbuf``, whose ports are declared with those
+ranges. ``back_evt_pulse``, ``back_evt_id`` and ``back_fatal`` come from
+``dob_rbuf``, ``cmp_*``, ``mem_down``, ``core_drained``, ``mem_idle`` and the
+memory port from ``dob_mem_mgr``. ``dob_req_cdc`` has no memory-side reset
+input, since all its memory-side state is crossing state.
+
+3. Entry layouts
+================
+
+The layouts of the buffer entries and of the flop FIFOs are these. Bits of a
+96-bit buffer entry are split over the three macros as [31:0], [63:32] and
+[95:64].
+
+.. table:: Entry layouts
+
+   ==================  =========  ===========================================================
+   Entry               Bits       Field
+   ==================  =========  ===========================================================
+   write buffer        [63:0]     data, with any injected flips
+                       [92:64]    word address [31:3], with any injected flip
+                       [93]       odd parity of data [31:0] before the flips
+                       [94]       odd parity of data [63:32] before the flips
+                       [95]       odd parity of the word address before the flips
+   read buffer         [63:0]     RDATA
+                       [71:64]    RUSER
+                       [76:72]    RID
+                       [78:77]    RRESP
+                       [79]       RLAST
+                       [84:80]    control check bits over [79:72], stored inverted
+                       [95:85]    written 0, not read
+   attribute FIFO      [15:12]    AWCACHE
+   (4 entries)         [11:9]     AWPROT
+                       [8:0]      write buffer index of the first word with these attributes
+   request FIFO        [66:62]    memory ARID
+   (8 entries)         [61:30]    ARADDR
+                       [29:22]    ARLEN
+                       [21:19]    ARSIZE
+                       [18:17]    ARBURST
+                       [16:13]    ARCACHE
+                       [12:10]    ARPROT
+                       [9:0]      rq_wseq minus word_base, modulo 1024
+   completion FIFO     [2]        memory response error (BRESP not OKAY or BID not 0)
+   (16 entries)        [1:0]      0 written, 2 written poisoned, 3 dropped
+   ==================  =========  ===========================================================
+
+Parity is odd, so an entry that reads as all zeros is an error. The control
+check bits are stored inverted for the same reason.
+
+4. Write path
+=============
+
+4.1 Core side
+-------------
+
+``wb_ready`` comes from a register and is high when the buffer has room for
+one more word and the attribute FIFO for one more entry after the current
+cycle's handshake, and the link is up. A word accepted at clock edge n is
+held in the write stage registers and written into the SRAM at edge n+1,
+the end of the cycle after the handshake. The pointer that the memory side
+samples moves one cycle later, at edge n+2. A word whose AWCACHE or AWPROT
+differ from the previous word's, and the first word after a link-up, push
+an attribute entry at edge n. Since that pointer moves two core cycles
+before the word's, the memory side never sees a word before its
+attributes.
+
+4.2 Memory side
+---------------
+
+The memory side reads a word when the buffer is not empty and
+``word_credit`` is high, captures the SRAM output one edge later, checks
+the three parity bits and passes the word on. ``dob_ecc_enc`` computes the
+check bits from the captured data, inverting bits 0 and 1 for a data parity
+error. A word with an address parity error is dropped. Every other word
+moves to the queued register or straight to the issue registers, which
+drive AW and W together. AWID is 0, AWLEN 0, AWSIZE 3, AWBURST INCR, WSTRB
+0xFF and WLAST 1.
+
+At most three words are between the SRAM read and the memory port, in the
+capture register, the queued register and the issue registers.
+``word_credit`` is high while fewer than three are there after counting the
+pair that leaves the port in the same cycle. A word read at edge m leaves at
+edge m+3 at the earliest, so this same-cycle term is what keeps one AW and
+one W a clk_mem cycle with no bubble (1000 MB/s) when the fabric is always
+ready. It puts ``mem_awready`` and ``mem_wready`` on a combinational path to
+the SRAM read enable, for which the memory port's 3.2 ns input delay leaves
+about 4 ns.
+
+At most 32 words are between the SRAM read and their completion. That
+covers a B latency of about 28 clk_mem cycles at full rate. A slower fabric
+lowers the write rate and loses nothing.
+
+4.3 Latency
+-----------
+
+The stages of a word from the core handshake to the memory port are listed
+below, without waiting on a full buffer.
+
+.. table:: Write word latency
+
+   =====================================  ===================================
+   Step                                   Cycles
+   =====================================  ===================================
+   handshake to SRAM write                1 clk_core
+   SRAM write to pointer move             1 clk_core
+   pointer synchronizer                   2 to 3 clk_mem
+   read, capture, issue registers         3 clk_mem (AWVALID and WVALID high)
+   =====================================  ===================================
+
+5. Completions
+==============
+
+Each word taken from the capture register, issued or dropped, enters an
+in-order list of up to 32 entries with two flags, written poisoned and
+dropped. B responses enter a two-entry queue. A dropped word completes as
+soon as it heads the list. Any other word completes with the next queued B
+response, since writes with one AWID complete in issue order. Each
+completion increments the completion count, which orders reads (section
+6.1), and is written into the 16-entry completion FIFO, which the core side
+presents on ``cmp_valid`` from a register. An entry once presented stays
+until ``cmp_ready``.
+
+The completion status and the events raised when the core takes a
+completion are these.
+
+.. table:: Completion status
+
+   ==========================================  ==========  ==========================
+   Word                                        cmp_status  Events
+   ==========================================  ==========  ==========================
+   written, BRESP OKAY and BID 0               0           none
+   written, BRESP not OKAY or BID not 0        1           MEM_RESP
+   written poisoned after a data parity error  2           WBUF_PARITY, and MEM_RESP
+                                                           on a response error
+   dropped after an address parity error       3           WBUF_PARITY
+   ==========================================  ==========  ==========================
+
+``mem_bready`` comes from a register. It falls only when the B queue would
+be full, which happens when the completion FIFO is full because the core
+does not take completions, and at a stop.
+
+6. Read path
+============
+
+6.1 Issue
+---------
+
+A request enters the request FIFO with its ``rq_wseq`` made relative to
+``word_base``, the number of words handed over before the last link-up
+(section 10.6). The memory manager loads the head into the AR registers
+when all of these hold:
+
+* the link is up, no drain is running and no stop is requested,
+* the AR registers are free or being taken,
+* the completion count has reached the request's count, which holds when
+  ``req_wseq`` minus the count, modulo 1024, is 0 or at least 512 (fewer
+  than 512 words can be handed over and not completed, so the range is
+  never ambiguous),
+* ``rbuf_free`` is at least ARLEN + 1.
+
+The load reserves ARLEN + 1 beats. ``rbuf_free`` is recomputed from a
+register every cycle against the core's read pointer, so reads can issue
+back to back. Since every beat has its place before the read is issued,
+``mem_rready`` stays high except at a stop.
+
+6.2 Memory side
+---------------
+
+R beats are captured in the beat registers next to the port and written
+into the read buffer at the next edge, with the control-field code. The
+pointer that the core samples moves one cycle after the write.
+
+6.3 Core side
+-------------
+
+The core side reads the buffer when it is not empty and fewer than four
+beats are between the read and the output, counting the beat in flight
+from the SRAM, the capture register and the three-entry output queue. A launch returns its
+credit four cycles later, so four beats in flight stream one beat a cycle
+with the credit taken from registers only, and ``rd_ready`` reaches no SRAM
+pin. The injected flips (section 8.2) are applied after the capture
+register. ``dob_ecc_dec`` corrects the data and ``dob_rbuf`` the control
+fields, and the result enters the output queue, whose first entry drives
+``rd_*``.
+
+The response returned on ``rd_resp`` is chosen in this order.
+
+.. table:: Read response
+
+   ============================================  ===============================
+   Beat                                          rd_resp, rd_data
+   ============================================  ===============================
+   control fields uncorrectable                  SLVERR, data as decoded, RID
+                                                 and RLAST as stored
+   RRESP not OKAY                                RRESP, data as decoded
+   data uncorrectable                            SLVERR, data uncorrected
+   otherwise                                     OKAY, data corrected
+   ============================================  ===============================
+
+7. Codes
+========
+
+The data code is the (72,64) code of the Sense-DOB interface reference,
+section 6. ``dob_ecc_enc`` gives check bit i as the XOR of the data bits
+whose column has bit i set, and inverts bits 0 and 1 for a poisoned word.
+``dob_ecc_dec`` flips the data bit whose column equals the syndrome, accepts
+a syndrome of one bit as a check bit error, and flags every other non-zero
+syndrome as uncorrectable, passing the data unchanged.
+
+The control fields of a read buffer entry (RID, RRESP and RLAST, 8 bits) have
+a SEC-DED code of five check bits with the weight-3 columns below, stored
+inverted.
+
+.. table:: Control-field code columns
+
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   Bit         RID0   RID1   RID2   RID3   RID4   RESP0  RESP1  LAST
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   Column      0x07   0x0B   0x0D   0x0E   0x13   0x15   0x16   0x19
+   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+
+8. Events and error injection
+=============================
+
+8.1 Events
+----------
+
+``dob_rbuf`` drives ``back_evt_pulse``, ``back_evt_id`` and ``back_fatal``
+from registers. Read events are raised when a beat is decoded into the
+output queue, write events when the core takes a completion.
+
+.. table:: Events raised by the memory side
+
+   ===  ===========  ==================================================  ========
+   Bit  Name         Raised for                                          ID
+   ===  ===========  ==================================================  ========
+   2    ECC_CORR     a read beat with a corrected data or control error  RID
+   3    ECC_UNC      a read beat with uncorrectable data                 RID
+   4    WBUF_PARITY  a completion with status 2 or 3                     0
+   5    RBUF_CTRL    a read beat with uncorrectable control fields,      RID as
+                     also on ``back_fatal``                              stored
+   6    MEM_RESP     a read beat with RRESP not OKAY, or a completion    RID, or
+                     with a response error                               0
+   ===  ===========  ==================================================  ========
+
+``back_evt_id`` describes the lowest bit that pulses. Write events carry 0,
+the AWID of every memory write. Bit 6 can be due from a read and a
+completion in the same cycle. The completion's event is then counted as
+owed and sent in a later cycle, and no new completion is presented while
+one is owed, so at most three are ever owed and none is lost or merged.
+
+8.2 Error injection
+-------------------
+
+Each ERR_INJECT bit acts on the next buffer access of its kind, pulses its
+``inject_done`` bit, and does not act again until ``inject_req`` has been
+seen low. Bits requested together flip the union of their bits.
+
+.. table:: Injected flips
+
+   ===  ===========================  ===================================================
+   Bit  Applied at                   Flip
+   ===  ===========================  ===================================================
+   0    write buffer write           data bit 0
+   1    write buffer write           data bit 32
+   2    write buffer write           address bit 3
+   3    read buffer capture          data bit 5
+   4    read buffer capture          data bits 5 and 6
+   5    read buffer capture          RID bit 0
+   6    read buffer capture          RID bits 0 and 1
+   ===  ===========================  ===================================================
+
+Note that the columns of data bits 5 and 6 (0x15 and 0x16) differ in bits 0
+and 1 alone, so bit 4 applied to a poisoned word cancels the poison and the
+beat reads as correct.
+
+9. Memory clock stop
+====================
+
+While ``mem_quiesce`` is high the manager starts no new AW/W pair and no
+new AR, and reads nothing from the write buffer. A pair or an AR already
+presented completes. Once no write and no read is outstanding and the AW,
+W and AR registers are empty, RREADY and BREADY fall at the next edge, and
+``mem_idle`` rises when all of them are low. Words held in the capture and
+queued registers stay there across the stop.
+
+10. Resets
+==========
+
+10.1 Structure
+--------------
+
+Each crossing has state on both sides, in its pointers, their synchronizer
+stages, the FIFOs, the memory-side pipeline and the completion count. It is cleared
+by ``core_xclr_n`` on the core side and ``mem_xclr_n`` on the memory side,
+both of which assert when either domain asks for a clear. The registers
+that the other side samples (the published pointers and the flop FIFOs) are
+cleared by these alone, never directly by their own domain's reset, so a
+reset never changes them while the other side samples them.
+
+Each side watches the other's reset port with a synchronizer on its own
+free-running root, so it sees the reset even while its own gated clock is
+stopped. When the memory side sees ``rst_core_n`` low it drops
+``mem_link_up`` at the next edge, which stops every use of the crossings,
+and raises its clear request one edge later. The core side does the same
+for ``rst_mem_n``. The OR of the two requests feeds a reset synchronizer on
+each free-running root, so each side's clear asserts at once and releases
+on its own clock. A request rises only while the other domain is in reset
+and after its own side has dropped its link, so no clear asserts while a
+running side uses a crossing. The OR can only change while one request
+rises and the other falls, when it is high on both sides of the change,
+and a momentary low is filtered by the synchronizers, which release only
+after two clean edges.
+
+The generated resets and their value in shift mode are listed below.
+
+.. table:: Generated resets
+
+   ============================  ===================================  ==============  ====================================
+   Reset                         Functional                           test_mode = 1   Clears
+   ============================  ===================================  ==============  ====================================
+   core watch reset              rst_core_n OR rst_mem_n              rst_core_n      core-side peer synchronizer and
+                                                                                      clear request
+   memory watch reset            rst_mem_n OR rst_core_n              rst_mem_n       memory-side peer synchronizer and
+                                                                                      clear request
+   core_xclr_n                   clear request, synchronized on       rst_core_n      core side of every crossing
+                                 clk_core_free
+   mem_xclr_n                    clear request, synchronized on       rst_mem_n       memory side of every crossing
+                                 clk_mem_free
+   core link reset               core_xclr_n AND rst_core_sync_n      rst_core_n      core-side crossing control
+   memory link reset             mem_xclr_n AND rst_mem_sync_n        rst_mem_n       memory-side crossing control
+   ============================  ===================================  ==============  ====================================
+
+The watch registers are reset only while both reset ports are low, so they
+keep working while their own domain alone is in reset, and both requests
+are high while both domains are in reset. At the release of that reset
+every watch register already holds its reset value except the first
+synchronizer stage.
+
+10.2 Assertion
+--------------
+
+The steps after a reset asserts, counted in edges of the other domain's
+clock, are these.
+
+.. table:: Reset assertion sequence
+
+   =====================================================  =====================  =====================
+   Step                                                   rst_core_n low         rst_mem_n low
+   =====================================================  =====================  =====================
+   peer synchronizer, two stages                          2 clk_mem              2 clk_core
+   link dropped, issue and buffer writes stop             1 clk_mem              1 clk_core
+   clear request, both crossing clears asserted           1 clk_mem              1 clk_core
+   total                                                  32.0 ns                28.6 ns
+   =====================================================  =====================  =====================
+
+The specified minimum of 64 ns, eight clk_mem or nine clk_core cycles,
+gives a factor of two over these totals for the synchronizer's
+metastability window and an assertion just after an edge. No SRAM write pin
+moves at a clear. The write buffer's write stage is cleared by the core
+reset alone, and the read buffer's write enable falls with the link, one
+cycle before the clear moves its address.
+
+10.3 Release
+------------
+
+When the reset port rises, the peer synchronizer sees it after two edges,
+the clear request falls two edges later, and each side's clear releases
+after two edges of its own free-running clock. Each link comes up two
+edges of its gated clock after that, so ``mem_down`` stays high for at
+least two core cycles after every memory reset, even one that passed
+entirely while the core clock was stopped. The core side releases its own
+reset after two clk_core edges, well before the link comes up, and keeps
+``mem_down`` high until then.
+
+10.4 Stopped peer and both resets
+---------------------------------
+
+When the peer domain's gated clock is stopped, its watch and clear still
+run on its free-running root. A stopped memory domain has nothing
+outstanding, so a core reset then only clears the crossings, and the
+memory side's link comes up again two cycles after its clock restarts.
+When both domains are in reset, the watch resets hold both clear requests
+high and every crossing is cleared at once.
+
+10.5 Drain after a core reset
+-----------------------------
+
+A core reset leaves the memory side running. When the memory side sees the
+core in reset it sets its drain flag. While the flag is set it issues
+nothing, keeps RREADY and BREADY high, and drops every R beat and B
+response. The words still in the write buffer and the memory-side pipeline
+are discarded by the clear. A pair or an AR already presented on the port
+completes. The flag clears once the core is out of reset and no write or
+read is outstanding, and ``core_drained`` follows it through a two-flop
+synchronizer that the core reset clears. The flag is set within three
+clk_mem cycles of the assertion, well inside the 64 ns, so the core never
+sees a drain reported that predates its reset. A stopped memory domain has
+nothing outstanding and leaves the flag clear.
+
+10.6 Word count after a memory reset
+------------------------------------
+
+A memory reset clears the completion count, while the core logic keeps
+counting handed-over words for ``rq_wseq``. ``dob_wbuf`` therefore follows
+its own count of handed-over words in ``word_base`` while the link is down
+and freezes it when the link comes up, and ``dob_req_cdc`` stores
+``rq_wseq`` minus ``word_base``. A core reset clears both counts.
+
+11. Choices within the interface reference
+==========================================
+
+The points below are left open by the interface reference and settled as
+shown.
+
+.. table:: Design choices
+
+   ========================================  ==========================================================
+   Point                                     Choice
+   ========================================  ==========================================================
+   write buffer parity                       odd, computed before the injected flips
+   control-field code                        five check bits, weight-3 columns, stored inverted
+   read response precedence                  uncorrectable control, then memory error, then
+                                             uncorrectable data (table in section 6.3)
+   beat with uncorrectable control fields    delivered with SLVERR, RBUF_CTRL and back_fatal
+   status of a poisoned word with a          2, with both WBUF_PARITY and MEM_RESP raised
+   response error
+   ID of write events                        0, the AWID
+   injection of control bits                 RID bit 0 (bit 5), RID bits 0 and 1 (bit 6)
+   injection bits set together               union of their flips
+   words between buffer read and completion  32
+   attribute FIFO                            4 entries
+   completion FIFO                           16 entries
+   mem_down after a memory reset             at least two core cycles
+   ========================================  ==========================================================
+
+12. Synthesis
+=============
+
+Each unit was synthesized alone at the slow corner (1.08 V, 125 C) with the
+layout estimate of the technology LEF, on the RTL of commit dbfcdce. Clocks
+were 7.142 ns and 8.000 ns with 3% setup uncertainty. The memory port had
+the specified 3.2 ns budgets, SRAM outputs arrived at 5.4 ns and SRAM
+inputs needed 0.5 ns. Ports between units had assumed budgets of 1.5 to
+3.5 ns, except ``word_credit``, which leaves ``dob_mem_mgr`` at 4.1 ns in
+that unit's run and was given 4.3 ns at ``dob_wbuf``. The results are listed
+below. Logic cells exclude buffers and tie cells, and clock gates are
+counted apart from the registers.
+
+.. table:: Unit synthesis results
+
+   ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
+   Unit         Cells  Logic cells  Registers  Clock gates  Area (um2)  Slack clk_core  Slack clk_mem
+   ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
+   dob_wbuf     1029   1019         433        6            28,033      1.84 ns         0.42 ns
+   dob_req_cdc  1114   1028         572        8            33,830      1.84 ns         1.66 ns
+   dob_rbuf     1277   1142         438        4            29,021      0.13 ns         2.53 ns
+   dob_mem_mgr  1763   1683         573        4            38,820      2.97 ns         0.48 ns
+   dob_ecc_enc  145    145          0          0            2,105                       1.52 ns
+   dob_ecc_dec  361    361          0          0            4,375       0.49 ns
+   total        5689   5378         2016       22           136,183
+   ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
+
+The slacks rest on the assumed budgets between units and are estimates.
+The worst paths are the credit from ``mem_awready`` to the write buffer
+read pointer (``dob_wbuf``), the request count and room check to the AR
+registers (``dob_mem_mgr``), and the output queue enables, which depend on
+``rd_ready`` and ``core_link_up`` (``dob_rbuf``).
+
+The constraints of the block need these exceptions, each for the reason
+given.
+
+* The data inputs of the peer synchronizers (``rst_core_n`` and
+  ``rst_mem_n``) and of every pointer synchronizer are asynchronous. The
+  Gray pointer buses need a maximum delay of one period of the reading
+  clock, so that their bits are not skewed by more than a cycle.
+* The flop FIFOs (attribute, request and completion entries) are read on
+  the other clock only after their pointer has crossed. Their data paths
+  need the same maximum delay and no setup check against the reading clock.
+* The watch registers' reset (the OR of both reset ports) releases
+  asynchronously. Every register that it releases already holds its reset
+  value, except a synchronizer's first stage, so its recovery check can be
+  waived.
