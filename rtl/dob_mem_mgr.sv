@@ -119,6 +119,7 @@ module dob_mem_mgr #(
   localparam logic [2:0]  PIPE_LIMIT  = 3'd3;
   localparam logic [PTR_BITS:0] LOAD_LIMIT = WRITE_LIMIT[PTR_BITS:0];
 
+  // Gray code conversion
   function automatic logic [4:0] to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -173,8 +174,7 @@ module dob_mem_mgr #(
     .q     (mem_sees_core_up)
   );
 
-  // The gated logic drops its link in the cycle after the peer is seen in
-  // reset, and the crossing clear follows one cycle later.
+  // Isolate, then clear
   always_ff @(posedge clk_core_free or negedge core_watch_rst_n) begin
     if (!core_watch_rst_n) begin
       core_isolated  <= 1'b1;
@@ -265,10 +265,9 @@ module dob_mem_mgr #(
   logic mem_busy;
   logic drained_level;
 
-  // While the core is in reset, and afterwards until nothing is outstanding,
-  // responses are accepted and dropped and nothing new is issued. A gated
-  // clock that is stopped has nothing outstanding, so the flag needs no
-  // clock then.
+  // Responses are dropped and nothing is issued from the core reset until
+  // nothing is outstanding. A stopped gated clock has nothing outstanding,
+  // so the flag needs no clock then.
   always_ff @(posedge clk_mem_gated or negedge rst_mem_sync_n) begin
     if (!rst_mem_sync_n) begin
       discard <= 1'b0;

@@ -61,6 +61,7 @@ module dob_rbuf (
   localparam logic [4:0]  CONTROL_COLUMN [8] = '{5'h07, 5'h0B, 5'h0D, 5'h0E, 5'h13, 5'h15, 5'h16, 5'h19};
   localparam logic [4:0]  CONTROL_INVERT = 5'h1F;
 
+  // Gray code conversion
   function automatic logic [8:0] to_gray(input logic [8:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -74,6 +75,7 @@ module dob_rbuf (
     return value;
   endfunction
 
+  // Control-field check bits
   function automatic logic [4:0] control_code(input logic [7:0] control);
     logic [4:0] code;
     code = CONTROL_INVERT;
@@ -151,8 +153,7 @@ module dob_rbuf (
     .q     (read_gray_seen)
   );
 
-  // A read is issued only with room for all its beats, so RREADY can stay
-  // high and the buffer never overflows.
+  // Free beats for the read issue
   always_ff @(posedge clk_mem_gated or negedge mem_link_rst_n) begin
     if (!mem_link_rst_n) begin
       reserve_ptr   <= 9'd0;
@@ -319,8 +320,7 @@ module dob_rbuf (
   logic [71:0] out_entry [OUT_DEPTH];
   logic [2:0]  out_valid_next;
 
-  // Entry 0 drives the outputs. A pop shifts the queue down and the decoded
-  // beat fills the first free entry.
+  // Shift queue, entry 0 at the outputs
   for (genvar index = 0; index < OUT_DEPTH; index++) begin : g_out
     logic        entry_clk;
     logic [71:0] entry_value;
@@ -396,8 +396,7 @@ module dob_rbuf (
 
   assign pulse = {read_resp | owed_emit, read_control, wevt_parity, read_uncorrectable, read_corrected, 2'b00};
 
-  // The ID describes the lowest event bit that pulses. Write events carry
-  // AWID 0.
+  // ID of the lowest pulsing bit
   always_comb begin
     if (read_corrected | read_uncorrectable) begin
       pulse_id = decoded[68:64];

@@ -41,6 +41,7 @@ module dob_req_cdc (
   localparam int DEPTH = 8;
   localparam int WIDTH = 67;
 
+  // Gray code conversion
   function automatic logic [3:0] to_gray(input logic [3:0] value);
     return value ^ (value >> 1);
   endfunction

@@ -45,6 +45,7 @@ module dob_wbuf (
 
   localparam int ATTR_DEPTH = 4;
 
+  // Gray code conversion
   function automatic logic [8:0] to_gray(input logic [8:0] value);
     return value ^ (value >> 1);
   endfunction
@@ -121,7 +122,7 @@ module dob_wbuf (
     .q     (attr_read_gray_seen)
   );
 
-  // Ready is registered and leaves room for the word accepted this cycle
+  // Registered ready and pointers
   always_ff @(posedge clk_core_gated or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
       ready_q            <= 1'b0;
