@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module dob_mem_mgr #(
-  parameter int WRITE_LIMIT_LOG2 = 5
+  parameter int WRITE_LIMIT_LOG2 = 6
 ) (
   // Clocks, resets and test
   input  logic        clk_core_free,
@@ -459,7 +459,7 @@ module dob_mem_mgr #(
   logic [1:0] b_count_after;
   logic [1:0] b_count_next;
   logic [1:0] b_queue;
-  logic [5:0] writes_outstanding;
+  logic [PTR_BITS-1:0] writes_outstanding;
   logic [8:0] reads_outstanding;
   logic       idle_stop;
   logic [9:0] done_count;
@@ -501,15 +501,15 @@ module dob_mem_mgr #(
 
   always_ff @(posedge clk_mem_gated or negedge rst_mem_sync_n) begin
     if (!rst_mem_sync_n) begin
-      writes_outstanding <= 6'd0;
+      writes_outstanding <= '0;
       reads_outstanding  <= 9'd0;
     end else begin
-      writes_outstanding <= writes_outstanding + {5'd0, mem_awvalid & mem_awready} - {5'd0, b_fire};
+      writes_outstanding <= writes_outstanding + {{(PTR_BITS-1){1'b0}}, mem_awvalid & mem_awready} - {{(PTR_BITS-1){1'b0}}, b_fire};
       reads_outstanding  <= reads_outstanding + {8'd0, mem_arvalid & mem_arready} - {8'd0, r_fire & mem_rlast};
     end
   end
 
-  assign mem_busy  = (writes_outstanding != 6'd0) | (reads_outstanding != 9'd0) | issue_valid | mem_arvalid;
+  assign mem_busy  = (writes_outstanding != '0) | (reads_outstanding != 9'd0) | issue_valid | mem_arvalid;
   assign idle_stop = mem_quiesce & ~mem_busy;
 
   always_ff @(posedge clk_mem_gated or negedge rst_mem_sync_n) begin
