@@ -195,8 +195,8 @@ ready. It puts ``mem_awready`` and ``mem_wready`` on a combinational path to
 the SRAM read enable, for which the memory port's 3.2 ns input delay leaves
 about 4 ns.
 
-At most 32 words are between the SRAM read and their completion. That
-covers a B latency of about 28 clk_mem cycles at full rate. A slower fabric
+At most 64 words are between the SRAM read and their completion. That
+covers a B latency of about 55 clk_mem cycles at full rate. A slower fabric
 lowers the write rate and loses nothing.
 
 4.3 Latency
@@ -220,7 +220,7 @@ below, without waiting on a full buffer.
 ==============
 
 Each word taken from the capture register, issued or dropped, enters an
-in-order list of up to 32 entries with two flags, written poisoned and
+in-order list of up to 64 entries with two flags, written poisoned and
 dropped. B responses enter a two-entry queue. A dropped word completes as
 soon as it heads the list. Any other word completes with the next queued B
 response, since writes with one AWID complete in issue order. Each
@@ -537,7 +537,7 @@ shown.
    ID of write events                        0, the AWID
    injection of control bits                 RID bit 0 (bit 5), RID bits 0 and 1 (bit 6)
    injection bits set together               union of their flips
-   words between buffer read and completion  32
+   words between buffer read and completion  64
    attribute FIFO                            4 entries
    completion FIFO                           16 entries
    mem_down after a memory reset             at least two core cycles
@@ -547,12 +547,12 @@ shown.
 =============
 
 Each unit was synthesized alone at the slow corner (1.08 V, 125 C) with the
-layout estimate of the technology LEF, on the RTL of commit dbfcdce. Clocks
+layout estimate of the technology LEF, on the RTL of commit 2ee065c. Clocks
 were 7.142 ns and 8.000 ns with 3% setup uncertainty. The memory port had
 the specified 3.2 ns budgets, SRAM outputs arrived at 5.4 ns and SRAM
 inputs needed 0.5 ns. Ports between units had assumed budgets of 1.5 to
-3.5 ns, except ``word_credit``, which leaves ``dob_mem_mgr`` at 4.1 ns in
-that unit's run and was given 4.3 ns at ``dob_wbuf``. The results are listed
+3.5 ns, except ``word_credit``, which leaves ``dob_mem_mgr`` at 4.4 ns in
+that unit's run and was given 4.4 ns at ``dob_wbuf``. The results are listed
 below. Logic cells exclude buffers and tie cells, and clock gates are
 counted apart from the registers.
 
@@ -561,19 +561,19 @@ counted apart from the registers.
    ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
    Unit         Cells  Logic cells  Registers  Clock gates  Area (um2)  Slack clk_core  Slack clk_mem
    ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
-   dob_wbuf     1029   1019         433        6            28,033      1.84 ns         0.42 ns
+   dob_wbuf     1029   1019         433        6            28,033      1.84 ns         0.32 ns
    dob_req_cdc  1114   1028         572        8            33,830      1.84 ns         1.66 ns
    dob_rbuf     1277   1142         438        4            29,021      0.13 ns         2.53 ns
-   dob_mem_mgr  1763   1683         573        4            38,820      2.97 ns         0.48 ns
+   dob_mem_mgr  2143   2057         639        4            44,402      2.86 ns         0.23 ns
    dob_ecc_enc  145    145          0          0            2,105                       1.52 ns
    dob_ecc_dec  361    361          0          0            4,375       0.49 ns
-   total        5689   5378         2016       22           136,183
+   total        6069   5752         2082       22           141,765
    ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
 
 The slacks rest on the assumed budgets between units and are estimates.
 The worst paths are the credit from ``mem_awready`` to the write buffer
-read pointer (``dob_wbuf``), the request count and room check to the AR
-registers (``dob_mem_mgr``), and the output queue enables, which depend on
+read pointer (``dob_wbuf``), the address parity result into the completion
+order list (``dob_mem_mgr``), and the output queue enables, which depend on
 ``rd_ready`` and ``core_link_up`` (``dob_rbuf``).
 
 The constraints of the block need these exceptions, each for the reason
