@@ -1,0 +1,325 @@
+// ----------------------------------------------------------------------------
+// dob_rep_port.sv
+// Replica AXI4 port, burst addresses, request queue, head
+// ----------------------------------------------------------------------------
+
+module dob_rep_port
+  import dob_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // AXI4 subordinate
+  input  logic        awvalid,
+  output logic        awready,
+  input  logic [3:0]  awid,
+  input  logic [31:0] awaddr,
+  input  logic [7:0]  awlen,
+  input  logic [2:0]  awsize,
+  input  logic [1:0]  awburst,
+  input  logic [3:0]  awcache,
+  input  logic [2:0]  awprot,
+  input  logic        wvalid,
+  output logic        wready,
+  input  logic [63:0] wdata,
+  input  logic [7:0]  wstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        wlast,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        arvalid,
+  output logic        arready,
+  input  logic [3:0]  arid,
+  input  logic [31:0] araddr,
+  input  logic [7:0]  arlen,
+  input  logic [2:0]  arsize,
+  input  logic [1:0]  arburst,
+  input  logic [3:0]  arcache,
+  input  logic [2:0]  arprot,
+
+  // Ready control
+  input  logic        awready_next,
+  input  logic        wready_next,
+  input  logic        arready_next,
+  output logic        can_take_aw,
+  output logic        can_take_w,
+  output logic        can_take_ar,
+  output logic        burst_open,
+  output logic        empty,
+
+  // Head of the queue
+  output logic        head_valid,
+  output request_t    head,
+  input  logic        pop,
+  input  logic        flush
+);
+
+  localparam int PTR_BITS   = $clog2(QUEUE_DEPTH);
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 2) + 1;
+
+  // --------------------------------------------------------------------------
+  // Ready registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      awready <= 1'b0;
+      wready  <= 1'b0;
+      arready <= 1'b0;
+    end else begin
+      awready <= awready_next;
+      wready  <= wready_next;
+      arready <= arready_next;
+    end
+  end
+
+  logic aw_handshake;
+  logic w_handshake;
+  logic ar_handshake;
+
+  assign aw_handshake = awvalid & awready;
+  assign w_handshake  = wvalid & wready;
+  assign ar_handshake = arvalid & arready;
+
+  // --------------------------------------------------------------------------
+  // Active burst and pending AW
+  // --------------------------------------------------------------------------
+
+  logic        active_valid;
+  logic [3:0]  active_id;
+  logic [31:0] active_addr;
+  logic [7:0]  active_len;
+  logic [2:0]  active_size;
+  logic [1:0]  active_burst;
+  logic [3:0]  active_cache;
+  logic [2:0]  active_prot;
+  logic [7:0]  active_index;
+
+  logic        pending_valid;
+  logic [3:0]  pending_id;
+  logic [31:0] pending_addr;
+  logic [7:0]  pending_len;
+  logic [2:0]  pending_size;
+  logic [1:0]  pending_burst;
+  logic [3:0]  pending_cache;
+  logic [2:0]  pending_prot;
+
+  logic        beat_last;
+  logic        active_end;
+  logic        active_from_pending;
+  logic        active_from_aw;
+  logic        aw_to_pending;
+  logic        active_valid_next;
+  logic        pending_valid_next;
+
+  assign beat_last           = active_index == active_len;
+  assign active_end          = w_handshake & beat_last;
+  assign active_from_pending = pending_valid & (~active_valid | active_end);
+  assign active_from_aw      = aw_handshake & ~pending_valid & (~active_valid | active_end);
+  assign aw_to_pending       = aw_handshake & ~active_from_aw;
+  assign active_valid_next   = active_from_pending | active_from_aw | (active_valid & ~active_end);
+  assign pending_valid_next  = aw_to_pending | (pending_valid & ~active_from_pending);
+
+  // Next beat address, inside the 4 KB page
+  logic [11:0] beat_bytes;
+  logic [11:0] aligned_offset;
+  logic [11:0] incremented_offset;
+  logic [11:0] wrap_mask;
+  logic [11:0] next_offset;
+
+  assign beat_bytes         = 12'd1 << active_size;
+  assign aligned_offset     = active_addr[11:0] & ~(beat_bytes - 12'd1);
+  assign incremented_offset = aligned_offset + beat_bytes;
+  assign wrap_mask          = (({4'd0, active_len} + 12'd1) << active_size) - 12'd1;
+
+  always_comb begin
+    case (active_burst)
+      BURST_FIXED: next_offset = active_addr[11:0];
+      BURST_WRAP:  next_offset = (active_addr[11:0] & ~wrap_mask) | (incremented_offset & wrap_mask);
+      default:     next_offset = incremented_offset;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_valid  <= 1'b0;
+      pending_valid <= 1'b0;
+    end else if (flush) begin
+      active_valid  <= 1'b0;
+      pending_valid <= 1'b0;
+    end else begin
+      active_valid  <= active_valid_next;
+      pending_valid <= pending_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (active_from_pending) begin
+      active_id    <= pending_id;
+      active_addr  <= pending_addr;
+      active_len   <= pending_len;
+      active_size  <= pending_size;
+      active_burst <= pending_burst;
+      active_cache <= pending_cache;
+      active_prot  <= pending_prot;
+      active_index <= 8'd0;
+    end else if (active_from_aw) begin
+      active_id    <= awid;
+      active_addr  <= awaddr;
+      active_len   <= awlen;
+      active_size  <= awsize;
+      active_burst <= awburst;
+      active_cache <= awcache;
+      active_prot  <= awprot;
+      active_index <= 8'd0;
+    end else if (w_handshake) begin
+      active_addr[11:0] <= next_offset;
+      active_index      <= active_index + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_to_pending) begin
+      pending_id    <= awid;
+      pending_addr  <= awaddr;
+      pending_len   <= awlen;
+      pending_size  <= awsize;
+      pending_burst <= awburst;
+      pending_cache <= awcache;
+      pending_prot  <= awprot;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Held AR
+  // --------------------------------------------------------------------------
+
+  // An AR waits here for a cycle without a W beat, because the queue takes
+  // one entry a cycle. WREADY is dropped while an AR waits, so it never
+  // waits more than one cycle behind a burst.
+  logic     ar_valid;
+  request_t ar_entry;
+  logic     ar_push;
+  logic     ar_valid_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_valid <= 1'b0;
+    end else if (flush) begin
+      ar_valid <= 1'b0;
+    end else begin
+      ar_valid <= ar_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_handshake) begin
+      ar_entry.read  <= 1'b1;
+      ar_entry.id    <= arid;
+      ar_entry.addr  <= araddr;
+      ar_entry.cache <= arcache;
+      ar_entry.prot  <= arprot;
+      ar_entry.data  <= {51'd0, arburst, arsize, arlen};
+      ar_entry.strb  <= 8'd0;
+      ar_entry.first <= 1'b1;
+      ar_entry.last  <= 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request queue and head register
+  // --------------------------------------------------------------------------
+
+  request_t                queue [QUEUE_DEPTH];
+  logic [PTR_BITS-1:0]     write_ptr;
+  logic [PTR_BITS-1:0]     read_ptr;
+  logic [COUNT_BITS-1:0]   count;
+  logic [COUNT_BITS-1:0]   occupancy_bound;
+
+  request_t beat_entry;
+  request_t push_entry;
+  logic     push;
+  logic     head_free;
+  logic     take_from_queue;
+  logic     take_from_push;
+  logic     queue_write;
+
+  always_comb begin
+    beat_entry.read  = 1'b0;
+    beat_entry.id    = active_id;
+    beat_entry.addr  = active_addr;
+    beat_entry.cache = active_cache;
+    beat_entry.prot  = active_prot;
+    beat_entry.data  = wdata;
+    beat_entry.strb  = wstrb;
+    beat_entry.first = active_index == 8'd0;
+    beat_entry.last  = beat_last;
+  end
+
+  assign ar_push         = ar_valid & ~w_handshake & (32'(count) + 32'(head_valid) < QUEUE_DEPTH + 1);
+  assign ar_valid_next   = ar_handshake | (ar_valid & ~ar_push);
+  assign push            = w_handshake | ar_push;
+  assign push_entry      = w_handshake ? beat_entry : ar_entry;
+  assign head_free       = ~head_valid | pop;
+  assign take_from_queue = head_free & (count != '0);
+  assign take_from_push  = head_free & (count == '0) & push;
+  assign queue_write     = push & ~take_from_push;
+
+  function automatic logic [PTR_BITS-1:0] advance(input logic [PTR_BITS-1:0] pointer);
+    if (32'(pointer) == QUEUE_DEPTH - 1) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      count      <= '0;
+      head_valid <= 1'b0;
+    end else if (flush) begin
+      write_ptr  <= '0;
+      read_ptr   <= '0;
+      count      <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (queue_write) begin
+        write_ptr <= advance(write_ptr);
+      end
+      if (take_from_queue) begin
+        read_ptr <= advance(read_ptr);
+      end
+      count      <= count + COUNT_BITS'(queue_write) - COUNT_BITS'(take_from_queue);
+      head_valid <= take_from_queue | take_from_push | (head_valid & ~pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_write) begin
+      queue[write_ptr] <= push_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_from_queue) begin
+      head <= queue[read_ptr];
+    end else if (take_from_push) begin
+      head <= push_entry;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Acceptance for the next cycle
+  // --------------------------------------------------------------------------
+
+  // The bound ignores this cycle's pop, which keeps the vote loop out of
+  // the ready path at the cost of one cycle when the queue is full.
+  assign occupancy_bound = count + COUNT_BITS'(head_valid) + COUNT_BITS'(push);
+
+  assign can_take_aw = ~(active_valid_next & pending_valid_next);
+  assign can_take_w  = active_valid_next & ~ar_valid_next & (32'(occupancy_bound) <= QUEUE_DEPTH);
+  assign can_take_ar = ~ar_valid_next;
+  assign burst_open  = active_valid | pending_valid;
+  assign empty       = ~active_valid & ~pending_valid & ~ar_valid & ~head_valid & (count == '0);
+
+endmodule
