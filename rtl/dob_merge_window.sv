@@ -8,6 +8,7 @@ module dob_merge_window
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    flush,
 
   // Voted request
@@ -69,23 +70,34 @@ module dob_merge_window
   logic [ENTRIES-1:0]  entry_fill_back;
   logic [ENTRIES-1:0]  entry_discard;
   logic [ENTRIES-1:0]  entry_has_second;
-  logic [31:3]         entry_addr       [ENTRIES];
-  logic [3:0]          entry_cache      [ENTRIES];
-  logic [2:0]          entry_prot       [ENTRIES];
-  logic [63:0]         entry_data       [ENTRIES];
-  logic [7:0]          entry_lanes      [ENTRIES];
-  logic [TAG_BITS-1:0] entry_tag_first  [ENTRIES];
+  wire  [31:3]         entry_addr       [ENTRIES];
+  wire  [3:0]          entry_cache      [ENTRIES];
+  wire  [2:0]          entry_prot       [ENTRIES];
+  wire  [63:0]         entry_data       [ENTRIES];
+  wire  [7:0]          entry_lanes      [ENTRIES];
+  wire  [TAG_BITS-1:0] entry_tag_first  [ENTRIES];
   logic [TAG_BITS-1:0] entry_tag_second [ENTRIES];
 
-  // older[i][j] for i < j: entry i was allocated before entry j
-  logic [ENTRIES-1:0]  older [ENTRIES];
+  // One bit per pair i < j, set while entry i was allocated before entry j
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
+
+  logic [PAIRS-1:0] older;
+
+  function automatic int pair(input int first, input int second);
+    return first * ENTRIES - first * (first + 1) / 2 + second - first - 1;
+  endfunction
 
   function automatic logic is_older(input int first, input int second);
     if (first < second) begin
-      return older[first][second];
+      return older[pair(first, second)];
     end
-    return ~older[second][first];
+    return ~older[pair(second, first)];
   endfunction
+
+  logic        fill_held;
+  logic [3:0]  fill_held_entry;
+  logic [63:0] fill_held_data;
+  logic        fill_held_error;
 
   // --------------------------------------------------------------------------
   // Vote stage: match, merge or allocate
@@ -135,12 +147,14 @@ module dob_merge_window
   assign hit_any       = |hit;
   assign hit_mergeable = |(hit & attributes_equal & ~tags_full);
 
+  // A write waits in the cycle in which fill data is laid into an entry,
+  // so every entry lane takes its data from one shared bus.
   always_comb begin
     if (flush) begin
       write_ok = ~voted.first | tag_room;
       read_ok  = read_room;
     end else begin
-      write_ok = (hit_any ? hit_mergeable : free_any) & (~voted.first | tag_room);
+      write_ok = (hit_any ? hit_mergeable : free_any) & (~voted.first | tag_room) & ~fill_held;
       read_ok  = read_room & read_stage_room;
     end
   end
@@ -200,11 +214,6 @@ module dob_merge_window
   // Fill data
   // --------------------------------------------------------------------------
 
-  logic        fill_held;
-  logic [3:0]  fill_held_entry;
-  logic [63:0] fill_held_data;
-  logic        fill_held_error;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_held <= 1'b0;
@@ -213,12 +222,19 @@ module dob_merge_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      fill_held_entry <= fill_entry;
-      fill_held_data  <= fill_data;
-      fill_held_error <= fill_error;
-    end
+  logic fill_clock;
+
+  dob_icg u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_en),
+    .gclk        (fill_clock)
+  );
+
+  always_ff @(posedge fill_clock) begin
+    fill_held_entry <= fill_entry;
+    fill_held_data  <= fill_data;
+    fill_held_error <= fill_error;
   end
 
   // --------------------------------------------------------------------------
@@ -292,31 +308,92 @@ module dob_merge_window
     end
   end
 
+  logic [63:0] lane_data;
+
+  assign lane_data = fill_held ? fill_held_data : voted.data;
+
+  // Entry banks are clocked through gates: the fixed fields on
+  // allocation, the lane mask on every write, and each byte lane of the
+  // data on its own, so no bank needs a hold multiplexer.
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic allocate_here;
+    logic write_here;
+    logic fill_here;
+    logic fixed_clock;
+    logic lanes_clock;
+    logic [31:3]         addr_q;
+    logic [3:0]          cache_q;
+    logic [2:0]          prot_q;
+    logic [TAG_BITS-1:0] tag_q;
+    logic [7:0]          lanes_q;
+
+    assign entry_addr[entry]      = addr_q;
+    assign entry_cache[entry]     = cache_q;
+    assign entry_prot[entry]      = prot_q;
+    assign entry_tag_first[entry] = tag_q;
+    assign entry_lanes[entry]     = lanes_q;
+
+    assign allocate_here = allocate & (free_index == INDEX_BITS'(entry));
+    assign write_here    = allocate_here | merge[entry];
+    assign fill_here     = fill_held & (fill_held_entry == 4'(entry));
+
+    dob_icg u_fixed_gate (
+      .clk         (clk),
+      .enable      (allocate_here),
+      .test_enable (scan_en),
+      .gclk        (fixed_clock)
+    );
+
+    always_ff @(posedge fixed_clock) begin
+      addr_q  <= beat_word;
+      cache_q <= voted.cache;
+      prot_q  <= voted.prot;
+      tag_q   <= beat_tag;
+    end
+
+    dob_icg u_lanes_gate (
+      .clk         (clk),
+      .enable      (write_here),
+      .test_enable (scan_en),
+      .gclk        (lanes_clock)
+    );
+
+    always_ff @(posedge lanes_clock) begin
+      lanes_q <= (allocate_here ? 8'h00 : lanes_q) | voted.strb;
+    end
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic       beat_lane;
+      logic       fill_lane;
+      logic       lane_clock;
+      logic [7:0] byte_q;
+
+      assign entry_data[entry][lane*8 +: 8] = byte_q;
+
+      assign beat_lane = write_here & voted.strb[lane];
+      assign fill_lane = fill_here & ~entry_lanes[entry][lane];
+
+      dob_icg u_gate (
+        .clk         (clk),
+        .enable      (beat_lane | fill_lane),
+        .test_enable (scan_en),
+        .gclk        (lane_clock)
+      );
+
+      always_ff @(posedge lane_clock) begin
+        byte_q <= lane_data[lane*8 +: 8];
+      end
+    end
+  end
+
+  // Second transaction of an entry
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate && free_index == INDEX_BITS'(entry)) begin
-        entry_addr[entry]       <= beat_word;
-        entry_cache[entry]      <= voted.cache;
-        entry_prot[entry]       <= voted.prot;
-        entry_data[entry]       <= voted.data;
-        entry_lanes[entry]      <= voted.strb;
-        entry_tag_first[entry]  <= beat_tag;
         entry_has_second[entry] <= 1'b0;
-      end else begin
-        for (int lane = 0; lane < 8; lane++) begin
-          if (merge[entry] && voted.strb[lane]) begin
-            entry_data[entry][lane*8 +: 8] <= voted.data[lane*8 +: 8];
-          end else if (fill_held && fill_held_entry == 4'(entry) && !entry_lanes[entry][lane]) begin
-            entry_data[entry][lane*8 +: 8] <= fill_held_data[lane*8 +: 8];
-          end
-        end
-        if (merge[entry]) begin
-          entry_lanes[entry] <= entry_lanes[entry] | voted.strb;
-          if (!entry_has_second[entry] && entry_tag_first[entry] != beat_tag) begin
-            entry_tag_second[entry] <= beat_tag;
-            entry_has_second[entry] <= 1'b1;
-          end
-        end
+      end else if (merge[entry] && !entry_has_second[entry] && entry_tag_first[entry] != beat_tag) begin
+        entry_tag_second[entry] <= beat_tag;
+        entry_has_second[entry] <= 1'b1;
       end
     end
   end
@@ -327,9 +404,9 @@ module dob_merge_window
       for (int first = 0; first < ENTRIES; first++) begin
         for (int second = first + 1; second < ENTRIES; second++) begin
           if (free_index == INDEX_BITS'(second)) begin
-            older[first][second] <= 1'b1;
+            older[pair(first, second)] <= 1'b1;
           end else if (free_index == INDEX_BITS'(first)) begin
-            older[first][second] <= 1'b0;
+            older[pair(first, second)] <= 1'b0;
           end
         end
       end
@@ -375,16 +452,23 @@ module dob_merge_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (drain_load) begin
-      drain_addr       <= entry_addr[select_index];
-      drain_data       <= entry_data[select_index];
-      drain_cache      <= entry_cache[select_index];
-      drain_prot       <= entry_prot[select_index];
-      drain_tag_first  <= entry_tag_first[select_index];
-      drain_tag_second <= entry_tag_second[select_index];
-      drain_has_second <= entry_has_second[select_index];
-    end
+  logic drain_clock;
+
+  dob_icg u_drain_gate (
+    .clk         (clk),
+    .enable      (drain_load),
+    .test_enable (scan_en),
+    .gclk        (drain_clock)
+  );
+
+  always_ff @(posedge drain_clock) begin
+    drain_addr       <= entry_addr[select_index];
+    drain_data       <= entry_data[select_index];
+    drain_cache      <= entry_cache[select_index];
+    drain_prot       <= entry_prot[select_index];
+    drain_tag_first  <= entry_tag_first[select_index];
+    drain_tag_second <= entry_tag_second[select_index];
+    drain_has_second <= entry_has_second[select_index];
   end
 
   assign wb_valid = drain_valid & ~drain_discard;
@@ -400,18 +484,35 @@ module dob_merge_window
   // One cycle after the drain the window no longer holds the word, so the
   // oldest tag still in the window or still open bounds what this word's
   // completion finishes.
+  // Entries are allocated in vote order and tags are too, so the oldest
+  // valid entry holds the oldest tag of the window.
+  logic [ENTRIES-1:0]      oldest;
+  logic [TAG_BITS-1:0]     oldest_tag;
+  logic [TAG_PTR_BITS-1:0] floor_distance;
+  logic [TAG_PTR_BITS-1:0] oldest_distance;
   logic [TAG_PTR_BITS-1:0] limit_distance;
 
   always_comb begin
-    logic [TAG_PTR_BITS-1:0] distance;
-    limit_distance = tag_floor - tag_head;
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      distance = {1'b0, entry_tag_first[entry] - tag_head[TAG_BITS-1:0]};
-      if (entry_valid[entry] && distance < limit_distance) begin
-        limit_distance = distance;
+      oldest[entry] = entry_valid[entry];
+      for (int other = 0; other < ENTRIES; other++) begin
+        if (other != entry && entry_valid[other] && is_older(other, entry)) begin
+          oldest[entry] = 1'b0;
+        end
       end
     end
   end
+
+  always_comb begin
+    oldest_tag = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      oldest_tag = oldest_tag | (entry_tag_first[entry] & {TAG_BITS{oldest[entry]}});
+    end
+  end
+
+  assign floor_distance  = tag_floor - tag_head;
+  assign oldest_distance = {1'b0, oldest_tag - tag_head[TAG_BITS-1:0]};
+  assign limit_distance  = (|entry_valid) && oldest_distance < floor_distance ? oldest_distance : floor_distance;
 
   assign completion_push       = drain_loaded & ~flush;
   assign completion.discard    = drain_discard;
@@ -421,8 +522,49 @@ module dob_merge_window
   assign completion.tag_limit  = tag_head + limit_distance;
 
   // --------------------------------------------------------------------------
-  // Read stage: range of the read
+  // Read stage
   // --------------------------------------------------------------------------
+
+  // The word range inside the 4 KB page is worked out from the voted AR,
+  // so the overlap test of the next cycle starts from registers. The last
+  // beat of an INCR burst starts at the aligned address plus len << size
+  // and lies in one word. A WRAP burst covers len >> (3 - size) words past
+  // its aligned start, a power of two less one, used as a mask.
+  logic [7:0]  vote_len;
+  logic [2:0]  vote_size;
+  logic [1:0]  vote_burst;
+  logic [2:0]  vote_low_bits;
+  logic [11:0] vote_span_bytes;
+  logic [8:0]  vote_span_words;
+  logic [12:0] vote_last_beat;
+  logic [8:0]  vote_word_low;
+  logic [8:0]  vote_word_high;
+
+  assign vote_len        = voted.data[READ_LEN_LSB +: 8];
+  assign vote_size       = voted.data[READ_SIZE_LSB +: 3];
+  assign vote_burst      = voted.data[READ_BURST_LSB +: 2];
+  assign vote_low_bits   = voted.addr[2:0] & ~((3'd1 << vote_size[1:0]) - 3'd1);
+  assign vote_span_bytes = {4'd0, vote_len} << vote_size[1:0];
+  assign vote_span_words = vote_span_bytes[11:3];
+  assign vote_last_beat  = {1'b0, voted.addr[11:3], vote_low_bits} + {1'b0, vote_span_bytes};
+
+  // A burst that runs past the page is cut at the page end.
+  always_comb begin
+    case (vote_burst)
+      BURST_FIXED: begin
+        vote_word_low  = voted.addr[11:3];
+        vote_word_high = voted.addr[11:3];
+      end
+      BURST_WRAP: begin
+        vote_word_low  = voted.addr[11:3] & ~vote_span_words;
+        vote_word_high = voted.addr[11:3] | vote_span_words;
+      end
+      default: begin
+        vote_word_low  = voted.addr[11:3];
+        vote_word_high = vote_last_beat[12] ? 9'h1FF : vote_last_beat[11:3];
+      end
+    endcase
+  end
 
   logic        read_stage_valid;
   logic [3:0]  read_stage_id;
@@ -432,8 +574,11 @@ module dob_merge_window
   logic [1:0]  read_stage_burst;
   logic [3:0]  read_stage_cache;
   logic [2:0]  read_stage_prot;
+  logic [8:0]  read_word_low;
+  logic [8:0]  read_word_high;
   logic        read_stage_move;
   logic [WAIT_BITS:0] wait_count;
+  logic [ENTRIES-1:0] read_overlap;
 
   assign read_stage_move = read_stage_valid & (32'(wait_count) < WAIT_DEPTH);
   assign read_stage_room = ~read_stage_valid | (32'(wait_count) < WAIT_DEPTH);
@@ -448,52 +593,26 @@ module dob_merge_window
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_read) begin
-      read_stage_id    <= voted.id;
-      read_stage_addr  <= voted.addr;
-      read_stage_len   <= voted.data[READ_LEN_LSB +: 8];
-      read_stage_size  <= voted.data[READ_SIZE_LSB +: 3];
-      read_stage_burst <= voted.data[READ_BURST_LSB +: 2];
-      read_stage_cache <= voted.cache;
-      read_stage_prot  <= voted.prot;
-    end
+  logic read_stage_clock;
+
+  dob_icg u_read_stage_gate (
+    .clk         (clk),
+    .enable      (do_read),
+    .test_enable (scan_en),
+    .gclk        (read_stage_clock)
+  );
+
+  always_ff @(posedge read_stage_clock) begin
+    read_stage_id    <= voted.id;
+    read_stage_addr  <= voted.addr;
+    read_stage_len   <= vote_len;
+    read_stage_size  <= vote_size;
+    read_stage_burst <= vote_burst;
+    read_stage_cache <= voted.cache;
+    read_stage_prot  <= voted.prot;
+    read_word_low    <= vote_word_low;
+    read_word_high   <= vote_word_high;
   end
-
-  // Word range inside the 4 KB page
-  logic [11:0] read_bytes;
-  logic [11:0] read_beat_bytes;
-  logic [12:0] read_first_byte;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0] read_last_byte;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [8:0]  read_word_low;
-  logic [8:0]  read_word_high;
-  logic [ENTRIES-1:0] read_overlap;
-
-  assign read_bytes      = ({4'd0, read_stage_len} + 12'd1) << read_stage_size;
-  assign read_beat_bytes = 12'd1 << read_stage_size;
-
-  always_comb begin
-    case (read_stage_burst)
-      BURST_FIXED: begin
-        read_first_byte = {1'b0, read_stage_addr[11:0]};
-        read_last_byte  = {1'b0, read_stage_addr[11:0]};
-      end
-      BURST_WRAP: begin
-        read_first_byte = {1'b0, read_stage_addr[11:0] & ~(read_bytes - 12'd1)};
-        read_last_byte  = read_first_byte + {1'b0, read_bytes} - 13'd1;
-      end
-      default: begin
-        read_first_byte = {1'b0, read_stage_addr[11:0]};
-        read_last_byte  = {1'b0, read_stage_addr[11:0] & ~(read_beat_bytes - 12'd1)} + {1'b0, read_bytes} - 13'd1;
-      end
-    endcase
-  end
-
-  // A burst that runs past the page is cut at the page end.
-  assign read_word_low  = read_first_byte[11:3];
-  assign read_word_high = read_last_byte[12] ? 9'h1FF : read_last_byte[11:3];
 
   always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -511,13 +630,13 @@ module dob_merge_window
   logic [WAIT_BITS-1:0] wait_write_ptr;
   logic [WAIT_BITS-1:0] wait_read_ptr;
   logic [ENTRIES-1:0]   wait_mask  [WAIT_DEPTH];
-  logic [3:0]           wait_id    [WAIT_DEPTH];
-  logic [31:0]          wait_addr  [WAIT_DEPTH];
-  logic [7:0]           wait_len   [WAIT_DEPTH];
-  logic [2:0]           wait_size  [WAIT_DEPTH];
-  logic [1:0]           wait_burst [WAIT_DEPTH];
-  logic [3:0]           wait_cache [WAIT_DEPTH];
-  logic [2:0]           wait_prot  [WAIT_DEPTH];
+  wire  [3:0]           wait_id    [WAIT_DEPTH];
+  wire  [31:0]          wait_addr  [WAIT_DEPTH];
+  wire  [7:0]           wait_len   [WAIT_DEPTH];
+  wire  [2:0]           wait_size  [WAIT_DEPTH];
+  wire  [1:0]           wait_burst [WAIT_DEPTH];
+  wire  [3:0]           wait_cache [WAIT_DEPTH];
+  wire  [2:0]           wait_prot  [WAIT_DEPTH];
 
   assign wait_head_ready = (wait_count != '0) & (wait_mask[wait_read_ptr] == '0);
 
@@ -549,14 +668,25 @@ module dob_merge_window
         wait_mask[slot] <= wait_mask[slot] & ~drained;
       end
     end
-    if (read_stage_move) begin
-      wait_id[wait_write_ptr]    <= read_stage_id;
-      wait_addr[wait_write_ptr]  <= read_stage_addr;
-      wait_len[wait_write_ptr]   <= read_stage_len;
-      wait_size[wait_write_ptr]  <= read_stage_size;
-      wait_burst[wait_write_ptr] <= read_stage_burst;
-      wait_cache[wait_write_ptr] <= read_stage_cache;
-      wait_prot[wait_write_ptr]  <= read_stage_prot;
+  end
+
+  for (genvar slot = 0; slot < WAIT_DEPTH; slot++) begin : g_wait
+    logic        slot_clock;
+    logic [55:0] request_q;
+
+    assign {wait_id[slot], wait_addr[slot], wait_len[slot], wait_size[slot],
+            wait_burst[slot], wait_cache[slot], wait_prot[slot]} = request_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (read_stage_move & (wait_write_ptr == WAIT_BITS'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      request_q <= {read_stage_id, read_stage_addr, read_stage_len, read_stage_size,
+                    read_stage_burst, read_stage_cache, read_stage_prot};
     end
   end
 
@@ -582,7 +712,16 @@ module dob_merge_window
 
   // The sequence counts the word in the drain register, which a fill or a
   // read must not overtake on its way to memory.
-  always_ff @(posedge clk) begin
+  logic rq_clock;
+
+  dob_icg u_rq_gate (
+    .clk         (clk),
+    .enable      (issue_read | issue_fill),
+    .test_enable (scan_en),
+    .gclk        (rq_clock)
+  );
+
+  always_ff @(posedge rq_clock) begin
     if (issue_read) begin
       rq_id    <= {1'b0, wait_id[wait_read_ptr]};
       rq_addr  <= wait_addr[wait_read_ptr];
@@ -592,7 +731,7 @@ module dob_merge_window
       rq_cache <= wait_cache[wait_read_ptr];
       rq_prot  <= wait_prot[wait_read_ptr];
       rq_wseq  <= words_handed + SEQ_BITS'(wb_valid);
-    end else if (issue_fill) begin
+    end else begin
       rq_id    <= {1'b1, fill_index};
       rq_addr  <= {entry_addr[fill_index], 3'b000};
       rq_len   <= 8'd0;

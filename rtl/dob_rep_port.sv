@@ -8,6 +8,7 @@ module dob_rep_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // AXI4 subordinate
   input  logic        awvalid,
@@ -152,7 +153,25 @@ module dob_rep_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Burst registers, each bank behind its own clock gate
+  logic active_clock;
+  logic pending_clock;
+
+  dob_icg u_active_gate (
+    .clk         (clk),
+    .enable      (active_from_pending | active_from_aw | w_handshake),
+    .test_enable (scan_en),
+    .gclk        (active_clock)
+  );
+
+  dob_icg u_pending_gate (
+    .clk         (clk),
+    .enable      (aw_to_pending),
+    .test_enable (scan_en),
+    .gclk        (pending_clock)
+  );
+
+  always_ff @(posedge active_clock) begin
     if (active_from_pending) begin
       active_id    <= pending_id;
       active_addr  <= pending_addr;
@@ -171,22 +190,20 @@ module dob_rep_port
       active_cache <= awcache;
       active_prot  <= awprot;
       active_index <= 8'd0;
-    end else if (w_handshake) begin
+    end else begin
       active_addr[11:0] <= next_offset;
       active_index      <= active_index + 8'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_to_pending) begin
-      pending_id    <= awid;
-      pending_addr  <= awaddr;
-      pending_len   <= awlen;
-      pending_size  <= awsize;
-      pending_burst <= awburst;
-      pending_cache <= awcache;
-      pending_prot  <= awprot;
-    end
+  always_ff @(posedge pending_clock) begin
+    pending_id    <= awid;
+    pending_addr  <= awaddr;
+    pending_len   <= awlen;
+    pending_size  <= awsize;
+    pending_burst <= awburst;
+    pending_cache <= awcache;
+    pending_prot  <= awprot;
   end
 
   // --------------------------------------------------------------------------
@@ -211,25 +228,47 @@ module dob_rep_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_handshake) begin
-      ar_entry.read  <= 1'b1;
-      ar_entry.id    <= arid;
-      ar_entry.addr  <= araddr;
-      ar_entry.cache <= arcache;
-      ar_entry.prot  <= arprot;
-      ar_entry.data  <= {51'd0, arburst, arsize, arlen};
-      ar_entry.strb  <= 8'd0;
-      ar_entry.first <= 1'b1;
-      ar_entry.last  <= 1'b1;
-    end
+  logic ar_clock;
+
+  dob_icg u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_handshake),
+    .test_enable (scan_en),
+    .gclk        (ar_clock)
+  );
+
+  // Constant fields of a read entry are not stored
+  logic [3:0]  ar_id;
+  logic [31:0] ar_addr;
+  logic [3:0]  ar_cache;
+  logic [2:0]  ar_prot;
+  logic [12:0] ar_shape;
+
+  always_ff @(posedge ar_clock) begin
+    ar_id    <= arid;
+    ar_addr  <= araddr;
+    ar_cache <= arcache;
+    ar_prot  <= arprot;
+    ar_shape <= {arburst, arsize, arlen};
+  end
+
+  always_comb begin
+    ar_entry.read  = 1'b1;
+    ar_entry.id    = ar_id;
+    ar_entry.addr  = ar_addr;
+    ar_entry.cache = ar_cache;
+    ar_entry.prot  = ar_prot;
+    ar_entry.data  = {51'd0, ar_shape};
+    ar_entry.strb  = 8'd0;
+    ar_entry.first = 1'b1;
+    ar_entry.last  = 1'b1;
   end
 
   // --------------------------------------------------------------------------
   // Request queue and head register
   // --------------------------------------------------------------------------
 
-  request_t                queue [QUEUE_DEPTH];
+  wire  [REQUEST_BITS-1:0] queue [QUEUE_DEPTH];
   logic [PTR_BITS-1:0]     write_ptr;
   logic [PTR_BITS-1:0]     read_ptr;
   logic [COUNT_BITS-1:0]   count;
@@ -294,18 +333,37 @@ module dob_rep_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_write) begin
-      queue[write_ptr] <= push_entry;
+  // One clock gate per queue entry and one for the head, so the entries
+  // need no hold multiplexers.
+  logic [QUEUE_DEPTH-1:0] entry_clock;
+  logic                   head_clock;
+
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (queue_write & (write_ptr == PTR_BITS'(entry))),
+      .test_enable (scan_en),
+      .gclk        (entry_clock[entry])
+    );
+
+    logic [REQUEST_BITS-1:0] entry_q;
+
+    assign queue[entry] = entry_q;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      entry_q <= push_entry;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_from_queue) begin
-      head <= queue[read_ptr];
-    end else if (take_from_push) begin
-      head <= push_entry;
-    end
+  dob_icg u_head_gate (
+    .clk         (clk),
+    .enable      (take_from_queue | take_from_push),
+    .test_enable (scan_en),
+    .gclk        (head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    head <= take_from_queue ? request_t'(queue[read_ptr]) : push_entry;
   end
 
   // --------------------------------------------------------------------------

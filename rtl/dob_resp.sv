@@ -6,6 +6,7 @@
 module dob_resp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        quiesce,
   input  logic [2:0]  admitted,
 
@@ -91,7 +92,7 @@ module dob_resp (
   // B staging
   // --------------------------------------------------------------------------
 
-  logic [B_BITS-1:0] b_slot [2];
+  wire  [B_BITS-1:0] b_slot [2];
   logic [1:0]        b_count;
   logic              b_write_ptr;
   logic              b_read_ptr;
@@ -123,9 +124,21 @@ module dob_resp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (b_push) begin
-      b_slot[b_write_ptr] <= {b_id, b_resp};
+  for (genvar slot = 0; slot < 2; slot++) begin : g_b_slot
+    logic              slot_clock;
+    logic [B_BITS-1:0] slot_q;
+
+    assign b_slot[slot] = slot_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (b_push & (b_write_ptr == 1'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q <= {b_id, b_resp};
     end
   end
 
@@ -133,7 +146,7 @@ module dob_resp (
   // R staging
   // --------------------------------------------------------------------------
 
-  logic [R_BITS-1:0] r_slot [2];
+  wire  [R_BITS-1:0] r_slot [2];
   logic [1:0]        r_count;
   logic              r_write_ptr;
   logic              r_read_ptr;
@@ -165,9 +178,21 @@ module dob_resp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_push) begin
-      r_slot[r_write_ptr] <= {r_id, r_data, r_resp, r_last};
+  for (genvar slot = 0; slot < 2; slot++) begin : g_r_slot
+    logic              slot_clock;
+    logic [R_BITS-1:0] slot_q;
+
+    assign r_slot[slot] = slot_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (r_push & (r_write_ptr == 1'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_q <= {r_id, r_data, r_resp, r_last};
     end
   end
 
@@ -188,9 +213,9 @@ module dob_resp (
   assign r_next       = r_slot[r_read_ptr];
 
   logic              b_copy_valid [3];
-  logic [B_BITS-1:0] b_copy       [3];
+  wire  [B_BITS-1:0] b_copy       [3];
   logic              r_copy_valid [3];
-  logic [R_BITS-1:0] r_copy       [3];
+  wire  [R_BITS-1:0] r_copy       [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -226,14 +251,35 @@ module dob_resp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int replica = 0; replica < 3; replica++) begin
-      if (b_pop) begin
-        b_copy[replica] <= b_next;
-      end
-      if (r_pop) begin
-        r_copy[replica] <= r_next;
-      end
+  for (genvar replica = 0; replica < 3; replica++) begin : g_copy
+    logic              b_clock;
+    logic              r_clock;
+    logic [B_BITS-1:0] b_q;
+    logic [R_BITS-1:0] r_q;
+
+    assign b_copy[replica] = b_q;
+    assign r_copy[replica] = r_q;
+
+    dob_icg u_b_gate (
+      .clk         (clk),
+      .enable      (b_pop),
+      .test_enable (scan_en),
+      .gclk        (b_clock)
+    );
+
+    dob_icg u_r_gate (
+      .clk         (clk),
+      .enable      (r_pop),
+      .test_enable (scan_en),
+      .gclk        (r_clock)
+    );
+
+    always_ff @(posedge b_clock) begin
+      b_q <= b_next;
+    end
+
+    always_ff @(posedge r_clock) begin
+      r_q <= r_next;
     end
   end
 

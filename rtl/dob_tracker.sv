@@ -8,6 +8,7 @@ module dob_tracker
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    flush,
 
   // Voted requests taken by the window
@@ -71,7 +72,7 @@ module dob_tracker
   logic [TAG_PTR_BITS-1:0] done_ptr;
   logic [TAG_PTR_BITS-1:0] open_ptr;
   logic                    open_valid;
-  logic [3:0]              tag_id    [TAG_COUNT];
+  wire  [3:0]              tag_id    [TAG_COUNT];
   logic [TAG_COUNT-1:0]    tag_error;
 
   logic take_write;
@@ -101,9 +102,21 @@ module dob_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take_tag) begin
-      tag_id[alloc_ptr[TAG_BITS-1:0]] <= take_id;
+  for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_tag
+    logic       tag_clock;
+    logic [3:0] id_q;
+
+    assign tag_id[tag] = id_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (take_tag & (alloc_ptr[TAG_BITS-1:0] == TAG_BITS'(tag))),
+      .test_enable (scan_en),
+      .gclk        (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      id_q <= take_id;
     end
   end
 
@@ -122,7 +135,7 @@ module dob_tracker
   logic [1:0]               cq_fill_ptr;
   logic [1:0]               cq_pop_ptr;
   logic [2:0]               cq_stored;
-  completion_t              cq_buffer [FETCH_SLOTS];
+  wire  [COMPLETION_BITS-1:0] cq_buffer [FETCH_SLOTS];
   completion_t              cq_front;
   logic                     cq_front_valid;
   logic                     cq_pop;
@@ -133,7 +146,7 @@ module dob_tracker
   // Two words can be on their way between the drain and the staging
   // register, so the window stops three records short of full.
   assign completion_room = (cq_tail - cq_head) <= (RECORD_BITS+1)'((1 << RECORD_BITS) - 3);
-  assign cq_front        = cq_buffer[cq_pop_ptr];
+  assign cq_front        = completion_t'(cq_buffer[cq_pop_ptr]);
   assign cq_front_valid  = cq_stored != 3'd0;
   assign cq_fetch_want   = (cq_fetch != cq_written) & (32'(cq_slots) < FETCH_SLOTS) & ~flush;
   assign cmp_ready       = flush | (cq_front_valid & ~cq_front.discard);
@@ -150,13 +163,13 @@ module dob_tracker
   logic [RECORD_BITS:0]   rr_head;
   logic [1:0]             rr_stage_count;
   logic                   rr_stage_ptr;
-  logic [11:0]            rr_stage_data  [2];
-  logic [RECORD_BITS-1:0] rr_stage_index [2];
+  wire  [11:0]            rr_stage_data  [2];
+  wire  [RECORD_BITS-1:0] rr_stage_index [2];
   logic [2:0]             rr_slots;
   logic [1:0]             rr_fill_ptr;
   logic [1:0]             rr_pop_ptr;
   logic [2:0]             rr_stored;
-  logic [11:0]            rr_buffer [FETCH_SLOTS];
+  wire  [11:0]            rr_buffer [FETCH_SLOTS];
   logic [3:0]             rr_front_id;
   logic [7:0]             rr_front_len;
   logic                   rr_front_valid;
@@ -227,7 +240,7 @@ module dob_tracker
   logic [1:0]  read_was_rr;
   logic [1:0]  capture_cq;
   logic [1:0]  capture_rr;
-  logic [31:0] capture_data [2];
+  wire  [31:0] capture_data [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,11 +256,21 @@ module dob_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
-      if (read_was_cq[bank] || read_was_rr[bank]) begin
-        capture_data[bank] <= ram_rdata[bank];
-      end
+  for (genvar bank = 0; bank < 2; bank++) begin : g_capture
+    logic        capture_clock;
+    logic [31:0] data_q;
+
+    assign capture_data[bank] = data_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (read_was_cq[bank] | read_was_rr[bank]),
+      .test_enable (scan_en),
+      .gclk        (capture_clock)
+    );
+
+    always_ff @(posedge capture_clock) begin
+      data_q <= ram_rdata[bank];
     end
   end
 
@@ -302,13 +325,35 @@ module dob_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (completion_push) begin
-      cq_stage       <= completion;
-      cq_stage_index <= cq_tail[RECORD_BITS-1:0];
-    end
-    if (cq_capture) begin
-      cq_buffer[cq_fill_ptr] <= completion_t'(capture_data[capture_cq[1]][COMPLETION_BITS-1:0]);
+  logic cq_stage_clock;
+
+  dob_icg u_cq_stage_gate (
+    .clk         (clk),
+    .enable      (completion_push),
+    .test_enable (scan_en),
+    .gclk        (cq_stage_clock)
+  );
+
+  always_ff @(posedge cq_stage_clock) begin
+    cq_stage       <= completion;
+    cq_stage_index <= cq_tail[RECORD_BITS-1:0];
+  end
+
+  for (genvar slot = 0; slot < FETCH_SLOTS; slot++) begin : g_cq_slot
+    logic                       slot_clock;
+    logic [COMPLETION_BITS-1:0] record_q;
+
+    assign cq_buffer[slot] = record_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (cq_capture & (cq_fill_ptr == 2'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      record_q <= capture_data[capture_cq[1]][COMPLETION_BITS-1:0];
     end
   end
 
@@ -405,13 +450,42 @@ module dob_tracker
 
   assign rr_stage_slot = rr_stage_ptr ^ (rr_stage_count != 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (take_record) begin
-      rr_stage_data[rr_stage_slot]  <= {take_id, take_len};
-      rr_stage_index[rr_stage_slot] <= rr_tail[RECORD_BITS-1:0];
+  for (genvar slot = 0; slot < 2; slot++) begin : g_rr_stage
+    logic                   slot_clock;
+    logic [11:0]            data_q;
+    logic [RECORD_BITS-1:0] index_q;
+
+    assign rr_stage_data[slot]  = data_q;
+    assign rr_stage_index[slot] = index_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (take_record & (rr_stage_slot == 1'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      data_q  <= {take_id, take_len};
+      index_q <= rr_tail[RECORD_BITS-1:0];
     end
-    if (rr_capture) begin
-      rr_buffer[rr_fill_ptr] <= capture_data[capture_rr[1]][11:0];
+  end
+
+  for (genvar slot = 0; slot < FETCH_SLOTS; slot++) begin : g_rr_slot
+    logic        slot_clock;
+    logic [11:0] record_q;
+
+    assign rr_buffer[slot] = record_q;
+
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (rr_capture & (rr_fill_ptr == 2'(slot))),
+      .test_enable (scan_en),
+      .gclk        (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      record_q <= capture_data[capture_rr[1]][11:0];
     end
   end
 
