@@ -432,12 +432,10 @@ module dob_merge_window
       drain_valid   <= 1'b0;
       drain_discard <= 1'b0;
       drain_loaded  <= 1'b0;
-      words_handed  <= '0;
     end else if (flush) begin
       drain_valid   <= 1'b0;
       drain_discard <= 1'b0;
       drain_loaded  <= 1'b0;
-      words_handed  <= '0;
     end else begin
       if (drain_load) begin
         drain_valid   <= 1'b1;
@@ -446,9 +444,16 @@ module dob_merge_window
         drain_valid <= 1'b0;
       end
       drain_loaded <= drain_load;
-      if (wb_valid && wb_ready) begin
-        words_handed <= words_handed + 1'b1;
-      end
+    end
+  end
+
+  // The count runs on through a memory-side reset: the write buffer keeps
+  // the count at which its link came up and orders requests against it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      words_handed <= '0;
+    end else if (wb_valid && wb_ready) begin
+      words_handed <= words_handed + 1'b1;
     end
   end
 
@@ -536,7 +541,9 @@ module dob_merge_window
   logic [2:0]  vote_low_bits;
   logic [11:0] vote_span_bytes;
   logic [8:0]  vote_span_words;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [12:0] vote_last_beat;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  vote_word_low;
   logic [8:0]  vote_word_high;
 

@@ -44,7 +44,6 @@ module dob_rep_port
   output logic        can_take_aw,
   output logic        can_take_w,
   output logic        can_take_ar,
-  output logic        burst_open,
   output logic        empty,
 
   // Head of the queue
@@ -377,7 +376,6 @@ module dob_rep_port
   assign can_take_aw = ~(active_valid_next & pending_valid_next);
   assign can_take_w  = active_valid_next & ~ar_valid_next & (32'(occupancy_bound) <= QUEUE_DEPTH);
   assign can_take_ar = ~ar_valid_next;
-  assign burst_open  = active_valid | pending_valid;
   assign empty       = ~active_valid & ~pending_valid & ~ar_valid & ~head_valid & (count == '0);
 
 endmodule

@@ -491,6 +491,16 @@ module dob_tracker
 
   // Per-ID read progress: beats of the oldest open read, and reads of the
   // ID that have ended but whose records are not yet retired
+  logic [15:0] read_ended;
+  logic [15:0] read_retired;
+
+  always_comb begin
+    for (int id = 0; id < 16; id++) begin
+      read_ended[id]   = read_beat & read_beat_last & (read_beat_id == 4'(id));
+      read_retired[id] = rr_front_valid & front_done & (rr_front_id == 4'(id));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int id = 0; id < 16; id++) begin
@@ -499,11 +509,7 @@ module dob_tracker
       end
     end else begin
       for (int id = 0; id < 16; id++) begin
-        logic increment;
-        logic decrement;
-        increment = read_beat & read_beat_last & (read_beat_id == 4'(id));
-        decrement = rr_front_valid & front_done & (rr_front_id == 4'(id));
-        done_count[id] <= done_count[id] + 9'(increment) - 9'(decrement);
+        done_count[id] <= done_count[id] + 9'(read_ended[id]) - 9'(read_retired[id]);
         if (read_beat && read_beat_id == 4'(id)) begin
           received[id] <= read_beat_last ? 8'd0 : received[id] + 8'd1;
         end else if (end_beat && rr_front_id == 4'(id)) begin
