@@ -100,7 +100,7 @@ module dob_merge_window
   logic        fill_held_error;
 
   // --------------------------------------------------------------------------
-  // Vote stage: match, merge or allocate
+  // Vote stage
   // --------------------------------------------------------------------------
 
   logic [31:3]        beat_word;
@@ -203,7 +203,7 @@ module dob_merge_window
   end
 
   // A beat that merges into the selected entry cancels its drain, so the
-  // merged lanes are not lost; the entry is selected again next cycle.
+  // merged lanes are not lost. The entry is selected again next cycle.
   assign drain_advance = drain_valid & (drain_discard | wb_ready);
   assign drain_open    = ~drain_valid | drain_advance;
   assign cancel        = |(select & merge);
@@ -312,9 +312,9 @@ module dob_merge_window
 
   assign lane_data = fill_held ? fill_held_data : voted.data;
 
-  // Entry banks are clocked through gates: the fixed fields on
-  // allocation, the lane mask on every write, and each byte lane of the
-  // data on its own, so no bank needs a hold multiplexer.
+  // The fixed fields load through one gate on allocation, the lane mask
+  // through one on every write and each data lane through its own, so no
+  // bank needs a hold multiplexer.
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic allocate_here;
     logic write_here;
@@ -398,7 +398,7 @@ module dob_merge_window
     end
   end
 
-  // Allocation order: a new entry is younger than every other
+  // Allocation order
   always_ff @(posedge clk) begin
     if (allocate) begin
       for (int first = 0; first < ENTRIES; first++) begin
@@ -447,8 +447,8 @@ module dob_merge_window
     end
   end
 
-  // The count runs on through a memory-side reset: the write buffer keeps
-  // the count at which its link came up and orders requests against it.
+  // The count runs on through a memory-side reset, because the write
+  // buffer orders requests against the count at which its link came up.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       words_handed <= '0;

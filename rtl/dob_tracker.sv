@@ -121,7 +121,7 @@ module dob_tracker
   end
 
   // --------------------------------------------------------------------------
-  // Completion records: staging, fetch and pop
+  // Completion records
   // --------------------------------------------------------------------------
 
   logic [RECORD_BITS:0]     cq_tail;
@@ -191,7 +191,7 @@ module dob_tracker
   // SRAM arbitration
   // --------------------------------------------------------------------------
 
-  // Completion writes take their macro first: they alternate between the
+  // Completion writes take their macro first. They alternate between the
   // two macros, so every other request waits at most one cycle.
   logic [1:0] grant_cq_write;
   logic [1:0] grant_rr_write;
@@ -489,8 +489,7 @@ module dob_tracker
     end
   end
 
-  // Per-ID read progress: beats of the oldest open read, and reads of the
-  // ID that have ended but whose records are not yet retired
+  // Per-ID read progress
   logic [15:0] read_ended;
   logic [15:0] read_retired;
 

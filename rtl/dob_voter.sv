@@ -86,9 +86,9 @@ module dob_voter
   // Bitwise vote
   // --------------------------------------------------------------------------
 
-  // A replica that is out still feeds the majority: the two admitted heads
+  // A replica that is out still feeds the majority. The two admitted heads
   // decide every bit where they agree, and where they differ the cycle is
-  // fatal anyway, so no input mux is needed in the vote loop.
+  // fatal anyway, so the vote loop needs no input multiplexer.
   logic [REQUEST_BITS-1:0] bits0;
   logic [REQUEST_BITS-1:0] bits1;
   logic [REQUEST_BITS-1:0] bits2;
@@ -188,8 +188,8 @@ module dob_voter
     end
   end
 
-  // With two admitted any ready disagreement is fatal; with three, two
-  // flags in one cycle are.
+  // With two admitted any ready disagreement is fatal, and with three so
+  // are two flags in one cycle.
   assign ready_fatal = (ready_flagged != 3'b000) &
                        (~all_admitted | (2'(ready_flagged[0]) + 2'(ready_flagged[1]) + 2'(ready_flagged[2]) > 2'd1));
   assign fatal_now   = vote_fatal | ready_fatal;

@@ -680,7 +680,7 @@ module sense_dob
   assign {rep2_rvalid, rep1_rvalid, rep0_rvalid} = rep_rvalid;
 
   // --------------------------------------------------------------------------
-  // Memory side: crossings, buffers, codes and the memory port
+  // Memory side
   // --------------------------------------------------------------------------
 
   logic        core_xclr_n;
