@@ -316,6 +316,13 @@ every tag below its limit is complete, since each of them has all its beats
 in this word or in words drained before it. B responses are returned up to
 that tag, one a cycle, with SLVERR for a tag marked in error.
 
+Sixty-four tags keep single-beat full-strobe writes at one word a clk_mem
+cycle while a tag's round trip, from the vote to the B handshake, stays
+within about 70 core cycles. With the memory side of the block and a fabric
+answering B after 40 clk_mem cycles the smoke run measured 1000 MB/s on the
+memory port's W channel, and after 50 cycles 980 MB/s with all 64 tags in
+use. Bursts need a tag per burst only.
+
 A tag is marked in error when a completion with ``cmp_status`` other than 0,
 or a discarded entry, lists it. Each word lists at most two tags, the first
 and the second transaction of its entry, which is why a third transaction
