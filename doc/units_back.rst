@@ -374,14 +374,14 @@ seen low. Bits requested together flip the union of their bits.
    1    write buffer write           data bit 32
    2    write buffer write           address bit 3
    3    read buffer capture          data bit 5
-   4    read buffer capture          data bits 5 and 6
+   4    read buffer capture          data bits 5 and 7
    5    read buffer capture          RID bit 0
    6    read buffer capture          RID bits 0 and 1
    ===  ===========================  ===================================================
 
-Note that the columns of data bits 5 and 6 (0x15 and 0x16) differ in bits 0
-and 1 alone, so bit 4 applied to a poisoned word cancels the poison and the
-beat reads as correct.
+Bit 4 flips data bits 5 and 7 rather than two neighbours, because the
+columns of data bits 5 and 6 (0x15 and 0x16) differ in check bits 0 and 1
+alone, the poison pattern, and would cancel the poison of a poisoned word.
 
 9. Memory clock stop
 ====================

@@ -130,10 +130,7 @@ module dob_clk_ctrl (
     end
   end
 
-  // clk_cfg runs at the core rate while the reset is held, so the cfg flops
-  // also see clock edges in reset and a two-state simulation that starts
-  // with the reset already low still resets them.
-  assign cfg_gate_enable = core_gate_open & (cfg_phase | ~rst_core_sync_n);
+  assign cfg_gate_enable = cfg_phase & core_gate_open;
 
   // --------------------------------------------------------------------------
   // Core root gates

@@ -276,12 +276,12 @@ module dob_rbuf (
   logic [1:0]  beat_resp_fixed;
   logic [71:0] decoded;
 
-  // Injection: [0] data bit 5, [1] data bits 5 and 6, [2] RID bit 0, [3] RID
+  // Injection: [0] data bit 5, [1] data bits 5 and 7, [2] RID bit 0, [3] RID
   // bits 0 and 1. Requests set together flip the union of their bits.
   always_comb begin
     data_flip       = 64'd0;
     data_flip[5]    = hold_inject[0] | hold_inject[1];
-    data_flip[6]    = hold_inject[1];
+    data_flip[7]    = hold_inject[1];
     control_flip    = 8'd0;
     control_flip[0] = hold_inject[2] | hold_inject[3];
     control_flip[1] = hold_inject[3];
