@@ -68,8 +68,8 @@ ready. A beat that waits in a queue is voted later by the time it waits.
 2.1 Queue entry
 ---------------
 
-Each port holds ``QUEUE_DEPTH`` (8) queue entries and one head register, so
-nine requests in all. A W beat and an AR share the entry layout below, and a
+Each port holds ``QUEUE_DEPTH`` (10) queue entries and one head register, so
+eleven requests in all. A W beat and an AR share the entry layout below, and a
 read carries its length, size and burst type in the low data bits, which it
 does not use otherwise.
 

@@ -9,7 +9,7 @@ package dob_pkg;
   // Sizes
   // --------------------------------------------------------------------------
 
-  localparam int QUEUE_DEPTH    = 8;
+  localparam int QUEUE_DEPTH    = 10;
   localparam int WINDOW_ENTRIES = 16;
   localparam int TAG_BITS       = 6;
   localparam int TAG_COUNT      = 1 << TAG_BITS;
