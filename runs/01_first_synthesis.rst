@@ -2,7 +2,7 @@
 Run 01: first synthesis and queue depth
 =====================================
 
-The whole RTL at commit 0a... was synthesized flat at the slow corner
+The whole RTL at commit 669cfa0 was synthesized flat at the slow corner
 (1.08 V, 125 C) with the technology LEF, a plain two-clock constraint file
 and four threads, once for each queue depth. No register keep policy was
 set in this run. Logic cells are all cells less buffers and tie cells, the
