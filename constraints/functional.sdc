@@ -85,6 +85,7 @@ set_input_delay 0.0 -clock clk_core $core_async
 set_max_delay 7.142 -ignore_clock_latency -from $core_async
 set_false_path -hold -from $core_async
 
+# The memory domain's pair, bounded by one clk_mem period, without hold
 set mem_async [get_ports {stop_mem_req rst_mem_n}]
 set_input_delay 0.0 -clock clk_mem $mem_async
 set_max_delay 8.000 -ignore_clock_latency -from $mem_async
@@ -101,6 +102,8 @@ set_false_path -hold -from $mem_async
 set_max_delay 7.142 -ignore_clock_latency \
     -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_mem]
+
+# The same bound and no hold check on the way back to the core side
 set_max_delay 7.142 -ignore_clock_latency \
     -from [get_clocks clk_mem] -to [get_clocks {clk_core clk_cfg}]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks {clk_core clk_cfg}]

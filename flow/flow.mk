@@ -72,8 +72,14 @@ $(PLACE_DIR)/checked: $(PLACED_DEF) flow/check_placed.tcl $(SDC_FILES)
 	done
 	touch $@
 
+# Setup timing at global placement in each mode
+$(PLACE_DIR)/timing_%.txt: $(RESULTS)/3_3_place_gp.odb flow/report_placed.tcl $(SDC_FILES)
+	mkdir -p $(PLACE_DIR)
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(LAYOUT_TCL) flow/report_placed.tcl > $@ 2>&1 || { tail $@; exit 1; }
+
 .PHONY: place
-place: $(PLACED_DEF) $(PLACE_DIR)/checked
+place: $(PLACED_DEF) $(PLACE_DIR)/checked $(PLACE_DIR)/timing_func.txt $(PLACE_DIR)/timing_shift.txt
 
 # ------------------------------------------------------------
 # Checks of the placed design
@@ -90,14 +96,24 @@ FLOORPLAN_CHECK = openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 .PHONY: check-floorplan
 check-floorplan: $(PLACED_DEF)
-	PLACED_DEF=$(PLACED_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(FLOORPLAN_CHECK)
+	PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(FLOORPLAN_CHECK)
 
-# The check must reject a placed design that breaks the targets.
-BAD_CASE := tests/cases/floorplan_bad
+# The check must reject a placed design with planted faults, and name
+# each kind of fault that was planted.
+FAULT_CASE := tests/cases/floorplan_bad
+FAULT_DEF  := $(PLACE_DIR)/$(DESIGN).faults.def
 
 .PHONY: check-floorplan-fault
-check-floorplan-fault:
-	@if PLACED_DEF=$(BAD_CASE)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	        $(FLOORPLAN_CHECK) > $(BUILD)/check_floorplan_fault.log 2>&1; then \
-	    cat $(BUILD)/check_floorplan_fault.log; echo "check_floorplan passed a bad floorplan"; exit 1; \
-	fi; grep '^FAIL' $(BUILD)/check_floorplan_fault.log; echo "bad floorplan rejected"
+check-floorplan-fault: $(PLACED_DEF) $(SYNTH_NETLIST)
+	PLACED_DEF=$(PLACED_DEF) BAD_DEF=$(FAULT_DEF) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    openroad -exit -no_splash -no_init $(FAULT_CASE)/plant.tcl > $(PLACE_DIR)/plant.log 2>&1 \
+	    || { tail $(PLACE_DIR)/plant.log; exit 1; }
+	@if PLACED_DEF=$(FAULT_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(FLOORPLAN_CHECK) > $(PLACE_DIR)/check_faults.log 2>&1; then \
+	    echo "check_floorplan passed a design with planted faults"; exit 1; \
+	fi
+	@grep '^FAIL' $(PLACE_DIR)/check_faults.log
+	@for key in $$(cat $(FAULT_CASE)/expected.txt); do \
+	    grep -q "^FAIL $$key:" $(PLACE_DIR)/check_faults.log || { echo "planted $$key fault not found"; exit 1; }; \
+	done
+	@echo "check_floorplan rejected every planted fault"

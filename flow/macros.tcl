@@ -99,13 +99,10 @@ set column [list \
     [lindex $write_buffer 2] MX [lindex $read_buffer 0]  R0 \
     [lindex $read_buffer 1]  MX [lindex $read_buffer 2]  R0]
 set y $column_y
-set channels {}
 foreach {lower lower_orient upper upper_orient} $column {
     place_macro -macro_name [$lower getName] -location [list $column_x $y] -orientation $lower_orient
-    set channel_y [expr {$y + $two_port_height}]
-    set upper_y [expr {$channel_y + $channel}]
+    set upper_y [expr {$y + $two_port_height + $channel}]
     place_macro -macro_name [$upper getName] -location [list $column_x $upper_y] -orientation $upper_orient
-    lappend channels [list $channel_y $upper_y]
     set y [expr {$upper_y + $two_port_height + 2 * $halo}]
 }
 
@@ -139,9 +136,11 @@ foreach inst [concat $write_buffer $read_buffer $tracker] {
              [expr {[ord::dbu_to_microns [$box xMax]] + $halo}] [expr {[ord::dbu_to_microns [$box yMax]] + $halo}] 0
 }
 
-set column_east [expr {$column_x + $two_port_width}]
-foreach span $channels {
-    lassign $span low high
-    blockage $column_x $low [expr {$column_x + $mouth}] $high 1
-    blockage [expr {$column_east - $mouth}] $low $column_east $high 1
+foreach {lower - upper -} $column {
+    set west [ord::dbu_to_microns [[$lower getBBox] xMin]]
+    set east [ord::dbu_to_microns [[$lower getBBox] xMax]]
+    set low  [ord::dbu_to_microns [[$lower getBBox] yMax]]
+    set high [ord::dbu_to_microns [[$upper getBBox] yMin]]
+    blockage $west $low [expr {$west + $mouth}] $high 1
+    blockage [expr {$east - $mouth}] $low $east $high 1
 }

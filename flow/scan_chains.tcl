@@ -89,11 +89,19 @@ if {[llength $domains] != 2} { error "scan_chains.tcl: expected flops on two clo
 set total 0
 foreach domain $domains { incr total [llength $flops($domain)] }
 
-# Chains are shared out by flop count, so every chain has about the same
-# length and none crosses between the trees.
-set first [lindex $domains 0]
-set chains($first) [expr {max(1, min($chain_count - 1, round(double($chain_count) * [llength $flops($first)] / $total)))}]
-set chains([lindex $domains 1]) [expr {$chain_count - $chains($first)}]
+# Chains are shared out between the trees so that the longest chain is as
+# short as it can be, and none crosses between the trees.
+lassign $domains first second
+set shortest $total
+for {set count 1} {$count < $chain_count} {incr count} {
+    set longest [expr {max(([llength $flops($first)] + $count - 1) / $count, \
+        ([llength $flops($second)] + $chain_count - $count - 1) / ($chain_count - $count))}]
+    if {$longest < $shortest} {
+        set shortest $longest
+        set chains($first) $count
+        set chains($second) [expr {$chain_count - $count}]
+    }
+}
 
 # ------------------------------------------------------------
 # Order by location
