@@ -36,6 +36,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(LAYOUT_EXE) \
     NUM_CORES=$(THREADS) \
     PROJECT_DIR=$(PROJECT_DIR) \
+    PYTHON_EXE=$(PYTHON) \
     SYNTH_NETLIST=$(PROJECT_DIR)/$(SYNTH_NETLIST)
 
 # A Tcl script of OpenROAD commands, run in the layout tool
@@ -47,6 +48,9 @@ LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 
 # The checker refuses paths through a link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one below.
+# Both resets are held at the start, since registers are free to power up
+# otherwise. Where the reference holds an x (its findings say so), an x
+# may match any value of the netlist.
 EQUIV_DIR_REAL = $(realpath $(BUILD))/eqcheck
 EQUIV_LIBS = \
     $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -66,7 +70,10 @@ $(BUILD)/eqcheck/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
 	    -o $(BUILD)/eqcheck/in/ref.v --findings $(BUILD)/eqcheck/in/ref.findings $(RTL_FILES)
 	cp $(PLACED_NETLIST_NO_SCAN_OUT) $(BUILD)/eqcheck/in/placed.v
 	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(BUILD)/eqcheck/in/
-	sed -e "s|@LIBLIST@|$(EQUIV_LIBLIST)|" -e 's|@THREADS@|$(THREADS)|' tools/equiv.yaml > $(BUILD)/eqcheck/job.yaml
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/eqcheck/in/ref.findings; \
+	    then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e "s|@LIBLIST@|$(EQUIV_LIBLIST)|" -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    tools/equiv.yaml > $(BUILD)/eqcheck/job.yaml
 	cd $(EQUIV_DIR_REAL) && $(EQUIV_EXE) --config job.yaml > log.txt 2>&1; \
 	    status=$$?; tail -5 log.txt; test $$status -eq 0
 	touch $@
