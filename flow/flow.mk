@@ -78,6 +78,27 @@ $(PLACE_DIR)/timing_%.txt: $(RESULTS)/3_3_place_gp.odb flow/report_placed.tcl $(
 	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(LAYOUT_TCL) flow/report_placed.tcl > $@ 2>&1 || { tail $@; exit 1; }
 
+# The placed check must fail on planted faults: an unconstrained endpoint,
+# a constraint that matches nothing, an illegal macro and an unconnected
+# supply, and name each.
+PLACED_FAULT_CASE := tests/cases/placed_bad
+
+.PHONY: check-placed-fault
+check-placed-fault: $(RESULTS)/3_3_place_gp.odb
+	mkdir -p $(PLACE_DIR)
+	PLACED_DB=$(RESULTS)/3_3_place_gp.odb BAD_DB=$(PLACE_DIR)/faults.odb \
+	    $(LAYOUT_TCL) $(PLACED_FAULT_CASE)/plant.tcl > $(PLACE_DIR)/plant_placed.log 2>&1 \
+	    || { tail $(PLACE_DIR)/plant_placed.log; exit 1; }
+	@if PLACED_DB=$(PLACE_DIR)/faults.odb SDC=$(PLACED_FAULT_CASE)/faults.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	        SRAM_DIR=$(SRAM_DIR) $(LAYOUT_TCL) flow/check_placed.tcl > $(PLACE_DIR)/check_placed_faults.log 2>&1; then \
+	    echo "check_placed.tcl passed a design with planted faults"; exit 1; \
+	fi
+	@grep '^FAIL' $(PLACE_DIR)/check_placed_faults.log | cut -c1-160
+	@while read -r key; do \
+	    grep -q "^FAIL.*$$key" $(PLACE_DIR)/check_placed_faults.log || { echo "planted fault '$$key' not found"; exit 1; }; \
+	done < $(PLACED_FAULT_CASE)/expected.txt
+	@echo "check_placed.tcl rejected every planted fault"
+
 .PHONY: place
 place: $(PLACED_DEF) $(PLACE_DIR)/checked $(PLACE_DIR)/timing_func.txt $(PLACE_DIR)/timing_shift.txt
 
