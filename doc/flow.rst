@@ -1,0 +1,218 @@
+=====================================
+Sense-DOB implementation flow notes
+=====================================
+
+The block is synthesized flat, placed as one level on the ihp-sg13g2
+platform and checked after global placement. This document gives the
+derivation of every size, margin and budget that the flow scripts use,
+and the checks that hold the placed design to them. The tools behind each
+step are listed in ``tools/README.rst``.
+
+1. Flow stages
+==============
+
+Each stage saves its database, and make restarts from the stage whose
+inputs changed. The stages up to global placement are listed below.
+
+.. table:: Stages
+
+   ==================  ==================================  ================================
+   Stage               Script                              Result
+   ==================  ==================================  ================================
+   synthesis           tools/synth.tcl                     build/sense_dob/synth/sense_dob.v
+   floorplan           flow/pins.tcl, flow/scan_swap.tcl   2_1_floorplan.odb
+   macro placement     flow/macros.tcl                     2_2_floorplan_macro.odb
+   power grid          flow/pdn.tcl                        2_4_floorplan_pdn.odb
+   global placement    flow/scan_chains.tcl                3_3_place_gp.odb
+   placed views        flow/write_placed.tcl               place/sense_dob.def and .v
+   placed checks       flow/check_placed.tcl               place/checked
+   ==================  ==================================  ================================
+
+The placed checks fail the flow on an unconstrained endpoint, a
+constraint that matches nothing, an illegal macro or an unconnected
+supply, for the flow SDC and both mode SDCs. ``scripts/check_floorplan.tcl``
+then holds the placed DEF to the floorplan and scan targets of section 2
+to 5.
+
+2. Outline
+==========
+
+The core is 1.4 times as wide as it is high, and the standard-cell area at
+synthesis plus the macro area fills 53% of it. The flow sets this as a
+utilization of 53 and an aspect ratio (height over width) of 0.714286, so
+the outline follows the synthesized netlist. The macro area is fixed.
+
+.. table:: Macro area
+
+   ==================================  =====  ==================  ============
+   Macro                               Count  Size (um)           Area (um2)
+   ==================================  =====  ==================  ============
+   RM_IHPSG13_2P_256x32_c2_bm_bist     6      702.83 x 136.97     577,599.8
+   RM_IHPSG13_1P_256x32_c2_bm_bist     2      416.64 x 118.78     98,977.0
+   total                                                          676,576.7
+   ==================================  =====  ==================  ============
+
+The die extends two rows (7.56 um) beyond the core on every side, so that
+pin wires turn into the core without crossing the first row's rails. The
+grid has no ring, so no wider margin is needed.
+
+3. Macros
+=========
+
+3.1 Column of two-port macros
+-----------------------------
+
+The six two-port macros stand in one column near the east edge, as three
+facing pairs from south to north. The lower macro of each pair is mirrored
+(MX) so that its pins, which lie on one long edge, face up into the
+channel. The upper macro is upright (R0) with its pins facing down. The
+write buffer takes the south pair and the lower macro of the middle pair,
+the read buffer the rest.
+
+.. table:: Column sizes
+
+   ========================  ===========  =============================================
+   Size                      Value        Derivation
+   ========================  ===========  =============================================
+   halo                      7.56 um      two rows, kept free of cells on every side
+   channel                   70 um        both macros' address, data and control leave
+                                          by the two ends, and the read-data capture
+                                          flops lie inside it
+   gap between pairs         15.12 um     two halos back to back
+   column length             1,062.06 um  3 x (2 x 136.97 + 70) + 2 x 15.12
+   mouth blockage            35 um        half the channel width, soft, at each end
+   east strip                see below    memory-side logic at 53% after growth
+   ========================  ===========  =============================================
+
+The east strip between the column and the core's east edge holds the
+memory manager, the encoder and the request crossing. Its width is the
+synthesized area of these units, times 1.3 for scan flops and repair,
+divided by 0.53 and by the column length, and never less than 150 um. With
+85,589 um2 of such cells it comes to 197.7 um. The column stands on the
+south edge one halo above the core, which leaves a band above it for the
+rep2 queue.
+
+3.2 Single-port macros
+----------------------
+
+The two tracker macros lie side by side on the south edge, mirrored so
+that their pins face north, and centred under the window between the west
+edge and the column. They are two halos apart.
+
+3.3 Power connection
+--------------------
+
+Each macro brings VDD!, VDDARRAY! and VSS! up on Metal4. Metal5 straps
+cross every macro at a pitch of 30.24 um (8 rows), 1.6 um wide. The
+shortest supply pin segment is VDD! of the single-port macro (38.8 um), and
+the pitch plus one strap width (31.84 um) is less, so each strap net
+crosses every pin segment.
+
+4. Power grid
+=============
+
+The grid has Metal1 rails under every row, Metal5 straps over the macros
+and TopMetal1 straps, which are the block's supply pins. TopMetal2 is not
+used. The strap sizes are listed below.
+
+.. table:: Grid
+
+   ==========  ==========  ========  ========  ===================================
+   Layer       Direction   Width     Pitch     Connection
+   ==========  ==========  ========  ========  ===================================
+   Metal1      horizontal  0.44 um   3.78 um   rails, via stacks to TopMetal1
+   Metal5      horizontal  1.60 um   30.24 um  over macros, to Metal4 pins and
+                                               TopMetal1
+   TopMetal1   vertical    4.00 um   75.60 um  block supply pins
+   ==========  ==========  ========  ========  ===================================
+
+The static drop has not been analysed yet.
+
+5. Pins and scan
+================
+
+5.1 Pins
+--------
+
+Pins are placed by port prefix. The replica ports take the north edge in
+three equal parts, rep0 to rep2 from west to east, each in AXI channel
+order (AW, W, B, AR, R). The memory port's R and AR pins take the north
+half of the east edge and its AW, W and B pins the south half. The
+configuration and lockstep pins take the west edge above the stop, phase
+and test pins, which start at its south end 4.8 um apart. The clocks and
+resets enter on the south edge within 50 um of the south-west corner,
+10 um apart. Pins are on Metal4 on the north and south edges and on
+Metal3 on the east and west edges.
+
+5.2 Scan
+--------
+
+After the floorplan every flop is replaced by its scan twin under its own
+name, and its scan enable joins scan_en. The clock gates that the RTL
+places keep their test enables. After global placement the flops are
+split by the clock port at the root of their tree, so no chain mixes the
+clk_core and clk_mem trees and no lockup latch is needed. The 16 chains
+are shared between the trees so that the longest chain is as short as it
+can be, and each tree's flops are cut into vertical stripes of equal count
+and run up each stripe in 20 um bands. A flop whose data comes straight
+from a port, a tie cell or the other tree is never the last of a chain,
+since it may be the first stage of a synchronizer.
+
+6. Constraints
+==============
+
+The constraints are split by mode. Both mode files and the flow file
+source the shared parts, as listed below.
+
+.. table:: Constraint files
+
+   ==============  =============================================================
+   File            Content
+   ==============  =============================================================
+   func.sdc        test_mode and scan_en at 0, functional clocks and budgets,
+                   scan ports on both functional clocks
+   shift.sdc       test_mode and scan_en at 1, clk_scan, every port on the scan
+                   budget, asynchronous inputs bounded by one scan period
+   flow.sdc        both modes' clocks, test_mode and scan_en left free
+   electrical.sdc  drivers (sg13g2_buf_4), loads (10 fF), 5% derates
+   functional.sdc  clk_core, clk_cfg, clk_mem, port budgets, crossings
+   scan.sdc        clk_scan and the scan port budgets
+   ==============  =============================================================
+
+The budgets below count from the mean clock arrival at the registers.
+
+.. table:: Port budgets
+
+   ========================================  ==========  =============  ============
+   Ports                                     Clock       Input min/max  Output max
+   ========================================  ==========  =============  ============
+   rep0\_, rep1\_, rep2\_                    clk_core    0.5 / 3.2 ns   3.2 ns
+   mem\_                                     clk_mem     0.5 / 3.2 ns   3.2 ns
+   csr\_                                     clk_cfg     0.5 / 7.8 ns   7.8 ns
+   lock\_, stop_core_ack, cfg_phase          clk_core    0.5 / 3.2 ns   3.2 ns
+   stop_mem_ack                              clk_mem                    3.2 ns
+   scan_in, scan_out (func)                  both        0.5 / 3.2 ns   3.2 ns
+   every port (shift)                        clk_scan    0.5 / 10 ns    10 ns
+   ========================================  ==========  =============  ============
+
+clk_cfg is a generated clock on the cfg root gate's output with edges 1, 2
+and 5 of clk_core. Its source is the gate's own clock pin, so its latency
+follows the gate's clock arc and never the divide-by-2 enable register.
+The option -combinational, which would do the same, is not accepted
+together with -edges.
+
+Crossings between clk_core (with clk_cfg) and clk_mem are bounded by
+7.142 ns, the shorter period, with clock latency ignored and no hold
+check. The stop requests and resets are bounded by one period of their
+own domain (one scan period in shift mode), also without hold. There are
+no clock groups in the mode files. The flow file alone sets clk_scan
+physically exclusive with the functional clocks, which share every tree
+behind the test multiplexers.
+
+7. Not done
+===========
+
+Clock tree synthesis, timing repair, routing, the power analysis and the
+static drop are not run yet. The port budgets must be set again after the
+tree is built (``clock_tree_built``), and the clk_cfg latency must be
+checked once the tree exists.
