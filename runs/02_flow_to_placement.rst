@@ -100,8 +100,8 @@ The worst path runs through about 40 cells from one head register of
 replica 2 to another, with no long wire on it: 6.1 ns of its 7.1 ns is
 cell delay. It is a logic depth in the head update of ``dob_rep_port``,
 which placement cannot mend, and it must be shortened in the RTL or left
-to timing repair after the clock tree. The same depth exists in rep0 and
-rep1, whose paths close with a little more margin.
+to timing repair after the clock tree. The head registers of rep0 and
+rep1 miss by less (-0.12 ns and -0.27 ns).
 
 4. Checks
 =========
