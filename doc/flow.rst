@@ -207,12 +207,18 @@ check. The stop requests and resets are bounded by one period of their
 own domain (one scan period in shift mode), also without hold. There are
 no clock groups in the mode files. The flow file alone sets clk_scan
 physically exclusive with the functional clocks, which share every tree
-behind the test multiplexers.
+behind the test multiplexers, and gives scan_en and test_mode a plain
+delay from the clk_scan edge, since both gate or select clocks ahead of
+every register.
+
+The port budgets need the built trees. After clock tree synthesis the
+flow marks the trees as built, reads the flow SDC again, and only then
+repairs timing (``flow/post_cts.tcl``).
 
 7. Not done
 ===========
 
 Clock tree synthesis, timing repair, routing, the power analysis and the
-static drop are not run yet. The port budgets must be set again after the
-tree is built (``clock_tree_built``), and the clk_cfg latency must be
-checked once the tree exists.
+static drop are not part of the flow targets yet. The clock tree stage's
+hook has been tried once by hand, and the clk_cfg latency must be checked
+once the trees are routed.

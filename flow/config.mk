@@ -59,6 +59,14 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 
 # ------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------
+
+# Timing repair waits for the constraints to be read against the trees.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# ------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------
 
