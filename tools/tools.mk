@@ -22,7 +22,14 @@ SYNTH_ENV = \
     PLATFORM_DIR=$(PLATFORM_DIR) \
     SRAM_DIR=$(SRAM_DIR)
 
-SYNTHESIZE = $(SYNTH_ENV) $(SYNTH_EXE) tools/synth.tcl
+# The log's closing notes give cells, slack, clock gates and the
+# self-check.
+$(SYNTH_NETLIST): $(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_ENV) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # ------------------------------------------------------------
 # Layout
