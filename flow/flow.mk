@@ -21,14 +21,9 @@ PLACED_NETLIST_NO_SCAN_OUT := $(PLACE_DIR)/$(DESIGN).no_scan_out.v
 # Synthesis
 # ------------------------------------------------------------
 
+# The synthesis rule stands in tools/tools.mk.
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
-
-$(SYNTH_NETLIST): $(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl
-	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(SYNTH_DIR)/synth.log
 
 # ------------------------------------------------------------
 # Floorplan
