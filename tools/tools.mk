@@ -58,6 +58,7 @@ LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 # Both resets are held at the start, since registers are free to power up
 # otherwise. Where the reference holds an x (its findings say so), an x
 # may match any value of the netlist.
+EQUIV_PASS     = $(BUILD)/eqcheck/pass
 EQUIV_DIR_REAL = $(realpath $(BUILD))/eqcheck
 EQUIV_LIBS = \
     $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -69,7 +70,10 @@ space := $(empty) $(empty)
 comma := ,
 EQUIV_LIBLIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
 
-$(BUILD)/eqcheck/pass: $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
+.PHONY: equiv
+equiv: $(EQUIV_PASS)
+
+$(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
 	rm -rf $(BUILD)/eqcheck
 	mkdir -p $(BUILD)/eqcheck/in
 	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
