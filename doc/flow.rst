@@ -152,7 +152,7 @@ name, and its scan enable joins scan_en. The clock gates that the RTL
 places keep their test enables. After global placement the flops are
 split by the clock port at the root of their tree, so no chain mixes the
 clk_core and clk_mem trees and no lockup latch is needed. The 16 chains
-are shared between the trees so that the longest chain is as short as it
+are split between the trees so that the longest chain is as short as it
 can be, and each tree's flops are cut into vertical stripes of equal count
 and run up each stripe in 20 um bands. A flop whose data comes straight
 from a port, a tie cell or the other tree is never the last of a chain,
@@ -162,7 +162,7 @@ since it may be the first stage of a synchronizer.
 ==============
 
 The constraints are split by mode. Both mode files and the flow file
-source the shared parts, as listed below.
+source the common parts, as listed below.
 
 .. table:: Constraint files
 

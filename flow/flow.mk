@@ -101,8 +101,7 @@ place: $(PLACED_DEF) $(PLACE_DIR)/checked $(PLACE_DIR)/timing_func.txt $(PLACE_D
 # Checks of the placed design
 # ------------------------------------------------------------
 
-.PHONY: eqcheck
-eqcheck: $(BUILD)/eqcheck/pass
+# The equivalence target stands in tools/tools.mk.
 
 .PHONY: early
 early: $(PLACED_DEF)

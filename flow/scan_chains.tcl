@@ -89,7 +89,7 @@ if {[llength $domains] != 2} { error "scan_chains.tcl: expected flops on two clo
 set total 0
 foreach domain $domains { incr total [llength $flops($domain)] }
 
-# Chains are shared out between the trees so that the longest chain is as
+# Chains are split between the trees so that the longest chain is as
 # short as it can be, and none crosses between the trees.
 lassign $domains first second
 set shortest $total
