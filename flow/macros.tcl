@@ -25,23 +25,6 @@ set channel 70.0
 # Mouth blockages reach half the channel width into each end.
 set mouth [expr {$channel / 2.0}]
 
-# The east strip holds the memory manager, the encoder and the request
-# crossing at 53% after a growth of 1.3 for scan flops and repair. It is
-# never narrower than the 150 um of the design review.
-proc area_of {patterns} {
-    set area 0.0
-    foreach inst [$::block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                set master [$inst getMaster]
-                set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-                break
-            }
-        }
-    }
-    return $area
-}
-
 # ------------------------------------------------------------
 # Macros by query
 # ------------------------------------------------------------
@@ -74,7 +57,17 @@ set one_port_width  [ord::dbu_to_microns [[$one_port getMaster] getWidth]]
 # ------------------------------------------------------------
 
 set column_length [expr {3 * (2 * $two_port_height + $channel) + 2 * 2 * $halo}]
-set strip_cells [area_of {u_mem_mgr.* u_ecc_enc.* u_req_cdc.*}]
+# The east strip holds the memory manager, the encoder and the request
+# crossing at 53% after a growth of 1.3 for scan flops and repair. It is
+# never narrower than the 150 um of the design review.
+set strip_cells 0.0
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(mem_mgr|ecc_enc|req_cdc)\.} [$inst getName]]} {
+        set master [$inst getMaster]
+        set strip_cells [expr {$strip_cells + \
+            [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
 set strip [expr {max(150.0, 1.3 * $strip_cells / 0.53 / $column_length)}]
 puts "macros.tcl: east strip [format %.1f $strip] um for [format %.0f $strip_cells] um2 of cells"
 
