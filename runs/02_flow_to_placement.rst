@@ -32,7 +32,9 @@ are all cells less buffers and tie cells.
 
 With the keep policy the logic count is 32,248, 823 more than the 31,425
 of run 01 at the same depth, and within the 48,000 that the size check
-allows. Synthesis inferred no clock gate, since every register lies behind
+allows. The equal copies stay apart: each replica's response registers in
+``u_resp.g_copy[0..2]`` (77 bits each) and each port's AWREADY, WREADY and
+ARREADY registers keep a flop of their own. Synthesis inferred no clock gate, since every register lies behind
 a test clock multiplexer; the register banks are gated by the 322 gates
 that the RTL places. Its estimate missed clk_core by 0.84 ns on a port
 path into ``u_rep0.head``.
@@ -115,6 +117,10 @@ with [[timing.port]] entries for the lockstep, stop, phase and scan ports,
 for shift mode and for drivers and loads in the sign-off configuration.
 The floorplan check passed, and it and the placed check both rejected
 their planted faults.
+
+Two runs from clean checkouts, each on eight threads, gave the same
+netlist and the same placed DEF. The CI draft ran in about three and a
+half minutes, of which the early sign-off took one.
 
 Not run: clock tree, repair, routing, hold, the grid's drop, and the
 source sign-off checks (the bench has not landed).
