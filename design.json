@@ -59,14 +59,29 @@
     "files": [
       "model/dob_model_pkg.sv",
       "tb/dob_tb_pkg.sv",
+      "tb/dob_rep_agent.sv",
+      "tb/dob_mem_agent.sv",
+      "tb/dob_csr_agent.sv",
+      "tb/dob_tests_pkg.sv",
       "tb/sense_dob_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 12,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=single_stream",
+      "+test=mixed",
+      "+test=vote",
+      "+test=errors",
+      "+test=stops",
+      "+test=resets",
+      "+test=csr",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3",
+      "+test=stops +seed=2",
+      "+test=resets +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -223,8 +223,8 @@ loads through its own gate.
    cache, prot   7      attributes of the beats
    data          64     merged lanes, with fill data under unwritten lanes
    lanes         8      lanes written by beats
-   tag_first     6      tag of the oldest transaction with a beat here
-   tag_second    6      tag of a second transaction
+   tag_first     7      tag of the oldest transaction with a beat here
+   tag_second    7      tag of a second transaction
    has_second    1      tag_second valid
    fill_need     1      allocated by a partial beat
    fill_sent     1      fill request issued
@@ -252,7 +252,7 @@ in C2 in the cases below, and the queues then fill and the ports stop.
    its word is in an entry that holds two other        that entry has drained
    transactions
    no entry holds its word and none is free            an entry drains
-   first beat and all 64 tags in use                   the oldest B is returned
+   first beat and all 128 tags in use                  the oldest B is returned
    fill data is laid into an entry this cycle          the next cycle
    ==================================================  ==============================
 
@@ -300,7 +300,7 @@ ID follows AR order.
 5.1 Write tags and B order
 --------------------------
 
-The first voted beat of every write transaction takes the next of 64 tags,
+The first voted beat of every write transaction takes the next of 128 tags,
 and the tag's AWID is stored with it. Tags are handed out in AW order and
 B responses are returned in tag order, which keeps the B order of every ID
 and leaves no per-ID list to walk. A transaction is complete when every
@@ -316,12 +316,14 @@ every tag below its limit is complete, since each of them has all its beats
 in this word or in words drained before it. B responses are returned up to
 that tag, one a cycle, with SLVERR for a tag marked in error.
 
-Sixty-four tags keep single-beat full-strobe writes at one word a clk_mem
-cycle while a tag's round trip, from the vote to the B handshake, stays
-within about 70 core cycles. With the memory side of the block and a fabric
-answering B after 40 clk_mem cycles the smoke run measured 1000 MB/s on the
-memory port's W channel, and after 50 cycles 980 MB/s with all 64 tags in
-use. Bursts need a tag per burst only.
+With 64 tags, the first choice, single-beat full-strobe writes kept one
+word a clk_mem cycle on the memory port's W channel while the fabric
+answered B within 40 clk_mem cycles (980 MB/s at 50 cycles), by a smoke run
+of the replica side. The testbench's case of 64 full-strobe writes beside
+one partial write whose fill takes 300 clk_mem cycles then held the last
+full-strobe word behind the fill, since every tag was in use. The tag count
+was raised to 128 (``TAG_BITS`` = 7), which costs about 1,040 logic cells,
+and the case passes. Bursts need a tag per burst only.
 
 A tag is marked in error when a completion with ``cmp_status`` other than 0,
 or a discarded entry, lists it. Each word lists at most two tags, the first
@@ -340,8 +342,8 @@ macro by its lowest bit, so consecutive records alternate between
    ==========  ======  =================  ================================================
    Record      Count   Address            Fields
    ==========  ======  =================  ================================================
-   completion  256     {0, index[7:1]}    [20] discard, [19] has_second, [18:13]
-                                          tag_first, [12:7] tag_second, [6:0] limit
+   completion  256     {0, index[7:1]}    [23] discard, [22] has_second, [21:15]
+                                          tag_first, [14:8] tag_second, [7:0] limit
    read        256     {1, index[7:1]}    [11:8] ARID, [7:0] ARLEN
    ==========  ======  =================  ================================================
 
@@ -418,7 +420,7 @@ shown.
    Point                                           Choice
    ==============================================  ===============================================
    B order across IDs                              AW order of all IDs (tag order)
-   write transactions outstanding                  64
+   write transactions outstanding                  128
    transactions per window entry                   2, a third waits until the entry drains
    W beat and AR accepted in one cycle             W beat voted first
    WREADY before the AW is held                    low

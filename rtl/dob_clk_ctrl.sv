@@ -130,7 +130,9 @@ module dob_clk_ctrl (
     end
   end
 
-  assign cfg_gate_enable = cfg_phase & core_gate_open;
+  // clk_cfg follows the core gate while the reset is held, so the cfg
+  // registers see clock edges in reset whatever state they power up in.
+  assign cfg_gate_enable = core_gate_open & (cfg_phase | ~rst_core_sync_n);
 
   // --------------------------------------------------------------------------
   // Core root gates

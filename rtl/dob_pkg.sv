@@ -11,7 +11,7 @@ package dob_pkg;
 
   localparam int QUEUE_DEPTH    = 10;
   localparam int WINDOW_ENTRIES = 16;
-  localparam int TAG_BITS       = 6;
+  localparam int TAG_BITS       = 7;
   localparam int TAG_COUNT      = 1 << TAG_BITS;
   localparam int TAG_PTR_BITS   = TAG_BITS + 1;
   localparam int SEQ_BITS       = 10;
