@@ -537,6 +537,9 @@ begin
       if r.fill then
         if old[r.entry].state = OPEN & old[r.entry].filling then
           assert old[r.entry].word = r.word "fill data belongs to its entry";
+          if r.entry = target then
+            cover "fill and beat merge into one entry in one cycle" true;
+          end;
           if r.entry != sel then
             for h : Half do
               if !window[r.entry].valid[h] then
@@ -784,3 +787,6 @@ cover "read held on an open entry"
 
 cover "fill waits for an earlier write"
   request_count > 0 & requests[0].fill & completed < requests[0].after;
+
+cover "window full"
+  head.full & !head.read & free_entry() = ENTRIES & open_entry(head.word) = ENTRIES;
