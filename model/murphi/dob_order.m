@@ -98,7 +98,7 @@ type
 var
   head          : Head;
   window        : array [Entry] of WindowEntry;
-  drain         : record full : boolean; held : BufferWord; end;
+  drain         : record full : boolean; attr : Attr; held : BufferWord; end;
   buffer        : array [Slot] of BufferWord;
   buffer_count  : Fill;
   requests      : array [Slot] of ReadRequest;
@@ -205,6 +205,12 @@ begin
   end;
 end;
 
+-- the head's word is in the drain register, not yet in the write buffer
+function draining(word : Word) : boolean;
+begin
+  return drain.full & drain.held.word = word;
+end;
+
 function write_accepted() : boolean;
 var match : EntryFind;
 begin
@@ -216,12 +222,17 @@ begin
       return false;
     end;
   end;
+  if ATTRIBUTE_HOLD & draining(head.word) then
+    if drain.attr != transactions[head.tag].attr then
+      return false;
+    end;
+  end;
   return free_entry() != ENTRIES;
 end;
 
 function read_accepted() : boolean;
 begin
-  return !(READ_WAITS_FOR_ENTRY & open_entry(head.word) != ENTRIES);
+  return !(READ_WAITS_FOR_ENTRY & (open_entry(head.word) != ENTRIES | draining(head.word)));
 end;
 
 -- an earlier transaction of the same ID still waits for its B
@@ -569,6 +580,7 @@ var e : Entry;
 begin
   e := oldest_ready();
   drain.full := true;
+  drain.attr := window[e].attr;
   drain.held.word := window[e].word;
   drain.held.data := window[e].data;
   drain.held.tags := window[e].tags;
@@ -738,8 +750,12 @@ cover "drained entry waits for its fill"
 cover "beat held on attributes"
   head.full & !head.read & !write_accepted() & free_entry() != ENTRIES;
 
-cover "read held on an open entry"
+cover "read held on a pending word"
   head.full & head.read & !read_accepted();
+
+cover "beat held while the word is in the drain register"
+  head.full & !head.read & !write_accepted()
+  & open_entry(head.word) = ENTRIES & draining(head.word);
 
 cover "fill waits for an earlier write"
   request_count > 0 & requests[0].fill & completed < requests[0].after;

@@ -105,7 +105,7 @@ var
   -- core clock
   head           : Head;
   window         : array [Entry] of WindowEntry;
-  drain          : record full : boolean; held : BufferWord; end;
+  drain          : record full : boolean; attr : Attr; held : BufferWord; end;
   loaded         : Count;
   written        : Count;
   transactions   : array [Tag] of Transaction;
@@ -198,6 +198,12 @@ begin
   return best;
 end;
 
+-- the head's word is in the drain register, not yet in the write buffer
+function draining(word : Word) : boolean;
+begin
+  return drain.full & drain.held.word = word;
+end;
+
 -- C2 takes the head this cycle
 function head_taken() : boolean;
 var match : EntryFind;
@@ -207,12 +213,17 @@ begin
   end;
   match := open_entry(head.word);
   if head.read then
-    return match = ENTRIES;
+    return match = ENTRIES & !draining(head.word);
   end;
   if match != ENTRIES then
     if window[match].attr = transactions[head.tag].attr then
       return true;
     elsif ATTRIBUTE_HOLD then
+      return false;
+    end;
+  end;
+  if ATTRIBUTE_HOLD & draining(head.word) then
+    if drain.attr != transactions[head.tag].attr then
       return false;
     end;
   end;
@@ -476,6 +487,7 @@ begin
   -- C3 load of the drain register
   if sel != ENTRIES then
     drain.full := true;
+    drain.attr := old[sel].attr;
     drain.held.word := old[sel].word;
     drain.held.data := old[sel].data;
     drain.held.tags := old[sel].tags;
@@ -782,8 +794,12 @@ cover "merge into an entry that waits for its fill"
 cover "beat held on attributes"
   head.full & !head.read & !head_taken() & free_entry() != ENTRIES;
 
-cover "read held on an open entry"
+cover "read held on a pending word"
   head.full & head.read & !head_taken();
+
+cover "beat held while the word is in the drain register"
+  head.full & !head.read & !head_taken()
+  & open_entry(head.word) = ENTRIES & draining(head.word);
 
 cover "fill waits for an earlier write"
   request_count > 0 & requests[0].fill & completed < requests[0].after;
