@@ -5,7 +5,7 @@
 MODEL_DIR   := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 MODEL_BUILD ?= build/model
 
-# Four verifier threads and five minutes a run, as the specification allows.
+# Four verifier threads, and five minutes a run before a model must be cut down
 MODEL_THREADS ?= 4
 MODEL_LIMIT   ?= 300
 
