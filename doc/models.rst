@@ -199,8 +199,8 @@ into one entry in one cycle, and a fill returned to a drained entry.
 ============
 
 The ordering rules of the specification leave some behaviour open, and the
-models had to fix it. The choices below hold in both models, and the RTL
-must follow them or be checked again.
+models had to fix it. The choices below hold in both models where they
+apply, and the RTL must follow them or be checked again.
 
 .. table:: Decisions taken by the models
 
@@ -231,7 +231,8 @@ must follow them or be checked again.
         transaction, and each memory write completion subtracts one from every
         transaction that its word carries. A transaction's B is due when its
         last beat has been voted, it owes no word, and no earlier transaction
-        of its ID waits. The oldest due transaction is answered first.
+        of its ID waits. The pipeline model answers the oldest due
+        transaction first, and the message model any due transaction.
    D9   The attribute hold and the read hold last while the word is in an
         open entry or in the drain register, and end in the cycle after the
         drain register has written it into the buffer.
@@ -250,26 +251,28 @@ rule guards is also seen to fail. Every run gave the expected verdict.
    =================================  ==========================================  ==========  ====
    Run                                Verdict                                     States      s
    =================================  ==========================================  ==========  ====
-   dob_order                          pass                                        6,731,871   62
-   dob_order-FILL_WAITS_FOR_WRITES    memory write never replaces newer data      454,555     3
-   dob_order-FILL_COUNTS_DRAIN        memory write never replaces newer data      237,981     1
-   dob_order-FILL_HOLDS_ENTRY         fill for an entry that waits for none       5,616       0
-   dob_order-ATTRIBUTE_HOLD           memory write never replaces newer data      202,113     1
-   dob_order-B_WAITS_FOR_ALL_WORDS    B only after every word is in memory        8,707       0
-   dob_order-B_PER_ID_ORDER           B responses of one ID in order              16,520      0
-   dob_order-READ_WAITS_FOR_ENTRY     read returns every earlier write            4,905       0
-   dob_order-stale-fill               fill data belongs to its entry              106,513     1
+   dob_order                          pass                                        6,731,871   64
+   dob_order-FILL_WAITS_FOR_WRITES    memory write never replaces newer data      475,970     3
+   dob_order-FILL_COUNTS_DRAIN        memory write never replaces newer data      558,778     4
+   dob_order-FILL_HOLDS_ENTRY         fill for an entry that waits for none       23,099      0
+   dob_order-ATTRIBUTE_HOLD           memory write never replaces newer data      387,948     2
+   dob_order-B_WAITS_FOR_ALL_WORDS    B only after every word is in memory        18,787      0
+   dob_order-B_PER_ID_ORDER           B responses of one ID in order              19,216      0
+   dob_order-READ_WAITS_FOR_ENTRY     read returns every earlier write            4,644       0
+   dob_order-stale-fill               fill data belongs to its entry              75,103      1
    dob_order-match-ignored            one open entry per word and attributes      6           0
    dob_order-owed-per-beat            owed words match the words in flight        6           0
-   dob_order-fill-waits-for-itself    deadlock                                    1,244       0
-   dob_pipe                           pass                                        13,045,509  165
+   dob_order-fill-waits-for-itself    deadlock                                    2,365       0
+   dob_pipe                           pass                                        12,941,243  160
    dob_pipe-DRAIN_CANCEL              no accepted write is lost                   94          0
-   dob_pipe-FILL_COUNTS_DRAIN         memory write never replaces newer data      638,983     7
-   dob_pipe-ATTRIBUTE_HOLD            memory write never replaces newer data      69,262      0
-   dob_pipe-fill-waits-for-itself     deadlock                                    2,382       0
+   dob_pipe-FILL_COUNTS_DRAIN         memory write never replaces newer data      1,485,297   16
+   dob_pipe-ATTRIBUTE_HOLD            memory write never replaces newer data      621,969     6
+   dob_pipe-fill-waits-for-itself     deadlock                                    2,173       0
    =================================  ==========================================  ==========  ====
 
-The whole of ``make model`` took 5 min 35 s. The fault runs are these:
+The whole of ``make model`` took 5 min 35 s. The state counts of the
+failing runs vary from one run to the next, because the four threads stop
+at the first error that any of them finds. The fault runs are these:
 ``stale-fill`` turns R3 off and drops a fill for an entry that waits for none
 instead of stopping, ``match-ignored`` lets every beat allocate, ``owed-per-beat``
 counts beats instead of words in the tracker, and ``fill-waits-for-itself``
@@ -611,8 +614,8 @@ Expected. Memory holds the full data with the byte laid over it. With no
 idle cycle there is no fill read and exactly one memory write of X. Both B
 responses are returned.
 
-9.9 MT-9, faults of the model checks
-------------------------------------
+9.9 MT-9, cases from the fault runs
+-----------------------------------
 
 Stimulus and expected outcome, one case each:
 

@@ -429,26 +429,29 @@ end;
 -- every update lands on the closing edge.
 procedure clock();
 var
-  old      : array [Entry] of WindowEntry;
-  sel      : EntryFind;
-  taken    : boolean;
-  target   : EntryFind;
-  allocate : boolean;
-  after    : Count;
-  t        : Tag;
-  b        : TagFind;
-  request  : ReadRequest;
+  old        : array [Entry] of WindowEntry;
+  sel        : EntryFind;
+  taken      : boolean;
+  target     : EntryFind;
+  allocate   : boolean;
+  after      : Count;
+  read_after : Count;
+  t          : Tag;
+  b          : TagFind;
+  request    : ReadRequest;
 begin
   old := window;
 
   -- P counts every word loaded before this cycle
+  read_after := loaded;
   if FILL_COUNTS_DRAIN then
     after := loaded;
   else
     after := written;
   end;
 
-  -- C3 selection and C2 decision
+  -- C3 selection, C2 decision and B choice
+  b := next_b();
   sel := oldest_ready();
   taken := head_taken();
   target := ENTRIES;
@@ -538,7 +541,7 @@ begin
     undefine request;
     request.fill := false;
     request.word := head.word;
-    request.after := loaded;
+    request.after := read_after;
     request.seen := newest[head.word];
     push_request(request);
   end;
@@ -600,7 +603,6 @@ begin
   end;
 
   -- one B response a cycle
-  b := next_b();
   if b != TRANSACTIONS then
     for w : Word do
       for h : Half do
