@@ -47,13 +47,19 @@ the core side, and go to the three replicas (reads) or to the window
 (fills).
 
 The tracker keeps the transaction records. A write's B response is returned
-once every memory write that carries one of its beats has completed, in
-order per ID.
+once every memory write that carries one of its beats has completed. Write
+transactions take one of 128 tags in AW order and their B responses leave
+in tag order, which keeps the order of every ID and is stricter than AXI
+asks.
 
 1.2 Units
 ---------
 
 The units are listed below in data-flow order, with the clock they run on.
+Their structure is described in the three unit chapters: the replica side
+and top level, the buffers, crossings and memory port, and the clocks,
+resets and configuration registers. The protocol models are described in
+their own chapter.
 
 .. table:: Units
 
@@ -167,8 +173,8 @@ after uncertainty and OCV.
    ======================  ==============================  ===========================  =============
    Instance                Macro                           Role                         Clocks
    ======================  ==============================  ===========================  =============
-   u_trk_ram0, u_trk_ram1  RM_IHPSG13_1P_256x32_c2_bm_bist tracker records, even and    clk_core
-                                                           odd tags
+   u_trk_ram0, u_trk_ram1  RM_IHPSG13_1P_256x32_c2_bm_bist completion and read records, clk_core
+                                                           even and odd indices
    u_wbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist write buffer, 256 words      A clk_core,
                                                                                         B clk_mem
    u_rbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist read buffer, 256 beats       A clk_mem,
@@ -237,8 +243,12 @@ with the core gate's open state. The toggle and ``cfg_phase`` are clocked
 by the free-running root, so the phase of clk_cfg never freezes or slips
 across a stop, and an external CSR transfer started on the free-running
 clock keeps its full 7.8 ns budget. The generated clock is defined on that
-gate's output with edges 1, 2 and 5 of clk_core. Register banks have their
-own clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``).
+gate's output with edges 1, 2 and 5 of clk_core. While the core reset is
+held, the clk_cfg gate follows the core gate, so the configuration
+registers see clock edges during reset. Nothing is launched in that
+domain during reset, so the generated clock's definition still covers every
+timed path. Register banks have their own clock gates (``sg13g2_slgcp_1``,
+test enable on ``scan_en``).
 
 3.3 Stop handshake
 ------------------
