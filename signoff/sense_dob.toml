@@ -46,3 +46,40 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and chains stitched after placement"
+
+# ------------------------------------------------------------
+# Port budgets of the project's own choice, drivers and loads
+# ------------------------------------------------------------
+
+[[timing.port]]
+name      = "lock_*"
+modes     = ["func"]
+input_ns  = [0.5, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "stop_*_ack"
+modes     = ["func"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "cfg_phase"
+modes     = ["func"]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.5, 3.2]
+output_ns = [0.0, 3.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.5, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 10
