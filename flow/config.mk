@@ -54,8 +54,8 @@ export PDN_TCL             = $(PROJECT_DIR)/flow/pdn.tcl
 
 # After the scan swap and the port buffers the cells fill 60% of the area
 # left beside the macros and halos, so this is the least target that fits.
-# The placer raises it as its own buffering grows. A target of 0.65 gave
-# -1.02 ns on clk_core at global placement, against -0.78 ns here.
+# The placer raises it as its own buffering grows. In a trial on an
+# earlier RTL a target of 0.65 lost 0.24 ns on clk_core.
 export PLACE_DENSITY = 0.60
 
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
