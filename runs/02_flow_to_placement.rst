@@ -120,9 +120,9 @@ phase and scan ports, shift mode, drivers and loads. The floorplan check
 passed, and it and the placed check both rejected their planted faults.
 
 Two runs from clean checkouts, each on eight threads, gave the same
-netlist and the same placed DEF. The CI draft ran in about three and a
-half minutes, of which the early sign-off took one.
+netlist and the same placed DEF. The CI draft passed all seven steps from
+a clean checkout without a home folder in about four and a half minutes,
+the source checks (design and bench) included.
 
-Not run: the clock tree as a flow target, routing, hold sign-off, the
-grid's drop, and the source sign-off checks (the testbench top has not
-landed).
+Not run: the clock tree as a flow target, routing, hold sign-off and the
+grid's drop.
