@@ -1,0 +1,90 @@
+# ============================================================
+# tools.mk  Tool commands behind the flow targets
+# ============================================================
+
+SYNTH_EXE  := gatesyn
+LAYOUT_EXE := /usr/local/bin/laypnr
+EQUIV_EXE  := eqcheck
+
+THREADS ?= 8
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+
+# synth.tcl reads these from the environment.
+SYNTH_ENV = \
+    SYNTH_TOP=$(DESIGN) \
+    SYNTH_SOURCES="$(RTL_FILES)" \
+    SYNTH_SDC=$(FLOW_SDC) \
+    SYNTH_OUT=$(SYNTH_DIR) \
+    SYNTH_THREADS=$(THREADS) \
+    PLATFORM_DIR=$(PLATFORM_DIR) \
+    SRAM_DIR=$(SRAM_DIR)
+
+# The log's closing notes give cells, slack, clock gates and the
+# self-check.
+$(SYNTH_NETLIST): $(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl
+	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_ENV) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------
+
+# The stock flow runs each stage in the layout tool. Its do- targets run a
+# stage unconditionally; the project Makefile keeps the dependencies.
+LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+    WORK_HOME=$(PROJECT_DIR)/$(ORFS_DIR) \
+    OPENROAD_EXE=$(LAYOUT_EXE) \
+    NUM_CORES=$(THREADS) \
+    PROJECT_DIR=$(PROJECT_DIR) \
+    PYTHON_EXE=$(PYTHON) \
+    SYNTH_NETLIST=$(PROJECT_DIR)/$(SYNTH_NETLIST)
+
+# A Tcl script of OpenROAD commands, run in the layout tool
+LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
+
+# ------------------------------------------------------------
+# Equivalence
+# ------------------------------------------------------------
+
+# The checker refuses paths through a link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one below.
+# Both resets are held at the start, since registers are free to power up
+# otherwise. Where the reference holds an x (its findings say so), an x
+# may match any value of the netlist.
+EQUIV_PASS     = $(BUILD)/eqcheck/pass
+EQUIV_DIR_REAL = $(realpath $(BUILD))/eqcheck
+EQUIV_LIBS = \
+    $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+EQUIV_LIBLIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(lib)'))
+
+.PHONY: equiv
+equiv: $(EQUIV_PASS)
+
+$(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
+	rm -rf $(BUILD)/eqcheck
+	mkdir -p $(BUILD)/eqcheck/in
+	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	    --remove-port scan_out --threads $(THREADS) \
+	    -o $(BUILD)/eqcheck/in/ref.v --findings $(BUILD)/eqcheck/in/ref.findings $(RTL_FILES)
+	cp $(PLACED_NETLIST_NO_SCAN_OUT) $(BUILD)/eqcheck/in/placed.v
+	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(BUILD)/eqcheck/in/
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/eqcheck/in/ref.findings; \
+	    then golden_x=dont_care; else golden_x=free; fi; \
+	sed -e "s|@LIBLIST@|$(EQUIV_LIBLIST)|" -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
+	    tools/equiv.yaml > $(BUILD)/eqcheck/job.yaml
+	cd $(EQUIV_DIR_REAL) && $(EQUIV_EXE) --config job.yaml > log.txt 2>&1; \
+	    status=$$?; tail -5 log.txt; test $$status -eq 0
+	touch $@
