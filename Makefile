@@ -19,3 +19,12 @@ all: place check-floorplan
 
 include flow/flow.mk
 include tools/tools.mk
+include model/murphi/model.mk
+
+# ------------------------------------------------------------
+# Checks of every landing
+# ------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	bash scripts/ci_checks.sh

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ============================================================
+# ci_checks.sh  Checks of every landing of sense_dob
+# ============================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        echo "=== $name: PASS ($((SECONDS - start)) s)"
+        passed=$((passed + 1))
+    else
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+        failed=$((failed + 1))
+    fi
+}
+
+# Sign-off on the sources
+step "sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob.toml --only lock,design,bench,coverage,mutants
+
+# Flow through global placement, with its own checks on constraints,
+# macros and supplies
+step "flow through global placement" make place
+
+# Placed netlist against the RTL
+step "equivalence" make equiv
+
+# Early sign-off on the placed DEF
+step "early sign-off" make early
+
+# Floorplan and scan targets, and the check's own planted faults
+step "floorplan check" make check-floorplan
+step "floorplan check rejects faults" make check-floorplan-fault
+step "placed check rejects faults" make check-placed-fault
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
