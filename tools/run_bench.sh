@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# ============================================================
+# run_bench.sh  Four-state runs of the testbench in Poppy
+# ============================================================
+
+set -uo pipefail
+out=${1:-build/sim}
+mkdir -p "$out"
+
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+python3 - > "$out/files.f" <<PY
+import json
+d = json.load(open("design.json"))
+print("-DFUNCTIONAL")
+print("--timescale 1ns/1ps")
+for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
+          "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+          "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+          "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+          "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+          "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]:
+    print("-v " + f)
+for f in d["files"] + d["bench"]["files"]:
+    print(f)
+PY
+python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
+
+# Every run of design.json, with the core period that sign-off appends
+passed=0
+failed=0
+while read -r plusargs; do
+    name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
+    log="$out/$name.log"
+    poppy sim -f "$out/files.f" --top sense_dob_tb --seed 1 $plusargs +period_ns=7.142 > "$log" 2>&1
+    status=$?
+    if [ $status -eq 0 ] && [ "$(grep -v "^poppy: warning" "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+        echo "PASS $plusargs"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $plusargs (exit $status, see $log)"
+        failed=$((failed + 1))
+    fi
+done < "$out/runs.txt"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
