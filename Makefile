@@ -28,3 +28,11 @@ include model/murphi/model.mk
 .PHONY: ci
 ci:
 	bash scripts/ci_checks.sh
+
+# ------------------------------------------------------------
+# Four-state runs of the testbench
+# ------------------------------------------------------------
+
+.PHONY: sim
+sim:
+	bash tools/run_bench.sh build/sim

@@ -26,6 +26,9 @@ step() {
 step "sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/sense_dob.toml --only lock,design,bench,coverage,mutants
 
+# The same runs four-state
+step "four-state bench" make sim
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place
