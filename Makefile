@@ -36,3 +36,15 @@ ci:
 .PHONY: sim
 sim:
 	bash tools/run_bench.sh build/sim
+
+# ------------------------------------------------------------
+# Layout picture
+# ------------------------------------------------------------
+
+LAYOUT_DEF ?= $(PLACED_DEF)
+
+.PHONY: picture
+picture: $(LAYOUT_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=runs/placed.png \
+	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl
