@@ -38,7 +38,7 @@ runs recorded under `runs/`.
 | Setup slack at placement, clk_mem | no worse than -0.40 ns | +0.47 ns | runs/02 |
 | Setup slack at placement, clk_cfg | no worse than -0.71 ns | +2.52 ns | runs/02 |
 | RTL line and branch coverage | at least 90% | passed (sign-off coverage) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | 76.7% and passed | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | sign-off mutants |
 | Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not measured yet | |
 | Static IR drop | at most 3% | not measured yet | |
 | DRC and LVS | clean | not run yet | |
@@ -82,6 +82,7 @@ as signed off.
 | `doc/interface.rst` | ports, registers, ordering outcomes, errors, stops and resets |
 | `doc/units_front.rst`, `doc/units_back.rst`, `doc/units_infra.rst` | the unit chapters |
 | `doc/models.rst` | the Murphi models and what they found |
+| `doc/verification.rst` | the testbench, its runs and the sign-off figures of the sources |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/flow.rst` | flow stages and the derivation of every size and margin |
 | `doc/integration.rst` | what the chip must provide |
