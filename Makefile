@@ -20,6 +20,7 @@ all: place check-floorplan
 include flow/flow.mk
 include tools/tools.mk
 include model/murphi/model.mk
+include tests/stop_restart/stop_restart.mk
 
 # ------------------------------------------------------------
 # Checks of every landing
