@@ -42,6 +42,15 @@ package stop_restart_pkg;
     bit  paused;
     bit  feeding;
 
+    // The stops and resets draw from a generator of their own, so their
+    // schedule does not depend on how the traffic and the agents interleave
+    // in each simulator.
+    dob_random schedule;
+
+    function new(bit [63:0] seed);
+      schedule = new(seed ^ 64'h5D0B_5D0B_0000_0005);
+    endfunction
+
     // ------------------------------------------------------------
     // Traffic
     // ------------------------------------------------------------
@@ -79,10 +88,10 @@ package stop_restart_pkg;
     // ------------------------------------------------------------
 
     function int stop_length();
-      case (rng.range(0, 4))
-        0, 1:    return rng.range(1, 3);
-        2, 3:    return rng.range(4, 20);
-        default: return rng.range(21, 80);
+      case (schedule.range(0, 4))
+        0, 1:    return schedule.range(1, 3);
+        2, 3:    return schedule.range(4, 20);
+        default: return schedule.range(21, 80);
       endcase
     endfunction
 
@@ -109,13 +118,13 @@ package stop_restart_pkg;
       int              waited;
       int              first_wait;
 
-      #(real'(rng.range(100, 6900)) / 1000.0);
+      #(real'(schedule.range(100, 6900)) / 1000.0);
       first_wait = 0;
       if (mem)
         drive_stop_mem_req = 1'b1;
       if (core && mem && !$test$plusargs("joint_together")) begin
         wait_acknowledge(1'b0, 1'b1, what, first_wait);
-        #(real'(rng.range(100, 6900)) / 1000.0);
+        #(real'(schedule.range(100, 6900)) / 1000.0);
       end
       if (core)
         drive_stop_core_req = 1'b1;
@@ -131,7 +140,7 @@ package stop_restart_pkg;
       if (mem && group_rises[GROUP_MEM_ROOT] != mem_edges)
         fail($sformatf("%s: clk_mem_gated pulsed while stopped", what));
 
-      #(real'(rng.range(100, 6900)) / 1000.0);
+      #(real'(schedule.range(100, 6900)) / 1000.0);
       drive_stop_core_req = 1'b0;
       drive_stop_mem_req  = 1'b0;
       waited = 0;
@@ -160,8 +169,8 @@ package stop_restart_pkg;
 
       paused = 1'b1;
       wait_idle(what, 8000);
-      length = rng.chance(40) ? RESET_MIN_NS : RESET_MIN_NS + real'(rng.range(1, 130));
-      #(real'(rng.range(100, 6900)) / 1000.0);
+      length = schedule.chance(40) ? RESET_MIN_NS : RESET_MIN_NS + real'(schedule.range(1, 130));
+      #(real'(schedule.range(100, 6900)) / 1000.0);
       note($sformatf("%s: asserted for %0.1f ns at idle", what, length));
       pulse_reset(core, !core, length);
       paused = 1'b0;
@@ -197,8 +206,8 @@ package stop_restart_pkg;
 
       for (int r = 0; r < RESET_EVENTS; r++) begin
         for (int s = 0; s < STOP_EVENTS / RESET_EVENTS; s++) begin
-          core_cycles(rng.range(2, 40));
-          pick = rng.range(0, 99);
+          core_cycles(schedule.range(2, 40));
+          pick = schedule.range(0, 99);
           what = $sformatf("stop %0d", r * (STOP_EVENTS / RESET_EVENTS) + s);
           if (pick < 45)
             stop_once(1'b1, 1'b0, stop_length(), {what, " (core)"});
@@ -207,7 +216,10 @@ package stop_restart_pkg;
           else
             stop_once(1'b1, 1'b1, stop_length(), {what, " (both)"});
         end
-        reset_at_idle(r % 2 == 0, $sformatf("reset %0d (%s)", r, r % 2 == 0 ? "core" : "memory"));
+        if (r % 2 == 0)
+          reset_at_idle(1'b1, $sformatf("reset %0d (core)", r));
+        else
+          reset_at_idle(1'b0, $sformatf("reset %0d (memory)", r));
       end
 
       core_cycles(200);

@@ -512,7 +512,7 @@ module stop_restart_tb;
     test_name     = "stop_restart";
     model         = new;
     rng           = new(64'(seed) * 64'h1000_0001 + 64'(test_name.len()));
-    run           = new;
+    run           = new(64'(seed));
 
     // The watchdog ends the run past 40,000 core cycles.
     watchdog_ns = 40000.0 * core_period + 200.0;
