@@ -4,12 +4,13 @@
 # ============================================================
 
 # Usage: verdict.sh LOG EXIT_STATUS
-# A run passes on exit 0 with BENCH PASS as its last bench line, no
-# BENCH FAIL and a SUMMARY line.
+# A run passes on exit 0 with BENCH PASS as its last verdict line, no
+# BENCH FAIL and a SUMMARY line. The simulators' own closing lines follow
+# the verdict, so they are skipped.
 
 log=$1
 status=$2
-last=$(grep -v '^- \|^poppy: \|^[[:space:]]*$' "$log" | tail -n 1)
+last=$(grep '^BENCH ' "$log" | tail -n 1)
 summary=$(grep '^SUMMARY' "$log")
 if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" && [ -n "$summary" ]; then
     echo "$summary"
@@ -17,5 +18,5 @@ if [ "$status" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "
     exit 0
 fi
 grep -m 20 'ERROR\|pulse width:' "$log"
-echo "FAIL $log (exit $status, last line: $last)"
+echo "FAIL $log (exit $status, verdict: ${last:-none})"
 exit 1
