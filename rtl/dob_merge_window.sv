@@ -108,14 +108,17 @@ module dob_merge_window
   logic [ENTRIES-1:0] hit;
   logic [ENTRIES-1:0] attributes_equal;
   logic [ENTRIES-1:0] tags_full;
+  logic [ENTRIES-1:0] mergeable;
   logic               hit_any;
+  logic               hit_blocked;
   logic               hit_mergeable;
   logic               free_any;
   logic [INDEX_BITS-1:0] free_index;
+  logic               write_room;
   logic               write_ok;
   logic               read_ok;
   logic               read_stage_room;
-  logic               do_write;
+  logic               write_common;
   logic               do_read;
   logic [ENTRIES-1:0] merge;
   logic               allocate;
@@ -144,8 +147,14 @@ module dob_merge_window
 
   // A beat that meets its word under other attributes, or an entry that
   // already holds two transactions, waits here until that entry drains.
+  // A word is held by one entry at most. With an entry free, a write is
+  // refused only where it hits an entry that cannot take it, so the early
+  // free_any selects between two reductions of equal depth.
+  assign mergeable     = attributes_equal & ~tags_full;
   assign hit_any       = |hit;
-  assign hit_mergeable = |(hit & attributes_equal & ~tags_full);
+  assign hit_blocked   = |(hit & ~mergeable);
+  assign hit_mergeable = |(hit & mergeable);
+  assign write_room    = (~voted.first | tag_room) & ~fill_held;
 
   // A write waits in the cycle in which fill data is laid into an entry,
   // so every entry lane takes its data from one shared bus.
@@ -154,16 +163,18 @@ module dob_merge_window
       write_ok = ~voted.first | tag_room;
       read_ok  = read_room;
     end else begin
-      write_ok = (hit_any ? hit_mergeable : free_any) & (~voted.first | tag_room) & ~fill_held;
+      write_ok = (free_any ? ~hit_blocked : hit_mergeable) & write_room;
       read_ok  = read_room & read_stage_room;
     end
   end
 
-  assign accept   = voted.read ? read_ok : write_ok;
-  assign do_write = voted_valid & accept & ~voted.read & ~flush;
-  assign do_read  = voted_valid & accept & voted.read & ~flush;
-  assign merge    = hit & {ENTRIES{do_write}};
-  assign allocate = do_write & ~hit_any;
+  // The merge and allocation enables skip the reductions above, since the
+  // one entry that holds the word decides alone whether the beat merges.
+  assign accept       = voted.read ? read_ok : write_ok;
+  assign write_common = voted_valid & ~voted.read & ~flush & write_room;
+  assign do_read      = voted_valid & accept & voted.read & ~flush;
+  assign merge        = hit & mergeable & {ENTRIES{write_common}};
+  assign allocate     = write_common & ~hit_any & free_any;
 
   // --------------------------------------------------------------------------
   // Drain selection
@@ -175,6 +186,7 @@ module dob_merge_window
   logic               drain_discard;
   logic               drain_advance;
   logic               drain_open;
+  logic               drain_offer;
   logic               cancel;
   logic               drain_load;
   logic [ENTRIES-1:0] drained;
@@ -206,8 +218,9 @@ module dob_merge_window
   // merged lanes are not lost. The entry is selected again next cycle.
   assign drain_advance = drain_valid & (drain_discard | wb_ready);
   assign drain_open    = ~drain_valid | drain_advance;
+  assign drain_offer   = (|select) & drain_open & completion_room & ~flush;
   assign cancel        = |(select & merge);
-  assign drain_load    = (|select) & drain_open & completion_room & ~flush & ~cancel;
+  assign drain_load    = drain_offer & ~cancel;
   assign drained       = select & {ENTRIES{drain_load}};
 
   // --------------------------------------------------------------------------
@@ -387,13 +400,17 @@ module dob_merge_window
   end
 
   // Second transaction of an entry
+  // tag_second follows the beat's tag until has_second is set, because it
+  // is read only behind has_second, and its load then waits for nothing.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (allocate && free_index == INDEX_BITS'(entry)) begin
         entry_has_second[entry] <= 1'b0;
       end else if (merge[entry] && !entry_has_second[entry] && entry_tag_first[entry] != beat_tag) begin
-        entry_tag_second[entry] <= beat_tag;
         entry_has_second[entry] <= 1'b1;
+      end
+      if (!entry_has_second[entry]) begin
+        entry_tag_second[entry] <= beat_tag;
       end
     end
   end
@@ -457,11 +474,14 @@ module dob_merge_window
     end
   end
 
+  // The drain data registers load on every offer, cancelled or not. A
+  // cancelled load leaves drain_valid low, and the register was empty or
+  // handing its word over, so its old contents are no longer needed.
   logic drain_clock;
 
   dob_icg u_drain_gate (
     .clk         (clk),
-    .enable      (drain_load),
+    .enable      (drain_offer),
     .test_enable (scan_en),
     .gclk        (drain_clock)
   );

@@ -53,7 +53,6 @@ module dob_rep_port
   input  logic        flush
 );
 
-  localparam int PTR_BITS   = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 2) + 1;
 
   // --------------------------------------------------------------------------
@@ -267,19 +266,18 @@ module dob_rep_port
   // Request queue and head register
   // --------------------------------------------------------------------------
 
+  // Both queue pointers are one-hot, so the read is an AND-OR of the
+  // entries and never selects outside the queue.
   wire  [REQUEST_BITS-1:0] queue [QUEUE_DEPTH];
-  logic [PTR_BITS-1:0]     write_ptr;
-  logic [PTR_BITS-1:0]     read_ptr;
+  logic [QUEUE_DEPTH-1:0]  write_slot;
+  logic [QUEUE_DEPTH-1:0]  read_slot;
   logic [COUNT_BITS-1:0]   count;
   logic [COUNT_BITS-1:0]   occupancy_bound;
 
   request_t beat_entry;
   request_t push_entry;
   logic     push;
-  logic     head_free;
-  logic     take_from_queue;
-  logic     take_from_push;
-  logic     queue_write;
+  logic     queued;
 
   always_comb begin
     beat_entry.read  = 1'b0;
@@ -293,76 +291,104 @@ module dob_rep_port
     beat_entry.last  = beat_last;
   end
 
-  assign ar_push         = ar_valid & ~w_handshake & (32'(count) + 32'(head_valid) < QUEUE_DEPTH + 1);
-  assign ar_valid_next   = ar_handshake | (ar_valid & ~ar_push);
-  assign push            = w_handshake | ar_push;
-  assign push_entry      = w_handshake ? beat_entry : ar_entry;
-  assign head_free       = ~head_valid | pop;
-  assign take_from_queue = head_free & (count != '0);
-  assign take_from_push  = head_free & (count == '0) & push;
-  assign queue_write     = push & ~take_from_push;
+  assign ar_push       = ar_valid & ~w_handshake & (32'(count) + 32'(head_valid) < QUEUE_DEPTH + 1);
+  assign ar_valid_next = ar_handshake | (ar_valid & ~ar_push);
+  assign push          = w_handshake | ar_push;
+  assign push_entry    = w_handshake ? beat_entry : ar_entry;
+  assign queued        = count != '0;
 
-  function automatic logic [PTR_BITS-1:0] advance(input logic [PTR_BITS-1:0] pointer);
-    if (32'(pointer) == QUEUE_DEPTH - 1) begin
-      return '0;
-    end
-    return pointer + 1'b1;
+  function automatic logic [QUEUE_DEPTH-1:0] rotate(input logic [QUEUE_DEPTH-1:0] slot);
+    return {slot[QUEUE_DEPTH-2:0], slot[QUEUE_DEPTH-1]};
   endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_ptr  <= '0;
-      read_ptr   <= '0;
-      count      <= '0;
-      head_valid <= 1'b0;
-    end else if (flush) begin
-      write_ptr  <= '0;
-      read_ptr   <= '0;
-      count      <= '0;
-      head_valid <= 1'b0;
-    end else begin
-      if (queue_write) begin
-        write_ptr <= advance(write_ptr);
-      end
-      if (take_from_queue) begin
-        read_ptr <= advance(read_ptr);
-      end
-      count      <= count + COUNT_BITS'(queue_write) - COUNT_BITS'(take_from_queue);
-      head_valid <= take_from_queue | take_from_push | (head_valid & ~pop);
-    end
-  end
-
-  // One clock gate per queue entry and one for the head, so the entries
-  // need no hold multiplexers.
-  logic [QUEUE_DEPTH-1:0] entry_clock;
-  logic                   head_clock;
-
+  // Every push writes the entry at the write slot, also when it goes
+  // straight on to the head. The slot is always free at a push, and a
+  // bypassed entry moves both pointers, so its copy is never read. The
+  // entry enables therefore do not wait for the vote.
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
-    dob_icg u_gate (
-      .clk         (clk),
-      .enable      (queue_write & (write_ptr == PTR_BITS'(entry))),
-      .test_enable (scan_en),
-      .gclk        (entry_clock[entry])
-    );
-
+    logic                    entry_clock;
     logic [REQUEST_BITS-1:0] entry_q;
 
     assign queue[entry] = entry_q;
 
-    always_ff @(posedge entry_clock[entry]) begin
+    dob_icg u_gate (
+      .clk         (clk),
+      .enable      (push & write_slot[entry]),
+      .test_enable (scan_en),
+      .gclk        (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
       entry_q <= push_entry;
     end
   end
 
-  dob_icg u_head_gate (
-    .clk         (clk),
-    .enable      (take_from_queue | take_from_push),
-    .test_enable (scan_en),
-    .gclk        (head_clock)
-  );
+  logic [REQUEST_BITS-1:0] queue_front;
 
-  always_ff @(posedge head_clock) begin
-    head <= take_from_queue ? request_t'(queue[read_ptr]) : push_entry;
+  always_comb begin
+    queue_front = '0;
+    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+      queue_front = queue_front | (queue[entry] & {REQUEST_BITS{read_slot[entry]}});
+    end
+  end
+
+  // Next state for either outcome of the pop
+  // The pop arrives late from the vote, so every register below is loaded
+  // from two values worked out ahead of it, and the pop only selects. A pop
+  // comes only with a valid head.
+  logic                   take_popped;
+  logic                   take_kept;
+  logic [QUEUE_DEPTH-1:0] read_slot_popped;
+  logic [QUEUE_DEPTH-1:0] read_slot_kept;
+  logic [COUNT_BITS-1:0]  count_popped;
+  logic [COUNT_BITS-1:0]  count_kept;
+
+  assign take_popped      = queued | push;
+  assign take_kept        = ~head_valid & push;
+  assign read_slot_popped = take_popped ? rotate(read_slot) : read_slot;
+  assign read_slot_kept   = take_kept ? rotate(read_slot) : read_slot;
+  assign count_popped     = count + COUNT_BITS'(push) - COUNT_BITS'(take_popped);
+  assign count_kept       = count + COUNT_BITS'(push) - COUNT_BITS'(take_kept);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= QUEUE_DEPTH'(1);
+      read_slot  <= QUEUE_DEPTH'(1);
+      count      <= '0;
+      head_valid <= 1'b0;
+    end else if (flush) begin
+      write_slot <= QUEUE_DEPTH'(1);
+      read_slot  <= QUEUE_DEPTH'(1);
+      count      <= '0;
+      head_valid <= 1'b0;
+    end else begin
+      if (push) begin
+        write_slot <= rotate(write_slot);
+      end
+      read_slot  <= pop ? read_slot_popped : read_slot_kept;
+      count      <= pop ? count_popped : count_kept;
+      head_valid <= pop ? take_popped : head_valid | push;
+    end
+  end
+
+  // Head register
+  // The head has a hold multiplexer instead of a clock gate, because a gate
+  // enable would carry the pop and is timed against the gate's early clock.
+  // The next entry is kept as a net, so that synthesis leaves the pop in the
+  // last select beside the head and does not fold it into the queue read.
+  // An empty head loads whatever is offered, which is read only once
+  // head_valid is set.
+  (* keep *)
+  request_t candidate;
+  logic     head_load;
+
+  assign candidate = queued ? request_t'(queue_front) : push_entry;
+  assign head_load = pop | ~head_valid;
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= candidate;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -376,6 +402,6 @@ module dob_rep_port
   assign can_take_aw = ~(active_valid_next & pending_valid_next);
   assign can_take_w  = active_valid_next & ~ar_valid_next & (32'(occupancy_bound) <= QUEUE_DEPTH);
   assign can_take_ar = ~ar_valid_next;
-  assign empty       = ~active_valid & ~pending_valid & ~ar_valid & ~head_valid & (count == '0);
+  assign empty       = ~active_valid & ~pending_valid & ~ar_valid & ~head_valid & ~queued;
 
 endmodule

@@ -88,19 +88,33 @@ module dob_tracker
   assign tag_head  = head_ptr;
   assign tag_floor = open_valid ? open_ptr : alloc_ptr;
 
+  // The take arrives late from the vote, so the pointers only select
+  // between values worked out ahead of it. The sum is kept as a net, or
+  // synthesis adds the take in as a carry.
+  (* keep *)
+  logic [TAG_PTR_BITS-1:0] alloc_advanced;
+
+  assign alloc_advanced = alloc_ptr + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_ptr  <= '0;
       open_ptr   <= '0;
       open_valid <= 1'b0;
-    end else if (take_write) begin
-      if (take_first) begin
-        alloc_ptr <= alloc_ptr + 1'b1;
-        open_ptr  <= alloc_ptr;
-      end
-      open_valid <= ~take_last;
+    end else begin
+      alloc_ptr  <= take_tag ? alloc_advanced : alloc_ptr;
+      open_ptr   <= take_tag ? alloc_ptr : open_ptr;
+      open_valid <= take_write ? ~take_last : open_valid;
     end
   end
+
+  // A first write beat at the vote writes its ID into the free tag at
+  // alloc_ptr, and clears the tag's error bit, whether or not it is taken.
+  // The 128 tags then do not wait for the take. The tag is handed out only
+  // when the beat is taken, and is written again then.
+  logic tag_write;
+
+  assign tag_write = take_first & ~take_read & tag_room;
 
   for (genvar tag = 0; tag < TAG_COUNT; tag++) begin : g_tag
     logic       tag_clock;
@@ -110,7 +124,7 @@ module dob_tracker
 
     dob_icg u_gate (
       .clk         (clk),
-      .enable      (take_tag & (alloc_ptr[TAG_BITS-1:0] == TAG_BITS'(tag))),
+      .enable      (tag_write & (alloc_ptr[TAG_BITS-1:0] == TAG_BITS'(tag))),
       .test_enable (scan_en),
       .gclk        (tag_clock)
     );
@@ -178,6 +192,11 @@ module dob_tracker
   logic                   rr_stage_write;
   logic                   rr_retire;
   logic                   end_beat;
+
+  (* keep *)
+  logic [RECORD_BITS:0]   rr_tail_advanced;
+
+  assign rr_tail_advanced = rr_tail + 1'b1;
 
   assign read_room      = (rr_stage_count != 2'd2) &
                           (rr_tail - rr_head) <= (RECORD_BITS+1)'((1 << RECORD_BITS) - 2);
@@ -384,7 +403,7 @@ module dob_tracker
       for (int tag = 0; tag < TAG_COUNT; tag++) begin
         if (flush) begin
           tag_error[tag] <= 1'b1;
-        end else if (take_tag && alloc_ptr[TAG_BITS-1:0] == TAG_BITS'(tag)) begin
+        end else if (tag_write && alloc_ptr[TAG_BITS-1:0] == TAG_BITS'(tag)) begin
           tag_error[tag] <= 1'b0;
         end else if (cq_pop && word_error &&
                      (cq_front.tag_first == TAG_BITS'(tag) ||
@@ -423,9 +442,7 @@ module dob_tracker
       rr_pop_ptr     <= '0;
       rr_stored      <= '0;
     end else begin
-      if (take_record) begin
-        rr_tail <= rr_tail + 1'b1;
-      end
+      rr_tail <= take_record ? rr_tail_advanced : rr_tail;
       if (rr_stage_write) begin
         rr_written   <= rr_written + 1'b1;
         rr_stage_ptr <= ~rr_stage_ptr;

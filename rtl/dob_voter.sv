@@ -100,11 +100,28 @@ module dob_voter
   assign majority = (bits0 & bits1) | (bits1 & bits2) | (bits0 & bits2);
   assign voted    = request_t'(majority);
 
-  logic [2:0] differs;
+  // Pairwise differences
+  // Each head is compared with the other two rather than with the majority,
+  // so the compares start at the head registers. A head differs from the
+  // majority in a bit exactly where it differs from both others.
+  logic [REQUEST_BITS-1:0] apart01;
+  logic [REQUEST_BITS-1:0] apart02;
+  logic [REQUEST_BITS-1:0] apart12;
+  logic                    equal01;
+  logic                    equal02;
+  logic                    equal12;
+  logic [2:0]              differs;
 
-  assign differs[0] = bits0 != majority;
-  assign differs[1] = bits1 != majority;
-  assign differs[2] = bits2 != majority;
+  assign apart01 = bits0 ^ bits1;
+  assign apart02 = bits0 ^ bits2;
+  assign apart12 = bits1 ^ bits2;
+  assign equal01 = apart01 == '0;
+  assign equal02 = apart02 == '0;
+  assign equal12 = apart12 == '0;
+
+  assign differs[0] = |(apart01 & apart02);
+  assign differs[1] = |(apart01 & apart12);
+  assign differs[2] = |(apart02 & apart12);
 
   // --------------------------------------------------------------------------
   // Presence and lag
@@ -194,7 +211,36 @@ module dob_voter
                        (~all_admitted | (2'(ready_flagged[0]) + 2'(ready_flagged[1]) + 2'(ready_flagged[2]) > 2'd1));
   assign fatal_now   = vote_fatal | ready_fatal;
 
-  assign voted_valid = go & ~fatal_now & ~fatal;
+  // Vote without a fatal disagreement
+  // This is go & ~vote_fatal, taken from the pairwise compares, since the
+  // pop waits for it. With all three present, at most one head differs
+  // exactly when two heads are equal. Two heads present, or two replicas
+  // admitted, agree with the majority exactly when they are equal.
+  logic pair_agree;
+  logic vote_clean;
+
+  always_comb begin
+    case (present)
+      3'b011:  pair_agree = equal01;
+      3'b101:  pair_agree = equal02;
+      3'b110:  pair_agree = equal12;
+      default: pair_agree = mismatch == 3'b000;
+    endcase
+  end
+
+  always_comb begin
+    if (all_admitted) begin
+      if (all_present) begin
+        vote_clean = equal01 | equal02 | equal12;
+      end else begin
+        vote_clean = timeout & (present_count == 2'd2) & pair_agree;
+      end
+    end else begin
+      vote_clean = all_present & pair_agree;
+    end
+  end
+
+  assign voted_valid = vote_clean & ~ready_fatal & ~fatal;
   assign pop         = {3{voted_valid & accept}} & present;
 
   always_ff @(posedge clk or negedge rst_n) begin
