@@ -16,10 +16,11 @@ in AW order. ``dob_resp`` drives the B and R channels of the three replicas
 from three separate register sets. ``sense_dob`` instantiates every unit of
 the block.
 
-Register banks that load together (queue entries, head registers, burst
-registers, window fields and byte lanes, staging registers, tag IDs and the
-output copies) are clocked through ``dob_icg`` gates with ``scan_en`` as test
-enable, so they need no hold multiplexers. Control registers have an
+Register banks that load together (queue entries, burst registers, window
+fields and byte lanes, staging registers, tag IDs and the output copies) are
+clocked through ``dob_icg`` gates with ``scan_en`` as test enable, so they
+need no hold multiplexers. The head registers are the exception, because
+their load waits for the vote (section 2.3). Control registers have an
 asynchronous reset, while data registers behind a valid bit have none.
 
 1. Pipeline
@@ -27,15 +28,15 @@ asynchronous reset, while data registers behind a valid bit have none.
 
 A full-strobe write beat passes the stages below. C2 is the single-cycle
 loop from the head registers through the vote, the address match and the
-lane select back to the window entries and to the head register enables.
+lane select back to the window entries and to the head registers.
 
 .. table:: Write beat stages
 
    =====  ==============================================================
    Cycle  Stage
    =====  ==============================================================
-   C1     AW and W handshake, entry written into the queue, or into the
-          head register when the queue is empty
+   C1     AW and W handshake, entry written into the queue, and also into
+          the head register when the queue is empty
    C2     heads voted, word matched against the window, lanes merged or
           an entry allocated, head popped, per-replica mismatch computed
    C3     oldest ready entry loaded into the drain register, mismatch
@@ -111,6 +112,26 @@ queue is full. The voter ANDs the conditions of every admitted port, so
 all admitted replicas see equal ready values, and a replica that is out
 sees them low.
 
+2.3 Queue and head
+------------------
+
+The queue has a one-hot write slot and a one-hot read slot, so its read is
+an AND-OR of the entries and never selects outside the queue. Every push
+writes its entry at the write slot. When the queue is empty the entry goes
+on to the head register in the same cycle, and both slots advance, so the
+written copy is never read. The ready bound of section 2.2 accepts a push
+only while the write slot is free, so the entry clock gates need not wait
+for the vote.
+
+The pop comes late in the cycle, at the end of the C2 loop. The head
+register has a hold multiplexer in place of a clock gate, and loads the next
+entry (the queue's oldest, or else the entry being pushed) on a pop or while
+it is empty. That entry, the read slot, the count and the head valid bit are
+worked out from registers and port inputs for both outcomes, so the pop
+only selects. The next entry is kept as a net in synthesis, so that the pop
+is not folded into the queue read, which lies under the port's pins while
+the head is placed toward the voter.
+
 3. Voter
 ========
 
@@ -118,7 +139,13 @@ sees them low.
 --------
 
 The vote is a bitwise two-of-three majority of the three head registers
-over all 118 bits. A replica that is out still feeds the majority: where
+over all 118 bits. The heads are also compared with each other in pairs.
+A head differs from the majority in a bit exactly where it differs from
+both other heads, which gives the replicas that disagree. With three heads
+present the vote goes ahead when two of them are equal, and otherwise when
+the two heads present, or the two replicas admitted, are equal. These
+compares start at the head registers rather than behind the majority,
+which shortens the loop. A replica that is out still feeds the majority: where
 the two admitted heads agree they decide the bit, and where they differ the
 cycle is fatal, so the loop needs no input multiplexer. The outcome of a
 cycle depends on the heads present among the admitted replicas.
@@ -259,6 +286,13 @@ in C2 in the cases below, and the queues then fill and the ports stop.
 The last case lets every entry lane take its data from one bus shared by
 beats and fills, which saves a multiplexer per stored bit.
 
+A word is held by one entry at most, so the merge enable of an entry is
+formed from that entry's own match, attributes and tags, and the vote's
+go-ahead, without the reductions over all 16 entries that the accept
+decision needs. ``tag_second`` follows the beat's tag while ``has_second``
+is low, since it is read only behind that bit, so its load does not wait for
+the vote either.
+
 4.3 Drain
 ---------
 
@@ -270,7 +304,11 @@ entry in the same cycle cancels the load, and the entry is selected again
 with the merged lanes. An entry whose fill returned an error drains as a
 discard: it takes its place in the completion order but is not handed over
 on ``wb``. An entry is freed when it is loaded into the drain register,
-which happens only after its fill has returned.
+which happens only after its fill has returned. The data fields of the drain
+register load on every offer, also when a merge cancels it. Such a load
+leaves the drain register empty, and the register was empty or handing its
+word over, so nothing is lost, and its clock gate does not wait for the
+vote.
 
 4.4 Fills and reads
 -------------------
@@ -301,7 +339,10 @@ ID follows AR order.
 --------------------------
 
 The first voted beat of every write transaction takes the next of 128 tags,
-and the tag's AWID is stored with it. Tags are handed out in AW order and
+and the tag's AWID is stored with it. The AWID is written into the free tag,
+and its error bit cleared, by any first write beat at the vote, taken or
+not, so that the 128 tag gates do not wait for the take. Tags are handed
+out in AW order and
 B responses are returned in tag order, which keeps the B order of every ID
 and leaves no per-ID list to walk. A transaction is complete when every
 word that holds one of its beats has completed on the memory port.
