@@ -139,13 +139,7 @@ the head is placed toward the voter.
 --------
 
 The vote is a bitwise two-of-three majority of the three head registers
-over all 118 bits. The heads are also compared with each other in pairs.
-A head differs from the majority in a bit exactly where it differs from
-both other heads, which gives the replicas that disagree. With three heads
-present the vote goes ahead when two of them are equal, and otherwise when
-the two heads present, or the two replicas admitted, are equal. These
-compares start at the head registers rather than behind the majority,
-which shortens the loop. A replica that is out still feeds the majority: where
+over all 118 bits. A replica that is out still feeds the majority: where
 the two admitted heads agree they decide the bit, and where they differ the
 cycle is fatal, so the loop needs no input multiplexer. The outcome of a
 cycle depends on the heads present among the admitted replicas.
@@ -166,6 +160,13 @@ cycle depends on the heads present among the admitted replicas.
    2         2, different                     fatal
    2         1, second cycle                  fatal
    ========  ===============================  ============================================
+
+The heads are also compared with each other in pairs. A head differs from
+the majority in a bit exactly where it differs from both other heads, which
+gives the replicas that disagree. With three heads present the vote goes
+ahead when two of them are equal, and otherwise when the two heads present,
+or the two replicas admitted, are equal. These compares start at the head
+registers rather than behind the majority, which shortens the loop.
 
 The B and R ready inputs are voted the same way while the matching valid
 output is high: two of three with three admitted, both with two. A replica
