@@ -30,13 +30,13 @@ runs recorded under `runs/`.
 |---|---|---|---|
 | Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s (`FIGURE write_mbps`) | sign-off bench, test=workload |
 | Single-beat writes, memory port | 1000 MB/s | 1000 MB/s (`FIGURE single_write_mbps`) | sign-off bench, test=single_stream |
-| Logic cells at synthesis (buffers and ties aside) | about 32,000 (at most 48,000) | 33,064 | runs/02 |
+| Logic cells at synthesis (buffers and ties aside) | about 32,000 (at most 48,000) | 34,568 | runs/03 |
 | Queue depth | 6 to 10, nearest 32,000 | 10 | runs/01 |
 | Utilization at the start of placement | 53% | 53.0% | runs/02 |
-| Core aspect ratio | 1.4 | 1.400 (1,968.96 x 1,406.16 um core) | runs/02 |
-| Setup slack at placement, clk_core | no worse than -0.36 ns | -1.91 ns | runs/02 |
-| Setup slack at placement, clk_mem | no worse than -0.40 ns | +0.47 ns | runs/02 |
-| Setup slack at placement, clk_cfg | no worse than -0.71 ns | +2.52 ns | runs/02 |
+| Core aspect ratio | 1.4 | 1.400 (die 1,996.11 x 1,430.11 um) | runs/03 |
+| Setup slack at placement, clk_core | no worse than -0.36 ns | -0.28 ns (global placement), -0.16 ns (after sizing) | runs/03 |
+| Setup slack at placement, clk_mem | no worse than -0.40 ns | -0.02 ns, +0.14 ns | runs/03 |
+| Setup slack at placement, clk_cfg | no worse than -0.71 ns | +2.22 ns, +2.22 ns | runs/03 |
 | RTL line and branch coverage | at least 90% | passed (sign-off coverage) | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | sign-off mutants |
 | Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not measured yet | |
