@@ -115,19 +115,26 @@ module dob_mem_mgr #(
   // Words taken from the write buffer and not yet completed
   localparam int          WRITE_LIMIT = 1 << WRITE_LIMIT_LOG2;
   localparam int          PTR_BITS    = WRITE_LIMIT_LOG2 + 1;
-  localparam int          CMP_DEPTH   = 16;
   localparam logic [2:0]  PIPE_LIMIT  = 3'd3;
   localparam logic [PTR_BITS:0] LOAD_LIMIT = WRITE_LIMIT[PTR_BITS:0];
 
+  // Completion crossing and B queue
+  localparam int          CMP_DEPTH_LOG2 = 6;
+  localparam int          CMP_DEPTH      = 1 << CMP_DEPTH_LOG2;
+  localparam int          CMP_BITS       = CMP_DEPTH_LOG2 + 1;
+  localparam int          B_DEPTH        = 2;
+  localparam int          OWED_BITS      = CMP_BITS + 1;
+  localparam logic [OWED_BITS-1:0] OWED_LIMIT = OWED_BITS'(CMP_DEPTH + B_DEPTH);
+
   // Gray code conversion
-  function automatic logic [4:0] to_gray(input logic [4:0] value);
+  function automatic logic [CMP_BITS-1:0] to_gray(input logic [CMP_BITS-1:0] value);
     return value ^ (value >> 1);
   endfunction
 
-  function automatic logic [4:0] from_gray(input logic [4:0] gray);
-    logic [4:0] value;
-    value[4] = gray[4];
-    for (int index = 3; index >= 0; index--) begin
+  function automatic logic [CMP_BITS-1:0] from_gray(input logic [CMP_BITS-1:0] gray);
+    logic [CMP_BITS-1:0] value;
+    value[CMP_BITS-1] = gray[CMP_BITS-1];
+    for (int index = CMP_BITS - 2; index >= 0; index--) begin
       value[index] = value[index + 1] ^ gray[index];
     end
     return value;
@@ -309,6 +316,7 @@ module dob_mem_mgr #(
   logic [2:0] pipe_leave;
   logic [PTR_BITS-1:0] order_count;
   logic [PTR_BITS:0]   write_load;
+  logic                owed_room;
 
   assign pass_open  = mem_link_up & ~discard;
   assign issue_open = pass_open & ~mem_quiesce;
@@ -332,7 +340,7 @@ module dob_mem_mgr #(
   assign pipe_count  = {2'd0, word_pending} + {2'd0, word_valid} + {2'd0, issue_valid} + {2'd0, queued_valid};
   assign pipe_leave  = {2'd0, issue_depart} + {2'd0, word_dropped};
   assign write_load  = {1'b0, order_count} + {{PTR_BITS{1'b0}}, word_pending} + {{PTR_BITS{1'b0}}, word_valid};
-  assign word_credit = issue_open & ((pipe_count - pipe_leave) < PIPE_LIMIT) & (write_load < LOAD_LIMIT);
+  assign word_credit = issue_open & ((pipe_count - pipe_leave) < PIPE_LIMIT) & (write_load < LOAD_LIMIT) & owed_room;
 
   // Queued word
   logic        queued_clk;
@@ -448,6 +456,20 @@ module dob_mem_mgr #(
   end
 
   // --------------------------------------------------------------------------
+  // Completion credit
+  // --------------------------------------------------------------------------
+
+  // A word is read from the buffer only while it and every older word not
+  // yet taken by the core are sure of a place in the completion crossing or
+  // the B queue. BREADY can then stay high while the core clock is stopped,
+  // so the memory domain always drains and can stop on its own.
+  logic [CMP_BITS-1:0]  cmp_used;
+  logic [OWED_BITS-1:0] owed_count;
+
+  assign owed_count = OWED_BITS'(write_load) + OWED_BITS'(cmp_used);
+  assign owed_room  = owed_count < OWED_LIMIT;
+
+  // --------------------------------------------------------------------------
   // Write responses
   // --------------------------------------------------------------------------
 
@@ -518,7 +540,7 @@ module dob_mem_mgr #(
       mem_bready <= 1'b0;
     end else begin
       mem_rready <= ~idle_stop;
-      mem_bready <= ~idle_stop & (discard | (b_count_next != 2'd2));
+      mem_bready <= ~idle_stop;
     end
   end
 
@@ -608,21 +630,21 @@ module dob_mem_mgr #(
   // --------------------------------------------------------------------------
 
   // [2] memory response error, [1:0] parity status
-  logic [2:0] cmp_entry [CMP_DEPTH];
-  logic [4:0] cmp_write;
-  logic [4:0] cmp_write_gray;
-  logic [4:0] cmp_read;
-  logic [4:0] cmp_read_gray;
-  logic [4:0] cmp_read_gray_seen;
-  logic [4:0] cmp_read_seen;
-  logic [1:0] complete_parity;
-  logic       complete_resp;
+  logic [2:0]          cmp_entry [CMP_DEPTH];
+  logic [CMP_BITS-1:0] cmp_write;
+  logic [CMP_BITS-1:0] cmp_write_gray;
+  logic [CMP_BITS-1:0] cmp_read;
+  logic [CMP_BITS-1:0] cmp_read_gray;
+  logic [CMP_BITS-1:0] cmp_read_gray_seen;
+  logic [CMP_BITS-1:0] cmp_read_seen;
+  logic [1:0]          complete_parity;
+  logic                complete_resp;
 
   assign complete_parity = head_dropped ? 2'd3 : (head_poisoned ? 2'd2 : 2'd0);
   assign complete_resp   = ~head_dropped & b_queue[0];
 
   dob_sync #(
-    .WIDTH (5)
+    .WIDTH (CMP_BITS)
   ) u_cmp_read_sync (
     .clk   (clk_mem_gated),
     .rst_n (mem_xclr_n),
@@ -632,27 +654,28 @@ module dob_mem_mgr #(
 
   always_ff @(posedge clk_mem_gated or negedge mem_link_rst_n) begin
     if (!mem_link_rst_n) begin
-      cmp_read_seen <= 5'd0;
+      cmp_read_seen <= '0;
     end else begin
       cmp_read_seen <= from_gray(cmp_read_gray_seen);
     end
   end
 
-  assign cmp_space = (cmp_write - cmp_read_seen) != 5'd16;
+  assign cmp_used  = cmp_write - cmp_read_seen;
+  assign cmp_space = cmp_used != CMP_BITS'(CMP_DEPTH);
 
   always_ff @(posedge clk_mem_gated) begin
     if (complete) begin
-      cmp_entry[cmp_write[3:0]] <= {complete_resp, complete_parity};
+      cmp_entry[cmp_write[CMP_DEPTH_LOG2-1:0]] <= {complete_resp, complete_parity};
     end
   end
 
   always_ff @(posedge clk_mem_gated or negedge mem_xclr_n) begin
     if (!mem_xclr_n) begin
-      cmp_write      <= 5'd0;
-      cmp_write_gray <= 5'd0;
+      cmp_write      <= '0;
+      cmp_write_gray <= '0;
     end else if (complete) begin
-      cmp_write      <= cmp_write + 5'd1;
-      cmp_write_gray <= to_gray(cmp_write + 5'd1);
+      cmp_write      <= cmp_write + CMP_BITS'(1);
+      cmp_write_gray <= to_gray(cmp_write + CMP_BITS'(1));
     end
   end
 
@@ -660,15 +683,15 @@ module dob_mem_mgr #(
   // Completion crossing, core side
   // --------------------------------------------------------------------------
 
-  logic [4:0] cmp_write_gray_seen;
-  logic       cmp_present;
-  logic       cmp_pop;
-  logic [4:0] cmp_read_next;
-  logic       cmp_available;
-  logic [2:0] cmp_head;
+  logic [CMP_BITS-1:0] cmp_write_gray_seen;
+  logic                cmp_present;
+  logic                cmp_pop;
+  logic [CMP_BITS-1:0] cmp_read_next;
+  logic                cmp_available;
+  logic [2:0]          cmp_head;
 
   dob_sync #(
-    .WIDTH (5)
+    .WIDTH (CMP_BITS)
   ) u_cmp_write_sync (
     .clk   (clk_core_gated),
     .rst_n (core_xclr_n),
@@ -676,17 +699,17 @@ module dob_mem_mgr #(
     .q     (cmp_write_gray_seen)
   );
 
-  assign cmp_head      = cmp_entry[cmp_read[3:0]];
+  assign cmp_head      = cmp_entry[cmp_read[CMP_DEPTH_LOG2-1:0]];
   assign cmp_valid     = cmp_present & core_link_up;
   assign cmp_pop       = cmp_valid & cmp_ready;
-  assign cmp_read_next = cmp_read + {4'd0, cmp_pop};
+  assign cmp_read_next = cmp_read + CMP_BITS'(cmp_pop);
   assign cmp_available = to_gray(cmp_read_next) != cmp_write_gray_seen;
   assign cmp_status    = (cmp_head[1:0] != 2'd0) ? cmp_head[1:0] : {1'b0, cmp_head[2]};
 
   always_ff @(posedge clk_core_gated or negedge core_xclr_n) begin
     if (!core_xclr_n) begin
-      cmp_read      <= 5'd0;
-      cmp_read_gray <= 5'd0;
+      cmp_read      <= '0;
+      cmp_read_gray <= '0;
     end else begin
       cmp_read      <= cmp_read_next;
       cmp_read_gray <= to_gray(cmp_read_next);
