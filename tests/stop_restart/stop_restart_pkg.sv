@@ -22,6 +22,15 @@ package stop_restart_pkg;
     localparam int  RESET_EVENTS = 20;
     localparam real RESET_MIN_NS = 64.0;
     localparam int  OPEN_TARGET  = 24;
+    localparam int  JOINT_SHARE  = 20;
+
+    // Order of the requests of a joint stop
+    typedef enum int {
+      JOINT_TOGETHER,
+      JOINT_MEM_FIRST,
+      JOINT_CORE_FIRST,
+      JOINT_ORDERS
+    } joint_order_e;
 
     // ------------------------------------------------------------
     // Tallies
@@ -30,6 +39,7 @@ package stop_restart_pkg;
     int  core_stops;
     int  mem_stops;
     int  joint_stops;
+    int  joint_orders [JOINT_ORDERS];
     int  core_resets;
     int  mem_resets;
     int  hold_shortest = 1 << 30;
@@ -87,6 +97,14 @@ package stop_restart_pkg;
     // Stops
     // ------------------------------------------------------------
 
+    function string joint_name(joint_order_e order);
+      case (order)
+        JOINT_MEM_FIRST:  return "memory first";
+        JOINT_CORE_FIRST: return "core first";
+        default:          return "together";
+      endcase
+    endfunction
+
     function int stop_length();
       case (schedule.range(0, 4))
         0, 1:    return schedule.range(1, 3);
@@ -106,26 +124,44 @@ package stop_restart_pkg;
                            what, waited, seen_stop_core_ack, seen_stop_mem_ack, memory_outstanding));
     endtask
 
-    // A joint stop requests the memory domain first and the core once the
-    // memory acknowledge is high. The other order can hang, because a
-    // stopped core no longer takes write completions, so the memory side
-    // holds BREADY low with writes outstanding and never becomes idle.
-    // +joint_together requests both at once, to show that hang.
-    // While an acknowledge is high, its root gated clocks must not rise.
+    // A joint stop raises both requests together, or one domain's request
+    // once the other domain has acknowledged. Stopping the core first is the
+    // hard case, since the memory domain must then drain with nobody taking
+    // write completions. +joint_together raises every joint stop's requests
+    // together. While an acknowledge is high, its root gated clocks must not
+    // rise.
     task stop_once(bit core, bit mem, int hold, string what);
       longint unsigned core_edges;
       longint unsigned mem_edges;
       int              waited;
       int              first_wait;
+      joint_order_e    order;
+
+      order = JOINT_TOGETHER;
+      if (core && mem && !$test$plusargs("joint_together"))
+        case (schedule.range(0, 3))
+          0:       order = JOINT_MEM_FIRST;
+          1:       order = JOINT_CORE_FIRST;
+          default: order = JOINT_TOGETHER;
+        endcase
+      if (core && mem) begin
+        joint_orders[order]++;
+        what = {what, " ", joint_name(order)};
+      end
 
       #(real'(schedule.range(100, 6900)) / 1000.0);
       first_wait = 0;
-      if (mem)
+      if (core && mem && order == JOINT_MEM_FIRST) begin
         drive_stop_mem_req = 1'b1;
-      if (core && mem && !$test$plusargs("joint_together")) begin
         wait_acknowledge(1'b0, 1'b1, what, first_wait);
         #(real'(schedule.range(100, 6900)) / 1000.0);
+      end else if (core && mem && order == JOINT_CORE_FIRST) begin
+        drive_stop_core_req = 1'b1;
+        wait_acknowledge(1'b1, 1'b0, what, first_wait);
+        #(real'(schedule.range(100, 6900)) / 1000.0);
       end
+      if (mem)
+        drive_stop_mem_req = 1'b1;
       if (core)
         drive_stop_core_req = 1'b1;
       wait_acknowledge(core, mem, what, waited);
@@ -209,9 +245,9 @@ package stop_restart_pkg;
           core_cycles(schedule.range(2, 40));
           pick = schedule.range(0, 99);
           what = $sformatf("stop %0d", r * (STOP_EVENTS / RESET_EVENTS) + s);
-          if (pick < 45)
+          if (pick < (100 - JOINT_SHARE) / 2)
             stop_once(1'b1, 1'b0, stop_length(), {what, " (core)"});
-          else if (pick < 90)
+          else if (pick < 100 - JOINT_SHARE)
             stop_once(1'b0, 1'b1, stop_length(), {what, " (memory)"});
           else
             stop_once(1'b1, 1'b1, stop_length(), {what, " (both)"});
@@ -276,6 +312,9 @@ package stop_restart_pkg;
         fail($sformatf("run took %0d core cycles, at most %0d", core_cycle, CYCLE_LIMIT));
       if (core_stops + mem_stops - joint_stops < STOP_EVENTS || core_stops == 0 || mem_stops == 0)
         fail($sformatf("%0d core and %0d memory stops, %0d events wanted", core_stops, mem_stops, STOP_EVENTS));
+      for (int o = 0; o < JOINT_ORDERS; o++)
+        if (joint_orders[o] == 0 && (o == JOINT_TOGETHER || !$test$plusargs("joint_together")))
+          fail($sformatf("no joint stop with the requests %s", joint_name(joint_order_e'(o))));
       if (core_resets + mem_resets < RESET_EVENTS || core_resets == 0 || mem_resets == 0)
         fail($sformatf("%0d core and %0d memory resets, %0d wanted", core_resets, mem_resets, RESET_EVENTS));
       if (reset_shortest < RESET_MIN_NS)
@@ -297,8 +336,9 @@ package stop_restart_pkg;
       for (int g = 0; g < GROUPS; g++)
         if (group_pulses[g] > 0)
           shortest = {shortest, $sformatf(", %s %0.3f/%0.3f", GROUP_NAME[g], group_min_high[g], group_min_low[g])};
-      $display("SUMMARY cycles %0d, stops core %0d memory %0d (%0d events, %0d together, %0d to %0d cycles held), resets core %0d memory %0d (%0.1f to %0.1f ns), beats checked %0d (%0d written, %0d read), pulses measured %0d on %0d monitors, shortest high/low ns%s",
+      $display("SUMMARY cycles %0d, stops core %0d memory %0d (%0d events, %0d joint: %0d together, %0d memory first, %0d core first, %0d to %0d cycles held), resets core %0d memory %0d (%0.1f to %0.1f ns), beats checked %0d (%0d written, %0d read), pulses measured %0d on %0d monitors, shortest high/low ns%s",
                core_cycle, core_stops, mem_stops, core_stops + mem_stops - joint_stops, joint_stops,
+               joint_orders[JOINT_TOGETHER], joint_orders[JOINT_MEM_FIRST], joint_orders[JOINT_CORE_FIRST],
                hold_shortest, hold_longest, core_resets, mem_resets, reset_shortest, reset_longest,
                longint'(model.voted_beats) + read_beats, model.voted_beats, read_beats,
                pulse_total, monitor_count, shortest);

@@ -472,6 +472,23 @@ module stop_restart_tb;
     last_mem_ack = stop_mem_ack === 1'b1;
   end
 
+  // BREADY and RREADY stay high while no memory stop is requested, whatever
+  // the core does. Eight cycles after each stop and reset are left for the
+  // ready registers to reopen.
+  int mem_open_cycles;
+  always @(negedge clk_mem) begin
+    if (rst_mem_n !== 1'b1 || stop_mem_req !== 1'b0 || stop_mem_ack !== 1'b0)
+      mem_open_cycles = 0;
+    else if (mem_open_cycles < 8)
+      mem_open_cycles++;
+    else if (checks_on) begin
+      if (mem_bvalid === 1'b1 && mem_bready !== 1'b1)
+        fail("mem_bready low with a B presented and no memory stop requested");
+      if (mem_rvalid === 1'b1 && mem_rready !== 1'b1)
+        fail("mem_rready low with an R beat presented and no memory stop requested");
+    end
+  end
+
   // ------------------------------------------------------------
   // Connection to the test sequences
   // ------------------------------------------------------------
