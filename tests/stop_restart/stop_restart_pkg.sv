@@ -23,6 +23,8 @@ package stop_restart_pkg;
     localparam real RESET_MIN_NS = 64.0;
     localparam int  OPEN_TARGET  = 24;
     localparam int  JOINT_SHARE  = 20;
+    localparam int  DRAIN_WORDS  = 96;
+    localparam int  OWED_LIMIT   = 66;
 
     // Order of the requests of a joint stop
     typedef enum int {
@@ -40,6 +42,7 @@ package stop_restart_pkg;
     int  mem_stops;
     int  joint_stops;
     int  joint_orders [JOINT_ORDERS];
+    int  drains;
     int  core_resets;
     int  mem_resets;
     int  hold_shortest = 1 << 30;
@@ -194,6 +197,70 @@ package stop_restart_pkg;
       hold_longest   = hold > hold_longest ? hold : hold_longest;
     endtask
 
+    // The core clock stays stopped while the memory side writes words until
+    // the completion crossing and the B queue are full, then the memory
+    // domain stops as well. With the words of 96 buffered, the memory side
+    // must write exactly as many as it can hold completions for (66), and
+    // the rest once the core runs again.
+    task drain_with_core_stopped(string what);
+      dob_write        writes [$];
+      bit [31:0]       base;
+      int              waited;
+      longint unsigned voted;
+      longint unsigned written;
+
+      paused = 1'b1;
+      wait_idle(what, 8000);
+      write_stall = 1'b1;
+      base  = fresh_words(DRAIN_WORDS);
+      voted = model.voted_beats;
+      for (int i = 0; i < DRAIN_WORDS / 16; i++) begin
+        writes.push_back(full_write(4'(i), base + 32'(i) * 128, 16));
+        push_write(writes[i]);
+      end
+      waited = 0;
+      while (model.voted_beats < voted + DRAIN_WORDS && waited < 2000) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (model.voted_beats < voted + DRAIN_WORDS)
+        stop_run($sformatf("%s: the words were not voted", what));
+      core_cycles(20);
+
+      drive_stop_core_req = 1'b1;
+      wait_acknowledge(1'b1, 1'b0, what, waited);
+      written     = mem_w_total;
+      write_stall = 1'b0;
+      mem_cycles(400);
+      if (mem_w_total - written != OWED_LIMIT)
+        fail($sformatf("%s: %0d words written while the core clock was stopped, %0d expected", what,
+                       mem_w_total - written, OWED_LIMIT));
+
+      drive_stop_mem_req = 1'b1;
+      wait_acknowledge(1'b1, 1'b1, what, waited);
+      note($sformatf("%s: %0d words written while the core clock was stopped, memory stop acknowledged after %0d core cycles",
+                     what, mem_w_total - written, waited));
+      core_cycles(4);
+      drive_stop_core_req = 1'b0;
+      drive_stop_mem_req  = 1'b0;
+      waited = 0;
+      while ((seen_stop_core_ack !== 1'b0 || seen_stop_mem_ack !== 1'b0) && waited < 100) begin
+        core_cycles(1);
+        waited++;
+      end
+      if (seen_stop_core_ack !== 1'b0 || seen_stop_mem_ack !== 1'b0)
+        stop_run($sformatf("%s: acknowledge still high 100 cycles after the request fell", what));
+
+      wait_idle(what, 8000);
+      paused = 1'b0;
+      foreach (writes[i])
+        if (!writes[i].b_seen || writes[i].b_resp != RESP_OKAY)
+          fail($sformatf("%s: write %0d ended without an OKAY B", what, i));
+      for (int i = 0; i < DRAIN_WORDS; i++)
+        expect_word(base + 32'(i) * 8, writes[i / 16].data[i % 16], what);
+      drains++;
+    endtask
+
     // ------------------------------------------------------------
     // Resets
     // ------------------------------------------------------------
@@ -252,6 +319,8 @@ package stop_restart_pkg;
           else
             stop_once(1'b1, 1'b1, stop_length(), {what, " (both)"});
         end
+        if (r % 10 == 5)
+          drain_with_core_stopped($sformatf("drain %0d", r / 10));
         if (r % 2 == 0)
           reset_at_idle(1'b1, $sformatf("reset %0d (core)", r));
         else
@@ -312,6 +381,8 @@ package stop_restart_pkg;
         fail($sformatf("run took %0d core cycles, at most %0d", core_cycle, CYCLE_LIMIT));
       if (core_stops + mem_stops - joint_stops < STOP_EVENTS || core_stops == 0 || mem_stops == 0)
         fail($sformatf("%0d core and %0d memory stops, %0d events wanted", core_stops, mem_stops, STOP_EVENTS));
+      if (drains < 2)
+        fail($sformatf("%0d drains with the core clock stopped, 2 wanted", drains));
       for (int o = 0; o < JOINT_ORDERS; o++)
         if (joint_orders[o] == 0 && (o == JOINT_TOGETHER || !$test$plusargs("joint_together")))
           fail($sformatf("no joint stop with the requests %s", joint_name(joint_order_e'(o))));
