@@ -150,7 +150,7 @@ The layouts of the buffer entries and of the flop FIFOs are these. Bits of a
                        [12:10]    ARPROT
                        [9:0]      rq_wseq minus word_base, modulo 1024
    completion FIFO     [2]        memory response error (BRESP not OKAY or BID not 0)
-   (16 entries)        [1:0]      0 written, 2 written poisoned, 3 dropped
+   (64 entries)        [1:0]      0 written, 2 written poisoned, 3 dropped
    ==================  =========  ===========================================================
 
 Parity is odd, so an entry that reads as all zeros is an error. The control
@@ -195,9 +195,21 @@ ready. It puts ``mem_awready`` and ``mem_wready`` on a combinational path to
 the SRAM read enable, for which the memory port's 3.2 ns input delay leaves
 about 4 ns.
 
-At most 64 words are between the SRAM read and their completion. That
-covers a B latency of about 55 clk_mem cycles at full rate. A slower fabric
-lowers the write rate and loses nothing.
+At most 64 words are between the SRAM read and their completion, the size
+of the completion order list (section 5). A second limit keeps room for
+every completion that the memory side may owe. It counts those 64 words
+and the entries of the completion FIFO that the memory side has not yet
+seen taken by the core, and ``word_credit`` is high only while that count
+is below 66, the 64 FIFO entries and the two places of the B queue. Every
+B response that the fabric can return then finds a place, even when the
+core takes no completion, so BREADY never has to fall (section 5). With
+the core clock stopped and the completion FIFO empty, the memory side
+writes exactly 66 more words and then waits. Both
+counts come from registers, so the limit adds nothing to the path from
+``mem_awready``. Together the limits keep 1000 MB/s up to a B latency of
+53 clk_mem cycles, measured with the workload run of the testbench at
+raised B latencies. A slower fabric lowers the write rate and loses
+nothing.
 
 4.3 Latency
 -----------
@@ -225,7 +237,7 @@ dropped. B responses enter a two-entry queue. A dropped word completes as
 soon as it heads the list. Any other word completes with the next queued B
 response, since writes with one AWID complete in issue order. Each
 completion increments the completion count, which orders reads (section
-6.1), and is written into the 16-entry completion FIFO, which the core side
+6.1), and is written into the 64-entry completion FIFO, which the core side
 presents on ``cmp_valid`` from a register. An entry once presented stays
 until ``cmp_ready``.
 
@@ -244,9 +256,12 @@ completion are these.
    dropped after an address parity error       3           WBUF_PARITY
    ==========================================  ==========  ==========================
 
-``mem_bready`` comes from a register. It falls only when the B queue would
-be full, which happens when the completion FIFO is full because the core
-does not take completions, and at a stop.
+``mem_bready`` and ``mem_rready`` come from registers and are high except
+at a memory stop (section 9). The B queue cannot overflow, because a word
+is read from the write buffer only when its completion and those of all
+older words have a place in the completion FIFO or the B queue (section
+4.2). The R channel needs no such limit, since every beat of a read or fill
+has its place in the read buffer before the AR is issued (section 6.1).
 
 6. Read path
 ============
@@ -391,7 +406,10 @@ new AR, and reads nothing from the write buffer. A pair or an AR already
 presented completes. Once no write and no read is outstanding and the AW,
 W and AR registers are empty, RREADY and BREADY fall at the next edge, and
 ``mem_idle`` rises when all of them are low. Words held in the capture and
-queued registers stay there across the stop.
+queued registers stay there across the stop. Since RREADY and BREADY stay
+high until then, every outstanding response is taken and the stop
+completes whether the core clock runs or not, whatever the order of the
+two stop requests.
 
 10. Resets
 ==========
@@ -539,7 +557,8 @@ shown.
    injection bits set together               union of their flips
    words between buffer read and completion  64
    attribute FIFO                            4 entries
-   completion FIFO                           16 entries
+   completion FIFO                           64 entries
+   B queue                                   2 entries, with room for every B (section 5)
    mem_down after a memory reset             at least two core cycles
    ========================================  ==========================================================
 
@@ -571,6 +590,9 @@ counted apart from the registers.
    ===========  =====  ===========  =========  ===========  ==========  ==============  ==============
 
 The slacks rest on the assumed budgets between units and are estimates.
+The table predates the 64-entry completion FIFO and the completion credit
+(section 4.2), which add 162 registers and about 1,300 logic cells to the
+block, measured on the synthesized netlist of the whole block.
 The worst paths are the credit from ``mem_awready`` to the write buffer
 read pointer (``dob_wbuf``), the address parity result into the completion
 order list (``dob_mem_mgr``), and the output queue enables, which depend on
