@@ -48,6 +48,8 @@ handshake in progress and its root gate is closed. The requester must keep
 the request high until the acknowledge rises, and must then wait for the
 acknowledge to fall after it lowers the request before it counts the domain
 as running.
+The two requests may be raised together or in either order. Each domain
+stops whether the other domain's clock runs or not.
 
 4. Lockstep controller
 ======================
