@@ -459,10 +459,11 @@ module dob_mem_mgr #(
   // Completion credit
   // --------------------------------------------------------------------------
 
-  // A word is read from the buffer only while it and every older word not
-  // yet taken by the core are sure of a place in the completion crossing or
-  // the B queue. BREADY can then stay high while the core clock is stopped,
-  // so the memory domain always drains and can stop on its own.
+  // A word is read from the buffer only while its completion, and that of
+  // every older word not yet taken by the core, is sure of a place in the
+  // completion crossing or the B queue. BREADY can then stay high while the
+  // core clock is stopped, so the memory domain always drains and can stop
+  // on its own.
   logic [CMP_BITS-1:0]  cmp_used;
   logic [OWED_BITS-1:0] owed_count;
 
