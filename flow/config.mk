@@ -64,9 +64,24 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 # Clock tree
 # ------------------------------------------------------------
 
+# The trunks from the corner are the project's own. The tree builder
+# fills the nets below them, in clusters of 8 because IHP's fanout limit
+# of 8 holds on clock nets too.
+export PRE_CTS_TCL      = $(PROJECT_DIR)/flow/clock_trunks.tcl
+export CTS_CLUSTER_SIZE = 8
+
+
 # Timing repair waits for the constraints to be read against the trees.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# Hold into the SRAMs' inputs needs a margin at the fast corner, since
+# their hold windows are wide against the cells' spread.
+export HOLD_SLACK_MARGIN = 0.1
+
+# The test multiplexers select the clocks ahead of the reference pins of
+# the port budgets, where the stock path reports do not end.
+export SKIP_REPORT_METRICS = 1
 
 # ------------------------------------------------------------
 # Routing
@@ -74,3 +89,7 @@ export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export FASTROUTE_TCL     = $(PROJECT_DIR)/flow/fastroute.tcl
+
+# Fill cells alone, since the decap cells break Metal1 spacing (M1.b).
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -98,6 +98,48 @@ check-placed-fault: $(RESULTS)/3_3_place_gp.odb
 place: $(PLACED_DEF) $(PLACE_DIR)/checked $(PLACE_DIR)/timing_func.txt $(PLACE_DIR)/timing_shift.txt
 
 # ------------------------------------------------------------
+# Detailed placement, clock tree and routing
+# ------------------------------------------------------------
+
+FINAL_DIR     := $(BUILD)/final
+FINAL_DEF     := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS     := $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_trunks.tcl flow/post_cts.tcl $(SDC_FILES)
+	$(LAYOUT) do-4_1_cts do-4_cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl
+	$(LAYOUT) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(LAYOUT) do-gds
+
+# Sign-off reads the DEF, the GDS and the final netlist.
+$(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST): $(RESULTS)/6_final.gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN).sdc
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/$(DESIGN).spef
+
+.PHONY: cts grt route final
+cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+final: $(FINAL_DEF) $(FINAL_GDS) $(FINAL_NETLIST)
+
+# ------------------------------------------------------------
 # Checks of the placed design
 # ------------------------------------------------------------
 

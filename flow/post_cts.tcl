@@ -1,12 +1,138 @@
 # ============================================================
-# post_cts.tcl  Port budgets against the built clock trees
+# post_cts.tcl  Branch balancing and repair against the trees
 # ============================================================
+
+global block balance_master
+
+set block          [ord::get_db_block]
+set balance_master [[ord::get_db] findMaster sg13g2_buf_2]
 
 # Port delays count from the mean arrival at the registers, which exists
 # only once the trees are built. The constraints are read again with the
 # trees marked as built, and timing is repaired against them.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/flow.sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------
+# Branch balancing
+# ------------------------------------------------------------
+
+# The tree builder balances each net only against what lies below it. The
+# free-running registers at the taps (stop and reset synchronizers, the
+# divider) and the small clk_cfg tree therefore reach their pins up to
+# 2 ns before the banks behind the root gates. A chain of buffers at the
+# head of each such branch brings it to the median arrival of its domain.
+# The SRAM clock pins get the same treatment.
+
+proc latest {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
+
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock == 1"] {
+        if {$clock in [lmap c [get_property $pin clocks] {get_property $c name}]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc median_arrival {clock} {
+    set arrivals [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]]
+    return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+}
+
+# Moves the loads of a net behind a chain of buffers that grows until the
+# latest probe pin reaches the target.
+proc delay_loads {name source_net loads probes target} {
+    global block balance_master
+    foreach iterm [$source_net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { set location [[$iterm getInst] getLocation] }
+    }
+    set net $source_net
+    set stage 0
+    while {[latest $probes] < $target && $stage < 60} {
+        incr stage
+        set buffer [odb::dbInst_create $block $balance_master ${name}_buffer_$stage]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block ${name}_$stage]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        estimate_parasitics -placement
+    }
+    puts [format "balance %-24s %2d stages, %3d loads, %.3f ns for %.3f ns" \
+        $name $stage [llength $loads] [latest $probes] $target]
+}
+
+# The test pins are free in the flow SDC, and their input delays would
+# reach the clock pins through the test multiplexers' selects. They are
+# held at their functional values while the branches are measured.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set core_target [median_arrival clk_core]
+set mem_target  [median_arrival clk_mem]
+
+# clk_cfg: the whole tree behind its root gate
+set cfg_gate   [$block findInst u_clk_ctrl.u_cfg_gate.u_cell]
+set cfg_output [$cfg_gate findITerm GCLK]
+set cfg_root   [$cfg_output getNet]
+set cfg_loads  {}
+foreach iterm [$cfg_root getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} { lappend cfg_loads $iterm }
+}
+delay_loads clk_cfg_balance $cfg_root $cfg_loads [clock_sinks clk_cfg] $core_target
+
+# Free-running registers at the taps
+foreach {domain target} [list clk_core $core_target clk_mem $mem_target] {
+    foreach net [$block getNets] {
+        if {![string match ${domain}_tap_* [$net getName]]
+                || [string match *_balance_* [$net getName]]} { continue }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm getIoType] ne "OUTPUT" && ![string match sg13g2_slgcp_* $master]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads]} {
+            set probes [get_pins -of_objects [get_nets [$net getName]] -filter "is_register_clock == 1"]
+            delay_loads [$net getName]_balance $net $loads $probes $target
+        }
+    }
+}
+
+# SRAM clock pins, which the tree builder leaves early
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {A_CLK B_CLK}} { continue }
+        set probe [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set clocks [lmap c [get_property $probe clocks] {get_property $c name}]
+        set target [expr {"clk_mem" in $clocks ? $mem_target : $core_target}]
+        delay_loads [$inst getName]_[[$iterm getMTerm] getName]_balance $net [list $iterm] [list $probe] $target
+    }
+}
+
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+
+# ------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------
 
 estimate_parasitics -placement
 repair_timing_helper
