@@ -5,6 +5,7 @@
 SYNTH_EXE  := gatesyn
 LAYOUT_EXE := /usr/local/bin/laypnr
 EQUIV_EXE  := eqcheck
+SIM_EXE    := poppy
 
 THREADS ?= 8
 
@@ -88,3 +89,17 @@ $(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
 	cd $(EQUIV_DIR_REAL) && $(EQUIV_EXE) --config job.yaml > log.txt 2>&1; \
 	    status=$$?; tail -5 log.txt; test $$status -eq 0
 	touch $@
+
+# ------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------
+
+# $(1): netlist, $(2): build folder. The netlist starts from x with the
+# kit's cell models and no timing. The exit code is 1 on $$error.
+define reset_x
+	mkdir -p $(2)
+	cd $(2) && $(SIM_EXE) sim --top reset_x_tb --timescale 1ns/1ps -nospecify +define+FUNCTIONAL \
+	    --threads 1 --build-threads 1 $(KIT_CELL_MODELS) $(SRAM_MODELS) \
+	    $(abspath $(1)) $(abspath tests/reset_x_tb.sv) > run.log 2>&1; status=$$?; \
+	    grep -E 'RESET X|unknown|rror' run.log | head -8; exit $$status
+endef
