@@ -18,4 +18,5 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 all: place check-floorplan
 
 include flow/flow.mk
+include scripts/signoff.mk
 include tools/tools.mk

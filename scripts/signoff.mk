@@ -1,0 +1,181 @@
+# ============================================================
+# signoff.mk  Sign-off run and the project's own checks
+# ============================================================
+
+CHECK_DIR  := $(BUILD)/checks
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+KIT_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
+OPENROAD    = openroad -exit -no_splash -threads $(THREADS)
+KLAYOUT     = klayout -b -r
+
+SRAM_MODELS = \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+
+# Every check runs, and the target fails after them if one failed.
+.PHONY: signoff signoff-run signoff-scripts
+signoff: final
+	status=0; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	exit $$status
+
+signoff-run: final
+	signoff run signoff/$(DESIGN).toml
+
+SIGNOFF_SCRIPTS := check-clock-tree check-topmetal2 check-outline scan-shift reset-x
+
+signoff-scripts: final
+	@failed=""; \
+	for check in $(SIGNOFF_SCRIPTS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every sign-off script passed"
+
+# ------------------------------------------------------------
+# Clock trees: insertion delay, skew and clock slew
+# ------------------------------------------------------------
+
+.PHONY: check-clock-tree check-clock-tree-fault
+check-clock-tree: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    log=$(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
+	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$$mode.sdc CORNER=$$corner $(KIT_ENV) \
+	        $(OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(domain|    |clock slew|FAIL|check_clock_tree)' $$log; \
+	done; done; \
+	exit $$status
+
+CLOCK_FAULT_CASE := tests/cases/clock_tree_bad
+
+check-clock-tree-fault: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	DEF=$(FINAL_DEF) BAD_DEF=$(CHECK_DIR)/clock_tree_bad.def $(KIT_ENV) \
+	    $(OPENROAD) $(CLOCK_FAULT_CASE)/plant.tcl > $(CHECK_DIR)/clock_tree_plant.log 2>&1 \
+	    || { tail $(CHECK_DIR)/clock_tree_plant.log; exit 1; }
+	@if DEF=$(CHECK_DIR)/clock_tree_bad.def SPEF=$(FINAL_SPEF) SDC=$(CLOCK_FAULT_CASE)/func_slew.sdc CORNER=slow \
+	        $(KIT_ENV) $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECK_DIR)/clock_tree_bad.log 2>&1; then \
+	    echo "check_clock_tree.tcl passed a late register and a broken slew limit"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_DIR)/clock_tree_bad.log | cut -c1-160
+	@for key in $$(cat $(CLOCK_FAULT_CASE)/expected.txt); do \
+	    grep -q "^FAIL $$key:" $(CHECK_DIR)/clock_tree_bad.log || { echo "planted $$key fault not found"; exit 1; }; \
+	done
+	@echo "check_clock_tree.tcl rejected every planted fault"
+
+# ------------------------------------------------------------
+# TopMetal2 left to the chip
+# ------------------------------------------------------------
+
+.PHONY: check-topmetal2 check-topmetal2-fault
+check-topmetal2: $(FINAL_GDS)
+	$(KLAYOUT) scripts/check_topmetal2.py -rd gds=$(FINAL_GDS)
+
+check-topmetal2-fault:
+	mkdir -p $(CHECK_DIR)
+	$(KLAYOUT) tests/cases/topmetal2_bad/make_gds.py -rd gds=$(CHECK_DIR)/topmetal2_bad.gds
+	@if $(KLAYOUT) scripts/check_topmetal2.py -rd gds=$(CHECK_DIR)/topmetal2_bad.gds; then \
+	    echo "check_topmetal2.py passed a TopMetal2 strap"; exit 1; \
+	fi
+	@echo "check_topmetal2.py rejected the TopMetal2 strap"
+
+# ------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------
+
+.PHONY: check-outline check-outline-fault
+check-outline: $(FINAL_DEF)
+	mkdir -p $(CHECK_DIR)
+	@DEF=$(FINAL_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(KIT_ENV) $(OPENROAD) scripts/check_outline.tcl \
+	    > $(CHECK_DIR)/outline.log 2>&1; status=$$?; \
+	    grep -v '^\[INFO\|^read\|^$$' $(CHECK_DIR)/outline.log; exit $$status
+
+OUTLINE_FAULT_CASE := tests/cases/outline_bad
+
+check-outline-fault:
+	mkdir -p $(CHECK_DIR)
+	@if DEF=$(OUTLINE_FAULT_CASE)/outline_bad.def SYNTH_NETLIST=$(OUTLINE_FAULT_CASE)/synth.v $(KIT_ENV) \
+	        $(OPENROAD) scripts/check_outline.tcl > $(CHECK_DIR)/outline_bad.log 2>&1; then \
+	    echo "check_outline.tcl passed a wrong outline"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_DIR)/outline_bad.log
+	@for key in $$(cat $(OUTLINE_FAULT_CASE)/expected.txt); do \
+	    grep -q "^FAIL $$key:" $(CHECK_DIR)/outline_bad.log || { echo "planted $$key fault not found"; exit 1; }; \
+	done
+	@echo "check_outline.tcl rejected every planted fault"
+
+# ------------------------------------------------------------
+# Scan shift through every chain of the final netlist
+# ------------------------------------------------------------
+
+SCAN_DIR    := $(CHECK_DIR)/scan
+CELL_MODELS := $(CHECK_DIR)/cell_models.v
+
+# Cell models with their function from the typical Liberty view; the clock
+# gates take the project's own model.
+$(CELL_MODELS):
+	mkdir -p $(CHECK_DIR)
+	TMPDIR=/tmp yosys -q -p "read_liberty -ignore_miss_func $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    delete sg13g2_slgcp_1 sg13g2_lgcp_1; write_verilog -noattr $@"
+
+# A netlist (SHIFT_NETLIST) in a build folder of its own (SHIFT_DIR)
+.PHONY: scan-shift-run
+scan-shift-run: $(CELL_MODELS)
+	mkdir -p $(SHIFT_DIR)
+	$(PYTHON) scripts/scan_chains.py $(SHIFT_NETLIST) $(SHIFT_DIR)/chains.svh
+	verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style --build-jobs $(THREADS) \
+	    -DFUNCTIONAL --top-module scan_shift_tb -Mdir $(SHIFT_DIR)/obj -I$(SHIFT_DIR) \
+	    $(CELL_MODELS) tests/models/sg13g2_slgcp_1.v $(SRAM_MODELS) $(SHIFT_NETLIST) tests/scan_shift_tb.sv \
+	    > $(SHIFT_DIR)/build.log 2>&1 || { tail -20 $(SHIFT_DIR)/build.log; exit 1; }
+	@$(SHIFT_DIR)/obj/Vscan_shift_tb > $(SHIFT_DIR)/run.log 2>&1; status=$$?; \
+	    grep -E '^chain|SCAN SHIFT|gave' $(SHIFT_DIR)/run.log | tail -24; exit $$status
+
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory scan-shift-run SHIFT_NETLIST=$(FINAL_NETLIST) SHIFT_DIR=$(SCAN_DIR)
+
+# One flop in the middle of a chain has its scan enable cut, so it takes
+# its functional input while the chain shifts.
+scan-shift-fault: $(FINAL_NETLIST)
+	mkdir -p $(SCAN_DIR)_bad
+	$(PYTHON) tests/cases/scan_bad/plant.py $(FINAL_NETLIST) $(SCAN_DIR)_bad/$(DESIGN).v
+	@if $(MAKE) --no-print-directory scan-shift-run SHIFT_NETLIST=$(SCAN_DIR)_bad/$(DESIGN).v \
+	        SHIFT_DIR=$(SCAN_DIR)_bad; then \
+	    echo "the scan shift simulation passed a chain with a cut scan enable"; exit 1; \
+	fi
+	@echo "the scan shift simulation rejected the cut scan enable"
+
+# ------------------------------------------------------------
+# Four-state simulation from reset
+# ------------------------------------------------------------
+
+# The simulator's rule stands in tools/tools.mk.
+RESET_X_DIR := $(CHECK_DIR)/reset_x
+KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# A netlist (RESET_NETLIST) in a build folder of its own (RESET_DIR)
+.PHONY: reset-x-run reset-x reset-x-fault
+reset-x-run:
+	$(call reset_x,$(RESET_NETLIST),$(RESET_DIR))
+
+reset-x: $(FINAL_NETLIST)
+	$(MAKE) --no-print-directory reset-x-run RESET_NETLIST=$(FINAL_NETLIST) RESET_DIR=$(RESET_X_DIR)
+
+# The driver of stop_core_ack is cut from its port.
+reset-x-fault: $(FINAL_NETLIST)
+	mkdir -p $(RESET_X_DIR)_bad
+	$(PYTHON) tests/cases/reset_x_bad/plant.py $(FINAL_NETLIST) $(RESET_X_DIR)_bad/$(DESIGN).v
+	@if $(MAKE) --no-print-directory reset-x-run RESET_NETLIST=$(RESET_X_DIR)_bad/$(DESIGN).v \
+	        RESET_DIR=$(RESET_X_DIR)_bad; then \
+	    echo "the four-state simulation passed an undriven control output"; exit 1; \
+	fi
+	@echo "the four-state simulation rejected the undriven control output"
+
+.PHONY: signoff-faults
+signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault scan-shift-fault reset-x-fault
