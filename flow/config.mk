@@ -70,7 +70,6 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_chains.tcl
 export PRE_CTS_TCL      = $(PROJECT_DIR)/flow/clock_trunks.tcl
 export CTS_CLUSTER_SIZE = 8
 
-
 # Timing repair waits for the constraints to be read against the trees.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/post_cts.tcl

@@ -131,8 +131,10 @@ unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
 # ------------------------------------------------------------
-# Repair
+# Port buffers and repair
 # ------------------------------------------------------------
+
+source $::env(PROJECT_DIR)/flow/port_buffers.tcl
 
 estimate_parasitics -placement
 repair_timing_helper
