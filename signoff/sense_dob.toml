@@ -15,6 +15,10 @@ synth = "build/sense_dob/synth/sense_dob.v"
 def   = "build/sense_dob/final/sense_dob.def"
 gds   = "build/sense_dob/final/sense_dob.gds"
 
+# The block holds over 10,000 cells, so the decks run the release rules.
+[decks]
+extra_rules = false
+
 # ------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------
@@ -83,3 +87,88 @@ output_ns = [0.0, 10.0]
 name    = "*"
 driver  = "sg13g2_buf_4"
 load_ff = 10
+
+# ------------------------------------------------------------
+# Structure by design
+# ------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["mem_awid", "mem_awlen", "mem_awsize", "mem_awburst", "mem_wstrb", "mem_wlast",
+          "mem_awaddr[0]", "mem_awaddr[1]", "mem_awaddr[2]"]
+reason = "every memory write is one full, aligned 8-byte beat on ID 0, as the interface specifies"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rep0_wlast", "rep1_wlast", "rep2_wlast"]
+reason = "the replica ports count write beats against AWLEN, so WLAST is not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "the configuration registers are word addressed, and address bits 1 and 0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]", "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]"]
+reason = "the configuration registers store write data bits 6 to 0 and 31 only"
+
+# ------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["stop_core_req", "stop_mem_req"]
+to     = ["u_clk_ctrl.u_core_stop_sync.sync_stage1", "u_clk_ctrl.u_mem_stop_sync.sync_stage1"]
+reason = "the chip clock unit's stop requests are asynchronous and enter a two-flop synchronizer on their domain's free-running root"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_wbuf.attr_write_gray", "u_wbuf.attr_read_gray", "u_wbuf.publish_gray", "u_wbuf.read_gray",
+          "u_req_cdc.write_gray", "u_req_cdc.read_gray", "u_rbuf.publish_gray", "u_rbuf.read_gray",
+          "u_mem_mgr.cmp_write_gray", "u_mem_mgr.cmp_read_gray"]
+reason = "buffer and FIFO pointers in Gray code, one bit changing a step, each through the two-flop synchronizer of the reading side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_mem_mgr.discard"]
+to     = ["u_mem_mgr.u_drained_sync.sync_stage1"]
+reason = "the drain flag is a level held until nothing is outstanding, read on clk_core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_wbuf.g_attr[*].entry_value"]
+reason = "attribute FIFO words are written on clk_core and read on clk_mem only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_req_cdc.g_entry[*].entry_value"]
+reason = "request FIFO words are written on clk_core and read on clk_mem only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_mem_mgr.cmp_entry"]
+reason = "completion entries are written on clk_mem and read on clk_core only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_mem_n"]
+to     = ["u_mem_mgr.u_mem_peer_sync.sync_stage1", "u_mem_mgr.u_core_peer_sync.sync_stage1"]
+reason = "each side watches the other domain's reset port with a two-flop synchronizer on its own free-running root"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_mem_n"]
+to     = ["u_mem_mgr.u_mem_peer_sync.sync_stage2", "u_mem_mgr.u_core_peer_sync.sync_stage2",
+          "u_mem_mgr.core_isolated", "u_mem_mgr.mem_isolated",
+          "u_mem_mgr.core_clear_req", "u_mem_mgr.mem_clear_req"]
+reason = "the watch registers are reset by the OR of both reset ports, which also releases them, and each already holds its reset value at that release, so no synchronizer is needed"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_mem_n", "u_mem_mgr.core_clear_req", "u_mem_mgr.mem_clear_req"]
+reason = "the resets assert at once and release through the rst_stage1 and rst_stage2 synchronizers of their domain, and the crossing clears through one synchronizer a side fed by the OR of both clear requests"
