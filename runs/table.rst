@@ -1,0 +1,23 @@
+==============
+Sense-DOB runs
+==============
+
+Each run that decided something has a record beside this file. Slack is
+that of the sign-off command where it ran, else the layout tool's at the
+stage reached. Area is the standard-cell area, and the utilization counts
+the 676,577 um2 of the eight SRAMs too.
+
+.. table:: Runs
+
+   ===  ================  =========  =========  =========  ==================  =====  ======================
+   Run  Stage reached     WNS        TNS        Hold       Overflow            DRC    Area
+   ===  ================  =========  =========  =========  ==================  =====  ======================
+   01   synthesis         n/a        n/a        n/a        n/a                 n/a    767,961 um2
+   02   global placement  -4.11 ns   -220.4 ns  n/a        n/a                 n/a    1,091,743 um2, 63.9%
+   04a  GDS, sign-off     -0.844 ns  -2.57 ns   +0.074 ns  none (34 edges      0      1,133,886 um2, 65.4%
+                                                           over the adjusted
+                                                           capacity)
+   04b  GDS, sign-off     -1.061 ns  -4.03 ns   +0.040 ns  none (40 edges      0      1,130,003 um2, 65.3%
+                                                           over the adjusted
+                                                           capacity)
+   ===  ================  =========  =========  =========  ==================  =====  ======================
