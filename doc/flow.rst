@@ -2,8 +2,9 @@
 Sense-DOB implementation flow notes
 =====================================
 
-The block is synthesized flat, placed as one level on the ihp-sg13g2
-platform and checked after global placement. This document gives the
+The block is synthesized flat, placed and routed as one level on the
+ihp-sg13g2 platform, checked after global placement and signed off on
+its final DEF and GDS. This document gives the
 derivation of every size, margin and budget that the flow scripts use,
 and the checks that hold the placed design to them. The tools behind each
 step are listed in ``tools/README.rst``.
@@ -12,7 +13,7 @@ step are listed in ``tools/README.rst``.
 ==============
 
 Each stage saves its database, and make restarts from the stage whose
-inputs changed. The stages up to global placement are listed below.
+inputs changed. The stages are listed below.
 
 .. table:: Stages
 
@@ -26,6 +27,13 @@ inputs changed. The stages up to global placement are listed below.
    global placement    flow/scan_chains.tcl                3_3_place_gp.odb
    placed views        flow/write_placed.tcl               place/sense_dob.def and .v
    placed checks       flow/check_placed.tcl               place/checked
+   clock trees         flow/clock_trunks.tcl               4_cts.odb
+   timing repair       flow/post_cts.tcl,                  4_cts.odb
+                       flow/port_buffers.tcl
+   global routing      flow/fastroute.tcl                  5_1_grt.odb
+   detailed routing                                        5_route.odb
+   final views                                             final/sense_dob.def, .gds, .v,
+                                                           .spef
    ==================  ==================================  ================================
 
 The placed checks fail the flow on an unconstrained endpoint, a
@@ -215,10 +223,65 @@ The port budgets need the built trees. After clock tree synthesis the
 flow marks the trees as built, reads the flow SDC again, and only then
 repairs timing (``flow/post_cts.tcl``).
 
-7. Not done
-===========
+7. Clock trees
+==============
 
-Clock tree synthesis, timing repair, routing, the power analysis and the
-static drop are not part of the flow targets yet. The clock tree stage's
-hook has been tried once by hand, and the clk_cfg latency must be checked
-once the trees are routed.
+Each functional domain has a trunk of ``sg13g2_buf_16`` from its test
+multiplexer at the south-west corner to the centre of its loads, one
+buffer every 400 um along a path that runs north to just above the
+tracker SRAMs, east, and north again. The root gates, the clk_cfg gate
+and the free-running registers of the domain hang on the trunk's end, at
+most eight to a tap buffer, since IHP's fanout limit of 8 also binds
+clock nets. The tree builder then builds every net below the taps in
+clusters of 8, with a skew bound of 0.3 ns.
+
+The tree builder balances each net only against what lies below it. After
+the tree, a chain of ``sg13g2_buf_2`` is put ahead of each branch that
+arrives early (the clk_cfg tree, the registers at the taps and every SRAM
+clock pin) until it reaches the median arrival of its domain, and only
+then are the constraints read again and timing repaired. The scan inputs
+and clk_scan are buffered at their pins at the same point, because the
+floorplan's port buffers find nothing behind them before the chains are
+stitched.
+
+8. Routing and final views
+==========================
+
+Signals route on Metal2 to Metal5, with Metal1 for pin access. Global
+routing keeps 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
+free for detailed routing. Antennas are repaired after global and
+detailed routing. Fill uses ``sg13g2_fill_1`` and ``sg13g2_fill_2`` alone,
+since the decap cells break Metal1 spacing. The final DEF, GDS, netlist
+and SPEF are copied to ``build/sense_dob/final``, which the sign-off
+configuration names.
+
+9. Sign-off checks of the project
+=================================
+
+``make signoff`` runs the sign-off command and the checks below, each of
+which has a target of its own and a bad case under ``tests/cases`` whose
+``-fault`` target shows it failing.
+
+.. table:: Own sign-off checks
+
+   ================  ============================  ====================================================
+   Target            Script                        Check
+   ================  ============================  ====================================================
+   check-clock-tree  scripts/check_clock_tree.tcl  insertion delay at most 2.7 ns and skew at most
+                                                   0.6 ns in each domain at the slow corner, over every
+                                                   register and SRAM clock pin, and the clock-path
+                                                   slew at every tree pin in each mode and corner
+                                                   where the constraints limit it
+   check-topmetal2   scripts/check_topmetal2.py    no shape on TopMetal2 in the GDS
+   check-outline     scripts/check_outline.tcl     aspect 1.4, 53% at the start, final utilization
+   scan-shift        scripts/scan_chains.py,       random bits through every chain of the final
+                     tests/scan_shift_tb.sv        netlist, with cells from Liberty
+   reset-x           tests/reset_x_tb.sv           no control output unknown after reset, four states
+   ================  ============================  ====================================================
+
+10. Not done
+============
+
+Insertion delay and skew miss their limits, and the open items of the
+sign-off stand in ``signoff/pending``. The static drop has been read with
+ideal supplies at the TopMetal1 pins only, and no metal fill is added.
