@@ -251,11 +251,12 @@ puts "tree builder: [llength $tree_nets] clock nets below the trunks"
 
 global_connect
 
-# The tree builder spends skew on setup unless a limit bounds it, and the
-# domains allow 0.6 ns in all, trunks included.
+# Options of the tree builder's own, if the tool include gives any
 set ::env(CTS_ARGS) [list \
     -sink_clustering_enable \
     -repair_clock_nets \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-    -max_skew 0.3 \
     -clk_nets $tree_nets]
+if {[info exists ::env(CTS_TOOL_ARGS)]} {
+    lappend ::env(CTS_ARGS) {*}$::env(CTS_TOOL_ARGS)
+}
