@@ -66,6 +66,9 @@ check-clock-tree-fault: $(FINAL_DEF)
 	@for key in $$(cat $(CLOCK_FAULT_CASE)/expected.txt); do \
 	    grep -q "^FAIL $$key:" $(CHECK_DIR)/clock_tree_bad.log || { echo "planted $$key fault not found"; exit 1; }; \
 	done
+	@late=$$(sed -n 's/^planted: \(.*\) behind 40 buffers$$/\1/p' $(CHECK_DIR)/clock_tree_plant.log); \
+	    [ -n "$$late" ] && grep "^FAIL insertion" $(CHECK_DIR)/clock_tree_bad.log | grep -qF "$$late" \
+	    || { echo "the late register $$late is not the one named"; exit 1; }
 	@echo "check_clock_tree.tcl rejected every planted fault"
 
 # ------------------------------------------------------------
