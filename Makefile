@@ -18,6 +18,7 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 all: place check-floorplan
 
 include flow/flow.mk
+include scripts/signoff.mk
 include tools/tools.mk
 include model/murphi/model.mk
 include tests/stop_restart/stop_restart.mk
