@@ -103,6 +103,12 @@ for {set count 1} {$count < $chain_count} {incr count} {
     }
 }
 
+# constraints/func.sdc times scan ports 0 to 13 on clk_core and 14 and 15
+# on clk_mem, so a different split must change it too.
+if {$chains(clk_core) != 14 || $chains(clk_mem) != 2} {
+    error "scan_chains.tcl: split $chains(clk_core) and $chains(clk_mem) differs from the 14 and 2 that func.sdc assumes"
+}
+
 # ------------------------------------------------------------
 # Order by location
 # ------------------------------------------------------------
