@@ -14,6 +14,7 @@ the 676,577 um2 of the eight SRAMs too.
    ===  ================  =========  =========  =========  ==================  =====  ======================
    01   synthesis         n/a        n/a        n/a        n/a                 n/a    767,961 um2
    02   global placement  -4.11 ns   -220.4 ns  n/a        n/a                 n/a    1,091,743 um2, 63.9%
+   03   global placement  -0.28 ns   -0.38 ns   n/a        n/a                 n/a    1,102,845 um2, 63.5%
    04a  GDS, sign-off     -0.844 ns  -2.57 ns   +0.074 ns  none (34 edges      0      1,133,886 um2, 65.4%
                                                            over the adjusted
                                                            capacity)
