@@ -212,9 +212,11 @@ module dob_resp (
   assign b_next       = b_slot[b_read_ptr];
   assign r_next       = r_slot[r_read_ptr];
 
-  logic              b_copy_valid [3];
+  // The valid copies are packed, so that every tool names bit i the copy of
+  // replica i.
+  logic [2:0]        b_copy_valid;
   wire  [B_BITS-1:0] b_copy       [3];
-  logic              r_copy_valid [3];
+  logic [2:0]        r_copy_valid;
   wire  [R_BITS-1:0] r_copy       [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -283,8 +285,8 @@ module dob_resp (
     end
   end
 
-  assign rep_bvalid = {b_copy_valid[2], b_copy_valid[1], b_copy_valid[0]};
-  assign rep_rvalid = {r_copy_valid[2], r_copy_valid[1], r_copy_valid[0]};
+  assign rep_bvalid = b_copy_valid;
+  assign rep_rvalid = r_copy_valid;
 
   assign {rep0_bid, rep0_bresp} = b_copy[0];
   assign {rep1_bid, rep1_bresp} = b_copy[1];
