@@ -44,9 +44,10 @@ sim:
 # ------------------------------------------------------------
 
 LAYOUT_DEF ?= $(PLACED_DEF)
+LAYOUT_PNG ?= runs/placed.png
 
 .PHONY: picture
 picture: $(LAYOUT_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	    LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=runs/placed.png \
+	    LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_PNG=$(LAYOUT_PNG) \
 	    openroad -exit -no_splash -no_init scripts/layout_picture.tcl

@@ -21,4 +21,7 @@ the 676,577 um2 of the eight SRAMs too.
    04b  GDS, sign-off     -1.061 ns  -4.03 ns   +0.040 ns  none (40 edges      0      1,130,003 um2, 65.3%
                                                            over the adjusted
                                                            capacity)
+   06   GDS, sign-off     +0.518 ns  0.0 ns     +0.032 ns  none (54 edges      0      1,156,540 um2, 65.0%
+                                                           over the adjusted
+                                                           capacity)
    ===  ================  =========  =========  =========  ==================  =====  ======================

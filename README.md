@@ -8,40 +8,48 @@ completed by a SEC-DED read-modify-write, and data crosses between the
 140 MHz core clock and the 125 MHz memory clock through SRAM buffers. The
 block is one flat level, `sense_dob`, in IHP SG13G2, with eight SRAM macros.
 
-![Sense-DOB after global placement](runs/placed.png)
+![Sense-DOB routed layout, run 06](runs/layout.png)
 
-The picture shows the block after global placement (run 02 flow on the
-current RTL): the six buffer SRAMs in facing pairs near the east edge (read
-buffer north), the two tracker SRAMs on the south edge, and the TopMetal1
-supply straps. It is made by `make picture`.
+The picture shows the routed block of run 06: the six buffer SRAMs in
+facing pairs near the east edge (read buffer north), the two tracker SRAMs
+on the south edge, and the TopMetal1 supply straps. It is made by
+`make picture LAYOUT_DEF=build/sense_dob/final/sense_dob.def LAYOUT_PNG=runs/layout.png`.
 
 ## Status
 
-The block is **not signed off**. RTL freeze has not been declared. The
-figures below come from the runs named in the table, and every open item
-is listed in `signoff/pending`.
+The block is **not signed off**. The whole sign-off run of the current RTL
+(run 06, commit bd7ac01) ended `SIGNOFF OPEN`: 28 checks pass, including
+setup and hold at every corner in both modes, DRC, LVS, equivalence, the
+RTL comparison, gate-level simulation, coverage, mutants, crossings and IR
+drop, and one check is open, the clk_core port skew. The project's own
+clock-tree script fails on insertion delay and skew. Every open item stands
+in `signoff/pending`. RTL freeze has not been declared.
 
 ## Targets and results
 
-The targets are the requirements', and the measured figures come from the
-runs recorded under `runs/`.
+The targets are the requirements', and each figure names the run that made
+it. Runs are recorded under `runs/` (table in `runs/table.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s (`FIGURE write_mbps`) | sign-off bench, test=workload |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s (`FIGURE single_write_mbps`) | sign-off bench, test=single_stream |
-| Logic cells at synthesis (buffers and ties aside) | about 32,000 (at most 48,000) | 34,568 | runs/03 |
-| Queue depth | 6 to 10, nearest 32,000 | 10 | runs/01 |
-| Utilization at the start of placement | 53% | 53.0% | runs/02 |
-| Core aspect ratio | 1.4 | 1.400 (die 1,996.11 x 1,430.11 um) | runs/03 |
-| Setup slack at placement, clk_core | no worse than -0.36 ns | -0.28 ns (global placement), -0.16 ns (after sizing) | runs/03 |
-| Setup slack at placement, clk_mem | no worse than -0.40 ns | -0.02 ns, +0.14 ns | runs/03 |
-| Setup slack at placement, clk_cfg | no worse than -0.71 ns | +2.22 ns, +2.22 ns | runs/03 |
-| RTL line and branch coverage | at least 90% | passed (sign-off coverage) | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 20 of 20 | sign-off mutants |
-| Clock insertion delay and skew | at most 2.7 ns and 0.6 ns | not measured yet | |
-| Static IR drop | at most 3% | not measured yet | |
-| DRC and LVS | clean | not run yet | |
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 06 (bench, test=workload) |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 06 (bench, test=single_stream) |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,554 placed instances) | 06 |
+| Queue depth | 6 to 10, nearest 32,000 | 10 | 01 |
+| Utilization at the start of placement | 53% | 53.1% (65.0% final) | 06 |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 06 |
+| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 |
+| Setup slack, signed-off layout, slow corner | at least 0 | +0.518 ns (func), +24.51 ns (shift) | 06 |
+| Hold slack, fast corner | at least 0 | +0.032 ns | 06 |
+| Clock insertion delay, clk_core / clk_mem | at most 2.7 ns | 3.264 / 3.034 ns (open) | 06 |
+| Clock skew, clk_core / clk_mem | at most 0.6 ns | 1.138 / 0.714 ns (open) | 06 |
+| Port skew, clk_core | at most 0.5 ns | 0.570 ns (open) | 06 |
+| Static IR drop | at most 3% | 0.080% | 06 |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 06 |
+| Nothing on TopMetal2 | no shape | no shape | 06 |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 06 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 95.0% | 06 |
+| Stop-restart run, 200 stops and 20 resets | no beat lost, no short pulse | pass on the RTL (05) and on the final netlist (06) | 05, 06 |
 
 ## Building and testing
 
@@ -60,6 +68,8 @@ check with its planted faults.
 | `make early` | early sign-off on the placed DEF |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sim` | every bench run, four-state |
+| `make signoff` | rebuilds the layout to GDS and runs the whole sign-off with the project's own checks |
+| `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=...` on a netlist) |
 | `make model` | the Murphi models of the ordering protocol and pipeline (outside CI, about 6 minutes) |
 | `make ci` | the landing checks above |
 
