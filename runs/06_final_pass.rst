@@ -75,10 +75,11 @@ control output unknown. The clock-tree script failed, as listed below.
 Insertion delay, tree skew and the clk_core port skew stay open in
 ``signoff/pending``. The latest pins lie behind two clock gates, the root
 gate and a bank gate, each followed by five to seven tree levels, and the
-earliest are synchronizer stages on short branches. A trial with strong
-clock cells only (run 04d) took 0.32 ns off the core insertion delay but
-raised the port skew and cut the hold margin to +0.002 ns, so it was not
-taken. Not run here: the kit's extra DRC rules and density, metal fill, an
+earliest are synchronizer stages on short branches. A trial layout of the
+run 04 RTL with the trees built from strong cells only (sg13g2_buf_8 and 16,
+sg13g2_inv_8 and 16) took 0.32 ns off the core insertion delay but raised
+the clk_core port skew from 0.565 to 0.599 ns and cut the hold margin at the
+fast corner to +0.002 ns, so the flow does not use it. Not run here: the kit's extra DRC rules and density, metal fill, an
 IR drop with the chip's real supply points, and hold margins at the SRAM
 inputs beyond what the sign-off command reports. The excerpt of both runs is
 ``runs/signoff_excerpt.txt`` and the layout is ``runs/layout.png``.
