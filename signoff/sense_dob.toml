@@ -7,8 +7,9 @@
 include = ["signoff/sense_dob.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
-# The locked planned size is 64,000 cells, twice the requirements' 32,000.
-# A size ratio of 0.75 holds the synthesized netlist to 1.5 x 32,000.
+# The locked cell count is a ceiling on the synthesized netlist, twice the
+# requirements' estimate of 32,000. A size ratio of 0.75 holds the netlist
+# to 48,000 cells, 1.5 times that estimate.
 [limits]
 size_ratio = 0.75
 

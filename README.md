@@ -25,9 +25,11 @@ none open (`runs/signoff_excerpt.txt`), and the project's own sign-off
 scripts, the hand-off port check among them, passed on the same layout.
 `make signoff` then ran again on that layout and ended `SIGNOFF PASS` with
 30 checks, the figures within their bounds of `runs/signoff.csv`.
-`signoff/pending` holds one row, the locked size limit of 64,000 cells,
-which is twice the requirements' 32,000; the configuration holds the
-netlist to 48,000 logic cells instead.
+`signoff/pending` is empty. The locked cell count of 64,000 is a ceiling
+on the synthesized netlist, twice the requirements' estimate of 32,000,
+and the configuration holds the netlist to 48,000 cells. The outline
+joined the locked limits at RTL freeze as a goal on the die area (at most
+2,880,000 um2).
 
 **RTL freeze** is declared at commit bd7ac01, whose RTL is that of runs 06
 to 08. After the freeze an RTL change needs a reason from a report, a
