@@ -60,3 +60,11 @@ CLOCK_SVG ?= runs/clock_tree.svg
 clock-picture: $(FINAL_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LAYOUT_DEF=$(FINAL_DEF) CLOCK_SVG=$(CLOCK_SVG) \
 	    openroad -exit -no_splash -no_init scripts/clock_picture.tcl
+
+# ------------------------------------------------------------
+# Cell counts of the planned size
+# ------------------------------------------------------------
+
+.PHONY: cell-counts
+cell-counts: $(SYNTH_NETLIST) $(FINAL_DEF)
+	$(PYTHON) scripts/cell_counts.py $(SYNTH_NETLIST) $(FINAL_DEF)

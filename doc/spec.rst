@@ -435,10 +435,53 @@ rate.
 7.3 Size
 --------
 
+The requirements estimate about 32,000 instances with replica queues of 8
+entries, and accept depths from 6 to 10. ``QUEUE_DEPTH`` was set to 10 at
+the first synthesis, since that depth came nearest the estimate in logic
+cells (31,425, run 01), and it is not changed again. One queue entry holds
+one beat (kind, ID, word address, length, size, burst, cache, prot, 64 data
+bits, 8 strobes, last), and one entry more or less in each of the three
+queues moves the logic count by about 810 cells.
+
 The size is counted as logic cells of the synthesized netlist, without
-buffers and tie cells, since ties, port buffers and the clock tree add about
-9,000 instances that depend on settings. One queue entry holds one beat
-(kind, ID, word address, length, size, burst, cache, prot, 64 data bits,
-8 strobes, last), about 125 bits, and one entry more or less in each of the
-three queues moves the total by about 750 cells. ``QUEUE_DEPTH`` is set once,
-at the first synthesis, within 6 to 10, to come nearest 32,000.
+buffers and tie cells, because buffers, ties and the clock tree depend on
+settings. The planned size is that of the frozen RTL at ``QUEUE_DEPTH`` = 10,
+measured on the synthesized netlist and the final layout of run 08 by
+``make cell-counts``, and given in the table below. The logic count is above run 01's, which came
+from an earlier RTL synthesized without the register keep policy.
+
+.. table:: Planned size, frozen RTL
+
+   ==================================  ========  ==============================
+   Count                               Cells     Source
+   ==================================  ========  ==============================
+   logic cells, buffers and ties aside 35,129    synthesized netlist
+   all synthesized cells, macros aside 36,727    synthesized netlist
+   registers                           11,562    synthesized netlist
+   clock gates                         383       synthesized netlist
+   placed instances, fill apart        52,567    final layout
+   SRAM macros                         8         final layout
+   ==================================  ========  ==============================
+
+The final instances break down by the step that placed them as follows.
+
+.. table:: Final instances by origin
+
+   ==================================  ========  ==============================
+   Instances                           Cells     Added by
+   ==================================  ========  ==============================
+   registers                           11,562    synthesis, swapped to scan
+   logic gates                         22,201    synthesis, resized by repair
+   clock gates                         1,248     synthesis (383) and their
+                                                 clones in the clock trees
+   clock tree buffers                  2,258     clock trees
+   repair buffers                      9,655     design and timing repair
+   gates remapped by repair            363       timing repair
+   hold buffers                        851       hold repair
+   port buffers                        1,185     port buffering
+   tie cells                           3,207     floorplan, one for each tied
+                                                 pin (tie fan-out repair)
+   antenna diodes                      37        antenna repair
+   total                               52,567
+   fill cells                          245,084   fill, not counted
+   ==================================  ========  ==============================
