@@ -17,6 +17,20 @@ RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 .PHONY: all
 all: place check-floorplan
 
+# ------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------
+
+# The build folder can outlive its checkout, so a stage follows the content
+# of its source files rather than their dates. A stamp is rewritten only
+# when the hash of its file changes.
+STAMP_DIR := $(BUILD)/stamps
+content = $(foreach file,$(1),$(STAMP_DIR)/$(file).sha256)
+
+$(STAMP_DIR)/%.sha256: %
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
+
 include flow/flow.mk
 include scripts/signoff.mk
 include flow/handoff.mk

@@ -32,13 +32,13 @@ synth: $(SYNTH_NETLIST)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 # The layout flow starts from the synthesized netlist and the flow SDC.
-$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(filter-out $(MODE_SDCS),$(SDC_FILES)) flow/config.mk
+$(RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(call content,$(filter-out $(MODE_SDCS),$(SDC_FILES)) flow/config.mk)
 	mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
 	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(LAYOUT) do-1_synth
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(call content,$(FLOORPLAN_SCRIPTS))
 	$(LAYOUT) do-floorplan
 
 .PHONY: floorplan
@@ -48,17 +48,17 @@ floorplan: $(RESULTS)/2_floorplan.odb
 # Placement, through global placement
 # ------------------------------------------------------------
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb flow/scan_chains.tcl
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(call content,flow/scan_chains.tcl)
 	$(LAYOUT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_NETLIST_NO_SCAN_OUT): $(RESULTS)/3_3_place_gp.odb flow/write_placed.tcl
+$(PLACED_DEF) $(PLACED_NETLIST) $(PLACED_NETLIST_NO_SCAN_OUT): $(RESULTS)/3_3_place_gp.odb $(call content,flow/write_placed.tcl)
 	mkdir -p $(PLACE_DIR)
 	PLACED_DB=$(RESULTS)/3_3_place_gp.odb PLACE_DIR=$(PLACE_DIR) DESIGN=$(DESIGN) \
 	    $(LAYOUT_TCL) flow/write_placed.tcl > $(PLACE_DIR)/write.log 2>&1 || { tail $(PLACE_DIR)/write.log; exit 1; }
 
 # Every endpoint constrained, every constraint matched, macros legal and
 # every supply connected, in each SDC
-$(PLACE_DIR)/checked: $(PLACED_DEF) flow/check_placed.tcl $(SDC_FILES)
+$(PLACE_DIR)/checked: $(PLACED_DEF) $(call content,flow/check_placed.tcl $(SDC_FILES))
 	for sdc in $(FLOW_SDC) $(MODE_SDCS); do \
 	    PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=$$sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	        $(LAYOUT_TCL) flow/check_placed.tcl > $(PLACE_DIR)/check_$$(basename $$sdc .sdc).log 2>&1 \
@@ -68,7 +68,7 @@ $(PLACE_DIR)/checked: $(PLACED_DEF) flow/check_placed.tcl $(SDC_FILES)
 	touch $@
 
 # Setup timing at global placement in each mode
-$(PLACE_DIR)/timing_%.txt: $(RESULTS)/3_3_place_gp.odb flow/report_placed.tcl $(SDC_FILES)
+$(PLACE_DIR)/timing_%.txt: $(RESULTS)/3_3_place_gp.odb $(call content,flow/report_placed.tcl $(SDC_FILES))
 	mkdir -p $(PLACE_DIR)
 	PLACED_DB=$(RESULTS)/3_3_place_gp.odb SDC=constraints/$*.sdc PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(LAYOUT_TCL) flow/report_placed.tcl > $@ 2>&1 || { tail $@; exit 1; }
@@ -109,10 +109,11 @@ FINAL_NETLIST := $(FINAL_DIR)/$(DESIGN).v
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(LAYOUT) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb flow/clock_tree.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/corner_rc.tcl $(SDC_FILES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb \
+    $(call content,flow/clock_tree.tcl flow/post_cts.tcl flow/port_buffers.tcl flow/corner_rc.tcl $(SDC_FILES))
 	$(LAYOUT) do-4_1_cts do-4_cts
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb flow/fastroute.tcl flow/corner_rc.tcl
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call content,flow/fastroute.tcl flow/corner_rc.tcl)
 	$(LAYOUT) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
