@@ -25,7 +25,7 @@ SYNTH_ENV = \
 
 # The log's closing notes give cells, slack, clock gates and the
 # self-check.
-$(SYNTH_NETLIST): $(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl
+$(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl)
 	@test -n "$(RTL_FILES)" || { echo "No RTL: design.json lists no files"; exit 1; }
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH_ENV) $(SYNTH_EXE) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -74,7 +74,7 @@ EQUIV_LIBLIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$
 .PHONY: equiv
 equiv: $(EQUIV_PASS)
 
-$(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.yaml
+$(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	rm -rf $(BUILD)/eqcheck
 	mkdir -p $(BUILD)/eqcheck/in
 	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
