@@ -190,5 +190,61 @@ reset-x-fault: $(FINAL_NETLIST)
 	fi
 	@echo "the four-state simulation rejected the undriven control output"
 
+# ------------------------------------------------------------
+# Recovery and removal of the reset trees
+# ------------------------------------------------------------
+
+# Times the sign-off layout with the parasitics that the sign-off run
+# extracted, so it runs after that run.
+SIGNOFF_OUT    := build/signoff/$(DESIGN)
+RESET_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
+RESET_TABLE    := $(CHECK_DIR)/reset_timing.tsv
+
+# One mode (RESET_MODE) with its constraints (RESET_SDC), every corner
+reset-timing-run:
+	mkdir -p $(CHECK_DIR)
+	@status=0; \
+	for pair in $(RESET_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    log=$(CHECK_DIR)/reset_timing_$(RESET_MODE)_$$corner.log; \
+	    rm -f $(CHECK_DIR)/reset_timing_$(RESET_MODE)_$$corner.tsv; \
+	    MODE=$(RESET_MODE) CORNER=$$corner SDC=$(RESET_SDC) PROJECT_DIR=$(PROJECT_DIR) \
+	    ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$name.spef \
+	    SIGNOFF_TIMING=$(SIGNOFF_OUT)/timing/$(RESET_MODE)/$$name \
+	    TABLE=$(CHECK_DIR)/reset_timing_$(RESET_MODE)_$$corner.tsv $(KIT_ENV) \
+	        $(OPENROAD) scripts/reset_timing.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(reset|confirm|compare|released|FAIL|Error|reset_timing)' $$log | cut -c1-240; \
+	done; \
+	exit $$status
+
+.PHONY: reset-timing reset-timing-run reset-timing-fault
+reset-timing:
+	@status=0; \
+	$(MAKE) --no-print-directory reset-timing-run RESET_MODE=func RESET_SDC=constraints/func.sdc || status=1; \
+	$(MAKE) --no-print-directory reset-timing-run RESET_MODE=shift RESET_SDC=constraints/shift.sdc || status=1; \
+	rows=$$(ls $(CHECK_DIR)/reset_timing_func_*.tsv $(CHECK_DIR)/reset_timing_shift_*.tsv 2>/dev/null); \
+	if [ -n "$$rows" ]; then \
+	    { head -1 $$(echo $$rows | cut -d' ' -f1); for file in $$rows; do tail -n +2 $$file; done; } > $(RESET_TABLE); \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "reset timing failed"; exit 1; fi; \
+	echo "every reset tree met its release rule; table in $(RESET_TABLE)"
+
+# func.sdc with a multicycle path from the core synchronizer and a false
+# path from the memory clear synchronizer
+RESET_FAULT_CASE := tests/cases/reset_timing_bad
+
+reset-timing-fault:
+	mkdir -p $(CHECK_DIR)/reset_bad
+	@if $(MAKE) --no-print-directory reset-timing-run RESET_MODE=func RESET_SDC=$(RESET_FAULT_CASE)/func.sdc \
+	        RESET_CORNERS=slow:slow_1p08V_125C CHECK_DIR=$(CHECK_DIR)/reset_bad; then \
+	    echo "reset_timing.tcl passed exceptions on the reset trees"; exit 1; \
+	fi
+	@for key in $$(cat $(RESET_FAULT_CASE)/expected.txt); do \
+	    grep -q "^FAIL $$key:" $(CHECK_DIR)/reset_bad/reset_timing_func_slow.log \
+	        || { echo "planted $$key fault not found"; exit 1; }; \
+	done
+	@echo "reset_timing.tcl rejected every planted exception"
+
 .PHONY: signoff-faults
-signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault scan-shift-fault reset-x-fault handoff-fault
+signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault scan-shift-fault reset-x-fault handoff-fault \
+    reset-timing-fault
