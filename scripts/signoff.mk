@@ -14,18 +14,21 @@ SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-# Every check runs, and the target fails after them if one failed.
+# Every check runs, and the target fails after them if one failed. The
+# scripts that read the sign-off run's parasitics come after that run.
 .PHONY: signoff signoff-run signoff-scripts
 signoff: final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS="$(AFTER_RUN_SCRIPTS)" || status=1; \
 	exit $$status
 
 signoff-run: final
 	signoff run signoff/$(DESIGN).toml
 
-SIGNOFF_SCRIPTS := check-clock-tree check-topmetal2 check-outline scan-shift reset-x handoff
+SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x handoff
+AFTER_RUN_SCRIPTS := reset-timing
 
 signoff-scripts: final
 	@failed=""; \
