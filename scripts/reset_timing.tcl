@@ -277,7 +277,7 @@ foreach pin $tree_pins {
         dict lappend port_released $domain $name
         dict set path apart [dict get $path bound]
         if {[dict get $path bound] eq "" || abs([dict get $path bound] - $period) > 0.001} {
-            fault exception "$name recovery is bounded by '[dict get $path bound]' from port $start, not one period ($period ns)"
+            fault exception "$name recovery is bounded by '[dict get $path bound]' from port $start, not one period ([format %.4f $period] ns)"
         }
         keep_worst $domain port recovery $path
         continue
@@ -294,7 +294,8 @@ foreach pin $tree_pins {
         continue
     }
     if {[dict get $path group] ne "asynchronous" || [dict get $path bound] ne ""} {
-        fault exception "$name recovery is timed in group '[dict get $path group]' [dict get $path bound]"
+        fault exception "$name recovery is timed in group '[dict get $path group]' by [dict get $path bound] ns"
+        continue
     }
     if {[domain_of [dict get $path capture]] ne $domain} {
         fault domain "$name is captured by [dict get $path capture], outside the $domain domain"
@@ -302,7 +303,7 @@ foreach pin $tree_pins {
     set apart [expr {[dict get $path capture_time] - [dict get $path launch_time]}]
     dict set path apart $apart
     if {abs($apart - $period) > 0.001} {
-        fault cycles "$name recovery is timed over $apart ns from $start, not one period ($period ns)"
+        fault cycles "$name recovery is timed over $apart ns from $start, not one period ([format %.4f $period] ns)"
     }
     keep_worst $domain synchronizer recovery $path
 
@@ -312,7 +313,8 @@ foreach pin $tree_pins {
     }
     set check [dict get $removal $name]
     if {[dict get $check group] ne "asynchronous" || [dict get $check bound] ne ""} {
-        fault exception "$name removal is timed in group '[dict get $check group]' [dict get $check bound]"
+        fault exception "$name removal is timed in group '[dict get $check group]' by [dict get $check bound] ns"
+        continue
     }
     set apart [expr {[dict get $check capture_time] - [dict get $check launch_time]}]
     if {abs($apart) > 0.001} {
