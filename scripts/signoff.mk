@@ -24,8 +24,11 @@ signoff: final
 	$(MAKE) --no-print-directory signoff-scripts SIGNOFF_SCRIPTS="$(AFTER_RUN_SCRIPTS)" || status=1; \
 	exit $$status
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff-run: final
-	signoff run signoff/$(DESIGN).toml
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
 SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x handoff
 AFTER_RUN_SCRIPTS := reset-timing
