@@ -318,6 +318,31 @@ until its outstanding counts reach zero, and the core keeps its ports closed
 until that drain is reported. ``rst_mem_n`` also resets the memory fabric,
 so no response is owed on the memory port after it.
 
+4.4 Reset timing
+----------------
+
+Recovery and removal are timed at every register whose reset is released by
+a synchronizer, in both functional domains and at every corner, and no
+timing exception applies to the reset trees. The release is launched by the
+synchronizer's last stage and is checked for recovery against the next edge
+of the same clock, one period later (7.142 ns on clk_core, which also bounds
+the clk_cfg registers, and 8.000 ns on clk_mem), so every flop of the domain
+leaves reset in the same cycle. Removal is checked against the launching
+edge itself.
+
+The exceptions on the reset ports end at the synchronizers. The path from
+each port into its synchronizer is bounded by one period of its domain, and
+its hold check is waived because the assertion is asynchronous. The same
+bound times the eight watch registers of the memory manager that are reset
+by the OR of both ports: the isolation and clear requests and both stages of
+each peer synchronizer. The first stage of a peer synchronizer samples the
+other reset port and is followed by its second stage, and each of the other
+six holds its reset value when that reset releases it, which the testbench
+asserts at every release. In
+shift mode the synchronizers are bypassed, so the ports reach every flop
+within one scan period, and removal is not checked because the tester
+changes the resets only between shifts.
+
 5. Modes and scan
 =================
 
