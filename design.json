@@ -63,6 +63,7 @@
       "tb/dob_mem_agent.sv",
       "tb/dob_csr_agent.sv",
       "tb/dob_path_monitor.sv",
+      "tb/dob_watch_check.sv",
       "tb/dob_binds.sv",
       "tb/dob_tests_pkg.sv",
       "tb/sense_dob_tb.sv"
