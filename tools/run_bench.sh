@@ -3,6 +3,9 @@
 # run_bench.sh  Four-state runs of the testbench in Poppy
 # ============================================================
 
+# Usage: run_bench.sh [OUT] [PATTERN]
+# PATTERN, an extended regular expression, picks some of the runs.
+
 set -uo pipefail
 out=${1:-build/sim}
 mkdir -p "$out"
@@ -23,7 +26,9 @@ for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
 for f in d["files"] + d["bench"]["files"]:
     print(f)
 PY
-python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
+python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+    | grep -E -- "${2:-.}" > "$out/runs.txt"
+[ -s "$out/runs.txt" ] || { echo "no run of design.json matches '${2:-.}'"; exit 1; }
 
 # Every run of design.json, with the core period that sign-off appends
 passed=0
