@@ -23,6 +23,7 @@ include flow/handoff.mk
 include tools/tools.mk
 include model/murphi/model.mk
 include tests/stop_restart/stop_restart.mk
+include tests/monitors/monitors.mk
 
 # ------------------------------------------------------------
 # Checks of every landing
