@@ -13,6 +13,7 @@ mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 python3 - > "$out/files.f" <<PY
 import json
+import tomllib
 d = json.load(open("design.json"))
 print("-DFUNCTIONAL")
 print("--timescale 1ns/1ps")
@@ -23,7 +24,13 @@ for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]:
     print("-v " + f)
-for f in d["files"] + d["bench"]["files"]:
+# The bench with the internal monitors where sign-off lists one
+bench = d["bench"]["files"]
+for extra in tomllib.load(open("signoff/sense_dob.toml", "rb")).get("extra_bench", []):
+    if extra["top"] == d["bench"]["top"]:
+        bench = extra["files"]
+        break
+for f in d["files"] + bench:
     print(f)
 PY
 python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
