@@ -62,9 +62,6 @@
       "tb/dob_rep_agent.sv",
       "tb/dob_mem_agent.sv",
       "tb/dob_csr_agent.sv",
-      "tb/dob_path_monitor.sv",
-      "tb/dob_watch_check.sv",
-      "tb/dob_binds.sv",
       "tb/dob_tests_pkg.sv",
       "tb/sense_dob_tb.sv"
     ],

@@ -17,6 +17,36 @@ synth = "build/sense_dob/synth/sense_dob.v"
 def   = "build/sense_dob/final/sense_dob.def"
 gds   = "build/sense_dob/final/sense_dob.gds"
 
+# The bench again with the internal monitors bound into the RTL: the
+# port-to-buffer latency and the peer reset watch registers. The design
+# bench may not reach inside, and a netlist has nothing to bind to, so
+# they stand in a bench of their own.
+[[extra_bench]]
+top       = "sense_dob_tb"
+timescale = "1ns/1ps"
+files     = ["model/dob_model_pkg.sv",
+             "tb/dob_tb_pkg.sv",
+             "tb/dob_rep_agent.sv",
+             "tb/dob_mem_agent.sv",
+             "tb/dob_csr_agent.sv",
+             "tb/dob_path_monitor.sv",
+             "tb/dob_watch_check.sv",
+             "tb/dob_binds.sv",
+             "tb/dob_tests_pkg.sv",
+             "tb/sense_dob_tb.sv"]
+plusargs  = ["+test=workload",
+             "+test=single_stream",
+             "+test=mixed",
+             "+test=vote",
+             "+test=errors",
+             "+test=stops",
+             "+test=resets",
+             "+test=csr",
+             "+test=mixed +seed=2",
+             "+test=mixed +seed=3",
+             "+test=stops +seed=2",
+             "+test=resets +seed=2"]
+
 # The block holds over 10,000 cells, so the decks run the release rules.
 [decks]
 extra_rules = false

@@ -12,7 +12,7 @@ WATCH_BAD   := tests/cases/watch_bad
 define monitor_case
 	rm -rf $(MONITOR_DIR)/$(1)
 	mkdir -p $(MONITOR_DIR)/$(1)/src
-	cp -r design.json rtl tb model $(MONITOR_DIR)/$(1)/src/
+	cp -r design.json rtl tb model signoff $(MONITOR_DIR)/$(1)/src/
 	$(if $(2),patch -s -p1 -d $(MONITOR_DIR)/$(1)/src < $(2))
 	cd $(MONITOR_DIR)/$(1)/src && bash $(PROJECT_DIR)/tools/run_bench.sh $(abspath $(MONITOR_DIR)/$(1))/runs '$(3)' \
 	    > ../bench.txt 2>&1; echo $$? > ../status
