@@ -18,8 +18,8 @@ define monitor_case
 	    > ../bench.txt 2>&1; echo $$? > ../status
 endef
 
-# Lines of one run's log that match a text
-count_lines = $$(cat $(MONITOR_DIR)/$(1)/runs/*.log | grep -c '$(2)')
+# Errors of one run that carry a text
+count_lines = $$(cat $(MONITOR_DIR)/$(1)/runs/*.log | grep -c 'ERROR .*$(2)')
 figure      = $$(cat $(MONITOR_DIR)/$(1)/runs/*.log | sed -n 's/^FIGURE $(2) //p')
 
 # $(1): case, $(2): message. The run must fail and show the message more
