@@ -119,6 +119,46 @@ because back-to-back partial writes to one word must see each other. The
 limit from the port to the buffer write is seven cycles, and five from a
 disagreement to the resynchronization request.
 
+Both limits are counted in core cycles as the table numbers them. The
+cycle of the port handshake is cycle 1. The buffer write counts in the
+cycle at whose end the write buffer SRAMs take the word, which is C5 for
+the beat above, because the write buffer registers the word in C4 before
+the SRAM write. The request counts in the first cycle in which
+``lock_resync_req`` is high, which is C4 for a flipped write bit. A beat
+that the replicas hand over in different cycles is counted from the
+handshake that completes its majority, that is the second of three
+replicas, or the later of two while one is out. The one-cycle wait for a
+late third replica is therefore latency, not back-pressure.
+
+A beat's count leaves out the back-pressure cycles below, each cycle once
+even where several causes meet.
+
+.. table:: Back-pressure on the port-to-buffer path
+
+   =================  ====================================================================
+   Cause              Cycles left out
+   =================  ====================================================================
+   stop               every core cycle in which the core clock is stopped
+   full write buffer  the drain register holds a word that the write buffer refuses (buffer
+                      or attribute FIFO full, memory side not linked), or the beat's entry
+                      is selected but cannot drain for that reason or for a full
+                      completion queue
+   fill wait          the beat's window entry waits for the fill of a partial write
+   window refusal     the voted beat is not taken: no free entry, the ordering wait of
+                      section 1.5, no free tag, or fill data being written into an entry
+   queueing           the beat has been handed over, but an older entry holds the head of
+                      a contributing replica's queue, or its entry is ready while an older
+                      ready word drains
+   merge              a later beat merges into the beat's entry while the entry is
+                      selected, and so cancels its drain (section 1.5)
+   =================  ====================================================================
+
+Beats that a reset or the flush after a memory-side loss removes, and words
+discarded after a fill error, are not counted. A disagreement is counted
+from the handshake of the disagreeing beat, or for a replica that is late
+or silent from the handshake of the others, and only stopped cycles are
+left out.
+
 1.4 Voting and resynchronization
 --------------------------------
 

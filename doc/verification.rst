@@ -83,11 +83,100 @@ each release passes a two-flop synchronizer.
 3. What the ports cannot show
 =============================
 
-The seven-cycle limit from a port to the write buffer is internal. The
-testbench checks it indirectly, by the acceptance rate and the order of the
-words at the memory port. The limit of five cycles from a disagreement to
-``lock_resync_req`` is measured directly. Clock pulse widths are checked by
-the stop-restart run, which can watch the gated clocks inside the block.
+The seven-cycle limit from a port to the write buffer, and the claim behind
+the crossing of scheme "other" that the peer reset watch registers already
+hold their reset values when their reset releases, cannot be seen at the
+ports. Two monitors are therefore bound into the RTL by ``tb/dob_binds.sv``.
+The sign-off command does not accept a design bench that reaches inside the
+design, and a netlist has no module to bind to, so they run in a second
+bench of the same top and runs (``[[extra_bench]]`` in
+``signoff/sense_dob.toml``). Its runs count for the coverage and mutant
+checks, in Verilator, and ``make sim`` runs them four-state. Gate-level
+runs use the design bench and print that the monitors are not bound.
+
+.. table:: Internal checks
+
+   ===================  ==================================  ===================================================
+   Check                Where                               What fails
+   ===================  ==================================  ===================================================
+   port to buffer       ``dob_path_monitor``, bound into    a voted write beat whose count from its port
+                        the voter                           handshake to the SRAM write, less back-pressure
+                                                            (specification, section 1.3), exceeds 7
+   resync request       ``dob_rep_agent``, at the ports     no ``lock_resync_req`` by cycle 5 of the
+                                                            disagreeing beat, stopped cycles left out
+   reset watch          ``dob_watch_check``, bound into     a D input of ``sync_stage2``, ``isolated`` or
+                        ``dob_mem_mgr``, one a side         ``clear_req`` that differs from the value the
+                                                            register held in reset, at a rising edge of
+                                                            ``core_watch_rst_n`` or ``mem_watch_rst_n``, or a
+                                                            first clock edge after it that loads another value
+   ===================  ==================================  ===================================================
+
+The path monitor follows each beat through the replica queues, the vote,
+the window entry it allocates or merges into, the drain register and the
+write buffer's accept to the write of all three write buffer SRAMs, checks
+the word address at the SRAM pins, and keeps the back-pressure cycles of
+each beat by cause. Every run prints ``FIGURE port_to_buffer_cycles`` and
+the longest count before back-pressure is taken off, and runs that see a
+disagreement print ``FIGURE resync_cycles``. The reset watch check takes
+the reset values from the registers' own outputs while the reset is low,
+and every run prints the releases it checked on each side. A side with no
+release fails the run. The D inputs in ``tb/dob_binds.sv`` restate the
+next-state terms of ``dob_mem_mgr``.
+
+The maxima below were printed by ``make sim``. The Verilator runs of the
+extra bench print the same two figures, while their longest counts before
+back-pressure differ in the runs with stops and resets.
+
+.. table:: Maxima of the runs
+
+   ====================  =====================  =============  ====================  ================
+   Run                   port_to_buffer_cycles  resync_cycles  longest before        watch releases
+                                                               back-pressure off     (core, memory)
+   ====================  =====================  =============  ====================  ================
+   test=workload         5                      \-             5                     1, 1
+   test=single_stream    5                      \-             15                    1, 1
+   test=mixed            5                      \-             1233                  1, 1
+   test=mixed seed=2     5                      \-             1233                  1, 1
+   test=mixed seed=3     5                      \-             1233                  1, 1
+   test=vote             6                      6              118                   1, 1
+   test=errors           5                      \-             359                   1, 1
+   test=stops            5                      \-             365                   1, 1
+   test=stops seed=2     5                      \-             301                   1, 1
+   test=resets           5                      \-             124                   2, 2
+   test=resets seed=2    5                      \-             135                   2, 2
+   test=csr              5                      4              5                     3, 3
+   ====================  =====================  =============  ====================  ================
+
+A beat reaches the SRAMs in cycle 5, and in cycle 6 where the vote waits
+one cycle for a late replica. A flipped write bit raises the request in
+cycle 4, and a late or silent write replica and a flipped read address in
+cycle 5. A read whose third replica is two cycles late raises it in cycle 6
+in ``test=vote``, which fails that run. The read enters its queue one cycle
+after its handshake, and the vote then waits one cycle before it flags the
+late replica. This is a miss of the five-cycle limit by the design and is
+open. The monitor is not relaxed for it.
+
+Each check was seen to fail on a planted fault, a patch in
+``tests/cases/latency_bad`` or ``tests/cases/watch_bad`` that ``make
+latency-fault`` or ``make watch-fault`` applies to a copy of the sources
+under ``build/monitor_faults``. Each patched run must fail with its
+check's message where the same run on the unpatched copy does not.
+
+.. table:: Planted faults
+
+   ==================================  =====================================  ============  ==========================
+   Patch                               Fault                                  Run           Result
+   ==================================  =====================================  ============  ==========================
+   port_to_buffer_one_stage.patch      one register stage before the write    test=vote     maximum 7 against 6,
+                                       buffer SRAMs                                         passes (two spare cycles)
+   port_to_buffer_two_stages.patch     two register stages there              test=vote     fails, 8 cycles
+   resync_stage.patch                  one register stage before              test=vote     fails, request in cycle 6
+                                       ``lock_resync_req``                                  for a flipped read address
+   watch_reset_value.patch             ``mem_isolated`` resets to 0           test=resets   fails at the first release
+   ==================================  =====================================  ============  ==========================
+
+Clock pulse widths are checked by the stop-restart run, which can watch the
+gated clocks inside the block.
 
 4. Sign-off figures
 ===================
@@ -100,10 +189,16 @@ mutant checks on the RTL.
    ===============  ============================================================
    Check            Result
    ===============  ============================================================
-   bench            12 runs pass, ``write_mbps`` and ``single_write_mbps`` 1000
-   coverage         passed (90% of lines and of branches at least)
+   bench            11 of 12 runs pass, ``write_mbps`` and ``single_write_mbps``
+                    1000, ``test=vote`` fails the five-cycle resync limit
+   coverage         99.3% of lines, 98.7% of branches
    mutants          28 of 30 over all modules, 20 of 20 in control logic
    ===============  ============================================================
+
+Coverage and mutants run only while every run passes. Their figures above
+were taken with the resync limit raised to 6 in a copy of the sources,
+with both benches, so they show that the monitors lose nothing. They are
+not a pass of the five-cycle limit.
 
 Two mutants survive, and neither changes anything that the interface
 reference specifies.
