@@ -85,7 +85,8 @@ check with its planted faults.
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make sim` | every bench run, four-state |
+| `make sim` | every bench run, four-state, with the internal latency and reset watch monitors |
+| `make latency-fault`, `make watch-fault` | planted faults that the latency monitors and the reset watch check must reject |
 | `make signoff` | rebuilds the layout to GDS and runs the whole sign-off with the project's own checks |
 | `make handoff` | the hand-off views in `build/sense_dob/handoff` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, both mode SDCs), with their port check |
 | `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=...` on a netlist) |
