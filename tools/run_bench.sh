@@ -29,6 +29,8 @@ bench = d["bench"]["files"]
 for extra in tomllib.load(open("signoff/sense_dob.toml", "rb")).get("extra_bench", []):
     if extra["top"] == d["bench"]["top"]:
         bench = extra["files"]
+        for define in extra.get("defines", []):
+            print("-D" + define)
         break
 for f in d["files"] + bench:
     print(f)
