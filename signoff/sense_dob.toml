@@ -24,6 +24,7 @@ gds   = "build/sense_dob/final/sense_dob.gds"
 [[extra_bench]]
 top       = "sense_dob_tb"
 timescale = "1ns/1ps"
+defines   = ["DOB_INTERNAL_MONITORS"]
 files     = ["model/dob_model_pkg.sv",
              "tb/dob_tb_pkg.sv",
              "tb/dob_rep_agent.sv",
