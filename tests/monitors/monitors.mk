@@ -22,8 +22,8 @@ endef
 count_lines = $$(cat $(MONITOR_DIR)/$(1)/runs/*.log | grep -c 'ERROR .*$(2)')
 figure      = $$(cat $(MONITOR_DIR)/$(1)/runs/*.log | sed -n 's/^FIGURE $(2) //p')
 
-# $(1): case, $(2): message. The run must fail and show the message more
-# often than the same run on the unpatched sources.
+# $(1): case, $(2): message, $(3): the unpatched case. The run must fail
+# and show the message in more errors than the unpatched run.
 define expect_new_failure
 	test "$$(cat $(MONITOR_DIR)/$(1)/status)" -ne 0 \
 	    || { echo "FAIL: $(1) passed"; exit 1; }
