@@ -24,13 +24,13 @@ for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]:
     print("-v " + f)
-# The bench with the internal monitors where sign-off lists one
+# The bench with the internal monitors where sign-off lists one, which
+# then fails unless they are bound
 bench = d["bench"]["files"]
 for extra in tomllib.load(open("signoff/sense_dob.toml", "rb")).get("extra_bench", []):
     if extra["top"] == d["bench"]["top"]:
         bench = extra["files"]
-        for define in extra.get("defines", []):
-            print("-D" + define)
+        print("-DDOB_INTERNAL_MONITORS")
         break
 for f in d["files"] + bench:
     print(f)
