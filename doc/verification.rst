@@ -90,8 +90,10 @@ ports. Two monitors are therefore bound into the RTL by ``tb/dob_binds.sv``.
 The sign-off command does not accept a design bench that reaches inside the
 design, and a netlist has no module to bind to, so they run in a second
 bench of the same top and runs (``[[extra_bench]]`` in
-``signoff/sense_dob.toml``). Its runs count for the coverage and mutant
-checks, in Verilator, and ``make sim`` runs them four-state. Gate-level
+``signoff/sense_dob.toml``). The sign-off command runs it in Verilator in
+its coverage check, and in its mutant check, which reads the RTL as one
+flat module and so leaves the monitors unbound. ``make sim`` runs it
+four-state, and there a run fails if a monitor is not bound. Gate-level
 runs use the design bench and print that the monitors are not bound.
 
 .. table:: Internal checks
@@ -197,8 +199,7 @@ mutant checks on the RTL.
 
 Coverage and mutants run only while every run passes. Their figures above
 were taken with the resync limit raised to 6 in a copy of the sources,
-with both benches, so they show that the monitors lose nothing. They are
-not a pass of the five-cycle limit.
+with both benches. They are not a pass of the five-cycle limit.
 
 Two mutants survive, and neither changes anything that the interface
 reference specifies.
