@@ -121,14 +121,15 @@ disagreement to the resynchronization request.
 
 Both limits are counted in core cycles as the table numbers them. The
 cycle of the port handshake is cycle 1. The buffer write counts in the
-cycle at whose end the write buffer SRAMs take the word, which is C5 for
-the beat above, because the write buffer registers the word in C4 before
-the SRAM write. The request counts in the first cycle in which
-``lock_resync_req`` is high, which is C4 for a flipped write bit. A beat
-that the replicas hand over in different cycles is counted from the
-handshake that completes its majority, that is the second of three
-replicas, or the later of two while one is out. The one-cycle wait for a
-late third replica is therefore latency, not back-pressure.
+cycle at whose end the write buffer SRAMs take the word. For the beat
+above that is C5, because the write buffer registers the word at the end
+of C4, so two more register stages would reach the limit. The request
+counts in the first cycle in which ``lock_resync_req`` is high, which is
+C4 for a flipped write bit. A beat that the replicas hand over in
+different cycles is counted from the handshake that completes its
+majority, that is the second of three replicas, or the later of two while
+one is out. The one-cycle wait for a late third replica is therefore
+latency, not back-pressure.
 
 A beat's count leaves out the back-pressure cycles below, each cycle once
 even where several causes meet.
