@@ -3,6 +3,9 @@
 # run_bench.sh  Four-state runs of the testbench in Poppy
 # ============================================================
 
+# Usage: run_bench.sh [OUT] [PATTERN]
+# PATTERN, an extended regular expression, picks some of the runs.
+
 set -uo pipefail
 out=${1:-build/sim}
 mkdir -p "$out"
@@ -10,6 +13,7 @@ mkdir -p "$out"
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 python3 - > "$out/files.f" <<PY
 import json
+import tomllib
 d = json.load(open("design.json"))
 print("-DFUNCTIONAL")
 print("--timescale 1ns/1ps")
@@ -20,10 +24,20 @@ for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]:
     print("-v " + f)
-for f in d["files"] + d["bench"]["files"]:
+# The bench with the internal monitors where sign-off lists one, which
+# then fails unless they are bound
+bench = d["bench"]["files"]
+for extra in tomllib.load(open("signoff/sense_dob.toml", "rb")).get("extra_bench", []):
+    if extra["top"] == d["bench"]["top"]:
+        bench = extra["files"]
+        print("-DDOB_INTERNAL_MONITORS")
+        break
+for f in d["files"] + bench:
     print(f)
 PY
-python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > "$out/runs.txt"
+python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+    | grep -E -- "${2:-.}" > "$out/runs.txt"
+[ -s "$out/runs.txt" ] || { echo "no run of design.json matches '${2:-.}'"; exit 1; }
 
 # Every run of design.json, with the core period that sign-off appends
 passed=0
