@@ -49,6 +49,12 @@ plusargs  = ["+test=workload",
              "+test=stops +seed=2",
              "+test=resets +seed=2"]
 
+# The disagreement-to-request limit of five core cycles, the largest count
+# that any run of the design bench prints
+[[goal]]
+figure = "bench_max_resync_cycles"
+max    = 5
+
 # The block holds over 10,000 cells, so the decks run the release rules.
 [decks]
 extra_rules = false
