@@ -27,14 +27,11 @@ foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} 
 # Routed block
 read_db $::env(HANDOFF_DB)
 
-# Constraints against the built trees
-set ::clock_tree_built 1
+# Constraints and routed wires of this corner
+# The constraints are the corner's own hand-off file, with its port
+# budgets as numbers, and the SPEF is that corner's extraction.
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-
-# Routed wires
-# The SPEF is the flow's nominal extraction, so the slow and fast models
-# carry nominal wire RC.
 read_spef $::env(HANDOFF_SPEF)
 
 report_worst_slack -max
