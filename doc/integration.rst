@@ -30,17 +30,49 @@ clock is stopped, so the fabric stays in phase across a stop.
 
 The block's own trees take each clock from its port to the registers.
 The chip balances its clock tree against the insertion delays below,
-which are the clock-tree arcs of the run 08 timing models (rising edge,
-the smallest input transition of their tables, without derates).
+which are the clock-tree arcs of the hand-off timing models, each written
+from its own corner's parasitics (rising edge, the smallest input
+transition of their tables, without derates).
 
 .. table:: Clock insertion delay inside the block
 
-   ========  ========================  ========================
-   Clock     Slow corner, min to max   Fast corner, min to max
-   ========  ========================  ========================
-   clk_core  2.17 to 2.44 ns           0.95 to 1.05 ns
-   clk_mem   1.92 to 2.20 ns           0.87 to 0.95 ns
-   ========  ========================  ========================
+   ========  ====================  ====================  ====================
+   Clock     Slow, min to max      Typical, min to max   Fast, min to max
+   ========  ====================  ====================  ====================
+   clk_core  2.24 to 2.50 ns       1.41 to 1.62 ns       0.96 to 1.10 ns
+   clk_mem   2.03 to 2.20 ns       1.32 to 1.42 ns       0.91 to 0.99 ns
+   ========  ====================  ====================  ====================
+
+The block's own clock-tree check (``scripts/check_clock_tree.tcl``, run by
+``make check-clock-tree``) judges the specification's limits of 2.7 ns
+insertion and 0.6 ns skew at the slow corner, and reads larger figures
+than the models for the reasons below. Run 08 gave the figures in the
+table that follows, with the same measurement on the slow corner's
+hand-off parasitics beside them.
+
+.. table:: Slow-corner insertion delay and skew of the clock-tree check
+
+   ==========  ==================  ==================  ==================
+   Domain      Models (max)        Check, run 08       Check on slow SPEF
+   ==========  ==================  ==================  ==================
+   clk_core    2.50 ns             2.581 / 0.278 ns    2.648 / 0.272 ns
+   clk_mem     2.20 ns             2.333 / 0.295 ns    2.334 / 0.176 ns
+   ==========  ==================  ==================  ==================
+
+The check takes the latest late arrival at every register and SRAM clock
+pin of the domain (clk_cfg's registers count to clk_core) and the spread
+of those arrivals as skew. It applies the 5% late derate of the
+constraints, which adds about 0.12 ns at this depth, and drives the clock
+port through the constraints' sg13g2_buf_4, which adds about 0.02 ns. The
+models carry neither, since the model writer leaves derates out and the
+models are written without port drivers. The check also times the flow's
+own nominal extraction (``final/sense_dob.spef``), written by the layout
+tool with its own settings. It has 3.8% more capacitance than sign-off's
+nominal extraction and less resistance (1.10 against 1.28 kohm on the
+largest net, net13468). Without the derate, the latest clk_core arrival is 2.522 ns
+on the slow corner's parasitics against 2.458 ns on the flow's
+extraction, and the clk_mem figures are equal. Both sets of figures are
+within the limits.
 
 2. Resets
 =========
@@ -96,12 +128,156 @@ the kit's density rules are checked on the chip.
 6. Hand-off views
 =================
 
-The chip receives the views that ``make handoff`` writes: the GDS, the
-LEF abstract, Liberty models at the slow, typical and fast corners, the
-final netlist with its SPEF, and the func and shift constraints (Sense-DOB
-implementation flow notes, section 9). The models carry nominal wire RC
-at every corner. They relate the configuration port to clk_core, so the
-chip times the csr\_ paths over two clk_core periods, from and to the
-edges on which its divide-by-2 clock rises, with hold at the launching
-edge. The mode constraints source the port-budget procedures of the
-sign-off command (``/opt/signoff/sdc.tcl``).
+The chip receives the views that ``make handoff`` writes into
+``build/sense_dob/handoff``. Every file with a corner in its name belongs
+to that corner alone.
+
+.. table:: Hand-off views
+
+   ========================  ==================================================
+   File                      Content
+   ========================  ==================================================
+   sense_dob.gds             final layout
+   sense_dob.lef             abstract with signal pins, supply pins and
+                             obstructions
+   sense_dob.v               final netlist with the antenna diodes, without
+                             fill cells
+   sense_dob_slow.spef       parasitics, slow corner (capacitance x1.12)
+   sense_dob_typ.spef        parasitics, typical corner (nominal)
+   sense_dob_fast.spef       parasitics, fast corner (capacitance x0.88)
+   sense_dob_slow.lib        timing model, 1.08 V and 125 C
+   sense_dob_typ.lib         timing model, 1.20 V and 25 C
+   sense_dob_fast.lib        timing model, 1.32 V and -40 C (SRAM views at
+                             -55 C)
+   sense_dob_func_slow.sdc   func mode constraints, slow corner
+   sense_dob_func_typ.sdc    func mode constraints, typical corner
+   sense_dob_func_fast.sdc   func mode constraints, fast corner
+   sense_dob_shift_slow.sdc  shift mode constraints, slow corner
+   sense_dob_shift_typ.sdc   shift mode constraints, typical corner
+   sense_dob_shift_fast.sdc  shift mode constraints, fast corner
+   ========================  ==================================================
+
+The models relate the configuration port to clk_core, so the chip times
+the csr\_ paths over two clk_core periods, from and to the edges on which
+its divide-by-2 clock rises, with hold at the launching edge.
+
+6.1 Parasitics
+--------------
+
+The three SPEF files come from one extraction of the final DEF with the
+kit's OpenRCX rules and the technology LEF's via resistance, as the
+sign-off command extracts it. The capacitance, ground and coupling alike,
+is then scaled by 1.12 for the slow corner and by 0.88 for the fast one,
+and the resistance is kept. The netlist is written in the same session.
+It keeps the 37 antenna diodes that the flow's own netlist leaves out
+with the other physical cells, so that every pin in the SPEF files has
+its instance. Each timing model is written in a session of its own from
+the SPEF and constraints of its corner.
+
+``make handoff`` compares each file with the sign-off run's SPEF of the
+same corner. The comparison below is that of the run 08 layout.
+
+.. table:: Hand-off SPEF against sign-off's, run 08 layout
+
+   =======  ======  ===========  ===========  =================  =====================
+   Corner   Nets    Total        Sign-off     Largest net gap    net13468 (largest)
+   =======  ======  ===========  ===========  =================  =====================
+   slow     53,483  605.7586 pF  605.7586 pF  0.000001 pF        0.485783 / 0.485782 pF
+   typ      53,483  540.8559 pF  540.8559 pF  0.000000 pF        0.433734 / 0.433734 pF
+   fast     53,483  475.9532 pF  475.9532 pF  0.000001 pF        0.381686 / 0.381686 pF
+   =======  ======  ===========  ===========  =================  =====================
+
+The clock port nets agree to the printed digit as well (clk_core 1.072,
+0.957 and 0.842 fF at slow, typical and fast). The check fails when the
+total differs by more than 0.1% or any net by more than 1% and 0.5 fF.
+
+6.2 Mode constraints
+--------------------
+
+The committed constraints count each port budget from the mean arrival of
+its clock at the block's registers, through a procedure of the sign-off
+command. The hand-off files need no such procedure. Each is written by
+OpenROAD for one mode and one corner, on that corner's libraries and
+parasitics, with every constraint written out by name and each budget
+turned into a number.
+
+The arrival of a clock is measured on its rising-edge registers, without
+the SRAMs and the registers whose outputs carry a clock. For each
+register the midpoint of its early and late arrival is taken, and the
+register whose midpoint lies nearest the mean of them all stands for the
+clock, as in the sign-off run. Its early arrival is added to the -min
+input delays and its late arrival to the -max input delays, and the same
+arrivals are taken off the output delays. A generated clock's arrival is
+counted from its own source (the output of the clk_cfg gate), since a
+timing tool adds the latency up to there itself. The arrivals below are
+written at the head of each file.
+
+.. table:: Clock arrival in the hand-off constraints
+
+   ======  ========  ========  ==============  ==============  ==============
+   Mode    Clock     Corner    Mean (ns)       Early (ns)      Late (ns)
+   ======  ========  ========  ==============  ==============  ==============
+   func    clk_core  slow      2.4062          2.2857          2.5266
+   func    clk_mem   slow      2.1244          2.0174          2.2298
+   func    clk_cfg   slow      2.2820          1.6439          1.8170
+   func    clk_core  typ       1.5542          1.4764          1.6320
+   func    clk_mem   typ       1.3795          1.3063          1.4443
+   func    clk_cfg   typ       1.4403          1.0358          1.1448
+   func    clk_core  fast      1.0606          1.0075          1.1137
+   func    clk_mem   fast      0.9512          0.9036          0.9989
+   func    clk_cfg   fast      0.9754          0.7081          0.7826
+   shift   clk_scan  slow      2.4997          2.3746          2.6249
+   shift   clk_scan  typ       1.6117          1.5310          1.6924
+   shift   clk_scan  fast      1.1006          1.0455          1.1557
+   ======  ========  ========  ==============  ==============  ==============
+
+The mean counts from the clock port, and the early and late arrivals of
+clk_cfg from its gate, whose own latency is 0.548, 0.348 and 0.229 ns at
+the three corners. The register chosen for each clock and corner is the
+one that the sign-off run chose. A file therefore holds only for the
+corner in its name. The files set on-chip variation analysis and keep the
+constraints' 5% derates, port drivers and loads. Each exception's reason
+stands beside it in the committed constraints (``constraints/``), which
+the written files do not repeat.
+
+6.3 Timing of the hand-off files
+--------------------------------
+
+``make handoff`` times every mode at every corner in a fresh ``sta``
+session that reads the hand-off netlist, the SPEF of the corner, the
+kit's cell Liberty and SRAM Liberty of that corner and the hand-off SDC,
+and nothing else. The session enables recovery, removal and clock-gating
+checks, as sign-off does. The check fails on any warning or error of the
+timer, an input without input delay or an output without output delay,
+an unconstrained endpoint or any other finding of check_setup, a loaded
+net without parasitics, or a worst
+setup or hold slack more than 5 ps from the sign-off run's figure for
+that mode and corner (``build/signoff/sense_dob/report.json``, which must
+name the handed-off DEF among its inputs). The files carry sign-off's
+derates, uncertainties, loads and parasitics, so the slack should agree
+to the rounding of the written arrivals (1 fs). A missing figure fails.
+The clock ports of the other mode (clk_scan in func, clk_core and clk_mem
+in shift) have no input delay and pass, because no timed path starts at
+them.
+
+The worst slacks of the run 08 layout are listed below.
+
+.. table:: Worst slack of the hand-off files against sign-off, ns
+
+   ======  ======  =========  =========  ==========  ========  ========  ==========
+   Mode    Corner  Setup      Sign-off   Difference  Hold      Sign-off  Difference
+   ======  ======  =========  =========  ==========  ========  ========  ==========
+   func    slow     0.413658   0.413659  -0.000001   0.321063  0.321062  +0.000001
+   func    typ      1.761005   1.761005   0.000000   0.187704  0.187704   0.000000
+   func    fast     2.474764   2.474764   0.000000   0.099802  0.099803  -0.000001
+   shift   slow    24.409687  24.409681  +0.000006   0.168693  0.168692  +0.000001
+   shift   typ     26.049947  26.049946  +0.000001   0.086595  0.086595   0.000000
+   shift   fast    26.993006  26.993007  -0.000001   0.043874  0.043873  +0.000001
+   ======  ======  =========  =========  ==========  ========  ========  ==========
+
+``make handoff-fault`` shows the checks rejecting planted faults: the
+func file of the slow corner without the input delays of rep0_awvalid,
+timed on the nominal parasitics against a copy of the sign-off report
+without that mode and corner's hold figure (``tests/cases/handoff_sdc_bad``),
+the nominal SPEF given as the slow corner's (``tests/cases/handoff_spef_bad``),
+and a LEF and a fast model each without one pin (``tests/cases/handoff_bad``).
