@@ -32,8 +32,8 @@ $(STAMP_DIR)/%.sha256: %
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 include flow/flow.mk
-include scripts/signoff.mk
 include flow/handoff.mk
+include scripts/signoff.mk
 include tools/tools.mk
 include model/murphi/model.mk
 include tests/stop_restart/stop_restart.mk

@@ -15,7 +15,8 @@ SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
 # Every check runs, and the target fails after them if one failed. The
-# scripts that read the sign-off run's parasitics come after that run.
+# scripts that compare with the sign-off run's report or read its
+# parasitics come after that run.
 .PHONY: signoff signoff-run signoff-scripts
 signoff: final
 	status=0; \
@@ -30,8 +31,8 @@ SIGNOFF_FLAGS ?=
 signoff-run: final
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
 
-SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x handoff
-AFTER_RUN_SCRIPTS := reset-timing
+SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x
+AFTER_RUN_SCRIPTS := handoff reset-timing
 
 signoff-scripts: final
 	@failed=""; \
@@ -55,13 +56,15 @@ power-sources: $(FINAL_DEF)
 # Clock trees: insertion delay, skew and clock slew
 # ------------------------------------------------------------
 
+# Each corner is timed with its own extraction, the hand-off SPEF of that
+# corner, which the hand-off check holds equal to the sign-off run's.
 .PHONY: check-clock-tree check-clock-tree-fault
-check-clock-tree: $(FINAL_DEF)
+check-clock-tree: $(FINAL_DEF) $(HANDOFF_SPEFS)
 	mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	    log=$(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
-	    DEF=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/$$mode.sdc CORNER=$$corner $(KIT_ENV) \
+	    DEF=$(FINAL_DEF) SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef SDC=constraints/$$mode.sdc CORNER=$$corner $(KIT_ENV) \
 	        $(OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(domain|    |clock slew|FAIL|check_clock_tree)' $$log; \
 	done; done; \
