@@ -296,26 +296,30 @@ configuration names.
 
 ``make handoff`` collects the views that the chip receives in
 ``build/sense_dob/handoff``. The abstract and the timing models are
-written from the routed database (``6_final.odb``), and the rest is
-copied from the final views or the constraints, as listed below.
+written from the routed database (``6_final.odb``), the parasitics and
+constraints from the final DEF, and the GDS is copied, as listed below.
 
 .. table:: Hand-off views
 
-   ===================  ====================================================
-   File                 Content
-   ===================  ====================================================
-   sense_dob.gds        final layout
-   sense_dob.lef        abstract with signal pins, supply pins and
-                        obstructions
-   sense_dob_slow.lib   timing model, 1.08 V and 125 C
-   sense_dob_typ.lib    timing model, 1.20 V and 25 C
-   sense_dob_fast.lib   timing model, 1.32 V and -40 C (SRAM views at -55 C)
-   sense_dob.v          final netlist
-   sense_dob.spef       final parasitics
-   sense_dob_func.sdc   func mode constraints, with the files that they
-                        source written in place
-   sense_dob_shift.sdc  shift mode constraints, written the same way
-   ===================  ====================================================
+   ===========================  ==============================================
+   File                         Content
+   ===========================  ==============================================
+   sense_dob.gds                final layout
+   sense_dob.lef                abstract with signal pins, supply pins and
+                                obstructions
+   sense_dob.v                  final netlist, with the antenna diodes that
+                                the SPEF names
+   sense_dob_slow.spef          parasitics, wire capacitance x1.12
+   sense_dob_typ.spef           parasitics, nominal
+   sense_dob_fast.spef          parasitics, wire capacitance x0.88
+   sense_dob_slow.lib           timing model, 1.08 V and 125 C
+   sense_dob_typ.lib            timing model, 1.20 V and 25 C
+   sense_dob_fast.lib           timing model, 1.32 V and -40 C (SRAM views at
+                                -55 C)
+   sense_dob_func_CORNER.sdc    func constraints of one corner (slow, typ,
+                                fast), port budgets as numbers
+   sense_dob_shift_CORNER.sdc   shift constraints of one corner
+   ===========================  ==============================================
 
 The abstract closes Metal1 to TopMetal1 over the whole block and leaves
 TopMetal2 free. Each pin shape is cut out of the cover of its own layer,
@@ -346,14 +350,21 @@ WLAST) or the tied outputs of the memory port (AWLEN, AWSIZE, AWBURST,
 AWID, WSTRB, WLAST and the three low bits of AWADDR). Shift mode is timed
 from the netlist and the SPEF.
 
-The models read the final SPEF, which is the flow's nominal extraction.
-The slow and fast models therefore carry nominal wire RC, not the
-capacitance scaled by 1.12 and 0.88 that sign-off extracts at those
-corners (section 7), so their wire delays are slightly short at the slow
-corner and slightly long at the fast one. The model writer leaves out
-exceptions that name a capturing clock, which are the crossings between
-clk_core and clk_mem. They bound only paths between registers, and a
-model written without them is identical.
+``flow/corner_spef.tcl`` extracts the final DEF once with the kit's
+extraction rules and writes it at each corner with the capacitance scale
+that sign-off uses (section 7). Each model reads the SPEF of its corner.
+The model writer leaves out exceptions that name a capturing clock, which
+are the crossings between clk_core and clk_mem. They bound only paths
+between registers, and a model written without them is identical.
+
+``flow/mode_sdc.tcl`` writes each mode's constraints at each corner with
+the port budgets resolved to numbers. The constraint files state a port
+budget against the mean clock arrival at the port registers, through the
+sign-off command's helper procedures, which the chip's timer does not
+have. The script finds, as the helper does, the register nearest the mean
+arrival of each clock at that corner, and adds its arrival to every input
+delay and subtracts it from every output delay. The integration notes list
+the arrivals.
 
 ``scripts/check_handoff.tcl`` fails when a port of the netlist is missing
 from the LEF or from any of the three models, has another direction
@@ -362,6 +373,19 @@ VDD and VSS on TopMetal1 alone, and the same number of pins with setup,
 hold and clock-to-output arcs in every model. ``make handoff-fault`` shows it rejecting
 a LEF without stop_mem_ack and a fast model without rep1_wdata[17]
 (``tests/cases/handoff_bad``).
+
+``scripts/check_handoff_spef.tcl`` holds each corner's SPEF to the sign-off
+run's extraction of that corner, within 0.1% in total and 1% (and 0.5 fF)
+on every net. ``scripts/check_handoff_timing.tcl`` reads each mode file with
+the hand-off netlist, the SPEF of its corner and the kit's cell and SRAM
+Liberty of that corner into a fresh timer session, and fails on any timer
+warning, an input without an input delay, an unconstrained endpoint, a
+loaded net without parasitics, or a worst setup or hold slack more than
+5 ps from the sign-off run's figure for that mode and corner. Both run after
+the sign-off command in ``make signoff``. ``make handoff-fault`` shows them
+rejecting a func file without the input delays of rep0_awvalid
+(``tests/cases/handoff_sdc_bad``) and the typical SPEF offered as the slow
+one (``tests/cases/handoff_spef_bad``).
 
 10. Sign-off checks of the project
 ==================================
@@ -376,7 +400,8 @@ which has a target of its own and a bad case under ``tests/cases`` whose
    Target            Script                        Check
    ================  ============================  ====================================================
    check-clock-tree  scripts/check_clock_tree.tcl  insertion delay at most 2.7 ns and skew at most
-                                                   0.6 ns in each domain at the slow corner, over every
+                                                   0.6 ns in each domain at the slow corner, with that
+                                                   corner's extraction, over every
                                                    register and SRAM clock pin, and the clock-path
                                                    slew at every tree pin in each mode and corner
                                                    where the constraints limit it
@@ -385,7 +410,12 @@ which has a target of its own and a bad case under ``tests/cases`` whose
    scan-shift        scripts/scan_chains.py,       random bits through every chain of the final
                      tests/scan_shift_tb.sv        netlist, with cells from Liberty
    reset-x           tests/reset_x_tb.sv           no control output unknown after reset, four states
-   handoff           scripts/check_handoff.tcl     every port in the LEF and the three timing models
+   handoff           scripts/check_handoff*.tcl    every port in the LEF and the three timing models,
+                                                   SPEF by corner against sign-off's, and each mode
+                                                   file alone in a fresh timer session
+   reset-timing      scripts/reset_timing.tcl      recovery and removal of every reset tree by domain,
+                                                   mode and corner, timed against one period from the
+                                                   synchronizer and without exceptions
    ================  ============================  ====================================================
 
 11. Not done

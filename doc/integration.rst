@@ -28,6 +28,28 @@ divide-by-2 of clk_core whose rising edge follows the core cycle in which
 ``cfg_phase`` is high. ``cfg_phase`` keeps toggling while the block's core
 clock is stopped, so the fabric stays in phase across a stop.
 
+The chip must meet the port budgets below outside the block. They are
+the specification's, counted from the mean clock arrival at the block's
+port registers, and the block meets its side of each in func mode at every
+corner. In shift mode every functional port has 10.0 ns outside against
+clk_scan.
+
+.. table:: Port budgets outside the block, func mode
+
+   ==================================  ==========  =================  ==================
+   Ports                               Clock       Input max / min    Output max / min
+   ==================================  ==========  =================  ==================
+   rep0\_ to rep2\_ (replica AXI)      clk_core    3.2 / 0.5 ns       3.2 / 0.0 ns
+   lock_resync_ack, lock_resync_req    clk_core    3.2 / 0.5 ns       3.2 / 0.0 ns
+   cfg_phase, stop_core_ack            clk_core    \-                 3.2 / 0.0 ns
+   mem\_ (memory AXI)                  clk_mem     3.2 / 0.5 ns       3.2 / 0.0 ns
+   stop_mem_ack                        clk_mem     \-                 3.2 / 0.0 ns
+   csr\_ (AXI4-Lite)                   clk_cfg     7.8 / 0.5 ns       7.8 / 0.0 ns
+   ==================================  ==========  =================  ==================
+
+The resets and stop requests are asynchronous. Each reaches its
+synchronizer within one period of its domain.
+
 The block's own trees take each clock from its port to the registers.
 The chip balances its clock tree against the insertion delays below,
 which are the clock-tree arcs of the hand-off timing models, each written
@@ -85,6 +107,13 @@ the core and configuration logic. The block keeps its replica ports closed
 after either reset until the other side is back and, after a core reset,
 until the memory side has drained every response owed to earlier requests.
 
+Each reset releases through a two-flop synchronizer of its own domain, and
+the release reaches every register of the domain within one cycle.
+Recovery and removal are timed inside the block without exceptions on the
+reset trees (``make reset-timing``). Each reset may be asserted alone, in
+traffic, with the other domain running or stopped, and the block's ports
+accept nothing while the logic behind them is in reset.
+
 3. Clock stops
 ==============
 
@@ -106,6 +135,12 @@ replica has been resynchronized, and lowers it after the request has
 fallen. All three replicas must then present identical requests, since
 the block reopens all three ports in the same cycle.
 
+A disagreement reaches ``lock_resync_req`` within five core cycles,
+counted from the handshake of the disagreeing beat. A replica that is late
+by one cycle is waited for and not flagged. A later or silent one is
+flagged, and its count starts in the cycle after the other replicas'
+handshake.
+
 5. Physical
 ===========
 
@@ -114,6 +149,24 @@ port on the east edge, the configuration, lockstep and test ports on the
 west edge, and the clocks and resets at the southwest corner. Signals use
 Metal1 to Metal5. The supply pins are the TopMetal1 straps, and TopMetal2 is
 left free for the chip's own grid.
+
+The block's grid is listed below. The standard-cell rows take their
+supply from Metal1 rails joined directly to the TopMetal1 straps, and the
+SRAMs from Metal5 straps over them, joined to their Metal4 pins and to
+TopMetal1.
+
+.. table:: Block supply grid
+
+   ==========  =============================  ===================================
+   Layer       Shapes                         Role
+   ==========  =============================  ===================================
+   Metal1      0.44 um follow-pin rails       standard-cell supply
+   Metal5      1.60 um straps, 30.24 um       over the SRAMs only, joined to their
+               pitch                          Metal4 pins
+   TopMetal1   4.00 um vertical straps,       supply pins of the block
+               75.60 um pitch
+   TopMetal2   none                           left to the chip
+   ==========  =============================  ===================================
 
 The chip's grid joins every TopMetal1 strap from TopMetal2 lines across the
 block no more than 300 um apart, the first within 150 um of the south edge.
@@ -281,3 +334,53 @@ timed on the nominal parasitics against a copy of the sign-off report
 without that mode and corner's hold figure (``tests/cases/handoff_sdc_bad``),
 the nominal SPEF given as the slow corner's (``tests/cases/handoff_spef_bad``),
 and a LEF and a fast model each without one pin (``tests/cases/handoff_bad``).
+
+7. What the timing models leave out
+===================================
+
+The Liberty models cover func mode at one corner each. They hold setup and
+hold arcs on the inputs, clock-to-output arcs on the outputs and the
+clock-tree delays of clk_core and clk_mem. They leave out the following,
+which the chip must take from elsewhere or need not time:
+
+- shift mode, which the chip times from the netlist, the SPEF and the shift
+  constraints of its corner;
+- test_mode, scan_en and clk_scan, which have no arcs;
+- the inputs that the logic does not read (csr_wdata[30:7], the two low
+  address bits of csr_araddr and csr_awaddr, and the replicas' WLAST) and
+  the memory port's tied outputs (AWLEN, AWSIZE, AWBURST, AWID, WSTRB,
+  WLAST and the three low bits of AWADDR);
+- hold arcs on the resets and stop requests, which are asynchronous and
+  have setup arcs from their one-period bounds only;
+- derates on the clock-to-output and clock-tree delays, so that the
+  chip's own derates apply to them (the setup and hold arcs include the
+  5% derates);
+- the crossings between clk_core and clk_mem, which end at registers
+  inside the block.
+
+The SRAM views of the fast model are the kit's -55 C views, the coldest
+that the kit gives, at 1.32 V.
+
+8. Stop-restart results
+=======================
+
+The requirements' stop-restart run puts sustained traffic through the
+block within 40,000 cycles, with 200 clock stops and 20 single-domain
+resets taken at idle, and checks that no beat is lost, duplicated or
+corrupted and that no gated clock breaks the minimum pulse width. It ran
+on the RTL, the synthesized netlist and the final netlist of run 08, which
+run 09 rebuilt unchanged, with a pulse monitor on every clock root and on
+each of the 1,248 clock gates. The final netlist's summary line is below
+(``make stop-restart-netlist``, seed 1).
+
+::
+
+   SUMMARY cycles 17680, stops core 128 memory 114 (200 events, 42 joint),
+   resets core 10 memory 10 (64.0 to 189.0 ns), beats checked 7141,
+   pulses measured 2160653 on 1248 monitors, shortest high/low 3.571 ns
+   on the core clocks and 4.000 ns on the memory clocks
+
+The shortest pulses are half a period of each clock, so no gate cut a
+pulse short. The run uses the cells' functional models without routed
+delays, and the minimum pulse widths with routed delays are checked
+statically by the sign-off run.

@@ -152,28 +152,28 @@ every privilege level.
 
 .. table:: Configuration port signals
 
-   ==========  ====  =====  ==========================================
-   Port        Dir   Width  Notes
-   ==========  ====  =====  ==========================================
-   csr_awvalid in    1
-   csr_awready out   1
-   csr_awaddr  in    12     bits [1:0] are ignored
-   csr_wvalid  in    1
-   csr_wready  out   1
-   csr_wdata   in    32
-   csr_wstrb   in    4
-   csr_bvalid  out   1
-   csr_bready  in    1
-   csr_bresp   out   2
-   csr_arvalid in    1
-   csr_arready out   1
-   csr_araddr  in    12
-   csr_rvalid  out   1
-   csr_rready  in    1
-   csr_rdata   out   32
-   csr_rresp   out   2
-   csr_irq     out   1      level, high while any enabled interrupt is pending
-   ==========  ====  =====  ==========================================
+   ============  ====  =====  ==========================================
+   Port          Dir   Width  Notes
+   ============  ====  =====  ==========================================
+   csr_awvalid   in    1
+   csr_awready   out   1
+   csr_awaddr    in    12     bits [1:0] are ignored
+   csr_wvalid    in    1
+   csr_wready    out   1
+   csr_wdata     in    32
+   csr_wstrb     in    4
+   csr_bvalid    out   1
+   csr_bready    in    1
+   csr_bresp     out   2
+   csr_arvalid   in    1
+   csr_arready   out   1
+   csr_araddr    in    12
+   csr_rvalid    out   1
+   csr_rready    in    1
+   csr_rdata     out   32
+   csr_rresp     out   2
+   csr_irq       out   1      level, high while any enabled interrupt is pending
+   ============  ====  =====  ==========================================
 
 2.5 Lockstep, stop and phase ports
 ----------------------------------

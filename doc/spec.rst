@@ -215,16 +215,16 @@ after uncertainty and OCV.
 
 .. table:: SRAM macros
 
-   ======================  ==============================  ===========================  =============
-   Instance                Macro                           Role                         Clocks
-   ======================  ==============================  ===========================  =============
-   u_trk_ram0, u_trk_ram1  RM_IHPSG13_1P_256x32_c2_bm_bist completion and read records, clk_core
-                                                           even and odd indices
-   u_wbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist write buffer, 256 words      A clk_core,
-                                                                                        B clk_mem
-   u_rbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist read buffer, 256 beats       A clk_mem,
-                                                                                        B clk_core
-   ======================  ==============================  ===========================  =============
+   ======================  ================================  =============================  =============
+   Instance                Macro                             Role                           Clocks
+   ======================  ================================  =============================  =============
+   u_trk_ram0, u_trk_ram1  RM_IHPSG13_1P_256x32_c2_bm_bist   completion and read records,   clk_core
+                                                             even and odd indices
+   u_wbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist   write buffer, 256 words        A clk_core,
+                                                                                            B clk_mem
+   u_rbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist   read buffer, 256 beats         A clk_mem,
+                                                                                            B clk_core
+   ======================  ================================  =============================  =============
 
 Each buffer is three macros side by side, one 96-bit entry. The entry
 layouts are these.
@@ -522,36 +522,36 @@ from an earlier RTL synthesized without the register keep policy.
 
 .. table:: Planned size, frozen RTL
 
-   ==================================  ========  ==============================
-   Count                               Cells     Source
-   ==================================  ========  ==============================
-   logic cells, buffers and ties aside 35,129    synthesized netlist
-   all synthesized cells, macros aside 36,727    synthesized netlist
-   registers                           11,562    synthesized netlist
-   clock gates                         383       synthesized netlist
-   placed instances, fill apart        52,567    final layout
-   SRAM macros                         8         final layout
-   ==================================  ========  ==============================
+   ====================================  ========  ==============================
+   Count                                 Cells     Source
+   ====================================  ========  ==============================
+   logic cells, buffers and ties aside   35,129    synthesized netlist
+   all synthesized cells, macros aside   36,727    synthesized netlist
+   registers                             11,562    synthesized netlist
+   clock gates                           383       synthesized netlist
+   placed instances, fill apart          52,567    final layout
+   SRAM macros                           8         final layout
+   ====================================  ========  ==============================
 
 The final instances break down by the step that placed them as follows.
 
 .. table:: Final instances by origin
 
-   ==================================  ========  ==============================
-   Instances                           Cells     Added by
-   ==================================  ========  ==============================
-   registers                           11,562    synthesis, swapped to scan
-   logic gates                         22,201    synthesis, resized by repair
-   clock gates                         1,248     synthesis (383) and their
-                                                 clones in the clock trees
-   clock tree buffers                  2,258     clock trees
-   repair buffers                      9,655     design and timing repair
-   gates remapped by repair            363       timing repair
-   hold buffers                        851       hold repair
-   port buffers                        1,185     port buffering
-   tie cells                           3,207     floorplan, one for each tied
-                                                 pin (tie fan-out repair)
-   antenna diodes                      37        antenna repair
-   total                               52,567
-   fill cells                          245,084   fill, not counted
-   ==================================  ========  ==============================
+   ====================================  ========  ==============================
+   Instances                             Cells     Added by
+   ====================================  ========  ==============================
+   registers                             11,562    synthesis, swapped to scan
+   logic gates                           22,201    synthesis, resized by repair
+   clock gates                           1,248     synthesis (383) and their
+                                                   clones in the clock trees
+   clock tree buffers                    2,258     clock trees
+   repair buffers                        9,655     design and timing repair
+   gates remapped by repair              363       timing repair
+   hold buffers                          851       hold repair
+   port buffers                          1,185     port buffering
+   tie cells                             3,207     floorplan, one for each tied
+                                                   pin (tie fan-out repair)
+   antenna diodes                        37        antenna repair
+   total                                 52,567
+   fill cells                            245,084   fill, not counted
+   ====================================  ========  ==============================

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Run 01: first synthesis and queue depth
-=====================================
+=======================================
 
 The whole RTL at commit 669cfa0 was synthesized flat at the slow corner
 (1.08 V, 125 C) with the technology LEF, a plain two-clock constraint file

@@ -62,21 +62,21 @@ run 06 and this run are compared below.
 
 .. table:: Run 06 and run 07
 
-   =========================================  ====================  ====================
-   Figure                                     Run 06                Run 07
-   =========================================  ====================  ====================
-   clk_core insertion, skew (own script)      3.264, 1.138 ns       2.608, 0.316 ns
-   clk_mem insertion, skew (own script)       3.034, 0.714 ns       2.290, 0.248 ns
-   port skew (limit 0.5 ns)                   0.570 ns              0.335 ns
-   setup slack, func, slow corner             +0.518 ns             +0.483 ns
-   hold slack, func / shift, fast corner      +0.032 ns (worst)     +0.105 / +0.047 ns
-   clock slew at register pins, typical       102 ps                144.8 ps
-   clock gate cells                           383                   1,235
-   standard cells, final utilization          52,554, 65.0%         52,431, 65.4%
-   power                                      75.2 mW               83.2 mW
-   static IR drop                             0.080% (whole straps) 0.215% (300 um feeds)
-   router violations, DRC, LVS                0, pass, pass         0, pass, pass
-   =========================================  ====================  ====================
+   =========================================  ======================  ====================
+   Figure                                     Run 06                  Run 07
+   =========================================  ======================  ====================
+   clk_core insertion, skew (own script)      3.264, 1.138 ns         2.608, 0.316 ns
+   clk_mem insertion, skew (own script)       3.034, 0.714 ns         2.290, 0.248 ns
+   port skew (limit 0.5 ns)                   0.570 ns                0.335 ns
+   setup slack, func, slow corner             +0.518 ns               +0.483 ns
+   hold slack, func / shift, fast corner      +0.032 ns (worst)       +0.105 / +0.047 ns
+   clock slew at register pins, typical       102 ps                  144.8 ps
+   clock gate cells                           383                     1,235
+   standard cells, final utilization          52,554, 65.0%           52,431, 65.4%
+   power                                      75.2 mW                 83.2 mW
+   static IR drop                             0.080% (whole straps)   0.215% (300 um feeds)
+   router violations, DRC, LVS                0, pass, pass           0, pass, pass
+   =========================================  ======================  ====================
 
 The insertion delay and skew are the routed arrivals at every register
 and SRAM clock pin at the slow corner in func mode. The power rose by

@@ -90,7 +90,7 @@ check with its planted faults.
 | `make sim` | every bench run, four-state, with the internal latency and reset watch monitors |
 | `make latency-fault`, `make watch-fault` | planted faults that the latency monitors and the reset watch check must reject |
 | `make signoff` | rebuilds the layout to GDS and runs the whole sign-off with the project's own checks |
-| `make handoff` | the hand-off views in `build/sense_dob/handoff` (GDS, LEF, Liberty at the slow, typical and fast corners, netlist, SPEF, both mode SDCs), with their port check |
+| `make handoff` | the hand-off views in `build/sense_dob/handoff` (GDS, LEF, netlist, and for each of the slow, typical and fast corners a SPEF, a Liberty model and both mode SDCs), with their checks |
 | `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=...` on a netlist) |
 | `make model` | the Murphi models of the ordering protocol and pipeline (outside CI, about 6 minutes) |
 | `make ci` | the landing checks above |
