@@ -66,8 +66,8 @@ define MODE_SDC_RULE
 $(HANDOFF_DIR)/$(DESIGN)_$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_inline.sdc $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FINAL_DEF) flow/mode_sdc.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	MODE=$(1) CORNER=$$* MODE_SDC=$(HANDOFF_WORK)/$(1)_inline.sdc CORNER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$*.spef \
-	    FINAL_DEF=$(FINAL_DEF) HANDOFF_SDC=$$@ WORK_DIR=$(HANDOFF_WORK) $(KIT_ENV) \
-	    $(OPENROAD) -no_init flow/mode_sdc.tcl > $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log 2>&1 \
+	    FINAL_DEF=$(FINAL_DEF) HANDOFF_SDC=$$@ WORK_DIR=$(HANDOFF_WORK) $$(KIT_ENV) \
+	    $$(OPENROAD) -no_init flow/mode_sdc.tcl > $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log; exit 1; }
 	grep -E '^(arrival|written):' $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log
 endef
