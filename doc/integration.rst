@@ -67,19 +67,19 @@ transition of their tables, without derates).
 
 The block's own clock-tree check (``scripts/check_clock_tree.tcl``, run by
 ``make check-clock-tree``) judges the specification's limits of 2.7 ns
-insertion and 0.6 ns skew at the slow corner, and reads larger figures
-than the models for the reasons below. Run 08 gave the figures in the
-table that follows, with the same measurement on the slow corner's
-hand-off parasitics beside them.
+insertion and 0.6 ns skew at the slow corner, on the slow corner's
+hand-off parasitics, and reads larger figures than the models for the
+reasons below. Run 08 timed the flow's own nominal extraction instead,
+which the table keeps for comparison.
 
 .. table:: Slow-corner insertion delay and skew of the clock-tree check
 
-   ==========  ==================  ==================  ==================
-   Domain      Models (max)        Check, run 08       Check on slow SPEF
-   ==========  ==================  ==================  ==================
-   clk_core    2.50 ns             2.581 / 0.278 ns    2.648 / 0.272 ns
-   clk_mem     2.20 ns             2.333 / 0.295 ns    2.334 / 0.176 ns
-   ==========  ==================  ==================  ==================
+   ==========  ==================  ========================  ========================
+   Domain      Models (max)        Check, run 09, slow SPEF  Check, run 08, nominal
+   ==========  ==================  ========================  ========================
+   clk_core    2.50 ns             2.648 / 0.272 ns          2.581 / 0.278 ns
+   clk_mem     2.20 ns             2.334 / 0.176 ns          2.333 / 0.295 ns
+   ==========  ==================  ========================  ========================
 
 The check takes the latest late arrival at every register and SRAM clock
 pin of the domain (clk_cfg's registers count to clk_core) and the spread
@@ -87,14 +87,12 @@ of those arrivals as skew. It applies the 5% late derate of the
 constraints, which adds about 0.12 ns at this depth, and drives the clock
 port through the constraints' sg13g2_buf_4, which adds about 0.02 ns. The
 models carry neither, since the model writer leaves derates out and the
-models are written without port drivers. The check also times the flow's
-own nominal extraction (``final/sense_dob.spef``), written by the layout
-tool with its own settings. It has 3.8% more capacitance than sign-off's
-nominal extraction and less resistance (1.10 against 1.28 kohm on the
-largest net, net13468). Without the derate, the latest clk_core arrival is 2.522 ns
-on the slow corner's parasitics against 2.458 ns on the flow's
-extraction, and the clk_mem figures are equal. Both sets of figures are
-within the limits.
+models are written without port drivers. The flow's nominal extraction,
+written by the layout tool with its own settings, has 3.8% more
+capacitance than sign-off's nominal extraction and less resistance (1.10
+against 1.28 kohm on the largest net, net13468), so run 08 read the
+clk_core insertion 0.067 ns lower. Both sets of figures are within the
+limits.
 
 2. Resets
 =========
@@ -228,9 +226,10 @@ its instance. Each timing model is written in a session of its own from
 the SPEF and constraints of its corner.
 
 ``make handoff`` compares each file with the sign-off run's SPEF of the
-same corner. The comparison below is that of the run 08 layout.
+same corner. The comparison below is that of run 09, whose layout is run
+08's.
 
-.. table:: Hand-off SPEF against sign-off's, run 08 layout
+.. table:: Hand-off SPEF against sign-off's, run 09
 
    =======  ======  ===========  ===========  =================  =====================
    Corner   Nets    Total        Sign-off     Largest net gap    net13468 (largest)
@@ -313,7 +312,7 @@ The clock ports of the other mode (clk_scan in func, clk_core and clk_mem
 in shift) have no input delay and pass, because no timed path starts at
 them.
 
-The worst slacks of the run 08 layout are listed below.
+The worst slacks of run 09 are listed below.
 
 .. table:: Worst slack of the hand-off files against sign-off, ns
 
@@ -368,9 +367,10 @@ The requirements' stop-restart run puts sustained traffic through the
 block within 40,000 cycles, with 200 clock stops and 20 single-domain
 resets taken at idle, and checks that no beat is lost, duplicated or
 corrupted and that no gated clock breaks the minimum pulse width. It ran
-on the RTL, the synthesized netlist and the final netlist of run 08, which
-run 09 rebuilt unchanged, with a pulse monitor on every clock root and on
-each of the 1,248 clock gates. The final netlist's summary line is below
+on the final netlist of run 09 (the netlist of run 08, rebuilt
+unchanged), with a pulse monitor on every clock root and on each of the
+1,248 clock gates, and in run 05 on the RTL and on the synthesized and
+placed netlists of that time. The final netlist's summary line is below
 (``make stop-restart-netlist``, seed 1).
 
 ::

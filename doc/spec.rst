@@ -516,7 +516,7 @@ queues moves the logic count by about 810 cells.
 The size is counted as logic cells of the synthesized netlist, without
 buffers and tie cells, because buffers, ties and the clock tree depend on
 settings. The planned size is that of the frozen RTL at ``QUEUE_DEPTH`` = 10,
-measured on the synthesized netlist and the final layout of run 08 by
+measured on the synthesized netlist and the final layout of run 09 by
 ``make cell-counts``, and given in the table below. The logic count is above run 01's, which came
 from an earlier RTL synthesized without the register keep policy.
 

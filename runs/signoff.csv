@@ -1,5 +1,6 @@
 name,figure,value
 sense_dob,bench_cycles,1347
+sense_dob,bench_resync_cycles,5
 sense_dob,bench_single_write_mbps,1000
 sense_dob,bench_write_mbps,1000
 sense_dob,cell_area_um2,1.16745e+06

@@ -30,4 +30,8 @@ the 676,577 um2 of the eight SRAMs too.
    08   GDS, sign-off     +0.414 ns  0.0 ns     +0.044 ns  none (26 edges      0      1,167,452 um2, 65.4%
                                                            over the adjusted
                                                            capacity)
+   09   GDS, sign-off     +0.414 ns  0.0 ns     +0.044 ns  none (26 edges      0      1,167,452 um2, 65.4%
+                                                           over the adjusted
+                                                           capacity), run 08
+                                                           repeated
    ===  ================  =========  =========  =========  ==================  =====  ======================

@@ -8,31 +8,31 @@ completed by a SEC-DED read-modify-write, and data crosses between the
 140 MHz core clock and the 125 MHz memory clock through SRAM buffers. The
 block is one flat level, `sense_dob`, in IHP SG13G2, with eight SRAM macros.
 
-![Sense-DOB routed layout, run 08](runs/layout.png)
+![Sense-DOB routed layout, run 09](runs/layout.png)
 
-The picture shows the routed block of run 08: the six buffer SRAMs in
-facing pairs near the east edge (read buffer north), the two tracker SRAMs
-on the south edge, and the TopMetal1 supply straps. It is made by
-`make picture LAYOUT_DEF=build/sense_dob/final/sense_dob.def LAYOUT_PNG=runs/layout.png`.
-`runs/clock_tree.svg` draws the clock trunks and tree levels from driver
-to load (`make clock-picture`).
+The picture shows the routed block of run 09 (the layout of run 08): the
+six buffer SRAMs in facing pairs near the east edge (read buffer north),
+the two tracker SRAMs on the south edge, and the TopMetal1 supply straps.
+It is made by `make picture LAYOUT_DEF=build/sense_dob/final/sense_dob.def
+LAYOUT_PNG=runs/layout.png`. `runs/clock_tree.svg` draws the clock trunks
+and tree levels from driver to load (`make clock-picture`).
 
 ## Status
 
-The block is **signed off**: the whole sign-off run of run 08 on the
-layout of commit 5c6dbfe ended `SIGNOFF PASS`, with 29 checks passed and
-none open (`runs/signoff_excerpt.txt`), and the project's own sign-off
-scripts, the hand-off port check among them, passed on the same layout.
-`make signoff` then ran again on that layout and ended `SIGNOFF PASS` with
-30 checks, the figures within their bounds of `runs/signoff.csv`.
-`signoff/pending` is empty. The locked cell count of 64,000 is a ceiling
-on the synthesized netlist, twice the requirements' estimate of 32,000,
-and the configuration holds the netlist to 48,000 cells. The outline
-joined the locked limits at RTL freeze as a goal on the die area (at most
-2,880,000 um2).
+The block is **signed off**. Run 09 ran `make signoff` on commit fcf2b4a
+from an empty build folder at eight threads: synthesis, layout to GDS, the
+whole sign-off run (`SIGNOFF PASS`, 29 checks passed and none open, the
+die-area goal among its three goals, figures recorded in
+`runs/signoff.csv`) and every one of the project's own sign-off scripts
+passed. Its layout is identical to run 08's (same DEF and netlist), and
+`runs/09_confirming_run.rst` records it. `signoff/pending` is empty. The
+locked cell count of 64,000 is a ceiling on the synthesized netlist,
+twice the requirements' estimate of 32,000, and the configuration holds
+the netlist to 48,000 cells. The outline joined the locked limits at RTL
+freeze as a goal on the die area (at most 2,880,000 um2).
 
 **RTL freeze** is declared at commit bd7ac01, whose RTL is that of runs 06
-to 08. After the freeze an RTL change needs a reason from a report, a
+to 09. After the freeze an RTL change needs a reason from a report, a
 review or a failing test, named in its commit message. The outline froze
 with it: die 2,004.20 x 1,435.89 um, core 1,988.64 x 1,417.50 um, 53.1%
 utilization at the start of placement.
@@ -46,30 +46,50 @@ extra DRC rules and a stricter antenna deck ran once as probes, outside
 ## Targets and results
 
 The targets are the requirements', and each figure names the run that made
-it. Runs are recorded under `runs/` (table in `runs/table.rst`).
+it. Run 09 is the confirming run of commit fcf2b4a, whose layout is run
+08's. "Bench" figures come from the sign-off command's bench in that run
+and from `make sim` on the same commit. Runs are recorded under `runs/`
+(table in `runs/table.rst`).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 08 (bench, test=workload) |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 08 (bench, test=single_stream) |
-| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 08 |
-| Queue depth | 6 to 10, nearest 32,000 | 10 | 01 |
-| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 08 |
-| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 08 |
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) |
+| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote |
+| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 |
+| Queue depth | 6 to 10, planned at 8 | 10 | 01 |
+| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) |
+| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) |
+| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) |
+| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) |
+| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) |
+| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) |
 | Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 |
-| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 08 |
-| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 08 |
-| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 08 |
-| Clock insertion delay, clk_core / clk_mem | at most 2.7 ns | 2.581 / 2.333 ns | 08 |
-| Clock skew, clk_core / clk_mem | at most 0.6 ns | 0.278 / 0.295 ns | 08 |
-| Port skew | at most 0.5 ns | 0.318 ns | 08 |
-| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 08 |
-| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% | 08 |
-| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 08 |
-| Nothing on TopMetal2 | no shape | no shape | 08 |
-| Line and branch coverage | at least 90% | 99.3% and 98.7% | 08 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 08 |
-| Stop-restart run, 200 stops and 20 resets | no beat lost, no short pulse | pass on the RTL (05) and on the final netlist (08) | 05, 08 |
+| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 |
+| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 |
+| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 |
+| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) |
+| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) |
+| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) |
+| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) |
+| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) |
+| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) |
+| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) |
+| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) |
+| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the test ports west | 09 (`make check-floorplan`) |
+| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) |
+| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) |
+| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 |
+| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) |
+| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.000006 ns | 09 (`make handoff`) |
 
 ## Building and testing
 
