@@ -248,8 +248,8 @@ total differs by more than 0.1% or any net by more than 1% and 0.5 fF.
 
 The committed constraints count each port budget from the mean arrival of
 its clock at the block's registers, through a procedure of the sign-off
-command. The hand-off files need no such procedure. Each is written by
-OpenROAD for one mode and one corner, on that corner's libraries and
+command. The hand-off files need no such procedure. Each is written by the
+layout tool for one mode and one corner, on that corner's libraries and
 parasitics, with every constraint written out by name and each budget
 turned into a number.
 
@@ -269,25 +269,28 @@ written at the head of each file.
    ======  ========  ========  ==============  ==============  ==============
    Mode    Clock     Corner    Mean (ns)       Early (ns)      Late (ns)
    ======  ========  ========  ==============  ==============  ==============
-   func    clk_core  slow      2.4062          2.2857          2.5266
-   func    clk_mem   slow      2.1244          2.0174          2.2298
-   func    clk_cfg   slow      2.2820          1.6439          1.8170
-   func    clk_core  typ       1.5542          1.4764          1.6320
-   func    clk_mem   typ       1.3795          1.3063          1.4443
-   func    clk_cfg   typ       1.4403          1.0358          1.1448
-   func    clk_core  fast      1.0606          1.0075          1.1137
-   func    clk_mem   fast      0.9512          0.9036          0.9989
-   func    clk_cfg   fast      0.9754          0.7081          0.7826
-   shift   clk_scan  slow      2.4997          2.3746          2.6249
-   shift   clk_scan  typ       1.6117          1.5310          1.6924
-   shift   clk_scan  fast      1.1006          1.0455          1.1557
+   func    clk_core  slow      2.4068          2.2865          2.5272
+   func    clk_mem   slow      2.1248          2.0177          2.2301
+   func    clk_cfg   slow      2.2819          1.6439          1.8170
+   func    clk_core  typ       1.5538          1.4762          1.6315
+   func    clk_mem   typ       1.3798          1.3070          1.4446
+   func    clk_cfg   typ       1.4401          1.0358          1.1448
+   func    clk_core  fast      1.0606          1.0075          1.1136
+   func    clk_mem   fast      0.9514          0.9038          0.9989
+   func    clk_cfg   fast      0.9755          0.7081          0.7826
+   shift   clk_scan  slow      2.5003          2.3753          2.6253
+   shift   clk_scan  typ       1.6116          1.5310          1.6922
+   shift   clk_scan  fast      1.1007          1.0456          1.1557
    ======  ========  ========  ==============  ==============  ==============
 
 The mean counts from the clock port, and the early and late arrivals of
 clk_cfg from its gate, whose own latency is 0.548, 0.348 and 0.229 ns at
-the three corners. The register chosen for each clock and corner is the
-one that the sign-off run chose. A file therefore holds only for the
-corner in its name. The files set on-chip variation analysis and keep the
+the three corners. The layout tool's timer reads the arrivals up to
+0.6 ps apart from the sign-off command's, so for clk_core at every corner
+and for clk_scan it picks another register than the sign-off run, among
+registers whose arrivals lie within a picosecond of each other. The
+budgets then differ from the sign-off run's by less than 1 ps. A file
+holds only for the corner in its name. The files set on-chip variation analysis and keep the
 constraints' 5% derates, port drivers and loads. Each exception's reason
 stands beside it in the committed constraints (``constraints/``), which
 the written files do not repeat.
@@ -306,25 +309,27 @@ net without parasitics, or a worst
 setup or hold slack more than 5 ps from the sign-off run's figure for
 that mode and corner (``build/signoff/sense_dob/report.json``, which must
 name the handed-off DEF among its inputs). The files carry sign-off's
-derates, uncertainties, loads and parasitics, so the slack should agree
-to the rounding of the written arrivals (1 fs). A missing figure fails.
+derates, uncertainties, loads and parasitics, so the slack differs only
+by the arrivals that the layout tool reads (at most 0.7 ps in run 09). A
+missing figure fails.
 The clock ports of the other mode (clk_scan in func, clk_core and clk_mem
 in shift) have no input delay and pass, because no timed path starts at
 them.
 
-The worst slacks of run 09 are listed below.
+The worst slacks below are those of run 09's layout with the files that
+the layout tool writes, from ``make handoff`` after run 09.
 
 .. table:: Worst slack of the hand-off files against sign-off, ns
 
    ======  ======  =========  =========  ==========  ========  ========  ==========
    Mode    Corner  Setup      Sign-off   Difference  Hold      Sign-off  Difference
    ======  ======  =========  =========  ==========  ========  ========  ==========
-   func    slow     0.413658   0.413659  -0.000001   0.321063  0.321062  +0.000001
-   func    typ      1.761005   1.761005   0.000000   0.187704  0.187704   0.000000
-   func    fast     2.474764   2.474764   0.000000   0.099802  0.099803  -0.000001
-   shift   slow    24.409687  24.409681  +0.000006   0.168693  0.168692  +0.000001
-   shift   typ     26.049947  26.049946  +0.000001   0.086595  0.086595   0.000000
-   shift   fast    26.993006  26.993007  -0.000001   0.043874  0.043873  +0.000001
+   func    slow    0.413658   0.413659   -0.000001   0.321063  0.321062  +0.000001
+   func    typ     1.761463   1.761005   +0.000458   0.187704  0.187704  0.000000
+   func    fast    2.474896   2.474764   +0.000132   0.099802  0.099803  -0.000001
+   shift   slow    24.409243  24.409681  -0.000438   0.167998  0.168692  -0.000694
+   shift   typ     26.050137  26.049946  +0.000191   0.086518  0.086595  -0.000077
+   shift   fast    26.993050  26.993007  +0.000043   0.043758  0.043873  -0.000115
    ======  ======  =========  =========  ==========  ========  ========  ==========
 
 ``make handoff-fault`` shows the checks rejecting planted faults: the

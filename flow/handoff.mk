@@ -37,7 +37,8 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	cp $< $@
 
 # One extraction of the final layout, written at each corner's scale,
-# and the netlist that those files annotate
+# and the netlist that those files annotate. OpenROAD runs it, since the
+# layout tool has no adjust_rc to scale the extracted capacitance.
 $(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(DESIGN).v &: $(FINAL_DEF) flow/corner_spef.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	FINAL_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN=$(DESIGN) $(KIT_ENV) \
@@ -67,7 +68,7 @@ $(HANDOFF_DIR)/$(DESIGN)_$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_inline.sdc $(HANDOFF_D
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	MODE=$(1) CORNER=$$* MODE_SDC=$(HANDOFF_WORK)/$(1)_inline.sdc CORNER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$*.spef \
 	    FINAL_DEF=$(FINAL_DEF) HANDOFF_SDC=$$@ WORK_DIR=$(HANDOFF_WORK) $$(KIT_ENV) \
-	    $$(OPENROAD) -no_init flow/mode_sdc.tcl > $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log 2>&1 \
+	    $$(LAYOUT_TCL) flow/mode_sdc.tcl > $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log; exit 1; }
 	grep -E '^(arrival|written):' $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log
 endef

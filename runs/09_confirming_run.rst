@@ -86,7 +86,12 @@ waived. The typical corner is in ``build/sense_dob/checks/reset_timing.tsv``.
 The hand-off files of every mode and corner, read alone into a fresh
 timer session, gave the sign-off run's worst setup and hold slack within
 0.000006 ns, and each corner's SPEF equals the sign-off run's extraction
-to 0.000001 pF on every net.
+to 0.000001 pF on every net. After the run the mode constraints were
+written by the layout tool instead of OpenROAD, which the flow uses only
+where the layout tool lacks a command (here the capacitance scaling of
+the corner SPEF files). ``make handoff`` then ran again on this layout and
+passed, within 0.0007 ns of the sign-off run's slack, since the layout
+tool's timer reads the clock arrivals up to 0.6 ps apart.
 
 3. Runs beside it
 =================

@@ -80,7 +80,7 @@ and from `make sim` on the same commit. Runs are recorded under `runs/`
 | Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) |
 | Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) |
 | Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) |
-| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the test ports west | 09 (`make check-floorplan`) |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) |
 | Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) |
 | Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) |
 | Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 |
@@ -89,7 +89,7 @@ and from `make sim` on the same commit. Runs are recorded under `runs/`
 | Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 |
 | Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
-| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.000006 ns | 09 (`make handoff`) |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) |
 
 ## Building and testing
 
