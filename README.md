@@ -43,6 +43,52 @@ command checks the Liberty minimum pulse widths statically). The kit's
 extra DRC rules and a stricter antenna deck ran once as probes, outside
 `make signoff`, and found no marker (`runs/08_leaf_groups.rst`).
 
+## Release 1.0
+
+Version 1.0 of the block is the layout and figures of run 09 (commit
+fcf2b4a, RTL of commit bd7ac01). `signoff run signoff/sense_dob.toml
+--release` on that layout ended `SIGNOFF PASS` with 30 checks passed, the
+recorded figures among them, and nothing open
+(`runs/release_excerpt.txt`). At a release of over 10,000 cells the
+sign-off command leaves the kit's extra DRC rules out, and counts the
+design bench alone for coverage and mutants.
+
+The hand-off views are rebuilt from a clean checkout by `make signoff`
+(which runs `make handoff` after the sign-off command) or by `make
+handoff` once the layout exists. They are written into
+`build/sense_dob/handoff`, and `doc/integration.rst` describes them.
+
+| View | Files |
+|---|---|
+| Layout | `sense_dob.gds` |
+| Abstract | `sense_dob.lef` (pins, obstructions, supply pins on TopMetal1) |
+| Netlist | `sense_dob.v` |
+| Parasitics | `sense_dob_slow.spef`, `sense_dob_typ.spef`, `sense_dob_fast.spef` |
+| Timing models | `sense_dob_slow.lib`, `sense_dob_typ.lib`, `sense_dob_fast.lib` |
+| Constraints | `sense_dob_func_CORNER.sdc` and `sense_dob_shift_CORNER.sdc` for each corner, reading no other file |
+
+Closed: every target of the requirements in the table below, the
+sign-off run and the project's own sign-off scripts, the stop-restart
+run on the final netlist, and the hand-off views with their checks.
+
+Not run, or open, with the reason:
+
+- The kit's density rules, because the GDS carries no fill and the chip
+  adds it.
+- The kit's extra DRC rules in the release run, which leaves them out at
+  this size. They ran once as a probe on run 07's GDS and found no marker.
+- Pulse widths in a simulation with routed delays. The stop-restart run
+  uses the cells' functional models, and the sign-off command checks the
+  minimum pulse widths statically.
+- Removal on the reset paths that start at a port (the shift mode and
+  the eight watch registers), since the ports are asynchronous and their
+  hold checks are waived. Recovery is timed on them.
+- The two surviving mutants (`doc/verification.rst`, section 4), which
+  change nothing that the interface reference specifies.
+- The internal latency and reset-watch monitors run in the four-state
+  runs and the sign-off command's coverage check, but not in its mutant
+  check or on netlists, where there is nothing to bind them to.
+
 ## Targets and results
 
 The targets are the requirements', and each figure names the run that made
@@ -109,7 +155,10 @@ check with its planted faults.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sim` | every bench run, four-state, with the internal latency and reset watch monitors |
 | `make latency-fault`, `make watch-fault` | planted faults that the latency monitors and the reset watch check must reject |
-| `make signoff` | rebuilds the layout to GDS and runs the whole sign-off with the project's own checks |
+| `make signoff` | rebuilds the layout to GDS and runs the whole sign-off with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-faults` | plants a fault for each own sign-off check and requires each to fail |
+| `make reset-timing` | recovery and removal of every reset tree by domain, mode and corner, after the sign-off run |
+| `make cell-counts` | cell counts of the synthesized netlist and of the final layout by origin |
 | `make handoff` | the hand-off views in `build/sense_dob/handoff` (GDS, LEF, netlist, and for each of the slow, typical and fast corners a SPEF, a Liberty model and both mode SDCs), with their checks |
 | `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=...` on a netlist) |
 | `make model` | the Murphi models of the ordering protocol and pipeline (outside CI, about 6 minutes) |
