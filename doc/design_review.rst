@@ -4,7 +4,8 @@ Sense-DOB design review
 
 The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. The first review's findings are numbered DR-1 to
-DR-13 and the second review's R2-1 to R2-6. Each row below gives the failing
+DR-13 and the second review's R2-1 to R2-6. A review of the register map of
+release 1.0 gave RM-1, the one change of release 1.1. Each row below gives the failing
 case, its severity, the change made, and the test or run that covers it.
 Bench runs are named by their plusargs, and the Murphi models are described
 in the chapter on protocol models.
@@ -78,4 +79,9 @@ The findings and their disposition are listed below.
    R2-6   high      A fixed poison check pattern decodes as       Poison is the data's own check bits with bits   test=errors (poison over many data
                     good or correctable for 73 of 256 syndromes.  0 and 1 inverted, so the syndrome always has    values)
                                                                   two bits set.
+   RM-1   medium    ERR_CORR_COUNT, ERR_UNC_COUNT and the three   Release 1.1 adds IRQ_STATUS bit 7, COUNT_SAT    test=count_sat (each counter to its
+                    RESYNC_COUNT bytes saturate silently.         (W1C), set when a counter drops an event, and   maximum and past it, enable, W1C,
+                    Software that reads a saturated count         IRQ_ENABLE bit 7 (reset 0). ID's revision       counter write, W1C in the same
+                    cannot tell that events were lost, or from    becomes 0x01. Made as an ECO on release 1.0's   cycle), test=csr (ID, bit 7 of
+                    when.                                         layout.                                         IRQ_STATUS and IRQ_ENABLE)
    =====  ========  ============================================  ==============================================  ====================================

@@ -383,12 +383,12 @@ bytes written.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0100   block identification
+   0x000    ID              RO      0x5D0B0101   block identification, fields below
    0x004    STATUS          RO      0x00000000   [2:0] flagged replicas, [3] fatal error,
                                                  [4] memory side in reset, [5] ports held closed
                                                  after a reset
    0x008    IRQ_STATUS      W1C     0x00000000   pending events, bits below
-   0x00C    IRQ_ENABLE      RW      0x00000001   enables for IRQ_STATUS bits, bit 0 always 1
+   0x00C    IRQ_ENABLE      RW      0x00000001   enables for IRQ_STATUS bits [7:0], bit 0 always 1
    0x010    ERR_INFO        RO/W1C  0x00000000   first error since cleared: [3:0] event bit
                                                  number plus 1, [8:4] memory-side ID, [11:9]
                                                  replica mask, [31] valid (write 1 to clear all)
@@ -402,8 +402,22 @@ bytes written.
                                                  when used
    =======  ==============  ======  ===========  =================================================
 
+ID identifies the block and its release, so that software can tell the
+releases apart.
+
+.. table:: ID fields
+
+   =======  ======  ==========================================================
+   Bits     Value   Field
+   =======  ======  ==========================================================
+   [31:16]  0x5D0B  block number
+   [15:8]   0x01    version of the register map
+   [7:0]    0x01    revision: 0x00 in release 1.0, 0x01 in release 1.1
+   =======  ======  ==========================================================
+
 The interrupt events are these. ``csr_irq`` is high while any bit of
-IRQ_STATUS AND IRQ_ENABLE is set.
+IRQ_STATUS AND IRQ_ENABLE is set. IRQ_ENABLE bit 7 resets to 0, so
+COUNT_SAT raises ``csr_irq`` only once software enables it.
 
 .. table:: IRQ_STATUS bits
 
@@ -420,7 +434,22 @@ IRQ_STATUS AND IRQ_ENABLE is set.
                      RRESP SLVERR)
    6    MEM_RESP     the memory port returned BRESP or RRESP other than OKAY,
                      or a BID other than 0
+   7    COUNT_SAT    an event was not counted, because ERR_CORR_COUNT,
+                     ERR_UNC_COUNT or a RESYNC_COUNT byte would have passed
+                     its maximum (release 1.1)
    ===  ===========  ==========================================================
+
+COUNT_SAT is set in the cycle in which a counter drops an event: the
+counter is already at its maximum, or one collector window brings more
+events than the counter has room for. The event that brings a counter
+exactly to its maximum does not set it. A write that clears a counter
+leaves COUNT_SAT as it is. COUNT_SAT is not an error, so ERR_INFO does not
+log it.
+
+Events of a window count as arriving after a write in the same cycle, for
+every bit of IRQ_STATUS. A W1C of bit 7 in the cycle in which a counter
+drops an event therefore leaves COUNT_SAT set, and a counter write in the
+same cycle as events clears the count first and then counts the events.
 
 Error injection flips stored bits so that every check can be exercised in
 the field. The bits of ERR_INJECT are listed below. Each acts on the next
