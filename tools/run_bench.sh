@@ -5,16 +5,20 @@
 
 # Usage: run_bench.sh [OUT] [PATTERN]
 # PATTERN, an extended regular expression, picks some of the runs.
+# DESIGN_JSON and SIGNOFF_CONFIG name another release's design and
+# sign-off configuration.
 
 set -uo pipefail
 out=${1:-build/sim}
+design=${DESIGN_JSON:-design.json}
+config=${SIGNOFF_CONFIG:-signoff/sense_dob.toml}
 mkdir -p "$out"
 
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 python3 - > "$out/files.f" <<PY
 import json
 import tomllib
-d = json.load(open("design.json"))
+d = json.load(open("$design"))
 print("-DFUNCTIONAL")
 print("--timescale 1ns/1ps")
 for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
@@ -27,7 +31,7 @@ for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
 # The bench with the internal monitors where sign-off lists one, which
 # then fails unless they are bound
 bench = d["bench"]["files"]
-for extra in tomllib.load(open("signoff/sense_dob.toml", "rb")).get("extra_bench", []):
+for extra in tomllib.load(open("$config", "rb")).get("extra_bench", []):
     if extra["top"] == d["bench"]["top"]:
         bench = extra["files"]
         print("-DDOB_INTERNAL_MONITORS")
@@ -35,11 +39,11 @@ for extra in tomllib.load(open("signoff/sense_dob.toml", "rb")).get("extra_bench
 for f in d["files"] + bench:
     print(f)
 PY
-python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' \
+python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design" \
     | grep -E -- "${2:-.}" > "$out/runs.txt"
-[ -s "$out/runs.txt" ] || { echo "no run of design.json matches '${2:-.}'"; exit 1; }
+[ -s "$out/runs.txt" ] || { echo "no run of $design matches '${2:-.}'"; exit 1; }
 
-# Every run of design.json, with the core period that sign-off appends
+# Every run of the design, with the core period that sign-off appends
 passed=0
 failed=0
 while read -r plusargs; do

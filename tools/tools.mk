@@ -32,6 +32,14 @@ $(SYNTH_NETLIST): $(call content,$(RTL_FILES) $(filter-out $(MODE_SDCS),$(SDC_FI
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(SYNTH_DIR)/synth.log
 
+# Release 1.1: the patched copy's RTL, with release 1.0's script and settings
+$(ECO_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(ECO_RTL_PATCH) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(ECO_DESIGN)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_SOURCES="$(ECO_RTL_FILES)" SYNTH_OUT=$(ECO_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
@@ -60,7 +68,6 @@ LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 # otherwise. Where the reference holds an x (its findings say so), an x
 # may match any value of the netlist.
 EQUIV_PASS     = $(BUILD)/eqcheck/pass
-EQUIV_DIR_REAL = $(realpath $(BUILD))/eqcheck
 EQUIV_LIBS = \
     $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
@@ -74,21 +81,27 @@ EQUIV_LIBLIST = $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$
 .PHONY: equiv
 equiv: $(EQUIV_PASS)
 
-$(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,tools/equiv.yaml)
-	rm -rf $(BUILD)/eqcheck
-	mkdir -p $(BUILD)/eqcheck/in
+# $(1): job folder, $(2): RTL files, $(3): netlist without scan outputs,
+# $(4): synthesis folder with its stages and hints
+define equiv_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
 	$(SYNTH_EXE) ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	    --remove-port scan_out --threads $(THREADS) \
-	    -o $(BUILD)/eqcheck/in/ref.v --findings $(BUILD)/eqcheck/in/ref.findings $(RTL_FILES)
-	cp $(PLACED_NETLIST_NO_SCAN_OUT) $(BUILD)/eqcheck/in/placed.v
-	cp -r $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints $(BUILD)/eqcheck/in/
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(BUILD)/eqcheck/in/ref.findings; \
+	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(2)
+	cp $(3) $(1)/in/placed.v
+	cp -r $(4)/stages $(4)/hints $(1)/in/
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings; \
 	    then golden_x=dont_care; else golden_x=free; fi; \
 	sed -e "s|@LIBLIST@|$(EQUIV_LIBLIST)|" -e 's|@THREADS@|$(THREADS)|' -e "s|@GOLDEN_X@|$$golden_x|" \
-	    tools/equiv.yaml > $(BUILD)/eqcheck/job.yaml
-	cd $(EQUIV_DIR_REAL) && $(EQUIV_EXE) --config job.yaml > log.txt 2>&1; \
+	    tools/equiv.yaml > $(1)/job.yaml
+	cd "$$(realpath $(1))" && $(EQUIV_EXE) --config job.yaml > log.txt 2>&1; \
 	    status=$$?; tail -5 log.txt; test $$status -eq 0
-	touch $@
+	touch $(1)/pass
+endef
+
+$(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(BUILD)/eqcheck,$(RTL_FILES),$(PLACED_NETLIST_NO_SCAN_OUT),$(SYNTH_DIR))
 
 # ------------------------------------------------------------
 # Four-state simulation
