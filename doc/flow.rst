@@ -225,6 +225,22 @@ The port budgets need the built trees. After clock tree synthesis the
 flow marks the trees as built, reads the flow SDC again, and only then
 repairs timing (``flow/post_cts.tcl``).
 
+With the flow SDC the timer warns at the floorplan that two data pins
+meet a clock in a cell without a clock gating check. They are the select
+pins S of the two test multiplexers, ``u_clk_ctrl.u_core_mux.u_cell`` and
+``u_clk_ctrl.u_mem_mux.u_cell`` (sg13g2_mux2_2), which choose between a
+functional clock and clk_scan. Both selects come from the test_mode port
+through a buffer. The flow SDC leaves test_mode free on purpose, so that
+layout repairs the shift paths. In sign-off, func.sdc holds test_mode at 0
+and shift.sdc at 1 by case analysis, so in each mode the select is a
+constant, the multiplexer passes one clock, and no gating check applies.
+test_mode changes only while the test controller holds the clocks, which
+the integration notes require. ``make clock-mux-pins`` finds every data
+pin beside a clock in the final layout, traces it to its port, and fails
+unless each mode file holds that port by case analysis. It finds exactly
+these two pins, and ``make clock-mux-pins-fault`` shows it failing with the
+flow SDC taken as a mode.
+
 7. Clock trees
 ==============
 
@@ -416,6 +432,8 @@ which has a target of its own and a bad case under ``tests/cases`` whose
    reset-timing      scripts/reset_timing.tcl      recovery and removal of every reset tree by domain,
                                                    mode and corner, timed against one period from the
                                                    synchronizer and without exceptions
+   clock-mux-pins    scripts/clock_mux_pins.tcl    every data pin beside a clock comes from a port that
+                                                   each mode holds by case analysis
    ================  ============================  ====================================================
 
 11. Not done

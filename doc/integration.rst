@@ -23,6 +23,10 @@ The block needs the clocks below at its southwest corner.
    clk_scan   40.0 ns    from the test controller, used only with test_mode
    =========  =========  ====================================================
 
+test_mode selects each domain's clock in a test multiplexer that has no
+clock gating check, so it must be static: the test controller changes it
+only while clk_core, clk_mem and clk_scan are held.
+
 clk_cfg is made inside the block. The AXI4-Lite fabric must run on the
 divide-by-2 of clk_core whose rising edge follows the core cycle in which
 ``cfg_phase`` is high. ``cfg_phase`` keeps toggling while the block's core
@@ -350,7 +354,8 @@ which the chip must take from elsewhere or need not time:
 - shift mode, which the chip times from the netlist, the SPEF and the shift
   constraints of its corner;
 - test_mode, scan_en and clk_scan, which have no arcs;
-- the inputs that the logic does not read (csr_wdata[30:7], the two low
+- the inputs that the logic does not read (csr_wdata[30:8], and
+  csr_wdata[7] in release 1.0 only, the two low
   address bits of csr_araddr and csr_awaddr, and the replicas' WLAST) and
   the memory port's tied outputs (AWLEN, AWSIZE, AWBURST, AWID, WSTRB,
   WLAST and the three low bits of AWADDR);
