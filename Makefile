@@ -32,6 +32,34 @@ $(STAMP_DIR)/%.sha256: %
 	@sha256sum $< | cmp -s - $@ || sha256sum $< > $@
 
 include flow/flow.mk
+include flow/eco.mk
+
+# ------------------------------------------------------------
+# Release under sign-off
+# ------------------------------------------------------------
+
+# RELEASE=1.0 signs off the flow's own layout, RELEASE=1.1 the ECO's.
+RELEASE ?= 1.0
+ifeq ($(RELEASE),1.1)
+SIGNOFF_NAME := $(DESIGN)_eco
+RELEASE_SCRIPTS := check-spares
+SIGNED_BUILD := $(ECO_DIR)
+SIGNED_DIR   := $(ECO_FINAL)
+SIGNED_SYNTH := $(ECO_SYNTH_NETLIST)
+SIGNED_DB    := $(ECO_RESULTS)/6_final.odb
+else ifeq ($(RELEASE),1.0)
+SIGNOFF_NAME := $(DESIGN)
+SIGNED_BUILD := $(BUILD)
+SIGNED_DIR   := $(FINAL_DIR)
+SIGNED_SYNTH := $(SYNTH_NETLIST)
+SIGNED_DB    := $(RESULTS)/6_final.odb
+else
+$(error RELEASE must be 1.0 or 1.1)
+endif
+SIGNED_DEF     := $(SIGNED_DIR)/$(DESIGN).def
+SIGNED_GDS     := $(SIGNED_DIR)/$(DESIGN).gds
+SIGNED_NETLIST := $(SIGNED_DIR)/$(DESIGN).v
+
 include flow/handoff.mk
 include scripts/signoff.mk
 include tools/tools.mk
@@ -51,9 +79,13 @@ ci:
 # Four-state runs of the testbench
 # ------------------------------------------------------------
 
-.PHONY: sim
+.PHONY: sim sim-eco
 sim:
 	bash tools/run_bench.sh build/sim
+
+# Release 1.1: the patched copy's design and bench
+sim-eco: $(ECO_DESIGN)
+	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml bash tools/run_bench.sh build/sim_eco
 
 # ------------------------------------------------------------
 # Layout picture

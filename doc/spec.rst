@@ -555,3 +555,89 @@ The final instances break down by the step that placed them as follows.
    total                                 52,567
    fill cells                            245,084   fill, not counted
    ====================================  ========  ==============================
+
+8. Release 1.1
+==============
+
+8.1 Change
+----------
+
+Release 1.1 adds the interrupt COUNT_SAT (IRQ_STATUS and IRQ_ENABLE bit 7)
+and raises the revision in ID to 0x01, as the interface reference gives.
+ERR_CORR_COUNT, ERR_UNC_COUNT and the three RESYNC_COUNT bytes saturate
+silently in release 1.0, so software that reads a saturated count cannot
+tell that events were lost. Nothing else changes.
+
+Release 1.0 is signed off and its layout is what the chip carries, so 1.1
+is made as a functional ECO on 1.0's routed database, and no cell of 1.0
+moves. The RTL and bench changes are patches under ``eco/release_1_1/``,
+which make applies to a copy of the sources, so that the flow still
+rebuilds release 1.0 from its own.
+
+8.2 ECO targets
+---------------
+
+The targets below were set before the recorded ECO run. The patch is what
+synthesis of the new RTL gives behind the changed registers, less what
+the layout already computes: about 30 to 40 gates, three registers, a
+clock branch of two buffers, a port buffer for the newly read write data
+bit and a few tie cells. Timing repair may add cells only on the nets
+that the patch touched. The setup margin is 50 ps, under 1% of either
+period, and the hold margin 20 ps, half of release 1.0's smallest hold
+slack.
+
+.. table:: ECO targets
+
+   ===========================================  ===========================================
+   Item                                         Target
+   ===========================================  ===========================================
+   cells added by the patch                     at most 80
+   cells removed by the patch                   at most 40
+   cells added by timing repair                 at most 20
+   spare cells                                  at least 200, in clusters at the
+                                                configuration registers, voter, merge
+                                                window and memory manager
+   release 1.0 cells moved (cells_moved)        0
+   nets rerouted (nets_rerouted)                at most 400
+   setup slack, each mode and corner            not below release 1.0's by more than
+                                                0.050 ns
+   hold slack, each mode and corner             not below release 1.0's by more than
+                                                0.020 ns, and never negative
+   clock trees                                  insertion and skew within section 6.4
+   scan                                         new registers in a chain, every chain
+                                                shifts
+   ===========================================  ===========================================
+
+8.3 Spare cells
+---------------
+
+Release 1.1 leaves a set of spare cells for later metal-only fixes, in
+eleven clusters beside the units that are most likely to need one: three
+at the configuration registers, two at the voter, three at the merge
+window and three at the memory manager. Each cluster's centre is the
+centroid of a group of that unit's cells, moved to the nearest tile with
+room where the group sits in a crowded region. Every input is tied low
+through a tie cell of its own cluster (at most eight pins a tie), and
+every output is left open. A spare flop has D, CLK and RESET_B tied low,
+so it stays reset and off the clock and reset trees, and a fix that uses
+it connects all three.
+
+.. table:: Spare cells per cluster
+
+   ===============================  =====  =====  =====  =====  ======  ======  =====  ========  ====
+   Clusters                         inv_2  buf_2  nand2  nor2   a21oi   o21ai   mux2   dfrbpq_1  ties
+   ===============================  =====  =====  =====  =====  ======  ======  =====  ========  ====
+   configuration registers (3)      4      4      4      4      2       2       3      3         8
+   voter (2), merge window (3),     4      4      4      4      2       2       2      2         7
+   memory manager (3)
+   ===============================  =====  =====  =====  =====  ======  ======  =====  ========  ====
+
+The set holds 270 spares and 80 ties, 4,015 um2 in all, which is 0.6% of
+the free row area that release 1.0 leaves (658,000 um2 outside the
+blockages), so the local density barely changes. One cluster of a unit
+holds more than release 1.1's own patch needs (about 40 gates and three
+flops), and each unit has two or three such clusters. The configuration
+registers get one multiplexer and one flop more a cluster, because a fix
+there is most often a new register bit with its write select. The mix
+and count are given in ``flow/eco_spares.txt``, which the ECO stage and
+the spare check both read.

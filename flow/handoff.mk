@@ -2,10 +2,10 @@
 # handoff.mk  Hand-off views of the routed block
 # ============================================================
 
-HANDOFF_DIR  := $(BUILD)/handoff
-HANDOFF_WORK := $(BUILD)/handoff_work
-HANDOFF_DB   := $(RESULTS)/6_final.odb
-SIGNOFF_OUT  := build/signoff/$(DESIGN)
+HANDOFF_DIR  := $(SIGNED_BUILD)/handoff
+HANDOFF_WORK := $(SIGNED_BUILD)/handoff_work
+HANDOFF_DB   := $(SIGNED_DB)
+SIGNOFF_OUT  := build/signoff/$(SIGNOFF_NAME)
 
 HANDOFF_MODES   := func shift
 HANDOFF_CORNERS := slow typ fast
@@ -32,16 +32,16 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_WORK)/checked
 # Layout, netlist and parasitics
 # ------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+$(HANDOFF_DIR)/$(DESIGN).gds: $(SIGNED_GDS)
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
 # One extraction of the final layout, written at each corner's scale,
 # and the netlist that those files annotate. OpenROAD runs it, since the
 # layout tool has no adjust_rc to scale the extracted capacitance.
-$(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(DESIGN).v &: $(FINAL_DEF) flow/corner_spef.tcl
+$(HANDOFF_SPEFS) $(HANDOFF_DIR)/$(DESIGN).v &: $(SIGNED_DEF) flow/corner_spef.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	FINAL_DEF=$(FINAL_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN=$(DESIGN) $(KIT_ENV) \
+	FINAL_DEF=$(SIGNED_DEF) HANDOFF_DIR=$(HANDOFF_DIR) DESIGN=$(DESIGN) $(KIT_ENV) \
 	    $(OPENROAD) -no_init flow/corner_spef.tcl > $(HANDOFF_WORK)/corner_spef.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/corner_spef.log; exit 1; }
 	grep '^written:' $(HANDOFF_WORK)/corner_spef.log
@@ -64,10 +64,10 @@ $(HANDOFF_WORK)/%_inline.sdc: constraints/%.sdc $(SDC_FILES)
 # port budgets' clock arrival is written in as a number, so the files
 # need nothing beyond the hand-off folder.
 define MODE_SDC_RULE
-$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_inline.sdc $(HANDOFF_DIR)/$(DESIGN)_%.spef $(FINAL_DEF) flow/mode_sdc.tcl
+$(HANDOFF_DIR)/$(DESIGN)_$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_inline.sdc $(HANDOFF_DIR)/$(DESIGN)_%.spef $(SIGNED_DEF) flow/mode_sdc.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	MODE=$(1) CORNER=$$* MODE_SDC=$(HANDOFF_WORK)/$(1)_inline.sdc CORNER_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$*.spef \
-	    FINAL_DEF=$(FINAL_DEF) HANDOFF_SDC=$$@ WORK_DIR=$(HANDOFF_WORK) $$(KIT_ENV) \
+	    FINAL_DEF=$(SIGNED_DEF) HANDOFF_SDC=$$@ WORK_DIR=$(HANDOFF_WORK) $$(KIT_ENV) \
 	    $$(LAYOUT_TCL) flow/mode_sdc.tcl > $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log; exit 1; }
 	grep -E '^(arrival|written):' $(HANDOFF_WORK)/mode_sdc_$(1)_$$*.log
@@ -85,7 +85,7 @@ $(HANDOFF_WORK)/views_%.sdc: $(HANDOFF_DIR)/$(DESIGN)_func_%.sdc
 # Abstract and timing models
 # ------------------------------------------------------------
 
-$(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) flow/abstract_lef.tcl
+$(HANDOFF_DIR)/$(DESIGN).lef: $(SIGNED_GDS) flow/abstract_lef.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LEF=$@ \
 	    $(LAYOUT_TCL) flow/abstract_lef.tcl > $(HANDOFF_WORK)/abstract_lef.log 2>&1 \
@@ -93,7 +93,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(FINAL_GDS) flow/abstract_lef.tcl
 	grep '^abstract:' $(HANDOFF_WORK)/abstract_lef.log
 
 # One session for each corner, on that corner's parasitics
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(FINAL_GDS) $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/timing_model.tcl
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(SIGNED_GDS) $(HANDOFF_WORK)/views_%.sdc $(HANDOFF_DIR)/$(DESIGN)_%.spef flow/timing_model.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SDC=$(HANDOFF_WORK)/views_$*.sdc HANDOFF_SPEF=$(HANDOFF_DIR)/$(DESIGN)_$*.spef \
 	    HANDOFF_LIB=$@ CORNER=$* DESIGN=$(DESIGN) $(KIT_ENV) \
@@ -114,7 +114,7 @@ SPEF_CHECK    = tclsh scripts/check_handoff_spef.tcl
 TIMING_CHECK  = tclsh scripts/check_handoff_timing.tcl
 SPEF_NETS     = clk_core clk_mem clk_scan
 HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode):$(corner)))
-TIMING_ENV    = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) FINAL_DEF=$(FINAL_DEF) \
+TIMING_ENV    = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) WORK_DIR=$(HANDOFF_WORK) FINAL_DEF=$(SIGNED_DEF) \
                 SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json $(KIT_ENV)
 
 $(HANDOFF_WORK)/checked: $(HANDOFF_VIEWS) scripts/check_handoff.tcl scripts/check_handoff_spef.tcl \

@@ -29,6 +29,12 @@ step "sign-off lock, design, bench, coverage, mutants" \
 # The same runs four-state
 step "four-state bench" make sim
 
+# Release 1.1: the patched sources and their bench
+step "release 1.1 sources" make eco-src
+step "release 1.1 four-state bench" make sim-eco
+step "release 1.1 sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob_eco.toml --only lock,design,bench,coverage,mutants --out build/so_eco_src
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place

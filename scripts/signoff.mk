@@ -2,8 +2,8 @@
 # signoff.mk  Sign-off run and the project's own checks
 # ============================================================
 
-CHECK_DIR  := $(BUILD)/checks
-FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+CHECK_DIR  := $(SIGNED_BUILD)/checks
+FINAL_SPEF := $(SIGNED_DIR)/$(DESIGN).spef
 KIT_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR)
 OPENROAD    = openroad -exit -no_splash -threads $(THREADS)
 KLAYOUT     = klayout -b -r
@@ -14,11 +14,18 @@ SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
-# Every check runs, and the target fails after them if one failed. The
-# scripts that compare with the sign-off run's report or read its
-# parasitics come after that run.
-.PHONY: signoff signoff-run signoff-scripts
-signoff: final
+# Both releases are built and signed off: release 1.0 from the flow, and
+# release 1.1 as the ECO on it. Every check runs, and the target fails
+# after them if one failed. The scripts that compare with the sign-off
+# run's report or read its parasitics come after that run.
+.PHONY: signoff signoff-release signoff-run signoff-scripts
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.0 || status=1; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.1 || status=1; \
+	exit $$status
+
+signoff-release: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -28,13 +35,13 @@ signoff: final
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-run: final
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_FLAGS)
+signoff-run: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
+	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS)
 
-SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x
+SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x clock-mux-pins $(RELEASE_SCRIPTS)
 AFTER_RUN_SCRIPTS := handoff reset-timing
 
-signoff-scripts: final
+signoff-scripts: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
 	@failed=""; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -49,8 +56,8 @@ signoff-scripts: final
 # Writes signoff/power_sources.toml from the final DEF's straps; run it
 # again and commit the file whenever the floorplan or the grid changes.
 .PHONY: power-sources
-power-sources: $(FINAL_DEF)
-	$(PYTHON) scripts/power_sources.py $(FINAL_DEF) signoff/power_sources.toml
+power-sources: $(SIGNED_DEF)
+	$(PYTHON) scripts/power_sources.py $(SIGNED_DEF) signoff/power_sources.toml
 
 # ------------------------------------------------------------
 # Clock trees: insertion delay, skew and clock slew
@@ -59,12 +66,12 @@ power-sources: $(FINAL_DEF)
 # Each corner is timed with its own extraction, the hand-off SPEF of that
 # corner, which the hand-off check holds equal to the sign-off run's.
 .PHONY: check-clock-tree check-clock-tree-fault
-check-clock-tree: $(FINAL_DEF) $(HANDOFF_SPEFS)
+check-clock-tree: $(SIGNED_DEF) $(HANDOFF_SPEFS)
 	mkdir -p $(CHECK_DIR)
 	@status=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	    log=$(CHECK_DIR)/clock_tree_$${mode}_$$corner.log; \
-	    DEF=$(FINAL_DEF) SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef SDC=constraints/$$mode.sdc CORNER=$$corner $(KIT_ENV) \
+	    DEF=$(SIGNED_DEF) SPEF=$(HANDOFF_DIR)/$(DESIGN)_$$corner.spef SDC=constraints/$$mode.sdc CORNER=$$corner $(KIT_ENV) \
 	        $(OPENROAD) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	    grep -E '^(domain|    |clock slew|FAIL|check_clock_tree)' $$log; \
 	done; done; \
@@ -72,9 +79,9 @@ check-clock-tree: $(FINAL_DEF) $(HANDOFF_SPEFS)
 
 CLOCK_FAULT_CASE := tests/cases/clock_tree_bad
 
-check-clock-tree-fault: $(FINAL_DEF)
+check-clock-tree-fault: $(SIGNED_DEF)
 	mkdir -p $(CHECK_DIR)
-	DEF=$(FINAL_DEF) BAD_DEF=$(CHECK_DIR)/clock_tree_bad.def $(KIT_ENV) \
+	DEF=$(SIGNED_DEF) BAD_DEF=$(CHECK_DIR)/clock_tree_bad.def $(KIT_ENV) \
 	    $(OPENROAD) $(CLOCK_FAULT_CASE)/plant.tcl > $(CHECK_DIR)/clock_tree_plant.log 2>&1 \
 	    || { tail $(CHECK_DIR)/clock_tree_plant.log; exit 1; }
 	@if DEF=$(CHECK_DIR)/clock_tree_bad.def SPEF=$(FINAL_SPEF) SDC=$(CLOCK_FAULT_CASE)/func_slew.sdc CORNER=slow \
@@ -95,8 +102,8 @@ check-clock-tree-fault: $(FINAL_DEF)
 # ------------------------------------------------------------
 
 .PHONY: check-topmetal2 check-topmetal2-fault
-check-topmetal2: $(FINAL_GDS)
-	$(KLAYOUT) scripts/check_topmetal2.py -rd gds=$(FINAL_GDS)
+check-topmetal2: $(SIGNED_GDS)
+	$(KLAYOUT) scripts/check_topmetal2.py -rd gds=$(SIGNED_GDS)
 
 check-topmetal2-fault:
 	mkdir -p $(CHECK_DIR)
@@ -111,9 +118,9 @@ check-topmetal2-fault:
 # ------------------------------------------------------------
 
 .PHONY: check-outline check-outline-fault
-check-outline: $(FINAL_DEF)
+check-outline: $(SIGNED_DEF)
 	mkdir -p $(CHECK_DIR)
-	@DEF=$(FINAL_DEF) SYNTH_NETLIST=$(SYNTH_NETLIST) $(KIT_ENV) $(OPENROAD) scripts/check_outline.tcl \
+	@DEF=$(SIGNED_DEF) SYNTH_NETLIST=$(SIGNED_SYNTH) $(KIT_ENV) $(OPENROAD) scripts/check_outline.tcl \
 	    > $(CHECK_DIR)/outline.log 2>&1; status=$$?; \
 	    grep -v '^\[INFO\|^read\|^$$' $(CHECK_DIR)/outline.log; exit $$status
 
@@ -158,14 +165,14 @@ scan-shift-run: $(CELL_MODELS)
 	    grep -E '^chain|SCAN SHIFT|gave' $(SHIFT_DIR)/run.log | tail -24; exit $$status
 
 .PHONY: scan-shift scan-shift-fault
-scan-shift: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory scan-shift-run SHIFT_NETLIST=$(FINAL_NETLIST) SHIFT_DIR=$(SCAN_DIR)
+scan-shift: $(SIGNED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift-run SHIFT_NETLIST=$(SIGNED_NETLIST) SHIFT_DIR=$(SCAN_DIR)
 
 # One flop in the middle of a chain has its scan enable cut, so it takes
 # its functional input while the chain shifts.
-scan-shift-fault: $(FINAL_NETLIST)
+scan-shift-fault: $(SIGNED_NETLIST)
 	mkdir -p $(SCAN_DIR)_bad
-	$(PYTHON) tests/cases/scan_bad/plant.py $(FINAL_NETLIST) $(SCAN_DIR)_bad/$(DESIGN).v
+	$(PYTHON) tests/cases/scan_bad/plant.py $(SIGNED_NETLIST) $(SCAN_DIR)_bad/$(DESIGN).v
 	@if $(MAKE) --no-print-directory scan-shift-run SHIFT_NETLIST=$(SCAN_DIR)_bad/$(DESIGN).v \
 	        SHIFT_DIR=$(SCAN_DIR)_bad; then \
 	    echo "the scan shift simulation passed a chain with a cut scan enable"; exit 1; \
@@ -186,13 +193,13 @@ KIT_CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_
 reset-x-run:
 	$(call reset_x,$(RESET_NETLIST),$(RESET_DIR))
 
-reset-x: $(FINAL_NETLIST)
-	$(MAKE) --no-print-directory reset-x-run RESET_NETLIST=$(FINAL_NETLIST) RESET_DIR=$(RESET_X_DIR)
+reset-x: $(SIGNED_NETLIST)
+	$(MAKE) --no-print-directory reset-x-run RESET_NETLIST=$(SIGNED_NETLIST) RESET_DIR=$(RESET_X_DIR)
 
 # The driver of stop_core_ack is cut from its port.
-reset-x-fault: $(FINAL_NETLIST)
+reset-x-fault: $(SIGNED_NETLIST)
 	mkdir -p $(RESET_X_DIR)_bad
-	$(PYTHON) tests/cases/reset_x_bad/plant.py $(FINAL_NETLIST) $(RESET_X_DIR)_bad/$(DESIGN).v
+	$(PYTHON) tests/cases/reset_x_bad/plant.py $(SIGNED_NETLIST) $(RESET_X_DIR)_bad/$(DESIGN).v
 	@if $(MAKE) --no-print-directory reset-x-run RESET_NETLIST=$(RESET_X_DIR)_bad/$(DESIGN).v \
 	        RESET_DIR=$(RESET_X_DIR)_bad; then \
 	    echo "the four-state simulation passed an undriven control output"; exit 1; \
@@ -200,12 +207,37 @@ reset-x-fault: $(FINAL_NETLIST)
 	@echo "the four-state simulation rejected the undriven control output"
 
 # ------------------------------------------------------------
+# Data pins beside a clock
+# ------------------------------------------------------------
+
+# The test multiplexers' selects meet the clocks without a clock gating
+# check; each must come from a port that every mode holds constant.
+CLOCK_MUX_DB ?= $(SIGNED_DB)
+
+.PHONY: clock-mux-pins clock-mux-pins-fault
+clock-mux-pins: $(SIGNED_DEF)
+	mkdir -p $(CHECK_DIR)
+	@DB=$(CLOCK_MUX_DB) MODE_SDCS="$(MODE_SDCS)" $(LAYOUT_TCL) scripts/clock_mux_pins.tcl \
+	    > $(CHECK_DIR)/clock_mux_pins.log 2>&1; status=$$?; \
+	    grep -E '^(pin|FAIL|clock_mux_pins)' $(CHECK_DIR)/clock_mux_pins.log; exit $$status
+
+# The flow constraints leave test_mode free, so as a mode they must fail.
+clock-mux-pins-fault: $(SIGNED_DEF)
+	mkdir -p $(CHECK_DIR)
+	@if DB=$(CLOCK_MUX_DB) MODE_SDCS="constraints/func.sdc $(FLOW_SDC)" $(LAYOUT_TCL) scripts/clock_mux_pins.tcl \
+	        > $(CHECK_DIR)/clock_mux_pins_bad.log 2>&1; then \
+	    echo "clock_mux_pins.tcl passed a mode with test_mode free"; exit 1; \
+	fi
+	@grep '^FAIL' $(CHECK_DIR)/clock_mux_pins_bad.log
+	@echo "clock_mux_pins.tcl rejected the mode with test_mode free"
+
+# ------------------------------------------------------------
 # Recovery and removal of the reset trees
 # ------------------------------------------------------------
 
 # Times the sign-off layout with the parasitics that the sign-off run
 # extracted, so it runs after that run.
-SIGNOFF_OUT    := build/signoff/$(DESIGN)
+SIGNOFF_OUT    := build/signoff/$(SIGNOFF_NAME)
 RESET_CORNERS  := slow:slow_1p08V_125C fast:fast_1p32V_m40C typ:typ_1p20V_25C
 RESET_TABLE    := $(CHECK_DIR)/reset_timing.tsv
 
@@ -256,4 +288,4 @@ reset-timing-fault:
 
 .PHONY: signoff-faults
 signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault scan-shift-fault reset-x-fault handoff-fault \
-    reset-timing-fault
+    reset-timing-fault clock-mux-pins-fault
