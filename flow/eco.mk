@@ -93,7 +93,7 @@ $(ECO_WORK)/eco_1_patch.odb: $(ECO_WORK)/cones.tcl $(call content,flow/eco_patch
 # is routed: the sign-off command's equiv check, on the patch's DEF.
 ECO_EQUIV_PASS := $(ECO_DIR)/patch_equiv/pass
 
-$(ECO_EQUIV_PASS): $(ECO_WORK)/eco_1_patch.odb $(ECO_SYNTH_NETLIST) $(call content,signoff/$(DESIGN)_eco.toml)
+$(ECO_EQUIV_PASS): $(ECO_WORK)/eco_1_patch.odb $(ECO_SYNTH_NETLIST)
 	signoff run signoff/$(DESIGN)_eco.toml --only equiv -D layout=$(ECO_WORK)/eco_1_patch.def \
 	    --out $(ECO_DIR)/patch_equiv | tee $(ECO_DIR)/patch_equiv.log
 	grep -q '^PASS  equiv' $(ECO_DIR)/patch_equiv.log
