@@ -233,3 +233,21 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_mem_n", "u_mem_mgr.core_clear_req", "u_mem_mgr.mem_clear_req"]
 reason = "the resets assert at once and release through the rst_stage1 and rst_stage2 synchronizers of their domain, and the crossing clears through one synchronizer a side fed by the OR of both clear requests"
+
+# ------------------------------------------------------------
+# Faults of the new logic
+# ------------------------------------------------------------
+
+# The mutant check's draw falls nowhere in the COUNT_SAT logic, so three
+# faults of it are planted in the patched RTL, and the bench must fail.
+[[fault]]
+patch = "tests/faults/count_sat_sat_at_max.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_sat_w1c_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/count_sat_irq_ignores_enable.patch"
+fails = "bench"
