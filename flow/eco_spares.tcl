@@ -299,6 +299,10 @@ foreach {unit clusters counts} $units {
                 foreach pin [$inst getITerms] {
                     if {[$pin isInputSignal]} {
                         if {$flop} { lappend flop_pins $pin } else { lappend gate_pins $pin }
+                    } elseif {[$pin isOutputSignal]} {
+                        # An open output keeps a net of its own, without a load,
+                        # so that timing views name every driver.
+                        $pin connect [odb::dbNet_create $block [$inst getName]_[[$pin getMTerm] getName]_open]
                     }
                 }
                 if {!$flop} { lappend dont_touch [$inst getName] }

@@ -57,10 +57,11 @@ if {[catch {
 
 # The figures count only for the layout that was handed off
 set def_hash [lindex [exec sha256sum $::env(FINAL_DEF)] 0]
+# An ECO's report also names the start layout, so the DEF goes by its path.
 set judged ""
 if {[dict exists $report inputs]} {
     dict for {path hash} [dict get $report inputs] {
-        if {[string match *.def $path]} {
+        if {[file normalize $path] eq [file normalize $::env(FINAL_DEF)]} {
             set judged $hash
         }
     }
@@ -134,6 +135,8 @@ foreach case $::env(CASES) {
     set undelayed {}
     set timed {}
     set sources {}
+    set unclocked 0
+    set spare_flops {}
     foreach line $lines {
         if {![regexp {^fact (\S+) ?(.*)$} $line -> kind rest]} {
             continue
@@ -147,6 +150,12 @@ foreach case $::env(CASES) {
                     if {![string match Warning* $text]} {
                         lappend undelayed $text
                     }
+                } elseif {$flag eq "no_clock" && [regexp {^Warning: There are (\d+) unclocked} $text -> unclocked]} {
+                    continue
+                } elseif {$flag eq "no_clock" && [string match spare_*_dfrbpq_1_*/CLK $text]} {
+                    # Spare flops have their clock tied low; make check-spares
+                    # holds them so.
+                    lappend spare_flops $text
                 } else {
                     fail $key "check_setup -$flag: $text"
                 }
@@ -163,6 +172,12 @@ foreach case $::env(CASES) {
             driver_loaded { fail $key "driver [lindex $rest 1] has [lindex $rest 2] loads and no parasitics" }
             driver_unknown { fail $key "unannotated driver [lindex $rest 1] not found in the netlist" }
         }
+    }
+
+    if {$unclocked != [llength $spare_flops]} {
+        fail $key "$unclocked unclocked register pins, of which [llength $spare_flops] are spare flops"
+    } elseif {$unclocked > 0} {
+        puts "$key: $unclocked spare flops unclocked, their clocks tied low"
     }
 
     # Inputs without an input delay
