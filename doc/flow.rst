@@ -436,7 +436,74 @@ which has a target of its own and a bad case under ``tests/cases`` whose
                                                    each mode holds by case analysis
    ================  ============================  ====================================================
 
-11. Not done
+11. Release 1.1 ECO
+===================
+
+Release 1.1 is made on release 1.0's routed database by the stages
+below, each a make target that saves its database, so that a change
+restarts at the stage that it touches. ``make eco`` runs them all from
+committed files, and ``make signoff`` runs them after release 1.0.
+
+.. table:: ECO stages
+
+   ===============================  ===========================  =============================================
+   Stage                            Script                       Output
+   ===============================  ===========================  =============================================
+   patched sources                  scripts/eco_design.py        ``build/sense_dob/eco/src``, with the patches
+                                                                 of ``eco/release_1_1`` applied
+   synthesis of the new RTL         tools/synth.tcl              ``eco/synth/sense_dob.v``, 1.0's settings
+   start identity                   ``sha256sum --check``        release 1.0's database, DEF and netlist equal
+                                                                 ``eco/release_1_1/start.sha256``
+   cones                            scripts/eco_cones.py         ``eco/work/cones.tcl``
+   patch, clock leaf, scan, spares  flow/eco_patch.tcl,          ``eco_1_patch.odb``, ``patch.txt``
+                                    flow/eco_spares.tcl
+   patch check                      sign-off equiv check         the placed patch equals the new netlist
+   repair and global routing        flow/eco_repair.tcl          ``eco_2_grt.odb``
+   detailed routing and fill        flow/eco_route.tcl           ``eco_3_route.odb``, ``6_1_fill.odb``
+   final report and GDS             the flow's own steps         ``eco/final/sense_dob.{def,v,gds,spef}``
+   ===============================  ===========================  =============================================
+
+No tool computes a functional patch, so the cones are found by
+simulation. The netlist of release 1.0's database and the new
+synthesized netlist are simulated with 32,768 random patterns, the same
+value for every register output, port and macro output of the same name
+in both, with part of the patterns biased towards zeros or ones so that
+carry chains and wide decodes toggle. Every net then has a signature of
+its function. An endpoint (a register, clock gate or macro input, or an
+output port) whose signature differs between the two, or that only the
+new netlist has, is changed. Clock pins are left out of that comparison,
+because the layout's clock gates are cloned under new names, and are
+proved by the patch check. The changed endpoints are the D pins of
+``csr_irq`` and read-data bits 0 and 7, and the new registers are
+IRQ_STATUS and IRQ_ENABLE bit 7 and write-data bit 7. Behind each, the new
+netlist's gates are copied down to nets whose function the database
+already has, and such a net is taken from the driver nearest to the
+changed registers. A net whose value toggles in fewer than 64 patterns is
+copied rather than matched, because two rare decodes can agree on every
+pattern and still differ. The first trial matched such a decode to a
+constant, and the equivalence check found it.
+
+The patch script makes the copied gates, the three registers as scan
+flops, a port buffer for ``csr_wdata[7]``, which release 1.0 does not
+read, and tie cells. The new registers join the clk_cfg tree through a
+new leaf buffer and matching buffer of the tree's own cells, on the level
+net that has room and is nearest, so they hang behind the same clock gate
+as the other configuration registers. They join the scan chain behind a
+register of the same tree, between it and its successor. The gates that
+the changed endpoints no longer reach are swept. Every cell of release
+1.0 is locked while the new cells and the spare clusters are legalized.
+
+The placed patch is proved equal to the new synthesized netlist by the
+sign-off command's equiv check on its DEF before anything is routed, and
+``make eco-patch-fault`` shows that check failing when one copied NAND
+gate is made a NOR gate. Repair may then size the patch's own cells and
+buffer the nets that the patch touched. Every other cell and net is held
+with dont_touch, so the rest keeps release 1.0's timing. The wires of the
+nets whose pins changed are removed, global routing runs incrementally,
+and detailed routing finishes the open nets. The fill and the flow's own
+final steps follow.
+
+12. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the

@@ -221,3 +221,61 @@ That takes a fabric that holds back B for over 50 writes, or a core stop
 long enough to nearly fill the 64-entry completion crossing. The runs reach
 neither, because their fabric returns B within a few cycles and their core
 stops end before the crossing fills.
+
+5. Release 1.1
+==============
+
+Release 1.1's bench is release 1.0's with the patch
+``eco/release_1_1/bench.patch``. The model and the existing runs take the
+8-bit IRQ_STATUS and IRQ_ENABLE and the new ID, and test=csr covers bit 7
+of both registers. The new run test=count_sat replaces test=mixed with
+seed 3, because the sign-off command takes at most twelve runs, and the
+other two seeds of test=mixed stay.
+
+test=count_sat drives real events through the ports until each of the
+five counters saturates. Corrected and uncorrectable errors come from
+128-beat read bursts over words that the memory agent returns with one or
+two flipped bits, one event a beat. Resynchronizations come from single
+reads with an address bit flipped on one replica, each flagged and
+readmitted. For each counter the run checks the following.
+
+- Below the maximum, and at the event that reaches it exactly, the count
+  is as the model says and COUNT_SAT is clear.
+- The next event sets COUNT_SAT, and the count stays at the maximum.
+- ``csr_irq`` stays low while IRQ_ENABLE bit 7 is clear, and rises once
+  it is set.
+- A W1C of bit 7 clears it, and ``csr_irq`` falls.
+- A counter write clears the count and leaves COUNT_SAT set, and the next
+  event counts 1. A RESYNC_COUNT write with one byte strobe clears that
+  byte alone.
+- With ERR_CORR_COUNT at its maximum, 128 corrected beats are held in the
+  read buffer and released back to back, and a W1C of bit 7 is written
+  among them. ``csr_irq`` must never fall, and the bit reads 1 afterwards.
+
+The run takes 161,831 core cycles, about 6 s in the sign-off command's
+bench. On release 1.0's RTL it fails at the first event past each
+maximum, and test=csr fails on the ID.
+
+.. table:: Release 1.1 source sign-off
+
+   ===============  ============================================================
+   Check            Result
+   ===============  ============================================================
+   bench            12 of 12 runs pass
+   coverage         99.3% of lines, 99.3% of branches
+   mutants          28 of 30 over all modules, 20 of 20 in control logic, the
+                    same two survivors as release 1.0
+   faults           three faults planted in the COUNT_SAT logic (set one event
+                    early, a W1C that wins over a same-cycle event, ``csr_irq``
+                    that ignores IRQ_ENABLE bit 7), each failing the bench
+   ===============  ============================================================
+
+No mutant of the sign-off command's draw falls in the new logic, so the
+three planted faults of the sign-off configuration stand for it. Two
+cases are not tested. A window that crosses a maximum from below, with
+some of its events counted and some not, cannot be placed at a known
+count through the ports. A read beat with both a corrected data bit and
+a corrected control field counts once in the RTL (release 1.0 as well)
+and twice in the model, and the interface reference does not say which
+is meant, so that step was taken out of the test and the question is
+open.

@@ -21,7 +21,9 @@ SRAM_MODELS = \
 .PHONY: signoff signoff-release signoff-run signoff-scripts
 signoff:
 	status=0; \
+	echo "=== release 1.0"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.0 || status=1; \
+	echo "=== release 1.1"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.1 || status=1; \
 	exit $$status
 

@@ -3,12 +3,13 @@
 # signoff_excerpt.sh  Short excerpt of a make signoff run
 # ============================================================
 
-# Usage: scripts/signoff_excerpt.sh MAKE_SIGNOFF_LOG TITLE > runs/signoff_excerpt.txt
+# Usage: scripts/signoff_excerpt.sh MAKE_SIGNOFF_LOG TITLE [NAME CHECK_DIR] > runs/signoff_excerpt.txt
+# NAME and CHECK_DIR default to release 1.0's configuration and checks.
 set -euo pipefail
 log=$1
 title=$2
-signoff_dir=build/signoff/sense_dob
-check_dir=build/sense_dob/checks
+signoff_dir=build/signoff/${3:-sense_dob}
+check_dir=${4:-build/sense_dob/checks}
 
 for file in "$log" "$signoff_dir/report.json" "$check_dir/reset_timing.tsv"; do
     [ -s "$file" ] || { echo "signoff_excerpt: $file is missing" >&2; exit 1; }

@@ -141,10 +141,11 @@ and from `make sim` on the same commit. Runs are recorded under `runs/`
 
 The test command is `make ci`, which `.ci/run` calls. It runs the source
 sign-off (lock, design, bench, coverage and mutants), the twelve bench runs
-four-state, synthesis and the flow through global placement with its own
-constraint, macro and supply checks, equivalence of the placed netlist with
-the RTL, the early sign-off on the placed DEF, and the floorplan and scan
-check with its planted faults.
+four-state, the same for release 1.1's patched sources, synthesis and the
+flow through global placement with its own constraint, macro and supply
+checks, equivalence of the placed netlist with the RTL, the early sign-off
+on the placed DEF, and the floorplan and scan check with its planted
+faults.
 
 | Target | What it does |
 |---|---|
@@ -155,7 +156,16 @@ check with its planted faults.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make sim` | every bench run, four-state, with the internal latency and reset watch monitors |
 | `make latency-fault`, `make watch-fault` | planted faults that the latency monitors and the reset watch check must reject |
-| `make signoff` | rebuilds the layout to GDS and runs the whole sign-off with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make final` | release 1.0's layout to GDS, in `build/sense_dob/final` |
+| `make eco` | release 1.1: the patched sources, their synthesis, the start check against release 1.0, the patch with its equivalence check, repair, routing, fill and GDS, in `build/sense_dob/eco/final` |
+| `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-patch-check` | the ECO's stages one by one |
+| `make sim-eco` | every bench run of release 1.1, four-state |
+| `make eco-start-fault`, `make eco-patch-fault`, `make check-spares-fault` | planted faults that the start check, the patch check and the spare check must reject |
+| `make check-spares` | the spare cells of release 1.1 against `flow/eco_spares.txt` |
+| `make eco-picture` | the pictures of the changed region and of the spare clusters |
+| `make signoff` | rebuilds both releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` also points `make handoff`, `make reset-timing` and the other own checks at release 1.1 |
+| `make clock-mux-pins` | every data pin beside a clock comes from a port that each mode holds by case analysis |
 | `make signoff-faults` | plants a fault for each own sign-off check and requires each to fail |
 | `make reset-timing` | recovery and removal of every reset tree by domain, mode and corner, after the sign-off run |
 | `make cell-counts` | cell counts of the synthesized netlist and of the final layout by origin |
