@@ -608,6 +608,9 @@ slack.
                                                 shifts
    ===========================================  ===========================================
 
+Run 10 met every target; its record (``runs/10_release_1_1_eco.rst``)
+gives each measured figure beside its target.
+
 8.3 Spare cells
 ---------------
 

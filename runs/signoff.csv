@@ -16,3 +16,20 @@ sense_dob,setup_slack_ns,0.413659
 sense_dob,synth_cells,36727
 sense_dob,timed_endpoints,53340
 sense_dob,wire_length_um,3.85142e+06
+sense_dob_eco,bench_cycles,1347
+sense_dob_eco,bench_resync_cycles,5
+sense_dob_eco,bench_single_write_mbps,1000
+sense_dob_eco,bench_write_mbps,1000
+sense_dob_eco,cell_area_um2,1.17198e+06
+sense_dob_eco,core_area_um2,2.8189e+06
+sense_dob_eco,die_area_um2,2.87781e+06
+sense_dob_eco,excepted_endpoints,3626
+sense_dob_eco,exceptions,14
+sense_dob_eco,hold_slack_ns,0.043873
+sense_dob_eco,max_delays_ns,55.142
+sense_dob_eco,period_ns,7.142
+sense_dob_eco,power_mw,83.391
+sense_dob_eco,setup_slack_ns,0.409132
+sense_dob_eco,synth_cells,37191
+sense_dob_eco,timed_endpoints,53356
+sense_dob_eco,wire_length_um,3.85901e+06

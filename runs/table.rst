@@ -34,4 +34,8 @@ the 676,577 um2 of the eight SRAMs too.
                                                            over the adjusted
                                                            capacity), run 08
                                                            repeated
+   10   ECO to GDS,       +0.409 ns  0.0 ns     +0.044 ns  none (11 edges      0      1,171,979 um2, 65.6%
+        sign-off,                                          over the adjusted
+        release 1.1                                        capacity,
+                                                           incremental)
    ===  ================  =========  =========  =========  ==================  =====  ======================

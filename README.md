@@ -19,7 +19,15 @@ and tree levels from driver to load (`make clock-picture`).
 
 ## Status
 
-The block is **signed off**. Run 09 ran `make signoff` on commit fcf2b4a
+The block is **signed off** in two releases. Release 1.1 (run 10) is the
+current one: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean
+clone of commit d7bc34a rebuilt release 1.0 byte for byte, made release
+1.1 by the ECO, and ended `SIGNOFF PASS` for both (29 checks for 1.0, 31
+for 1.1) with every own script passing, and `signoff run --release` on
+release 1.1 passed with 32 checks and nothing open. The rest of this
+section is release 1.0's.
+
+Run 09 ran `make signoff` on commit fcf2b4a
 from an empty build folder at eight threads: synthesis, layout to GDS, the
 whole sign-off run (`SIGNOFF PASS`, 29 checks passed and none open, the
 die-area goal among its three goals, figures recorded in
@@ -89,53 +97,128 @@ Not run, or open, with the reason:
   runs and the sign-off command's coverage check, but not in its mutant
   check or on netlists, where there is nothing to bind them to.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one change to the register map, made as a
+functional ECO on release 1.0's routed database. A review of the register
+map found that ERR_CORR_COUNT, ERR_UNC_COUNT and the three RESYNC_COUNT
+bytes saturate silently (finding RM-1 in `doc/design_review.rst`), so
+IRQ_STATUS bit 7, COUNT_SAT (W1C), is now set whenever a counter drops an
+event, IRQ_ENABLE bit 7 (reset 0) enables it onto `csr_irq`, and ID reads
+0x5D0B0101, whose lowest byte is the revision. `doc/interface.rst`,
+section 8, gives the fields and the same-cycle outcomes. Its layout and
+figures are those of run 10 (commit d7bc34a), recorded in
+`runs/10_release_1_1_eco.rst`.
+
+Release 1.0's sources and scripts stay as they were, so the flow still
+rebuilds release 1.0 byte for byte. The RTL and bench changes are the
+patches in `eco/release_1_1/`, which make applies to a copy of the
+sources under `build/sense_dob/eco/src`. From a clean checkout:
+
+| Command | Builds |
+|---|---|
+| `make final` | release 1.0: synthesis, layout and GDS from `rtl/`, in `build/sense_dob/final` |
+| `make eco` | release 1.1: the patched copy, its synthesis, the check that release 1.0's database, DEF and netlist match `eco/release_1_1/start.sha256`, the patch (`flow/eco_patch.tcl`) with its equivalence check, repair of the touched nets, incremental routing, fill and GDS, in `build/sense_dob/eco/final` |
+| `make signoff` | both, each with the whole sign-off run and the project's own checks |
+| `make handoff RELEASE=1.1` | release 1.1's hand-off views in `build/sense_dob/eco/handoff` |
+
+`signoff run signoff/sense_dob_eco.toml` is release 1.1's sign-off. It
+includes the same locked limits, and its `[frozen]` table starts from
+release 1.0's final DEF and keeps ports, pins, pin order, outline,
+placement and the clock trees. Its exceptions are the eleven gates that
+the patch removes, the three new registers with their clock branch, and
+the 25 spare flops, which the clock-tree comparison counts as new sinks
+although their clocks are tied low.
+
+In run 10 the sign-off command ended `SIGNOFF PASS` on release 1.1 with
+31 checks passed, frozen, equiv, rtl, the goals and three planted faults
+of the new logic among them, in both modes and at every corner, and every
+own script passed: clock trees, reset timing, outline, TopMetal2, scan
+shift, the four-state run from reset, the clock multiplexer pins, the
+spare check and the hand-off views. `signoff run
+signoff/sense_dob_eco.toml --release` then passed with 32 checks, the
+record among them, and nothing open (`runs/release_1_1_excerpt.txt`,
+`runs/signoff_excerpt_1_1.txt`). The stop-restart run on release 1.1's
+final netlist gave release 1.0's counts
+(`runs/stop_restart_1_1_excerpt.txt`).
+
+| ECO figure | Value |
+|---|---|
+| cells_added | 398 (46 by the patch, 2 by repair, 270 spares and 80 ties) |
+| cells_removed | 11 |
+| cells_resized | 0 |
+| cells_moved | 0 |
+| nets_rerouted | 338 |
+| spare cells | 270 in 11 clusters at the configuration registers, voter, merge window and memory manager, with 80 ties (`doc/spec.rst`, section 8.3) |
+| scan | the new registers in chain 0 (752 to 755 flops), every chain shifts |
+
+Every ECO target of `doc/spec.rst`, section 8.2, was met; the run record
+gives each figure beside its target. Release 1.1's hand-off views are the
+same set of files as release 1.0's, written by `make handoff RELEASE=1.1`.
+
+Not run, or open, with the reason:
+
+- The items not run for release 1.0 (density and extra DRC rules, pulse
+  widths with routed delays, removal on port-released reset paths) stand
+  for release 1.1 too.
+- The mutant check's draw falls nowhere in the new logic; three faults of
+  it are planted in the sign-off configuration and fail the bench.
+- A collector window that crosses a counter's maximum from below is not
+  tested at a known count, and a read beat with two corrected fields
+  counts once in the RTL and twice in the model, which the interface
+  reference leaves open (`doc/verification.rst`, section 5).
+- The bench drops test=mixed with seed 3 for test=count_sat, because the
+  sign-off command takes at most twelve runs.
+
 ## Targets and results
 
 The targets are the requirements', and each figure names the run that made
 it. Run 09 is the confirming run of commit fcf2b4a, whose layout is run
-08's. "Bench" figures come from the sign-off command's bench in that run
+08's, and its figures are release 1.0's. Release 1.1's come from run 10,
+its sign-off run, its own scripts and `make sim-eco`; "frozen" marks what
+the frozen check held to release 1.0. "Bench" figures come from the sign-off command's bench in that run
 and from `make sim` on the same commit. Runs are recorded under `runs/`
 (table in `runs/table.rst`).
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) |
-| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote |
-| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` |
-| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 |
-| Queue depth | 6 to 10, planned at 8 | 10 | 01 |
-| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) |
-| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) |
-| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) |
-| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) |
-| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) |
-| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) |
-| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 |
-| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 |
-| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 |
-| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 |
-| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) |
-| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) |
-| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) |
-| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) |
-| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) |
-| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) |
-| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 |
-| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 |
-| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) |
-| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) |
-| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) |
-| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) |
-| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) |
-| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) |
-| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 |
-| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 |
-| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) |
-| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 |
-| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 |
-| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) |
+| Target | Required | Release 1.0 | Run | Release 1.1, run 10 |
+|---|---|---|---|---|
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s |
+| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` |
+| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) |
+| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 |
+| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 |
+| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 |
+| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 |
+| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 |
+| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 |
+| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 |
+| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again |
+| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns |
+| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns |
+| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns |
+| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns |
+| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns |
+| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns |
+| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins |
+| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns |
+| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns |
+| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) |
+| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) |
+| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) |
+| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 |
+| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 |
+| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 |
+| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists |
+| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns |
 
 ## Building and testing
 
