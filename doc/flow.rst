@@ -406,9 +406,11 @@ one (``tests/cases/handoff_spef_bad``).
 10. Sign-off checks of the project
 ==================================
 
-``make signoff`` runs the sign-off command and the checks below, each of
-which has a target of its own and a bad case under ``tests/cases`` whose
-``-fault`` target shows it failing.
+``make signoff`` runs the sign-off command and the checks below on each
+release, each of which has a target of its own and a bad case under
+``tests/cases`` whose ``-fault`` target shows it failing. The ECO's own
+start and patch checks have ``make eco-start-fault`` and ``make
+eco-patch-fault``.
 
 .. table:: Own sign-off checks
 
@@ -434,6 +436,10 @@ which has a target of its own and a bad case under ``tests/cases`` whose
                                                    synchronizer and without exceptions
    clock-mux-pins    scripts/clock_mux_pins.tcl    every data pin beside a clock comes from a port that
                                                    each mode holds by case analysis
+   check-spares      scripts/check_spares.py       release 1.1 only: every spare of
+                                                   ``flow/eco_spares.txt`` placed in its cluster, inputs
+                                                   on the cluster's ties, outputs without a load, no
+                                                   spare flop on a clock
    ================  ============================  ====================================================
 
 11. Release 1.1 ECO
