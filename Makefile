@@ -33,6 +33,7 @@ $(STAMP_DIR)/%.sha256: %
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/eco2.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
