@@ -40,6 +40,14 @@ $(ECO_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(ECO_RTL_PATCH) $(filter-out 
 	    > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(ECO_SYNTH_DIR)/synth.log
 
+# Release 1.2: the copy with both releases' patches, same script and settings
+$(ECO2_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(ECO2_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(ECO2_DESIGN)
+	mkdir -p $(ECO2_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_SOURCES="$(ECO2_RTL_FILES)" SYNTH_OUT=$(ECO2_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(ECO2_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
