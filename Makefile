@@ -67,6 +67,7 @@ include tools/tools.mk
 include model/murphi/model.mk
 include tests/stop_restart/stop_restart.mk
 include tests/monitors/monitors.mk
+include formal/formal.mk
 
 # ------------------------------------------------------------
 # Checks of every landing

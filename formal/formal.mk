@@ -1,0 +1,77 @@
+# ============================================================
+# formal.mk  Release 1.2 counter and read buffer proofs
+# ============================================================
+
+# SymbiYosys resolves source paths from the folder it runs in, so the
+# proofs run in formal/ and the .sby files name release 1.2's patched copy
+# and the planted faults as ../build/sense_dob/...
+FORMAL_DIR := $(BUILD)/formal
+FAULT_SRC  := $(FORMAL_DIR)/faults
+
+# $(1): proof, $(2): task. The run must pass.
+define formal_pass
+	@start=$$(date +%s); \
+	cd formal && sby -f $(1).sby -d $(abspath $(FORMAL_DIR))/$(1)_$(2) $(2) > /dev/null; \
+	status=$$?; \
+	echo "$(1) $(2): $$(grep -o 'DONE (.*)' $(abspath $(FORMAL_DIR))/$(1)_$(2)/logfile.txt) in $$(( $$(date +%s) - start )) s"; \
+	test $$status -eq 0
+endef
+
+# $(1): proof, $(2): task, $(3): label of the assertion that must fail
+define formal_fail
+	@cd formal && sby -f $(1).sby -d $(abspath $(FORMAL_DIR))/$(1)_$(2) $(2) > /dev/null; \
+	status=$$?; \
+	test $$status -eq 2 \
+	    || { echo "FAIL: $(1) $(2) ended with status $$status, not a failed assertion"; exit 1; }; \
+	grep -q "failed assertion $(1)\.$(3) " $(abspath $(FORMAL_DIR))/$(1)_$(2)/logfile.txt \
+	    || { echo "FAIL: $(1) $(2) did not fail $(3)"; exit 1; }; \
+	echo "PASS: $(1) $(2) rejected by $(3)"
+endef
+
+# ------------------------------------------------------------
+# Proofs
+# ------------------------------------------------------------
+
+.PHONY: formal
+formal: $(ECO2_DESIGN)
+	@mkdir -p $(FORMAL_DIR)
+	$(call formal_pass,csr_counters,prove)
+	$(call formal_pass,csr_counters,cover)
+	$(call formal_pass,csr_counters,cross)
+	$(call formal_pass,rbuf_owed,prove)
+	$(call formal_pass,rbuf_owed,cover)
+
+# ------------------------------------------------------------
+# Planted faults
+# ------------------------------------------------------------
+
+# $(1): fault, $(2): source file, $(3): sed expression that must change
+# exactly one line of the patched copy
+plant = mkdir -p $(FAULT_SRC)/$(1) \
+    && sed -e "$(3)" $(ECO2_SRC)/rtl/$(2) > $(FAULT_SRC)/$(1)/$(2) \
+    && test "$$(diff $(ECO2_SRC)/rtl/$(2) $(FAULT_SRC)/$(1)/$(2) | grep -c '^>')" -eq 1
+
+.PHONY: formal-fault
+formal-fault: $(ECO2_DESIGN)
+	# ERR_CORR_COUNT wraps instead of saturating
+	$(call plant,csr_wrap,dob_csr.sv,s/corr_sum\[16\] ? 16'hFFFF : corr_sum\[15:0\]/corr_sum[15:0]/)
+	# A counter write clears both bytes whatever the strobes
+	$(call plant,csr_strobe,dob_csr.sv,s/(corr_count & ~byte_mask)/16'd0/)
+	# A dropped resynchronization does not set COUNT_SAT
+	$(call plant,csr_sat,dob_csr.sv,s/ | (|resync_lost);/;/)
+	# Reads launch while a count is owed
+	$(call plant,rbuf_launch,dob_rbuf.sv,s/ & ~back_corr_owed;/;/)
+	# An owed count is settled in a cycle with a corrected pulse
+	$(call plant,rbuf_send,dob_rbuf.sv,s/ & ~back_evt_pulse\[2\];/;/)
+	# The collector does not count an owed codeword
+	$(call plant,events_owed,dob_csr_events.sv,s/evt_pulse\[2\] | corr_owed/evt_pulse[2]/)
+	$(call formal_fail,csr_counters,fault_wrap,corr_no_fall)
+	$(call formal_fail,csr_counters,fault_strobe,corr_value)
+	$(call formal_fail,csr_counters,fault_sat,count_sat)
+	$(call formal_fail,rbuf_owed,fault_launch,owed_no_launch)
+	$(call formal_fail,rbuf_owed,fault_wrap,owed_no_wrap)
+	$(call formal_fail,rbuf_owed,fault_settle,owed_settled)
+	$(call formal_fail,rbuf_owed,fault_delay,owed_delay)
+	$(call formal_fail,rbuf_owed,fault_edges,owed_edges)
+	$(call formal_fail,rbuf_owed,fault_balance,owed_balance)
+	$(call formal_fail,rbuf_owed,fault_collect,owed_collected)
