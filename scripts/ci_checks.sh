@@ -35,6 +35,11 @@ step "release 1.1 four-state bench" make sim-eco
 step "release 1.1 sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/sense_dob_eco.toml --only lock,design,bench,coverage,mutants --out build/so_eco_src
 
+# Release 1.2: proofs of the counters and the owed count, and their
+# planted faults
+step "formal proofs" make formal
+step "formal proofs reject faults" make formal-fault
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place
