@@ -279,3 +279,142 @@ a corrected control field counts once in the RTL (release 1.0 as well)
 and twice in the model, and the interface reference does not say which
 is meant, so that step was taken out of the test and the question is
 open.
+
+6. Formal proofs
+================
+
+The counters of the configuration registers and the read buffer's owed
+corrected count are proved on release 1.2's patched copy of the RTL with
+SymbiYosys, using the smtbmc engine on Z3. ``make formal`` builds the
+copy, runs the proofs and their covers, and fails unless every one
+passes. The proofs are unbounded, by k-induction.
+
+6.1 Counters
+------------
+
+``dob_csr`` is proved alone. Its reset is asserted in the first cycle and
+is free afterwards, and every other input is free, including quiesce, the
+AXI4-Lite handshakes and the collector window (``window_corr_count`` 0 to
+3, ``window_unc_count`` 0 to 15, any ``window_resync``). No AXI4-Lite rule
+is assumed, since the registers must behave for any input. A counter write
+is taken from the port: the address and strobes of the last AW and W
+handshakes apply at the edge that raises BVALID. The following hold at
+every clk_cfg edge outside reset, for ERR_CORR_COUNT, ERR_UNC_COUNT and
+each byte of RESYNC_COUNT.
+
+- The count is the lesser of its maximum and the kept count plus the
+  window, where the kept count is the old count with the written bytes
+  cleared on a write to that counter.
+- The count never falls except by such a write, and never ends below the
+  kept count, so it neither wraps nor passes its maximum.
+- IRQ_STATUS bit 7 is set when some counter drops part of its window, and
+  otherwise keeps its value, except that a W1C of the bit clears it. A
+  drop at the same edge as the W1C leaves it set.
+
+A window that crosses a maximum from below needs a count near 0xFFFF,
+which no bounded search from reset reaches. Its covers therefore start
+with every register at its reset value except the counts, which start at
+any value. That state is reachable, because windows of one raise a count
+without a drop. The covers reach 0xFFFE plus 3 on ERR_CORR_COUNT and
+0xFFF2 plus 15 on ERR_UNC_COUNT, each ending at 0xFFFF and setting
+COUNT_SAT. A RESYNC_COUNT window holds at most one event a byte, so it
+drops only at 0xFF, which is covered as well. Further covers reach a
+counter write and a W1C at the same edge as a window or a drop, and from
+reset, a write to each counter.
+
+6.2 Owed corrected count
+------------------------
+
+``dob_rbuf`` is proved with the event collector ``dob_csr_events`` behind
+it, on the core clock alone. The read pipeline is the RTL: launch,
+``fetch_pending``, ``hold_valid``, the output queue's valid bits,
+``hold_move``, ``corr_owed`` and the event pulse. The items below are
+abstracted.
+
+- The synchronized publish pointer is free, so a read can be launched in
+  any cycle that the pipeline limit and the owed count allow.
+- The hold register and its injection bits are free in every cycle, so
+  the control-field decode gives any result, even while a beat waits.
+  The data word's decode result (``dec_corrected``) is a free input.
+- ``core_link_up``, ``rd_ready``, the front end's events and both core
+  resets are free after the first cycle, in which the resets are
+  asserted. ``cfg_phase`` alternates, as the gated core clock sees it.
+
+The proved properties are listed in the table below. A moved codeword is
+counted once for ``hold_move & dec_corrected`` and once for ``hold_move &
+control_corrected`` in each cycle.
+
+.. table:: Owed count properties
+
+   ====================  ===============================================================
+   Property              Statement
+   ====================  ===============================================================
+   no launch             no read is launched while a count is owed
+   no wrap               ``corr_owed`` is never incremented at 3 or decremented at 0
+   balance               codewords moved = counts taken (one a cycle with
+                         ``back_evt_pulse[2] | back_corr_owed``) + ``corr_owed`` +
+                         ``back_evt_pulse[2]``
+   collected             codewords moved = counts handed to the registers on clk_cfg
+                         edges + ``window_corr_count`` + ``corr_owed`` +
+                         ``back_evt_pulse[2]``
+   delay                 each owed count is taken at most 3 core cycles after its
+                         beat's first count, and so reaches ERR_CORR_COUNT at most
+                         two clk_cfg edges after it
+   settled               ``corr_owed`` is nonzero for at most 6 consecutive core cycles
+   ====================  ===============================================================
+
+The bound of 6 cycles is the smallest that holds. While a count is owed no
+read is launched, so after a beat with two corrected codewords moves, only
+the beat in the hold stage and the one fetched in the same cycle can
+follow. If all three carry two corrected codewords, their pulses are
+counted in three consecutive cycles and ``corr_owed`` reaches 3, and each
+owed count then needs a cycle without a pulse. A cover reaches this run of
+6 cycles, and covers also reach an owed count taken 3 cycles and two
+clk_cfg edges after its beat's first count. The owed count therefore
+reaches ERR_CORR_COUNT at the first count's clk_cfg edge or the next one
+only when no corrected pulse follows the beat.
+
+6.3 Results
+-----------
+
+The results below are from ``make formal`` and ``make formal-fault`` with
+SBY 0.68, Yosys 0.69 and Z3 4.13.3. The depth is that of the run, and the
+induction closes at the length given.
+
+.. table:: Proof results
+
+   ====================  ======  =====  =========  ==============  ======
+   Run                   Mode    Depth  Induction  Result          Time
+   ====================  ======  =====  =========  ==============  ======
+   csr_counters prove    prove   4      1 step     pass            1 s
+   csr_counters cover    cover   12     \-         3 of 3 reached  1 s
+   csr_counters cross    cover   4      \-         5 of 5 reached  1 s
+   rbuf_owed prove       prove   12     7 steps    pass            4 s
+   rbuf_owed cover       cover   12     \-         4 of 4 reached  1 s
+   ====================  ======  =====  =========  ==============  ======
+
+``make formal-fault`` plants each fault of the table below in a copy of the
+patched RTL, runs the proof of the affected properties alone, and passes
+only if the named assertion fails with a counterexample. Every fault was
+rejected.
+
+.. table:: Planted faults
+
+   ===========================================================  ===================
+   Fault                                                        Failed assertion
+   ===========================================================  ===================
+   ERR_CORR_COUNT wraps instead of saturating                   ``corr_no_fall``
+   a counter write clears both bytes whatever the strobes       ``corr_value``
+   a dropped resynchronization does not set COUNT_SAT           ``count_sat``
+   reads launch while a count is owed                           ``owed_no_launch``,
+                                                                ``owed_no_wrap``,
+                                                                ``owed_settled``,
+                                                                ``owed_delay``,
+                                                                ``owed_edges``
+   an owed count is settled in a cycle with a corrected pulse   ``owed_balance``
+   the collector does not count an owed codeword                ``owed_collected``
+   ===========================================================  ===================
+
+The counter faults are found from preset counts, since a count near its
+maximum is out of reach from reset. The memory side of the read buffer,
+the pointer crossing and the data path are outside the proofs.
