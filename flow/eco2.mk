@@ -34,3 +34,148 @@ $(ECO2_DESIGN): $(call content,$(ECO2_PATCHES) design.json tools/run_bench.sh \
 .PHONY: eco2-src eco2-synth
 eco2-src: $(ECO2_DESIGN)
 eco2-synth: $(ECO2_SYNTH_NETLIST)
+
+# ------------------------------------------------------------
+# Start: release 1.1's routed database
+# ------------------------------------------------------------
+
+ECO2_START_DB := $(ECO_RESULTS)/6_final.odb
+
+$(ECO2_DIR)/start.ok: $(ECO_DEF) $(ECO_NETLIST) $(call content,$(ECO2_START))
+	mkdir -p $(ECO2_DIR)
+	sha256sum --check $(ECO2_START)
+	touch $@
+
+# A DEF with one added blank must fail the start check.
+.PHONY: eco2-start-fault
+eco2-start-fault: $(ECO_DEF)
+	mkdir -p $(ECO2_DIR)/start_bad
+	sed '$$s/$$/ /' $(ECO_DEF) > $(ECO2_DIR)/start_bad/$(DESIGN).def
+	sed 's|$(ECO_DEF)|$(ECO2_DIR)/start_bad/$(DESIGN).def|' $(ECO2_START) > $(ECO2_DIR)/start_bad/start.sha256
+	@if sha256sum --check $(ECO2_DIR)/start_bad/start.sha256; then \
+	    echo "the start check passed a changed DEF"; exit 1; \
+	fi
+	@echo "the start check rejected the changed DEF"
+
+# ------------------------------------------------------------
+# Patch on spare cells
+# ------------------------------------------------------------
+
+# Changed endpoints, rewired nets and the gates left to build
+$(ECO2_WORK)/rewire.json: $(ECO2_DIR)/start.ok $(ECO2_SYNTH_NETLIST) $(call content,scripts/eco_rewire.py scripts/eco_cones.py)
+	mkdir -p $(ECO2_WORK)
+	$(PYTHON) scripts/eco_rewire.py $(ECO_NETLIST) $(ECO2_SYNTH_NETLIST) $(ECO_LIBS) \
+	    --out $@.tmp > $(ECO2_WORK)/rewire.log || { cat $(ECO2_WORK)/rewire.log; exit 1; }
+	grep -v ' gate eco2' $(ECO2_WORK)/rewire.log
+	mv $@.tmp $@
+
+# Spares whose pins the router cannot reach with the other nets held: a
+# routing trial with every spare pin on its cell's tie net. The router
+# stops at the first pass and names every pin without access.
+ECO2_ROUTE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) MIN_ROUTING_LAYER=Metal2 \
+    MAX_ROUTING_LAYER=$(ECO2_TOP_LAYER) FREE_MARGIN=1.0
+ECO2_TOP_LAYER := Metal3
+
+$(ECO2_WORK)/blocked.txt: $(ECO2_DIR)/start.ok $(call content,flow/eco2_route.tcl)
+	rm -rf $(ECO2_WORK)/probe
+	mkdir -p $(ECO2_WORK)/probe
+	touch $(ECO2_WORK)/probe/blocked.txt
+	for trial in 1 2 3 4 5 6 7 8; do \
+	    PATCH_DEF=$(ECO_DEF) TOUCHED=spares EXCLUDE=$(ECO2_WORK)/probe/blocked.txt FREE_PINS=/dev/null \
+	        OUT_DIR=$(ECO2_WORK)/probe $(ECO2_ROUTE_ENV) \
+	        $(LAYOUT_TCL) flow/eco2_route.tcl > $(ECO2_WORK)/probe/route_$$trial.log 2>&1 && break; \
+	    grep -q 'DRT-0073' $(ECO2_WORK)/probe/route_$$trial.log || { tail -20 $(ECO2_WORK)/probe/route_$$trial.log; exit 1; }; \
+	    grep -o 'No access point for spare_[A-Za-z0-9_/]*' $(ECO2_WORK)/probe/route_$$trial.log \
+	        | sed 's/.* for //' >> $(ECO2_WORK)/probe/blocked.txt; \
+	    sort -u -o $(ECO2_WORK)/probe/blocked.txt $(ECO2_WORK)/probe/blocked.txt; \
+	    echo "probe $$trial: $$(wc -l < $(ECO2_WORK)/probe/blocked.txt) spares without access"; \
+	done
+	test -s $(ECO2_WORK)/probe/eco2_2_route_scratch.def
+	cp $(ECO2_WORK)/probe/blocked.txt $@
+
+# The gates on spare cell types, each given a spare
+ECO2_TABLE := $(ECO2_WORK)/assignment.txt
+
+$(ECO2_WORK)/map.tcl: $(ECO2_WORK)/rewire.json $(ECO2_WORK)/blocked.txt $(call content,scripts/eco_spare_map.py)
+	$(PYTHON) scripts/eco_spare_map.py $< $(ECO_NETLIST) $(ECO_DEF) $(ECO_LIBS) --exclude $(ECO2_WORK)/blocked.txt \
+	    --out $(ECO2_WORK)/map.json --table $(ECO2_TABLE) > $(ECO2_WORK)/map.log || { cat $(ECO2_WORK)/map.log; exit 1; }
+	grep -v ' -> ' $(ECO2_WORK)/map.log
+	cat $(ECO2_TABLE)
+
+# The spares connected, and the patch's nets without wires
+ECO2_ENV = PROJECT_DIR=$(PROJECT_DIR) $(KIT_ENV) CLOCK_PEER='u_rbuf.back_evt_pulse[2]$$_DFF_PP0_'
+
+$(ECO2_WORK)/eco2_1_patch.odb: $(ECO2_WORK)/map.tcl $(call content,flow/eco2_patch.tcl)
+	START_DB=$(ECO2_START_DB) MAP_TCL=$(ECO2_WORK)/map.tcl OUT_DIR=$(ECO2_WORK) $(ECO2_ENV) \
+	    $(LAYOUT_TCL) flow/eco2_patch.tcl > $(ECO2_WORK)/patch.log 2>&1 || { tail -20 $(ECO2_WORK)/patch.log; exit 1; }
+	grep '^eco2_patch:' $(ECO2_WORK)/patch.log
+
+# The connected patch must equal the new synthesized netlist before
+# anything is routed: the sign-off command's equiv check, on its DEF.
+ECO2_EQUIV_PASS := $(ECO2_DIR)/patch_equiv/pass
+
+$(ECO2_EQUIV_PASS): $(ECO2_WORK)/eco2_1_patch.odb $(ECO2_SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN)_eco2.toml --only equiv -D layout=$(ECO2_WORK)/eco2_1_patch.def \
+	    --out $(ECO2_DIR)/patch_equiv | tee $(ECO2_DIR)/patch_equiv.log
+	grep -q '^PASS  equiv' $(ECO2_DIR)/patch_equiv.log
+	touch $@
+
+.PHONY: eco2-patch eco2-patch-check
+eco2-patch: $(ECO2_WORK)/eco2_1_patch.odb
+eco2-patch-check: $(ECO2_EQUIV_PASS)
+
+# ------------------------------------------------------------
+# Routing of the touched nets, all others held
+# ------------------------------------------------------------
+
+# Each trial that finds pins without access frees the allowed-layer nets
+# beside them for the next; the trials stop once one routes.
+ECO2_ROUTE := $(ECO2_WORK)/route
+
+$(ECO2_ROUTE)/eco2_2_route_scratch.def: $(ECO2_EQUIV_PASS) $(call content,flow/eco2_route.tcl)
+	rm -rf $(ECO2_ROUTE)
+	mkdir -p $(ECO2_ROUTE)
+	touch $(ECO2_ROUTE)/free_pins.txt
+	for trial in 1 2 3 4 5 6 7 8; do \
+	    PATCH_DEF=$(ECO2_WORK)/eco2_1_patch.def TOUCHED=$(ECO2_WORK)/touched.txt FREE_PINS=$(ECO2_ROUTE)/free_pins.txt \
+	        OUT_DIR=$(ECO2_ROUTE) $(ECO2_ROUTE_ENV) \
+	        $(LAYOUT_TCL) flow/eco2_route.tcl > $(ECO2_ROUTE)/route_$$trial.log 2>&1 && break; \
+	    grep -q 'DRT-0073' $(ECO2_ROUTE)/route_$$trial.log || { tail -20 $(ECO2_ROUTE)/route_$$trial.log; exit 1; }; \
+	    before=$$(wc -l < $(ECO2_ROUTE)/free_pins.txt); \
+	    grep -o 'No access point for [^ ]*' $(ECO2_ROUTE)/route_$$trial.log | sed 's/.* for //' >> $(ECO2_ROUTE)/free_pins.txt; \
+	    sort -u -o $(ECO2_ROUTE)/free_pins.txt $(ECO2_ROUTE)/free_pins.txt; \
+	    echo "trial $$trial: $$(wc -l < $(ECO2_ROUTE)/free_pins.txt) pins without access"; \
+	    test $$(wc -l < $(ECO2_ROUTE)/free_pins.txt) -gt $$before || { echo "no pin freed"; exit 1; }; \
+	done
+	test -s $@
+	grep -h '^eco2_route:\|ANT-000[12]\|Total wire length on\|Total number of vias' $(ECO2_ROUTE)/route_*.log | tail -12
+	@if grep -q 'violation' $(ECO2_ROUTE)/route_drc.rpt; then echo "the router left violations"; exit 1; fi
+
+# The routed nets in the patch's DEF, and the flow's last steps on it
+ECO2_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/eco2
+ECO2_FINAL   := $(ECO2_DIR)/final
+ECO2_DEF     := $(ECO2_FINAL)/$(DESIGN).def
+ECO2_GDS     := $(ECO2_FINAL)/$(DESIGN).gds
+ECO2_NETLIST := $(ECO2_FINAL)/$(DESIGN).v
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_ROUTE)/eco2_2_route_scratch.def $(call content,scripts/eco_splice.py flow/eco2_load.tcl)
+	$(PYTHON) scripts/eco_splice.py $(ECO2_WORK)/eco2_1_patch.def $< $(ECO2_WORK)/touched.txt $(ECO2_ROUTE)/freed.txt \
+	    --out $(ECO2_WORK)/eco2_3_spliced.def
+	mkdir -p $(ECO2_RESULTS)
+	SPLICED_DEF=$(ECO2_WORK)/eco2_3_spliced.def OUT_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(LAYOUT_TCL) flow/eco2_load.tcl > $(ECO2_WORK)/load.log 2>&1 || { tail -20 $(ECO2_WORK)/load.log; exit 1; }
+	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
+	$(LAYOUT) FLOW_VARIANT=eco2 do-6_final.sdc do-6_report do-gds
+
+$(ECO2_DEF) $(ECO2_GDS) $(ECO2_NETLIST): $(ECO2_RESULTS)/6_final.gds
+	mkdir -p $(ECO2_FINAL)
+	cp $(ECO2_RESULTS)/6_final.def $(ECO2_DEF)
+	cp $(ECO2_RESULTS)/6_final.gds $(ECO2_GDS)
+	cp $(ECO2_RESULTS)/6_final.v $(ECO2_NETLIST)
+	cp $(ECO2_RESULTS)/6_final.sdc $(ECO2_FINAL)/$(DESIGN).sdc
+	cp $(ECO2_RESULTS)/6_final.spef $(ECO2_FINAL)/$(DESIGN).spef
+
+.PHONY: eco2
+eco2: $(ECO2_DEF) $(ECO2_GDS) $(ECO2_NETLIST)

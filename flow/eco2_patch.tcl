@@ -1,0 +1,239 @@
+# ============================================================
+# eco2_patch.tcl  Spare cells connected for a metal-only patch
+# ============================================================
+
+read_db $::env(START_DB)
+source $::env(MAP_TCL)
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+set touched [dict create]
+proc touch {net} {
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set ::touched [$net getName] 1 }
+}
+
+proc location {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc escaped {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc plain {name} {
+    return [string map {\\ {}} $name]
+}
+
+proc find_inst {name} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} { set inst [$::block findInst [escaped $name]] }
+    if {$inst eq "NULL"} { error "eco2_patch.tcl: no instance $name" }
+    return $inst
+}
+
+proc find_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [$::block findNet [escaped $name]] }
+    if {$net eq "NULL"} { error "eco2_patch.tcl: no net $name" }
+    return $net
+}
+
+proc patch_net {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+    return $net
+}
+
+# Moves a pin to another net. A spare's open output net goes with it.
+proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $old setDoNotTouch 0
+        $iterm disconnect
+        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+            dict unset ::touched [$old getName]
+            odb::dbNet_destroy $old
+        }
+    }
+    $net setDoNotTouch 0
+    $iterm connect $net
+    touch $net
+    $inst setDoNotTouch $held
+}
+
+# ------------------------------------------------------------
+# Spare gates and flops
+# ------------------------------------------------------------
+
+set used {}
+set flops {}
+set scan_pins {}
+foreach item $eco2_connections {
+    set spare [find_inst [dict get $item spare]]
+    if {![string match spare_* [$spare getName]]} { error "eco2_patch.tcl: [$spare getName] is not a spare" }
+    dict for {pin ref} [dict get $item pins] {
+        set iterm [$spare findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco2_patch.tcl: [$spare getName] has no pin $pin" }
+        if {[dict exists $ref scan]} {
+            lappend scan_pins [list $spare $pin [dict get $ref scan] [dict get $item scan_mux]]
+        } elseif {[dict exists $ref const]} {
+            if {[dict get $ref const] != 0} { error "eco2_patch.tcl: a spare input would need a high tie" }
+        } elseif {[dict exists $ref create]} {
+            move_pin $iterm [patch_net [dict get $ref net]]
+        } else {
+            move_pin $iterm [find_net [dict get $ref net]]
+        }
+    }
+    lappend used $spare
+    if {[dict get $item register] ne ""} {
+        lappend flops [list $spare [dict get $item register]]
+    }
+}
+puts "eco2_patch: [llength $used] spare cells connected"
+
+# ------------------------------------------------------------
+# Layout pins that the patch takes over
+# ------------------------------------------------------------
+
+foreach item $eco2_rewire {
+    foreach load [dict get $item loads] {
+        set iterm [[find_inst [lindex $load 0]] findITerm [lindex $load 1]]
+        if {[plain [[$iterm getNet] getName]] ne [plain [dict get $item net]]} {
+            error "eco2_patch.tcl: [lindex $load 0]/[lindex $load 1] is not on [dict get $item net]"
+        }
+        move_pin $iterm [patch_net [dict get $item to]]
+    }
+    puts "eco2_patch: [llength [dict get $item loads]] loads of [dict get $item net] moved to [dict get $item to]"
+}
+foreach item $eco2_reconnect {
+    set iterm [[find_inst [dict get $item inst]] findITerm [dict get $item pin]]
+    move_pin $iterm [patch_net [dict get $item to]]
+    puts "eco2_patch: [dict get $item inst]/[dict get $item pin] moved to [dict get $item to]"
+}
+
+# ------------------------------------------------------------
+# Clock: a leaf of the core's gated tree with room
+# ------------------------------------------------------------
+
+# The map gives each spare flop the nearest leaf of the tree that clocks
+# the read buffer's event registers and fewer than eight other flops.
+set peer_leaf [[[find_inst $::env(CLOCK_PEER)] findITerm CLK] getNet]
+set tree [regsub {_leaf_[0-9]+$} [$peer_leaf getName] {}]
+foreach entry $flops {
+    set flop [lindex $entry 0]
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![regexp "^${tree}_leaf_\[0-9\]+\$" [$leaf getName]]} {
+        error "eco2_patch.tcl: [$flop getName] is clocked by [$leaf getName], not a leaf of $tree"
+    }
+    set sinks 0
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal]} { incr sinks }
+    }
+    if {$sinks > 8} { error "eco2_patch.tcl: [$leaf getName] clocks $sinks sinks" }
+    set gap [distance [location [driver_of $leaf]] [location $flop]]
+    puts "eco2_patch: [$flop getName] ([lindex $entry 1]) clocked by [$leaf getName], $sinks sinks, [expr {$gap / double($dbu)}] um from its buffer"
+}
+
+# ------------------------------------------------------------
+# Scan: the spare flops join the chain behind a flop of the tree
+# ------------------------------------------------------------
+
+# The chain runs from a scan flop's Q to the next flop's SCD. The spare
+# flops go between the two, each behind a spare multiplexer on its D pin
+# with the scan enable of the flop ahead.
+set anchor [location [lindex [lindex $flops 0] 0]]
+set chain_from NULL
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} continue
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || ![string match ${tree}_leaf_* [$clock getName]]} continue
+    set q_net [[$inst findITerm Q] getNet]
+    set link NULL
+    foreach iterm [$q_net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} { set link $iterm }
+    }
+    if {$link eq "NULL"} continue
+    set gap [distance [location $inst] $anchor]
+    if {$chain_from eq "NULL" || $gap < $chain_gap} {
+        set chain_from $inst
+        set chain_next $link
+        set chain_gap $gap
+    }
+}
+if {$chain_from eq "NULL"} { error "eco2_patch.tcl: no chain link on $tree" }
+set scan_enable [[$chain_from findITerm SCE] getNet]
+set chain_net [[$chain_from findITerm Q] getNet]
+set chain_end [$chain_next getInst]
+touch $chain_net
+[$chain_next getInst] setDoNotTouch 0
+$chain_next disconnect
+foreach entry $flops {
+    set register [lindex $entry 1]
+    foreach item $scan_pins {
+        lassign $item mux pin kind owner
+        if {$owner ne $register} continue
+        set net [expr {$kind eq "in" ? $chain_net : $scan_enable}]
+        move_pin [$mux findITerm $pin] $net
+    }
+    set chain_net [[[lindex $entry 0] findITerm Q] getNet]
+}
+$chain_next connect $chain_net
+touch $chain_net
+puts "eco2_patch: scan chain [$chain_from getName] -> [llength $flops] spare flops -> [$chain_end getName], [expr {$chain_gap / double($dbu)}] um"
+
+# ------------------------------------------------------------
+# Checks and results
+# ------------------------------------------------------------
+
+# Every pin of a used spare is on a net, and every patch net has one
+# driver and a load.
+foreach spare $used {
+    foreach iterm [$spare getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm getNet] eq "NULL"} { error "eco2_patch.tcl: [$spare getName]/[[$iterm getMTerm] getName] is open" }
+    }
+}
+foreach name [dict keys $touched] {
+    set net [find_net $name]
+    set drivers 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
+    }
+    incr loads [llength [$net getBTerms]]
+    if {[string match eco2_* $name] && ($drivers != 1 || $loads == 0)} {
+        error "eco2_patch.tcl: patch net $name has $drivers drivers and $loads loads"
+    }
+}
+
+set rerouted 0
+set report [open $::env(OUT_DIR)/touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [find_net $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    puts $report $name
+    incr rerouted
+}
+close $report
+puts "eco2_patch: $rerouted nets to route"
+
+write_db $::env(OUT_DIR)/eco2_1_patch.odb
+write_def $::env(OUT_DIR)/eco2_1_patch.def

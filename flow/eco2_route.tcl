@@ -1,0 +1,202 @@
+# ============================================================
+# eco2_route.tcl  Routing of the touched nets, others held
+# ============================================================
+
+# A scratch database from the patch's DEF. Every net that the patch did
+# not touch becomes special, with its wires as special wires, so that the
+# router sees it as fixed and cannot move it. Only the touched nets are
+# routed, on the layers that the mask plan allows, and their wiring is
+# then spliced into the patch's DEF.
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+    read_lef $::env(SRAM_DIR)/lef/$sram.lef
+}
+read_def $::env(PATCH_DEF)
+
+set block [ord::get_db_block]
+set touched [dict create]
+if {$::env(TOUCHED) eq "spares"} {
+    # Probe: every spare pin joins its cell's tie net, so that the router
+    # looks for access to all of them. Spares found without access in an
+    # earlier trial stay out, with every spare on the same tie.
+    set excluded [dict create]
+    set channel [open $::env(EXCLUDE)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line ne ""} { dict set excluded [lindex [split $line /] 0] [lindex [split $line /] 1] }
+    }
+    close $channel
+    set skipped_ties [dict create]
+    dict for {name pin} $excluded {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "eco2_route.tcl: no spare $name" }
+        set iterm [$inst findITerm $pin]
+        if {[$iterm isInputSignal] || [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+            dict set skipped_ties [[$iterm getNet] getName] 1
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} continue
+        set skip [dict exists $excluded [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $skipped_ties [[$iterm getNet] getName]]} {
+                set skip 1
+            }
+        }
+        if {$skip} continue
+        set tie NULL
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set tie [$iterm getNet] }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set open [$iterm getNet]
+                $iterm disconnect
+                if {$open ne "NULL" && [llength [$open getITerms]] == 0} { odb::dbNet_destroy $open }
+                $iterm connect $tie
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set touched [[$iterm getNet] getName] 1
+                if {[[$iterm getNet] getWire] ne "NULL"} { odb::dbWire_destroy [[$iterm getNet] getWire] }
+            }
+        }
+    }
+} else {
+    set channel [open $::env(TOUCHED)]
+    foreach name [split [string trim [read $channel]] \n] {
+        dict set touched $name 1
+    }
+    close $channel
+}
+
+# ------------------------------------------------------------
+# Nets freed beside the touched pins
+# ------------------------------------------------------------
+
+# A held net whose wires cover the access of a touched pin shuts it in,
+# so a net with a shape within the margin of such a pin is routed again
+# too, where all its wires lie on the allowed layers.
+set allowed {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    lappend allowed [$layer getName]
+    if {[$layer getName] eq $::env(MAX_ROUTING_LAYER)} break
+}
+# The pins are those that an earlier trial found without access.
+set margin [expr {int($::env(FREE_MARGIN) * [$block getDefUnits])}]
+set pin_boxes {}
+if {[file exists $::env(FREE_PINS)]} {
+    set channel [open $::env(FREE_PINS)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        set slash [string last / $line]
+        set inst [$block findInst [string range $line 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} { error "eco2_route.tcl: no instance in $line" }
+        set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+        set box [$iterm getBBox]
+        lappend pin_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                               [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    close $channel
+}
+set shape [odb::new_dbShape]
+set walker [odb::new_dbWireShapeItr]
+set freed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set near 0
+    set outside 0
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set layers [expr {$via eq "NULL" ? {} : [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]}]
+        } else {
+            set layers [list [[$shape getTechLayer] getName]]
+        }
+        foreach layer $layers {
+            if {$layer ni $allowed} { set outside 1 }
+        }
+        set box [$shape getBox]
+        foreach pin $pin_boxes {
+            if {[$box xMax] >= [lindex $pin 0] && [$box xMin] <= [lindex $pin 2] &&
+                [$box yMax] >= [lindex $pin 1] && [$box yMin] <= [lindex $pin 3]} {
+                set near 1
+                break
+            }
+        }
+    }
+    if {$near && !$outside} {
+        lappend freed [$net getName]
+        dict set touched [$net getName] 1
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco2_route: [llength $freed] held nets beside touched pins are routed again"
+set channel [open $::env(OUT_DIR)/freed.txt w]
+puts $channel [join $freed \n]
+close $channel
+
+# ------------------------------------------------------------
+# Held nets as special wires
+# ------------------------------------------------------------
+
+set held 0
+set shapes 0
+set held_swires {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        $net setSpecial
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held_swires $swire
+    incr held
+}
+puts "eco2_route: $held nets held with $shapes shapes, [dict size $touched] nets to route"
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -verbose
+detailed_route -output_drc $::env(OUT_DIR)/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Every touched net with a load has wires now.
+set open {}
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { lappend open $name }
+}
+if {[llength $open] > 0} { error "eco2_route.tcl: [llength $open] touched nets have no wires: [lrange $open 0 9]" }
+check_antennas -report_file $::env(OUT_DIR)/antenna.rpt
+
+# Only the routed nets are taken from this database.
+foreach swire $held_swires {
+    odb::dbSWire_destroy $swire
+}
+write_def $::env(OUT_DIR)/eco2_2_route_scratch.def

@@ -1,0 +1,456 @@
+#!/usr/bin/env python3
+# ============================================================
+# eco_spare_map.py  Patch gates mapped onto spare cells
+# ============================================================
+"""Usage: eco_spare_map.py PATCH.json LAYOUT.v LAYOUT.def LIBERTY... --out MAP.json --table TABLE.txt
+
+Maps each gate of a patch onto the spare cell types (inverter, buffer,
+NAND2, NOR2, AOI21, OAI21, MUX2; flops on DFRBPQ), checks every mapping
+against the cells' Liberty functions, and assigns each mapped gate to a
+free spare of its type, nearest first, then improved by swaps. A new
+register gets a spare flop and a spare multiplexer on its D pin, which
+joins it to a scan chain."""
+
+import argparse
+import itertools
+import json
+import re
+import sys
+from collections import defaultdict
+
+import eco_cones as cones
+
+SPARE_MASTERS = {
+    'inv': ('sg13g2_inv_2', ['A'], 'Y'),
+    'buf': ('sg13g2_buf_2', ['A'], 'X'),
+    'nand2': ('sg13g2_nand2_1', ['A', 'B'], 'Y'),
+    'nor2': ('sg13g2_nor2_1', ['A', 'B'], 'Y'),
+    'a21oi': ('sg13g2_a21oi_1', ['A1', 'A2', 'B1'], 'Y'),
+    'o21ai': ('sg13g2_o21ai_1', ['A1', 'A2', 'B1'], 'Y'),
+    'mux2': ('sg13g2_mux2_1', ['A0', 'A1', 'S'], 'X'),
+    'dfrbpq': ('sg13g2_dfrbpq_1', ['D', 'CLK', 'RESET_B'], 'Q'),
+}
+
+# Each cell as spare gates: inputs are '@PIN' of the cell or '#N', the
+# output of the N-th step; the last step drives the cell's output.
+DECOMPOSITION = {
+    'sg13g2_inv_1': [('inv', {'A': '@A'})],
+    'sg13g2_buf_1': [('buf', {'A': '@A'})],
+    'sg13g2_nand2_1': [('nand2', {'A': '@A', 'B': '@B'})],
+    'sg13g2_nor2_1': [('nor2', {'A': '@A', 'B': '@B'})],
+    'sg13g2_a21oi_1': [('a21oi', {'A1': '@A1', 'A2': '@A2', 'B1': '@B1'})],
+    'sg13g2_o21ai_1': [('o21ai', {'A1': '@A1', 'A2': '@A2', 'B1': '@B1'})],
+    'sg13g2_mux2_1': [('mux2', {'A0': '@A0', 'A1': '@A1', 'S': '@S'})],
+    'sg13g2_and2_1': [('nand2', {'A': '@A', 'B': '@B'}), ('inv', {'A': '#0'})],
+    'sg13g2_or2_1': [('nor2', {'A': '@A', 'B': '@B'}), ('inv', {'A': '#0'})],
+    'sg13g2_nor2b_1': [('inv', {'A': '@B_N'}), ('nor2', {'A': '@A', 'B': '#0'})],
+    'sg13g2_nand2b_1': [('inv', {'A': '@A_N'}), ('nand2', {'A': '#0', 'B': '@B'})],
+    'sg13g2_xor2_1': [('nor2', {'A': '@A', 'B': '@B'}), ('a21oi', {'A1': '@A', 'A2': '@B', 'B1': '#0'})],
+    'sg13g2_xnor2_1': [('nand2', {'A': '@A', 'B': '@B'}), ('o21ai', {'A1': '@A', 'A2': '@B', 'B1': '#0'})],
+    'sg13g2_nand3_1': [('nand2', {'A': '@A', 'B': '@B'}), ('inv', {'A': '#0'}),
+                       ('nand2', {'A': '#1', 'B': '@C'})],
+    'sg13g2_nor3_1': [('nor2', {'A': '@A', 'B': '@B'}), ('inv', {'A': '#0'}),
+                      ('nor2', {'A': '#1', 'B': '@C'})],
+    'sg13g2_a22oi_1': [('nand2', {'A': '@A1', 'B': '@A2'}), ('inv', {'A': '#0'}),
+                       ('a21oi', {'A1': '@B1', 'A2': '@B2', 'B1': '#1'})],
+    'sg13g2_and3_1': [('nand2', {'A': '@A', 'B': '@B'}), ('inv', {'A': '#0'}),
+                      ('nand2', {'A': '#1', 'B': '@C'}), ('inv', {'A': '#2'})],
+}
+
+
+def check_decompositions(cells):
+    """Every mapping has its cell's function, over all input values"""
+    for cell, steps in DECOMPOSITION.items():
+        library = cells.get(cell)
+        if library is None:
+            sys.exit(f'eco_spare_map: {cell} is in no Liberty file')
+        outputs = [pin for pin, direction in library['pins'].items() if direction == 'output']
+        inputs = sorted(pin for pin, direction in library['pins'].items() if direction == 'input')
+        function = cones.compile_function(library['functions'][outputs[0]])
+        for values in itertools.product((0, cones.MASK), repeat=len(inputs)):
+            given = dict(zip(inputs, values))
+            internal = []
+            for kind, pins in steps:
+                master, _, output = SPARE_MASTERS[kind]
+                spare_function = cones.compile_function(cells[master]['functions'][output])
+                arguments = {pin: given[source[1:]] if source[0] == '@' else internal[int(source[1:])]
+                             for pin, source in pins.items()}
+                internal.append(spare_function(arguments))
+            if internal[-1] != function(given):
+                sys.exit(f'eco_spare_map: the mapping of {cell} differs from its function at {given}')
+    print(f'eco_spare_map: {len(DECOMPOSITION)} cell mappings agree with their Liberty functions')
+
+# ------------------------------------------------------------
+# Layout positions
+# ------------------------------------------------------------
+
+def read_def(path):
+    text = open(path).read()
+    units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1))
+    section = text[text.index('\nCOMPONENTS'):text.index('END COMPONENTS')]
+    places = {}
+    masters = {}
+    for match in re.finditer(r'-\s+(\S+)\s+(\S+)[^;]*?\+\s+(?:PLACED|FIXED|LOCKED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)',
+                             section):
+        name = match.group(1).replace('\\', '')
+        places[name] = (int(match.group(3)) / units, int(match.group(4)) / units)
+        masters[name] = match.group(2)
+    return places, masters
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('patch')
+    parser.add_argument('layout')
+    parser.add_argument('layout_def')
+    parser.add_argument('liberty', nargs='+')
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--table', required=True)
+    parser.add_argument('--exclude', help='spares that the router cannot reach, one a line')
+    args = parser.parse_args()
+
+    cells = cones.read_liberty(args.liberty)
+    check_decompositions(cells)
+    patch = json.load(open(args.patch))
+    layout = cones.Netlist(args.layout, cells)
+    places, masters = read_def(args.layout_def)
+
+    def driver_place(net):
+        driver = layout.driver.get(layout.resolve(net))
+        if driver and driver[0] == 'inst' and driver[1] in places:
+            return places[driver[1]]
+        return None
+
+    # ------------------------------------------------------------
+    # Spare gates of the patch
+    # ------------------------------------------------------------
+
+    gates = []          # {'kind', 'pins': {pin: ref}, 'out': name}
+    produced = {}
+
+    def add(kind, pins, out=None):
+        key = (kind, tuple(sorted((pin, json.dumps(ref, sort_keys=True)) for pin, ref in pins.items())))
+        if key in produced:
+            return produced[key]
+        # An inverter of an inverter's output is its input
+        if kind == 'inv' and 'new' in pins['A']:
+            for gate in gates:
+                if gate['kind'] == 'inv' and gate['out'] == pins['A']['new'] and out is None:
+                    return gate['pins']['A']
+        name = out or f'eco2_spare_net_{len(gates)}'
+        gates.append({'kind': kind, 'pins': pins, 'out': name})
+        produced[key] = {'new': name}
+        return {'new': name}
+
+    aliases = {}
+
+    def resolve(ref):
+        while 'new' in ref and ref['new'] in aliases:
+            ref = aliases[ref['new']]
+        return ref
+
+    produced_by = {}
+    for gate in patch['gates']:
+        for pin, ref in gate['pins'].items():
+            if cells[gate['master']]['pins'].get(pin) == 'output':
+                produced_by[ref['new']] = gate
+    pending = list(patch['gates'])
+    done = set()
+    while pending:
+        progress = False
+        for gate in list(pending):
+            inputs = {pin: ref for pin, ref in gate['pins'].items()
+                      if cells[gate['master']]['pins'].get(pin) == 'input'}
+            if any('new' in ref and ref['new'] in produced_by and ref['new'] not in done
+                   for ref in inputs.values()):
+                continue
+            steps = DECOMPOSITION.get(gate['master'])
+            if steps is None:
+                sys.exit(f'eco_spare_map: no mapping of {gate["master"]} onto spare cells')
+            output_pin = [pin for pin in gate['pins'] if cells[gate['master']]['pins'].get(pin) == 'output'][0]
+            output = gate['pins'][output_pin]['new']
+            internal = []
+            for kind, pins in steps:
+                connections = {pin: resolve(inputs[source[1:]]) if source[0] == '@' else internal[int(source[1:])]
+                               for pin, source in pins.items()}
+                internal.append(add(kind, connections))
+            aliases[output] = internal[-1]
+            done.add(output)
+            pending.remove(gate)
+            progress = True
+        if not progress:
+            sys.exit('eco_spare_map: the patch gates form a loop')
+
+    # Gates that nothing reads are dropped.
+    def used_nets():
+        used = set()
+        for item in patch['rewire']:
+            used.add(json.dumps(resolve(item['to']), sort_keys=True))
+        for item in patch['reconnect']:
+            used.add(json.dumps(resolve(item['net']), sort_keys=True))
+        for register in patch['registers']:
+            used.add(json.dumps(resolve(register['pins']['D']), sort_keys=True))
+        for gate in gates:
+            for ref in gate['pins'].values():
+                used.add(json.dumps(ref, sort_keys=True))
+        return used
+
+    while True:
+        used = used_nets()
+        kept = [gate for gate in gates if json.dumps({'new': gate['out']}, sort_keys=True) in used]
+        if len(kept) == len(gates):
+            break
+        gates[:] = kept
+
+    registers = []
+    for register in patch['registers']:
+        flop = {'kind': 'dfrbpq', 'register': register['name'], 'out': f'eco2_reg_{len(registers)}',
+                'pins': {'D': {'new': f'eco2_scan_d_{len(registers)}'}, 'RESET_B': register['pins']['RESET_B']}}
+        mux = {'kind': 'mux2', 'out': f'eco2_scan_d_{len(registers)}', 'scan_mux': register['name'],
+               'pins': {'A0': resolve(register['pins']['D']), 'A1': {'scan': 'in'}, 'S': {'scan': 'enable'}}}
+        registers.append((register, flop, mux))
+        aliases[f'{register["name"]}/Q'] = {'new': flop['out']}
+
+    def register_ref(ref):
+        if 'register' in ref:
+            return {'new': aliases[f'{ref["register"]}/{ref["pin"]}']['new']}
+        return ref
+
+    everything = gates + [item for _, flop, mux in registers for item in (flop, mux)]
+    for gate in everything:
+        gate['pins'] = {pin: register_ref(resolve(ref)) for pin, ref in gate['pins'].items()}
+
+    # ------------------------------------------------------------
+    # Spares and their places
+    # ------------------------------------------------------------
+
+    blocked = []
+    if args.exclude:
+        blocked = [line.strip().split('/') for line in open(args.exclude) if line.strip()]
+    excluded = {name for name, _ in blocked}
+    # A spare that shares a tie with an input or tie pin left out is left
+    # out too, since using it reroutes the tie to that pin.
+    ties = set()
+    for name, pin in blocked:
+        if name not in layout.insts:
+            sys.exit(f'eco_spare_map: no spare {name}')
+        cell, pins = layout.insts[name]
+        if layout.direction(cell, pin) == 'input' or cell in ('sg13g2_tielo', 'sg13g2_tiehi'):
+            ties.add(layout.resolve(pins[pin]))
+    for name, (cell, pins) in layout.insts.items():
+        if name.startswith('spare_') and any(layout.resolve(net) in ties for pin, net in pins.items()
+                                             if layout.direction(cell, pin) == 'input'):
+            excluded.add(name)
+    spares = defaultdict(list)
+    for name, master in masters.items():
+        if not name.startswith('spare_') or name in excluded:
+            continue
+        for kind, (spare_master, _, _) in SPARE_MASTERS.items():
+            if master == spare_master:
+                spares[kind].append(name)
+    for kind in spares:
+        spares[kind].sort()
+
+    count = defaultdict(int)
+    for gate in everything:
+        count[gate['kind']] += 1
+    for kind, needed in sorted(count.items()):
+        if needed > len(spares[kind]):
+            sys.exit(f'eco_spare_map: {needed} {kind} needed, {len(spares[kind])} spares exist')
+
+    # Clock leaves with room: nets of the peers' tree that clock fewer than
+    # eight flops and no macro
+    peer = patch['registers'][0]['clock_peers'][0] if patch['registers'] else None
+    leaves = []
+    if peer:
+        peer_clock = layout.resolve(layout.insts[peer][1]['CLK'])
+        tree = re.sub(r'_leaf_\d+$', '', peer_clock)
+        for net, loads in layout.loads.items():
+            if not re.fullmatch(re.escape(tree) + r'_leaf_\d+', net) or net not in layout.driver:
+                continue
+            sinks = [load for load in loads if load[0] == 'inst']
+            if len(sinks) < 8 and all(layout.is_sequential(load[1]) and not
+                                      layout.insts[load[1]][0].startswith('RM_') for load in sinks):
+                leaves.append(net)
+        leaves.sort()
+    leaf_places = {net: driver_place(net) for net in leaves}
+
+    # Fixed points of each gate: drivers of the layout nets it reads and
+    # the layout pins that its output takes over
+    loads_of = defaultdict(list)
+    for item in patch['rewire']:
+        for inst, pin in item['loads']:
+            loads_of[json.dumps(resolve(item['to']), sort_keys=True)].append(places.get(inst))
+    for item in patch['reconnect']:
+        loads_of[json.dumps(resolve(item['net']), sort_keys=True)].append(places.get(item['inst']))
+
+    def fixed_points(gate, near=None):
+        points = []
+        for ref in gate['pins'].values():
+            if 'layout' in ref:
+                candidates = [driver_place(name) for name in ref['layout']]
+                candidates = [point for point in candidates if point]
+                if candidates:
+                    points.append(min(candidates, key=lambda point: distance(point, near)) if near else candidates[0])
+        points += [point for point in loads_of.get(json.dumps({'new': gate['out']}, sort_keys=True), []) if point]
+        # A flop counts its clock wire twice
+        if gate['kind'] == 'dfrbpq' and leaf_places:
+            nearest = min(leaf_places.values(), key=lambda point: distance(point, near or point))
+            points += [nearest, nearest]
+        return points
+
+    by_out = {gate['out']: gate for gate in everything}
+    readers = defaultdict(list)
+    for gate in everything:
+        for ref in gate['pins'].values():
+            if 'new' in ref and ref['new'] in by_out:
+                readers[ref['new']].append(gate)
+
+    position = {}
+    for gate in everything:
+        points = fixed_points(gate)
+        position[id(gate)] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)) \
+            if points else None
+    for _ in range(20):
+        for gate in everything:
+            points = fixed_points(gate, position[id(gate)])
+            for ref in gate['pins'].values():
+                if 'new' in ref and ref['new'] in by_out and position[id(by_out[ref['new']])]:
+                    points.append(position[id(by_out[ref['new']])])
+            for reader in readers[gate['out']]:
+                if position[id(reader)]:
+                    points.append(position[id(reader)])
+            if points:
+                position[id(gate)] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+
+    # Nearest free spare first, then swaps of two gates of a kind while
+    # the total distance to their connections falls
+    assigned = {}
+    taken = set()
+    order = sorted(everything, key=lambda gate: -len(fixed_points(gate)))
+    for gate in order:
+        point = position[id(gate)]
+        choices = [name for name in spares[gate['kind']] if name not in taken]
+        best = min(choices, key=lambda name: (distance(places[name], point), name))
+        assigned[id(gate)] = best
+        taken.add(best)
+
+    def gate_cost(gate, name):
+        here = places[name]
+        total = sum(distance(here, point) for point in fixed_points(gate, here))
+        for ref in gate['pins'].values():
+            if 'new' in ref and ref['new'] in by_out:
+                total += distance(here, places[assigned[id(by_out[ref['new']])]])
+        for reader in readers[gate['out']]:
+            total += distance(here, places[assigned[id(reader)]])
+        return total
+
+    for _ in range(6):
+        improved = False
+        for gate in everything:
+            current = assigned[id(gate)]
+            for name in spares[gate['kind']]:
+                if name == current:
+                    continue
+                other = next((item for item in everything if assigned[id(item)] == name), None)
+                before = gate_cost(gate, current) + (gate_cost(other, name) if other else 0)
+                assigned[id(gate)] = name
+                if other:
+                    assigned[id(other)] = current
+                after = gate_cost(gate, name) + (gate_cost(other, current) if other else 0)
+                if after + 1e-6 < before:
+                    improved = True
+                    current = name
+                else:
+                    assigned[id(gate)] = current
+                    if other:
+                        assigned[id(other)] = name
+        if not improved:
+            break
+
+    # ------------------------------------------------------------
+    # Results
+    # ------------------------------------------------------------
+
+    def layout_choice(ref, near):
+        """The candidate layout net nearest to the spare that reads it"""
+        names = ref['layout']
+        return min(names, key=lambda name: (distance(driver_place(name) or (1e9, 1e9), near), name))
+
+    # Each flop takes the nearest free leaf
+    clock_of = {}
+    free = list(leaves)
+    for gate in sorted((gate for gate in everything if gate['kind'] == 'dfrbpq'), key=lambda gate: assigned[id(gate)]):
+        if not free:
+            sys.exit('eco_spare_map: no clock leaf with room is left')
+        here = places[assigned[id(gate)]]
+        leaf = min(free, key=lambda net: (distance(leaf_places[net], here), net))
+        free.remove(leaf)
+        clock_of[id(gate)] = leaf
+        gate['pins']['CLK'] = {'layout': [leaf]}
+
+    connections = []
+    table = []
+    for gate in everything:
+        spare = assigned[id(gate)]
+        master, inputs, output = SPARE_MASTERS[gate['kind']]
+        pins = {}
+        for pin in inputs:
+            ref = gate['pins'].get(pin)
+            if ref is None:
+                continue
+            if 'layout' in ref:
+                pins[pin] = {'net': layout_choice(ref, places[spare])}
+            elif 'new' in ref:
+                pins[pin] = {'net': ref['new'], 'create': True}
+            elif 'scan' in ref:
+                pins[pin] = {'scan': ref['scan']}
+            elif 'const' in ref:
+                pins[pin] = {'const': ref['const']}
+            else:
+                sys.exit(f'eco_spare_map: unknown reference {ref}')
+        pins[output] = {'net': gate['out'], 'create': True}
+        connections.append({'spare': spare, 'kind': gate['kind'], 'pins': pins,
+                            'register': gate.get('register') or '', 'scan_mux': gate.get('scan_mux') or ''})
+        cluster = re.match(r'spare_(.+?_\d+)_', spare).group(1)
+        points = fixed_points(gate, places[spare])
+        for ref in gate['pins'].values():
+            if 'new' in ref and ref['new'] in by_out:
+                points.append(places[assigned[id(by_out[ref['new']])]])
+        points += [places[assigned[id(reader)]] for reader in readers[gate['out']]]
+        reach = max((distance(places[spare], point) for point in points), default=0.0)
+        role = gate.get('register') or (f'scan mux of {gate["scan_mux"]}' if gate.get('scan_mux') else gate['out'])
+        table.append((role, gate['kind'], spare, cluster, reach))
+
+    rewire = [{'net': item['net'], 'loads': item['loads'], 'to': resolve(item['to'])['new']}
+              for item in patch['rewire']]
+    reconnect = [{'inst': item['inst'], 'pin': item['pin'], 'to': resolve(item['net'])['new']}
+                 for item in patch['reconnect']]
+    result = {'connections': connections, 'rewire': rewire, 'reconnect': reconnect,
+              'counts': dict(sorted(count.items()))}
+    with open(args.out, 'w') as handle:
+        json.dump(result, handle, indent=1)
+
+    with open(args.out.rsplit('.', 1)[0] + '.tcl', 'w') as handle:
+        handle.write('# Written by scripts/eco_spare_map.py\n')
+        for key in ('connections', 'rewire', 'reconnect'):
+            handle.write(f'set eco2_{key} {cones.tcl_value(result[key])}\n')
+
+    with open(args.table, 'w') as handle:
+        handle.write('# Written by scripts/eco_spare_map.py: patch gate, spare type, spare, cluster, '
+                     'farthest connection (um)\n')
+        for role, kind, spare, cluster, reach in table:
+            handle.write(f'{role:<36} {kind:<7} {spare:<32} {cluster:<12} {reach:8.1f}\n')
+    print(f'eco_spare_map: {len(excluded)} spares left out, since the router finds no access to a pin')
+    print(f'eco_spare_map: {len(everything)} spare cells used: ' +
+          ', '.join(f'{kind} {needed}' for kind, needed in sorted(count.items())))
+    for role, kind, spare, cluster, reach in table:
+        print(f'eco_spare_map: {role} -> {spare} ({kind}), {reach:.1f} um')
+
+
+if __name__ == '__main__':
+    main()
