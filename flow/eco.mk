@@ -34,6 +34,7 @@ ECO_ENV = PROJECT_DIR=$(PROJECT_DIR) $(KIT_ENV) MIN_ROUTING_LAYER=Metal2 MAX_ROU
 # The copy's design.json names its files from the project's root, as the
 # sign-off configuration reads them.
 $(ECO_DESIGN): $(call content,$(ECO_PATCHES) design.json tools/run_bench.sh \
+        tb/bench_runs.txt \
         $(wildcard rtl/*.sv tb/*.sv model/*.sv) scripts/eco_design.py)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tools

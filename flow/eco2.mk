@@ -23,6 +23,7 @@ ECO2_RTL_FILES      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.loa
 # ------------------------------------------------------------
 
 $(ECO2_DESIGN): $(call content,$(ECO2_PATCHES) design.json tools/run_bench.sh \
+        tb/bench_runs.txt \
         $(wildcard rtl/*.sv tb/*.sv model/*.sv) scripts/eco_design.py)
 	rm -rf $(ECO2_SRC)
 	mkdir -p $(ECO2_SRC)/tools
