@@ -6,7 +6,9 @@
 # Usage: run_bench.sh [OUT] [PATTERN]
 # PATTERN, an extended regular expression, picks some of the runs.
 # DESIGN_JSON and SIGNOFF_CONFIG name another release's design and
-# sign-off configuration.
+# sign-off configuration. The runs are the design's, then those of
+# tb/bench_runs.txt beside it that the design does not list, since
+# sign-off takes at most twelve.
 
 set -uo pipefail
 out=${1:-build/sim}
@@ -39,8 +41,18 @@ for extra in tomllib.load(open("$config", "rb")).get("extra_bench", []):
 for f in d["files"] + bench:
     print(f)
 PY
-python3 -c 'import json, sys; [print(p) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' "$design" \
-    | grep -E -- "${2:-.}" > "$out/runs.txt"
+more_runs=$(dirname "$design")/tb/bench_runs.txt
+[ -f "$more_runs" ] || { echo "missing $more_runs"; exit 1; }
+python3 - "$design" "$more_runs" <<'PY' | grep -E -- "${2:-.}" > "$out/runs.txt"
+import json
+import sys
+runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+for line in open(sys.argv[2]):
+    line = line.split("#")[0].strip()
+    if line and line not in runs:
+        runs.append(line)
+print("\n".join(runs))
+PY
 [ -s "$out/runs.txt" ] || { echo "no run of $design matches '${2:-.}'"; exit 1; }
 
 # Every run of the design, with the core period that sign-off appends
