@@ -221,3 +221,39 @@ scheme = "reset"
 modes  = ["func"]
 from   = ["rst_core_n", "rst_mem_n", "u_mem_mgr.core_clear_req", "u_mem_mgr.mem_clear_req"]
 reason = "the resets assert at once and release through the rst_stage1 and rst_stage2 synchronizers of their domain, and the crossing clears through one synchronizer a side fed by the OR of both clear requests"
+
+# ------------------------------------------------------------
+# Faults of the new logic
+# ------------------------------------------------------------
+
+# Release 1.1's three COUNT_SAT faults, planted in this copy, and four
+# faults of the owed corrected count. A launch while a count is owed is not
+# planted, because from the ports the owed count never passes one and the
+# runs show no difference.
+[[fault]]
+patch = "tests/faults/eco2_count_sat_sat_at_max.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_count_sat_w1c_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_count_sat_irq_ignores_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_corr_owed_never_set.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_corr_owed_any_correction.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_corr_send_with_pulse.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_corr_send_late.patch"
+fails = "bench"
