@@ -80,13 +80,17 @@ ci:
 # Four-state runs of the testbench
 # ------------------------------------------------------------
 
-.PHONY: sim sim-eco
+.PHONY: sim sim-eco sim-eco2
 sim:
 	bash tools/run_bench.sh build/sim
 
 # Release 1.1: the patched copy's design and bench
 sim-eco: $(ECO_DESIGN)
 	DESIGN_JSON=$(ECO_DESIGN) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml bash tools/run_bench.sh build/sim_eco
+
+# Release 1.2: the copy with both releases' patches
+sim-eco2: $(ECO2_DESIGN)
+	DESIGN_JSON=$(ECO2_DESIGN) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml bash tools/run_bench.sh build/sim_eco2
 
 # ------------------------------------------------------------
 # Layout picture

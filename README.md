@@ -237,12 +237,13 @@ faults.
 | `make equiv` | proves the placed netlist equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make sim` | every bench run, four-state, with the internal latency and reset watch monitors |
+| `make sim` | every bench run, four-state, with the internal latency and reset watch monitors (design.json's twelve and those of `tb/bench_runs.txt`) |
 | `make latency-fault`, `make watch-fault` | planted faults that the latency monitors and the reset watch check must reject |
 | `make final` | release 1.0's layout to GDS, in `build/sense_dob/final` |
 | `make eco` | release 1.1: the patched sources, their synthesis, the start check against release 1.0, the patch with its equivalence check, repair, routing, fill and GDS, in `build/sense_dob/eco/final` |
 | `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-patch-check` | the ECO's stages one by one |
 | `make sim-eco` | every bench run of release 1.1, four-state |
+| `make sim-eco2` | every bench run of release 1.2, four-state |
 | `make eco-start-fault`, `make eco-patch-fault`, `make check-spares-fault` | planted faults that the start check, the patch check and the spare check must reject |
 | `make check-spares` | the spare cells of release 1.1 against `flow/eco_spares.txt` |
 | `make eco-picture` | the pictures of the changed region and of the spare clusters |
