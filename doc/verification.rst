@@ -279,3 +279,104 @@ a corrected control field counts once in the RTL (release 1.0 as well)
 and twice in the model, and the interface reference does not say which
 is meant, so that step was taken out of the test and the question is
 open.
+
+6. Release 1.2
+==============
+
+Release 1.2's bench is release 1.1's with the patch
+``eco/release_1_2/bench.patch``. test=csr expects the ID 0x5D0B0102. In the
+model, ERR_INJECT bits written together act on one read buffer beat with
+the union of their flips, and a corrected control field is a codeword of
+its own, logged with the beat's memory-side ID. A beat whose data word and
+control field are both corrected therefore counts two, which settles the
+question that section 5 left open.
+
+After the five counters, test=count_sat clears ERR_CORR_COUNT and runs the
+steps below. Every read beat is checked by the model for data, ID, response
+and order, and each step ends with the registers compared with the model.
+
+.. table:: Steps with two corrected codewords in one beat
+
+   ====================  ==============================================================
+   Step                  Stimulus and check
+   ====================  ==============================================================
+   below the maximum     ERR_INJECT bits 3 and 5 written together before one read, with
+                         ECC_CORR enabled alone; the count rises from 0 to 2, IRQ_STATUS
+                         holds bit 2 alone, ERR_INFO names ECC_CORR and the read's ID,
+                         and COUNT_SAT is clear
+   held burst            16 beats, each with one data bit flipped by the memory agent,
+                         wait in the read buffer with R held low; before each of the
+                         first four beats is let out, ERR_INJECT bit 5 flips a control
+                         bit of the next beat taken from the store, so four consecutive
+                         beats carry two codewords; the count rises by 20
+   one below maximum     the count is filled to 0xFFFE and the first step repeated with
+                         COUNT_SAT enabled alone; the count ends at 0xFFFF with
+                         COUNT_SAT set
+   at the maximum        after a W1C of COUNT_SAT the step is repeated; the count stays
+                         at 0xFFFF and COUNT_SAT is set again
+   ====================  ==============================================================
+
+``csr_irq`` rises on the clk_cfg edge that takes the one enabled event. In
+the first step that is the first count, and in the third it is the second
+count, which COUNT_SAT marks. The bench measures both from the beat's R
+handshake, and the second may come at most three core cycles after the
+first (one clk_cfg edge, and one core cycle for the phase in which each
+beat meets clk_cfg). Both rose one core cycle after R.
+
+The run now takes 235,993 core cycles, because ERR_CORR_COUNT is filled a
+second time. On release 1.1's RTL, with this bench, test=count_sat fails
+with twelve errors from the first step on (ERR_CORR_COUNT reads 1 where 2
+is expected), and test=csr fails on the ID.
+
+Sign-off runs twelve of the bench runs, so test=mixed with seed 3 stays out
+of design.json from release 1.1 on. ``tb/bench_runs.txt`` lists it, and
+``make sim``, ``make sim-eco`` and ``make sim-eco2`` run design.json's runs
+and then every run of that file that design.json does not list: 12 runs
+for release 1.0 and 13 for each of the later releases. Every run passed.
+
+Seven faults are planted in the patched RTL by the sign-off
+configuration, release 1.1's three COUNT_SAT faults on the new copy and
+four of the owed count. Each fails the bench.
+
+.. table:: Release 1.2 planted faults
+
+   ===================================  ===============================================
+   Patch                                Fault
+   ===================================  ===============================================
+   eco2_count_sat_sat_at_max            COUNT_SAT set one event early
+   eco2_count_sat_w1c_wins              a W1C wins over a same-cycle event
+   eco2_count_sat_irq_ignores_enable    ``csr_irq`` ignores IRQ_ENABLE bit 7
+   eco2_corr_owed_never_set             no count is owed, so the beat counts once
+   eco2_corr_owed_any_correction        a beat with one corrected codeword owes one
+   eco2_corr_send_with_pulse            the owed count is settled in a cycle with a
+                                        corrected event, so one of the two is lost
+   eco2_corr_send_late                  the owed count reaches the collector six core
+                                        cycles late
+   ===================================  ===============================================
+
+The last fault is caught only by the timing check, which measured a
+difference of six core cycles. The same fault with a delay of four core
+cycles (two clk_cfg edges) failed with a difference of four, and with a
+delay of two core cycles (one edge) the run passed, as it must.
+
+A read launched while a count is owed is not planted, because the bench
+cannot see it. Each ERR_INJECT write acts on one beat and needs several
+clk_cfg cycles, so beats with two corrected codewords reach the read
+buffer's hold stage in separate cycles and the owed count never passes
+one. Without the gate the second count is only settled later while
+corrected beats stream back to back, and the interface reference leaves
+that timing free. The overflow of the 2-bit owed count, which the gate
+prevents, is out of reach from the ports.
+
+.. table:: Release 1.2 source sign-off
+
+   ===============  ============================================================
+   Check            Result
+   ===============  ============================================================
+   bench            12 of 12 runs pass
+   coverage         99.3% of lines (1362 of 1371), 99.3% of branches (534 of
+                    538), against 1357 of 1366 and 532 of 536 in release 1.1
+   mutants          28 of 30 over all modules, 20 of 20 in control logic, the
+                    same two survivors as release 1.0
+   faults           7 of 7 planted faults fail the bench
+   ===============  ============================================================
