@@ -39,7 +39,8 @@ include flow/eco2.mk
 # Release under sign-off
 # ------------------------------------------------------------
 
-# RELEASE=1.0 signs off the flow's own layout, RELEASE=1.1 the ECO's.
+# RELEASE=1.0 signs off the flow's own layout, RELEASE=1.1 the functional
+# ECO's and RELEASE=1.2 the metal-only ECO's.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -48,6 +49,13 @@ SIGNED_BUILD := $(ECO_DIR)
 SIGNED_DIR   := $(ECO_FINAL)
 SIGNED_SYNTH := $(ECO_SYNTH_NETLIST)
 SIGNED_DB    := $(ECO_RESULTS)/6_final.odb
+else ifeq ($(RELEASE),1.2)
+SIGNOFF_NAME := $(DESIGN)_eco2
+RELEASE_SCRIPTS := check-spares-used
+SIGNED_BUILD := $(ECO2_DIR)
+SIGNED_DIR   := $(ECO2_FINAL)
+SIGNED_SYNTH := $(ECO2_SYNTH_NETLIST)
+SIGNED_DB    := $(ECO2_RESULTS)/6_final.odb
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -55,7 +63,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0 or 1.1)
+$(error RELEASE must be 1.0, 1.1 or 1.2)
 endif
 SIGNED_DEF     := $(SIGNED_DIR)/$(DESIGN).def
 SIGNED_GDS     := $(SIGNED_DIR)/$(DESIGN).gds

@@ -133,12 +133,21 @@ eco2-patch-check: $(ECO2_EQUIV_PASS)
 # beside them for the next; the trials stop once one routes.
 ECO2_ROUTE := $(ECO2_WORK)/route
 
-$(ECO2_ROUTE)/eco2_2_route_scratch.def: $(ECO2_EQUIV_PASS) $(call content,flow/eco2_route.tcl)
+# Old wiring of the touched nets on the held layers stays as it is; the
+# router joins each net anew below it.
+$(ECO2_WORK)/eco2_1_held.def: $(ECO2_EQUIV_PASS) $(call content,scripts/eco_prune.py)
+	$(PYTHON) scripts/eco_prune.py $(ECO_DEF) $(ECO2_WORK)/eco2_1_patch.def $(ECO2_WORK)/touched_pins.txt --held-only \
+	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --taps $(ECO2_WORK)/taps.txt \
+	    --out $@.tmp --report $(ECO2_WORK)/held.txt
+	mv $@.tmp $@
+
+$(ECO2_ROUTE)/eco2_2_route_scratch.def: $(ECO2_WORK)/eco2_1_held.def $(call content,flow/eco2_route.tcl)
 	rm -rf $(ECO2_ROUTE)
 	mkdir -p $(ECO2_ROUTE)
 	touch $(ECO2_ROUTE)/free_pins.txt
 	for trial in 1 2 3 4 5 6 7 8; do \
-	    PATCH_DEF=$(ECO2_WORK)/eco2_1_patch.def TOUCHED=$(ECO2_WORK)/touched.txt FREE_PINS=$(ECO2_ROUTE)/free_pins.txt \
+	    PATCH_DEF=$(ECO2_WORK)/eco2_1_held.def TOUCHED=$(ECO2_WORK)/touched.txt FREE_PINS=$(ECO2_ROUTE)/free_pins.txt \
+	        TAPS=$(ECO2_WORK)/taps.txt \
 	        OUT_DIR=$(ECO2_ROUTE) $(ECO2_ROUTE_ENV) \
 	        $(LAYOUT_TCL) flow/eco2_route.tcl > $(ECO2_ROUTE)/route_$$trial.log 2>&1 && break; \
 	    grep -q 'DRT-0073' $(ECO2_ROUTE)/route_$$trial.log || { tail -20 $(ECO2_ROUTE)/route_$$trial.log; exit 1; }; \
@@ -160,7 +169,7 @@ ECO2_GDS     := $(ECO2_FINAL)/$(DESIGN).gds
 ECO2_NETLIST := $(ECO2_FINAL)/$(DESIGN).v
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_ROUTE)/eco2_2_route_scratch.def $(call content,scripts/eco_splice.py flow/eco2_load.tcl)
-	$(PYTHON) scripts/eco_splice.py $(ECO2_WORK)/eco2_1_patch.def $< $(ECO2_WORK)/touched.txt $(ECO2_ROUTE)/freed.txt \
+	$(PYTHON) scripts/eco_splice.py $(ECO2_WORK)/eco2_1_held.def $< $(ECO2_WORK)/touched.txt --whole $(ECO2_ROUTE)/freed.txt \
 	    --out $(ECO2_WORK)/eco2_3_spliced.def
 	mkdir -p $(ECO2_RESULTS)
 	SPLICED_DEF=$(ECO2_WORK)/eco2_3_spliced.def OUT_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
@@ -180,3 +189,29 @@ $(ECO2_DEF) $(ECO2_GDS) $(ECO2_NETLIST): $(ECO2_RESULTS)/6_final.gds
 
 .PHONY: eco2
 eco2: $(ECO2_DEF) $(ECO2_GDS) $(ECO2_NETLIST)
+
+# ------------------------------------------------------------
+# Spare cells after the fix
+# ------------------------------------------------------------
+
+# The used spares are wired in; the others keep their ties and open
+# outputs, as release 1.1 placed them.
+ECO2_USED := $(ECO2_WORK)/used_spares.txt
+
+$(ECO2_USED): $(ECO2_WORK)/map.tcl
+	$(PYTHON) -c 'import json, sys; [print(item["spare"]) for item in json.load(open(sys.argv[1]))["connections"]]' \
+	    $(ECO2_WORK)/map.json | sort > $@
+
+.PHONY: check-spares-used check-spares-used-fault
+check-spares-used: $(ECO2_DEF) $(ECO2_USED)
+	$(SPARE_CHECK) $(ECO2_DEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef flow/eco_spares.txt $(ECO2_USED)
+
+check-spares-used-fault: $(ECO2_DEF) $(ECO2_USED)
+	mkdir -p $(ECO2_DIR)/spares_bad
+	$(PYTHON) tests/cases/spares_used_bad/plant.py $(ECO2_DEF) $(ECO2_DIR)/spares_bad/$(DESIGN).def $(ECO2_USED)
+	@if $(SPARE_CHECK) $(ECO2_DIR)/spares_bad/$(DESIGN).def $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef flow/eco_spares.txt \
+	        $(ECO2_USED) > $(ECO2_DIR)/spares_bad/check.log 2>&1; then \
+	    echo "check_spares.py passed a used spare without a load"; exit 1; \
+	fi
+	@grep '^FAIL used' $(ECO2_DIR)/spares_bad/check.log
+	@echo "check_spares.py rejected the used spare without a load"

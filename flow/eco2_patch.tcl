@@ -51,10 +51,23 @@ proc find_net {name} {
     return $net
 }
 
+set created [dict create]
+set lost {}
+set gained {}
+
 proc patch_net {name} {
     set net [$::block findNet $name]
-    if {$net eq "NULL"} { set net [odb::dbNet_create $::block $name] }
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        dict set ::created $name 1
+    }
     return $net
+}
+
+proc pin_line {kind net iterm} {
+    set box [$iterm getBBox]
+    return [list $kind [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+                [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 # Moves a pin to another net. A spare's open output net goes with it.
@@ -66,6 +79,7 @@ proc move_pin {iterm net} {
     if {$old ne "NULL"} {
         touch $old
         $old setDoNotTouch 0
+        if {![dict exists $::created [$old getName]]} { lappend ::lost [pin_line lost $old $iterm] }
         $iterm disconnect
         if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
             dict unset ::touched [$old getName]
@@ -74,6 +88,7 @@ proc move_pin {iterm net} {
     }
     $net setDoNotTouch 0
     $iterm connect $net
+    if {![dict exists $::created [$net getName]]} { lappend ::gained [pin_line gained $net $iterm] }
     touch $net
     $inst setDoNotTouch $held
 }
@@ -183,6 +198,7 @@ set chain_net [[$chain_from findITerm Q] getNet]
 set chain_end [$chain_next getInst]
 touch $chain_net
 [$chain_next getInst] setDoNotTouch 0
+lappend lost [pin_line lost $chain_net $chain_next]
 $chain_next disconnect
 foreach entry $flops {
     set register [lindex $entry 1]
@@ -195,6 +211,7 @@ foreach entry $flops {
     set chain_net [[[lindex $entry 0] findITerm Q] getNet]
 }
 $chain_next connect $chain_net
+if {![dict exists $created [$chain_net getName]]} { lappend gained [pin_line gained $chain_net $chain_next] }
 touch $chain_net
 puts "eco2_patch: scan chain [$chain_from getName] -> [llength $flops] spare flops -> [$chain_end getName], [expr {$chain_gap / double($dbu)}] um"
 
@@ -222,6 +239,37 @@ foreach name [dict keys $touched] {
         error "eco2_patch.tcl: patch net $name has $drivers drivers and $loads loads"
     }
 }
+
+# Pins of each touched net that was there before: those it kept, lost and
+# gained, with their boxes, so that its old wiring can be cut back and
+# the new pins joined to it
+set pins [open $::env(OUT_DIR)/touched_pins.txt w]
+foreach name [lsort [dict keys $touched]] {
+    set net [find_net $name]
+    if {[dict exists $created $name]} {
+        puts $pins [list new $name]
+        continue
+    }
+    set new_pins {}
+    foreach line $gained {
+        if {[lindex $line 1] eq $name} { lappend new_pins [lrange $line 2 3] }
+    }
+    foreach iterm [$net getITerms] {
+        set line [pin_line kept $net $iterm]
+        if {[lrange $line 2 3] ni $new_pins} { puts $pins $line }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                puts $pins [list kept $name PIN [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+}
+foreach line [concat $lost $gained] {
+    if {[dict exists $touched [lindex $line 1]]} { puts $pins $line }
+}
+close $pins
 
 set rerouted 0
 set report [open $::env(OUT_DIR)/touched.txt w]

@@ -148,11 +148,15 @@ close $channel
 set held 0
 set shapes 0
 set held_swires {}
+set kept_wiring {}
+# A touched net that keeps part of its old wiring holds it the same way,
+# but stays a routed net, so that the router joins its new pins to it.
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+    if {[$net isSpecial]} continue
+    set routed [dict exists $touched [$net getName]]
     set wire [$net getWire]
     if {$wire eq "NULL"} {
-        $net setSpecial
+        if {!$routed} { $net setSpecial }
         continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
@@ -169,11 +173,41 @@ foreach net [$block getNets] {
         incr shapes
     }
     odb::dbWire_destroy $wire
-    $net setSpecial
     lappend held_swires $swire
+    if {$routed} {
+        lappend kept_wiring [$net getName]
+        continue
+    }
+    $net setSpecial
     incr held
 }
-puts "eco2_route: $held nets held with $shapes shapes, [dict size $touched] nets to route"
+puts "eco2_route: $held nets held with $shapes shapes, [dict size $touched] nets to route, [llength $kept_wiring] of them joined to their old wiring"
+
+# ------------------------------------------------------------
+# Taps on kept wiring
+# ------------------------------------------------------------
+
+# Each island of a touched net's kept wiring gets a pin of the net at one
+# of its vias, so that the router joins it to the new wiring.
+set taps 0
+if {[info exists ::env(TAPS)] && [file exists $::env(TAPS)]} {
+    set channel [open $::env(TAPS)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        lassign $line name layer_name x y
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "eco2_route.tcl: no net $name for a tap" }
+        set layer [[[ord::get_db] getTech] findLayer $layer_name]
+        set half [expr {[$layer getWidth] / 2}]
+        set bterm [odb::dbBTerm_create $net eco2_tap_[incr taps]]
+        $bterm setIoType INOUT
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+        $bpin setPlacementStatus FIRM
+    }
+    close $channel
+}
+puts "eco2_route: $taps taps on kept wiring"
 
 # ------------------------------------------------------------
 # Routing

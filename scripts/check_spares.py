@@ -8,9 +8,16 @@ import re
 import sys
 from collections import Counter, defaultdict
 
-if len(sys.argv) != 4:
-    sys.exit("usage: check_spares.py FINAL_DEF CELL_LEF MIX_TABLE")
-def_path, lef_path, mix_path = sys.argv[1:]
+if len(sys.argv) not in (4, 5):
+    sys.exit("usage: check_spares.py FINAL_DEF CELL_LEF MIX_TABLE [USED_SPARES]")
+def_path, lef_path, mix_path = sys.argv[1:4]
+
+# Spares that a metal-only fix has used, one a line: each must be wired
+# in, with no input on a tie and its output driving a pin.
+used = set()
+if len(sys.argv) == 5:
+    with open(sys.argv[4]) as listing:
+        used = {line.strip() for line in listing if line.strip()}
 
 TIE_MASTERS = {"sg13g2_tielo": "L_LO", "sg13g2_tiehi": "L_HI"}
 TIE_LIMIT = 8
@@ -165,8 +172,26 @@ def tie_driver(net_name, cluster):
     return None
 
 
+for name in sorted(used):
+    if name not in components:
+        fail("used", f"{name} is not in {def_path}")
+        continue
+    master = components[name]["master"]
+    for pin, info in pins_of[master].items():
+        if info["use"] in ("POWER", "GROUND"):
+            continue
+        net_name = pin_net.get((name, pin))
+        others = [connection for connection in nets.get(net_name, {}).get("pins", []) if connection != (name, pin)]
+        cluster = next((prefix for prefix in targets if name.startswith(prefix + "_")), "")
+        if net_name is None or not others:
+            fail("used", f"{name} {pin} is on {net_name or 'no net'}, with nothing else on it")
+        elif info["direction"] != "OUTPUT" and tie_driver(net_name, cluster):
+            fail("used", f"{name} {pin} is still on the tie net {net_name}")
+
 for cluster in targets:
     for name in members[cluster]:
+        if name in used:
+            continue
         master = components[name]["master"]
         for pin, info in pins_of[master].items():
             if info["use"] in ("POWER", "GROUND"):
@@ -186,7 +211,7 @@ for cluster in targets:
         output = TIE_MASTERS[components[tie]["master"]]
         net_name = pin_net.get((tie, output))
         loads = [connection for connection in nets.get(net_name, {}).get("pins", []) if connection != (tie, output)]
-        if not loads:
+        if not loads and not used:
             fail("extra", f"{tie} drives nothing")
         if len(loads) > TIE_LIMIT:
             fail("tie fanout", f"{tie} drives {len(loads)} pins, more than {TIE_LIMIT}")

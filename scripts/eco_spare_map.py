@@ -20,6 +20,9 @@ from collections import defaultdict
 
 import eco_cones as cones
 
+# Wires longer than this get a spare buffer at their weak driver (um)
+LONG_WIRE = 250.0
+
 SPARE_MASTERS = {
     'inv': ('sg13g2_inv_2', ['A'], 'Y'),
     'buf': ('sg13g2_buf_2', ['A'], 'X'),
@@ -102,6 +105,181 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
+# ------------------------------------------------------------
+# Late inputs last
+# ------------------------------------------------------------
+
+# A new register's next state often depends on one late signal from the
+# old logic, while the rest comes from the new registers just after the
+# clock. The cone is split on that signal (D = late ? f1 : f0), and f0
+# and f1 are built anew from the early inputs, cheapest first.
+TREE_GATES = (
+    ('sg13g2_nand2_1', ('A', 'B'), lambda a, b: ~(a & b)),
+    ('sg13g2_nor2_1', ('A', 'B'), lambda a, b: ~(a | b)),
+)
+
+
+def cheapest(target, inputs, width):
+    """Spare gates for a function of a few inputs: {truth table: recipe}"""
+    mask = (1 << width) - 1
+    best = {}
+    for index, name in enumerate(inputs):
+        table = 0
+        for row in range(width):
+            if (row >> index) & 1:
+                table |= 1 << row
+        best[table] = (0, ('input', name))
+    for _ in range(6):
+        known = list(best.items())
+        for table, (cost, _) in known:
+            inverse = ~table & mask
+            if inverse not in best or best[inverse][0] > cost + 1:
+                best[inverse] = (cost + 1, ('sg13g2_inv_1', table))
+        known = list(best.items())
+        for index, (first, (cost_a, _)) in enumerate(known):
+            for second, (cost_b, _) in known[index:]:
+                for master, _, function in TREE_GATES:
+                    table = function(first, second) & mask
+                    cost = cost_a + cost_b + 1
+                    if table not in best or best[table][0] > cost:
+                        best[table] = (cost, (master, first, second))
+        if target in best:
+            break
+    return best
+
+
+def shannon(patch, cells):
+    """Splits each new register's cone on its one late signal"""
+    gates_by_out = {}
+    for gate in patch['gates']:
+        for pin, ref in gate['pins'].items():
+            if cells[gate['master']]['pins'].get(pin) == 'output':
+                gates_by_out[ref['new']] = gate
+    added = []
+
+    def support(ref, seen):
+        key = json.dumps(ref, sort_keys=True)
+        if key in seen:
+            return seen[key]
+        if 'new' in ref and ref['new'] in gates_by_out:
+            gate = gates_by_out[ref['new']]
+            result = set()
+            for pin, item in gate['pins'].items():
+                if cells[gate['master']]['pins'].get(pin) == 'input':
+                    result |= support(item, seen)
+        else:
+            result = {key}
+        seen[key] = result
+        return result
+
+    for register in patch['registers']:
+        seen = {}
+        top = register['pins']['D']
+        if 'new' not in top:
+            continue
+        # Late nets: patch nets fed by old logic alone
+        late = []
+        stack = [top]
+        visited = set()
+        while stack:
+            ref = stack.pop()
+            key = json.dumps(ref, sort_keys=True)
+            if key in visited or 'new' not in ref or ref['new'] not in gates_by_out:
+                continue
+            visited.add(key)
+            leaves = support(ref, seen)
+            if leaves and all('"layout"' in leaf for leaf in leaves) and len(leaves) > 1:
+                late.append((len(leaves), ref['new']))
+                continue
+            gate = gates_by_out[ref['new']]
+            for pin, item in gate['pins'].items():
+                if cells[gate['master']]['pins'].get(pin) == 'input':
+                    stack.append(item)
+        late = sorted(set(late), reverse=True)
+        if len(late) != 1:
+            continue
+        late_net = late[0][1]
+
+        # The cone as a function of the late net and the early inputs
+        early = []
+
+        def collect(ref):
+            if 'new' in ref and ref['new'] == late_net:
+                return
+            if 'new' in ref and ref['new'] in gates_by_out:
+                gate = gates_by_out[ref['new']]
+                for pin, item in gate['pins'].items():
+                    if cells[gate['master']]['pins'].get(pin) == 'input':
+                        collect(item)
+                return
+            key = json.dumps(ref, sort_keys=True)
+            if key not in early:
+                early.append(key)
+
+        collect(top)
+        if len(early) > 4:
+            continue
+        width = 1 << len(early)
+        tables = {}
+        for index, key in enumerate(early):
+            table = 0
+            for row in range(width):
+                if (row >> index) & 1:
+                    table |= 1 << row
+            tables[key] = table
+
+        def evaluate(ref, late_value):
+            if 'new' in ref and ref['new'] == late_net:
+                return (1 << width) - 1 if late_value else 0
+            if 'new' in ref and ref['new'] in gates_by_out:
+                gate = gates_by_out[ref['new']]
+                master = gate['master']
+                output = [pin for pin in gate['pins'] if cells[master]['pins'].get(pin) == 'output'][0]
+                function = cones.compile_function(cells[master]['functions'][output])
+                values = {pin: evaluate(item, late_value) for pin, item in gate['pins'].items()
+                          if cells[master]['pins'].get(pin) == 'input'}
+                return function({pin: value << 0 for pin, value in values.items()}) & ((1 << width) - 1)
+            if 'const' in ref:
+                return (1 << width) - 1 if ref['const'] else 0
+            return tables[json.dumps(ref, sort_keys=True)]
+
+        halves = []
+        for late_value in (0, 1):
+            target = evaluate(top, late_value)
+            best = cheapest(target, early, width)
+            if target not in best:
+                break
+            halves.append((target, best))
+        if len(halves) != 2:
+            continue
+
+        def build(table, best):
+            recipe = best[table][1]
+            if recipe[0] == 'input':
+                return json.loads(recipe[1])
+            slot = len(added)
+            name = f'eco2_early_{slot}'
+            added.append(None)
+            if recipe[0] == 'sg13g2_inv_1':
+                pins = {'A': build(recipe[1], best)}
+                out = 'Y'
+            else:
+                pins = {'A': build(recipe[1], best), 'B': build(recipe[2], best)}
+                out = 'Y'
+            pins[out] = {'new': name}
+            added[slot] = {'name': name, 'master': recipe[0], 'pins': pins, 'source': 'early half'}
+            return {'new': name}
+
+        low = build(*halves[0])
+        high = build(*halves[1])
+        name = f'eco2_split_{len(added)}'
+        added.append({'name': name, 'master': 'sg13g2_mux2_1', 'source': f'split on {late_net}',
+                      'pins': {'A0': low, 'A1': high, 'S': {'new': late_net}, 'X': {'new': name}}})
+        register['pins']['D'] = {'new': name}
+        print(f'eco_spare_map: {register["name"]} split on {late_net}, early inputs {len(early)}')
+    patch['gates'] += [gate for gate in added if gate]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('patch')
@@ -116,6 +294,7 @@ def main():
     cells = cones.read_liberty(args.liberty)
     check_decompositions(cells)
     patch = json.load(open(args.patch))
+    shannon(patch, cells)
     layout = cones.Netlist(args.layout, cells)
     places, masters = read_def(args.layout_def)
 
@@ -380,6 +559,37 @@ def main():
         """The candidate layout net nearest to the spare that reads it"""
         names = ref['layout']
         return min(names, key=lambda name: (distance(driver_place(name) or (1e9, 1e9), near), name))
+
+    # A weak gate whose output runs far gets a spare buffer beside it,
+    # which drives the long wire.
+    buffered = 0
+    for gate in list(everything):
+        if gate['kind'] not in ('nand2', 'nor2', 'a21oi', 'o21ai', 'mux2') or gate.get('scan_mux'):
+            continue
+        here = places[assigned[id(gate)]]
+        ends = [places[assigned[id(reader)]] for reader in readers[gate['out']]]
+        ends += [point for point in loads_of.get(json.dumps({'new': gate['out']}, sort_keys=True), []) if point]
+        if not ends or max(distance(here, point) for point in ends) < LONG_WIRE:
+            continue
+        choices = [name for name in spares['buf'] if name not in taken]
+        if not choices:
+            sys.exit('eco_spare_map: no spare buffer is left for a long wire')
+        spare = min(choices, key=lambda name: (distance(places[name], here), name))
+        taken.add(spare)
+        net = f'eco2_buffer_net_{buffered}'
+        buffer = {'kind': 'buf', 'pins': {'A': {'new': net}}, 'out': gate['out']}
+        for key, loads in list(loads_of.items()):
+            pass
+        gate['out'] = net
+        by_out[net] = gate
+        by_out[buffer['out']] = buffer
+        readers[net] = [buffer]
+        readers[buffer['out']] = [reader for reader in readers[buffer['out']] if reader is not buffer]
+        assigned[id(buffer)] = spare
+        everything.append(buffer)
+        count['buf'] += 1
+        buffered += 1
+    print(f'eco_spare_map: {buffered} spare buffers drive long wires')
 
     # Each flop takes the nearest free leaf
     clock_of = {}

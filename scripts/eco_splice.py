@@ -5,7 +5,9 @@
 """Usage: eco_splice.py BASE.def ROUTED.def NETS... --out OUT.def
 
 Each named net of BASE.def takes its entry from ROUTED.def, which must
-give it the same connections; every other line of BASE.def is kept."""
+give it the same connections; every other line of BASE.def is kept. A
+net whose BASE.def entry has wiring keeps that wiring too, beside the
+new."""
 
 import argparse
 import re
@@ -22,8 +24,12 @@ def net_entries(text):
     return entries
 
 
+TAP = re.compile(r'\( PIN eco2_tap_\d+ \) ')
+
+
 def connections(entry):
-    head = re.split(r'\+ (?:ROUTED|USE|FIXED|COVER|SOURCE|NONDEFAULTRULE|WEIGHT)', entry, 1)[0]
+    entry = TAP.sub('', entry)
+    head = re.split(r'\+ (?:ROUTED|USE|FIXED|COVER|SOURCE|NONDEFAULTRULE|WEIGHT)', entry, maxsplit=1)[0]
     return sorted(re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', head))
 
 
@@ -33,11 +39,16 @@ def main():
     parser.add_argument('routed')
     parser.add_argument('nets', nargs='+', help='files with one net name a line')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--whole', help='nets, one a line, that take only the new wiring')
     args = parser.parse_args()
 
     names = []
     for path in args.nets:
         names += [line.strip() for line in open(path) if line.strip()]
+    whole = set()
+    if args.whole:
+        whole = {line.strip() for line in open(args.whole) if line.strip()}
+        names += sorted(whole)
     base = open(args.base).read()
     routed = open(args.routed).read()
     base_entries = net_entries(base)
@@ -51,11 +62,17 @@ def main():
         if key not in routed_entries:
             sys.exit(f'eco_splice: net {name} is not in {args.routed}')
         old = base[slice(*base_entries[key])]
-        new = routed[slice(*routed_entries[key])]
+        # The router's taps on kept wiring are no pins of the layout.
+        new = TAP.sub('', routed[slice(*routed_entries[key])])
         if connections(old) != connections(new):
             sys.exit(f'eco_splice: net {name} connects differently in the two files')
         if '+ ROUTED' not in new and len(connections(new)) > 1:
             sys.exit(f'eco_splice: net {name} has no wires in {args.routed}')
+        if '+ ROUTED' in old and name not in whole:
+            kept = old[old.index('+ ROUTED') + len('+ ROUTED'):].rstrip().rstrip(';').rstrip()
+            body = new.rstrip().rstrip(';').rstrip()
+            joiner = '\n      NEW' if '+ ROUTED' in body else '\n      + ROUTED'
+            new = body + joiner + kept + ' ;\n'
         replacements.append((base_entries[key], new))
 
     out = []

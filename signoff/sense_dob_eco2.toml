@@ -28,9 +28,16 @@ gds   = "build/sense_dob/eco2/final/sense_dob.gds"
 # Start of the ECO
 # ------------------------------------------------------------
 
+# Release 1.1's final layout. Every cell, its place and the fill stay, and
+# only wires and vias of the layers that the mask plan opens may change:
+# Metal1 to Metal3 with Via1 and Via2. The two spare flops that now hold
+# the owed count join two leaves of the core's gated tree.
 [frozen]
 start  = "build/sense_dob/eco/final/sense_dob.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers"]
+keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_voter_0_dfrbpq_1_0", "spare_voter_0_dfrbpq_1_1"]
+reason = "the spare flops that hold the read buffer's owed count are new sinks of the core's gated clock tree, on leaves clk_core_leaf_46 and clk_core_leaf_140, which had room for one more flop each"
 
 [[extra_bench]]
 top       = "sense_dob_tb"
