@@ -383,7 +383,7 @@ bytes written.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0101   block identification, fields below
+   0x000    ID              RO      0x5D0B0102   block identification, fields below
    0x004    STATUS          RO      0x00000000   [2:0] flagged replicas, [3] fatal error,
                                                  [4] memory side in reset, [5] ports held closed
                                                  after a reset
@@ -392,8 +392,8 @@ bytes written.
    0x010    ERR_INFO        RO/W1C  0x00000000   first error since cleared: [3:0] event bit
                                                  number plus 1, [8:4] memory-side ID, [11:9]
                                                  replica mask, [31] valid (write 1 to clear all)
-   0x014    ERR_CORR_COUNT  RO/WC   0x00000000   corrected errors, 16 bits, saturating; a write
-                                                 clears it
+   0x014    ERR_CORR_COUNT  RO/WC   0x00000000   corrected codewords, 16 bits, saturating; a
+                                                 write clears it
    0x018    ERR_UNC_COUNT   RO/WC   0x00000000   uncorrectable and response errors, 16 bits,
                                                  saturating; a write clears it
    0x01C    RESYNC_COUNT    RO/WC   0x00000000   flags per replica, 8 bits each ([7:0] replica 0),
@@ -412,7 +412,8 @@ releases apart.
    =======  ======  ==========================================================
    [31:16]  0x5D0B  block number
    [15:8]   0x01    version of the register map
-   [7:0]    0x01    revision: 0x00 in release 1.0, 0x01 in release 1.1
+   [7:0]    0x02    revision: 0x00 in release 1.0, 0x01 in release 1.1, 0x02 in
+                    release 1.2
    =======  ======  ==========================================================
 
 The interrupt events are these. ``csr_irq`` is high while any bit of
@@ -450,6 +451,28 @@ Events of a window count as arriving after a write in the same cycle, for
 every bit of IRQ_STATUS. A W1C of bit 7 in the cycle in which a counter
 drops an event therefore leaves COUNT_SAT set, and a counter write in the
 same cycle as events clears the count first and then counts the events.
+
+ERR_CORR_COUNT counts corrected codewords, and ERR_UNC_COUNT counts
+uncorrectable ones and response errors. A read beat carries two
+codewords, its 64-bit data word and its 8-bit control field, each
+corrected on its own. A beat with both corrected counts two in
+ERR_CORR_COUNT (release 1.2; release 1.0 and 1.1 count one), just as a
+beat with both uncorrectable counts two in ERR_UNC_COUNT. Each of the two
+counts saturates on its own, so at 0xFFFE such a beat takes the count to
+0xFFFF and sets COUNT_SAT, and at 0xFFFF it sets COUNT_SAT and leaves the
+count. The beat sets IRQ_STATUS bit 2 and is logged in ERR_INFO once, as
+in release 1.1.
+
+The first count of such a beat is taken in the core cycle after the beat
+leaves the read buffer's hold stage, like any corrected event. The second
+is owed by the read buffer and taken in the first later core cycle in
+which no corrected event is taken, at most three core cycles after the
+first. ERR_CORR_COUNT shows the first at the next clk_cfg edge and the
+second at the same edge or at one of the next two. While a count is
+owed, the read buffer launches no read from its store, so a stream of
+such beats loses no count. Each such beat pauses launches for two to
+six core cycles, which delays later read data by as much and leaves its
+order unchanged.
 
 Error injection flips stored bits so that every check can be exercised in
 the field. The bits of ERR_INJECT are listed below. Each acts on the next

@@ -20,8 +20,16 @@ from collections import defaultdict
 
 import eco_cones as cones
 
-# Wires longer than this get a spare buffer at their weak driver (um)
+# Wires longer than this get a spare buffer at their weak driver, if one
+# lies within reach of it (um)
 LONG_WIRE = 250.0
+BUFFER_REACH = 100.0
+
+# Weight of a late path's wire against others in the assignment
+CRITICAL_WEIGHT = 4
+
+# Pins that one driver may take, the kit's limit
+FANOUT_LIMIT = 8
 
 SPARE_MASTERS = {
     'inv': ('sg13g2_inv_2', ['A'], 'Y'),
@@ -276,6 +284,7 @@ def shannon(patch, cells):
         added.append({'name': name, 'master': 'sg13g2_mux2_1', 'source': f'split on {late_net}',
                       'pins': {'A0': low, 'A1': high, 'S': {'new': late_net}, 'X': {'new': name}}})
         register['pins']['D'] = {'new': name}
+        patch.setdefault('critical', []).extend([late_net, name])
         print(f'eco_spare_map: {register["name"]} split on {late_net}, early inputs {len(early)}')
     patch['gates'] += [gate for gate in added if gate]
 
@@ -483,6 +492,24 @@ def main():
         return points
 
     by_out = {gate['out']: gate for gate in everything}
+
+    # Nets on the late paths: the late signals' cones, the split outputs
+    # and the scan multiplexers behind them
+    critical = set()
+    stack = [resolve({'new': name})['new'] for name in patch.get('critical', [])]
+    stack += [mux['out'] for _, _, mux in registers]
+    while stack:
+        name = stack.pop()
+        if name in critical or name not in by_out:
+            continue
+        critical.add(name)
+        for ref in by_out[name]['pins'].values():
+            if 'new' in ref and ref['new'] not in critical and name not in [mux['out'] for _, _, mux in registers]:
+                if by_out.get(ref['new']) is not None and by_out[ref['new']]['kind'] != 'dfrbpq':
+                    late = resolve({'new': ref['new']})['new']
+                    if any(late == resolve({'new': item})['new'] for item in patch.get('critical', [])[0::2]) \
+                            or name in [resolve({'new': item})['new'] for item in patch.get('critical', [])[0::2]]:
+                        stack.append(ref['new'])
     readers = defaultdict(list)
     for gate in everything:
         for ref in gate['pins'].values():
@@ -518,14 +545,19 @@ def main():
         assigned[id(gate)] = best
         taken.add(best)
 
+    def weight(net):
+        return CRITICAL_WEIGHT if net in critical else 1
+
     def gate_cost(gate, name):
         here = places[name]
-        total = sum(distance(here, point) for point in fixed_points(gate, here))
+        inside = gate['out'] in critical
+        total = sum(distance(here, point) * (CRITICAL_WEIGHT if inside else 1)
+                    for point in fixed_points(gate, here))
         for ref in gate['pins'].values():
             if 'new' in ref and ref['new'] in by_out:
-                total += distance(here, places[assigned[id(by_out[ref['new']])]])
+                total += distance(here, places[assigned[id(by_out[ref['new']])]]) * weight(ref['new'])
         for reader in readers[gate['out']]:
-            total += distance(here, places[assigned[id(reader)]])
+            total += distance(here, places[assigned[id(reader)]]) * weight(gate['out'])
         return total
 
     for _ in range(6):
@@ -571,9 +603,10 @@ def main():
         ends += [point for point in loads_of.get(json.dumps({'new': gate['out']}, sort_keys=True), []) if point]
         if not ends or max(distance(here, point) for point in ends) < LONG_WIRE:
             continue
-        choices = [name for name in spares['buf'] if name not in taken]
+        choices = [name for name in spares['buf'] if name not in taken
+                   and distance(places[name], here) <= BUFFER_REACH]
         if not choices:
-            sys.exit('eco_spare_map: no spare buffer is left for a long wire')
+            continue
         spare = min(choices, key=lambda name: (distance(places[name], here), name))
         taken.add(spare)
         net = f'eco2_buffer_net_{buffered}'
@@ -590,6 +623,44 @@ def main():
         count['buf'] += 1
         buffered += 1
     print(f'eco_spare_map: {buffered} spare buffers drive long wires')
+
+    # A layout net that would drive more pins than the limit feeds the
+    # patch's pins through a spare buffer among them.
+    moved_loads = defaultdict(int)
+    for item in patch['rewire']:
+        moved_loads[layout.resolve(item['net'])] += len(item['loads'])
+    for item in patch['reconnect']:
+        if item['inst'] in layout.insts:
+            moved_loads[layout.resolve(layout.insts[item['inst']][1][item['pin']])] += 1
+    readers_of = defaultdict(list)
+    for gate in everything:
+        for pin, ref in gate['pins'].items():
+            if 'layout' in ref:
+                choice = min(ref['layout'], key=lambda name: (distance(driver_place(name) or (1e9, 1e9),
+                                                                       places[assigned[id(gate)]]), name))
+                gate['pins'][pin] = {'layout': [choice]}
+                readers_of[layout.resolve(choice)].append((gate, pin))
+    for net, users in sorted(readers_of.items()):
+        total = len(layout.loads.get(net, [])) - moved_loads[net] + len(users)
+        if total <= FANOUT_LIMIT:
+            continue
+        centre = (sum(places[assigned[id(gate)]][0] for gate, _ in users) / len(users),
+                  sum(places[assigned[id(gate)]][1] for gate, _ in users) / len(users))
+        choices = [name for name in spares['buf'] if name not in taken]
+        if not choices:
+            sys.exit(f'eco_spare_map: {net} would drive {total} pins, and no spare buffer is left')
+        spare = min(choices, key=lambda name: (distance(places[name], centre), name))
+        taken.add(spare)
+        out = f'eco2_fanout_net_{len(by_out)}'
+        buffer = {'kind': 'buf', 'pins': {'A': {'layout': [net]}}, 'out': out}
+        for gate, pin in users:
+            gate['pins'][pin] = {'new': out}
+        by_out[out] = buffer
+        readers[out] = [gate for gate, _ in users]
+        assigned[id(buffer)] = spare
+        everything.append(buffer)
+        count['buf'] += 1
+        print(f'eco_spare_map: {net} would drive {total} pins, so a spare buffer takes the {len(users)} new ones')
 
     # Each flop takes the nearest free leaf
     clock_of = {}
