@@ -4,9 +4,11 @@ Sense-DOB design review
 
 The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. The first review's findings are numbered DR-1 to
-DR-13 and the second review's R2-1 to R2-6. A review of the register map of
-release 1.0 gave RM-1, the one change of release 1.1. Each row below gives the failing
-case, its severity, the change made, and the test or run that covers it.
+DR-13 and the second review's R2-1 to R2-6. A review of the register map
+of release 1.0 gave RM-1, the one change of release 1.1, and release 1.1's
+verification gave RM-2, the one change of release 1.2. Each row below
+gives the failing case, its severity, the change made, and the test or
+run that covers it.
 Bench runs are named by their plusargs, and the Murphi models are described
 in the chapter on protocol models.
 
@@ -84,4 +86,9 @@ The findings and their disposition are listed below.
                     Software that reads a saturated count         IRQ_ENABLE bit 7 (reset 0). ID's revision       counter write, W1C in the same
                     cannot tell that events were lost, or from    becomes 0x01. Made as an ECO on release 1.0's   cycle), test=csr (ID, bit 7 of
                     when.                                         layout.                                         IRQ_STATUS and IRQ_ENABLE)
+   RM-2   low       A read beat with a corrected data word and a  Release 1.2 counts each corrected codeword:     test=count_sat (beats with both
+                    corrected control field counts once in        the read buffer owes the second count and       corrections below, one below and at
+                    ERR_CORR_COUNT, though they are two           settles it in a cycle without a corrected       the maximum, a held burst of four),
+                    codewords, while ERR_UNC_COUNT counts a beat  event, launching no read while one is owed.     test=csr (ID), formal proofs of the
+                    with both uncorrectable twice.                ID's revision becomes 0x02.                     owed count and the counters
    =====  ========  ============================================  ==============================================  ====================================

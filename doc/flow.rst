@@ -408,9 +408,9 @@ one (``tests/cases/handoff_spef_bad``).
 
 ``make signoff`` runs the sign-off command and the checks below on each
 release, each of which has a target of its own and a bad case under
-``tests/cases`` whose ``-fault`` target shows it failing. The ECO's own
-start and patch checks have ``make eco-start-fault`` and ``make
-eco-patch-fault``.
+``tests/cases`` whose ``-fault`` target shows it failing. The ECOs' own
+start and patch checks have ``make eco-start-fault``, ``make
+eco-patch-fault``, ``make eco2-start-fault`` and ``make eco2-patch-fault``.
 
 .. table:: Own sign-off checks
 
@@ -436,10 +436,12 @@ eco-patch-fault``.
                                                    synchronizer and without exceptions
    clock-mux-pins    scripts/clock_mux_pins.tcl    every data pin beside a clock comes from a port that
                                                    each mode holds by case analysis
-   check-spares      scripts/check_spares.py       release 1.1 only: every spare of
-                                                   ``flow/eco_spares.txt`` placed in its cluster, inputs
-                                                   on the cluster's ties, outputs without a load, no
-                                                   spare flop on a clock
+   check-spares      scripts/check_spares.py       releases 1.1 and 1.2 (``check-spares-eco2``): every
+                                                   spare of ``flow/eco_spares.txt`` placed in its
+                                                   cluster, inputs on the cluster's ties, outputs
+                                                   without a load, no spare flop on a clock
+   formal            formal/rbuf_owed.sby,         release 1.2's counters and owed count, by
+                     formal/csr_counters.sby       k-induction (``make formal``, also in CI)
    ================  ============================  ====================================================
 
 11. Release 1.1 ECO
@@ -509,7 +511,60 @@ nets whose pins changed are removed, global routing runs incrementally,
 and detailed routing finishes the open nets. The fill and the flow's own
 final steps follow.
 
-12. Not done
+12. Release 1.2 ECO
+===================
+
+Release 1.2 is made on release 1.1's routed database. The patch is found
+as in release 1.1, with one step more: before cones are copied, the
+script looks for nets that the new logic only qualifies. A new net whose
+function is new, but which equals a layout net's while the new registers
+hold their reset value, can take over that net's loads. The move is kept
+where every endpoint behind those loads then matches the new netlist and
+no other changes. Endpoints left over are corrected from their old value
+with one or two nearby nets where that works (the new ID bits), and two
+layout nets nearby give a gate where they can (resubstitution). This
+takes the patch from 111 copied gates to 18.
+
+.. table:: Release 1.2 ECO stages
+
+   ===============================  ===========================  =============================================
+   Stage                            Script                       Output
+   ===============================  ===========================  =============================================
+   patched sources                  scripts/eco_design.py        ``build/sense_dob/eco2/src``, with the
+                                                                 patches of ``eco/release_1_1`` and
+                                                                 ``eco/release_1_2`` applied
+   synthesis of the new RTL         tools/synth.tcl              ``eco2/synth/sense_dob.v``, 1.0's settings
+   start identity                   ``sha256sum --check``        release 1.1's database, DEF and netlist equal
+                                                                 ``eco/release_1_2/start.sha256``
+   rewiring and cones               scripts/eco_rewire.py        ``eco2/work/rewire.{json,tcl}``
+   patch, clock leaf, scan          flow/eco2_base.tcl           ``eco2/base/eco2_1_base.odb``, ``patch.txt``
+   patch check                      sign-off equiv check         the placed patch equals the new netlist
+   repair and global routing        flow/eco2_repair.tcl         ``eco_2_grt.odb``
+   detailed routing and fill        flow/eco_route.tcl           ``6_1_fill.odb``
+   final report and GDS             the flow's own steps         ``eco2/final/sense_dob.{def,v,gds,spef}``
+   ===============================  ===========================  =============================================
+
+The new registers hang on a new leaf of the core's gated tree at the same
+depth as the read buffer's event registers, and join the scan chain
+behind a register of that tree. Repair can shift a held cell by a site to
+make room, so the repair script puts every release 1.1 cell back before
+the new buffers are legalized.
+
+``make eco2-metal`` builds the metal-only trial of section 9.3 of the
+specification up to its fill database, with these stages after the
+rewiring: a routing probe (``flow/eco2_route.tcl`` with every spare pin
+on its tie) that lists the spares whose pins the router cannot reach with
+the other nets held; the mapping of the patch onto spare types and the
+assignment of each gate to a spare (``scripts/eco_spare_map.py``), which
+splits each new register's cone on its late input and builds the early
+halves anew; the connection of the spares (``flow/eco2_patch.tcl``) and
+its equiv check; the cut-back of each touched net's old wiring to the
+held layers (``scripts/eco_prune.py``); and routing of the touched nets
+in a scratch database where every other net is fixed wiring, with a tap
+on each island of kept wiring (``flow/eco2_route.tcl``), spliced back
+into the DEF (``scripts/eco_splice.py``).
+
+13. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the

@@ -644,3 +644,148 @@ registers get one multiplexer and one flop more a cluster, because a fix
 there is most often a new register bit with its write select. The mix
 and count are given in ``flow/eco_spares.txt``, which the ECO stage and
 the spare check both read.
+
+Release 1.2 showed three faults of this plan (section 9.3). No cluster
+lies near the read buffer's decoder output, where the flags that a read
+buffer fix needs are computed, so a fix there taps long, loaded nets from
+400 um or more away. Routing runs over the clusters on Metal2, so the
+router finds no access to 37 spare pins once the other nets are held,
+which rules out those spares and the spares on their ties. And the tie
+wiring of a cluster runs on Metal3 and Metal4 beside signal routes, which
+cost release 1.1's worst path 4.6 ps of coupling. The next spare set adds
+two clusters at the read buffer's decoder output, keeps Metal2 and Metal3
+routing off the clusters with routing blockages, keeps tie wiring on
+Metal1 and Metal2, and is checked for pin access by the ECO's probe
+(``flow/eco2.mk``) when it is placed.
+
+9. Release 1.2
+==============
+
+9.1 Change
+----------
+
+Release 1.2 counts each corrected codeword in ERR_CORR_COUNT, and raises
+the revision in ID to 0x02, as the interface reference gives. A read beat
+carries two codewords, the data word and the control field, and releases
+1.0 and 1.1 count a beat with both corrected once, although
+ERR_UNC_COUNT already counts a beat with both uncorrectable twice.
+IRQ_STATUS bit 2 and ERR_INFO are unchanged. Nothing else changes.
+
+9.2 Shape of the fix
+--------------------
+
+The two corrections are apart only in the read buffer, where the data
+word's decoder and the control field's check meet. Three shapes were
+weighed.
+
+.. table:: Shapes weighed
+
+   ======================================  ==================================================
+   Shape                                   Outcome
+   ======================================  ==================================================
+   collector window counts up to two a     the window count and the 16-bit saturating adder
+   cycle                                   widen, which changes every sum bit; far more XOR
+                                           capacity than a spare cluster holds
+   read buffer holds the beat for a cycle  a fetch already under way would overwrite the hold
+   to send the second event                stage, since the launch loop assumes that a held
+                                           beat moves unless the output queue is full
+   read buffer owes the second count and   chosen: two new registers, a fan-in of three
+   launches no read while one is owed      signals, no change to the window or the adder
+   ======================================  ==================================================
+
+In the chosen shape, the read buffer keeps a 2-bit count of owed
+codewords (``corr_owed``). A beat with both corrections adds one. The
+collector counts a corrected codeword in every core cycle in which the
+corrected event pulse is high or a count is owed, and an owed count is
+settled in a cycle with the pulse low, so the collector takes at most one
+a cycle and the window keeps its width. No read is launched while a count
+is owed. Only the beat in the hold stage and the one being fetched can
+then add to the count, so it never passes three, and it falls to zero
+within six core cycles. The formal proofs in the verification plan show
+both bounds. The second count is no event, so IRQ_STATUS and ERR_INFO see
+a beat once.
+
+9.3 Metal-only trial and the spare shortfall
+--------------------------------------------
+
+The fix was first built as a metal-only ECO on release 1.1's spare cells.
+The patch, found by the cone search of release 1.1 followed by a rewiring
+step (``scripts/eco_rewire.py``), is two rewired nets (the launch enable
+and the collector's corrected count input), corrections of read-data bits
+0 and 1 for the new ID, and the owed count's next-state logic, 18 gates
+and two registers. Mapped onto spare types and assigned by distance, it
+used 45 spares, and the router joined it on Metal1 to Metal3 with every
+other net held (section 9.4). The frozen check passed with Via3 and all
+layers above it unchanged.
+
+Timing did not close. The owed count's increment needs the data word's
+corrected flag and the read buffer's corrected event, which are computed
+beside the decoder output near (1,100, 1,190) um and reach their other
+loads through long wires on buffers that release 1.0 sized for those
+loads. The nearest spare cluster lies 480 um away (memory manager 0), and
+the spare flops with room on a clock leaf 600 to 900 um away. The best
+trial missed setup at the slow corner by 0.976 ns on the owed count, and
+the added taps slowed existing paths into ``u_rbuf.back_evt_id`` to
+-0.293 ns. No spare buffer lies within reach of the decoder output to
+isolate the taps, and without one no shape of the fix reaches the
+register in time, since all need the same two flags.
+
+.. table:: Shortfall of the spares in reach
+
+   =========================  ======  =========================================
+   Cell type                  Needed  Nearest spare to the decoder output
+   =========================  ======  =========================================
+   buffer                     2       480 um (memory manager 0)
+   NAND2 or NOR2              2       480 um
+   MUX2                       2       600 um (voter 1)
+   DFRBPQ on a clock leaf     2       600 to 900 um from a leaf with room
+   =========================  ======  =========================================
+
+Release 1.2 is therefore made as a base-layer ECO with release 1.1's
+method: the same rewired patch in new cells, placed by their connections
+with every release 1.1 cell locked, and repaired and routed as in
+section 8. Section 8.3 is revised for the next fix.
+
+9.4 Masks
+---------
+
+The metal-only trial was planned to change Metal1 to Metal3 and Via1 and
+Via2 only, five masks, because every new wire of the patch is short and
+local and the spare pins are on Metal1. TopMetal1, TopMetal2, their vias
+and the supply grid were to stay, and so were Via3 to Metal5, which carry
+the long signal routes. Every net that the patch did not touch was held
+as fixed wiring, so that the router could not move it. A touched net kept
+its old wiring on Via3 and above, and the router joined its new wiring
+below to that. The trial met this plan.
+
+The base-layer ECO places new cells, so it changes the base layers under
+them and may change any routing layer. Its router runs with release 1.1's
+settings (Metal2 to Metal5). TopMetal1, TopMetal2 and the supply grid are
+untouched by the ECO scripts, and the frozen check holds pins and ports.
+
+9.5 ECO targets
+---------------
+
+The targets below were set before the recorded ECO run, from the trial
+runs. They follow section 8.2, with the counts of this patch: about 20
+gates, two registers and a clock branch of two buffers.
+
+.. table:: Release 1.2 ECO targets
+
+   ===========================================  ===========================================
+   Item                                         Target
+   ===========================================  ===========================================
+   cells added by the patch                     at most 40
+   cells removed by the patch                   at most 10
+   cells added by timing repair                 at most 40
+   release 1.1 cells moved (cells_moved)        0
+   nets rerouted (nets_rerouted)                at most 300
+   spare cells of release 1.1                   all 270 and their ties kept, tied and open
+   setup slack, each mode and corner            not below release 1.1's by more than
+                                                0.050 ns
+   hold slack, each mode and corner             not below release 1.1's by more than
+                                                0.020 ns, and never negative
+   clock trees                                  insertion and skew within section 6.4
+   scan                                         new registers in a chain, every chain
+                                                shifts
+   ===========================================  ===========================================

@@ -63,11 +63,14 @@ eco2-start-fault: $(ECO_DEF)
 # ------------------------------------------------------------
 
 # Changed endpoints, rewired nets and the gates left to build
+$(ECO2_WORK)/rewire.tcl: $(ECO2_WORK)/rewire.json ;
+
 $(ECO2_WORK)/rewire.json: $(ECO2_DIR)/start.ok $(ECO2_SYNTH_NETLIST) $(call content,scripts/eco_rewire.py scripts/eco_cones.py)
 	mkdir -p $(ECO2_WORK)
 	$(PYTHON) scripts/eco_rewire.py $(ECO_NETLIST) $(ECO2_SYNTH_NETLIST) $(ECO_LIBS) \
 	    --out $@.tmp > $(ECO2_WORK)/rewire.log || { cat $(ECO2_WORK)/rewire.log; exit 1; }
 	grep -v ' gate eco2' $(ECO2_WORK)/rewire.log
+	mv $@.tcl $(ECO2_WORK)/rewire.tcl
 	mv $@.tmp $@
 
 # Spares whose pins the router cannot reach with the other nets held: a
@@ -168,12 +171,53 @@ ECO2_DEF     := $(ECO2_FINAL)/$(DESIGN).def
 ECO2_GDS     := $(ECO2_FINAL)/$(DESIGN).gds
 ECO2_NETLIST := $(ECO2_FINAL)/$(DESIGN).v
 
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_ROUTE)/eco2_2_route_scratch.def $(call content,scripts/eco_splice.py flow/eco2_load.tcl)
+$(ECO2_WORK)/metal/6_1_fill.odb: $(ECO2_ROUTE)/eco2_2_route_scratch.def $(call content,scripts/eco_splice.py flow/eco2_load.tcl)
 	$(PYTHON) scripts/eco_splice.py $(ECO2_WORK)/eco2_1_held.def $< $(ECO2_WORK)/touched.txt --whole $(ECO2_ROUTE)/freed.txt \
 	    --out $(ECO2_WORK)/eco2_3_spliced.def
-	mkdir -p $(ECO2_RESULTS)
+	mkdir -p $(@D)
 	SPLICED_DEF=$(ECO2_WORK)/eco2_3_spliced.def OUT_DB=$@ PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
 	    $(LAYOUT_TCL) flow/eco2_load.tcl > $(ECO2_WORK)/load.log 2>&1 || { tail -20 $(ECO2_WORK)/load.log; exit 1; }
+
+# The metal-only trial alone, up to its fill database
+.PHONY: eco2-metal
+eco2-metal: $(ECO2_WORK)/metal/6_1_fill.odb
+
+# ------------------------------------------------------------
+# Base-layer ECO with new cells, release 1.1's method
+# ------------------------------------------------------------
+
+# The spares in reach cannot carry the patch in time (doc/spec.rst, 9.3),
+# so release 1.2 is made with new cells: the same rewired patch, its gates
+# placed by their connections with every release 1.1 cell locked, repair
+# on the patch's own cells and nets, and routing with fill.
+ECO2_BASE := $(ECO2_DIR)/base
+
+$(ECO2_BASE)/eco2_1_base.odb: $(ECO2_WORK)/rewire.json $(call content,flow/eco2_base.tcl)
+	mkdir -p $(ECO2_BASE)
+	START_DB=$(ECO2_START_DB) PATCH_TCL=$(ECO2_WORK)/rewire.tcl OUT_DIR=$(ECO2_BASE) $(ECO_ENV) \
+	    CLOCK_PEER='u_rbuf.back_evt_pulse[2]$$_DFF_PP0_' \
+	    $(LAYOUT_TCL) flow/eco2_base.tcl > $(ECO2_BASE)/patch.log 2>&1 || { tail -20 $(ECO2_BASE)/patch.log; exit 1; }
+	grep -E '^eco2_base:' $(ECO2_BASE)/patch.log | grep -v 'removed _'
+
+ECO2_BASE_EQUIV := $(ECO2_DIR)/base_equiv/pass
+
+$(ECO2_BASE_EQUIV): $(ECO2_BASE)/eco2_1_base.odb $(ECO2_SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN)_eco2.toml --only equiv -D layout=$(ECO2_BASE)/eco2_1_base.def \
+	    --out $(ECO2_DIR)/base_equiv | tee $(ECO2_DIR)/base_equiv.log
+	grep -q '^PASS  equiv' $(ECO2_DIR)/base_equiv.log
+	touch $@
+
+$(ECO2_BASE)/eco_2_grt.odb: $(ECO2_BASE)/eco2_1_base.odb $(ECO2_BASE_EQUIV) $(call content,flow/eco2_repair.tcl $(SDC_FILES))
+	PATCH_DB=$(ECO2_BASE)/eco2_1_base.odb PATCH_REPORT=$(ECO2_BASE)/patch.txt OUT_DIR=$(ECO2_BASE) \
+	    SDC=$(FLOW_SDC) HOLD_MARGIN=0.1 $(ECO_ENV) \
+	    $(LAYOUT_TCL) flow/eco2_repair.tcl > $(ECO2_BASE)/repair.log 2>&1 || { tail -20 $(ECO2_BASE)/repair.log; exit 1; }
+	grep -E '^(eco2_repair|worst slack|tns)' $(ECO2_BASE)/repair.log
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_BASE)/eco_2_grt.odb $(call content,flow/eco_route.tcl)
+	GRT_DB=$(ECO2_BASE)/eco_2_grt.odb OUT_DIR=$(ECO2_BASE) $(ECO_ENV) \
+	    $(LAYOUT_TCL) flow/eco_route.tcl > $(ECO2_BASE)/route.log 2>&1 || { tail -20 $(ECO2_BASE)/route.log; exit 1; }
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO2_BASE)/6_1_fill.odb $@
 	cp $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_1_fill.odb
@@ -215,3 +259,33 @@ check-spares-used-fault: $(ECO2_DEF) $(ECO2_USED)
 	fi
 	@grep '^FAIL used' $(ECO2_DIR)/spares_bad/check.log
 	@echo "check_spares.py rejected the used spare without a load"
+
+# Release 1.2 is made with new cells, so every spare of release 1.1 is
+# still there, tied and open, in release 1.2's layout.
+.PHONY: check-spares-eco2
+check-spares-eco2: $(ECO2_DEF)
+	$(SPARE_CHECK) $(ECO2_DEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef flow/eco_spares.txt
+
+# ------------------------------------------------------------
+# Planted fault of the patch check
+# ------------------------------------------------------------
+
+# A copied NOR gate becomes a NAND gate, which has the same pins; the
+# patch check before routing must then fail.
+ECO2_BAD := $(ECO2_DIR)/patch_bad
+
+.PHONY: eco2-patch-fault
+eco2-patch-fault: $(ECO2_WORK)/rewire.json
+	rm -rf $(ECO2_BAD)
+	mkdir -p $(ECO2_BAD)
+	sed '0,/master sg13g2_nor2_1 /s//master sg13g2_nand2_1 /' $(ECO2_WORK)/rewire.tcl > $(ECO2_BAD)/rewire.tcl
+	! cmp -s $(ECO2_WORK)/rewire.tcl $(ECO2_BAD)/rewire.tcl
+	START_DB=$(ECO2_START_DB) PATCH_TCL=$(ECO2_BAD)/rewire.tcl OUT_DIR=$(ECO2_BAD) $(ECO_ENV) \
+	    CLOCK_PEER='u_rbuf.back_evt_pulse[2]$$_DFF_PP0_' \
+	    $(LAYOUT_TCL) flow/eco2_base.tcl > $(ECO2_BAD)/patch.log 2>&1 || { tail -20 $(ECO2_BAD)/patch.log; exit 1; }
+	@if signoff run signoff/$(DESIGN)_eco2.toml --only equiv -D layout=$(ECO2_BAD)/eco2_1_base.def \
+	        --out $(ECO2_BAD)/equiv > $(ECO2_BAD)/equiv.log 2>&1 && grep -q '^PASS  equiv' $(ECO2_BAD)/equiv.log; then \
+	    echo "the patch check passed a patch with a NOR gate made a NAND gate"; exit 1; \
+	fi
+	@grep -E '^(FAIL|ERROR)|fail ' $(ECO2_BAD)/equiv.log | head -5
+	@echo "the patch check rejected the changed gate"

@@ -35,8 +35,12 @@ step "release 1.1 four-state bench" make sim-eco
 step "release 1.1 sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/sense_dob_eco.toml --only lock,design,bench,coverage,mutants --out build/so_eco_src
 
-# Release 1.2: proofs of the counters and the owed count, and their
-# planted faults
+# Release 1.2: the patched sources, their bench, and proofs of the
+# counters and the owed count with their planted faults
+step "release 1.2 sources" make eco2-src
+step "release 1.2 four-state bench" make sim-eco2
+step "release 1.2 sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob_eco2.toml --only lock,design,bench,coverage,mutants --out build/so_eco2_src
 step "formal proofs" make formal
 step "formal proofs reject faults" make formal-fault
 

@@ -492,6 +492,10 @@ def main():
     }
     with open(args.out, 'w') as handle:
         json.dump(patch, handle, indent=1)
+    with open(args.out.rsplit('.', 1)[0] + '.tcl', 'w') as handle:
+        handle.write('# Written by scripts/eco_rewire.py\n')
+        for key in ('rewire', 'reconnect', 'registers', 'gates'):
+            handle.write(f'set eco_{key} {cones.tcl_value(patch[key])}\n')
     print(f'eco_rewire: {len(rewire)} rewired nets, {len(reconnect)} endpoints reconnected, '
           f'{len(registers)} new registers, {len(patch["gates"])} gates to copy')
     for item in reconnect:

@@ -28,16 +28,18 @@ gds   = "build/sense_dob/eco2/final/sense_dob.gds"
 # Start of the ECO
 # ------------------------------------------------------------
 
-# Release 1.1's final layout. Every cell, its place and the fill stay, and
-# only wires and vias of the layers that the mask plan opens may change:
-# Metal1 to Metal3 with Via1 and Via2. The two spare flops that now hold
-# the owed count join two leaves of the core's gated tree.
+# Release 1.1's final layout. Ports, pins and outline stay, no cell of it
+# moves, and its clock trees keep their cells and sinks. The spares in
+# reach cannot carry the patch in time, so the patch is in new cells.
+# The exceptions are the old driver of read-data bit 1, which the patch
+# leaves without a load, and the two owed-count registers with the leaf
+# that clocks them.
 [frozen]
 start  = "build/sense_dob/eco/final/sense_dob.def"
-keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_voter_0_dfrbpq_1_0", "spare_voter_0_dfrbpq_1_1"]
-reason = "the spare flops that hold the read buffer's owed count are new sinks of the core's gated clock tree, on leaves clk_core_leaf_46 and clk_core_leaf_140, which had room for one more flop each"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_43827_", "u_rbuf.corr_owed[0]$_DFF_PP0_", "u_rbuf.corr_owed[1]$_DFF_PP0_",
+          "clk_core_match_224_buffer", "clk_core_leaf_224_buffer"]
+reason = "the patch removes the old cone of read-data bit 1, which drives nothing once the new cone takes its register, and adds the read buffer's two owed-count registers on a new clk_core leaf at the same depth as their peers"
 
 [[extra_bench]]
 top       = "sense_dob_tb"
