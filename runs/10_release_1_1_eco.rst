@@ -173,5 +173,5 @@ The figures of the sign-off command's frozen check are cells_added
 ==========
 
 The stop-restart run on release 1.1's final netlist is recorded in
-``runs/stop_restart_excerpt.txt``. The kit's density rules and extra DRC
+``runs/stop_restart_1_1_excerpt.txt``. The kit's density rules and extra DRC
 rules were not run, as for release 1.0.
