@@ -289,3 +289,16 @@ eco2-patch-fault: $(ECO2_WORK)/rewire.json
 	fi
 	@grep -E '^(FAIL|ERROR)|fail ' $(ECO2_BAD)/equiv.log | head -5
 	@echo "the patch check rejected the changed gate"
+
+# ------------------------------------------------------------
+# Picture of the changed region
+# ------------------------------------------------------------
+
+ECO2_PNG     ?= runs/eco2_region.png
+ECO2_DIE_PNG ?= runs/eco2_die.png
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DEF)
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_DEF) ECO_PNG=$(ECO2_PNG) ECO_THUMBNAIL_PNG=$(ECO2_DIE_PNG) \
+	    NEW_CELLS="$$(awk '/^added [^0-9]/ {print $$2}' $(ECO2_BASE)/patch.txt $(ECO2_BASE)/repair.txt | tr '\n' ' ')" \
+	    $(KIT_ENV) openroad -gui -exit -no_splash -no_init scripts/eco_picture.tcl
