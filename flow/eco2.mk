@@ -300,5 +300,11 @@ ECO2_DIE_PNG ?= runs/eco2_die.png
 .PHONY: eco2-picture
 eco2-picture: $(ECO2_DEF)
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO2_DEF) ECO_PNG=$(ECO2_PNG) ECO_THUMBNAIL_PNG=$(ECO2_DIE_PNG) \
-	    NEW_CELLS="$$(awk '/^added [^0-9]/ {print $$2}' $(ECO2_BASE)/patch.txt $(ECO2_BASE)/repair.txt | tr '\n' ' ')" \
+	    NEW_CELLS="$$($(PYTHON) scripts/layer_changes.py $(ECO_DEF) $(ECO2_DEF) --added)" \
 	    $(KIT_ENV) openroad -gui -exit -no_splash -no_init scripts/eco_picture.tcl
+
+# The mapping of the metal-only trial checks each cell's spare gates
+# against its Liberty function; a wrong one must be rejected.
+.PHONY: eco2-map-fault
+eco2-map-fault:
+	$(PYTHON) tests/cases/spare_map_bad/check.py $(ECO_LIBS)

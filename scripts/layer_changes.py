@@ -2,11 +2,12 @@
 # ============================================================
 # layer_changes.py  Wiring changed by layer between two DEFs
 # ============================================================
-"""Usage: layer_changes.py START.def FINAL.def
+"""Usage: layer_changes.py START.def FINAL.def [--added]
 
 Counts, for each routing and via layer, the nets whose wiring on it
 differs between two DEFs of one block, and the components added,
-removed or moved. A via counts on its cut layer and both metals."""
+removed or moved. A via counts on its cut layer and both metals. With
+--added it prints only the added cells, fill aside, as glob patterns."""
 
 import re
 import sys
@@ -46,8 +47,8 @@ def read(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit('usage: layer_changes.py START.def FINAL.def')
+    if len(sys.argv) not in (3, 4):
+        sys.exit('usage: layer_changes.py START.def FINAL.def [--added]')
     start_components, start_shapes = read(sys.argv[1])
     final_components, final_shapes = read(sys.argv[2])
     fill = re.compile(r'^(FILLER|fill|sg13g2_fill|sg13g2_decap)', re.I)
@@ -56,6 +57,11 @@ def main():
     moved = [name for name in final_components
              if name in start_components and final_components[name][1:] != start_components[name][1:]]
     added_fill = sum(1 for name in added if fill.match(final_components[name][0]) or fill.match(name))
+    if sys.argv[3:] == ['--added']:
+        # As glob patterns: an escaped bracket becomes a wildcard
+        print(' '.join(re.sub(r'\\?[\[\]]', '*', name) for name in added
+                       if not (fill.match(final_components[name][0]) or fill.match(name))))
+        return
     removed_fill = sum(1 for name in removed if fill.match(start_components[name][0]) or fill.match(name))
     print(f'components: {len(added) - added_fill} added, {len(removed) - removed_fill} removed, '
           f'{len(moved)} moved; fill cells {added_fill} added, {removed_fill} removed')
