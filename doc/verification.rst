@@ -364,9 +364,15 @@ cannot see it. Each ERR_INJECT write acts on one beat and needs several
 clk_cfg cycles, so beats with two corrected codewords reach the read
 buffer's hold stage in separate cycles and the owed count never passes
 one. Without the gate the second count is only settled later while
-corrected beats stream back to back, and the interface reference leaves
-that timing free. The overflow of the 2-bit owed count, which the gate
-prevents, is out of reach from the ports.
+corrected beats stream back to back, past the three core cycles that the
+interface reference allows, but the bench cannot make such a stream. The
+overflow of the 2-bit owed count, which the gate prevents, is out of
+reach from the ports too, so the formal proof of section 7 covers both.
+
+The stop-restart run on release 1.2's final netlist (``make
+stop-restart-netlist``, run 11) gave the counts of releases 1.0 and 1.1:
+17,680 cycles, 200 stops, 20 resets, 7,141 beats checked and no pulse
+violation on 1,248 monitors.
 
 .. table:: Release 1.2 source sign-off
 

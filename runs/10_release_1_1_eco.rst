@@ -119,7 +119,12 @@ their clocks are tied low.
 
 The worst setup path at the slow corner is release 1.0's (the merge
 window's ``entry_valid[4]`` to ``rq_id[2]``) and lost 4.5 ps. It lies far
-from the patch, and the cause was not traced. The paths of the patch itself
+from the patch. The cause, traced later (``runs/notes/worst_path_1_1.txt``),
+is coupling: the tie wiring of the spare cluster ``spare_window_0`` runs on
+the Metal3 track beside the path's net ``_04810_`` and adds 0.91 fF, and
+with those tie wires removed the slack returns to release 1.0's. The
+router also moved 139 nets that the patch did not touch, none of them on
+this path. The paths of the patch itself
 have far more room: timed with OpenROAD on the sign-off layout and the
 hand-off SPEF of each corner, their worst setup slack at the slow corner
 is +1.916 ns (into ``csr_irq``) and their worst hold slack at the fast
