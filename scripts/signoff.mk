@@ -293,4 +293,5 @@ reset-timing-fault:
 
 .PHONY: signoff-faults
 signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault scan-shift-fault reset-x-fault handoff-fault \
-    reset-timing-fault clock-mux-pins-fault eco-start-fault eco-patch-fault check-spares-fault
+    reset-timing-fault clock-mux-pins-fault eco-start-fault eco-patch-fault check-spares-fault \
+    eco2-start-fault eco2-patch-fault eco2-map-fault
