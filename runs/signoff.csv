@@ -33,3 +33,20 @@ sense_dob_eco,setup_slack_ns,0.409132
 sense_dob_eco,synth_cells,37191
 sense_dob_eco,timed_endpoints,53356
 sense_dob_eco,wire_length_um,3.85901e+06
+sense_dob_eco2,bench_cycles,1347
+sense_dob_eco2,bench_resync_cycles,5
+sense_dob_eco2,bench_single_write_mbps,1000
+sense_dob_eco2,bench_write_mbps,1000
+sense_dob_eco2,cell_area_um2,1.17254e+06
+sense_dob_eco2,core_area_um2,2.8189e+06
+sense_dob_eco2,die_area_um2,2.87781e+06
+sense_dob_eco2,excepted_endpoints,3630
+sense_dob_eco2,exceptions,14
+sense_dob_eco2,hold_slack_ns,0.043741
+sense_dob_eco2,max_delays_ns,55.142
+sense_dob_eco2,period_ns,7.142
+sense_dob_eco2,power_mw,83.4606
+sense_dob_eco2,setup_slack_ns,0.408662
+sense_dob_eco2,synth_cells,37259
+sense_dob_eco2,timed_endpoints,53368
+sense_dob_eco2,wire_length_um,3.86504e+06

@@ -38,4 +38,7 @@ the 676,577 um2 of the eight SRAMs too.
         sign-off,                                          over the adjusted
         release 1.1                                        capacity,
                                                            incremental)
+   11   ECO to GDS,       +0.409 ns  0.0 ns     +0.044 ns  none (incremental)  0      1,172,540 um2, 65.6%
+        sign-off,
+        release 1.2
    ===  ================  =========  =========  =========  ==================  =====  ======================

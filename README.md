@@ -19,13 +19,15 @@ and tree levels from driver to load (`make clock-picture`).
 
 ## Status
 
-The block is **signed off** in two releases. Release 1.1 (run 10) is the
-current one: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a clean
-clone of commit d7bc34a rebuilt release 1.0 byte for byte, made release
-1.1 by the ECO, and ended `SIGNOFF PASS` for both (29 checks for 1.0, 31
-for 1.1) with every own script passing, and `signoff run --release` on
-release 1.1 passed with 32 checks and nothing open. The rest of this
-section is release 1.0's.
+The block is **signed off** in three releases. Release 1.2 (run 11) is
+the current one: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
+clean clone of commit ff57fce rebuilt releases 1.0 and 1.1 byte for byte,
+made release 1.2 by its ECO, and ended `SIGNOFF PASS` for all three (29
+checks for 1.0, 31 for 1.1 and 31 for 1.2) with every own script
+passing, and `signoff run --release` on release 1.2 passed with 32 checks, the record among them
+and nothing open. Release 1.2 was planned as a metal-only ECO and is a
+base-layer ECO (section Release 1.2). Release 1.1 (run 10) is described
+below it; the rest of this section is release 1.0's.
 
 Run 09 ran `make signoff` on commit fcf2b4a
 from an empty build folder at eight threads: synthesis, layout to GDS, the
@@ -170,61 +172,158 @@ Not run, or open, with the reason:
 - The bench drops test=mixed with seed 3 for test=count_sat, because the
   sign-off command takes at most twelve runs.
 
+## Release 1.2
+
+Release 1.2 is release 1.1 with one change to the counters, made as a
+base-layer ECO on release 1.1's routed database. Release 1.1's
+verification found that a read beat with a corrected data word and a
+corrected control field counted once in ERR_CORR_COUNT, though they are
+two codewords and ERR_UNC_COUNT counts a beat with both uncorrectable
+twice (finding RM-2 in `doc/design_review.rst`). ERR_CORR_COUNT now
+counts each corrected codeword: the read buffer owes the second count and
+settles it in a cycle without a corrected event, launching no read while
+one is owed, so a stream of such beats loses nothing. IRQ_STATUS bit 2
+and ERR_INFO behave as in release 1.1, and ID reads 0x5D0B0102.
+`doc/interface.rst`, section 8, gives when each count shows. Its layout
+and figures are those of run 11 (commit ff57fce), recorded in
+`runs/11_release_1_2_eco.rst`.
+
+**It is not metal-only.** The fix was first built on release 1.1's spare
+cells, changing five masks (Metal1 to Metal3, Via1 and Via2) with every
+other net held, and it passed the frozen check with those layers open.
+It missed setup by 0.976 ns, because the owed count needs two flags that
+are computed at the decoder output, and the nearest spare lies 480 um
+from it; the taps slowed existing paths too. So release 1.2 is made in
+new cells with release 1.1's method, and changes the base layers under
+them and Metal1 to Metal5 with Via1 to Via4; TopMetal1, TopMetal2 and
+the supply grid are unchanged. `doc/spec.rst`, section 9, gives the shape
+weighed, the shortfall, the mask plan and the revised spare plan.
+
+Releases 1.0 and 1.1 stay rebuildable from their own sources and
+patches. The RTL and bench changes of release 1.2 are the patches in
+`eco/release_1_2/`, applied after release 1.1's to a copy under
+`build/sense_dob/eco2/src`. From a clean checkout:
+
+| Command | Builds |
+|---|---|
+| `make final` | release 1.0, in `build/sense_dob/final` |
+| `make eco` | release 1.1, in `build/sense_dob/eco/final` |
+| `make eco2` | release 1.2: the patched copy, its synthesis, the check that release 1.1's database, DEF and netlist match `eco/release_1_2/start.sha256`, the rewired patch (`scripts/eco_rewire.py`, `flow/eco2_base.tcl`) with its equivalence check, repair, routing, fill and GDS, in `build/sense_dob/eco2/final` |
+| `make eco2-metal` | the metal-only trial, up to its fill database (not signed off) |
+| `make signoff` | all three, each with the whole sign-off run and the project's own checks |
+| `make handoff RELEASE=1.2` | release 1.2's hand-off views in `build/sense_dob/eco2/handoff` |
+
+`signoff run signoff/sense_dob_eco2.toml` is release 1.2's sign-off. It
+includes the same locked limits, and its `[frozen]` table starts from
+release 1.1's final DEF and keeps ports, pins, pin order, outline,
+placement and the clock trees. Its exceptions are the old driver of
+read-data bit 1, which the patch leaves without a load, and the two new
+registers with their clock branch.
+
+In run 11 the sign-off command ended `SIGNOFF PASS` on release 1.2 with
+31 checks passed, frozen, equiv, rtl, the goals and seven planted faults
+of the new logic among them, in both modes and at every corner, and every
+own script passed: clock trees, reset timing, outline, TopMetal2, scan
+shift, the four-state run from reset, the clock multiplexer pins, the
+spare check and the hand-off views. Releases 1.0 and 1.1 were rebuilt
+byte for byte in the same run and passed as before (29 and 31 checks).
+`signoff run signoff/sense_dob_eco2.toml --release` then passed with
+32 checks, the record among them (`runs/release_1_2_excerpt.txt`, `runs/signoff_excerpt_1_2.txt`).
+Against release 1.1, setup slack fell by at most 0.5 ps and hold slack by
+at most 0.2 ps at any mode and corner, and the patch's own endpoints have
++0.641 ns of setup (slow) and +0.156 ns of hold (fast). The stop-restart
+run on release 1.2's final netlist gave the counts of releases 1.0 and
+1.1 (`runs/stop_restart_1_2_excerpt.txt`).
+
+| ECO figure | Value |
+|---|---|
+| cells_added | 45 (22 by the patch, 29 by repair, 6 copied gates taken out by repair) |
+| cells_removed | 1 (the old driver of read-data bit 1) |
+| cells_resized | 0 |
+| cells_moved | 0 |
+| nets_rerouted | 77 |
+| masks changed | the base layers under the new cells, Metal1 to Metal5 and Via1 to Via4; TopVia1 to TopMetal2 unchanged (`scripts/layer_changes.py`) |
+| spare cells | all 270 and their 80 ties of release 1.1 kept, tied and open (`make check-spares-eco2`) |
+| scan | the new registers in chain 1 (752 to 754 flops), every chain shifts |
+
+Every ECO target of `doc/spec.rst`, section 9.5, was met; the run record
+gives each figure beside its target.
+
+Not run, or open, with the reason:
+
+- Release 1.2 is a base-layer ECO, not the metal-only change that was
+  planned, for the spare shortfall above.
+- The items not run for release 1.0 (density and extra DRC rules, pulse
+  widths with routed delays, removal on port-released reset paths) stand
+  for release 1.2 too.
+- The mutant check's draw falls nowhere in the new logic; seven faults of
+  it are planted in the sign-off configuration and fail the bench. One
+  fault, reads launched while a count is owed, passes every bench run,
+  because the ports cannot place the beats that would overflow the owed
+  count; the formal proof covers it (`doc/verification.rst`, sections 6
+  and 7).
+- Launches paused by an owed count delay later read data by two to six
+  core cycles; no bench run measures that delay against a limit, since
+  the requirements give none for it.
+
 ## Targets and results
 
 The targets are the requirements', and each figure names the run that made
 it. Run 09 is the confirming run of commit fcf2b4a, whose layout is run
 08's, and its figures are release 1.0's. Release 1.1's come from run 10,
-its sign-off run, its own scripts and `make sim-eco`; "frozen" marks what
-the frozen check held to release 1.0. "Bench" figures come from the sign-off command's bench in that run
+its sign-off run, its own scripts and `make sim-eco`, and release 1.2's
+from run 11 and `make sim-eco2`; "frozen" marks what the frozen check
+held to the release before. "Bench" figures come from the sign-off command's bench in that run
 and from `make sim` on the same commit. Runs are recorded under `runs/`
 (table in `runs/table.rst`).
 
-| Target | Required | Release 1.0 | Run | Release 1.1, run 10 |
-|---|---|---|---|---|
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s |
-| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` |
-| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 |
-| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) |
-| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 |
-| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 |
-| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 |
-| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 |
-| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 |
-| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 |
-| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 |
-| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again |
-| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns |
-| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns |
-| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns |
-| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns |
-| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns |
-| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns |
-| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins |
-| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns |
-| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns |
-| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) |
-| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps |
-| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) |
-| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) |
-| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) |
-| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) |
-| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 |
-| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 |
-| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) |
-| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 |
-| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists |
-| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist |
-| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% |
-| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns |
+| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 |
+|---|---|---|---|---|---|
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s |
+| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` |
+| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) |
+| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 |
+| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 |
+| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 |
+| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 |
+| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 |
+| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 |
+| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 |
+| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again |
+| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns |
+| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns |
+| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns |
+| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns |
+| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns |
+| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns |
+| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too |
+| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns |
+| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns |
+| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) |
+| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) |
+| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) |
+| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 |
+| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 |
+| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 |
+| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists |
+| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the source
 sign-off (lock, design, bench, coverage and mutants), the twelve bench runs
-four-state, the same for release 1.1's patched sources, synthesis and the
+four-state, the same for release 1.1's and release 1.2's patched
+sources, the formal proofs of release 1.2 with their planted faults,
+synthesis and the
 flow through global placement with its own constraint, macro and supply
 checks, equivalence of the placed netlist with the RTL, the early sign-off
 on the placed DEF, and the floorplan and scan check with its planted
@@ -244,17 +343,24 @@ faults.
 | `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-patch-check` | the ECO's stages one by one |
 | `make sim-eco` | every bench run of release 1.1, four-state |
 | `make sim-eco2` | every bench run of release 1.2, four-state |
+| `make eco2` | release 1.2: the patched sources, their synthesis, the start check against release 1.1, the rewired patch with its equivalence check, repair, routing, fill and GDS, in `build/sense_dob/eco2/final` |
+| `make eco2-src`, `make eco2-synth`, `make eco2-patch`, `make eco2-patch-check` | release 1.2's source, synthesis and metal-only patch stages one by one |
+| `make eco2-metal` | the metal-only trial of release 1.2, up to its fill database |
+| `make eco2-start-fault`, `make eco2-patch-fault`, `make eco2-map-fault`, `make check-spares-used-fault` | planted faults that release 1.2's start check, patch check, spare mapping check and used-spare check must reject |
+| `make check-spares-eco2` | the spare cells of release 1.1, still tied and open in release 1.2 |
+| `make eco2-picture` | the pictures of release 1.2's changed region and of the spare clusters |
+| `make formal`, `make formal-fault` | the proofs of release 1.2's counters and owed count (SBY on smtbmc z3), and their planted faults |
 | `make eco-start-fault`, `make eco-patch-fault`, `make check-spares-fault` | planted faults that the start check, the patch check and the spare check must reject |
 | `make check-spares` | the spare cells of release 1.1 against `flow/eco_spares.txt` |
 | `make eco-picture` | the pictures of the changed region and of the spare clusters |
-| `make signoff` | rebuilds both releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` also points `make handoff`, `make reset-timing` and the other own checks at release 1.1 |
+| `make signoff` | rebuilds the three releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` or `RELEASE=1.2` also points `make handoff`, `make reset-timing` and the other own checks at that release |
 | `make clock-mux-pins` | every data pin beside a clock comes from a port that each mode holds by case analysis |
 | `make signoff-faults` | plants a fault for each own sign-off check and requires each to fail |
 | `make reset-timing` | recovery and removal of every reset tree by domain, mode and corner, after the sign-off run |
 | `make cell-counts` | cell counts of the synthesized netlist and of the final layout by origin |
 | `make handoff` | the hand-off views in `build/sense_dob/handoff` (GDS, LEF, netlist, and for each of the slow, typical and fast corners a SPEF, a Liberty model and both mode SDCs), with their checks |
-| `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=...` on a netlist) |
+| `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=... NETLIST_RUN=...` on a netlist) |
 | `make model` | the Murphi models of the ordering protocol and pipeline (outside CI, about 6 minutes) |
 | `make ci` | the landing checks above |
 
