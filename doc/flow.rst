@@ -574,3 +574,13 @@ static drop is read with ideal supplies at the crossings of the
 TopMetal1 straps with TopMetal2 lines 300 um apart
 (``signoff/power_sources.toml``), and the drop of the chip's own grid is
 not included.
+
+The metal-only trial of release 1.2 stops at its fill database and was
+judged by sign-off runs of single checks (frozen, equiv, slack and
+others), not by a whole run to GDS. Its routing probe names the spares
+without access only as far as the router stops on them, so a spare that
+the probe passes may still be shut in by wiring that a later fix adds.
+The base-layer ECO's router may move nets that the patch did not touch,
+as release 1.1's did. The frozen figure nets_rerouted is 77 in run 11,
+and ``scripts/layer_changes.py`` finds the wiring of 77 nets changed on
+Metal2, so no more nets moved than that figure shows.
