@@ -18,7 +18,10 @@ foreach inst [$block getInsts] {
 # Mix per cluster
 # ------------------------------------------------------------
 
+# The mix of release 1.1 stands beside this file; a later spare set names
+# its own in SPARE_MIX.
 set mix_file [file join [file dirname [file normalize [info script]]] eco_spares.txt]
+if {[info exists ::env(SPARE_MIX)]} { set mix_file $::env(SPARE_MIX) }
 set mix_channel [open $mix_file]
 set kinds {}
 set units {}
@@ -120,7 +123,11 @@ proc unit_points {block unit} {
     set members {}
     set frontier {}
     foreach inst [$block getInsts] {
-        if {[string match $unit.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+        # A unit is a module instance (u_name.*) or an array of them, whose
+        # names go on with an escaped bracket (u_name.g_out\[0\].*).
+        set name [$inst getName]
+        if {([string match $unit.* $name] || [string match "$unit\\\\*" $name])
+                && ![[$inst getMaster] isBlock]} {
             dict set members [$inst getName] $inst
             lappend frontier $inst
         }
@@ -244,7 +251,7 @@ set cluster_total 0
 set dont_touch {}
 
 foreach {unit clusters counts} $units {
-    set short [regsub {^u_} $unit {}]
+    set short [string map {. _} [regsub {^u_} $unit {}]]
 
     set cluster_area 0.0
     foreach kind $kinds count $counts {

@@ -49,7 +49,7 @@ with open(mix_path) as table:
         unit, clusters, counts = fields[0], int(fields[1]), [int(count) for count in fields[2:]]
         if len(counts) != len(kinds):
             sys.exit(f"check_spares.py: {unit} gives {len(counts)} counts for {len(kinds)} kinds in {mix_path}")
-        short = re.sub(r"^u_", "", unit)
+        short = re.sub(r"^u_", "", unit).replace(".", "_")
         for index in range(clusters):
             targets[f"spare_{short}_{index}"] = (unit, {f"sg13g2_{kind}": count for kind, count in zip(kinds, counts)})
 if not kinds or not targets:
