@@ -34,13 +34,15 @@ $(STAMP_DIR)/%.sha256: %
 include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
+include flow/release_1_3.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
 # ------------------------------------------------------------
 
 # RELEASE=1.0 signs off the flow's own layout, RELEASE=1.1 the functional
-# ECO's and RELEASE=1.2 the metal-only ECO's.
+# ECO's, RELEASE=1.2 the base-layer ECO's and RELEASE=1.3 the new layout
+# of release 1.2's function.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -56,6 +58,14 @@ SIGNED_BUILD := $(ECO2_DIR)
 SIGNED_DIR   := $(ECO2_FINAL)
 SIGNED_SYNTH := $(ECO2_SYNTH_NETLIST)
 SIGNED_DB    := $(ECO2_RESULTS)/6_final.odb
+else ifeq ($(RELEASE),1.3)
+SIGNOFF_NAME := $(DESIGN)_r13
+RELEASE_SCRIPTS := check-spares-r13
+SIGNED_BUILD := $(R13_DIR)
+SIGNED_DIR   := $(R13_FINAL)
+SIGNED_SYNTH := $(R13_SYNTH_NETLIST)
+SIGNED_DB    := $(R13_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R13_RESULTS)
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -63,7 +73,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1 or 1.2)
+$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
 endif
 SIGNED_DEF     := $(SIGNED_DIR)/$(DESIGN).def
 SIGNED_GDS     := $(SIGNED_DIR)/$(DESIGN).gds

@@ -295,3 +295,33 @@ reset-timing-fault:
 signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault scan-shift-fault reset-x-fault handoff-fault \
     reset-timing-fault clock-mux-pins-fault eco-start-fault eco-patch-fault check-spares-fault \
     eco2-start-fault eco2-patch-fault eco2-map-fault
+
+# ------------------------------------------------------------
+# Power, instances and area by class
+# ------------------------------------------------------------
+
+# Reads the sign-off run's power table and activity, the final DEF, and
+# the instance names of the flow's stage databases (release 1.0's flow
+# for releases 1.0 to 1.2, release 1.3's own for 1.3), which tell the
+# step that added each buffer. Run it after the sign-off run.
+SIGNED_STAGES    ?= $(RESULTS)
+BREAKDOWN_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 4_cts 5_1_grt
+BREAKDOWN        := $(SIGNED_BUILD)/breakdown.txt
+BREAKDOWN_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: breakdown
+breakdown: $(SIGNED_DEF)
+	mkdir -p $(SIGNED_BUILD)/stages
+	for stage in $(BREAKDOWN_STAGES); do \
+	    DB=$(SIGNED_STAGES)/$$stage.odb OUT=$(SIGNED_BUILD)/stages/$$stage.txt \
+	        $(LAYOUT_TCL) scripts/list_instances.tcl > $(SIGNED_BUILD)/stages/$$stage.log 2>&1 \
+	        || { tail $(SIGNED_BUILD)/stages/$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/power_breakdown.py --power $(SIGNOFF_OUT)/power/instances.tsv \
+	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --def $(SIGNED_DEF) \
+	    $(foreach lef,$(BREAKDOWN_LEFS),--lef $(lef)) \
+	    $(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage)=$(SIGNED_BUILD)/stages/$(stage).txt) \
+	    --title "Release $(RELEASE)" > $(BREAKDOWN).tmp
+	mv $(BREAKDOWN).tmp $(BREAKDOWN)
+	cat $(BREAKDOWN)
