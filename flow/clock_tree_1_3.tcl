@@ -22,20 +22,25 @@
 #   pins spread wide (leaf_master_for), where release 1.0 took
 #   sg13g2_buf_8 for all.
 # - The nets from the gates to their leaves are kept from the repairs.
-# - The trunks take a buffer every stage_um of 1,400 um, not 600 um: their
+# - The clk_core trunks take a buffer every 1,400 um, not 600 um: their
 #   nets, with the levels' and the gates', reach no register and route on
 #   Metal4 and Metal5 (flow/fastroute_1_3.tcl), where a longer stage is
-#   faster than another buffer.
+#   faster than another buffer. The other trunks keep 600 um, so that the
+#   clk_mem tree ends no earlier against the clk_core tree than in release
+#   1.0: a trial with the long stages on clk_mem too ended it 0.55 ns
+#   before clk_core, and the memory port's outputs then missed hold in
+#   shift mode, where one clock drives both trees.
 
 # The flow sources this file inside a procedure; the procedures below
 # read these as globals.
-global block dbu macro_boxes trunk_master stage_um fanout inner_master leaf_master match_master column_x0 column_x1 column_top gate_span_um gate_leaves compact_leaf_master compact_leaf_um wide_leaf_master wide_leaf_um
+global block dbu macro_boxes trunk_master stage_um core_stage_um fanout inner_master first_level_master leaf_master match_master column_x0 column_x1 column_top gate_span_um gate_leaves compact_leaf_master compact_leaf_um wide_leaf_master wide_leaf_um
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set stage_um     1400.0
+set stage_um     600.0
+set core_stage_um 1400.0
 set macro_margin 12.0
 
 # ------------------------------------------------------------
@@ -123,6 +128,10 @@ proc loads_of {net} {
 
 set fanout       8
 set inner_master [[ord::get_db] findMaster sg13g2_buf_16]
+# The first level above the gates drives eight gate clock pins at the
+# full rate, nearer together than the levels above: sg13g2_buf_8, with
+# half the input load and internal power of sg13g2_buf_16.
+set first_level_master [[ord::get_db] findMaster sg13g2_buf_8]
 # Leaves by the span (width plus height) of their clock pins: up to
 # compact_leaf_um sg13g2_buf_2, up to wide_leaf_um sg13g2_buf_4, beyond
 # it sg13g2_buf_8. Half of all leaves span over 107 um, since a bank's
@@ -133,7 +142,7 @@ set leaf_master         [[ord::get_db] findMaster sg13g2_buf_2]
 set compact_leaf_master [[ord::get_db] findMaster sg13g2_buf_2]
 set compact_leaf_um     150.0
 set wide_leaf_master    [[ord::get_db] findMaster sg13g2_buf_8]
-set wide_leaf_um        400.0
+set wide_leaf_um        250.0
 # Largest span (width plus height) of the leaves that one gate or small
 # buffer drives, and most leaves on one gate or small buffer
 set gate_span_um 200.0
@@ -352,7 +361,7 @@ proc leaf_drivers {prefix sinks} {
         incr index
     }
     set index 0
-    foreach cluster [groups_by_side_within_span $leaves $gate_span_um $gate_leaves] {
+    foreach cluster [groups_by_side_within_span $leaves $gate_span_um] {
         lassign [item_centre $cluster] x y
         lassign [add_buffer $match_master ${prefix}_match_$index $x $y] match match_net
         drive_leaves $match $match_net $cluster
@@ -441,7 +450,7 @@ proc groups_by_side_within_span {items span_um {limit 8}} {
 # returns those. Each side is grouped on its own; a side with a single
 # item left passes it up through one buffer a level.
 proc build_levels {prefix items} {
-    global fanout inner_master
+    global fanout inner_master first_level_master
     set level 0
     while {[llength $items] > $fanout} {
         incr level
@@ -452,7 +461,8 @@ proc build_levels {prefix items} {
         dict for {side side_items} $sides {
             foreach group [groups_of_eight $side_items] {
                 lassign [item_centre $group] x y
-                lassign [add_buffer $inner_master ${prefix}_level_${level}_$index $x $y] buffer net
+                set master [expr {$level == 1 ? $first_level_master : $inner_master}]
+                lassign [add_buffer $master ${prefix}_level_${level}_$index $x $y] buffer net
                 move_loads [lmap item $group {lindex $item 2}] $net
                 lappend next [list $x $y [$buffer findITerm A]]
                 incr index
@@ -469,10 +479,10 @@ proc build_levels {prefix items} {
 
 # Buffers stand along a path that leaves the corner northward to the run
 # height, turns east and then north to the tap point: one beside the
-# start, then one at least every stage_um. The last stands at the tap and
+# start, then one at least every stage_um (core_stage_um on clk_core). The last stands at the tap and
 # drives the given loads.
 proc build_trunk {name source_net start end run_y loads} {
-    global block trunk_master stage_um
+    global block trunk_master stage_um core_stage_um
     lassign $start x0 y0
     lassign $end x1 y1
     set run_y [expr {min(max($run_y, $y0), $y1)}]
@@ -485,7 +495,8 @@ proc build_trunk {name source_net start end run_y loads} {
         lassign $leg ax ay bx by
         set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
     }
-    set stages [expr {max(1, int(ceil($length / $stage_um)))}]
+    set stage [expr {[string match clk_core* $name] ? $core_stage_um : $stage_um}]
+    set stages [expr {max(1, int(ceil($length / $stage)))}]
 
     foreach iterm [loads_of $source_net] { $iterm disconnect }
     set net $source_net

@@ -25,3 +25,21 @@ proc keep_port_buffers {} {
 keep_port_buffers
 
 source $::env(PROJECT_DIR)/flow/post_cts.tcl
+
+# The clk_cfg tree ends with the early tenth of the clk_core arrivals in
+# release 1.0's balancing. Release 1.3's clk_core tree spreads wider, and
+# in shift mode, where clk_scan drives both, the configuration outputs then
+# missed hold against the port budgets, which count from the registers'
+# mean arrival. The clk_cfg branch is brought to the median clk_core
+# arrival instead, and made legal again; the repair at global routing
+# mends hold on the paths between the two trees.
+global chains
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set core_arrivals [lsort -real [lmap pin [clock_sinks clk_core] {get_property $pin arrival_max_rise}]]
+set core_median [lindex $core_arrivals [expr {[llength $core_arrivals] / 2}]]
+adjust_chain clk_cfg_balance {*}[lrange [dict get $chains clk_cfg_balance] 0 1] $core_median
+detailed_placement
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]

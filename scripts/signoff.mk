@@ -15,8 +15,9 @@ SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 
 # Every release is built and signed off: release 1.0 from the flow,
-# release 1.1 as the functional ECO on it and release 1.2 as the
-# metal-only ECO on release 1.1. Every check runs, and the target fails
+# release 1.1 as the functional ECO on it, release 1.2 as the base-layer
+# ECO on release 1.1 and release 1.3 as a new layout of release 1.2's
+# function. Every check runs, and the target fails
 # after them if one failed. The scripts that compare with the sign-off
 # run's report or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
@@ -28,6 +29,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.1 || status=1; \
 	echo "=== release 1.2"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.2 || status=1; \
+	echo "=== release 1.3"; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.3 || status=1; \
 	exit $$status
 
 signoff-release: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
