@@ -789,3 +789,127 @@ gates, two registers and a clock branch of two buffers.
    scan                                         new registers in a chain, every chain
                                                 shifts
    ===========================================  ===========================================
+
+10. Release 1.3
+===============
+
+10.1 Purpose
+------------
+
+Release 1.3 is release 1.2's function laid out anew, from the floorplan
+to the GDS, for less power and area. It keeps release 1.2's die, core
+outline, pins and pin order, so that the chip takes it in place of
+release 1.2, and its netlist is release 1.2's resynthesized netlist: the
+RTL, the bench and the model are unchanged, ID reads 0x5D0B0102, and
+release 1.3 is told apart by its sums and its hand-off views. Releases
+1.0, 1.1 and 1.2 stay rebuildable byte for byte.
+
+10.2 Where release 1.2's power and area go
+------------------------------------------
+
+``make breakdown RELEASE=1.2`` (``scripts/power_breakdown.py``) reads the
+sign-off run's power table and activity (run 11), the final DEF and the
+instance names of the flow's stage databases. The register clock pins are
+the registers' internal power per clock edge, measured on the registers
+whose output never toggles, times each register's clock edges; the clock
+nets are the switching power that the clock gates and buffers drive,
+register clock pins included. The clock gating efficiency is the share
+of register clock edges that the gates stop.
+
+.. table:: Release 1.2 power on the sign-off workload (typical corner)
+
+   ===========================  ========  ======
+   Class                        mW        Share
+   ===========================  ========  ======
+   clock gates                  3.45      4.1%
+   clock buffers                10.72     12.8%
+   clock nets                   8.38      10.0%
+   register clock pins          19.45     23.3%
+   registers' data              11.13     13.3%
+   logic                        3.27      3.9%
+   repair buffers               3.03      3.6%
+   hold buffers                 0.35      0.4%
+   port buffers                 0.29      0.3%
+   SRAM macros                  23.37     28.0%
+   leakage                      0.02      0.0%
+   total                        83.46
+   ===========================  ========  ======
+
+The clock gates stop 71.0% of the registers' clock edges. The clock tree
+(gates, buffers and nets) takes 22.55 mW, more than the logic, the
+registers' data and every buffer of repair together. Within it the 231
+level buffers above the gates take 8.44 mW and the 325 leaves of the
+ungated registers 5.33 mW, all at the full clock rate, and the 1,248 clock
+gates 3.71 mW: each of the 1,248 is a sink of the free-running tree,
+because release 1.0's tree cloned a bank's gate beside every group of
+eight registers.
+
+.. table:: Release 1.2 instances and area by origin
+
+   ===============================  ========  ===========
+   Origin                           Cells     Area (um2)
+   ===============================  ========  ===========
+   registers                        11,567    735,378
+   logic gates                      22,241    223,407
+   gates remapped by repair         374       3,594
+   clock gates                      1,248     38,494
+   clock tree buffers               2,262     52,772
+   repair buffers                   9,674     71,411
+   hold buffers                     852       11,249
+   port buffers                     1,185     8,735
+   ties                             3,208     23,282
+   antenna diodes                   37        201
+   placed, spares and fill apart    52,648    1,168,524
+   spares and their ties            350       4,015
+   placed, fill apart               52,998    1,172,540
+   ===============================  ========  ===========
+
+.. table:: Release 1.2 repair buffers by what made them
+
+   ==========================================  =======  ===========
+   Cause                                       Cells    Area (um2)
+   ==========================================  =======  ===========
+   slew and capacitance during placement       5,893    41,767
+   fan-out (the kit's limit of 8)              1,943    14,410
+   setup, after the clock tree and at          1,512    11,126
+   global routing
+   maximum slew                                249      3,250
+   capacitance                                 63       708
+   after the last stage listed (the ECOs)      14       151
+   ==========================================  =======  ===========
+
+By the nets that they drive, the repair buffers serve the scan enable
+(1,357), logic into the merge window (1,431) and into the replica queues
+(about 1,350), the tracker (552) and the memory manager (307). Of the
+3,208 ties, about 1,600 drive SRAM test, mask and unused data pins one a
+pin, and the rest hold the reset pins of registers without a reset, six
+pins a tie.
+
+10.3 Targets
+------------
+
+The targets were set from the breakdown, before the recorded run. The
+power and area targets are goals of release 1.3's sign-off configuration
+(``signoff/sense_dob_r13.toml``), with the placed instances as a goal on a
+formula of the placed cells less the spare set.
+
+.. table:: Release 1.3 targets
+
+   ===========================================  ===========================================
+   Item                                         Target
+   ===========================================  ===========================================
+   power_mw, same workload and corner           at most 75.1 mW (10% below 83.46)
+   standard-cell area, cell_area_um2            at most 1,113,900 um2 (5% below 1,172,540)
+   placed instances, spares, their ties and     at most 47,380 (10% below 52,648)
+   fill apart
+   setup and hold, every mode and corner        at least 0, same OCV and uncertainty
+   insertion delay and skew, each functional    at most 2.7 and 0.6 ns (``make
+   domain                                       check-clock-tree``)
+   recovery, removal, one-cycle reset release,  as for release 1.2
+   clock slew, port budgets, IR drop, pin
+   sides, layers, nothing on TopMetal2
+   stop-restart run                             release 1.2's counts, no pulse violation
+   die, core outline, pins, pin order           release 1.2's (frozen check), with 53%
+                                                utilization at the start
+   ===========================================  ===========================================
+
