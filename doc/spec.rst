@@ -903,8 +903,8 @@ formula of the placed cells less the spare set.
    placed instances, spares, their ties and     at most 47,380 (10% below 52,648)
    fill apart
    setup and hold, every mode and corner        at least 0, same OCV and uncertainty
-   insertion delay and skew, each functional    at most 2.7 and 0.6 ns (``make
-   domain                                       check-clock-tree``)
+   insertion delay and skew, each functional    at most 2.7 and 0.6 ns, by the project's
+   domain                                       clock-tree check
    recovery, removal, one-cycle reset release,  as for release 1.2
    clock slew, port budgets, IR drop, pin
    sides, layers, nothing on TopMetal2
@@ -913,3 +913,130 @@ formula of the placed cells less the spare set.
                                                 utilization at the start
    ===========================================  ===========================================
 
+10.4 Recovery by class
+----------------------
+
+Release 1.3 is built by ``make r13`` (``flow/release_1_3.mk``) with release
+1.0's settings and scripts, and these changes, each for a cause in the
+breakdown (``flow/config_1_3.mk`` and the files it names). Each was judged
+on layouts to GDS with the project's clock-tree check and a sign-off run,
+since the flow takes about three minutes from floorplan to GDS.
+
+Clock trees (``flow/clock_tree_1_3.tcl``)
+   Release 1.0 cloned a bank's clock gate beside every group of eight
+   registers: 1,248 gates, each a sink of the free-running tree, over 231
+   level buffers. In release 1.3 a gate stands at the centre of up to four
+   of its bank's leaves and drives them; it is cloned only where the bank
+   has more leaves, or where they spread so far that the gate's net would
+   pass 32 fF (its span at Metal4's capacitance and each leaf's input),
+   which keeps the gate's edge near 0.2 ns at the slow corner. The leaves
+   are sg13g2_buf_2, sg13g2_buf_4 where their eight clock pins span over
+   150 um and sg13g2_buf_8 over 250 um, in place of sg13g2_buf_8 for all;
+   the first level above the gates is sg13g2_buf_8. The free-running
+   tree so has 938 sinks in clk_core instead of 1,473, and 887 gates in
+   all. The nets from the gates to their leaves are kept from the repairs.
+   Fewer, lighter drivers made the tree slower, and three changes won the
+   time back: the trunks, levels and gate nets, which reach no register,
+   route on Metal4 and Metal5 (``flow/fastroute_1_3.tcl``), whose
+   resistance is a quarter of Metal2's; the clk_core trunks take a buffer
+   every 1,400 um instead of 600 um, 3 stages instead of 5; and the
+   clk_cfg branch is brought to the median clk_core arrival instead of the
+   earliest tenth (``flow/post_cts_1_3.tcl``), which keeps the
+   configuration outputs' hold in shift mode. The clk_mem trunks keep
+   600 um, since with the long stages that tree ended 0.55 ns before
+   clk_core and the memory outputs missed hold in shift mode. Clock power
+   fell from 22.55 to 13.40 mW.
+
+Ties (``flow/share_ties.tcl``)
+   After the last repair, every tie net that drives neither a flop reset
+   nor a port is taken apart and its pins are grouped anew, at most eight
+   (the kit's fan-out limit) within a span of 40 um, one tie each. The
+   SRAMs' tied pins, one tie a pin in release 1.2, now share a tie with
+   their neighbours on the macro edge. Flop resets keep the ties that the
+   repairs gave them (six pins a tie), since a glitch there clears a flop
+   and the repairs weigh those wires against switching neighbours. The
+   repairs split shared ties again wherever they run after the sharing,
+   so the sharing comes last. Ties fell from 3,208 to 1,823.
+
+Repair buffers
+   The breakdown puts 5,893 of release 1.2's repair buffers at placement
+   (slew and capacitance, while the timing-driven placement buffers at
+   overflow 0.3 and 0.18) and 1,512 at setup repair. Release 1.3 replaces
+   the stock repair at global routing, which sized all cells and buffered
+   paths that met (about 1,000 buffers for three failing endpoints), by a
+   repair of the design limits and of the failing paths alone
+   (``flow/post_grt_1_3.tcl``), and then recovers power on the paths with
+   slack, keeping 0.1 ns of setup slack, with hold repaired again at
+   release 1.0's margin. Repair buffers fell from 9,674 to 7,971, and the
+   gates remapped by repair rose from 374 to 675.
+
+Hold
+   The margin stays 0.1 ns in the flow. The hold cells fell from 852 to
+   782, with the tree's smaller skew; the repair already takes delay
+   cells (sg13g2_dlygate4sd*) for most of them.
+
+Port buffers
+   The placement's repair had renamed the buffers of a few ports, and
+   later repairs took them out. Release 1.3 keeps every port's buffer
+   from repair after the clock step and buffers any input again after
+   the power recovery.
+
+RTL
+   Unchanged. The gating efficiency stays 71.0%, and the register clock
+   pins 19.1 mW, a quarter of the power. The registers that the power
+   table shows clocked at the full rate (each replica's head register, the
+   tracker's counts and the window's order bits) load every cycle by
+   design, and the head register has a hold multiplexer instead of a gate
+   because a gate's enable would carry the pop against the gate's early
+   clock (``rtl/dob_rep_port.sv``); a gated head would need a new timing
+   closure of the vote loop, which this release does not take on.
+
+10.5 What did not serve
+-----------------------
+
+.. table:: Trials kept out of release 1.3
+
+   ==============================================  ====================================================
+   Trial                                           Result
+   ==============================================  ====================================================
+   gate drives up to 8 leaves over up to 400 um    clk_core insertion 3.38 ns: a single gate cannot
+                                                   drive the net
+   every leaf sg13g2_buf_2                         clock slew 280 ps at 309 register pins (limit 150
+                                                   ps)
+   leaves split to a span of 80 um                 1,306 gates and 4,077 tree buffers, area over its
+                                                   target, insertion 2.90 ns
+   tree builder above the gates                    insertion 2.92 ns, no better than the own levels
+   double-width rule on trunks and levels          no gain at the levels, insertion 2.90 ns
+   late leaves sized up after the tree             1,190 leaves grew, the gates slowed, insertion 2.92
+                                                   ns
+   timing-driven placement's buffers left out      the repair after placement added 7,237 buffers for
+   (overflow share 0)                              1,009 fan-out faults, and more area
+   flop-reset ties shared at 6 pins within 40 um   3,354 tie-high cells where the repairs left 1,866
+   synthesis buffers removed at the floorplan      49,167 instances, insertion 2.734 ns
+   ties shared before the clock step               the repairs split them again, 4,810 ties
+   ==============================================  ====================================================
+
+The trials on the placement's buffers, the flop-reset ties and the
+synthesis buffers, with the clock tree itself, are the attempts on the
+placed-instance target, which is missed: 49,143 against 47,380
+(``signoff/pending``). The registers (11,567), logic gates (22,268 and 675
+remapped) and port buffers (1,193) are the netlist's and the sign-off
+rules', and the 7,971 repair buffers that remain are the limits' (the
+kit's fan-out limit of 8 and the slew and capacitance limits at
+placement).
+
+10.6 Spares
+-----------
+
+Release 1.3's spare set follows section 8.3 as release 1.2 revised it
+(``flow/spares_1_3.txt``, placed by ``flow/pre_grt_1_3.tcl`` before global
+routing): release 1.1's eleven clusters and two at the read buffer's
+decoder output, centred on the read buffer's output registers and the two
+logic levels in front of them, 318 spares and 94 ties. Global routing
+cuts Metal2 and Metal3 capacity over each cluster's box by 80%, so that
+only nets with pins inside use those layers there, and each cluster's
+ties stand among its spares. The ECO's pin-access probe (``make
+r13-probe``), run on the final layout with every other net held, reached
+every spare input; 12 spare outputs (of 318 spares) have no access point
+on Metal2 and Metal3, against 37 pins in release 1.2, and are the
+shortfall. ``make check-spares-r13`` holds the set to its mix.
