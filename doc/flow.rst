@@ -564,7 +564,42 @@ in a scratch database where every other net is fixed wiring, with a tap
 on each island of kept wiring (``flow/eco2_route.tcl``), spliced back
 into the DEF (``scripts/eco_splice.py``).
 
-13. Not done
+13. Release 1.3 layout
+======================
+
+Release 1.3 (``make r13``, ``flow/release_1_3.mk``) runs the stock flow on
+release 1.2's resynthesized netlist as a flow variant of its own
+(``r13``), with ``flow/config_1_3.mk``: release 1.0's settings, release
+1.2's die and core as given areas, and these hooks, in flow order.
+
+.. table:: Release 1.3 hooks
+
+   =========================  ==================================================================
+   Hook                       Steps
+   =========================  ==================================================================
+   ``pre_cts_1_3.tcl``        the clock trees of ``clock_tree_1_3.tcl``
+   ``post_cts_1_3.tcl``       every port's buffer kept from repair, release 1.0's balancing,
+                              port buffers and repair (``post_cts.tcl``), then the clk_cfg
+                              branch to the median clk_core arrival
+   ``pre_grt_1_3.tcl``        release 1.0's corner RC, the spare set of ``spares_1_3.txt``
+                              placed and legalized, the Metal2 and Metal3 keep-outs over the
+                              clusters
+   ``fastroute_1_3.tcl``      release 1.0's layers and capacity, clock nets that reach no
+                              register on Metal4 and Metal5
+   ``post_grt_1_3.tcl``       the repair of the limits and failing paths in place of the stock
+                              one (``SKIP_INCREMENTAL_REPAIR``), power recovery with 0.1 ns of
+                              setup kept, hold repair, shared ties (``share_ties.tcl``), inputs
+                              buffered again, incremental global routing
+   =========================  ==================================================================
+
+``doc/spec.rst``, section 10, gives the cause of each change and what it
+gave, and the trials that did not serve. Each stage of the variant is
+saved as the stock flow's database, and make redoes a stage when the
+content of its scripts changes. The run from floorplan to GDS takes about
+three minutes on eight threads, so every trial was judged on a whole
+layout, by ``make check-clock-tree RELEASE=1.3`` and a sign-off run.
+
+14. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -584,3 +619,10 @@ The base-layer ECO's router may move nets that the patch did not touch,
 as release 1.1's did. The frozen figure nets_rerouted is 77 in run 11,
 and ``scripts/layer_changes.py`` finds the wiring of 77 nets changed on
 Metal2, so no more nets moved than that figure shows.
+
+Release 1.3's spare keep-outs are capacity cuts of global routing, not
+hard blockages, since the clusters' own ties must reach their pins on
+Metal2; the probe, not the cut, tells which pins stay reachable. The
+ties that release 1.3 shares at the SRAM pins stand beside the macro
+edge without a check of coupling onto those static nets, which the layout
+tool's repairs weigh on signal nets only.

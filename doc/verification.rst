@@ -525,3 +525,26 @@ rejected.
 The counter faults are found from preset counts, since a count near its
 maximum is out of reach from reset. The memory side of the read buffer,
 the pointer crossing and the data path are outside the proofs.
+
+8. Release 1.3
+==============
+
+Release 1.3 is a new layout of release 1.2's function, and its bench is
+held fixed: ``tb/`` (with ``tb/bench_runs.txt``), the model
+``model/dob_model_pkg.sv`` and the bench patches of releases 1.1 and 1.2
+have equal copies in the lock, which the sign-off command's lock check
+compares on every run. No test was added, changed or dropped for release
+1.3, so every saving is measured on release 1.2's function and workload,
+and release 1.3's sign-off configuration runs release 1.2's twelve bench
+runs and its seven planted faults. The coverage, mutant and formal results
+of release 1.2 (sections 6 and 7) hold for release 1.3's sources, which
+are release 1.2's; the sign-off run measures coverage and mutants again.
+
+On release 1.3's netlists the sign-off run repeats the bench from three
+random starts and from all ones (gatesim), proves the final netlist equal
+to release 1.2's resynthesized one (equiv) and to the RTL (rtl), and runs
+the sign-off workload for power. The stop-restart run of section 5 ran on
+release 1.3's final netlist (``make stop-restart-netlist
+NETLIST=build/sense_dob/r13/final/sense_dob.v``); its counts are in
+``runs/12_release_1_3.rst``. That netlist has 887 clock gates, one pulse
+monitor on each, where release 1.2's had 1,248.
