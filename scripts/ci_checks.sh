@@ -44,6 +44,11 @@ step "release 1.2 sign-off lock, design, bench, coverage, mutants" \
 step "formal proofs" make formal
 step "formal proofs reject faults" make formal-fault
 
+# Release 1.3: release 1.2's sources, held by the lock, under release
+# 1.3's own configuration
+step "release 1.3 sign-off lock and design" \
+    signoff run signoff/sense_dob_r13.toml --only lock,design --out build/so_r13_src
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place
