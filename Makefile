@@ -126,10 +126,11 @@ picture: $(LAYOUT_DEF)
 
 # Trunks and tree levels of the final layout, drawn from driver to load
 CLOCK_SVG ?= runs/clock_tree.svg
+CLOCK_DEF ?= $(FINAL_DEF)
 
 .PHONY: clock-picture
-clock-picture: $(FINAL_DEF)
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LAYOUT_DEF=$(FINAL_DEF) CLOCK_SVG=$(CLOCK_SVG) \
+clock-picture: $(CLOCK_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) LAYOUT_DEF=$(CLOCK_DEF) CLOCK_SVG=$(CLOCK_SVG) \
 	    openroad -exit -no_splash -no_init scripts/clock_picture.tcl
 
 # ------------------------------------------------------------
