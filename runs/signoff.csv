@@ -50,3 +50,21 @@ sense_dob_eco2,setup_slack_ns,0.408662
 sense_dob_eco2,synth_cells,37259
 sense_dob_eco2,timed_endpoints,53368
 sense_dob_eco2,wire_length_um,3.86504e+06
+sense_dob_r13,bench_cycles,1347
+sense_dob_r13,bench_resync_cycles,5
+sense_dob_r13,bench_single_write_mbps,1000
+sense_dob_r13,bench_write_mbps,1000
+sense_dob_r13,cell_area_um2,1.10768e+06
+sense_dob_r13,core_area_um2,2.8189e+06
+sense_dob_r13,die_area_um2,2.87781e+06
+sense_dob_r13,excepted_endpoints,3616
+sense_dob_r13,exceptions,14
+sense_dob_r13,hold_slack_ns,0.0345
+sense_dob_r13,max_delays_ns,55.142
+sense_dob_r13,period_ns,7.142
+sense_dob_r13,placed_instances_no_spares,49143
+sense_dob_r13,power_mw,73.6612
+sense_dob_r13,setup_slack_ns,0.417631
+sense_dob_r13,synth_cells,37259
+sense_dob_r13,timed_endpoints,52644
+sense_dob_r13,wire_length_um,3.75669e+06

@@ -41,4 +41,7 @@ the 676,577 um2 of the eight SRAMs too.
    11   ECO to GDS,       +0.409 ns  0.0 ns     +0.044 ns  none (incremental)  0      1,172,540 um2, 65.6%
         sign-off,
         release 1.2
+   12   GDS, sign-off,    +0.418 ns  0.0 ns     +0.035 ns  none (6 edges over  0      1,107,678 um2, 63.3%
+        release 1.3                                        the adjusted
+                                                           capacity)
    ===  ================  =========  =========  =========  ==================  =====  ======================
