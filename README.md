@@ -8,24 +8,34 @@ completed by a SEC-DED read-modify-write, and data crosses between the
 140 MHz core clock and the 125 MHz memory clock through SRAM buffers. The
 block is one flat level, `sense_dob`, in IHP SG13G2, with eight SRAM macros.
 
-![Sense-DOB routed layout, run 09](runs/layout.png)
+![Sense-DOB release 1.3 routed layout, run 12](runs/layout_1_3.png)
 
-The picture shows the routed block of run 09 (the layout of run 08): the
-six buffer SRAMs in facing pairs near the east edge (read buffer north),
-the two tracker SRAMs on the south edge, and the TopMetal1 supply straps.
-It is made by `make picture LAYOUT_DEF=build/sense_dob/final/sense_dob.def
-LAYOUT_PNG=runs/layout.png`. `runs/clock_tree.svg` draws the clock trunks
-and tree levels from driver to load (`make clock-picture`).
+The picture shows release 1.3's routed block of run 12: the six buffer
+SRAMs in facing pairs near the east edge (read buffer north), the two
+tracker SRAMs on the south edge, and the TopMetal1 supply straps; the die,
+pins and SRAM places are release 1.2's. It is made by `make picture
+LAYOUT_DEF=build/sense_dob/r13/final/sense_dob.def
+LAYOUT_PNG=runs/layout_1_3.png`. `runs/clock_tree_1_3.svg` draws release
+1.3's clock trunks and tree levels from driver to load (`make
+clock-picture CLOCK_DEF=build/sense_dob/r13/final/sense_dob.def
+CLOCK_SVG=runs/clock_tree_1_3.svg`). Release 1.0's layout of run 09 is
+`runs/layout.png`, with its tree in `runs/clock_tree.svg`.
 
 ## Status
 
-The block is **signed off** in three releases. Release 1.2 (run 11) is
-the current one: `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
-clean clone of commit ff57fce rebuilt releases 1.0 and 1.1 byte for byte,
-made release 1.2 by its ECO, and ended `SIGNOFF PASS` for all three (29
-checks for 1.0, 31 for 1.1 and 31 for 1.2) with every own script
-passing, and `signoff run --release` on release 1.2 passed with 32 checks, the record among them
-and nothing open. Release 1.2 was planned as a metal-only ECO and is a
+The block is **signed off** in three releases, and release 1.3 is built
+and checked with one target open. Release 1.2 (runs 11 and 12) is the
+current signed-off release. Run 12, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of commit 04c324b, rebuilt
+releases 1.0, 1.1 and 1.2 byte for byte and ended `SIGNOFF PASS` for
+1.0 and 1.1 (29 and 31 checks); it stopped when the disk filled during
+release 1.2's sign-off, and `make signoff-release` then ran release 1.2
+(`SIGNOFF PASS`, 32 checks) and release 1.3 in the same clone, every own
+script passing. Release 1.3 (section Release 1.3), a new layout of
+release 1.2's function, ends `SIGNOFF OPEN`: 30 checks pass, power (73.66
+mW against 75.1) and area (1,107,678 um2 against 1,113,900) among them,
+and the placed-instance target (49,143 against 47,380) stays open in
+`signoff/pending`. Release 1.2 was planned as a metal-only ECO and is a
 base-layer ECO (section Release 1.2). Release 1.1 (run 10) is described
 below it; the rest of this section is release 1.0's.
 
@@ -266,63 +276,160 @@ Not run, or open, with the reason:
   core cycles; no bench run measures that delay against a limit, since
   the requirements give none for it.
 
+## Release 1.3
+
+Release 1.3 is release 1.2's function laid out anew, from the floorplan
+to the GDS, for less power and area, in release 1.2's die and core outline
+with its pins and pin order, so that the chip takes it in place of
+release 1.2. Its netlist is release 1.2's resynthesized netlist: the RTL,
+the bench and the model are release 1.2's, ID reads 0x5D0B0102, and
+release 1.3 is told apart by its sums and hand-off views. The bench is
+held fixed by the lock (`tb/`, the model and the bench patches of releases
+1.1 and 1.2 have equal copies there). Its layout and figures are those of
+run 12 (commit 04c324b), recorded in `runs/12_release_1_3.rst`.
+
+**What changed and why.** `make breakdown RELEASE=1.2` split release
+1.2's 83.46 mW and 52,648 instances by class (`doc/spec.rst`, section
+10.2): the clock tree took 22.55 mW, because release 1.0's tree cloned each
+bank's clock gate beside every group of eight registers (1,248 gates, all
+sinks of the free-running tree); 3,208 ties, half of them one a pin at the
+SRAMs; and 9,674 repair buffers. Release 1.3 (`flow/config_1_3.mk`):
+
+- hangs up to four leaves on each clock gate, cloning a gate only where
+  its bank has more leaves or its net would pass 32 fF, with leaves sized
+  by their spread and the first level on sg13g2_buf_8
+  (`flow/clock_tree_1_3.tcl`); the trunks, levels and gate nets route on
+  Metal4 and Metal5 and the clk_core trunks buffer every 1,400 um, which
+  won back the time that lighter drivers cost;
+- shares the ties of SRAM pins after the last repair, eight within 40 um
+  (`flow/share_ties.tcl`);
+- repairs only failing paths at global routing, then recovers power on
+  paths with slack (`flow/post_grt_1_3.tcl`, `tools/grt_repair_1_3.tcl`);
+- places the revised spare set, with two clusters at the read buffer's
+  decoder output and Metal2 and Metal3 routing kept off the clusters
+  (`flow/pre_grt_1_3.tcl`, `flow/spares_1_3.txt`).
+
+| Figure | Release 1.2, run 11 | Release 1.3, run 12 | Target |
+|---|---|---|---|
+| power_mw (sign-off workload, typical corner) | 83.46 mW | 73.66 mW (-11.7%) | at most 75.1 |
+| clock tree power (gates, buffers, nets) | 22.55 mW | 13.40 mW | |
+| cell_area_um2 | 1,172,540 um2 | 1,107,678 um2 (-5.5%) | at most 1,113,900 |
+| placed instances, spares, their ties and fill apart | 52,648 | 49,143 (-6.7%) | at most 47,380: **missed** |
+| clock gates, clock tree buffers | 1,248, 2,262 | 887, 1,958 | |
+| repair buffers, hold buffers, ties | 9,674, 852, 3,208 | 7,971, 782, 1,823 | |
+| clock gating efficiency | 71.0% | 71.0% | |
+| spares and ties | 270 and 80 in 11 clusters | 318 and 94 in 13 clusters | revised plan |
+
+| Command | Builds |
+|---|---|
+| `make r13` | release 1.3: release 1.2's patched copy and its synthesis, then the layout variant `r13` from floorplan to GDS, in `build/sense_dob/r13/final` |
+| `make signoff` | all four releases, each with the whole sign-off run and the project's own checks |
+| `make signoff-release RELEASE=1.3` | release 1.3 alone, the same way |
+| `make handoff RELEASE=1.3` | release 1.3's hand-off views in `build/sense_dob/r13/handoff` |
+| `make breakdown RELEASE=1.3` | power, instances and area by class, after the sign-off run |
+| `make r13-probe` | the pin-access probe on release 1.3's placed spares |
+
+`signoff run signoff/sense_dob_r13.toml` is release 1.3's sign-off. It
+includes the same locked limits, the power, area and instance targets as
+goals, and a `[frozen]` table that starts from release 1.2's final DEF and
+keeps ports, pins, pin order and outline (placement and clock trees are
+new). equiv and rtl compare against release 1.2's resynthesized netlist.
+
+In run 12 the sign-off command ended `SIGNOFF OPEN` on release 1.3: 30
+checks passed, frozen, equiv, rtl, gatesim, the power and area goals and
+the seven planted faults among them, in both modes and at every corner,
+and one is open, the placed-instance goal. Every own script passed:
+clock trees (clk_core 2.687 ns insertion and 0.421 ns skew, clk_mem 2.362
+and 0.294 ns), reset timing, outline, TopMetal2, scan shift, the
+four-state run from reset, the clock multiplexer pins, the spare check and
+the hand-off views (`runs/signoff_excerpt_1_3.txt`). `signoff run
+signoff/sense_dob_r13.toml --release` ends with the same goal open
+(`runs/release_1_3_excerpt.txt`). The stop-restart run on release 1.3's
+final netlist gave release 1.2's counts with no pulse violation
+(`runs/stop_restart_1_3_excerpt.txt`), and the spare probe found 12 spare
+outputs of 318 without access and every input reachable
+(`runs/spare_probe_1_3.txt`). The breakdowns of both releases are
+`runs/breakdown_1_2.txt` and `runs/breakdown_1_3.txt`.
+
+Not run, or open, with the reason:
+
+- **Placed instances** are 49,143 against the target of 47,380
+  (`signoff/pending`): the registers, logic gates and port buffers are the
+  netlist's, and the 7,971 repair buffers left are set by the kit's fan-out
+  limit of 8 and the slew limits at placement. Three further attempts
+  (placement's buffers left out, flop-reset ties shared, synthesis buffers
+  removed) did not lower it (`doc/spec.rst`, section 10.5). So
+  `signoff run --release` on release 1.3 ends with that goal open.
+- The RTL is unchanged: the clock gating efficiency stays 71.0%, and the
+  register clock pins take a quarter of the power (`doc/spec.rst`,
+  section 10.4).
+- 12 spare outputs of 318 have no router access in the probe; every spare
+  input has. The keep-outs are capacity cuts of global routing, not hard
+  blockages.
+- The items not run for release 1.0 (density and extra DRC rules, pulse
+  widths with routed delays, removal on port-released reset paths) stand
+  for release 1.3 too.
+
 ## Targets and results
 
 The targets are the requirements', and each figure names the run that made
 it. Run 09 is the confirming run of commit fcf2b4a, whose layout is run
 08's, and its figures are release 1.0's. Release 1.1's come from run 10,
 its sign-off run, its own scripts and `make sim-eco`, and release 1.2's
-from run 11 and `make sim-eco2`; "frozen" marks what the frozen check
+from run 11 and `make sim-eco2`, and release 1.3's from run 12 (its
+sign-off run, own scripts and the stop-restart run on its netlist);
+"frozen" marks what the frozen check
 held to the release before. "Bench" figures come from the sign-off command's bench in that run
 and from `make sim` on the same commit. Runs are recorded under `runs/`
 (table in `runs/table.rst`).
 
-| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 |
-|---|---|---|---|---|---|
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s |
-| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` |
-| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 |
-| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) |
-| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 |
-| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 |
-| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 |
-| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 |
-| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 |
-| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 |
-| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 |
-| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again |
-| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns |
-| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns |
-| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns |
-| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns |
-| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns |
-| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns |
-| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too |
-| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns |
-| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns |
-| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) |
-| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps |
-| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) |
-| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) |
-| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) |
-| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) |
-| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 |
-| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 |
-| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) |
-| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 |
-| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists |
-| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist |
-| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% |
-| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns |
+| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 | Release 1.3, run 12 |
+|---|---|---|---|---|---| --- |
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s | 1000 MB/s |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s | 1000 MB/s |
+| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` | as 1.2 (same RTL, `make sim-eco2`) |
+| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 | 5 |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) | 35,623, release 1.2's resynthesized netlist (49,555 placed instances with 318 spare cells and 94 ties; 49,143 without) |
+| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 | 10 |
+| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
+| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
+| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
+| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
+| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
+| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
+| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again | placed anew; not measured at placement, trials judged to GDS |
+| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns | +0.418 / +1.787 / +2.492 ns |
+| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns | +24.54 ns |
+| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns | +0.083 / +0.035 ns |
+| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns | +1.093 / +1.617 ns, +4.658 / +0.525 ns |
+| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.411 / +1.524 ns, +5.290 / +0.535 ns |
+| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns | +34.00 / +34.89 ns |
+| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too | as 1.0, on 1,453 reset pins |
+| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns | 2.687 / 2.362 ns |
+| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns | 0.421 / 0.294 ns |
+| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) | 0.377 ns |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps | 120.0 ps |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) | 1.403 (frozen outline) |
+| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) | 53.2% from release 1.2's netlist (63.3% final) |
+| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) |
+| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 | no net above Metal5 |
+| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 |
+| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) | 0.158% (VDD) |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 |
+| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists | as 1.2, on the new netlists (gatesim) |
+| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 887 monitors, on the final netlist |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns |
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the source
 sign-off (lock, design, bench, coverage and mutants), the twelve bench runs
 four-state, the same for release 1.1's and release 1.2's patched
-sources, the formal proofs of release 1.2 with their planted faults,
+sources, the formal proofs of release 1.2 with their planted faults, the
+lock and design checks of release 1.3's configuration,
 synthesis and the
 flow through global placement with its own constraint, macro and supply
 checks, equivalence of the placed netlist with the RTL, the early sign-off
@@ -345,7 +452,7 @@ faults.
 | `make sim-eco2` | every bench run of release 1.2, four-state |
 | `make eco2` | release 1.2: the patched sources, their synthesis, the start check against release 1.1, the rewired patch with its equivalence check, repair, routing, fill and GDS, in `build/sense_dob/eco2/final` |
 | `make eco2-src`, `make eco2-synth`, `make eco2-patch`, `make eco2-patch-check` | release 1.2's source, synthesis and metal-only patch stages one by one |
-| `make eco2-metal` | the metal-only trial of release 1.2, up to its fill database |
+| `make eco2-metal` | the metal-only trial of release 1.2, up to its fill database (not signed off) |
 | `make eco2-start-fault`, `make eco2-patch-fault`, `make eco2-map-fault`, `make check-spares-used-fault` | planted faults that release 1.2's start check, patch check, spare mapping check and used-spare check must reject |
 | `make check-spares-eco2` | the spare cells of release 1.1, still tied and open in release 1.2 |
 | `make eco2-picture` | the pictures of release 1.2's changed region and of the spare clusters |
@@ -353,8 +460,11 @@ faults.
 | `make eco-start-fault`, `make eco-patch-fault`, `make check-spares-fault` | planted faults that the start check, the patch check and the spare check must reject |
 | `make check-spares` | the spare cells of release 1.1 against `flow/eco_spares.txt` |
 | `make eco-picture` | the pictures of the changed region and of the spare clusters |
-| `make signoff` | rebuilds the three releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` or `RELEASE=1.2` also points `make handoff`, `make reset-timing` and the other own checks at that release |
+| `make r13` | release 1.3: the new layout of release 1.2's function, to GDS, in `build/sense_dob/r13/final` |
+| `make check-spares-r13`, `make r13-probe` | release 1.3's spare set against `flow/spares_1_3.txt`, and the pin-access probe on it |
+| `make breakdown` | power, instances and area of the release by class, from its sign-off run (`RELEASE=1.2`, `RELEASE=1.3`) |
+| `make signoff` | rebuilds the four releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.3` also points `make handoff`, `make reset-timing` and the other own checks at that release |
 | `make clock-mux-pins` | every data pin beside a clock comes from a port that each mode holds by case analysis |
 | `make signoff-faults` | plants a fault for each own sign-off check and requires each to fail |
 | `make reset-timing` | recovery and removal of every reset tree by domain, mode and corner, after the sign-off run |
