@@ -143,8 +143,10 @@ four-state run from reset, the clock multiplexer pins, the spare check,
 the hand-off views (within 0.005 ns of sign-off) and reset timing on
 1,453 reset pins. ``runs/signoff_excerpt_1_3.txt`` has the verdicts, the
 own scripts' lines and the worst paths. ``signoff run
-signoff/sense_dob_r13.toml --release`` then ended as
-``runs/release_1_3_excerpt.txt`` gives.
+signoff/sense_dob_r13.toml --release``, where nothing may be open, then
+ended ``SIGNOFF FAIL`` with 31 checks passed, the record (20 figures)
+among them, and the goals check failing on the placed-instance goal alone
+(``runs/release_1_3_excerpt.txt``).
 
 .. table:: Slack, release 1.2 and 1.3 (ns)
 

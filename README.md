@@ -220,7 +220,7 @@ patches. The RTL and bench changes of release 1.2 are the patches in
 | `make eco` | release 1.1, in `build/sense_dob/eco/final` |
 | `make eco2` | release 1.2: the patched copy, its synthesis, the check that release 1.1's database, DEF and netlist match `eco/release_1_2/start.sha256`, the rewired patch (`scripts/eco_rewire.py`, `flow/eco2_base.tcl`) with its equivalence check, repair, routing, fill and GDS, in `build/sense_dob/eco2/final` |
 | `make eco2-metal` | the metal-only trial, up to its fill database (not signed off) |
-| `make signoff` | all three, each with the whole sign-off run and the project's own checks |
+| `make signoff` | all releases (four since release 1.3), each with the whole sign-off run and the project's own checks |
 | `make handoff RELEASE=1.2` | release 1.2's hand-off views in `build/sense_dob/eco2/handoff` |
 
 `signoff run signoff/sense_dob_eco2.toml` is release 1.2's sign-off. It
@@ -343,8 +343,9 @@ clock trees (clk_core 2.687 ns insertion and 0.421 ns skew, clk_mem 2.362
 and 0.294 ns), reset timing, outline, TopMetal2, scan shift, the
 four-state run from reset, the clock multiplexer pins, the spare check and
 the hand-off views (`runs/signoff_excerpt_1_3.txt`). `signoff run
-signoff/sense_dob_r13.toml --release` ends with the same goal open
-(`runs/release_1_3_excerpt.txt`). The stop-restart run on release 1.3's
+signoff/sense_dob_r13.toml --release`, where nothing may be open, ends
+`SIGNOFF FAIL` with 31 checks passed, the record among them, and the
+goals check failing on that goal alone (`runs/release_1_3_excerpt.txt`). The stop-restart run on release 1.3's
 final netlist gave release 1.2's counts with no pulse violation
 (`runs/stop_restart_1_3_excerpt.txt`), and the spare probe found 12 spare
 outputs of 318 without access and every input reachable
@@ -359,7 +360,8 @@ Not run, or open, with the reason:
   limit of 8 and the slew limits at placement. Three further attempts
   (placement's buffers left out, flop-reset ties shared, synthesis buffers
   removed) did not lower it (`doc/spec.rst`, section 10.5). So
-  `signoff run --release` on release 1.3 ends with that goal open.
+  `signoff run --release` on release 1.3 ends `SIGNOFF FAIL` on that goal
+  alone.
 - The RTL is unchanged: the clock gating efficiency stays 71.0%, and the
   register clock pins take a quarter of the power (`doc/spec.rst`,
   section 10.4).
