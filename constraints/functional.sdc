@@ -6,9 +6,26 @@
 # Clocks
 # ------------------------------------------------------------
 
+# Speed grade
+# The clk_core period in ns comes from the variable CORE_PERIOD where a run
+# sets it in the environment, and is 7.142 (140 MHz) otherwise, so that one
+# set of constraint files serves both grades. Release 1.4's speed grade
+# sets 6.25 (160 MHz). Every bound below that follows the core period is
+# written from it; clk_cfg, the divide-by-2, follows through its edges.
+# The setup uncertainties are 3% of each period, with the floors of the
+# locked limits (0.215 ns on clk_core, 0.429 ns on clk_cfg), which bind at
+# both grades. The port budgets are the locked ones at both grades.
+if {[info exists ::env(CORE_PERIOD)] && $::env(CORE_PERIOD) ne ""} {
+    set core_period $::env(CORE_PERIOD)
+} else {
+    set core_period 7.142
+}
+set core_uncertainty [expr {max(0.215, 0.03 * $core_period)}]
+set cfg_uncertainty  [expr {max(0.429, 0.06 * $core_period)}]
+
 # clk_core
-create_clock -name clk_core -period 7.142 [get_ports clk_core]
-set_clock_uncertainty -setup 0.215 [get_clocks clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+set_clock_uncertainty -setup $core_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 
 # clk_cfg
@@ -20,7 +37,7 @@ set_clock_uncertainty -hold  0.050 [get_clocks clk_core]
 create_generated_clock -name clk_cfg -master_clock clk_core \
     -source [get_pins u_clk_ctrl.u_cfg_gate.u_cell/CLK] -edges {1 2 5} \
     [get_pins u_clk_ctrl.u_cfg_gate.u_cell/GCLK]
-set_clock_uncertainty -setup 0.429 [get_clocks clk_cfg]
+set_clock_uncertainty -setup $cfg_uncertainty [get_clocks clk_cfg]
 set_clock_uncertainty -hold  0.050 [get_clocks clk_cfg]
 
 # clk_mem
@@ -82,7 +99,7 @@ port_budget clk_mem {} [get_ports stop_mem_ack] 3.2
 # arrival is random.
 set core_async [get_ports {stop_core_req rst_core_n}]
 set_input_delay 0.0 -clock clk_core $core_async
-set_max_delay 7.142 -ignore_clock_latency -from $core_async
+set_max_delay $core_period -ignore_clock_latency -from $core_async
 set_false_path -hold -from $core_async
 
 # The memory domain's pair, bounded by one clk_mem period, without hold
@@ -98,12 +115,14 @@ set_false_path -hold -from $mem_async
 # The two domains are asynchronous. Every crossing is a Gray pointer, a
 # synchronizer or a flop word read under a synchronized pointer, so each
 # path is bounded by the shorter period to hold the pointer bits within one
-# source cycle of each other, and hold is left out.
-set_max_delay 7.142 -ignore_clock_latency \
+# source cycle of each other, and hold is left out. clk_core's period is
+# the shorter at both grades.
+set crossing_bound [expr {min($core_period, 8.0)}]
+set_max_delay $crossing_bound -ignore_clock_latency \
     -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_mem]
 set_false_path -hold -from [get_clocks {clk_core clk_cfg}] -to [get_clocks clk_mem]
 
 # The same bound and no hold check on the way back to the core side
-set_max_delay 7.142 -ignore_clock_latency \
+set_max_delay $crossing_bound -ignore_clock_latency \
     -from [get_clocks clk_mem] -to [get_clocks {clk_core clk_cfg}]
 set_false_path -hold -from [get_clocks clk_mem] -to [get_clocks {clk_core clk_cfg}]
