@@ -35,14 +35,16 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/eco2.mk
 include flow/release_1_3.mk
+include flow/release_1_4.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
 # ------------------------------------------------------------
 
 # RELEASE=1.0 signs off the flow's own layout, RELEASE=1.1 the functional
-# ECO's, RELEASE=1.2 the base-layer ECO's and RELEASE=1.3 the new layout
-# of release 1.2's function.
+# ECO's, RELEASE=1.2 the base-layer ECO's, RELEASE=1.3 the new layout
+# of release 1.2's function and RELEASE=1.4 its 160 MHz speed grade, whose
+# clk_core period every sub-make of the release takes from CORE_PERIOD.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -66,6 +68,16 @@ SIGNED_DIR   := $(R13_FINAL)
 SIGNED_SYNTH := $(R13_SYNTH_NETLIST)
 SIGNED_DB    := $(R13_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R13_RESULTS)
+else ifeq ($(RELEASE),1.4)
+SIGNOFF_NAME := $(DESIGN)_r14
+RELEASE_SCRIPTS := check-spares-r14
+SIGNED_BUILD := $(R14_DIR)
+SIGNED_DIR   := $(R14_FINAL)
+SIGNED_SYNTH := $(R14_SYNTH_NETLIST)
+SIGNED_DB    := $(R14_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R14_RESULTS)
+export CORE_PERIOD := $(R14_CORE_PERIOD)
+SIGNED_NEEDS := $(R14_DESIGN_JSON) $(R13_DEF)
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -73,8 +85,9 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2 or 1.3)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
 endif
+SIGNED_NEEDS   ?=
 SIGNED_DEF     := $(SIGNED_DIR)/$(DESIGN).def
 SIGNED_GDS     := $(SIGNED_DIR)/$(DESIGN).gds
 SIGNED_NETLIST := $(SIGNED_DIR)/$(DESIGN).v

@@ -33,7 +33,7 @@
 
 # The flow sources this file inside a procedure; the procedures below
 # read these as globals.
-global block dbu macro_boxes trunk_master stage_um core_stage_um fanout inner_master first_level_master leaf_master match_master column_x0 column_x1 column_top gate_span_um gate_leaves compact_leaf_master compact_leaf_um wide_leaf_master wide_leaf_um
+global block dbu macro_boxes macro_leaf_master trunk_master stage_um core_stage_um fanout inner_master first_level_master leaf_master match_master column_x0 column_x1 column_top gate_span_um gate_leaves compact_leaf_master compact_leaf_um wide_leaf_master wide_leaf_um
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -155,6 +155,12 @@ set ::wire_ff_per_um 0.17
 set ::leaf_pin_ff    3.5
 set ::gate_load_ff   32.0
 set match_master [[ord::get_db] findMaster sg13g2_buf_2]
+# Release 1.4 sets macro_clock_tap to 1 ahead of this file: each macro's
+# clock pin then hangs at the tap of its tree through a leaf of
+# macro_leaf_master at the macro (build_tree). Release 1.3 leaves it at 0.
+if {![info exists ::macro_clock_tap]} { set ::macro_clock_tap 0 }
+set ::tap_macro_pins {}
+set macro_leaf_master [[ord::get_db] findMaster sg13g2_buf_4]
 
 # An item is {x y payload}. Splits a list of items into a number of groups
 # of near-equal size, cutting along the wider side each time.
@@ -369,7 +375,13 @@ proc leaf_drivers {prefix sinks} {
         incr index
     }
 
-    # Each macro clock pin has a leaf of its own.
+    # Each macro clock pin has a leaf of its own. With macro_clock_tap
+    # set (release 1.4), build_tree hangs the macros' leaves at the tap
+    # instead, and they are returned apart.
+    if {$::macro_clock_tap} {
+        set ::tap_macro_pins $macro_pins
+        set macro_pins {}
+    }
     foreach pin $macro_pins {
         lassign $pin x y iterm
         lassign [add_buffer $match_master ${prefix}_match_$index $x $y] match match_net
@@ -533,8 +545,33 @@ proc build_tree {name root_net run_y} {
     foreach iterm [$root_net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} { set gate_xy [pin_xy $iterm] }
     }
-    set tap [build_trunk $name $root_net $gate_xy [item_centre $top] $run_y \
-        [lmap item $top {lindex $item 2}]]
+    set tap_loads [lmap item $top {lindex $item 2}]
+    set tap_xy [item_centre $top]
+    set macro_pins [expr {$::macro_clock_tap ? $::tap_macro_pins : {}}]
+    set ::tap_macro_pins {}
+    if {[llength $macro_pins]} {
+        # Release 1.4: the macros' clock pins hang on a buffer at the tap,
+        # each through a leaf of its own at the macro, ahead of every
+        # level, so that they reach the macros early; the balancing after
+        # the tree (post_cts.tcl) then delays each to the early part of
+        # the domain's arrivals.
+        global fanout trunk_master macro_leaf_master
+        if {[llength $tap_loads] + 1 > $fanout} {
+            error "clock_tree_1_3.tcl: $name has [llength $tap_loads] top drivers, no room for the macro tap"
+        }
+        lassign [add_buffer $trunk_master ${name}_macro_tap {*}$tap_xy] macro_tap macro_net
+        set index 0
+        foreach pin $macro_pins {
+            lassign $pin x y iterm
+            lassign [add_buffer $macro_leaf_master ${name}_macro_leaf_$index $x $y] leaf leaf_net
+            [$leaf findITerm A] connect $macro_net
+            move_loads [list $iterm] $leaf_net
+            incr index
+        }
+        lappend tap_loads [$macro_tap findITerm A]
+        puts [format "macro tap %-9s %d macro clock pins at (%.0f, %.0f)" $name $index {*}$tap_xy]
+    }
+    set tap [build_trunk $name $root_net $gate_xy $tap_xy $run_y $tap_loads]
     puts [format "tree  %-9s %4d gates, %5d other clock pins, %4d leaf drivers, %d levels above them" \
         $name $gates $pins [llength $drivers] $levels]
     return $tap

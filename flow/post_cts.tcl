@@ -149,6 +149,28 @@ foreach {domain target} [list clk_core $core_target clk_mem $mem_target] {
     }
 }
 
+# With macro_capture_lead set (release 1.4), an SRAM port's clock pin is
+# brought instead to the earliest arrival at the registers that take that
+# port's read data, less the lead in ns, so that the macro's clock arrives
+# no later than theirs; a port whose data no register takes keeps its
+# domain's target.
+proc capture_target {inst port target} {
+    if {![info exists ::macro_capture_lead]} { return $target }
+    set arrivals {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || ![string match ${port}_DOUT* [[$iterm getMTerm] getName]]} { continue }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { continue }
+        foreach load [$net getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] ne "D" || ![string match sg13g2_*df* [[$register getMaster] getName]]} { continue }
+            lappend arrivals [get_property [get_pins [$register getName]/CLK] arrival_max_rise]
+        }
+    }
+    if {![llength $arrivals]} { return $target }
+    return [expr {[tcl::mathfunc::min {*}$arrivals] - $::macro_capture_lead}]
+}
+
 # SRAM clock pins, which the tree builder leaves early
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} { continue }
@@ -158,6 +180,7 @@ foreach inst [$block getInsts] {
         set probe [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
         set clocks [lmap c [get_property $probe clocks] {get_property $c name}]
         set target [expr {"clk_mem" in $clocks ? $mem_target : $core_target}]
+        set target [capture_target $inst [string index [[$iterm getMTerm] getName] 0] $target]
         adjust_chain [$inst getName]_[[$iterm getMTerm] getName]_balance [list $iterm] [list $probe] $target
     }
 }
