@@ -21,6 +21,18 @@ SRAM macros, and leakage of all of them. The clock gating efficiency is
 the share of register clock edges that the gates stop: one less the
 registers' clock edges over the edges of the ungated clock above each.
 
+Dynamic power by clock domain: each register belongs to the clock port
+that its clock pin climbs to through gates, buffers and the test
+multiplexers' functional inputs (clk_cfg, the divided clock, counts with
+clk_core), and each clock cell to the registers below it. Every other
+cell belongs to the domains whose registers or ports reach it through
+logic: core, mem, or both (mixed). A one-port SRAM belongs to its clock's
+domain; a two-port SRAM's power is split evenly between its two ports'
+domains, since the power table gives one figure a macro. With --scale
+CORE=FACTOR (MEM likewise), the report also gives the power with each
+domain's dynamic power scaled by its factor, mixed cells taking the core
+factor, leakage unchanged.
+
 The report is plain text; every figure is computed here from the files
 named on the command line.
 """
@@ -137,6 +149,17 @@ def read_def(path):
     return masters, nets
 
 
+def eval_factor(text):
+    """A factor written as a number or as a ratio A/B."""
+    try:
+        if "/" in text:
+            top, bottom = text.split("/")
+            return float(top) / float(bottom)
+        return float(text)
+    except ValueError:
+        fail(f"unread factor {text}")
+
+
 def read_stages(specs):
     stages = []
     for spec in specs:
@@ -228,6 +251,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF (repeat)")
     parser.add_argument("--stage", action="append", default=[], help="NAME=FILE of instance names, in stage order")
     parser.add_argument("--title", default="", help="heading of the report")
+    parser.add_argument("--scale", action="append", default=[],
+                        help="DOMAIN=FACTOR, core or mem: scales that domain's dynamic power")
     args = parser.parse_args()
 
     power = read_power(args.power)
@@ -341,6 +366,113 @@ def main():
     classes["leakage"] = leakage
     total = sum(power[name][4] for name in power)
 
+    # ---------------- Dynamic power by clock domain
+    clock_ports = {"clk_core": "core", "clk_mem": "mem"}
+    port_net = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst == "PIN":
+                port_net[pin] = net
+    root_nets = {port_net[port]: domain for port, domain in clock_ports.items() if port in port_net}
+    if len(root_nets) != 2:
+        fail("clk_core or clk_mem has no net")
+
+    domain_of = {}
+
+    def clock_domain(net, chain):
+        """Climbs a clock net to its port; tags every cell passed."""
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            if net in root_nets:
+                for cell in chain:
+                    domain_of.setdefault(cell, set()).add(root_nets[net])
+                return root_nets[net]
+            source = driver.get(net)
+            if source is None:
+                return None
+            inst, _ = source
+            master = masters.get(inst, "")
+            if master.startswith("sg13g2_slgcp"):
+                chain.append(inst)
+                net = pin_net.get((inst, "CLK"))
+            elif master.startswith("sg13g2_mux2"):
+                chain.append(inst)
+                net = pin_net.get((inst, "A0"))
+            elif re.match(r"sg13g2_(buf|inv)_", master) or re.search(r"_buffer(_\d+)?$", inst):
+                chain.append(inst)
+                net = pin_net.get((inst, "A"))
+            else:
+                return None
+        return None
+
+    unclocked = 0
+    for name in registers:
+        domain = clock_domain(pin_net.get((name, "CLK")), [])
+        if domain is None:
+            unclocked += 1
+            continue
+        domain_of.setdefault(name, set()).add(domain)
+    if unclocked:
+        fail(f"{unclocked} registers whose clock reaches neither clk_core nor clk_mem")
+    macro_ports = {}
+    for name, master in masters.items():
+        if not master.startswith("RM_IHPSG13"):
+            continue
+        ports = [clock_domain(pin_net.get((name, pin)), []) for pin in ("A_CLK", "B_CLK") if (name, pin) in pin_net]
+        if None in ports or not ports:
+            fail(f"{name}: a clock pin reaches neither clk_core nor clk_mem")
+        macro_ports[name] = ports
+
+    # Logic: forward from the registers' outputs and the ports through
+    # every cell that is neither a register nor a clock cell.
+    loads_of = defaultdict(list)
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            if inst != "PIN" and (inst, pin) != driver.get(net):
+                loads_of[net].append(inst)
+    outputs_of = defaultdict(list)
+    for net, (inst, pin) in driver.items():
+        outputs_of[inst].append(net)
+    frontier = []
+    for name in registers:
+        for net in outputs_of[name]:
+            frontier.append((net, next(iter(domain_of[name]))))
+    port_domain = {"mem_": "mem", "stop_mem": "mem", "rst_mem": "mem"}
+    for port, net in port_net.items():
+        if port in clock_ports:
+            continue
+        domain = next((value for prefix, value in port_domain.items() if port.startswith(prefix)), "core")
+        frontier.append((net, domain))
+    stop_cells = set(registers) | set(macro_ports)
+    while frontier:
+        net, domain = frontier.pop()
+        for inst in loads_of.get(net, []):
+            if inst in stop_cells or domain in domain_of.get(inst, set()):
+                continue
+            if masters.get(inst, "").startswith("sg13g2_slgcp") or inst in clock_cells:
+                continue
+            domain_of.setdefault(inst, set()).add(domain)
+            for out in outputs_of.get(inst, []):
+                frontier.append((out, domain))
+
+    domain_power = defaultdict(float)
+    for name, (master, internal, switching, leak, total_w) in power.items():
+        dynamic = internal + switching
+        if name in macro_ports:
+            for domain in macro_ports[name]:
+                domain_power[domain] += dynamic / len(macro_ports[name])
+            continue
+        found = domain_of.get(name, set())
+        label = "mixed" if len(found) > 1 else (next(iter(found)) if found else "none")
+        domain_power[label] += dynamic
+    scale = {"core": 1.0, "mem": 1.0}
+    for spec in args.scale:
+        domain, _, factor = spec.partition("=")
+        if domain not in scale:
+            fail(f"--scale {spec}: the domain is core or mem")
+        scale[domain] = eval_factor(factor)
+
     # ---------------- Instances and area by origin
     counts = Counter()
     area = defaultdict(float)
@@ -428,6 +560,16 @@ def main():
     for label in order:
         print(f"{label:<28} {mw(classes[label])} {100 * classes[label] / total:6.1f}%")
     print(f"{'total':<28} {mw(sum(classes.values()))}")
+    print()
+    print(f"{'dynamic power by domain':<28} {'mW':>8} {'share':>7}")
+    for label in ("core", "mem", "mixed", "none"):
+        print(f"{label:<28} {mw(domain_power[label])} {100 * domain_power[label] / total:6.1f}%")
+    print(f"{'leakage':<28} {mw(leakage)}")
+    if args.scale:
+        scaled = (domain_power["core"] * scale["core"] + domain_power["mixed"] * scale["core"]
+                  + domain_power["mem"] * scale["mem"] + domain_power["none"] + leakage)
+        print(f"scaled (core x {scale['core']:.6f}, mixed x {scale['core']:.6f}, mem x {scale['mem']:.6f}): "
+              f"{scaled * 1e3:.2f} mW; plus 2%: {scaled * 1.02e3:.2f} mW")
     print()
     print(f"{'instances by origin':<28} {'cells':>7} {'area um2':>12}")
     order = ["register", "logic gate", "gate remapped by repair", "clock gate", "clock tree buffer",

@@ -16,9 +16,9 @@ SRAM_MODELS = \
 
 # Every release is built and signed off: release 1.0 from the flow,
 # release 1.1 as the functional ECO on it, release 1.2 as the base-layer
-# ECO on release 1.1 and release 1.3 as a new layout of release 1.2's
-# function. Every check runs, and the target fails
-# after them if one failed. The scripts that compare with the sign-off
+# ECO on release 1.1, release 1.3 as a new layout of release 1.2's
+# function and release 1.4 as its 160 MHz speed grade. Every check runs,
+# and the target fails after them if one failed. The scripts that compare with the sign-off
 # run's report or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
 signoff:
@@ -31,9 +31,11 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.2 || status=1; \
 	echo "=== release 1.3"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.3 || status=1; \
+	echo "=== release 1.4"; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.4 || status=1; \
 	exit $$status
 
-signoff-release: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
+signoff-release: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST) $(SIGNED_NEEDS)
 	status=0; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
@@ -43,7 +45,7 @@ signoff-release: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff-run: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
+signoff-run: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST) $(SIGNED_NEEDS)
 	signoff run signoff/$(SIGNOFF_NAME).toml $(SIGNOFF_FLAGS)
 
 SIGNOFF_SCRIPTS   := check-clock-tree check-topmetal2 check-outline scan-shift reset-x clock-mux-pins $(RELEASE_SCRIPTS)
@@ -328,3 +330,32 @@ breakdown: $(SIGNED_DEF)
 	    --title "Release $(RELEASE)" > $(BREAKDOWN).tmp
 	mv $(BREAKDOWN).tmp $(BREAKDOWN)
 	cat $(BREAKDOWN)
+
+# ------------------------------------------------------------
+# Failing paths by class
+# ------------------------------------------------------------
+
+# The release's sign-off layout and parasitics timed in func mode at each
+# corner with clk_core at PATHS_PERIOD (the grade's period by default),
+# every endpoint below PATHS_SLACK sorted by the class of its path
+# (scripts/failing_paths.tcl). It runs after the sign-off run, reads its
+# files, and judges nothing: the table is for the record.
+PATHS_PERIOD ?= $(if $(CORE_PERIOD),$(CORE_PERIOD),7.142)
+PATHS_SLACK  ?= 0.0
+PATHS_DIR    := $(CHECK_DIR)/paths_$(PATHS_PERIOD)
+
+.PHONY: paths
+paths:
+	mkdir -p $(PATHS_DIR)
+	@status=0; \
+	for pair in $(RESET_CORNERS); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    CORE_PERIOD=$(PATHS_PERIOD) SLACK=$(PATHS_SLACK) MODE=func CORNER=$$corner SDC=constraints/func.sdc \
+	    PROJECT_DIR=$(PROJECT_DIR) ODB=$(SIGNOFF_OUT)/layout/final.odb SPEF=$(SIGNOFF_OUT)/parasitics/$$name.spef \
+	    TABLE=$(PATHS_DIR)/$$corner.tsv LIST=$(PATHS_DIR)/$${corner}_endpoints.tsv $(KIT_ENV) \
+	        $(OPENROAD) scripts/failing_paths.tcl > $(PATHS_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -E '^(clk_core period|class|endpoints below|FAIL|Error)' $(PATHS_DIR)/$$corner.log; \
+	done; \
+	{ head -1 $(PATHS_DIR)/slow.tsv; for corner in slow typ fast; do tail -n +2 $(PATHS_DIR)/$$corner.tsv; done; } \
+	    > $(PATHS_DIR)/paths.tsv || status=1; \
+	exit $$status
