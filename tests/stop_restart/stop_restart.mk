@@ -21,14 +21,15 @@ stop-restart:
 # ------------------------------------------------------------
 
 # NETLIST takes the synthesized netlist by default and the routed one
-# from the layout flow once it exists.
+# from the layout flow once it exists. The core period is CORE_PERIOD
+# where set (RELEASE=1.4 sets the grade's 6.25 ns), else 7.142 ns.
 # The results go to a folder named after the netlist's own (synth, place,
 # final).
 NETLIST_RUN := $(STOP_DIR)/netlist_$(notdir $(patsubst %/,%,$(dir $(abspath $(NETLIST)))))
 
 .PHONY: stop-restart-netlist
 stop-restart-netlist: $(NETLIST)
-	THREADS=$(THREADS) bash tools/run_stop_restart.sh netlist $(NETLIST_RUN) $(abspath $(NETLIST))
+	THREADS=$(THREADS) PERIOD_NS=$(if $(CORE_PERIOD),$(CORE_PERIOD),7.142) bash tools/run_stop_restart.sh netlist $(NETLIST_RUN) $(abspath $(NETLIST))
 
 # ------------------------------------------------------------
 # Checks against broken clock gate models
