@@ -5,7 +5,8 @@
 
 # Usage: run_stop_restart.sh rtl|netlist OUT [NETLIST] [CELLS] [PLUSARGS...]
 # A netlist runs from X with the kit's cell models, without their specify
-# blocks, and a monitor bound to every sg13g2_slgcp_1.
+# blocks, and a monitor bound to every sg13g2_slgcp_1. The core period is
+# PERIOD_NS, 7.142 ns unless set (6.25 ns for release 1.4's grade).
 
 set -uo pipefail
 mode=$1
@@ -23,5 +24,5 @@ mkdir -p "$out"
 
 poppy sim -f "$out/files.f" --top stop_restart_tb --seed 1 -nospecify \
     --threads "${THREADS:-2}" --build-threads "${THREADS:-2}" \
-    +period_ns=7.142 "$@" > "$out/run.log" 2>&1
+    +period_ns="${PERIOD_NS:-7.142}" "$@" > "$out/run.log" 2>&1
 bash tests/stop_restart/verdict.sh "$out/run.log" $?
