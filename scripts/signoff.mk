@@ -21,7 +21,19 @@ SRAM_MODELS = \
 # and the target fails after them if one failed. The scripts that compare with the sign-off
 # run's report or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
+# The five releases' builds and sign-off outputs take about 24 GB (run
+# 13); run 12 stopped when the disk filled during release 1.2's sign-off.
+# The target so refuses to start with less than SIGNOFF_FREE_GB free
+# beside the build folder, and prints the folder's size at its end.
+SIGNOFF_FREE_GB ?= 30
+
 signoff:
+	@mkdir -p $(BUILD)
+	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	echo "free space beside $(BUILD): $$free GB"; \
+	if [ "$$free" -lt $(SIGNOFF_FREE_GB) ]; then \
+	    echo "make signoff needs $(SIGNOFF_FREE_GB) GB free; remove build folders that no longer serve"; exit 1; \
+	fi
 	status=0; \
 	echo "=== release 1.0"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.0 || status=1; \
@@ -33,6 +45,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.3 || status=1; \
 	echo "=== release 1.4"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.4 || status=1; \
+	echo "build folder at the end: $$(du -sh build/ | cut -f1)"; \
 	exit $$status
 
 signoff-release: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST) $(SIGNED_NEEDS)
@@ -312,6 +325,9 @@ signoff-faults: check-clock-tree-fault check-topmetal2-fault check-outline-fault
 SIGNED_STAGES    ?= $(RESULTS)
 BREAKDOWN_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 4_cts 5_1_grt
 BREAKDOWN        := $(SIGNED_BUILD)/breakdown.txt
+# BREAKDOWN_SCALE=core=160/140 adds the power with each domain's dynamic
+# power scaled, as release 1.4's power goal takes release 1.3's.
+BREAKDOWN_SCALE  ?=
 BREAKDOWN_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
     $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
@@ -327,6 +343,7 @@ breakdown: $(SIGNED_DEF)
 	    --activity $(SIGNOFF_OUT)/activity/activity.tcl --def $(SIGNED_DEF) \
 	    $(foreach lef,$(BREAKDOWN_LEFS),--lef $(lef)) \
 	    $(foreach stage,$(BREAKDOWN_STAGES),--stage $(stage)=$(SIGNED_BUILD)/stages/$(stage).txt) \
+	    $(foreach factor,$(BREAKDOWN_SCALE),--scale $(factor)) \
 	    --title "Release $(RELEASE)" > $(BREAKDOWN).tmp
 	mv $(BREAKDOWN).tmp $(BREAKDOWN)
 	cat $(BREAKDOWN)
