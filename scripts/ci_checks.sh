@@ -49,6 +49,12 @@ step "formal proofs reject faults" make formal-fault
 step "release 1.3 sign-off lock and design" \
     signoff run signoff/sense_dob_r13.toml --only lock,design --out build/so_r13_src
 
+# Release 1.4: the same sources at the 160 MHz grade, with its design
+# description (clk_core at 6.25 ns) and the bench runs at that period
+step "release 1.4 design description" make r14-design
+step "release 1.4 sign-off lock, design and bench at 6.25 ns" \
+    signoff run signoff/sense_dob_r14.toml --only lock,design,bench --out build/so_r14_src
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place
