@@ -1040,3 +1040,251 @@ r13-probe``), run on the final layout with every other net held, reached
 every spare input; 12 spare outputs (of 318 spares) have no access point
 on Metal2 and Metal3, against 37 pins in release 1.2, and are the
 shortfall. ``make check-spares-r13`` holds the set to its mix.
+
+11. Release 1.4, the 160 MHz grade
+==================================
+
+11.1 Purpose
+------------
+
+The faster part of the processor runs the chip clock unit at 160 MHz.
+Release 1.4 is release 1.2's function (ID 0x5D0B0102) laid out anew from
+release 1.3's flow and closed with clk_core at 6.25 ns. It keeps the die,
+core outline, pins and pin order of releases 1.2 and 1.3, so that the chip
+takes it in their place; macro places, placement and clock trees may be
+new. Its netlist is release 1.2's resynthesized netlist, as release 1.3's,
+and the bench, the model and the bench patches are the locked ones.
+Releases 1.0 to 1.3 stay at 140 MHz and rebuildable byte for byte.
+
+11.2 Clocks and constraints of the grade
+----------------------------------------
+
+.. table:: Clocks of the two grades
+
+   =========  ====================  ====================  ==========================
+   Clock      Releases 1.0 to 1.3   Release 1.4           Source
+   =========  ====================  ====================  ==========================
+   clk_core   7.142 ns (140 MHz)    6.25 ns (160 MHz)     chip clock unit
+   clk_cfg    14.284 ns             12.5 ns (80 MHz)      divide-by-2 of clk_core
+   clk_mem    8.0 ns (125 MHz)      8.0 ns                memory fabric, unchanged
+   clk_scan   40 ns (25 MHz)        40 ns                 tester, unchanged
+   =========  ====================  ====================  ==========================
+
+One set of constraint files serves both grades. ``constraints/functional.sdc``
+reads the clk_core period from the variable ``CORE_PERIOD`` where a run
+sets it in the environment, and takes 7.142 ns otherwise; every figure
+below that follows the core period is written from it, and clk_cfg follows
+through its divider's edges. The layout of release 1.4 sets
+``CORE_PERIOD`` = 6.25 (``flow/config_1_4.mk``), and so do its sign-off
+modes (``signoff/sense_dob_r14.toml``) and every make run with
+``RELEASE=1.4``. With the variable unset, the constraints that OpenSTA
+writes back from func.sdc, shift.sdc and flow.sdc are byte for byte those
+of the files before the change, so releases 1.0 to 1.3 read exactly as
+before.
+
+The locked limits were written for 140 MHz. Their periods are ceilings,
+which 6.25 and 12.5 ns meet. Their setup uncertainty floors and port
+budgets lie above the requirements' shares at the new periods, and they
+bind: the grade is held to the stricter of the two.
+
+.. table:: Figures derived from the periods, release 1.4
+
+   ======================================  ===========  =====================================
+   Figure                                  Value        Derivation
+   ======================================  ===========  =====================================
+   clk_core setup uncertainty              0.215 ns     3% of 6.25 is 0.1875; the locked floor
+                                                        binds
+   clk_cfg setup uncertainty               0.429 ns     3% of 12.5 is 0.375; the locked floor
+                                                        binds
+   clk_mem, clk_scan setup uncertainty     0.24, 1.2    3% of their periods, unchanged
+   hold uncertainty                        0.05 ns      every clock
+   replica port budget, outside            3.2 ns       45% of 6.25 is 2.81; the locked 3.2
+                                                        binds, 2.835 ns inside
+   memory port budget, outside             3.2 ns       40% of 8.0, unchanged, 4.56 ns inside
+   configuration port budget, outside      7.8 ns       55% of 12.5 is 6.875; the locked 7.8
+                                                        binds, 4.271 ns inside
+   crossing bound, both ways               6.25 ns      the shorter period, clk_core's
+   stop_core_req, rst_core_n bound         6.25 ns      one clk_core period
+   stop_mem_req, rst_mem_n bound           8.0 ns       one clk_mem period
+   reset release                           6.25 ns      one period on clk_core (clk_cfg
+                                                        registers within it), 8.0 ns on
+                                                        clk_mem
+   SRAM read to capture register           about 0.05   6.035 - 5.40 access x 1.05 - 0.32
+                                           ns           setup, before any clock offset
+   latencies                               43.75 ns,    seven and five core cycles
+                                           31.25 ns
+   replica port rate                       1280 MB/s    one 8-byte beat a clk_core cycle
+   memory port rate                        1000 MB/s    one 8-byte word a clk_mem cycle
+   ======================================  ===========  =====================================
+
+The SRAM read is the one budget that the grade leaves near zero: the
+two-port macro's clock-to-output (5.25 to 5.40 ns at the slow corner, 5.55
+to 5.60 ns with the 5% derate and the load of a short wire) and the scan
+register's setup (0.32 ns) take all of 6.035 ns but about 0.1 ns. The
+capture register must stand at the macro's pins with no cell between, and
+the macro's clock must arrive no later than the register's.
+
+11.3 Targets
+------------
+
+.. table:: Release 1.4 targets beside release 1.3's figures
+
+   ===========================================  ===========================  ===========================
+   Item                                         Target                       Release 1.3 (run 12)
+   ===========================================  ===========================  ===========================
+   clk_core period                              at most 6.25 ns (goal)       7.142 ns
+   setup and hold, both modes, every corner,    at least 0                   setup +0.418, hold +0.083
+   5% OCV                                                                    func and +0.035 shift
+   insertion delay and skew in each             at most 2.7 and 0.6 ns       clk_core 2.687 and 0.421,
+   functional domain, every clock pin,                                       clk_mem 2.362 and 0.294
+   macros included (own check)
+   recovery and removal, reset release          met within one 6.25 ns       recovery +1.093 ns
+                                                period
+   clock slew, IR drop, pin sides and layers,   as the locked limits         met
+   nothing on TopMetal2
+   latencies, vote-then-merge loop              at most 7 and 5 core         met, loop in one cycle
+                                                cycles, loop in one cycle
+   throughput                                   at least 1000 MB/s           1000 MB/s
+   starting utilization                         in the outline check's band  53.2%
+                                                at 53%
+   power on the sign-off workload               at most 83.45 mW (goal)      73.66 mW at 140 MHz
+   standard-cell area                           at most 1,163,000 um2        1,107,678 um2
+                                                (goal)
+   placed instances by origin                   recorded, no goal            49,143
+   stop-restart run at 6.25 ns                  within 40,000 cycles, 200    17,680 cycles at 7.142 ns
+                                                stops, 20 resets, nothing
+                                                lost, no pulse violation
+   ===========================================  ===========================  ===========================
+
+The power goal is release 1.3's breakdown (run 12) with the dynamic power
+of each clock domain scaled by its new frequency, plus 2%. ``make breakdown
+RELEASE=1.3`` with ``--scale core=160/140`` (``scripts/power_breakdown.py``)
+puts each register in the domain of the clock port that its clock pin
+climbs to, each clock cell with the registers below it, each other cell
+with the domains whose registers or ports reach it through logic, and each
+two-port SRAM half in each port's domain, since the power table gives one
+figure a macro. Release 1.3's 73.66 mW split into 57.02 mW of clk_core and
+clk_cfg, 16.41 mW of clk_mem, 0.02 mW reached from both, 0.20 mW from no
+register and 0.01 mW of leakage; 57.02 and 0.02 scaled by 160/140 give
+81.81 mW, and 2% more 83.45 mW. The area goal is 5% above release 1.3's.
+
+11.4 Release 1.3 at the grade
+-----------------------------
+
+Release 1.3's final layout, timed unchanged with the grade's constraints
+and run 12's sign-off parasitics (``make paths RELEASE=1.3
+PATHS_PERIOD=6.25``, ``scripts/failing_paths.tcl``), misses setup at 369
+endpoints, all at the slow corner in func mode; the typical and fast
+corners have none, and shift mode does not read the core period. The
+script puts each failing endpoint in the first class that its worst path
+matches: port (from an input or to an output port), reset (a recovery
+check), crossing (between clk_core or clk_cfg and clk_mem), SRAM
+(launched at a macro's clock pin), vote-then-merge (captured in the voter
+or the merge window), and other.
+
+.. table:: Release 1.3 at 6.25 ns, slow corner, func mode
+
+   ================  =========  ===========  ================================  ==============================
+   Class             Endpoints  Worst slack  Worst path                        Planned fix
+   ================  =========  ===========  ================================  ==============================
+   SRAM read         77         -0.474 ns    u_rbuf_ram0 B_DOUT[24] to         capture registers at the
+                                             u_rbuf.hold_data[24]: macro       macro's pins, no cell between;
+                                             clock 0.29 ns after the           macro clock from the tree's
+                                             register's, a buffer and 0.36 ns  tap, delayed to just ahead of
+                                             of slew on a long wire            its capture registers
+   vote-then-merge   165        -0.382 ns    u_rep2.head[71] to                repair at 6.25 ns: the weak
+   loop                                      u_window.entry_discard[6]:        cells that power recovery left
+                                             sg13g2_buf_1 at 0.90 ns and       at 7.142 ns are sized again;
+                                             other small cells on long wires   logic unchanged
+   port              57         -0.338 ns    rep1_rready to                    repair at 6.25 ns, port
+                                             u_resp.r_copy_valid[1]:           buffers kept
+                                             sg13g2_nor2_1 at 0.90 ns
+   other             70         -0.223 ns    u_window.entry_valid[11] to       repair at 6.25 ns
+                                             u_tracker.cq_stage[7]
+   crossing          0          met                                            none needed
+   reset release     0          met                                            none needed
+   ================  =========  ===========  ================================  ==============================
+
+Every class but the SRAM read is a path that release 1.3 closed at 7.142
+ns and whose cells its power recovery then downsized to keep 0.1 ns; its
+cells, not its logic depth, miss the shorter period. The SRAM read is
+structural: the macro's clock arrived 0.29 ns after its capture
+register's, and a repair buffer and a long wire stood between them.
+
+11.5 Closure, class by class
+----------------------------
+
+Release 1.4 is built by ``make r14`` (``flow/release_1_4.mk``) with
+release 1.3's settings and these changes (``flow/config_1_4.mk``). Each
+was judged after the clock step with ``scripts/failing_paths.tcl`` on the
+stage database (wires estimated from placement), and then on a routed
+layout with a sign-off run.
+
+Speed grade
+   The layout reads the constraints with ``CORE_PERIOD`` = 6.25, so that
+   every repair (after placement, after the clock step and at global
+   routing) and the power recovery work to the grade's period.
+
+SRAM reads (``flow/sram_capture.tcl``)
+   Every register whose data input an SRAM data output drives directly
+   is placed at that pin, one row beyond the macro's halo, ahead of global
+   placement, and held there (FIRM) through it, so that the timing-driven
+   placement finds no long wire to buffer; it is freed before the scan
+   stitch, which orders the chains by these places, and the detailed
+   placement makes it legal beside the pin. 229 registers are so placed:
+   the read buffer's hold register, the write buffer's capture register
+   and the tracker's capture registers. A first trial that moved them
+   after global placement found 153 of them already behind the placement's
+   buffers, which stayed.
+
+SRAM clocks (``macro_clock_tap``, ``macro_capture_lead``)
+   Each macro's clock pin hangs on a buffer at the tap of its tree, ahead
+   of every level, through a leaf of sg13g2_buf_4 at the macro, so that
+   it arrives early (``flow/clock_tree_1_3.tcl``); the branch balancing
+   after the tree then delays each port's clock to 0.1 ns ahead of the
+   earliest register that takes that port's read data, or to the domain's
+   early tenth where no register does (``flow/post_cts.tcl``). A first
+   trial delayed the macros to the domain's early tenth, as releases 1.0
+   to 1.3 do, which left the macro clock 0.31 ns after its capture
+   registers' (-0.32 ns after the clock step). The offset costs the
+   macro's own input paths (address, enables and write data into the
+   macro, timed against the earlier macro clock) the same time on setup
+   and gives it on hold; in release 1.4 their worst setup slack is 0.70
+   ns (u_trk_ram1's address, slow corner) and their worst hold slack 0.15
+   ns (u_rbuf_ram0's write address, fast corner), read from the sign-off
+   parasitics of run 13 with the grade's func constraints. The skew
+   target counts the macros' clock pins, which the project's check takes
+   among the register clock pins.
+
+Vote-then-merge loop, ports and the rest
+   No change beyond the period: the repair after the clock step closes
+   them, and the loop's logic is release 1.2's. No RTL change was needed,
+   so the netlist is release 1.3's and equivalence and the RTL check run
+   against release 1.2's resynthesized netlist, as for release 1.3.
+
+11.6 Result
+-----------
+
+The results are those of the sign-off run of release 1.4 (run 13); the
+run record gives the table at the start and at the end, and the power
+and area breakdowns of releases 1.3 and 1.4 side by side.
+
+.. table:: Release 1.4 at 6.25 ns, slow corner, func mode: worst slack by class
+
+   ================  =========================  ===========================
+   Class             Release 1.3 at 6.25 ns     Release 1.4
+   ================  =========================  ===========================
+   SRAM read         -0.474 ns, 77 failing      +0.093 ns
+   vote-then-merge   -0.382 ns, 165 failing     +0.526 ns
+   port              -0.338 ns, 57 failing      +0.223 ns
+   other             -0.223 ns, 70 failing      +0.431 ns
+   crossing          met                        +0.752 ns
+   reset release     met                        +0.830 ns
+   ================  =========================  ===========================
+
+The SRAM read binds the grade: its worst path has the macro's clock at
+2.38 ns (late) against the register's 2.21 ns (early), since the 5% OCV
+derates the two branches below the tap in opposite directions and the
+balancing, on estimated wires, aims at the latest arrival. A larger
+lead would move the macros to the early edge of the domain, where the
+skew target counts them.
