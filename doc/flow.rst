@@ -211,8 +211,12 @@ follows the gate's clock arc and never the divide-by-2 enable register.
 The option -combinational, which would do the same, is not accepted
 together with -edges.
 
-Crossings between clk_core (with clk_cfg) and clk_mem are bounded by
-7.142 ns, the shorter period, with clock latency ignored and no hold
+The clk_core period is 7.142 ns unless the environment sets
+``CORE_PERIOD``, which release 1.4's grade sets to 6.25 ns; the bounds
+that follow it and the uncertainties are written from it in
+``functional.sdc`` (``doc/spec.rst``, section 11.2). Crossings between
+clk_core (with clk_cfg) and clk_mem are bounded by the shorter period,
+clk_core's at both grades, with clock latency ignored and no hold
 check. The stop requests and resets are bounded by one period of their
 own domain (one scan period in shift mode), also without hold. There are
 no clock groups in the mode files. The flow file alone sets clk_scan
@@ -599,7 +603,43 @@ content of its scripts changes. The run from floorplan to GDS takes about
 three minutes on eight threads, so every trial was judged on a whole
 layout, by ``make check-clock-tree RELEASE=1.3`` and a sign-off run.
 
-14. Not done
+14. Release 1.4 layout
+======================
+
+Release 1.4, the 160 MHz grade (``make r14``, ``flow/release_1_4.mk``),
+runs release 1.3's flow on the same netlist as a flow variant of its own
+(``r14``), with ``flow/config_1_4.mk``: release 1.3's settings,
+``CORE_PERIOD`` = 6.25 in the environment of every stage, which the
+constraints read (section 6 and ``doc/spec.rst``, section 11.2), and these
+hooks in place of or before release 1.3's.
+
+.. table:: Release 1.4 hooks
+
+   =========================  ==================================================================
+   Hook                       Steps
+   =========================  ==================================================================
+   ``pre_gp_1_4.tcl``         every register whose data input an SRAM data output drives
+                              directly to that pin, one row beyond the macro's halo, held FIRM
+                              (``sram_capture.tcl``)
+   ``post_gp_1_4.tcl``        those registers freed, then release 1.0's scan stitch by location
+   ``pre_cts_1_4.tcl``        release 1.3's trees with each macro clock pin on a buffer at its
+                              tree's tap (``macro_clock_tap``), and the balancing target of
+                              each SRAM port 0.1 ns ahead of its read registers
+                              (``macro_capture_lead``, read by ``post_cts.tcl``)
+   =========================  ==================================================================
+
+Both switches default to release 1.3's behaviour, and release 1.3 rebuilt
+with them in place gives the same DEF, netlist, SDC and SPEF as before
+(the GDS carries its writing date). ``make paths RELEASE=N
+PATHS_PERIOD=P`` times a release's sign-off layout at any core period
+and sorts the endpoints below ``PATHS_SLACK`` by path class
+(``scripts/failing_paths.tcl``); it judges nothing and is not a sign-off
+script. The design description of the grade (``make r14-design``) is
+release 1.2's with clk_core at 6.25 ns, since the sign-off bench runs take
+that period as ``+period_ns``. ``doc/spec.rst``, section 11, gives the
+cause of each change and what it gave.
+
+15. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -626,3 +666,8 @@ Metal2; the probe, not the cut, tells which pins stay reachable. The
 ties that release 1.3 shares at the SRAM pins stand beside the macro
 edge without a check of coupling onto those static nets, which the layout
 tool's repairs weigh on signal nets only.
+
+Release 1.4 closes with 0.093 ns of setup slack on the SRAM read and
+0.017 ns of hold slack in shift mode at the fast corner (run 13). Its
+macro clock offsets are set on estimated wires after the clock step and
+are not adjusted again after routing.

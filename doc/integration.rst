@@ -394,3 +394,40 @@ The shortest pulses are half a period of each clock, so no gate cut a
 pulse short. The run uses the cells' functional models without routed
 delays, and the minimum pulse widths with routed delays are checked
 statically by the sign-off run.
+
+9. Speed grades and their views
+===============================
+
+The block comes in two speed grades. Releases 1.0 to 1.3 run clk_core at
+7.142 ns (140 MHz) and clk_cfg at 14.284 ns; release 1.4 is the 160 MHz
+grade, with clk_core at 6.25 ns and clk_cfg at 12.5 ns. clk_mem (8.0 ns)
+and clk_scan (40 ns) are the same in both. All releases share the die,
+core outline, pins and pin order, which the frozen checks of releases
+1.1 to 1.4 hold to the release before, so the chip takes any of them in
+the same place, and the clock unit must give the block the period of the
+grade that it carries.
+
+Each release's hand-off views are written by ``make handoff RELEASE=N``
+into its own folder, and belong to that release's grade alone:
+
+.. table:: Hand-off views by grade
+
+   =======  ==================================  ========  =========
+   Release  Folder                              clk_core  clk_cfg
+   =======  ==================================  ========  =========
+   1.0      ``build/sense_dob/handoff``         7.142 ns  14.284 ns
+   1.1      ``build/sense_dob/eco/handoff``     7.142 ns  14.284 ns
+   1.2      ``build/sense_dob/eco2/handoff``    7.142 ns  14.284 ns
+   1.3      ``build/sense_dob/r13/handoff``     7.142 ns  14.284 ns
+   1.4      ``build/sense_dob/r14/handoff``     6.25 ns   12.5 ns
+   =======  ==================================  ========  =========
+
+Release 1.4's mode constraints carry ``create_clock -period 6.250000`` on
+clk_core, and its timing models were written from them: the slow model's
+minimum period on clk_core is 6.160 ns (run 13), under the grade's 6.25
+ns, where a 140 MHz model's is bound by 7.142 ns. A chip that runs the
+core clock at 160 MHz must take release 1.4's views; release 1.3's views
+are not valid there, since release 1.3's layout misses 6.25 ns by 0.474
+ns (``doc/spec.rst``, section 11.4). Sections 1 to 8 were written for
+the 140 MHz grade; where they give a figure in core periods, release 1.4
+takes 6.25 ns for it.

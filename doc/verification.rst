@@ -548,3 +548,32 @@ release 1.3's final netlist (``make stop-restart-netlist
 NETLIST=build/sense_dob/r13/final/sense_dob.v``); its counts are in
 ``runs/12_release_1_3.rst``. That netlist has 887 clock gates, one pulse
 monitor on each, where release 1.2's had 1,248.
+
+9. Release 1.4
+==============
+
+Release 1.4 is release 1.2's function at the 160 MHz grade, and its bench
+is held fixed as release 1.3's: ``tb/``, the model and the bench patches
+of releases 1.1 and 1.2 equal their locked copies, which the lock check
+compares on every run. No test was added, changed or dropped. The bench
+takes the core period as a run setting (``+period_ns``); the sign-off
+command appends the first clock's period of the design description, which
+for release 1.4 is release 1.2's description with clk_core at 6.25 ns
+(``make r14-design``), so every bench, gate-level and mutant run of
+release 1.4's sign-off runs at 160 MHz, with clk_mem at 8.0 ns as before.
+The RTL is release 1.2's, so section 7's proofs hold unchanged and no new
+proof was run.
+
+On release 1.4's netlists the sign-off run repeats the bench from random
+starts and from all ones (gatesim), proves the final netlist equal to
+release 1.2's resynthesized one (equiv) and to the RTL (rtl), and runs
+the sign-off workload for power. The stop-restart run of section 5 ran
+four-state on release 1.4's final netlist at 6.25 ns (``make
+stop-restart-netlist RELEASE=1.4 NETLIST=build/sense_dob/r14/final/sense_dob.v``,
+whose core period follows ``CORE_PERIOD``): 18,285 cycles, 200 clock stops
+(128 core, 114 memory, 42 joint), 20 single-domain resets, 6,270 beats
+checked with none lost, duplicated or corrupted, and no pulse violation on
+932 clock-gate monitors, whose shortest pulses are 3.125 ns on the core
+side (``runs/stop_restart_1_4_excerpt.txt``). The run lasted 114 us
+against release 1.3's 126 us (17,680 cycles of 7.142 ns), and checked
+6,270 beats against 7,141; the cause of the smaller count was not traced.
