@@ -1288,3 +1288,21 @@ derates the two branches below the tap in opposite directions and the
 balancing, on estimated wires, aims at the latest arrival. A larger
 lead would move the macros to the early edge of the domain, where the
 skew target counts them.
+
+11.7 Trials
+-----------
+
+.. table:: Trials kept out of release 1.4
+
+   ==============================================  ====================================================
+   Trial                                           Result
+   ==============================================  ====================================================
+   SRAM read registers moved after global          76 of 229 moved; the other 153 already stood behind
+   placement, macro clocks to the domain's early   the placement's buffers. SRAM read -0.32 ns after
+   tenth                                           the clock step (macro clock 0.31 ns after its
+                                                   capture register's); every other class met there
+   lead of 0.2 ns in place of 0.1 ns (a layout at  setup +0.175 ns (a port path binds), SRAM read
+   four threads, from release 1.4's placement,     +0.195 ns, shift hold +0.027 ns; clk_core insertion
+   judged by the sign-off slack check and the      2.694 ns and skew 0.496 ns by the project's check,
+   project's clock-tree check)                     6 ps under the insertion limit; not taken
+   ==============================================  ====================================================
