@@ -68,3 +68,21 @@ sense_dob_r13,setup_slack_ns,0.417631
 sense_dob_r13,synth_cells,37259
 sense_dob_r13,timed_endpoints,52644
 sense_dob_r13,wire_length_um,3.75669e+06
+sense_dob_r14,bench_cycles,1536
+sense_dob_r14,bench_resync_cycles,5
+sense_dob_r14,bench_single_write_mbps,1000
+sense_dob_r14,bench_write_mbps,1000
+sense_dob_r14,cell_area_um2,1.12303e+06
+sense_dob_r14,core_area_um2,2.8189e+06
+sense_dob_r14,die_area_um2,2.87781e+06
+sense_dob_r14,excepted_endpoints,3620
+sense_dob_r14,exceptions,14
+sense_dob_r14,hold_slack_ns,0.017268
+sense_dob_r14,max_delays_ns,54.25
+sense_dob_r14,period_ns,6.25
+sense_dob_r14,placed_instances_no_spares,50700
+sense_dob_r14,power_mw,75.7126
+sense_dob_r14,setup_slack_ns,0.092564
+sense_dob_r14,synth_cells,37259
+sense_dob_r14,timed_endpoints,52736
+sense_dob_r14,wire_length_um,3.92105e+06
