@@ -1284,10 +1284,34 @@ and area breakdowns of releases 1.3 and 1.4 side by side.
 
 The SRAM read binds the grade: its worst path has the macro's clock at
 2.38 ns (late) against the register's 2.21 ns (early), since the 5% OCV
-derates the two branches below the tap in opposite directions and the
-balancing, on estimated wires, aims at the latest arrival. A larger
+derates the two branches below the tap in opposite directions, while the
+balancing, on estimated wires, compares late arrivals on both sides. A larger
 lead would move the macros to the early edge of the domain, where the
-skew target counts them.
+skew target counts them (section 11.7).
+
+.. table:: Release 1.4 against its targets (run 13)
+
+   ===========================================  ===========================  ======
+   Item                                         Release 1.4                  Target
+   ===========================================  ===========================  ======
+   setup, func, slow / typical / fast           +0.093 / +1.215 / +1.759 ns  met
+   setup, shift, slow                           +24.84 ns                    met
+   hold, fast corner, func / shift              +0.078 / +0.017 ns           met
+   clk_core insertion and skew (own check)      2.669 and 0.401 ns           met
+   clk_mem insertion and skew (own check)       2.361 and 0.274 ns           met
+   recovery, clk_core, func, slow               +0.831 ns in 6.25 ns         met
+   clock slew at register pins, typical         136.0 ps                     met
+   IR drop, VDD                                 0.164%                       met
+   throughput, memory port                      1000 MB/s                    met
+   disagreement to resynchronization request    5 core cycles                met
+   starting utilization                         53.2%                        met
+   power on the sign-off workload               75.71 mW                     met
+   standard-cell area                           1,123,034 um2                met
+   placed instances, spares and fill apart      50,700                       recorded
+   stop-restart run at 6.25 ns                  18,285 cycles, 200 stops,    met
+                                                20 resets, 6,270 beats, no
+                                                violation
+   ===========================================  ===========================  ======
 
 11.7 Trials
 -----------

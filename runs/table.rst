@@ -44,4 +44,7 @@ the 676,577 um2 of the eight SRAMs too.
    12   GDS, sign-off,    +0.418 ns  0.0 ns     +0.035 ns  none (6 edges over  0      1,107,678 um2, 63.3%
         release 1.3                                        the adjusted
                                                            capacity)
+   13   GDS, sign-off,    +0.093 ns  0.0 ns     +0.017 ns  none (47 edges      0      1,123,034 um2, 63.8%
+        release 1.4 at                                     over the adjusted
+        6.25 ns                                            capacity)
    ===  ================  =========  =========  =========  ==================  =====  ======================

@@ -5,39 +5,47 @@ three lockstep CPU replicas of a fault-tolerant avionics processor and its
 memory fabric. Every request beat of the three replicas is voted two of
 three, writes are ordered per AXI ID and merged in a 16-word window or
 completed by a SEC-DED read-modify-write, and data crosses between the
-140 MHz core clock and the 125 MHz memory clock through SRAM buffers. The
-block is one flat level, `sense_dob`, in IHP SG13G2, with eight SRAM macros.
+core clock (140 MHz, or 160 MHz in release 1.4's speed grade) and the
+125 MHz memory clock through SRAM buffers. The block is one flat level,
+`sense_dob`, in IHP SG13G2, with eight SRAM macros.
 
-![Sense-DOB release 1.3 routed layout, run 12](runs/layout_1_3.png)
+![Sense-DOB release 1.4 routed layout, run 13](runs/layout_1_4.png)
 
-The picture shows release 1.3's routed block of run 12: the six buffer
-SRAMs in facing pairs near the east edge (read buffer north), the two
-tracker SRAMs on the south edge, and the TopMetal1 supply straps; the die,
-pins and SRAM places are release 1.2's. It is made by `make picture
-LAYOUT_DEF=build/sense_dob/r13/final/sense_dob.def
-LAYOUT_PNG=runs/layout_1_3.png`. `runs/clock_tree_1_3.svg` draws release
-1.3's clock trunks and tree levels from driver to load (`make
-clock-picture CLOCK_DEF=build/sense_dob/r13/final/sense_dob.def
-CLOCK_SVG=runs/clock_tree_1_3.svg`). Release 1.0's layout of run 09 is
-`runs/layout.png`, with its tree in `runs/clock_tree.svg`.
+The picture shows release 1.4's routed block of run 13, the 160 MHz
+grade: the six buffer SRAMs in facing pairs near the east edge (read
+buffer north), the two tracker SRAMs on the south edge, and the TopMetal1
+supply straps; the die and pins are those of releases 1.2 and 1.3. It is
+made by `make picture LAYOUT_DEF=build/sense_dob/r14/final/sense_dob.def
+LAYOUT_PNG=runs/layout_1_4.png`. `runs/clock_tree_1_4.svg` draws release
+1.4's clock trunks and tree levels from driver to load (`make
+clock-picture CLOCK_DEF=build/sense_dob/r14/final/sense_dob.def
+CLOCK_SVG=runs/clock_tree_1_4.svg`). Release 1.3's layout of run 12 is
+`runs/layout_1_3.png` with `runs/clock_tree_1_3.svg`, and release 1.0's
+of run 09 `runs/layout.png` with `runs/clock_tree.svg`.
 
 ## Status
 
-The block is **signed off** in three releases, and release 1.3 is built
-and checked with one target open. Release 1.2 (runs 11 and 12) is the
-current signed-off release. Run 12, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean clone of commit 04c324b, rebuilt
-releases 1.0, 1.1 and 1.2 byte for byte and ended `SIGNOFF PASS` for
-1.0 and 1.1 (29 and 31 checks); it stopped when the disk filled during
-release 1.2's sign-off, and `make signoff-release` then ran release 1.2
-(`SIGNOFF PASS`, 32 checks) and release 1.3 in the same clone, every own
-script passing. Release 1.3 (section Release 1.3), a new layout of
-release 1.2's function, ends `SIGNOFF OPEN`: 30 checks pass, power (73.66
-mW against 75.1) and area (1,107,678 um2 against 1,113,900) among them,
-and the placed-instance target (49,143 against 47,380) stays open in
-`signoff/pending`. Release 1.2 was planned as a metal-only ECO and is a
-base-layer ECO (section Release 1.2). Release 1.1 (run 10) is described
-below it; the rest of this section is release 1.0's.
+The block is **signed off** in four releases, and release 1.3 is built
+and checked with one target open. Release 1.4 (section Release 1.4), the
+160 MHz speed grade, is the newest signed-off release; release 1.2 stays
+the current 140 MHz one. Run 13, `make signoff THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of commit 06d41c4 from an empty
+build folder, ran in one go in 1 h 54 min and left a build folder of
+21 GB: it rebuilt releases 1.0 to 1.3 byte for byte and ended
+`SIGNOFF PASS` for 1.0, 1.1 and 1.2 (29, 31 and 31 checks) and
+`SIGNOFF OPEN` for 1.3, as in run 12, and built release 1.4, which ended
+`SIGNOFF PASS` (31 checks) with every own script passing at the grade's
+periods; `signoff run --release` on release 1.4 ended `SIGNOFF PASS`
+with 32 checks and nothing open.
+Release 1.3, a new layout of release 1.2's function for power and area,
+passes 30 checks, power (73.66 mW against 75.1) and area (1,107,678 um2
+against 1,113,900) among them, and its placed-instance target (49,143
+against 47,380) stays open in `signoff/pending`. Run 12 had stopped when
+the disk filled during release 1.2's sign-off; `make signoff` now refuses
+to start with less than 30 GB free (`runs/13_release_1_4.rst`, section 1).
+Release 1.2 was planned as a metal-only ECO and is a base-layer ECO
+(section Release 1.2). Release 1.1 (run 10) is described below it; the
+rest of this section is release 1.0's.
 
 Run 09 ran `make signoff` on commit fcf2b4a
 from an empty build folder at eight threads: synthesis, layout to GDS, the
@@ -323,7 +331,7 @@ SRAMs; and 9,674 repair buffers. Release 1.3 (`flow/config_1_3.mk`):
 | Command | Builds |
 |---|---|
 | `make r13` | release 1.3: release 1.2's patched copy and its synthesis, then the layout variant `r13` from floorplan to GDS, in `build/sense_dob/r13/final` |
-| `make signoff` | all four releases, each with the whole sign-off run and the project's own checks |
+| `make signoff` | all releases (four at release 1.3, five since release 1.4), each with the whole sign-off run and the project's own checks |
 | `make signoff-release RELEASE=1.3` | release 1.3 alone, the same way |
 | `make handoff RELEASE=1.3` | release 1.3's hand-off views in `build/sense_dob/r13/handoff` |
 | `make breakdown RELEASE=1.3` | power, instances and area by class, after the sign-off run |
@@ -372,58 +380,160 @@ Not run, or open, with the reason:
   widths with routed delays, removal on port-released reset paths) stand
   for release 1.3 too.
 
+## Release 1.4
+
+Release 1.4 is the 160 MHz speed grade: release 1.2's function (ID
+0x5D0B0102, release 1.2's resynthesized netlist, as release 1.3's) laid
+out anew from release 1.3's flow and closed with clk_core at 6.25 ns, in
+the die, core outline, pins and pin order of releases 1.2 and 1.3, so that
+the chip takes it in their place. The bench, the model and the bench
+patches are the locked ones. Its layout and figures are those of run 13
+(commit 06d41c4), recorded in `runs/13_release_1_4.rst`.
+
+| Clock | Releases 1.0 to 1.3 | Release 1.4 |
+|---|---|---|
+| clk_core | 7.142 ns (140 MHz) | 6.25 ns (160 MHz) |
+| clk_cfg (divide-by-2) | 14.284 ns | 12.5 ns (80 MHz) |
+| clk_mem | 8.0 ns (125 MHz) | 8.0 ns |
+| clk_scan | 40 ns (25 MHz) | 40 ns |
+
+One set of constraint files serves both grades: `constraints/functional.sdc`
+takes the clk_core period from `CORE_PERIOD` in the environment, 7.142 ns
+where it is unset, so releases 1.0 to 1.3 read exactly as before. Release
+1.4's layout, its sign-off modes (`signoff/sense_dob_r14.toml`) and every
+make run with `RELEASE=1.4` set it to 6.25. The locked uncertainty floors
+(0.215 and 0.429 ns) and port budgets (3.2 and 7.8 ns) lie above 3% and
+the requirements' shares at the new periods, and they bind
+(`doc/spec.rst`, section 11.2).
+
+**What failed and what fixed it.** Release 1.3's layout timed at 6.25 ns
+(`make paths RELEASE=1.3 PATHS_PERIOD=6.25`) missed setup at 369 endpoints,
+all at the slow corner: the SRAM read (-0.474 ns, 77 endpoints), the
+vote-then-merge loop (-0.382 ns, 165), port paths (-0.338 ns, 57) and
+others (-0.223 ns, 70); crossings and reset release met. Release 1.4
+(`flow/config_1_4.mk`):
+
+- runs every repair and the power recovery at 6.25 ns, which closes the
+  loop, port and other paths, whose cells release 1.3's power recovery had
+  downsized; the logic and the RTL are unchanged;
+- places every register that takes an SRAM's read data at the macro's
+  output pin and holds it there through global placement, so that no
+  buffer stands between (`flow/sram_capture.tcl`);
+- hangs each macro's clock at its tree's tap and delays it to 0.1 ns
+  ahead of the registers that take its read data (`flow/clock_tree_1_3.tcl`
+  with `macro_clock_tap`, `flow/post_cts.tcl` with `macro_capture_lead`),
+  where release 1.3's macro clocks came 0.29 ns after them.
+
+| Figure | Release 1.3, run 12 (140 MHz) | Release 1.4, run 13 (160 MHz) | Target |
+|---|---|---|---|
+| clk_core period | 7.142 ns | 6.25 ns | at most 6.25 (goal) |
+| setup slack, func, slow / typical / fast | +0.418 / +1.787 / +2.492 ns | +0.093 / +1.215 / +1.759 ns | at least 0 |
+| hold slack, fast corner, func / shift | +0.083 / +0.035 ns | +0.078 / +0.017 ns | at least 0 |
+| worst class at 6.25 ns | SRAM read, -0.474 ns | SRAM read, +0.093 ns | |
+| clk_core insertion and skew | 2.687 and 0.421 ns | 2.669 and 0.401 ns | at most 2.7 and 0.6 |
+| clk_mem insertion and skew | 2.362 and 0.294 ns | 2.361 and 0.274 ns | at most 2.7 and 0.6 |
+| recovery, clk_core, slow | +1.093 ns in 7.142 | +0.831 ns in 6.25 | at least 0 in one period |
+| power_mw (sign-off workload) | 73.66 mW | 75.71 mW | at most 83.45 (goal) |
+| cell_area_um2 | 1,107,678 um2 | 1,123,034 um2 | at most 1,163,000 (goal) |
+| placed instances, spares, their ties and fill apart | 49,143 | 50,700 | recorded |
+| repair, hold buffers, ties | 7,971, 782, 1,823 | 9,131, 895, 1,835 | |
+| clock gates, clock tree buffers | 887, 1,958 | 932, 1,962 | |
+| stop-restart run | 17,680 cycles, 0 violations | 18,285 cycles at 6.25 ns, 0 violations | |
+
+| Command | Builds |
+|---|---|
+| `make final`, `make eco`, `make eco2`, `make r13` | releases 1.0, 1.1, 1.2 and 1.3 at 140 MHz, in `build/sense_dob/final`, `eco/final`, `eco2/final` and `r13/final` |
+| `make r14` | release 1.4 at 160 MHz: release 1.2's patched copy and its synthesis, then the layout variant `r14` at 6.25 ns from floorplan to GDS, in `build/sense_dob/r14/final` |
+| `make r14-design` | release 1.4's design description, release 1.2's with clk_core at 6.25 ns, which the sign-off bench runs take as their period |
+| `make signoff` | all five releases, each with the whole sign-off run and the project's own checks |
+| `make signoff-release RELEASE=1.4` | release 1.4 alone, the same way, every own script at the grade's periods |
+| `make handoff RELEASE=1.4` | release 1.4's hand-off views, whose constraints carry 6.25 ns, in `build/sense_dob/r14/handoff` |
+| `make breakdown RELEASE=1.4` | power, instances and area by class and by clock domain |
+| `make paths RELEASE=1.4` | the sign-off layout's endpoints below `PATHS_SLACK` by path class at `PATHS_PERIOD` |
+
+`signoff run signoff/sense_dob_r14.toml` is release 1.4's sign-off. It
+includes the locked limits, sets `CORE_PERIOD` = 6.25 in both modes, holds
+the grade's periods by goals on the recorded figures (period_clk_core_ns
+at most 6.25, period_clk_mem_ns at most 8.0, period_clk_scan_ns at most
+40), holds power and area by goals, records the placed instances, and has
+a `[frozen]` table that starts from release 1.3's final DEF and keeps
+ports, pins, pin order and outline. equiv and rtl compare against release
+1.2's resynthesized netlist. In run 13 it ended `SIGNOFF PASS` (31 checks passed, the record written),
+in both modes at every corner, and `signoff run --release` ended `SIGNOFF
+PASS` with 32 checks passed, the record (20 figures) among them, and
+nothing open (`runs/release_1_4_excerpt.txt`). Every own script passed at the grade's periods
+(`runs/signoff_excerpt_1_4.txt`). The breakdowns of releases 1.3 and 1.4
+are `runs/breakdown_1_3.txt` and `runs/breakdown_1_4.txt`. Release 1.4's
+hand-off views (`build/sense_dob/r14/handoff`) belong to the 160 MHz grade
+alone: their constraints carry clk_core at 6.25 ns, and the slow timing
+model's minimum period on clk_core is 6.160 ns; the views of releases 1.0
+to 1.3 belong to the 140 MHz grade (`doc/integration.rst`, section 9).
+
+Not run, or open, with the reason:
+
+- Margins are thin: 0.093 ns of setup on the SRAM read, 0.017 ns of hold
+  in shift mode at the fast corner. The macro clocks are set on estimated
+  wires after the clock step and are not adjusted again after routing.
+- The stop-restart run at 6.25 ns checked 6,270 beats against release
+  1.3's 7,141 at 7.142 ns; why the count fell was not traced.
+- The items not run for release 1.0 (density and extra DRC rules, pulse
+  widths with routed delays, removal on port-released reset paths) stand
+  for release 1.4 too. Release 1.3's open instance target stays open for
+  release 1.3; release 1.4 has no instance goal.
+
 ## Targets and results
 
 The targets are the requirements', and each figure names the run that made
 it. Run 09 is the confirming run of commit fcf2b4a, whose layout is run
 08's, and its figures are release 1.0's. Release 1.1's come from run 10,
 its sign-off run, its own scripts and `make sim-eco`, and release 1.2's
-from run 11 and `make sim-eco2`, and release 1.3's from run 12 (its
-sign-off run, own scripts and the stop-restart run on its netlist);
+from run 11 and `make sim-eco2`, release 1.3's from run 12 (its
+sign-off run, own scripts and the stop-restart run on its netlist), and
+release 1.4's, at 6.25 ns, from run 13 (the same);
 "frozen" marks what the frozen check
 held to the release before. "Bench" figures come from the sign-off command's bench in that run
 and from `make sim` on the same commit. Runs are recorded under `runs/`
 (table in `runs/table.rst`).
 
-| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 | Release 1.3, run 12 |
-|---|---|---|---|---|---| --- |
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s | 1000 MB/s |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s | 1000 MB/s |
-| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` | as 1.2 (same RTL, `make sim-eco2`) |
-| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 | 5 |
-| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) | 35,623, release 1.2's resynthesized netlist (49,555 placed instances with 318 spare cells and 94 ties; 49,143 without) |
-| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 | 10 |
-| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
-| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
-| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
-| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
-| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
-| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 |
-| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again | placed anew; not measured at placement, trials judged to GDS |
-| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns | +0.418 / +1.787 / +2.492 ns |
-| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns | +24.54 ns |
-| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns | +0.083 / +0.035 ns |
-| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns | +1.093 / +1.617 ns, +4.658 / +0.525 ns |
-| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.411 / +1.524 ns, +5.290 / +0.535 ns |
-| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns | +34.00 / +34.89 ns |
-| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too | as 1.0, on 1,453 reset pins |
-| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns | 2.687 / 2.362 ns |
-| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns | 0.421 / 0.294 ns |
-| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) | 0.377 ns |
-| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps | 120.0 ps |
-| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) | 1.403 (frozen outline) |
-| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) | 53.2% from release 1.2's netlist (63.3% final) |
-| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) |
-| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) |
-| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 | no net above Metal5 |
-| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 |
-| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) | 0.158% (VDD) |
-| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 |
-| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists | as 1.2, on the new netlists (gatesim) |
-| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 887 monitors, on the final netlist |
-| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
-| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns |
+| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 | Release 1.3, run 12 | Release 1.4 (160 MHz), run 13 |
+|---|---|---|---|---|---|---|---|
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s (bench at 6.25 ns) |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s |
+| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` | as 1.2 (same RTL, `make sim-eco2`) | as 1.2 in core cycles (same RTL; the latency monitors' bench ran at 6.25 ns in sign-off) |
+| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 | 5 | 5 |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) | 35,623, release 1.2's resynthesized netlist (49,555 placed instances with 318 spare cells and 94 ties; 49,143 without) | 35,623, release 1.2's resynthesized netlist (51,112 placed instances with 318 spare cells and 94 ties; 50,700 without) |
+| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 | 10 | 10 |
+| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 0.215 / 0.240 / 0.429 / 1.200 ns: 3% of 6.25 and 12.5 ns lies below the locked floors, which bind |
+| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
+| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
+| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 3.2 ns: 45% of 6.25 ns is 2.81, the locked 3.2 binds |
+| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 (clk_mem unchanged) |
+| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 7.8 ns: 55% of 12.5 ns is 6.875, the locked 7.8 binds |
+| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again | placed anew; not measured at placement, trials judged to GDS | placed anew; judged after the clock step on estimated wires, worst +0.066 ns (SRAM read) |
+| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns | +0.418 / +1.787 / +2.492 ns | +0.093 / +1.215 / +1.759 ns at 6.25 ns |
+| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns | +24.54 ns | +24.84 ns |
+| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns | +0.083 / +0.035 ns | +0.078 / +0.017 ns |
+| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns | +1.093 / +1.617 ns, +4.658 / +0.525 ns | +0.831 / +1.505 ns, +3.930 / +0.547 ns |
+| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.411 / +1.524 ns, +5.290 / +0.535 ns | +1.462 / +1.460 ns, +5.358 / +0.504 ns |
+| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns | +34.00 / +34.89 ns | +34.73 / +33.79 ns |
+| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too | as 1.0, on 1,453 reset pins | recovery timed over one period, 6.25 ns (clk_core) and 8.000 ns (clk_mem), on 1,453 reset pins |
+| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns | 2.687 / 2.362 ns | 2.669 / 2.361 ns |
+| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns | 0.421 / 0.294 ns | 0.401 / 0.274 ns, the macros' clock pins included |
+| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) | 0.377 ns | 0.311 ns |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps | 120.0 ps | 136.0 ps |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) | 1.403 (frozen outline) | 1.403 (frozen outline) |
+| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) | 53.2% from release 1.2's netlist (63.3% final) | 53.2% from release 1.2's netlist (63.8% final) |
+| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) |
+| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 | no net above Metal5 | no net above Metal5 |
+| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 |
+| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) | 0.158% (VDD) | 0.164% (VDD) |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 |
+| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists | as 1.2, on the new netlists (gatesim) | as 1.2, at 6.25 ns (bench and gatesim) |
+| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 887 monitors, on the final netlist | 18,285 cycles at 6.25 ns, 200 stops, 20 resets, 6,270 beats, 0 pulse violations on 932 monitors, on the final netlist |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners at 6.25 ns, within 0.005 ns |
 
 ## Building and testing
 
@@ -431,7 +541,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the source
 sign-off (lock, design, bench, coverage and mutants), the twelve bench runs
 four-state, the same for release 1.1's and release 1.2's patched
 sources, the formal proofs of release 1.2 with their planted faults, the
-lock and design checks of release 1.3's configuration,
+lock and design checks of release 1.3's configuration, release 1.4's
+design description with its lock, design and bench checks (the bench at
+6.25 ns),
 synthesis and the
 flow through global placement with its own constraint, macro and supply
 checks, equivalence of the placed netlist with the RTL, the early sign-off
@@ -464,15 +576,18 @@ faults.
 | `make eco-picture` | the pictures of the changed region and of the spare clusters |
 | `make r13` | release 1.3: the new layout of release 1.2's function, to GDS, in `build/sense_dob/r13/final` |
 | `make check-spares-r13`, `make r13-probe` | release 1.3's spare set against `flow/spares_1_3.txt`, and the pin-access probe on it |
-| `make breakdown` | power, instances and area of the release by class, from its sign-off run (`RELEASE=1.2`, `RELEASE=1.3`) |
-| `make signoff` | rebuilds the four releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
-| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1`, `RELEASE=1.2` or `RELEASE=1.3` also points `make handoff`, `make reset-timing` and the other own checks at that release |
+| `make r14`, `make r14-design` | release 1.4, the 160 MHz grade: the layout at 6.25 ns to GDS in `build/sense_dob/r14/final`, and its design description with clk_core at 6.25 ns |
+| `make check-spares-r14` | release 1.4's spare set against `flow/spares_1_3.txt` |
+| `make breakdown` | power, instances and area of the release by class and dynamic power by clock domain, from its sign-off run (`RELEASE=1.2` to `RELEASE=1.4`; `BREAKDOWN_SCALE=core=160/140` adds the power scaled to the 160 MHz grade) |
+| `make paths` | the release's sign-off layout timed at `PATHS_PERIOD` (the release's period by default), every endpoint below `PATHS_SLACK` sorted by path class; a table for the record, not a check |
+| `make signoff` | rebuilds the five releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); it refuses to start with less than 30 GB free and prints the build folder's size at its end |
+| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` to `RELEASE=1.4` also points `make handoff`, `make reset-timing` and the other own checks at that release, and `RELEASE=1.4` sets the core period of every one of them to 6.25 ns |
 | `make clock-mux-pins` | every data pin beside a clock comes from a port that each mode holds by case analysis |
 | `make signoff-faults` | plants a fault for each own sign-off check and requires each to fail |
 | `make reset-timing` | recovery and removal of every reset tree by domain, mode and corner, after the sign-off run |
 | `make cell-counts` | cell counts of the synthesized netlist and of the final layout by origin |
 | `make handoff` | the hand-off views in `build/sense_dob/handoff` (GDS, LEF, netlist, and for each of the slow, typical and fast corners a SPEF, a Liberty model and both mode SDCs), with their checks |
-| `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=... NETLIST_RUN=...` on a netlist) |
+| `make stop-restart` | the stop-restart run on the RTL (`make stop-restart-netlist NETLIST=... NETLIST_RUN=...` on a netlist, at 6.25 ns with `RELEASE=1.4`) |
 | `make model` | the Murphi models of the ordering protocol and pipeline (outside CI, about 6 minutes) |
 | `make ci` | the landing checks above |
 
