@@ -1251,8 +1251,9 @@ SRAM clocks (``macro_clock_tap``, ``macro_capture_lead``)
    macro, timed against the earlier macro clock) the same time on setup
    and gives it on hold; in release 1.4 their worst setup slack is 0.70
    ns (u_trk_ram1's address, slow corner) and their worst hold slack 0.15
-   ns (u_rbuf_ram0's write address, fast corner), read from the sign-off
-   parasitics of run 13 with the grade's func constraints. The skew
+   ns (u_rbuf_ram0's write address, fast corner), read by an STA query
+   on run 13's sign-off database and parasitics with the grade's func
+   constraints, which is not a make target. The skew
    target counts the macros' clock pins, which the project's check takes
    among the register clock pins.
 
