@@ -36,6 +36,7 @@ include flow/eco.mk
 include flow/eco2.mk
 include flow/release_1_3.mk
 include flow/release_1_4.mk
+include flow/release_1_5.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
@@ -43,8 +44,9 @@ include flow/release_1_4.mk
 
 # RELEASE=1.0 signs off the flow's own layout, RELEASE=1.1 the functional
 # ECO's, RELEASE=1.2 the base-layer ECO's, RELEASE=1.3 the new layout
-# of release 1.2's function and RELEASE=1.4 its 160 MHz speed grade, whose
-# clk_core period every sub-make of the release takes from CORE_PERIOD.
+# of release 1.2's function, RELEASE=1.4 its 160 MHz speed grade, whose
+# clk_core period every sub-make of the release takes from CORE_PERIOD,
+# and RELEASE=1.5 its layout in the smaller outline.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -78,6 +80,17 @@ SIGNED_DB    := $(R14_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R14_RESULTS)
 export CORE_PERIOD := $(R14_CORE_PERIOD)
 SIGNED_NEEDS := $(R14_DESIGN_JSON) $(R13_DEF)
+else ifeq ($(RELEASE),1.5)
+SIGNOFF_NAME := $(DESIGN)_r15
+RELEASE_SCRIPTS := check-spares-r15
+SIGNED_BUILD := $(R15_DIR)
+SIGNED_DIR   := $(R15_FINAL)
+SIGNED_SYNTH := $(R15_SYNTH_NETLIST)
+SIGNED_DB    := $(R15_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R15_RESULTS)
+SIGNED_UTILIZATION := $(R15_UTILIZATION)
+POWER_SOURCES := signoff/power_sources_1_5.toml
+SIGNED_NEEDS := $(R13_DEF)
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -85,9 +98,11 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3 or 1.4)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
 endif
 SIGNED_NEEDS   ?=
+SIGNED_UTILIZATION ?= 0.53
+POWER_SOURCES ?= signoff/power_sources.toml
 SIGNED_DEF     := $(SIGNED_DIR)/$(DESIGN).def
 SIGNED_GDS     := $(SIGNED_DIR)/$(DESIGN).gds
 SIGNED_NETLIST := $(SIGNED_DIR)/$(DESIGN).v

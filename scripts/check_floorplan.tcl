@@ -31,6 +31,11 @@ set strip_least        150.0
 set corner_reach       100.0
 set chain_count        16
 
+# Release 1.5 starts at 62%
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+    set utilization_target $::env(UTILIZATION_TARGET)
+}
+
 # ------------------------------------------------------------
 # Outline and utilization at the start
 # ------------------------------------------------------------

@@ -27,6 +27,11 @@ set aspect_target      1.4
 set utilization_target 0.53
 set margin_least       7.56
 
+# Release 1.5 starts at 62%
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+    set utilization_target $::env(UTILIZATION_TARGET)
+}
+
 # ------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------

@@ -17,12 +17,13 @@ SRAM_MODELS = \
 # Every release is built and signed off: release 1.0 from the flow,
 # release 1.1 as the functional ECO on it, release 1.2 as the base-layer
 # ECO on release 1.1, release 1.3 as a new layout of release 1.2's
-# function and release 1.4 as its 160 MHz speed grade. Every check runs,
-# and the target fails after them if one failed. The scripts that compare with the sign-off
+# function, release 1.4 as its 160 MHz speed grade and release 1.5 as its
+# layout in the smaller outline. Every check runs, and the target fails
+# after them if one failed. The scripts that compare with the sign-off
 # run's report or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
-# The five releases' builds and sign-off outputs take about 24 GB (run
-# 13); run 12 stopped when the disk filled during release 1.2's sign-off.
+# The releases' builds and sign-off outputs took about 24 GB for five
+# releases (run 13); run 12 stopped when the disk filled during release 1.2's sign-off.
 # The target so refuses to start with less than SIGNOFF_FREE_GB free
 # beside the build folder, and prints the folder's size at its end.
 SIGNOFF_FREE_GB ?= 30
@@ -45,6 +46,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.3 || status=1; \
 	echo "=== release 1.4"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.4 || status=1; \
+	echo "=== release 1.5"; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.5 || status=1; \
 	echo "build folder at the end: $$(du -sh build/ | cut -f1)"; \
 	exit $$status
 
@@ -76,11 +79,11 @@ signoff-scripts: $(SIGNED_DEF) $(SIGNED_GDS) $(SIGNED_NETLIST)
 # IR-drop feed points
 # ------------------------------------------------------------
 
-# Writes signoff/power_sources.toml from the final DEF's straps; run it
+# Writes the release's feed points from its final DEF's straps; run it
 # again and commit the file whenever the floorplan or the grid changes.
 .PHONY: power-sources
 power-sources: $(SIGNED_DEF)
-	$(PYTHON) scripts/power_sources.py $(SIGNED_DEF) signoff/power_sources.toml
+	$(PYTHON) scripts/power_sources.py $(SIGNED_DEF) $(POWER_SOURCES)
 
 # ------------------------------------------------------------
 # Clock trees: insertion delay, skew and clock slew
@@ -143,7 +146,8 @@ check-topmetal2-fault:
 .PHONY: check-outline check-outline-fault
 check-outline: $(SIGNED_DEF)
 	mkdir -p $(CHECK_DIR)
-	@DEF=$(SIGNED_DEF) SYNTH_NETLIST=$(SIGNED_SYNTH) $(KIT_ENV) $(OPENROAD) scripts/check_outline.tcl \
+	@DEF=$(SIGNED_DEF) SYNTH_NETLIST=$(SIGNED_SYNTH) UTILIZATION_TARGET=$(SIGNED_UTILIZATION) $(KIT_ENV) \
+	    $(OPENROAD) scripts/check_outline.tcl \
 	    > $(CHECK_DIR)/outline.log 2>&1; status=$$?; \
 	    grep -v '^\[INFO\|^read\|^$$' $(CHECK_DIR)/outline.log; exit $$status
 
