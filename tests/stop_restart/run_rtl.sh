@@ -18,5 +18,5 @@ verilator --binary --timing --timescale 1ns/1ps -j "${THREADS:-2}" \
     -DFUNCTIONAL --Mdir "$out/obj" --top stop_restart_tb -f "$out/files.f" \
     > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
-"$out/obj/Vstop_restart_tb" +period_ns=7.142 "$@" > "$out/run.log" 2>&1
+"$out/obj/Vstop_restart_tb" +period_ns="${PERIOD_NS:-7.142}" "$@" > "$out/run.log" 2>&1
 bash tests/stop_restart/verdict.sh "$out/run.log" $?

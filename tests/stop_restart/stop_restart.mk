@@ -5,6 +5,9 @@
 STOP_DIR := build/stop_restart
 NETLIST  ?= $(SYNTH_NETLIST)
 
+# clk_core period of the run: the release's grade, 7.142 ns unless set
+STOP_PERIOD = $(if $(CORE_PERIOD),$(CORE_PERIOD),7.142)
+
 KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 
 # ------------------------------------------------------------
@@ -13,8 +16,8 @@ KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdce
 
 .PHONY: stop-restart
 stop-restart:
-	THREADS=$(THREADS) bash tests/stop_restart/run_rtl.sh $(STOP_DIR)/rtl
-	THREADS=$(THREADS) bash tools/run_stop_restart.sh rtl $(STOP_DIR)/rtl_four_state
+	THREADS=$(THREADS) PERIOD_NS=$(STOP_PERIOD) bash tests/stop_restart/run_rtl.sh $(STOP_DIR)/rtl
+	THREADS=$(THREADS) PERIOD_NS=$(STOP_PERIOD) bash tools/run_stop_restart.sh rtl $(STOP_DIR)/rtl_four_state
 
 # ------------------------------------------------------------
 # Netlist, four-state
@@ -29,7 +32,7 @@ NETLIST_RUN := $(STOP_DIR)/netlist_$(notdir $(patsubst %/,%,$(dir $(abspath $(NE
 
 .PHONY: stop-restart-netlist
 stop-restart-netlist: $(NETLIST)
-	THREADS=$(THREADS) PERIOD_NS=$(if $(CORE_PERIOD),$(CORE_PERIOD),7.142) bash tools/run_stop_restart.sh netlist $(NETLIST_RUN) $(abspath $(NETLIST))
+	THREADS=$(THREADS) PERIOD_NS=$(STOP_PERIOD) bash tools/run_stop_restart.sh netlist $(NETLIST_RUN) $(abspath $(NETLIST))
 
 # ------------------------------------------------------------
 # Checks against broken clock gate models

@@ -413,6 +413,10 @@ package stop_restart_pkg;
                hold_shortest, hold_longest, core_resets, mem_resets, reset_shortest, reset_longest,
                longint'(model.voted_beats) + read_beats, model.voted_beats, read_beats,
                pulse_total, monitor_count, shortest);
+      note($sformatf("rate: %0.1f ns simulated, %0d memory cycles, %0.3f beats a memory cycle (%0.3f written, %0.3f read)",
+                     $realtime, mem_cycle,
+                     real'(longint'(model.voted_beats) + read_beats) / mem_cycle,
+                     real'(model.voted_beats) / mem_cycle, real'(read_beats) / mem_cycle));
       note($sformatf("traffic: %0d writes (%0d full-strobe, %0d with partial strobes, %0d stream bursts), %0d reads, %0d memory writes, %0d B and %0d R checked",
                      write_list.size(), full_writes, partial_writes, stream_bursts, read_list.size(),
                      model.memory_w_count, model.b_count, model.r_count));
