@@ -86,3 +86,21 @@ sense_dob_r14,setup_slack_ns,0.092564
 sense_dob_r14,synth_cells,37259
 sense_dob_r14,timed_endpoints,52736
 sense_dob_r14,wire_length_um,3.92105e+06
+sense_dob_r15,bench_cycles,1347
+sense_dob_r15,bench_resync_cycles,5
+sense_dob_r15,bench_single_write_mbps,1000
+sense_dob_r15,bench_write_mbps,1000
+sense_dob_r15,cell_area_um2,1.10413e+06
+sense_dob_r15,core_area_um2,2.41387e+06
+sense_dob_r15,die_area_um2,2.46804e+06
+sense_dob_r15,excepted_endpoints,3622
+sense_dob_r15,exceptions,14
+sense_dob_r15,hold_slack_ns,0.028163
+sense_dob_r15,max_delays_ns,55.142
+sense_dob_r15,period_ns,7.142
+sense_dob_r15,placed_instances_no_spares,48902
+sense_dob_r15,power_mw,73.0699
+sense_dob_r15,setup_slack_ns,0.508054
+sense_dob_r15,synth_cells,37259
+sense_dob_r15,timed_endpoints,52644
+sense_dob_r15,wire_length_um,3.47662e+06
