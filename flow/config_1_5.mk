@@ -20,17 +20,19 @@ export CORE_UTILIZATION = 62
 
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros_1_5.tcl
 
-# ------------------------------------------------------------
-# Placement
-# ------------------------------------------------------------
-
-export PLACE_DENSITY = 0.73
-
 # The stock macro step rings each macro with a soft blockage 40 um wide,
 # which at this size takes 254,000 um2 of the free area from global
 # placement and all of the channels. The rings are cut to the macros'
 # own halo, so the channels and the strip are open to placement.
 export MACRO_PLACE_HALO = 7.56 7.56
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+
+# The cells at the start fill 71% of the area that global placement may
+# use, the macros' halos and soft blockages apart.
+export PLACE_DENSITY = 0.73
 
 # The repairs after placement add about a thousand buffers, most of them
 # in the merge window, whose address compares make it the densest wiring
