@@ -55,6 +55,12 @@ step "release 1.4 design description" make r14-design
 step "release 1.4 sign-off lock, design and bench at 6.25 ns" \
     signoff run signoff/sense_dob_r14.toml --only lock,design,bench --out build/so_r14_src
 
+# Release 1.5: release 1.2's sources under release 1.5's configuration,
+# and its floorplan in the smaller outline placed and held to the
+# floorplan and scan targets at 62%
+step "release 1.5 sign-off lock and design" \
+    signoff run signoff/sense_dob_r15.toml --only lock,design --out build/so_r15_src
+step "release 1.5 floorplan and scan targets at 62%" make check-floorplan-r15
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place
