@@ -639,7 +639,45 @@ release 1.2's with clk_core at 6.25 ns, since the sign-off bench runs take
 that period as ``+period_ns``. ``doc/spec.rst``, section 11, gives the
 cause of each change and what it gave.
 
-15. Not done
+15. Release 1.5 layout
+======================
+
+Release 1.5, the smaller outline (``make r15``, ``flow/release_1_5.mk``),
+runs release 1.3's flow on the same netlist as a flow variant of its own
+(``r15``), at 140 MHz, with ``flow/config_1_5.mk``: release 1.3's settings
+and the changes below.
+
+.. table:: Release 1.5 settings
+
+   ==============================  ==================================================================
+   Setting                         Value and reason
+   ==============================  ==================================================================
+   ``CORE_UTILIZATION``            62, with the aspect and margin of release 1.0; the flow sizes the
+                                   core from the start netlist (``DIE_AREA`` and ``CORE_AREA`` unset)
+   ``MACRO_PLACEMENT_TCL``         ``flow/macros_1_5.tcl``: the column, strip, band and tracker pair
+                                   sized for the smaller core, the checks that stop the floorplan
+                                   where the rep2 queue or a strap does not fit, soft blockages over
+                                   the channels and the clock-entry slot
+   ``MACRO_PLACE_HALO``            7.56 7.56, the macros' own halo, in place of the stock 40 um ring
+                                   of soft blockage around every macro
+   ``PLACE_DENSITY``               0.73, just above the start's 71% of the placer's free area; the
+                                   timing-driven buffering and the swelling raise it to 0.75
+   ``GLOBAL_PLACEMENT_ARGS``       ``-routability_target_rc_metric 0.9``: the placer swells cells in
+                                   congested places until the routing demand is 90% of capacity
+   ==============================  ==================================================================
+
+The pins (``flow/pins.tcl``), the grid (``flow/pdn.tcl``), the clock trees
+and every hook after placement are release 1.3's. ``make check-floorplan-r15``
+holds release 1.5's placed design to the floorplan and scan targets with
+the start utilization at 62%, and CI runs it. ``make
+congestion-picture-r15`` writes the global-route stage as DEF, routes it
+globally in OpenROAD with the same layers and adjustments, and draws the
+heat map (``scripts/congestion_picture.tcl``, ``scripts/congestion_map.py``).
+``make power-sources RELEASE=1.5`` writes release 1.5's feed points
+(``signoff/power_sources_1_5.toml``). ``doc/spec.rst``, section 12, gives
+the floorplan, the trials and what each change gave.
+
+16. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -671,3 +709,10 @@ Release 1.4 closes with 0.093 ns of setup slack on the SRAM read and
 0.017 ns of hold slack in shift mode at the fast corner (run 13). Its
 macro clock offsets are set on estimated wires after the clock step and
 are not adjusted again after routing.
+
+Release 1.5's congestion picture is OpenROAD's global route of the
+placement, not the layout tool's, which reports only the gcell edges
+over their adjusted capacity (10 in the final layout, each with free
+tracks, and none in OpenROAD's route). The density and extra DRC rules,
+pulse widths with routed delays and removal on port-released resets stay
+unchecked for release 1.5 as for the others.

@@ -398,14 +398,15 @@ statically by the sign-off run.
 9. Speed grades and their views
 ===============================
 
-The block comes in two speed grades. Releases 1.0 to 1.3 run clk_core at
-7.142 ns (140 MHz) and clk_cfg at 14.284 ns; release 1.4 is the 160 MHz
+The block comes in two speed grades. Releases 1.0 to 1.3 and 1.5 run
+clk_core at 7.142 ns (140 MHz) and clk_cfg at 14.284 ns; release 1.4 is the 160 MHz
 grade, with clk_core at 6.25 ns and clk_cfg at 12.5 ns. clk_mem (8.0 ns)
-and clk_scan (40 ns) are the same in both. All releases share the die,
-core outline, pins and pin order, which the frozen checks of releases
-1.1 to 1.4 hold to the release before, so the chip takes any of them in
-the same place, and the clock unit must give the block the period of the
-grade that it carries.
+and clk_scan (40 ns) are the same in both. Releases 1.0 to 1.4 share the
+die, core outline, pins and pin order, which the frozen checks of
+releases 1.1 to 1.4 hold to the release before, so the chip takes any of
+them in the same place, and the clock unit must give the block the
+period of the grade that it carries. Release 1.5 has a smaller outline
+(section 10).
 
 Each release's hand-off views are written by ``make handoff RELEASE=N``
 into its own folder, and belong to that release's grade alone:
@@ -420,6 +421,7 @@ into its own folder, and belong to that release's grade alone:
    1.2      ``build/sense_dob/eco2/handoff``    7.142 ns  14.284 ns
    1.3      ``build/sense_dob/r13/handoff``     7.142 ns  14.284 ns
    1.4      ``build/sense_dob/r14/handoff``     6.25 ns   12.5 ns
+   1.5      ``build/sense_dob/r15/handoff``     7.142 ns  14.284 ns
    =======  ==================================  ========  =========
 
 Release 1.4's mode constraints carry ``create_clock -period 6.250000`` on
@@ -431,3 +433,37 @@ are not valid there, since release 1.3's layout misses 6.25 ns by 0.474
 ns (``doc/spec.rst``, section 11.4). Sections 1 to 8 were written for
 the 140 MHz grade; where they give a figure in core periods, release 1.4
 takes 6.25 ns for it.
+
+10. The smaller outline
+=======================
+
+Release 1.5 is the 140 MHz grade in a smaller outline, for the smaller
+member of the processor family. Its die is 1,855.81 x 1,329.90 um
+(2,468,043 um2) against 2,004.20 x 1,435.89 um (2,877,811 um2) for
+releases 1.0 to 1.4, and its LEF (``build/sense_dob/r15/handoff``) gives
+that size. It has the same ports, and each pin stays on its edge and in
+its order along the edge: the replica ports on the north edge, rep0 to
+rep2 from west to east in AXI channel order, the memory port on the east
+edge with its read channels in the north half, the configuration,
+resynchronization, stop and test ports on the west edge, and the clocks
+and resets at the southwest corner. The pins stand at new places, spread
+over the shorter edges by the same rule, so the chip's wiring to the
+block keeps its order but not its coordinates, and release 1.5 does not
+drop into the outline of the other releases, nor they into its.
+
+.. table:: Hand-off views by outline
+
+   ===============  ================================  ===========================
+   Releases         Die                               Grade
+   ===============  ================================  ===========================
+   1.0 to 1.3       2,004.20 x 1,435.89 um            140 MHz
+   1.4              2,004.20 x 1,435.89 um            160 MHz
+   1.5              1,855.81 x 1,329.90 um            140 MHz
+   ===============  ================================  ===========================
+
+The supply pins are the TopMetal1 straps at the same pitch (75.6 um) and
+offset from the core's west edge, 24 VDD and 25 VSS straps over the
+smaller core, and the feed points that the IR-drop figure assumes are
+TopMetal2 lines 300 um apart across them, as for the other releases
+(``signoff/power_sources_1_5.toml``). Everything in sections 1 to 8 that
+is not a coordinate holds for release 1.5 as for release 1.3.

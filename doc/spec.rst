@@ -1331,3 +1331,341 @@ skew target counts them (section 11.7).
    judged by the sign-off slack check and the      2.694 ns and skew 0.496 ns by the project's check,
    project's clock-tree check)                     6 ps under the insertion limit; not taken
    ==============================================  ====================================================
+
+12. Release 1.5, the smaller outline
+====================================
+
+12.1 Purpose
+------------
+
+A smaller member of the processor family has less room for the bridge.
+Release 1.5 is release 1.2's function (ID 0x5D0B0102) at the 140 MHz
+grade, laid out anew in a smaller outline: 62% utilization at the start
+instead of 53%, with the aspect of 1.4. Its netlist is release 1.2's
+resynthesized netlist, as in releases 1.3 and 1.4, and the bench, the
+model and the bench patches are the locked ones. It keeps release 1.3's
+ports, and each pin keeps its edge and its order along the edge, so that
+the chip's wiring to the block keeps its order; the pins stand at new
+places on the shorter edges. Releases 1.0 to 1.4 stay rebuildable byte
+for byte. Release 1.5 is built by ``make r15`` (``flow/release_1_5.mk``,
+``flow/config_1_5.mk``).
+
+12.2 Outline
+------------
+
+The start netlist holds 823,888 um2 of standard cells and 676,577 um2 of
+macros, 1,500,465 um2 in all. At 62% the core is 2,420,105 um2, and with
+the aspect of 1.4 it is 1,840.7 x 1,314.8 um. The flow snaps it to the
+rows (3.78 um) and sites (0.48 um), and the margin of two rows between
+core and die stays.
+
+.. table:: Outlines of releases 1.3 and 1.5
+
+   ==========================  =======================  =======================
+   Figure                      Release 1.3              Release 1.5
+   ==========================  =======================  =======================
+   die                         2,004.20 x 1,435.89 um   1,855.81 x 1,329.90 um
+   die area                    2,877,811 um2            2,468,043 um2 (-14.2%)
+   core                        1,988.64 x 1,417.50 um   1,840.32 x 1,311.66 um
+   core area                   2,818,897 um2            2,413,874 um2
+   core aspect                 1.403                    1.403
+   utilization at the start    53.2%                    62.2%
+   ==========================  =======================  =======================
+
+The outline check (``scripts/check_outline.tcl``, ``make check-outline
+RELEASE=1.5``) holds the start utilization to 62% within half a point,
+and the aspect to 1.4 within 1%. The die-area goal of the sign-off
+configuration is the die that 62% gives, at most 2,468,100 um2.
+
+12.3 Floorplan
+--------------
+
+The floorplan keeps release 1.3's order of the data flow, which the
+pins fix: replica ports on the north edge, rep0 to rep2 from west to
+east, the memory port on the east edge with its read channels in the
+north half, the configuration port and resynchronization on the west
+edge, and clocks and resets at the southwest corner. ``flow/pins.tcl``
+spreads the same pins in the same order over the new edges. The
+sizes between the macros are derived again for the smaller core by
+``flow/macros_1_5.tcl``, which finds the macros and the units' registers
+by name.
+
+.. table:: Macro places and channels (lower-left corners, um)
+
+   ===============================  ===================  ===================
+   Item                             Release 1.3          Release 1.5
+   ===============================  ===================  ===================
+   two-port column, x               1,069.52             968.30
+   write buffer, y (orientation)    15.12 (MX), 222.09   the same
+                                    (R0), 374.18 (MX)
+   read buffer, y (orientation)     581.15 (R0), 733.24  the same
+                                    (MX), 940.21 (R0)
+   channel between facing pins      70 um                70 um
+   east strip beside the column     224.0 um             176.9 um
+   band above the column            347.9 um             242.0 um
+   single-port macros, x            110.82, 542.58       104.94, 536.70
+   window between west edge and     1,054.3 um           953.1 um
+   column
+   ===============================  ===================  ===================
+
+Two-port column
+   The six two-port macros stand in one column of three facing pairs on
+   the south edge, the lower of each pair mirrored so that both pin edges
+   face a channel of 70 um. The channel takes the address, data and
+   control of both macros out of its ends, and so its width follows the
+   pins, not the core. The write buffer takes the south pair and the lower
+   half of the middle pair, next to the memory port's write pins, and the
+   read buffer the rest, next to its read pins. The column is 1,062.1 um
+   long with its halos, as before.
+
+East strip
+   The strip between the column and the east edge holds the memory
+   manager, the encoder and the request crossing. Its width is their
+   registers' area (96,927 um2 as scan flops) grown by 1.2 for the trees
+   and repair, at 62% over the column's length: 176.6 um, and 176.9 um
+   once the column snaps to the site grid, above the design review's
+   floor of 150 um. Release 1.3's script sized it at 53%
+   with a growth of 1.3, which gave 224.0 um.
+
+Band above the column
+   The rep2 queue lies under its pins, which span the east third of the
+   north edge, all of it above the column and the strip. The band between
+   the column's top and the core's top is 242.0 um (234.5 um outside the
+   halo). The queue's registers (about 106,700 um2) grown by 1.2 at 62% over the
+   band's width need 232.8 um, and the script stops the floorplan if the
+   band is short of that. This is the tightest size of the floorplan.
+
+Single-port macros
+   The tracker's two macros lie side by side on the south edge, pins
+   facing north, with the eastern one against the column's halo, so that
+   the tracker's logic lies between the merge window and the write
+   buffer. The slot left at the west edge is 89.7 um wide. The clock and
+   reset pins enter there and the clock roots stand in it, so it takes a
+   soft blockage against other logic, and it is wider than the TopMetal1
+   strap pitch with a strap, so that a strap of each supply feeds its
+   rails; the floorplan script stops if it is not (section 12.7).
+
+Channels and halos
+   Every macro keeps a hard halo of two rows (7.56 um). The stock macro
+   step rings the macros with a soft blockage of 40 um, which in release
+   1.3 covered the channels; at 62% that ring would take 254,000 um2 (15%)
+   of the free area from global placement. Release 1.5 sets the stock
+   ring to the halo and puts a soft blockage over each channel itself,
+   so that global placement leaves the channels to the macros' pin wiring
+   and the strip and the band are open to logic.
+
+Units
+   The voter and the merge window lie in the centre of the window, the
+   replica queues under their pins, the configuration registers at the
+   west edge and the clock and reset controls at the southwest corner, as
+   in release 1.3. The netlist is flat, and the placer puts the logic by
+   its connections within that frame.
+
+Spares
+   Release 1.3's revised spare set (``flow/spares_1_3.txt``, 13 clusters,
+   two of them at the read buffer's decoder output) is placed by
+   ``flow/pre_grt_1_3.tcl``, which finds each cluster's centre from its
+   unit's registers, so the clusters follow the new floorplan unchanged.
+   Their 318 spares and 94 ties take 4,705 um2, 1.10% of the free area
+   at global routing (0.66% in release 1.3).
+
+12.4 Power grid
+---------------
+
+The grid is release 1.3's script (``flow/pdn.tcl``) on the new core:
+Metal1 follow-pin rails, TopMetal1 straps 4.0 um wide at a pitch of 75.6
+um, which are the block's supply pins, and Metal5 straps 1.6 um wide at
+a pitch of 30.24 um across every macro, joining the macros' Metal4
+supply pins to TopMetal1. Nothing is drawn on TopMetal2. The chip feeds
+the straps where its TopMetal2 lines cross them, 300 um apart
+(``signoff/power_sources_1_5.toml``, written by ``make power-sources
+RELEASE=1.5`` from the final DEF). The drop follows the current that a
+strap segment and its rails carry, and the same power in 14% less area
+raises that by 2,877,811 / 2,468,043 = 1.17: from release 1.3's 0.158%
+(VDD) the estimate is 0.19% on VDD and less on VSS, against 3% each.
+
+12.5 Targets
+------------
+
+.. table:: Release 1.5 targets beside release 1.3's figures
+
+   ===========================================  ===========================  ===========================
+   Item                                         Target                       Release 1.3 (run 12)
+   ===========================================  ===========================  ===========================
+   setup and hold, both modes, every corner,    at least 0                   setup +0.418, hold +0.083
+   5% OCV, same uncertainty                                                  func and +0.035 shift
+   insertion delay and skew in each             at most 2.7 and 0.6 ns       clk_core 2.687 and 0.421,
+   functional domain, every clock pin,                                       clk_mem 2.362 and 0.294
+   macros included (own check)
+   clock slew                                   as the locked limits         met
+   recovery and removal, reset release          met within one period        recovery +1.093 ns
+   latencies, vote-then-merge loop              at most 7 and 5 core         met, loop in one cycle
+                                                cycles, loop in one cycle
+   throughput                                   at least 1000 MB/s           1000 MB/s
+   IR drop, each rail                           at most 3%                   0.158% (VDD)
+   signals on Metal1 to Metal5, nothing on      as the locked limits         met
+   TopMetal2
+   starting utilization                         62%, within half a point     53.2%
+   die area                                     at most 2,468,100 um2        2,877,811 um2
+                                                (goal)
+   power on the sign-off workload               at most 75.1 mW (goal)       73.66 mW
+   standard-cell area                           at most 1,130,000 um2        1,107,678 um2
+                                                (goal)
+   placed instances by origin                   recorded, no goal            49,143
+   stop-restart run                             within 40,000 cycles, 200    17,680 cycles
+                                                stops, 20 resets, nothing
+                                                lost, no pulse violation
+   ===========================================  ===========================  ===========================
+
+The power goal is release 1.3's own target, 10% below release 1.2, and
+the area goal is release 1.3's area plus 2%, which leaves room for the
+repair buffers that a denser core calls for.
+
+12.6 Risks of the denser core
+-----------------------------
+
+.. table:: Risks and how each is met
+
+   ====================================  ==========================================================
+   Risk                                  Measure
+   ====================================  ==========================================================
+   congestion in the channels, at the    soft blockages over the channels keep global placement
+   macros' pin fields                    out; the channel width stays 70 um
+   congestion at the north port field    816 replica pins at 2.3 um on Metal4, as dense as
+   (816 pins)                            before per pin; judged at global routing
+   congestion in the merge window        the window's address compares are the densest wiring of
+                                         the block; the placer's swelling aims below the routing
+                                         capacity (section 12.7)
+   repair buffers on longer detours      release 1.3's repair of failing paths alone, then power
+                                         recovery to 0.1 ns; the area goal leaves 2%
+   hold buffers                          release 1.3's margin of 0.1 ns and delay cells; the
+                                         shorter wires of the smaller core reduce skew
+   free area taken by spares and their   1.10% of the free area at global routing; Metal2 and
+   keep-outs                             Metal3 cut by 80% over each cluster's box only
+   band above the column                 the floorplan script stops when the rep2 queue does not
+                                         fit at 62%
+   ====================================  ==========================================================
+
+12.7 Closure
+------------
+
+Release 1.5 is built by ``make r15`` with release 1.3's settings and
+scripts, and the changes of ``flow/config_1_5.mk`` and
+``flow/macros_1_5.tcl``. Release 1.3's clock trees (``flow/pre_cts_1_3.tcl``
+and ``flow/clock_tree_1_3.tcl``), the branch balancing
+(``flow/post_cts_1_3.tcl``), the spares and their keep-outs
+(``flow/pre_grt_1_3.tcl``), the repair of failing paths with power
+recovery and shared ties (``flow/post_grt_1_3.tcl``) and the trunks'
+layers (``flow/fastroute_1_3.tcl``) serve unchanged; release 1.4's SRAM
+capture and macro clock lead are left out, since the 140 MHz grade gives
+the SRAM read about 0.5 ns. Each idea was judged at global routing from
+the routing usage, the gcell edges over their adjusted capacity (each
+with free tracks, which the router reports apart from overflow), the
+congested nets and the repair's slack, and detailed routing started once
+the edges were few and the timing met. The flow takes about a minute from
+the floorplan to global routing.
+
+The table gives for each trial the placer's least feasible density (its
+cell area over its free area, after the timing-driven buffering) with its
+utilization at the start in brackets, and the gcell edges over their
+adjusted capacity after the last repair at global routing.
+
+.. table:: Trials of release 1.5 at global routing
+
+   =====  ================================  ===========  ============  ========================================
+   Trial  Change                            Placement    Edges over    Result
+                                            density      capacity
+   =====  ================================  ===========  ============  ========================================
+   1      release 1.3's floorplan rules at  0.81 (77%)   15            congestion in the merge window and at
+          62%, stock 40 um macro ring                                  the north edge; the ring takes 254,000
+                                                                       um2 (15%) of the free area
+   2      stock ring cut to the halo        0.69 (66%)   962           the channels fill with logic: 566 of the
+                                                                       698 edges of the congestion report lie
+                                                                       in them
+   3      own soft blockages over the       0.73 (71%)   24            the narrow slots beside the tracker
+          channels                                                     macros fill, six edges at the west edge;
+                                                                       the window remains
+   4      soft blockages over the slots     0.74 (71%)   42            every edge of the congestion report lies
+                                                                       in the merge window
+   5      placer's swelling aimed at 90%    0.74 (71%)   14            routed clean; signed off with the IR
+          of routing capacity                                          drop at 1.74% on VDD in the western
+                                                                       slot, which no VDD strap crossed
+   6      tracker pair against the column,  0.74 (71%)   10            routed clean, SIGNOFF PASS, IR drop
+          one western slot of 89.7 um with                             0.17%; the final layout
+          a strap of each supply
+   =====  ================================  ===========  ============  ========================================
+
+Global placement's free area excludes the soft blockages, so its density
+is higher than the floorplan's: cells at the start fill 65.7% of the area
+beside the macros and halos, and 71% of what global placement may use.
+The repair at global routing met setup in every trial, with a worst slack
+of 0.114 to 0.213 ns against its margin of 0.1 ns, and hold at its
+margin; no endpoint failed at global routing in any trial, so the
+failing-path table by class was empty at each, and the routed trials
+were timed by the sign-off command.
+
+Trial 5 met every check of the sign-off command, but its worst IR drop,
+1.74% on VDD, stood in the 45 um slot west of the tracker macros, where
+the clock roots and trunk buffers are placed by script: the TopMetal1
+VDD strap nearest the slot fell on the macro, so the slot's rails were
+fed only from afar. Trial 6 puts the tracker pair against the column's
+halo, which leaves one slot of 89.7 um at the west edge with a strap of
+each supply across it, and the drop fell to 0.17%. The floorplan script
+stops if that slot is narrower than a strap pitch and a strap.
+
+12.8 Result
+-----------
+
+The results are those of release 1.5's sign-off run; the run record
+gives the trials, the congestion picture at global routing and the
+breakdowns of releases 1.3 and 1.5 side by side. No RTL change was needed,
+so the netlist is release 1.2's resynthesized netlist, and equivalence
+and the RTL check run against it.
+
+.. table:: Release 1.5 at 140 MHz, slow corner, func mode: worst slack by class
+
+   ================  ===========  ===========
+   Class             Endpoints    Worst slack
+   ================  ===========  ===========
+   SRAM read         229          +0.508 ns
+   vote-then-merge   5,952        +0.545 ns
+   port              5,560        +0.572 ns
+   other             13,078       +0.681 ns
+   crossing          303          +1.322 ns
+   reset release     1,445        +1.396 ns
+   ================  ===========  ===========
+
+.. table:: Release 1.5 against its targets
+
+   ===========================================  ===========================  ===========================
+   Item                                         Release 1.5                  Release 1.3 (run 12)
+   ===========================================  ===========================  ===========================
+   setup, func, slow / typical / fast           +0.508 / +1.840 / +2.532 ns  +0.418 / +1.787 / +2.492 ns
+   setup, shift, slow                           +24.83 ns                    +24.54 ns
+   hold, fast corner, func / shift              +0.089 / +0.028 ns           +0.083 / +0.035 ns
+   clk_core insertion and skew (own check)      2.664 and 0.501 ns           2.687 and 0.421 ns
+   clk_mem insertion and skew (own check)       2.357 and 0.299 ns           2.362 and 0.294 ns
+   recovery, clk_core, func, slow               +1.396 ns                    +1.093 ns
+   clock slew at register pins, typical         112.3 ps                     120.0 ps
+   IR drop, VDD / VSS                           0.17% / 0.08%                0.158% (VDD)
+   throughput, memory port                      1000 MB/s                    1000 MB/s
+   disagreement to resynchronization request    5 core cycles                5 core cycles
+   starting utilization                         62.2%                        53.2%
+   die area                                     2,468,043 um2                2,877,811 um2
+   power on the sign-off workload               73.07 mW                     73.66 mW
+   standard-cell area                           1,104,128 um2                1,107,678 um2
+   final utilization                            73.8%                        63.3%
+   placed instances, spares and fill apart      48,902                       49,143
+   stop-restart run                             17,680 cycles, 200 stops,    the same counts
+                                                20 resets, 7,141 beats, no
+                                                violation
+   spare probe                                  every input reached, 9       every input reached, 12
+                                                outputs without access       outputs without access
+   ===========================================  ===========================  ===========================
+
+The smaller core shortened the wires: 3.48 m of signal wire against 3.76
+m, clock buffers and nets 10.51 mW against 10.98 mW, and 7,751 repair
+buffers against 7,971. Skew in clk_core rose to 0.501 ns, within the
+target, between the configuration registers at the west edge (earliest)
+and the rep1 queue under the north edge (latest); its cause was not
+traced.

@@ -576,4 +576,71 @@ checked with none lost, duplicated or corrupted, and no pulse violation on
 932 clock-gate monitors, whose shortest pulses are 3.125 ns on the core
 side (``runs/stop_restart_1_4_excerpt.txt``). The run lasted 114 us
 against release 1.3's 126 us (17,680 cycles of 7.142 ns), and checked
-6,270 beats against 7,141; the cause of the smaller count was not traced.
+6,270 beats against 7,141; section 10 traces the smaller count.
+
+10. Release 1.5 and the stop-restart rate
+=========================================
+
+Release 1.5 is release 1.2's function at 140 MHz in a smaller outline.
+Its bench is held fixed as release 1.3's: ``tb/``, the model and the bench
+patches equal their locked copies, which the lock check compares, and no
+test was added, changed or dropped. The sign-off run repeats the bench,
+gate-level runs, equivalence and the RTL check on release 1.5's netlists,
+as for release 1.3. The outline check takes the release's start
+utilization (``UTILIZATION_TARGET``, 0.62 for release 1.5); with 0.62 it
+rejects release 1.3's final layout (``start utilization 0.532, target
+0.62``), and with the default of 0.53 it passes it, as before.
+
+The stop-restart run on release 1.4's netlist at 6.25 ns checked 6,270
+beats against release 1.3's 7,141 at 7.142 ns. The run now prints its
+simulated time, memory-clock cycles and beats per memory cycle (the line
+``rate:``), and the two runs compare as follows, from their logs and, for
+the memory cycles, from re-runs of both final netlists with a probe that
+logs each core cycle and changes no traffic (the re-runs' logs equal the
+recorded ones).
+
+.. table:: Stop-restart runs at the two grades
+
+   ==============================  ==========================  ==========================
+   Figure                          Release 1.3, 7.142 ns       Release 1.4, 6.25 ns
+   ==============================  ==========================  ==========================
+   simulated time                  126,267 ns                  114,278 ns
+   core cycles                     17,680                      18,285
+   memory-clock cycles             15,783                      14,284
+   beats checked (written, read)   7,141 (5,344, 1,797)        6,270 (4,949, 1,321)
+   beats a memory cycle            0.452 (0.339, 0.114)        0.439 (0.346, 0.092)
+   ==============================  ==========================  ==========================
+
+The run's schedule counts core cycles: the gap before each stop is 2 to
+40 core cycles (``tests/stop_restart/stop_restart_pkg.sv``, the stop
+loop), the holds 1 to 80 and the close 200. The traffic is paced by the
+memory side: the feed tops up whenever fewer than 24 transactions are
+open, and the memory agent answers a fixed number of memory cycles later
+with clk_mem at 8.0 ns in both runs. At 6.25 ns the same schedule so takes
+9.5% less time and 9.5% fewer memory cycles, and the beats per memory
+cycle stay within 3%; the core cycles rose by 605 because the waits for
+idle before each reset and drain are timed by the memory side. The read
+share fell by chance of the random mix (read beats flowed in 59 of the
+202 stop windows at 6.25 ns, against 84 at 7.142 ns); over seeds 1 to 10 of the RTL in Verilator
+the count of stop windows with read beats was the same at both periods
+(74 and 76 on average). The cause lies in the test's own schedule, not in
+the locked bench or the design.
+
+The traffic was sustained in the sense of the requirements: the feed was
+at its cap of 24 open transactions for 98% of the free-running time in
+both runs, and in 197 and 198 of the 202 stop windows when the stop was
+requested. It is not at the block's full rate: between events it moved
+0.70 and 0.67 beats a memory cycle, against the one beat a memory cycle
+that the block sustains, since the memory agent's ready is drawn at 90%
+and the feed holds at most 24 transactions. About 30% of each run has no
+beat at either port, nearly all of it with a clock stopped, a reset
+asserted or the bench waiting for idle.
+
+Not done: the gap before each stop is not timed in nanoseconds, which in
+a trial on a scratch copy gave the same beat count at both periods (6,867
+and 6,982 on average over ten seeds), and the open-transaction cap is not
+raised; either would change the recorded counts of releases 1.0 to 1.4.
+The run sets no floor on beats per memory cycle. The stop-restart run on
+release 1.5's final netlist at 7.142 ns gave release 1.3's counts (17,680
+cycles, 200 stops, 20 resets, 7,141 beats, 0.452 beats a memory cycle)
+with no pulse violation on 886 monitors.
