@@ -1424,16 +1424,17 @@ East strip
    registers' area (96,927 um2 as scan flops) grown by 1.2 for the trees
    and repair, at 62% over the column's length: 176.6 um, and 176.9 um
    once the column snaps to the site grid, above the design review's
-   floor of 150 um. Release 1.3's script sized it at 53%
-   with a growth of 1.3, which gave 224.0 um.
+   floor of 150 um. Release 1.3's script sized it at 53% with a growth of
+   1.3, which gave 224.0 um.
 
 Band above the column
    The rep2 queue lies under its pins, which span the east third of the
    north edge, all of it above the column and the strip. The band between
    the column's top and the core's top is 242.0 um (234.5 um outside the
-   halo). The queue's registers (about 106,700 um2) grown by 1.2 at 62% over the
-   band's width need 232.8 um, and the script stops the floorplan if the
-   band is short of that. This is the tightest size of the floorplan.
+   halo). The queue's registers (about 106,700 um2) grown by 1.2 at 62%
+   over the band's width need 232.8 um, and the script stops the
+   floorplan if the band is short of that. This is the tightest size of
+   the floorplan.
 
 Single-port macros
    The tracker's two macros lie side by side on the south edge, pins
@@ -1441,9 +1442,9 @@ Single-port macros
    the tracker's logic lies between the merge window and the write
    buffer. The slot left at the west edge is 89.7 um wide. The clock and
    reset pins enter there and the clock roots stand in it, so it takes a
-   soft blockage against other logic, and it is wider than the TopMetal1
-   strap pitch with a strap, so that a strap of each supply feeds its
-   rails; the floorplan script stops if it is not (section 12.7).
+   soft blockage against other logic. It is wider than the TopMetal1
+   strap pitch plus a strap's width, so that a strap of each supply feeds
+   its rails, and the floorplan script stops if it is not (section 12.7).
 
 Channels and halos
    Every macro keeps a hard halo of two rows (7.56 um). The stock macro
@@ -1455,8 +1456,8 @@ Channels and halos
    and the strip and the band are open to logic.
 
 Units
-   The voter and the merge window lie in the centre of the window, the
-   replica queues under their pins, the configuration registers at the
+   The voter and the merge window lie in the centre of the area between
+   the west edge and the column, the replica queues under their pins, the configuration registers at the
    west edge and the clock and reset controls at the southwest corner, as
    in release 1.3. The netlist is flat, and the placer puts the logic by
    its connections within that frame.
@@ -1531,15 +1532,15 @@ repair buffers that a denser core calls for.
    ====================================  ==========================================================
    congestion in the channels, at the    soft blockages over the channels keep global placement
    macros' pin fields                    out; the channel width stays 70 um
-   congestion at the north port field    816 replica pins at 2.3 um on Metal4, as dense as
-   (816 pins)                            before per pin; judged at global routing
+   congestion at the north port field    816 replica pins at 2.26 um on Metal4 (2.44 um in
+   (816 pins)                            release 1.3); judged at global routing
    congestion in the merge window        the window's address compares are the densest wiring of
                                          the block; the placer's swelling aims below the routing
                                          capacity (section 12.7)
    repair buffers on longer detours      release 1.3's repair of failing paths alone, then power
                                          recovery to 0.1 ns; the area goal leaves 2%
-   hold buffers                          release 1.3's margin of 0.1 ns and delay cells; the
-                                         shorter wires of the smaller core reduce skew
+   hold buffers                          release 1.3's margin of 0.1 ns and delay cells, within
+                                         the area goal
    free area taken by spares and their   1.10% of the free area at global routing; Metal2 and
    keep-outs                             Metal3 cut by 80% over each cluster's box only
    band above the column                 the floorplan script stops when the rep2 queue does not
@@ -1604,8 +1605,9 @@ margin; no endpoint failed at global routing in any trial, so the
 failing-path table by class was empty at each, and the routed trials
 were timed by the sign-off command.
 
-Trial 5 met every check of the sign-off command, but its worst IR drop,
-1.74% on VDD, stood in the 45 um slot west of the tracker macros, where
+Trial 5 passed every check of the sign-off command but the record,
+which it did not write, and its worst IR drop, 1.74% on VDD, stood in
+the 45 um slot west of the tracker macros, where
 the clock roots and trunk buffers are placed by script: the TopMetal1
 VDD strap nearest the slot fell on the macro, so the slot's rails were
 fed only from afar. Trial 6 puts the tracker pair against the column's
