@@ -1669,5 +1669,9 @@ The smaller core shortened the wires: 3.48 m of signal wire against 3.76
 m, clock buffers and nets 10.51 mW against 10.98 mW, and 7,751 repair
 buffers against 7,971. Skew in clk_core rose to 0.501 ns, within the
 target, between the configuration registers at the west edge (earliest)
-and the rep1 queue under the north edge (latest); its cause was not
-traced.
+and the rep1 queue under the north edge (latest). The earliest pins are
+the clk_cfg branch, which the balancing after the clock step brings to
+the median clk_core arrival on estimated wires: its mean arrival ends
+0.172 ns before clk_core's, against 0.090 ns in release 1.3, while the
+latest pins moved by less than 25 ps. The branch is not balanced again
+after routing.

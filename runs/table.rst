@@ -47,4 +47,8 @@ the 676,577 um2 of the eight SRAMs too.
    13   GDS, sign-off,    +0.093 ns  0.0 ns     +0.017 ns  none (47 edges      0      1,123,034 um2, 63.8%
         release 1.4 at                                     over the adjusted
         6.25 ns                                            capacity)
+   14   GDS, sign-off,    +0.508 ns  0.0 ns     +0.028 ns  none (10 edges      0      1,104,128 um2, 73.8%
+        release 1.5 in                                     over the adjusted
+        the smaller                                        capacity)
+        outline
    ===  ================  =========  =========  =========  ==================  =====  ======================

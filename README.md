@@ -9,34 +9,37 @@ core clock (140 MHz, or 160 MHz in release 1.4's speed grade) and the
 125 MHz memory clock through SRAM buffers. The block is one flat level,
 `sense_dob`, in IHP SG13G2, with eight SRAM macros.
 
-![Sense-DOB release 1.4 routed layout, run 13](runs/layout_1_4.png)
+![Sense-DOB release 1.5 routed layout, run 14](runs/layout_1_5.png)
 
-The picture shows release 1.4's routed block of run 13, the 160 MHz
-grade: the six buffer SRAMs in facing pairs near the east edge (read
-buffer north), the two tracker SRAMs on the south edge, and the TopMetal1
-supply straps; the die and pins are those of releases 1.2 and 1.3. It is
-made by `make picture LAYOUT_DEF=build/sense_dob/r14/final/sense_dob.def
-LAYOUT_PNG=runs/layout_1_4.png`. `runs/clock_tree_1_4.svg` draws release
-1.4's clock trunks and tree levels from driver to load (`make
-clock-picture CLOCK_DEF=build/sense_dob/r14/final/sense_dob.def
-CLOCK_SVG=runs/clock_tree_1_4.svg`). Release 1.3's layout of run 12 is
-`runs/layout_1_3.png` with `runs/clock_tree_1_3.svg`, and release 1.0's
-of run 09 `runs/layout.png` with `runs/clock_tree.svg`.
+The picture shows release 1.5's routed block of run 14, the smaller
+outline (1,855.81 x 1,329.90 um): the six buffer SRAMs in facing pairs near
+the east edge (read buffer north), the two tracker SRAMs on the south edge
+against the column, and the TopMetal1 supply straps. It is made by `make
+picture LAYOUT_DEF=build/sense_dob/r15/final/sense_dob.def
+LAYOUT_PNG=runs/layout_1_5.png`. `runs/congestion_1_5.png` is its
+congestion at global routing and `runs/clock_tree_1_5.svg` its clock
+trunks and tree levels. Release 1.4's layout of run 13, the 160 MHz grade
+in the first outline, is `runs/layout_1_4.png` with
+`runs/clock_tree_1_4.svg`, release 1.3's of run 12 `runs/layout_1_3.png`
+with `runs/clock_tree_1_3.svg`, and release 1.0's of run 09
+`runs/layout.png` with `runs/clock_tree.svg`.
 
 ## Status
 
-The block is **signed off** in four releases, and release 1.3 is built
-and checked with one target open. Release 1.4 (section Release 1.4), the
-160 MHz speed grade, is the newest signed-off release; release 1.2 stays
-the current 140 MHz one. Run 13, `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on a clean clone of commit 06d41c4 from an empty
-build folder, ran in one go in 1 h 54 min and left a build folder of
-21 GB: it rebuilt releases 1.0 to 1.3 byte for byte and ended
-`SIGNOFF PASS` for 1.0, 1.1 and 1.2 (29, 31 and 31 checks) and
-`SIGNOFF OPEN` for 1.3, as in run 12, and built release 1.4, which ended
-`SIGNOFF PASS` (31 checks) with every own script passing at the grade's
-periods; `signoff run --release` on release 1.4 ended `SIGNOFF PASS`
-with 32 checks and nothing open.
+The block is **signed off** in five releases, and release 1.3 is built
+and checked with one target open. Release 1.5 (section Release 1.5), the
+140 MHz grade in a smaller outline (die 14.2% smaller, 62% utilization at
+the start), is the newest signed-off release; release 1.4 is the 160 MHz
+grade, and release 1.2 stays the current 140 MHz one in the first
+outline. Run 14, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` on a
+clean clone of commit 527af02 from an empty build folder, ran in one go
+in 2 h 23 min and left a build folder of 25 GB: it rebuilt releases 1.0
+to 1.4 byte for byte and ended `SIGNOFF PASS` for 1.0, 1.1, 1.2 and 1.4
+(29, 31, 31 and 31 checks) and `SIGNOFF OPEN` for 1.3, as in runs 12 and
+13, and built release 1.5, which ended `SIGNOFF PASS` (31 checks) with
+every own script passing; `signoff run --release` on release 1.5 ended
+`SIGNOFF PASS` with 32 checks and nothing open. Run 13 had made release
+1.4 the same way (`runs/13_release_1_4.rst`).
 Release 1.3, a new layout of release 1.2's function for power and area,
 passes 30 checks, power (73.66 mW against 75.1) and area (1,107,678 um2
 against 1,113,900) among them, and its placed-instance target (49,143
@@ -475,11 +478,114 @@ Not run, or open, with the reason:
   in shift mode at the fast corner. The macro clocks are set on estimated
   wires after the clock step and are not adjusted again after routing.
 - The stop-restart run at 6.25 ns checked 6,270 beats against release
-  1.3's 7,141 at 7.142 ns; why the count fell was not traced.
+  1.3's 7,141 at 7.142 ns, since its schedule counts core cycles while
+  the memory clock paces the traffic (traced for release 1.5, section
+  Release 1.5).
 - The items not run for release 1.0 (density and extra DRC rules, pulse
   widths with routed delays, removal on port-released reset paths) stand
   for release 1.4 too. Release 1.3's open instance target stays open for
   release 1.3; release 1.4 has no instance goal.
+
+## Release 1.5
+
+Release 1.5 is the smaller outline, for a smaller member of the processor
+family: release 1.2's function (ID 0x5D0B0102, release 1.2's
+resynthesized netlist, as releases 1.3 and 1.4 use it) at the 140 MHz
+grade, laid out anew at 62% utilization at the start instead of 53%. It
+keeps release 1.3's ports, and each pin keeps its edge and its order
+along the edge, but the pins stand at new places on the shorter edges.
+The bench, the model and the bench patches are the locked ones. Its
+layout is that of commit 527af02, rebuilt in run 14
+(`runs/14_release_1_5.rst`), and `doc/spec.rst`, section 12, is its plan.
+
+| Outline | Release 1.3 | Release 1.5 |
+|---|---|---|
+| Die | 2,004.20 x 1,435.89 um, 2,877,811 um2 | 1,855.81 x 1,329.90 um, 2,468,043 um2 (-14.2%) |
+| Core | 1,988.64 x 1,417.50 um | 1,840.32 x 1,311.66 um |
+| Utilization at the start, final | 53.2%, 63.3% | 62.2%, 73.8% |
+| Two-port column, from the west edge of the core | 1,061.8 um | 960.6 um |
+| East strip, band above the column | 224.0 um, 347.9 um | 176.9 um, 242.0 um |
+| Tracker pair | centred under the window | against the column, an 89.7 um slot at the west edge |
+
+**How it closed.** The floorplan keeps release 1.3's order of the data
+flow and derives its sizes again for the smaller core
+(`flow/macros_1_5.tcl`). Six trials were judged at global routing
+(`doc/spec.rst`, section 12.7):
+
+- the stock macro step's 40 um soft ring took 15% of the placer's free
+  area, so it is cut to the macros' halo, with the channels kept free by
+  soft blockages of their own;
+- the merge window's address compares are the densest wiring, so the
+  placer's swelling aims at 90% of the routing capacity;
+- trial 5 signed off with an IR drop of 1.74% in a 45 um slot west of the
+  tracker macros that no VDD strap crossed; the tracker pair now stands
+  against the column, and the one slot left at the west edge is wider
+  than a strap pitch (0.17% in the final layout).
+
+| Figure | Release 1.3, run 12 | Release 1.5, run 14 | Target |
+|---|---|---|---|
+| setup slack, func, slow / typical / fast | +0.418 / +1.787 / +2.492 ns | +0.508 / +1.840 / +2.532 ns | at least 0 |
+| hold slack, fast corner, func / shift | +0.083 / +0.035 ns | +0.089 / +0.028 ns | at least 0 |
+| clk_core insertion and skew | 2.687 and 0.421 ns | 2.664 and 0.501 ns | at most 2.7 and 0.6 |
+| clk_mem insertion and skew | 2.362 and 0.294 ns | 2.357 and 0.299 ns | at most 2.7 and 0.6 |
+| IR drop, VDD / VSS | 0.158% (VDD) | 0.17% / 0.08% | at most 3% |
+| global routing, gcell edges over the adjusted capacity | 6, each with free tracks | 10, each with free tracks | no overflow |
+| die_area_um2 | 2,877,811 | 2,468,043 | at most 2,468,100 (goal) |
+| power_mw (sign-off workload) | 73.66 mW | 73.07 mW | at most 75.1 (goal) |
+| cell_area_um2 | 1,107,678 um2 | 1,104,128 um2 | at most 1,130,000 (goal) |
+| placed instances, spares, their ties and fill apart | 49,143 | 48,902 | recorded |
+| repair, hold buffers, ties | 7,971, 782, 1,823 | 7,751, 799, 1,774 | |
+| spare probe, outputs without access | 12 | 9, every input reached | at most 12 |
+| stop-restart run | 17,680 cycles, 7,141 beats, 0 violations | 17,680 cycles, 7,141 beats, 0 violations | |
+
+| Command | Builds |
+|---|---|
+| `make r15` | release 1.5: release 1.2's patched copy and its synthesis, then the layout variant `r15` from floorplan to GDS, in `build/sense_dob/r15/final` |
+| `make signoff-release RELEASE=1.5` | release 1.5 alone with the sign-off run and every own script |
+| `make check-floorplan-r15` | release 1.5's placed design against the floorplan and scan targets at 62% (CI) |
+| `make congestion-picture-r15` | `runs/congestion_1_5.png`, the congestion at global routing |
+| `make r15-probe` | the spare pin-access probe on the final layout |
+| `make handoff RELEASE=1.5` | release 1.5's hand-off views, whose LEF has the new size and pins, in `build/sense_dob/r15/handoff` |
+
+`signoff run signoff/sense_dob_r15.toml` is release 1.5's sign-off. It
+includes the locked limits and release 1.5's own feed points
+(`signoff/power_sources_1_5.toml`), holds the die area, power and area by
+goals, records the placed instances, and has a `[frozen]` table that
+starts from release 1.3's final DEF and keeps ports and pin order; pin
+shapes and the outline change by design, and the configuration says so.
+equiv and rtl compare against release 1.2's resynthesized netlist. It ends
+`SIGNOFF PASS` (31 checks) in both modes at every corner, and every own
+script passes, the outline check at 62% (`runs/signoff_excerpt_1_5.txt`);
+`signoff run --release` ends `SIGNOFF PASS` with nothing open
+(`runs/release_1_5_excerpt.txt`). The breakdowns are
+`runs/breakdown_1_3.txt` and `runs/breakdown_1_5.txt`, the class table
+`runs/paths_1_5.txt`. The integration notes (`doc/integration.rst`,
+section 10) say which views belong to which outline and grade.
+
+The stop-restart run at 6.25 ns (release 1.4) checked fewer beats than at
+7.142 ns because its schedule counts core cycles while the memory clock
+paces the traffic: it simulated 114,278 ns and 14,284 memory cycles
+against 126,267 ns and 15,783, at 0.439 and 0.452 beats a memory cycle
+(`doc/verification.rst`, section 10). The traffic was sustained, the feed
+at its cap of 24 open transactions for 98% of the free-running time, but
+below the block's full rate.
+
+Not run, or open, with the reason:
+
+- The congestion picture is OpenROAD's global route of the placement,
+  since the layout tool draws no map; the layout tool's own route left 10
+  gcell edges over their adjusted capacity, each with free tracks.
+- clk_core skew rose from 0.421 to 0.501 ns, within its target: the
+  clk_cfg branch, balanced on estimated wires after the clock step and not
+  again after routing, ends 0.172 ns before clk_core's mean arrival
+  against 0.090 ns in release 1.3; why by more was not traced further.
+- The stop-restart schedule still counts core cycles and sets no floor on
+  beats per memory cycle; timing it in nanoseconds would change the
+  recorded counts of releases 1.0 to 1.4.
+- The items not run for release 1.0 (density and extra DRC rules, pulse
+  widths with routed delays, removal on port-released reset paths) stand
+  for release 1.5 too. Release 1.3's open instance target stays open for
+  release 1.3; release 1.5 has no instance goal.
 
 ## Targets and results
 
@@ -489,51 +595,52 @@ it. Run 09 is the confirming run of commit fcf2b4a, whose layout is run
 its sign-off run, its own scripts and `make sim-eco`, and release 1.2's
 from run 11 and `make sim-eco2`, release 1.3's from run 12 (its
 sign-off run, own scripts and the stop-restart run on its netlist), and
-release 1.4's, at 6.25 ns, from run 13 (the same);
+release 1.4's, at 6.25 ns, from run 13 (the same), and release 1.5's
+from run 14 (the same);
 "frozen" marks what the frozen check
 held to the release before. "Bench" figures come from the sign-off command's bench in that run
 and from `make sim` on the same commit. Runs are recorded under `runs/`
 (table in `runs/table.rst`).
 
-| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 | Release 1.3, run 12 | Release 1.4 (160 MHz), run 13 |
-|---|---|---|---|---|---|---|---|
-| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s (bench at 6.25 ns) |
-| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s |
-| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` | as 1.2 (same RTL, `make sim-eco2`) | as 1.2 in core cycles (same RTL; the latency monitors' bench ran at 6.25 ns in sign-off) |
-| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 | 5 | 5 |
-| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) | 35,623, release 1.2's resynthesized netlist (49,555 placed instances with 318 spare cells and 94 ties; 49,143 without) | 35,623, release 1.2's resynthesized netlist (51,112 placed instances with 318 spare cells and 94 ties; 50,700 without) |
-| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 | 10 | 10 |
-| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 0.215 / 0.240 / 0.429 / 1.200 ns: 3% of 6.25 and 12.5 ns lies below the locked floors, which bind |
-| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
-| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
-| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 3.2 ns: 45% of 6.25 ns is 2.81, the locked 3.2 binds |
-| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 (clk_mem unchanged) |
-| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 7.8 ns: 55% of 12.5 ns is 6.875, the locked 7.8 binds |
-| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again | placed anew; not measured at placement, trials judged to GDS | placed anew; judged after the clock step on estimated wires, worst +0.066 ns (SRAM read) |
-| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns | +0.418 / +1.787 / +2.492 ns | +0.093 / +1.215 / +1.759 ns at 6.25 ns |
-| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns | +24.54 ns | +24.84 ns |
-| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns | +0.083 / +0.035 ns | +0.078 / +0.017 ns |
-| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns | +1.093 / +1.617 ns, +4.658 / +0.525 ns | +0.831 / +1.505 ns, +3.930 / +0.547 ns |
-| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.411 / +1.524 ns, +5.290 / +0.535 ns | +1.462 / +1.460 ns, +5.358 / +0.504 ns |
-| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns | +34.00 / +34.89 ns | +34.73 / +33.79 ns |
-| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too | as 1.0, on 1,453 reset pins | recovery timed over one period, 6.25 ns (clk_core) and 8.000 ns (clk_mem), on 1,453 reset pins |
-| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns | 2.687 / 2.362 ns | 2.669 / 2.361 ns |
-| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns | 0.421 / 0.294 ns | 0.401 / 0.274 ns, the macros' clock pins included |
-| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) | 0.377 ns | 0.311 ns |
-| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps | 120.0 ps | 136.0 ps |
-| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) | 1.403 (frozen outline) | 1.403 (frozen outline) |
-| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) | 53.2% from release 1.2's netlist (63.3% final) | 53.2% from release 1.2's netlist (63.8% final) |
-| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) |
-| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) |
-| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 | no net above Metal5 | no net above Metal5 |
-| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 |
-| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) | 0.158% (VDD) | 0.164% (VDD) |
-| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 |
-| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists | as 1.2, on the new netlists (gatesim) | as 1.2, at 6.25 ns (bench and gatesim) |
-| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 887 monitors, on the final netlist | 18,285 cycles at 6.25 ns, 200 stops, 20 resets, 6,270 beats, 0 pulse violations on 932 monitors, on the final netlist |
-| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
-| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners at 6.25 ns, within 0.005 ns |
+| Target | Required | Release 1.0 | Run | Release 1.1, run 10 | Release 1.2, run 11 | Release 1.3, run 12 | Release 1.4 (160 MHz), run 13 | Release 1.5 (smaller outline), run 14 |
+|---|---|---|---|---|---|---|---|---|
+| Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 09 (bench, test=workload) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s (bench at 6.25 ns) | 1000 MB/s |
+| Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 09 (bench, test=single_stream) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s |
+| Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) | `make sim` on fcf2b4a, test=vote | 6 (5 with no late replica), `make sim-eco` | 6 (5 with no late replica), `make sim-eco2` | as 1.2 (same RTL, `make sim-eco2`) | as 1.2 in core cycles (same RTL; the latency monitors' bench ran at 6.25 ns in sign-off) | as 1.2 (same RTL, `make sim-eco2`) |
+| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 (goal `bench_max_resync_cycles`) | 09 (bench), `make sim` | 5 | 5 | 5 | 5 | 5 |
+| Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,129 (36,727 synthesized cells, 52,567 placed instances) | 09 | 35,597 in the resynthesized netlist; the layout gained 39 gates and 3 registers and lost 11 gates (52,954 placed instances with 350 spare cells and ties) | 35,623 in the resynthesized netlist; the layout gained 22 cells by the patch and 29 by repair, less 6 that repair took out, and lost 1 gate (52,998 placed instances) | 35,623, release 1.2's resynthesized netlist (49,555 placed instances with 318 spare cells and 94 ties; 49,143 without) | 35,623, release 1.2's resynthesized netlist (51,112 placed instances with 318 spare cells and 94 ties; 50,700 without) | 35,623, release 1.2's resynthesized netlist (49,314 placed instances with 318 spare cells and 94 ties; 48,902 without) |
+| Queue depth | 6 to 10, planned at 8 | 10 | 01 | 10 | 10 | 10 | 10 | 10 |
+| Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 0.215 / 0.240 / 0.429 / 1.200 ns: 3% of 6.25 and 12.5 ns lies below the locked floors, which bind | as 1.0 |
+| Hold uncertainty | 50 ps | 50 ps on every clock | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
+| On-chip variation | 5% | derates 0.95 early, 1.05 late | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 | as 1.0 |
+| Replica port budget | 3.2 ns (45%) | 3.2 ns in and out against clk_core (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 3.2 ns: 45% of 6.25 ns is 2.81, the locked 3.2 binds | as 1.0 |
+| Memory port budget | 3.2 ns (40%) | 3.2 ns in and out against clk_mem (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | as 1.0 (clk_mem unchanged) | as 1.0 |
+| AXI4-Lite budget | 7.8 ns (55%) | 7.8 ns in and out against clk_cfg (0.5 ns input minimum) | 09 (sdc check) | as 1.0 | as 1.0 | as 1.0 | 7.8 ns: 55% of 12.5 ns is 6.875, the locked 7.8 binds | as 1.0 |
+| Setup slack at placement, clk_core / clk_mem / clk_cfg | no worse than -0.36 / -0.40 / -0.71 ns | -0.16 / +0.14 / +2.22 ns | 03 | not placed again | not placed again | placed anew; not measured at placement, trials judged to GDS | placed anew; judged after the clock step on estimated wires, worst +0.066 ns (SRAM read) | placed anew; judged at global routing, where the repair's worst slack was +0.114 to +0.213 ns in six trials |
+| Setup slack, routed, func, slow / typical / fast | at least 0 | +0.414 / +1.761 / +2.475 ns | 09 | +0.409 / +1.761 / +2.475 ns | +0.409 / +1.761 / +2.475 ns | +0.418 / +1.787 / +2.492 ns | +0.093 / +1.215 / +1.759 ns at 6.25 ns | +0.508 / +1.840 / +2.532 ns |
+| Setup slack, routed, shift, slow corner | at least 0 | +24.41 ns | 09 | +24.41 ns | +24.41 ns | +24.54 ns | +24.84 ns | +24.83 ns |
+| Hold slack, routed, fast corner, func / shift | at least 0 | +0.100 / +0.044 ns | 09 | +0.100 / +0.044 ns | +0.100 / +0.044 ns | +0.083 / +0.035 ns | +0.078 / +0.017 ns | +0.089 / +0.028 ns |
+| Recovery / removal, clk_core and clk_cfg, func, slow / fast | at least 0 | +1.238 / +1.758 ns, +4.634 / +0.687 ns | 09 (`make reset-timing`) | +1.237 / +1.759 ns, +4.634 / +0.687 ns | +1.236 / +1.759 ns, +4.633 / +0.687 ns | +1.093 / +1.617 ns, +4.658 / +0.525 ns | +0.831 / +1.505 ns, +3.930 / +0.547 ns | +1.396 / +1.611 ns, +4.681 / +0.535 ns |
+| Recovery / removal, clk_mem, func, slow / fast | at least 0 | +1.752 / +2.028 ns, +5.305 / +0.732 ns | 09 (`make reset-timing`) | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.752 / +2.028 ns, +5.305 / +0.732 ns | +1.411 / +1.524 ns, +5.290 / +0.535 ns | +1.462 / +1.460 ns, +5.358 / +0.504 ns | +2.860 / +1.159 ns, +5.897 / +0.392 ns |
+| Recovery, shift (synchronizers bypassed), slow, core / memory | at least 0 | +34.79 / +34.25 ns, removal not checked (asynchronous ports, hold waived) | 09 (`make reset-timing`) | +34.79 / +34.25 ns | +34.79 / +34.25 ns | +34.00 / +34.89 ns | +34.73 / +33.79 ns | +35.27 / +35.46 ns |
+| Reset release in one cycle | every tree within one period | recovery timed from the synchronizer's edge to the next, 7.142 ns (clk_core) and 8.000 ns (clk_mem), no exception on any of the 1,449 reset pins | 09 (`make reset-timing`) | as 1.0, on 1,451 reset pins | as 1.0, on the two new registers too | as 1.0, on 1,453 reset pins | recovery timed over one period, 6.25 ns (clk_core) and 8.000 ns (clk_mem), on 1,453 reset pins | as 1.3, on 1,453 reset pins |
+| Clock insertion delay, slow corner, clk_core / clk_mem | at most 2.7 ns | 2.648 / 2.334 ns | 09 (`make check-clock-tree`) | 2.648 / 2.334 ns | 2.648 / 2.334 ns | 2.687 / 2.362 ns | 2.669 / 2.361 ns | 2.664 / 2.357 ns |
+| Clock skew, slow corner, clk_core / clk_mem | at most 0.6 ns | 0.272 / 0.176 ns | 09 (`make check-clock-tree`) | 0.267 / 0.176 ns | 0.267 / 0.176 ns | 0.421 / 0.294 ns | 0.401 / 0.274 ns, the macros' clock pins included | 0.501 / 0.299 ns |
+| Port skew | at most 0.5 ns | 0.318 ns (clk_scan), 0.115 ns (clk_core) | 09 | 0.318 ns (clk_scan) | 0.319 ns (clk_scan) | 0.377 ns | 0.311 ns | 0.375 ns |
+| Clock slew at register clock pins, typical corner | at most 150 ps | 95.5 ps | 09 | 95.5 ps | 95.5 ps | 120.0 ps | 136.0 ps | 112.3 ps |
+| Core aspect ratio | 1.4 | 1.403 (core 1,988.64 x 1,417.50 um) | 09 (`make check-outline`) | 1.403 (frozen) | 1.403 (frozen) | 1.403 (frozen outline) | 1.403 (frozen outline) | 1.403 (core 1,840.32 x 1,311.66 um) |
+| Utilization at the start of placement | 53% | 53.1% (65.4% final) | 09 (`make check-outline`) | not placed again (65.6% final) | not placed again (65.6% final) | 53.2% from release 1.2's netlist (63.3% final) | 53.2% from release 1.2's netlist (63.8% final) | 62.2% from release 1.2's netlist at the 62% target (73.8% final) |
+| Die area (locked goal) | at most 2,880,000 um2 | 2,877,811 um2 | 09 (goals) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,877,811 um2 (frozen) | 2,468,043 um2, under its own goal of 2,468,100 |
+| Pin sides | replica ports north, memory port east, AXI4-Lite and resynchronization west, clocks and resets southwest | as required, with the stop, phase and test ports at the south end of the west edge | 09 (`make check-floorplan`) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | unchanged (frozen pins and pin order) | release 1.3's edges and pin order (frozen), new places on the shorter edges |
+| Signal layers | Metal1 to Metal5 | no net above Metal5, wire on Metal2 to Metal5 | 09 (routing check) | no net above Metal5 | no net above Metal5 | no net above Metal5 | no net above Metal5 | no net above Metal5 |
+| Power grid layers | Metal5 and TopMetal1, TopMetal2 left to the chip | Metal1 rails joined to TopMetal1 straps over the standard cells, Metal5 straps over the SRAMs only, nothing on TopMetal2 | 09 (routing, grid, `make check-topmetal2`) | unchanged, nothing on TopMetal2 | unchanged, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 | release 1.0's grid, nothing on TopMetal2 | release 1.0's grid on the new core, nothing on TopMetal2 |
+| Static IR drop, fed at 300 um TopMetal2 crossings | at most 3% | 0.195% (VDD), 0.081% (VSS) | 09 | 0.195% (VDD) | 0.195% (VDD) | 0.158% (VDD) | 0.164% (VDD) | 0.17% (VDD), 0.08% (VSS) |
+| DRC, LVS, antennas, router violations | clean | clean, clean, 0, 0 | 09 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 | clean, clean, 0, 0 |
+| Reset minimum length, alone and together | 64 ns each | tested at 64 ns alone and together in mid-traffic (test=resets, 2 seeds), and from three random starts on the synthesized and final netlists | 09 (bench, gatesim) | as 1.0, on the RTL and the new netlists | as 1.0, on the RTL and the new netlists | as 1.2, on the new netlists (gatesim) | as 1.2, at 6.25 ns (bench and gatesim) | as 1.2, on the new netlists (gatesim) |
+| Stop-restart run | within 40,000 cycles, 200 stops, 20 resets, nothing lost, no short pulse | 17,680 cycles, 200 stops, 20 resets (64.0 to 189.0 ns), 7,141 beats checked, 0 pulse violations on 1,248 gate monitors | final netlist of run 09 | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 1,248 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats, 0 pulse violations on 887 monitors, on the final netlist | 18,285 cycles at 6.25 ns, 200 stops, 20 resets, 6,270 beats, 0 pulse violations on 932 monitors, on the final netlist | 17,680 cycles, 200 stops, 20 resets, 7,141 beats (0.452 a memory cycle), 0 pulse violations on 886 monitors, on the final netlist |
+| Line and branch coverage | at least 90% | 99.3% and 98.7% | 09 | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% | 99.3% and 99.3% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 93.3%, 100% | 09 | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% | 93.3%, 100% |
+| Hand-off constraints alone in a fresh timer | every port constrained, slack as sign-off's | all modes and corners, within 0.0007 ns | 09 layout (`make handoff`) | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners, within 0.005 ns | all modes and corners at 6.25 ns, within 0.005 ns | all modes and corners, within 0.005 ns |
 
 ## Building and testing
 
@@ -543,7 +650,8 @@ four-state, the same for release 1.1's and release 1.2's patched
 sources, the formal proofs of release 1.2 with their planted faults, the
 lock and design checks of release 1.3's configuration, release 1.4's
 design description with its lock, design and bench checks (the bench at
-6.25 ns),
+6.25 ns), the lock and design checks of release 1.5's configuration with
+its floorplan placed and held to the floorplan and scan targets at 62%,
 synthesis and the
 flow through global placement with its own constraint, macro and supply
 checks, equivalence of the placed netlist with the RTL, the early sign-off
@@ -578,10 +686,12 @@ faults.
 | `make check-spares-r13`, `make r13-probe` | release 1.3's spare set against `flow/spares_1_3.txt`, and the pin-access probe on it |
 | `make r14`, `make r14-design` | release 1.4, the 160 MHz grade: the layout at 6.25 ns to GDS in `build/sense_dob/r14/final`, and its design description with clk_core at 6.25 ns |
 | `make check-spares-r14` | release 1.4's spare set against `flow/spares_1_3.txt` |
-| `make breakdown` | power, instances and area of the release by class and dynamic power by clock domain, from its sign-off run (`RELEASE=1.2` to `RELEASE=1.4`; `BREAKDOWN_SCALE=core=160/140` adds the power scaled to the 160 MHz grade) |
+| `make r15` | release 1.5, the smaller outline: the layout at 62% to GDS in `build/sense_dob/r15/final` |
+| `make check-floorplan-r15`, `make check-spares-r15`, `make r15-probe`, `make congestion-picture-r15` | release 1.5's placed design against the floorplan and scan targets at 62%, its spare set, its pin-access probe, and its congestion picture at global routing |
+| `make breakdown` | power, instances and area of the release by class and dynamic power by clock domain, from its sign-off run (`RELEASE=1.2` to `RELEASE=1.5`; `BREAKDOWN_SCALE=core=160/140` adds the power scaled to the 160 MHz grade) |
 | `make paths` | the release's sign-off layout timed at `PATHS_PERIOD` (the release's period by default), every endpoint below `PATHS_SLACK` sorted by path class; a table for the record, not a check |
-| `make signoff` | rebuilds the five releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); it refuses to start with less than 30 GB free and prints the build folder's size at its end |
-| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` to `RELEASE=1.4` also points `make handoff`, `make reset-timing` and the other own checks at that release, and `RELEASE=1.4` sets the core period of every one of them to 6.25 ns |
+| `make signoff` | rebuilds the six releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); it refuses to start with less than 30 GB free and prints the build folder's size at its end |
+| `make signoff-release RELEASE=1.1` | the same for one release; `RELEASE=1.1` to `RELEASE=1.5` also points `make handoff`, `make reset-timing`, `make power-sources` and the other own checks at that release, and `RELEASE=1.4` sets the core period of every one of them to 6.25 ns |
 | `make clock-mux-pins` | every data pin beside a clock comes from a port that each mode holds by case analysis |
 | `make signoff-faults` | plants a fault for each own sign-off check and requires each to fail |
 | `make reset-timing` | recovery and removal of every reset tree by domain, mode and corner, after the sign-off run |
