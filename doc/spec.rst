@@ -1588,9 +1588,10 @@ adjusted capacity after the last repair at global routing.
                                                                        the window remains
    4      soft blockages over the slots     0.74 (71%)   42            every edge of the congestion report lies
                                                                        in the merge window
-   5      placer's swelling aimed at 90%    0.74 (71%)   14            routed clean; signed off with the IR
-          of routing capacity                                          drop at 1.74% on VDD in the western
-                                                                       slot, which no VDD strap crossed
+   5      placer's swelling aimed at 90%    0.74 (71%)   14            routed clean; every sign-off check
+          of routing capacity                                          passed but the record, with the IR drop
+                                                                       at 1.74% on VDD in the western slot,
+                                                                       which no VDD strap crossed
    6      tracker pair against the column,  0.74 (71%)   10            routed clean, SIGNOFF PASS, IR drop
           one western slot of 89.7 um with                             0.17%; the final layout
           a strap of each supply

@@ -80,13 +80,13 @@ utilization: start utilization 0.532, target 0.62``).
 4. Trials at global routing
 ===========================
 
-Each trial ran from the floorplan to global routing on the working tree
-at eight threads (about a minute); trials 5 and 6 were routed and signed
-off. The layer usage is that of the first full global route, the edges
-are those over their adjusted capacity (each with free tracks, which the
-router reports apart from overflow) after the first route and after the
-last repair, and the slack is the repair's worst setup slack at global
-routing, against its margin of 0.1 ns.
+Each trial ran from the floorplan to global routing on the working tree at
+eight threads (about a minute); trials 5 and 6 were routed and run through
+the sign-off command. The layer usage is that of the first full global
+route, the edges are those over their adjusted capacity (each with free
+tracks, which the router reports apart from overflow) after the first
+route and after the last repair, and the slack is the repair's worst setup
+slack at global routing, against its margin of 0.1 ns.
 
 .. table:: Global routing by trial
 
@@ -107,17 +107,17 @@ No endpoint failed setup or hold at global routing in any trial, so the
 failing-path table by class was empty at each; ``doc/spec.rst``, section
 12.7, gives each trial's change and cause. In short: trial 1 kept the
 stock 40 um ring, which took 254,000 um2 (15%) of the placer's free area
-and left congestion in the merge window and at the north edge; trial 2
-cut the ring and the channels filled with logic (566 of the 698 edges of
-its congestion report lie in them); trial 3 blocked the channels softly,
-and the narrow slots beside the tracker macros filled; trial 4 blocked
-the slots too, and the merge window alone stayed congested (42 edges);
-trial 5 aimed the placer's swelling at 90% of the routing capacity (14
-edges) and signed off, but with 1.74% of IR drop on VDD in the western
-slot, where the clock roots stand and which no VDD strap crossed (the
-worst instances were clk_mem_free_0_balance_buffer_10 and its
-neighbours at 1.179 V); trial 6 moved the tracker pair against the
-column, leaving one 89.7 um slot with a strap of each supply (0.17%).
+and left congestion in the merge window and at the north edge; trial 2 cut
+the ring and the channels filled with logic (566 of the 698 edges of its
+congestion report lie in them); trial 3 blocked the channels softly, and
+the narrow slots beside the tracker macros filled; trial 4 blocked the
+slots too, and the merge window alone stayed congested (42 edges); trial 5
+aimed the placer's swelling at 90% of the routing capacity (14 edges) and
+passed every sign-off check but the record, with 1.74% of IR drop on VDD
+in the western slot, where the clock roots stand and which no VDD strap
+crossed (the worst instances were clk_mem_free_0_balance_buffer_10 and its
+neighbours at 1.179 V); trial 6 moved the tracker pair against the column,
+leaving one 89.7 um slot with a strap of each supply (0.17%).
 
 The final layout's 10 edges lie in the merge window (four), under rep1's
 pins at the north edge (four), at the north-west corner of the column

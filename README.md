@@ -517,8 +517,9 @@ flow and derives its sizes again for the smaller core
   soft blockages of their own;
 - the merge window's address compares are the densest wiring, so the
   placer's swelling aims at 90% of the routing capacity;
-- trial 5 signed off with an IR drop of 1.74% in a 45 um slot west of the
-  tracker macros that no VDD strap crossed; the tracker pair now stands
+- trial 5 passed every sign-off check but the record, which it did not
+  write, with an IR drop of 1.74% in a 45 um slot west of the tracker
+  macros that no VDD strap crossed; the tracker pair now stands
   against the column, and the one slot left at the west edge is wider
   than a strap pitch (0.17% in the final layout).
 
