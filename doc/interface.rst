@@ -383,7 +383,7 @@ bytes written.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0102   block identification, fields below
+   0x000    ID              RO      0x5D0B0103   block identification, fields below
    0x004    STATUS          RO      0x00000000   [2:0] flagged replicas, [3] fatal error,
                                                  [4] memory side in reset, [5] ports held closed
                                                  after a reset
@@ -391,7 +391,8 @@ bytes written.
    0x00C    IRQ_ENABLE      RW      0x00000001   enables for IRQ_STATUS bits [7:0], bit 0 always 1
    0x010    ERR_INFO        RO/W1C  0x00000000   first error since cleared: [3:0] event bit
                                                  number plus 1, [8:4] memory-side ID, [11:9]
-                                                 replica mask, [31] valid (write 1 to clear all)
+                                                 replica mask, [30] OVERFLOW, [31] valid (write
+                                                 1 to clear all)
    0x014    ERR_CORR_COUNT  RO/WC   0x00000000   corrected codewords, 16 bits, saturating; a
                                                  write clears it
    0x018    ERR_UNC_COUNT   RO/WC   0x00000000   uncorrectable and response errors, 16 bits,
@@ -412,8 +413,8 @@ releases apart.
    =======  ======  ==========================================================
    [31:16]  0x5D0B  block number
    [15:8]   0x01    version of the register map
-   [7:0]    0x02    revision: 0x00 in release 1.0, 0x01 in release 1.1, 0x02 in
-                    release 1.2
+   [7:0]    0x03    revision: 0x00 in release 1.0, 0x01 in release 1.1, 0x02 in
+                    release 1.2, 0x03 in release 1.6
    =======  ======  ==========================================================
 
 The interrupt events are these. ``csr_irq`` is high while any bit of
@@ -473,6 +474,47 @@ owed, the read buffer launches no read from its store, so a stream of
 such beats loses no count. Each such beat pauses launches for two to
 six core cycles, which delays later read data by as much and leaves its
 order unchanged.
+
+ERR_INFO logs the first event since it was cleared. A logged event is a
+core cycle in which any of IRQ_STATUS bits 0 to 6 is raised. Bits raised
+in the same core cycle form one event, logged as the lowest of them.
+COUNT_SAT and the owed second count of a beat with two corrected
+codewords are not logged events.
+
+OVERFLOW, ERR_INFO bit 30 (release 1.6), tells a single error from a
+burst. It is set when a logged event arrives while the log is valid. This
+includes the second of two logged events in the collector window that
+fills an empty log, because the first has filled it. OVERFLOW is cleared
+with the rest of ERR_INFO (a write of 1 to bit 31) and by ``rst_core_n``.
+A memory-side reset alone leaves it unchanged. It is never set while the
+valid bit is clear.
+
+ERR_INFO and OVERFLOW change on the clk_cfg edge that takes the
+collector window, which is the edge on which the event's IRQ_STATUS bit
+is set. Every read whose data is taken after that edge returns the new
+values. A clear in the same cycle as the window acts first, and the
+window's events arrive after it, as for IRQ_STATUS. The table below gives
+the outcome on one clk_cfg edge.
+
+.. table:: ERR_INFO on one clk_cfg edge
+
+   ==========  =======  ================  ==========================  ==============
+   Log before  Clear    Logged events in  ERR_INFO fields and valid   OVERFLOW after
+                        the window        after
+   ==========  =======  ================  ==========================  ==============
+   empty       no       none              empty                       0
+   empty       no       one               that event                  0
+   empty       no       two or more       the first of them           1
+   valid       no       none              unchanged                   unchanged
+   valid       no       one or more       unchanged                   1
+   any         yes      none              empty                       0
+   any         yes      one               that event                  0
+   any         yes      two or more       the first of them           1
+   ==========  =======  ================  ==========================  ==============
+
+A clk_cfg window holds two core cycles, so it holds at most two logged
+events. A write without bit 31 set, or with WSTRB bit 3 clear, leaves
+ERR_INFO and OVERFLOW unchanged.
 
 Error injection flips stored bits so that every check can be exercised in
 the field. The bits of ERR_INJECT are listed below. Each acts on the next
