@@ -7,6 +7,7 @@ source $::env(MAP_TCL)
 
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
+set prefix [expr {[info exists ::env(PATCH_PREFIX)] ? $::env(PATCH_PREFIX) : "eco2"}]
 
 set touched [dict create]
 proc touch {net} {
@@ -144,76 +145,92 @@ foreach item $eco2_reconnect {
 }
 
 # ------------------------------------------------------------
-# Clock: a leaf of the core's gated tree with room
+# Clock: a leaf of the register's tree with room
 # ------------------------------------------------------------
 
 # The map gives each spare flop the nearest leaf of the tree that clocks
-# the read buffer's event registers and fewer than eight other flops.
-set peer_leaf [[[find_inst $::env(CLOCK_PEER)] findITerm CLK] getNet]
-set tree [regsub {_leaf_[0-9]+$} [$peer_leaf getName] {}]
+# its register's peers and fewer than eight other flops. CLOCK_PEER, where
+# it is set, names one peer whose tree every flop must be on.
+set peer_tree ""
+if {[info exists ::env(CLOCK_PEER)] && $::env(CLOCK_PEER) ne ""} {
+    set peer_leaf [[[find_inst $::env(CLOCK_PEER)] findITerm CLK] getNet]
+    set peer_tree [regsub {_leaf_[0-9]+$} [$peer_leaf getName] {}]
+}
+set tree_of [dict create]
 foreach entry $flops {
     set flop [lindex $entry 0]
     set leaf [[$flop findITerm CLK] getNet]
-    if {![regexp "^${tree}_leaf_\[0-9\]+\$" [$leaf getName]]} {
-        error "eco2_patch.tcl: [$flop getName] is clocked by [$leaf getName], not a leaf of $tree"
+    if {![regexp {^(.+)_leaf_[0-9]+$} [$leaf getName] -> tree]} {
+        error "eco2_patch.tcl: [$flop getName] is clocked by [$leaf getName], not a leaf"
     }
+    if {$peer_tree ne "" && $tree ne $peer_tree} {
+        error "eco2_patch.tcl: [$flop getName] is clocked by [$leaf getName], not a leaf of $peer_tree"
+    }
+    dict set tree_of [$flop getName] $tree
     set sinks 0
     foreach iterm [$leaf getITerms] {
         if {![$iterm isOutputSignal]} { incr sinks }
     }
     if {$sinks > 8} { error "eco2_patch.tcl: [$leaf getName] clocks $sinks sinks" }
     set gap [distance [location [driver_of $leaf]] [location $flop]]
-    puts "eco2_patch: [$flop getName] ([lindex $entry 1]) clocked by [$leaf getName], $sinks sinks, [expr {$gap / double($dbu)}] um from its buffer"
+    puts "eco2_patch: [$flop getName] ([lindex $entry 1]) clocked by [$leaf getName] of $tree, driven by [[driver_of $leaf] getName], $sinks sinks, [expr {$gap / double($dbu)}] um from its buffer"
 }
 
 # ------------------------------------------------------------
-# Scan: the spare flops join the chain behind a flop of the tree
+# Scan: each spare flop joins a chain behind a flop of its tree
 # ------------------------------------------------------------
 
-# The chain runs from a scan flop's Q to the next flop's SCD. The spare
-# flops go between the two, each behind a spare multiplexer on its D pin
-# with the scan enable of the flop ahead.
-set anchor [location [lindex [lindex $flops 0] 0]]
-set chain_from NULL
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} continue
-    set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match ${tree}_leaf_* [$clock getName]]} continue
-    set q_net [[$inst findITerm Q] getNet]
-    set link NULL
-    foreach iterm [$q_net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} { set link $iterm }
+# The chain runs from a scan flop's Q to the next flop's SCD. A spare
+# flop goes between the nearest such pair on its own tree, behind a
+# spare multiplexer on its D pin with the scan enable of the flop ahead.
+proc chain_link {tree anchor} {
+    set best NULL
+    set best_gap 0
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}} continue
+        set clock [[$inst findITerm CLK] getNet]
+        if {$clock eq "NULL" || ![string match ${tree}_leaf_* [$clock getName]]} continue
+        set q_net [[$inst findITerm Q] getNet]
+        set link NULL
+        foreach iterm [$q_net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "SCD"} { set link $iterm }
+        }
+        if {$link eq "NULL"} continue
+        set gap [distance [location $inst] $anchor]
+        if {$best eq "NULL" || $gap < $best_gap} {
+            set best [list $inst $link]
+            set best_gap $gap
+        }
     }
-    if {$link eq "NULL"} continue
-    set gap [distance [location $inst] $anchor]
-    if {$chain_from eq "NULL" || $gap < $chain_gap} {
-        set chain_from $inst
-        set chain_next $link
-        set chain_gap $gap
-    }
+    return [list $best $best_gap]
 }
-if {$chain_from eq "NULL"} { error "eco2_patch.tcl: no chain link on $tree" }
-set scan_enable [[$chain_from findITerm SCE] getNet]
-set chain_net [[$chain_from findITerm Q] getNet]
-set chain_end [$chain_next getInst]
-touch $chain_net
-[$chain_next getInst] setDoNotTouch 0
-lappend lost [pin_line lost $chain_net $chain_next]
-$chain_next disconnect
+
 foreach entry $flops {
+    set flop [lindex $entry 0]
     set register [lindex $entry 1]
+    set tree [dict get $tree_of [$flop getName]]
+    lassign [chain_link $tree [location $flop]] link chain_gap
+    if {$link eq "NULL"} { error "eco2_patch.tcl: no chain link on $tree" }
+    lassign $link chain_from chain_next
+    set scan_enable [[$chain_from findITerm SCE] getNet]
+    set chain_net [[$chain_from findITerm Q] getNet]
+    set chain_end [$chain_next getInst]
+    touch $chain_net
+    $chain_end setDoNotTouch 0
+    lappend lost [pin_line lost $chain_net $chain_next]
+    $chain_next disconnect
     foreach item $scan_pins {
         lassign $item mux pin kind owner
         if {$owner ne $register} continue
         set net [expr {$kind eq "in" ? $chain_net : $scan_enable}]
         move_pin [$mux findITerm $pin] $net
     }
-    set chain_net [[[lindex $entry 0] findITerm Q] getNet]
+    set chain_net [[$flop findITerm Q] getNet]
+    $chain_next connect $chain_net
+    if {![dict exists $created [$chain_net getName]]} { lappend gained [pin_line gained $chain_net $chain_next] }
+    touch $chain_net
+    puts "eco2_patch: scan chain [$chain_from getName] -> [$flop getName] -> [$chain_end getName], [expr {$chain_gap / double($dbu)}] um"
 }
-$chain_next connect $chain_net
-if {![dict exists $created [$chain_net getName]]} { lappend gained [pin_line gained $chain_net $chain_next] }
-touch $chain_net
-puts "eco2_patch: scan chain [$chain_from getName] -> [llength $flops] spare flops -> [$chain_end getName], [expr {$chain_gap / double($dbu)}] um"
 
 # ------------------------------------------------------------
 # Checks and results
@@ -235,7 +252,7 @@ foreach name [dict keys $touched] {
         if {[$iterm isOutputSignal]} { incr drivers } else { incr loads }
     }
     incr loads [llength [$net getBTerms]]
-    if {[string match eco2_* $name] && ($drivers != 1 || $loads == 0)} {
+    if {[string match ${prefix}_* $name] && ($drivers != 1 || $loads == 0)} {
         error "eco2_patch.tcl: patch net $name has $drivers drivers and $loads loads"
     }
 }
@@ -283,5 +300,5 @@ foreach name [lsort [dict keys $touched]] {
 close $report
 puts "eco2_patch: $rerouted nets to route"
 
-write_db $::env(OUT_DIR)/eco2_1_patch.odb
-write_def $::env(OUT_DIR)/eco2_1_patch.def
+write_db $::env(OUT_DIR)/${prefix}_1_patch.odb
+write_def $::env(OUT_DIR)/${prefix}_1_patch.def

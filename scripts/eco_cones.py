@@ -96,7 +96,7 @@ def read_liberty(paths):
 # Liberty functions as Python expressions
 # ------------------------------------------------------------
 
-def compile_function(text):
+def compile_function(text, mask=None):
     tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'&*|+^()]", text)
     position = 0
 
@@ -150,7 +150,7 @@ def compile_function(text):
     expression = parse_or()
     if position != len(tokens):
         raise ValueError(f'unparsed function {text}')
-    return eval('lambda v: ' + expression, {'MASK': MASK})
+    return eval('lambda v: ' + expression, {'MASK': MASK if mask is None else mask})
 
 # ------------------------------------------------------------
 # Structural netlist
@@ -309,6 +309,95 @@ def simulate(netlist):
     for net in list(netlist.driver):
         visit(net)
     return values
+
+
+# ------------------------------------------------------------
+# Exact comparison over a small support
+# ------------------------------------------------------------
+
+# Sources of a cone that an exhaustive comparison still takes
+EXACT_LIMIT = 22
+
+
+def support(netlist, net):
+    """Source keys (registers, ports) of a net's combinational cone"""
+    keys = set()
+    seen = set()
+    stack = [netlist.resolve(net)]
+    while stack:
+        item = stack.pop()
+        if item in seen or item.startswith('const:'):
+            continue
+        seen.add(item)
+        driver = netlist.driver.get(item)
+        if driver is None:
+            continue
+        kind, inst, pin = driver
+        if kind == 'const':
+            continue
+        if kind == 'port':
+            keys.add('port:' + inst)
+            continue
+        cell, pins = netlist.insts[inst]
+        if netlist.cells[cell]['sequential'] or pin not in netlist.cells[cell]['functions']:
+            keys.add(f'seq:{inst}/{pin}')
+            continue
+        stack += [netlist.resolve(other) for name, other in pins.items() if netlist.direction(cell, name) == 'input']
+    return keys
+
+
+def exhaustive(keys):
+    """Every assignment of the keys, one a bit, and the mask of all bits"""
+    keys = sorted(keys)
+    width = 1 << len(keys)
+    mask = (1 << width) - 1
+    values = {}
+    for index, key in enumerate(keys):
+        half = 1 << index
+        pattern = ((1 << half) - 1) << half
+        span = half * 2
+        while span < width:
+            pattern |= pattern << span
+            span *= 2
+        values[key] = pattern & mask
+    return values, mask
+
+
+def cone_value(netlist, net, values, mask):
+    """A net's value with its sources set as given"""
+    memo = {}
+    compiled = {}
+
+    def visit(item):
+        item = netlist.resolve(item)
+        if item in memo:
+            return memo[item]
+        if item.startswith('const:'):
+            return mask if item.endswith('1') else 0
+        driver = netlist.driver.get(item)
+        if driver is None:
+            result = 0
+        elif driver[0] == 'const':
+            result = mask if driver[1].endswith('1') else 0
+        elif driver[0] == 'port':
+            result = values['port:' + driver[1]]
+        else:
+            inst, pin = driver[1], driver[2]
+            cell, pins = netlist.insts[inst]
+            library = netlist.cells[cell]
+            if library['sequential'] or pin not in library['functions']:
+                result = values[f'seq:{inst}/{pin}']
+            else:
+                key = (cell, pin)
+                if key not in compiled:
+                    compiled[key] = compile_function(library['functions'][pin], mask)
+                inputs = {name: visit(other) for name, other in pins.items() if netlist.direction(cell, name) == 'input'}
+                result = compiled[key](inputs) & mask
+        memo[item] = result
+        return result
+
+    sys.setrecursionlimit(100000)
+    return visit(net)
 
 
 def endpoints(netlist):

@@ -22,6 +22,8 @@ from collections import defaultdict
 import eco_cones as cones
 
 MASK = cones.MASK
+PREFIX = 'eco2'
+EXACT = False
 
 
 # ------------------------------------------------------------
@@ -158,8 +160,14 @@ def main():
     parser.add_argument('new')
     parser.add_argument('liberty', nargs='+')
     parser.add_argument('--out', required=True)
+    parser.add_argument('--prefix', default='eco2', help='start of the new gate and net names')
+    parser.add_argument('--exact', action='store_true',
+                        help='take a layout net or a resubstitution only where it is proved equal')
     args = parser.parse_args()
 
+    global PREFIX, EXACT
+    PREFIX = args.prefix
+    EXACT = args.exact
     cells = cones.read_liberty(args.liberty)
     layout = cones.Netlist(args.layout, cells)
     new = cones.Netlist(args.new, cells)
@@ -351,6 +359,25 @@ def main():
     gates = {}
     nets = {}
 
+    # A layout net, or a gate over pool nets, stands for a new net only if
+    # it equals it on every assignment of their sources, where those are
+    # few enough to try.
+    def exact_gate(master, pins, net):
+        sides = {'layout': layout, 'new': new}
+        keys = cones.support(new, net)
+        for side, name in pins.values():
+            keys |= cones.support(sides[side], name)
+        if len(keys) > cones.EXACT_LIMIT:
+            return False
+        values, mask = cones.exhaustive(keys)
+        inputs = {pin: cones.cone_value(sides[side], name, values, mask) for pin, (side, name) in pins.items()}
+        if master is None:
+            result = inputs['A']
+        else:
+            output = 'X' if master in ('sg13g2_and2_1', 'sg13g2_or2_1') else 'Y'
+            result = cones.compile_function(cells[master]['functions'][output], mask)(inputs) & mask
+        return result == cones.cone_value(new, net, values, mask)
+
     def reference(net):
         net = new.resolve(net)
         if net.startswith('const:'):
@@ -369,7 +396,11 @@ def main():
         if value in by_value and cones.EXERCISED <= ones <= cones.WIDTH - cones.EXERCISED:
             candidates = sorted(by_value[value], key=lambda name: (name in layout.ports, name))
             inner = [name for name in candidates if name not in layout.ports]
-            return {'layout': (inner or candidates)[:64]}
+            chosen = (inner or candidates)[:64]
+            if EXACT:
+                chosen = [name for name in chosen if exact_gate(None, {'A': ('layout', name)}, net)]
+            if chosen:
+                return {'layout': chosen}
         if net in nets:
             return {'new': nets[net]}
         if driver is None or driver[0] != 'inst':
@@ -380,14 +411,17 @@ def main():
         # Two layout nets nearby may give it with one gate
         if net not in nets and value is not None:
             found = resubstitute(value, {key: item for key, item in pool.items() if key != ('new', net)})
+            if found and EXACT and not exact_gate(found[0], found[1], net):
+                print(f'eco_rewire: resubstitution of {net} by {found[0]} holds on the patterns only, so its cone is copied')
+                found = None
             if found:
                 master, pins = found
-                nets[net] = f'eco2_net_{len(nets)}'
+                nets[net] = f'{PREFIX}_net_{len(nets)}'
                 output = 'X' if master in ('sg13g2_and2_1', 'sg13g2_or2_1') else 'Y'
                 connections = {pin: ({'layout': [name[1]]} if name[0] == 'layout' else reference(name[1]))
                                for pin, name in pins.items()}
                 connections[output] = {'new': nets[net]}
-                gates[('resub', net)] = {'name': f'eco2_gate_{len([g for g in gates.values() if g])}',
+                gates[('resub', net)] = {'name': f'{PREFIX}_gate_{len([g for g in gates.values() if g])}',
                                          'master': master, 'pins': connections, 'source': f'{inst} by resubstitution'}
                 return {'new': nets[net]}
         if inst not in gates:
@@ -398,18 +432,18 @@ def main():
                 if new.direction(cell, pin) == 'input':
                     connections[pin] = reference(pin_net)
                 else:
-                    nets.setdefault(new.resolve(pin_net), f'eco2_net_{len(nets)}')
+                    nets.setdefault(new.resolve(pin_net), f'{PREFIX}_net_{len(nets)}')
                     connections[pin] = {'new': nets[new.resolve(pin_net)]}
-            gates[inst] = {'name': f'eco2_gate_{len([g for g in gates.values() if g])}', 'master': cell,
+            gates[inst] = {'name': f'{PREFIX}_gate_{len([g for g in gates.values() if g])}', 'master': cell,
                            'pins': connections, 'source': inst}
         return {'new': nets[net]}
 
     reconnect_fixes = []
 
     def inverter(ref):
-        name = f'eco2_net_{len(nets)}'
+        name = f'{PREFIX}_net_{len(nets)}'
         nets[('inverted', len(nets))] = name
-        gates[('inverter', name)] = {'name': f'eco2_gate_{len([g for g in gates.values() if g])}',
+        gates[('inverter', name)] = {'name': f'{PREFIX}_gate_{len([g for g in gates.values() if g])}',
                                      'master': 'sg13g2_inv_1', 'pins': {'A': ref, 'Y': {'new': name}},
                                      'source': 'inverter'}
         return {'new': name}
@@ -446,22 +480,22 @@ def main():
             ref = reference(term['net']) if term['side'] == 'new' else {'layout': [term['net']]}
             terms.append(inverter(ref) if term['invert'] else ref)
         if len(terms) == 2:
-            name = f'eco2_net_{len(nets)}'
+            name = f'{PREFIX}_net_{len(nets)}'
             nets[('term', name)] = name
-            gates[('and', name)] = {'name': f'eco2_gate_{len([g for g in gates.values() if g])}',
+            gates[('and', name)] = {'name': f'{PREFIX}_gate_{len([g for g in gates.values() if g])}',
                                     'master': 'sg13g2_and2_1', 'pins': {'A': terms[0], 'B': terms[1],
                                                                        'X': {'new': name}}, 'source': 'and'}
             term_ref = {'new': name}
         else:
             term_ref = terms[0]
-        name = f'eco2_net_{len(nets)}'
+        name = f'{PREFIX}_net_{len(nets)}'
         nets[('fix', name)] = name
         master = forms[found['form']]
         if found['form'] == 'and_not':
             pins = {'A': term_ref, 'B_N': {'layout': [old_net]}, 'Y': {'new': name}}
         else:
             pins = {'A': {'layout': [old_net]}, 'B': term_ref, 'X': {'new': name}}
-        gates[('fix', name)] = {'name': f'eco2_gate_{len([g for g in gates.values() if g])}',
+        gates[('fix', name)] = {'name': f'{PREFIX}_gate_{len([g for g in gates.values() if g])}',
                                 'master': master, 'pins': pins, 'source': 'correction'}
         reconnect_fixes.append({'inst': key[0], 'pin': key[1], 'net': {'new': name}})
 

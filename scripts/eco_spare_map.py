@@ -31,6 +31,16 @@ CRITICAL_WEIGHT = 4
 # Pins that one driver may take, the kit's limit
 FANOUT_LIMIT = 8
 
+# Start of the new net names
+PREFIX = 'eco2'
+
+# Weight of a spare flop's clock wire against its data wires
+CLOCK_WEIGHT = 2
+
+# A spare flop's output net takes its register's name, by which the
+# equivalence check pairs it with the synthesized register.
+REGISTER_NETS = False
+
 SPARE_MASTERS = {
     'inv': ('sg13g2_inv_2', ['A'], 'Y'),
     'buf': ('sg13g2_buf_2', ['A'], 'X'),
@@ -66,6 +76,10 @@ DECOMPOSITION = {
                        ('a21oi', {'A1': '@B1', 'A2': '@B2', 'B1': '#1'})],
     'sg13g2_and3_1': [('nand2', {'A': '@A', 'B': '@B'}), ('inv', {'A': '#0'}),
                       ('nand2', {'A': '#1', 'B': '@C'}), ('inv', {'A': '#2'})],
+    'sg13g2_nand4_1': [('nand2', {'A': '@A', 'B': '@B'}), ('nand2', {'A': '@C', 'B': '@D'}),
+                       ('nor2', {'A': '#0', 'B': '#1'}), ('inv', {'A': '#2'})],
+    'sg13g2_nor4_1': [('nor2', {'A': '@A', 'B': '@B'}), ('nor2', {'A': '@C', 'B': '@D'}),
+                      ('nand2', {'A': '#0', 'B': '#1'}), ('inv', {'A': '#2'})],
 }
 
 
@@ -266,7 +280,7 @@ def shannon(patch, cells):
             if recipe[0] == 'input':
                 return json.loads(recipe[1])
             slot = len(added)
-            name = f'eco2_early_{slot}'
+            name = f'{PREFIX}_early_{slot}'
             added.append(None)
             if recipe[0] == 'sg13g2_inv_1':
                 pins = {'A': build(recipe[1], best)}
@@ -280,7 +294,7 @@ def shannon(patch, cells):
 
         low = build(*halves[0])
         high = build(*halves[1])
-        name = f'eco2_split_{len(added)}'
+        name = f'{PREFIX}_split_{len(added)}'
         added.append({'name': name, 'master': 'sg13g2_mux2_1', 'source': f'split on {late_net}',
                       'pins': {'A0': low, 'A1': high, 'S': {'new': late_net}, 'X': {'new': name}}})
         register['pins']['D'] = {'new': name}
@@ -298,7 +312,15 @@ def main():
     parser.add_argument('--out', required=True)
     parser.add_argument('--table', required=True)
     parser.add_argument('--exclude', help='spares that the router cannot reach, one a line')
+    parser.add_argument('--prefix', default='eco2', help='start of the new net names')
+    parser.add_argument('--clock-weight', type=int, default=2, help='weight of a flop clock wire')
+    parser.add_argument('--register-nets', action='store_true', help='name flop outputs after their registers')
     args = parser.parse_args()
+
+    global PREFIX, CLOCK_WEIGHT, REGISTER_NETS
+    PREFIX = args.prefix
+    CLOCK_WEIGHT = args.clock_weight
+    REGISTER_NETS = args.register_nets
 
     cells = cones.read_liberty(args.liberty)
     check_decompositions(cells)
@@ -329,7 +351,7 @@ def main():
             for gate in gates:
                 if gate['kind'] == 'inv' and gate['out'] == pins['A']['new'] and out is None:
                     return gate['pins']['A']
-        name = out or f'eco2_spare_net_{len(gates)}'
+        name = out or f'{PREFIX}_spare_net_{len(gates)}'
         gates.append({'kind': kind, 'pins': pins, 'out': name})
         produced[key] = {'new': name}
         return {'new': name}
@@ -396,9 +418,10 @@ def main():
 
     registers = []
     for register in patch['registers']:
-        flop = {'kind': 'dfrbpq', 'register': register['name'], 'out': f'eco2_reg_{len(registers)}',
-                'pins': {'D': {'new': f'eco2_scan_d_{len(registers)}'}, 'RESET_B': register['pins']['RESET_B']}}
-        mux = {'kind': 'mux2', 'out': f'eco2_scan_d_{len(registers)}', 'scan_mux': register['name'],
+        out = re.sub(r'\$_\w+$', '', register['name']) if REGISTER_NETS else f'{PREFIX}_reg_{len(registers)}'
+        flop = {'kind': 'dfrbpq', 'register': register['name'], 'out': out,
+                'pins': {'D': {'new': f'{PREFIX}_scan_d_{len(registers)}'}, 'RESET_B': register['pins']['RESET_B']}}
+        mux = {'kind': 'mux2', 'out': f'{PREFIX}_scan_d_{len(registers)}', 'scan_mux': register['name'],
                'pins': {'A0': resolve(register['pins']['D']), 'A1': {'scan': 'in'}, 'S': {'scan': 'enable'}}}
         registers.append((register, flop, mux))
         aliases[f'{register["name"]}/Q'] = {'new': flop['out']}
@@ -450,13 +473,18 @@ def main():
         if needed > len(spares[kind]):
             sys.exit(f'eco_spare_map: {needed} {kind} needed, {len(spares[kind])} spares exist')
 
-    # Clock leaves with room: nets of the peers' tree that clock fewer than
-    # eight flops and no macro
-    peer = patch['registers'][0]['clock_peers'][0] if patch['registers'] else None
-    leaves = []
-    if peer:
+    # Clock leaves with room: nets of each register's peers' tree that
+    # clock fewer than eight flops and no macro
+    leaves_of = {}
+    tree_of = {}
+    for register in patch['registers']:
+        peer = register['clock_peers'][0]
         peer_clock = layout.resolve(layout.insts[peer][1]['CLK'])
         tree = re.sub(r'_leaf_\d+$', '', peer_clock)
+        tree_of[register['name']] = tree
+        if tree in leaves_of:
+            continue
+        leaves = []
         for net, loads in layout.loads.items():
             if not re.fullmatch(re.escape(tree) + r'_leaf_\d+', net) or net not in layout.driver:
                 continue
@@ -464,8 +492,8 @@ def main():
             if len(sinks) < 8 and all(layout.is_sequential(load[1]) and not
                                       layout.insts[load[1]][0].startswith('RM_') for load in sinks):
                 leaves.append(net)
-        leaves.sort()
-    leaf_places = {net: driver_place(net) for net in leaves}
+        leaves_of[tree] = sorted(leaves)
+    leaf_places = {net: driver_place(net) for leaves in leaves_of.values() for net in leaves}
 
     # Fixed points of each gate: drivers of the layout nets it reads and
     # the layout pins that its output takes over
@@ -485,10 +513,11 @@ def main():
                 if candidates:
                     points.append(min(candidates, key=lambda point: distance(point, near)) if near else candidates[0])
         points += [point for point in loads_of.get(json.dumps({'new': gate['out']}, sort_keys=True), []) if point]
-        # A flop counts its clock wire twice
-        if gate['kind'] == 'dfrbpq' and leaf_places:
-            nearest = min(leaf_places.values(), key=lambda point: distance(point, near or point))
-            points += [nearest, nearest]
+        # A flop counts its clock wire CLOCK_WEIGHT times
+        if gate['kind'] == 'dfrbpq' and leaves_of.get(tree_of[gate['register']]):
+            nearest = min((leaf_places[net] for net in leaves_of[tree_of[gate['register']]]),
+                          key=lambda point: distance(point, near or point))
+            points += [nearest] * CLOCK_WEIGHT
         return points
 
     by_out = {gate['out']: gate for gate in everything}
@@ -609,7 +638,7 @@ def main():
             continue
         spare = min(choices, key=lambda name: (distance(places[name], here), name))
         taken.add(spare)
-        net = f'eco2_buffer_net_{buffered}'
+        net = f'{PREFIX}_buffer_net_{buffered}'
         buffer = {'kind': 'buf', 'pins': {'A': {'new': net}}, 'out': gate['out']}
         for key, loads in list(loads_of.items()):
             pass
@@ -651,7 +680,7 @@ def main():
             sys.exit(f'eco_spare_map: {net} would drive {total} pins, and no spare buffer is left')
         spare = min(choices, key=lambda name: (distance(places[name], centre), name))
         taken.add(spare)
-        out = f'eco2_fanout_net_{len(by_out)}'
+        out = f'{PREFIX}_fanout_net_{len(by_out)}'
         buffer = {'kind': 'buf', 'pins': {'A': {'layout': [net]}}, 'out': out}
         for gate, pin in users:
             gate['pins'][pin] = {'new': out}
@@ -662,15 +691,16 @@ def main():
         count['buf'] += 1
         print(f'eco_spare_map: {net} would drive {total} pins, so a spare buffer takes the {len(users)} new ones')
 
-    # Each flop takes the nearest free leaf
+    # Each flop takes the nearest free leaf of its tree
     clock_of = {}
-    free = list(leaves)
+    free = {tree: list(leaves) for tree, leaves in leaves_of.items()}
     for gate in sorted((gate for gate in everything if gate['kind'] == 'dfrbpq'), key=lambda gate: assigned[id(gate)]):
-        if not free:
-            sys.exit('eco_spare_map: no clock leaf with room is left')
+        tree = tree_of[gate['register']]
+        if not free[tree]:
+            sys.exit(f'eco_spare_map: no leaf of {tree} with room is left')
         here = places[assigned[id(gate)]]
-        leaf = min(free, key=lambda net: (distance(leaf_places[net], here), net))
-        free.remove(leaf)
+        leaf = min(free[tree], key=lambda net: (distance(leaf_places[net], here), net))
+        free[tree].remove(leaf)
         clock_of[id(gate)] = leaf
         gate['pins']['CLK'] = {'layout': [leaf]}
 
