@@ -1675,4 +1675,84 @@ the clk_cfg branch, which the balancing after the clock step brings to
 the median clk_core arrival on estimated wires: its mean arrival ends
 0.172 ns before clk_core's, against 0.090 ns in release 1.3, while the
 latest pins moved by less than 25 ps. The branch is not balanced again
-after routing.
+after routing. Section 12.9 traces the skew further: the clk_cfg branch
+is one of two early ends, and a lone clk_core leaf is the other.
+
+12.9 Clock skew
+---------------
+
+The clk_core domain's skew of 0.501 ns has two early ends that arrive
+together at 2.163 ns: the earliest clk_cfg register
+(``u_csr.aw_word[7]``) and one clk_core register
+(``u_rep2.ar_prot[0]``). The latest pin is ``u_rep1.g_entry[3].entry_q[34]``
+at 2.664 ns. Moving either early end alone leaves the skew at 0.500 ns.
+The figures below come from ``scripts/clock_branch_trace.tcl``
+(``runs/notes/clk_cfg_skew_1_5.txt``), which traces each stage from the
+clk_core port to these pins at the slow corner in func mode without OCV.
+It uses the flow's own wire estimate on the clock step's database and
+the hand-off extraction of the final layout. Its mean arrivals are late
+arrivals, so its gaps differ by a few ps from the sign-off run's
+mid-point means (0.180 against 0.172 ns in release 1.5).
+
+The table below compares the clk_cfg branch with clk_core at each step.
+The mean gap is the clk_core mean arrival less the clk_cfg mean, and the
+residual is the clk_core median less the latest clk_cfg pin, which
+the balancing after the clock step aims to bring to zero.
+
+.. table:: clk_cfg against clk_core, slow corner (ns)
+
+   ===========================================  ============  ============
+   Figure                                       Release 1.3   Release 1.5
+   ===========================================  ============  ============
+   residual after balancing, flow's estimate    -0.039        +0.033
+   mean gap, flow's estimate at the clock step  0.055         0.129
+   mean gap, flow's estimate on the final       0.051         0.136
+   placement
+   mean gap, extracted                          0.095         0.180
+   clk_core's own spread, extracted             0.405         0.500
+   domain skew, extracted                       0.421         0.501
+   ===========================================  ============  ============
+
+clk_cfg branch
+   The balancing chain (``flow/post_cts_1_3.tcl``) is built from
+   sg13g2_buf_2 stages of 0.10 ns each, and so it stops within 0.05 ns
+   of its target. In release 1.3 it stopped 0.039 ns late, and in release
+   1.5 it stopped 0.033 ns early. This difference of 0.072 ns accounts for
+   most of the 0.085 ns growth in the mean gap. The estimate then costs
+   both releases the same 0.044 ns. Its clock wires carry 0.162 fF/um,
+   against 0.117 to 0.135 fF/um extracted. The clk_cfg trunks run
+   straight up the west edge at their estimated length (ratio 1.01), so
+   the branch arrives 0.085 to 0.095 ns earlier than estimated.
+   On the path to the earliest clk_cfg pin, 0.028 ns of the 0.085 ns is
+   lost in the port and multiplexer stages that clk_core shares. The
+   three trunk stages lose 0.027 ns, the root gate 0.012 ns, the chain
+   0.009 ns and the leaf stages 0.009 ns. The clk_core trunks, levels
+   and gate nets route 28 to 33% longer than estimated, round the SRAM
+   column. This cancels the lower capacitance, so the clk_core mean
+   arrives only 0.046 ns earlier than estimated. On the median clk_core
+   path the levels gain 0.035 ns and the other stages lose 0.079 ns.
+   Coupling adds at most 4.4 fF to any clk_cfg net. The divider's toggle
+   register is not on the clock path, since clk_cfg is defined on the
+   root gate's output.
+
+clk_core early pin
+   The leaf grouping of ``flow/clock_tree_1_3.tcl`` sorts clock pins to
+   the west, east or north of the SRAM column by the column's edges
+   before it tests the height. In the smaller core the rep2 read-address
+   bank straddles the column's east edge above the column. The clock pin
+   of ``u_rep2.ar_prot[0]``, 3.5 um east of that edge, is therefore
+   grouped alone. It gets a gate clone and a leaf of its own, whose two
+   stages take 0.26 ns, where the latest pin's take 0.59 ns. It is
+   the only single-register leaf of the tree, and release 1.3 has none.
+   The next clk_core pin arrives at 2.224 ns.
+
+Either early end can be moved in the next layout, by scripts of its own
+so that releases 1.3 and 1.5 stay rebuildable. The grouping should treat
+every pin above the column's top as north. The clk_cfg branch
+should be balanced again after global routing, on the global router's
+parasitics, which see the layers and the detours. Its chain should aim
+at the clk_core mean, which the port budgets count from, and end with a
+finer stage. With both changes and the branch one stage later, this
+layout's routed arrivals give a skew of about 0.44 ns. This is an
+estimate and was not run, and hold in shift mode and the port budgets
+must be checked again.

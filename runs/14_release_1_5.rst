@@ -200,6 +200,15 @@ is not balanced again after routing, and why its routed delay fell
 short of the estimate by more in the smaller core was not traced
 further.
 
+The later trace of ``make skew-trace RELEASE=1.5`` (``doc/spec.rst``,
+section 12.9, ``runs/notes/clk_cfg_skew_1_5.txt``) corrects two points
+above. The early end of the skew is a tie at 2.163 ns between the
+earliest clk_cfg pin and one clk_core pin, ``u_rep2.ar_prot[0]``, which
+a leaf of its own clocks. The branch's routed delay did not fall further
+short of its estimate than in release 1.3: the estimate costs both
+releases 0.044 ns, and the balancing chain's 0.10 ns steps stopped
+0.033 ns early here against 0.039 ns late there.
+
 8. IR drop
 ==========
 

@@ -380,3 +380,42 @@ paths:
 	{ head -1 $(PATHS_DIR)/slow.tsv; for corner in slow typ fast; do tail -n +2 $(PATHS_DIR)/$$corner.tsv; done; } \
 	    > $(PATHS_DIR)/paths.tsv || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------
+# Clock branches, estimated against routed
+# ------------------------------------------------------------
+
+# Traces the earliest and latest pins of clk_cfg and clk_core, and the
+# median clk_core pin, from the clk_core port: first on the sign-off
+# layout with its hand-off SPEF, then with the flow's estimate on the
+# clock step's database and the final one (in the layout tool, whose
+# estimate the branch balancing used), and with OpenROAD's estimate on
+# the clock step's DEF. The last call writes the note from the four.
+SKEW_TRACE_DIR   ?= $(SIGNED_BUILD)/skew_trace
+SKEW_TRACE_NOTE  ?= runs/notes/clk_cfg_skew_$(subst .,_,$(RELEASE)).txt
+SKEW_TRACE_SINKS := clk_cfg:earliest clk_cfg:latest clk_core:earliest clk_core:median clk_core:latest
+SKEW_TRACE       := $(KIT_ENV) TRACE_SINKS_FROM=$(SKEW_TRACE_DIR)/extracted.tsv
+
+.PHONY: skew-trace
+skew-trace: $(SIGNED_DEF) $(HANDOFF_SPEFS)
+	mkdir -p $(SKEW_TRACE_DIR)/cts
+	TRACE_DEF=$(SIGNED_DEF) TRACE_SPEF=$(HANDOFF_DIR)/$(DESIGN)_slow.spef TRACE_SPEF_FAST=$(HANDOFF_DIR)/$(DESIGN)_fast.spef \
+	    TRACE_SINKS="$(SKEW_TRACE_SINKS)" TRACE_STAGES=$(SKEW_TRACE_DIR)/extracted.tsv $(KIT_ENV) \
+	    $(OPENROAD) scripts/clock_branch_trace.tcl > $(SKEW_TRACE_DIR)/extracted.log 2>&1 \
+	    || { tail $(SKEW_TRACE_DIR)/extracted.log; exit 1; }
+	for stage in 4_cts 6_final; do \
+	    TRACE_DB=$(SIGNED_STAGES)/$$stage.odb TRACE_STAGES=$(SKEW_TRACE_DIR)/$$stage.tsv $(SKEW_TRACE) \
+	        $(LAYOUT_TCL) scripts/clock_branch_trace.tcl > $(SKEW_TRACE_DIR)/$$stage.log 2>&1 \
+	        || { tail $(SKEW_TRACE_DIR)/$$stage.log; exit 1; }; \
+	done
+	PLACED_DB=$(SIGNED_STAGES)/4_cts.odb PLACE_DIR=$(SKEW_TRACE_DIR)/cts DESIGN=$(DESIGN) \
+	    $(LAYOUT_TCL) flow/write_placed.tcl > $(SKEW_TRACE_DIR)/cts/write.log 2>&1 \
+	    || { tail $(SKEW_TRACE_DIR)/cts/write.log; exit 1; }
+	TRACE_DEF=$(SKEW_TRACE_DIR)/cts/$(DESIGN).def TRACE_STAGES=$(SKEW_TRACE_DIR)/4_cts_def.tsv $(SKEW_TRACE) \
+	    $(OPENROAD) scripts/clock_branch_trace.tcl > $(SKEW_TRACE_DIR)/4_cts_def.log 2>&1 \
+	    || { tail $(SKEW_TRACE_DIR)/4_cts_def.log; exit 1; }
+	TRACE_NOTE=$(SKEW_TRACE_NOTE) TRACE_COMMAND="make skew-trace RELEASE=$(RELEASE)" \
+	    TRACE_FILES="$(SIGNED_DEF), $(HANDOFF_DIR)/$(DESIGN)_slow.spef, $(SIGNED_STAGES)/4_cts.odb and 6_final.odb" \
+	    TRACE_RUNS="cts=$(SKEW_TRACE_DIR)/4_cts.tsv cts-def=$(SKEW_TRACE_DIR)/4_cts_def.tsv final=$(SKEW_TRACE_DIR)/6_final.tsv extracted=$(SKEW_TRACE_DIR)/extracted.tsv" \
+	    $(OPENROAD) scripts/clock_branch_trace.tcl
+	head -22 $(SKEW_TRACE_NOTE)
