@@ -1756,3 +1756,115 @@ finer stage. With both changes and the branch one stage later, this
 layout's routed arrivals give a skew of about 0.44 ns. This is an
 estimate and was not run, and hold in shift mode and the port budgets
 must be checked again.
+
+
+13. Release 1.6, OVERFLOW as a metal-only ECO
+=============================================
+
+13.1 Change
+-----------
+
+ERR_INFO holds the first logged event since software cleared it, so a
+single error cannot be told from a burst, which an error handler needs
+in order to choose between a retry and a resynchronization. Release 1.6
+adds ERR_INFO bit 30, OVERFLOW, which is set when a logged event arrives
+while the log is valid, and raises ID's revision to 0x03. The interface
+reference, section 8, gives the bit's outcome on every clk_cfg edge.
+
+The collector window spans two core cycles, and OVERFLOW must also catch
+the second logged event of the window that fills an empty log. The
+configuration registers see the window only as a whole, so the collector
+gains one register on clk_core, ``u_csr_events.window_info_more``, set in
+the window's second core cycle when both cycles have events. OVERFLOW
+itself is ``u_csr.info_overflow`` on clk_cfg. No other register changes.
+
+Release 1.6 is made on release 1.5's routed layout with release 1.5's
+spare cells (section 8.3, clusters of section 10.6). Every cell keeps its
+place and orientation, and only wires and vias change.
+
+13.2 Patch on spare cells
+-------------------------
+
+The cone search of release 1.2's trial (section 9.3) compares release
+1.5's final netlist with the synthesized netlist of release 1.6. The
+patch is the next-state cones of the two new registers and of read-data
+bits 0 and 30 of ``u_csr.csr_rdata``. Each gate is mapped onto the spare
+types (inverter, buffer, NAND2, NOR2, AOI21, OAI21, MUX2, DFRBPQ), every
+mapping is checked against the Liberty functions, and each mapped gate
+takes a free spare, nearest first and then improved by swaps. The spares
+whose pins release 1.5's probe found without router access are left out,
+with every spare on the same tie. The assignment is written to the run
+record before routing.
+
+The connected patch is proved equal to the synthesized netlist by the
+sign-off command's equiv check before any wire is drawn. A map with one
+NAND2 gate placed on a free NOR2 spare must fail that check.
+
+13.3 New registers, clock, reset and scan
+-----------------------------------------
+
+The netlist has no clock gate of synthesis, so every clk_cfg leaf hangs
+below the configuration root gate ``u_clk_ctrl.u_cfg_gate`` alone, and
+every clk_core leaf of the core tree below ``u_clk_ctrl.u_core_gate``
+alone. The cfg gate opens on every clk_cfg edge while the core runs.
+OVERFLOW can change only on such an edge, because its inputs are the
+window, which the registers take on that edge, and a clear, which is a
+write of the configuration port on clk_cfg. While the core is stopped,
+the collector is stopped with it and the port is quiesced, so nothing can
+change the bit. The same holds for ``window_info_more`` and the core
+gate, which is open in every core cycle except during a stop.
+
+A leaf takes at most eight sinks, the kit's fanout limit. In release 1.5
+only 14 of 217 clk_core leaves and 6 of 22 clk_cfg leaves have room, and
+the nearest clk_core leaf with room is 355 um from the collector. A flop's
+clock wire therefore weighs twelve times a data wire in the assignment,
+so that each spare flop lands beside a leaf with room, and the data wires
+are long instead. Each flop's reset pin joins the core domain's
+synchronized reset tree, which resets the collector and the configuration
+registers. Each flop joins a scan chain through a spare MUX2 on its D
+pin, behind the nearest chain link of its own clock tree, with that
+link's scan enable.
+
+13.4 Masks
+----------
+
+The patch may change five masks: Metal1, Via1, Metal2, Via2 and Metal3.
+The spare pins are on Metal1, and the new wires are local except those
+to and from the core-domain flop, which Metal2 and Metal3 can carry.
+Via3 to TopMetal2, the base layers and the supply grid do not change.
+Every net that the patch does not touch is held as fixed wiring, so that
+the router cannot move it, and a touched net keeps its old wiring on Via3
+and above, to which the router joins its new wiring below. Release 1.2's
+trial met the same plan (section 9.4). The frozen check holds the held
+layers, the base layers, the ports, the pins and their order, and the
+outline.
+
+13.5 ECO targets
+----------------
+
+The targets below were set before the ECO run.
+
+.. table:: Release 1.6 ECO targets
+
+   ===========================================  ===========================================
+   Item                                         Target
+   ===========================================  ===========================================
+   cells_added, cells_removed, cells_resized,   0
+   cells_moved (sign-off frozen figures)
+   spare cells used                             at most 40, every one reachable by the
+                                                router
+   nets rerouted (nets_rerouted)                at most 100
+   masks changed                                Metal1, Via1, Metal2, Via2, Metal3 at most
+   setup slack, each mode and corner            not below release 1.5's by more than
+                                                0.050 ns
+   hold slack, each mode and corner             not below release 1.5's by more than
+                                                0.020 ns, and never negative
+   new paths, setup at the slow corner          at least +0.5 ns
+   new paths, hold at the fast corner           at least +0.05 ns
+   clock trees                                  insertion at most 2.7 ns and skew at most
+                                                0.6 ns (section 6.4)
+   reset timing                                 recovery and removal met on every reset
+                                                pin (own check)
+   scan                                         both new registers in a chain, every chain
+                                                shifts
+   ===========================================  ===========================================
