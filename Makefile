@@ -37,6 +37,7 @@ include flow/eco2.mk
 include flow/release_1_3.mk
 include flow/release_1_4.mk
 include flow/release_1_5.mk
+include flow/release_1_6.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
