@@ -48,6 +48,14 @@ $(ECO2_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(ECO2_RTL_PATCHES) $(filter-
 	    > $(ECO2_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO2_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(ECO2_SYNTH_DIR)/synth.log
 
+# Release 1.6: the copy with the patches of releases 1.1, 1.2 and 1.6
+$(R16_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R16_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R16_DESIGN)
+	mkdir -p $(R16_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_SOURCES="$(R16_RTL_FILES)" SYNTH_OUT=$(R16_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R16_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R16_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R16_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
