@@ -75,3 +75,49 @@ formal-fault: $(ECO2_DESIGN)
 	$(call formal_fail,rbuf_owed,fault_edges,owed_edges)
 	$(call formal_fail,rbuf_owed,fault_balance,owed_balance)
 	$(call formal_fail,rbuf_owed,fault_collect,owed_collected)
+
+# ============================================================
+# Release 1.6 OVERFLOW proof
+# ============================================================
+
+.PHONY: formal-r16
+formal-r16: $(R16_DESIGN)
+	@mkdir -p $(FORMAL_DIR)
+	$(call formal_pass,overflow,prove)
+	$(call formal_pass,overflow,cover)
+
+# $(1): fault, $(2): source file, $(3): sed expression that must change
+# exactly one line of release 1.6's patched copy
+plant_r16 = mkdir -p $(FAULT_SRC)/$(1) \
+    && sed -e "$(3)" $(R16_SRC)/rtl/$(2) > $(FAULT_SRC)/$(1)/$(2) \
+    && test "$$(diff $(R16_SRC)/rtl/$(2) $(FAULT_SRC)/$(1)/$(2) | grep -c '^>')" -eq 1
+
+.PHONY: formal-fault-r16
+formal-fault-r16: $(R16_DESIGN)
+	# OVERFLOW is set only by a clear that meets two events
+	$(call plant_r16,r16_never,dob_csr.sv,s/info_overflow <= info_overflow | .*;/info_overflow <= info_overflow;/)
+	# An event that meets a valid log does not set OVERFLOW
+	$(call plant_r16,r16_later,dob_csr.sv,s/ | (info_valid & window_info_valid)//)
+	# A single event into an empty log sets OVERFLOW
+	$(call plant_r16,r16_single,dob_csr.sv,s/(info_valid & window_info_valid)/window_info_valid/)
+	# The clear leaves OVERFLOW set
+	$(call plant_r16,r16_kept,dob_csr.sv,s/info_overflow <= window_info_more;/info_overflow <= info_overflow | window_info_more;/)
+	# The clear wins over the second event of its window
+	$(call plant_r16,r16_clear,dob_csr.sv,s/info_overflow <= window_info_more;/info_overflow <= 1'b0;/)
+	# The collector never flags a second event
+	$(call plant_r16,r16_more,dob_csr_events.sv,s/window_info_more <= keep_window .*/window_info_more <= 1'b0;/)
+	# The second-event flag is carried into the next window
+	$(call plant_r16,r16_restart,dob_csr_events.sv,/window_info_more <= keep_window/s/keep_window & //)
+	# Reset sets OVERFLOW
+	$(call plant_r16,r16_reset,dob_csr.sv,s/info_overflow <= 1'b0;/info_overflow <= 1'b1;/)
+	# A read of ERR_INFO returns 0 in bit 30
+	$(call plant_r16,r16_read,dob_csr.sv,/WORD_ERR_INFO: *read_value/s/info_overflow/1'b0/)
+	$(call formal_fail,overflow,fault_never,overflow_missed)
+	$(call formal_fail,overflow,fault_later,overflow_missed)
+	$(call formal_fail,overflow,fault_single,overflow_spurious)
+	$(call formal_fail,overflow,fault_kept,overflow_spurious)
+	$(call formal_fail,overflow,fault_clear,overflow_missed)
+	$(call formal_fail,overflow,fault_more,overflow_missed)
+	$(call formal_fail,overflow,fault_restart,overflow_spurious)
+	$(call formal_fail,overflow,fault_reset,overflow_spurious)
+	$(call formal_fail,overflow,fault_read,overflow_read)
