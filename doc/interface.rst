@@ -376,7 +376,8 @@ for transactions already voted are still returned.
 The registers below are reached through the configuration port. Addresses
 are byte addresses. An access to an address not listed returns SLVERR,
 with read data 0. A write to a read-only field is ignored. WSTRB selects the
-bytes written.
+bytes written. A write takes effect on the clk_cfg edge on which the port
+raises BVALID.
 
 .. table:: Register map
 
