@@ -47,7 +47,8 @@ include flow/release_1_6.mk
 # ECO's, RELEASE=1.2 the base-layer ECO's, RELEASE=1.3 the new layout
 # of release 1.2's function, RELEASE=1.4 its 160 MHz speed grade, whose
 # clk_core period every sub-make of the release takes from CORE_PERIOD,
-# and RELEASE=1.5 its layout in the smaller outline.
+# RELEASE=1.5 its layout in the smaller outline, and RELEASE=1.6 the
+# metal-only ECO on release 1.5.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -92,6 +93,16 @@ SIGNED_STAGES := $(R15_RESULTS)
 SIGNED_UTILIZATION := $(R15_UTILIZATION)
 POWER_SOURCES := signoff/power_sources_1_5.toml
 SIGNED_NEEDS := $(R13_DEF)
+else ifeq ($(RELEASE),1.6)
+SIGNOFF_NAME := $(DESIGN)_r16
+RELEASE_SCRIPTS := check-spares-r16
+SIGNED_BUILD := $(R16_DIR)
+SIGNED_DIR   := $(R16_FINAL)
+SIGNED_SYNTH := $(R16_SYNTH_NETLIST)
+SIGNED_DB    := $(R16_RESULTS)/6_final.odb
+SIGNED_UTILIZATION := $(R15_UTILIZATION)
+POWER_SOURCES := signoff/power_sources_1_5.toml
+SIGNED_NEEDS := $(R15_DEF)
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -99,7 +110,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4 or 1.5)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
 endif
 SIGNED_NEEDS   ?=
 SIGNED_UTILIZATION ?= 0.53
@@ -128,7 +139,7 @@ ci:
 # Four-state runs of the testbench
 # ------------------------------------------------------------
 
-.PHONY: sim sim-eco sim-eco2
+.PHONY: sim sim-eco sim-eco2 sim-r16
 sim:
 	bash tools/run_bench.sh build/sim
 
@@ -139,6 +150,10 @@ sim-eco: $(ECO_DESIGN)
 # Release 1.2: the copy with both releases' patches
 sim-eco2: $(ECO2_DESIGN)
 	DESIGN_JSON=$(ECO2_DESIGN) SIGNOFF_CONFIG=signoff/$(DESIGN)_eco2.toml bash tools/run_bench.sh build/sim_eco2
+
+# Release 1.6: the patched copy's design and bench
+sim-r16: $(R16_DESIGN)
+	DESIGN_JSON=$(R16_DESIGN) SIGNOFF_CONFIG=signoff/$(DESIGN)_r16.toml bash tools/run_bench.sh build/sim_r16
 
 # ------------------------------------------------------------
 # Layout picture

@@ -677,7 +677,54 @@ heat map (``scripts/congestion_picture.tcl``, ``scripts/congestion_map.py``).
 (``signoff/power_sources_1_5.toml``). ``doc/spec.rst``, section 12, gives
 the floorplan, the trials and what each change gave.
 
-16. Not done
+16. Release 1.6 ECO
+===================
+
+Release 1.6 is made by the stages of ``flow/release_1_6.mk`` on release
+1.5's routed database, which the flow rebuilds and the start check holds
+to release 1.5's sums (``eco/release_1_6/start.sha256``). The steps are
+these, each writing its own file under ``build/sense_dob/r16/work``.
+
+.. table:: Release 1.6 ECO stages
+
+   ===================================  ======================================================
+   Stage                                Result
+   ===================================  ======================================================
+   start check (``start.ok``)           release 1.5's database, DEF and netlist by hash
+   cone search (``rewire.json``)        changed endpoints, new registers and the gates to
+                                        build, each layout net proved equal to the new
+                                        netlist's on every assignment of its sources
+   spare map (``map.json``,             each gate on spare types, each given a reachable
+   ``assignment.txt``)                  spare, each flop a clock leaf with room that arrives
+                                        by 2.62 ns
+   patch (``r16_1_patch.odb``)          the spares connected, each new flop in a scan chain
+   patch check                          the sign-off command's equiv check on the patch's DEF
+   held DEF (``r16_1_held.def``)        old wiring: cut back to Via3 and above on nets that
+                                        lose pins, kept whole on nets that only gain pins
+   routing (``route/``)                 the touched nets on Metal2 and Metal3, every other net
+                                        held as fixed wiring
+   splice and load (``6_1_fill.odb``)   the routed nets in the held DEF, then the flow's
+                                        report and GDS steps as variant r16
+   ===================================  ======================================================
+
+A net that only gains pins keeps its old wiring, and the router draws a
+branch from each new pin to a tap on the nearest Metal2 or Metal3 point
+of that wiring. For the routing, such a net keeps only its new pins, so
+the router reports each old pin beside its own net's wiring as a short;
+``scripts/eco_route_violations.py`` sets those aside and fails on any
+other violation. In the spliced DEF the old wiring comes first and the
+branches after it, so that the extraction finds each branch joined. A
+first routing of every touched net below Via3 re-routed the clock leaf
+that took the new core-domain flop and made it 0.133 ns later, past the
+insertion target, which is why nets that only gain pins keep their
+wiring.
+
+``make r16-patch-fault`` shows the patch check failing on a map with a
+NAND gate placed on a NOR spare, and ``make r16-start-fault`` the start
+check failing on a changed DEF. ``make r16-bench-on-r15`` runs release
+1.6's bench on release 1.5's RTL and must see it fail.
+
+17. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -716,3 +763,10 @@ over their adjusted capacity (10 in the final layout, each with free
 tracks, and none in OpenROAD's route). The density and extra DRC rules,
 pulse widths with routed delays and removal on port-released resets stay
 unchecked for release 1.5 as for the others.
+
+Release 1.6's spare map weighs wire lengths, not timing, and its late
+paths are judged only by the sign-off run after routing. Its touched nets
+are routed with every other net held, so the router cannot make room by
+moving a neighbour, and a net that loses pins keeps its old wiring on
+Via3 and above as dangling stubs, which the antenna and DRC checks of the
+sign-off run judge with the rest.

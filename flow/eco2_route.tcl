@@ -73,6 +73,44 @@ if {$::env(TOUCHED) eq "spares"} {
 }
 
 # ------------------------------------------------------------
+# Branches of nets that only gain pins
+# ------------------------------------------------------------
+
+# Such a net keeps its whole wiring. Here it keeps only its new pins, so
+# that the router draws a branch from each to its tap on the old wiring
+# and leaves the old pins as they are joined.
+set branch_pins [dict create]
+if {[info exists ::env(BRANCHES)] && [file exists $::env(BRANCHES)]} {
+    set channel [open $::env(BRANCHES)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {$line eq ""} continue
+        lassign $line name inst pin
+        dict lappend branch_pins $name "$inst/$pin"
+    }
+    close $channel
+}
+# The router sees each such pin beside its own net's wiring as a short,
+# which the final layout does not have: the pins are listed for the
+# check of the router's report.
+set detached 0
+set channel [open $::env(OUT_DIR)/detached.txt w]
+dict for {name pins} $branch_pins {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco2_route.tcl: no branch net $name" }
+    foreach iterm [$net getITerms] {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$pin ni $pins} {
+            set box [$iterm getBBox]
+            puts $channel [list $name $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $iterm disconnect
+            incr detached
+        }
+    }
+}
+close $channel
+puts "eco2_route: [dict size $branch_pins] nets gain branches, $detached of their old pins left as joined"
+
+# ------------------------------------------------------------
 # Nets freed beside the touched pins
 # ------------------------------------------------------------
 

@@ -1,5 +1,5 @@
 # ============================================================
-# eco_picture.tcl  New and spare cells of a final DEF
+# eco_picture.tcl  New and spare cells, new wires of a final DEF
 # ============================================================
 
 # Highlights are drawn only with the GUI running. Run the script as
@@ -37,18 +37,29 @@ gui::set_display_controls "Misc/Highlight selected" visible true
 # Highlights
 # ------------------------------------------------------------
 
-# Group 1 draws yellow, group 4 red.
+# Group 1 draws yellow, group 4 red and group 2 the new wires. Spares
+# come first, so that a used spare shows as new.
 set new_colour   1
 set spare_colour 4
+set net_colour   2
+foreach pattern $spare_patterns {
+    if {[select -name $pattern -type Inst -highlight $spare_colour] == 0} {
+        error "eco_picture.tcl: spare cell pattern $pattern matches no instance"
+    }
+}
 foreach pattern $new_patterns {
     if {[select -name $pattern -type Inst -highlight $new_colour] == 0} {
         error "eco_picture.tcl: new cell pattern $pattern matches no instance"
     }
 }
-foreach pattern $spare_patterns {
-    if {[select -name $pattern -type Inst -highlight $spare_colour] == 0} {
-        error "eco_picture.tcl: spare cell pattern $pattern matches no instance"
+if {[info exists ::env(NEW_NETS)] && $::env(NEW_NETS) ne ""} {
+    set channel [open $::env(NEW_NETS)]
+    foreach name [split [string trim [read $channel]] \n] {
+        if {[select -name $name -type Net -highlight $net_colour] == 0} {
+            error "eco_picture.tcl: new net $name matches no net"
+        }
     }
+    close $channel
 }
 
 # ------------------------------------------------------------

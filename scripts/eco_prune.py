@@ -94,6 +94,8 @@ def main():
     parser.add_argument('--taps', help='a point on each island of kept wiring, for the router')
     parser.add_argument('--held-only', action='store_true',
                         help='keep only the pieces on held layers; the router joins the rest anew')
+    parser.add_argument('--branches', help='with --held-only: nets that only gain pins keep all their wiring, '
+                                           'and their new pins are written here, one a line')
     args = parser.parse_args()
 
     via_pads = {}
@@ -104,6 +106,8 @@ def main():
             via_pads[match.group(1)] = tuple(round(float(value) * 1000) for value in rect.groups())
     kept = defaultdict(list)
     lost = defaultdict(list)
+    gained = defaultdict(list)
+    ports = set()
     existing = set()
     for line in open(args.pins):
         fields = line.split()
@@ -116,6 +120,10 @@ def main():
         if kind in ('kept', 'lost'):
             box = tuple(int(value) for value in fields[-4:])
             (kept if kind == 'kept' else lost)[net].append(box)
+        if kind == 'gained':
+            gained[net].append((fields[2].strip('{}'), fields[3], tuple(int(value) for value in fields[-4:])))
+        if fields[2] == 'PIN':
+            ports.add(net)
 
     start = open(args.start).read()
     patch = open(args.patch).read()
@@ -125,6 +133,7 @@ def main():
     replacements = []
     report = []
     taps = []
+    branches = []
     for net in sorted(existing):
         key = net if net in start_entries else re.sub(r'([\[\]])', r'\\\1', net)
         if key not in start_entries or key not in patch_entries:
@@ -202,6 +211,42 @@ def main():
         groups = 1 if joined(alive) else 2
 
         patch_head = patch[slice(*patch_entries[key])].rstrip().rstrip(';').rstrip()
+        if args.held_only and args.branches and gained[net] and not lost[net] and net not in ports:
+            # A net that only gains pins keeps its whole wiring, and the
+            # router draws a branch from each new pin to a tap on the
+            # nearest Metal2 or Metal3 point of it.
+            points = []
+            for text, shapes in pieces:
+                tokens = re.findall(r'\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)', text)
+                layer = text.split()[0]
+                via = re.search(r'\b(Via\d)', text)
+                x, y = int(tokens[0][0]), int(tokens[0][1])
+                if via:
+                    lower, upper = VIA_LAYERS[via.group(1)]
+                    for name in (lower, upper):
+                        if name in ('Metal2', 'Metal3'):
+                            points.append((name, x, y, x, y))
+                elif layer in ('Metal2', 'Metal3') and 'RECT' not in text and len(tokens) >= 2:
+                    x2 = x if tokens[1][0] == '*' else int(tokens[1][0])
+                    y2 = y if tokens[1][1] == '*' else int(tokens[1][1])
+                    points.append((layer, min(x, x2), min(y, y2), max(x, x2), max(y, y2)))
+            if not points:
+                report.append(f'{net} has no Metal2 or Metal3 wiring for a branch, so it is routed again below Via3')
+            else:
+                for inst, pin, box in gained[net]:
+                    cx, cy = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+                    best = None
+                    for layer, x1, y1, x2, y2 in points:
+                        px, py = min(max(cx, x1), x2), min(max(cy, y1), y2)
+                        gap = abs(px - cx) + abs(py - cy)
+                        if best is None or gap < best[0]:
+                            best = (gap, layer, px, py)
+                    taps.append(f'{net} {best[1]} {best[2]} {best[3]}')
+                    branches.append(f'{net} {inst} {pin}')
+                body = '\n      + ROUTED ' + '\n      NEW '.join(text for text, _ in pieces)
+                replacements.append((patch_entries[key], patch_head + body + ' ;\n'))
+                report.append(f'{net} keeps all {count} wire pieces and gains {len(gained[net])} branches')
+                continue
         if args.held_only:
             # A held Via3 keeps the Metal3 wiring that it lands on, which
             # would otherwise leave its pad below the minimum area.
@@ -266,6 +311,9 @@ def main():
     if args.taps:
         with open(args.taps, 'w') as handle:
             handle.write('\n'.join(taps) + ('\n' if taps else ''))
+    if args.branches:
+        with open(args.branches, 'w') as handle:
+            handle.write('\n'.join(branches) + ('\n' if branches else ''))
     whole = sum('routed whole' in line for line in report)
     print(f'eco_prune: {len(replacements)} nets keep their old wiring, cut back; {whole} are routed whole')
 

@@ -41,6 +41,9 @@ CLOCK_WEIGHT = 2
 # equivalence check pairs it with the synthesized register.
 REGISTER_NETS = False
 
+# Latest clock arrival of a leaf that may take a spare flop (ns)
+LEAF_LIMIT = float('inf')
+
 SPARE_MASTERS = {
     'inv': ('sg13g2_inv_2', ['A'], 'Y'),
     'buf': ('sg13g2_buf_2', ['A'], 'X'),
@@ -315,12 +318,15 @@ def main():
     parser.add_argument('--prefix', default='eco2', help='start of the new net names')
     parser.add_argument('--clock-weight', type=int, default=2, help='weight of a flop clock wire')
     parser.add_argument('--register-nets', action='store_true', help='name flop outputs after their registers')
+    parser.add_argument('--leaf-arrivals', help='latest clock arrival of each leaf net, as leaf_arrivals.tcl writes')
+    parser.add_argument('--leaf-limit', type=float, default=float('inf'), help='latest arrival of a leaf that takes a flop (ns)')
     args = parser.parse_args()
 
-    global PREFIX, CLOCK_WEIGHT, REGISTER_NETS
+    global PREFIX, CLOCK_WEIGHT, REGISTER_NETS, LEAF_LIMIT
     PREFIX = args.prefix
     CLOCK_WEIGHT = args.clock_weight
     REGISTER_NETS = args.register_nets
+    LEAF_LIMIT = args.leaf_limit
 
     cells = cones.read_liberty(args.liberty)
     check_decompositions(cells)
@@ -475,6 +481,14 @@ def main():
 
     # Clock leaves with room: nets of each register's peers' tree that
     # clock fewer than eight flops and no macro
+    # A leaf whose latest arrival already passes the limit takes no flop,
+    # since the new sink and its wire make it later still.
+    arrivals = {}
+    if args.leaf_arrivals:
+        for line in open(args.leaf_arrivals):
+            if line.strip() and not line.startswith('#'):
+                name, _, latest = line.split()
+                arrivals[name] = float(latest)
     leaves_of = {}
     tree_of = {}
     for register in patch['registers']:
@@ -490,7 +504,8 @@ def main():
                 continue
             sinks = [load for load in loads if load[0] == 'inst']
             if len(sinks) < 8 and all(layout.is_sequential(load[1]) and not
-                                      layout.insts[load[1]][0].startswith('RM_') for load in sinks):
+                                      layout.insts[load[1]][0].startswith('RM_') for load in sinks) \
+                    and arrivals.get(net, 0.0) <= LEAF_LIMIT:
                 leaves.append(net)
         leaves_of[tree] = sorted(leaves)
     leaf_places = {net: driver_place(net) for leaves in leaves_of.values() for net in leaves}
@@ -661,12 +676,20 @@ def main():
     for item in patch['reconnect']:
         if item['inst'] in layout.insts:
             moved_loads[layout.resolve(layout.insts[item['inst']][1][item['pin']])] += 1
+    # Of the equal layout nets, each pin takes the nearest that still has
+    # room for a load.
     readers_of = defaultdict(list)
+
+    def room(name):
+        net = layout.resolve(name)
+        return len(layout.loads.get(net, [])) - moved_loads[net] + len(readers_of[net]) < FANOUT_LIMIT
+
     for gate in everything:
         for pin, ref in gate['pins'].items():
             if 'layout' in ref:
-                choice = min(ref['layout'], key=lambda name: (distance(driver_place(name) or (1e9, 1e9),
-                                                                       places[assigned[id(gate)]]), name))
+                ordered = sorted(ref['layout'], key=lambda name: (distance(driver_place(name) or (1e9, 1e9),
+                                                                           places[assigned[id(gate)]]), name))
+                choice = next((name for name in ordered if room(name)), ordered[0])
                 gate['pins'][pin] = {'layout': [choice]}
                 readers_of[layout.resolve(choice)].append((gate, pin))
     for net, users in sorted(readers_of.items()):

@@ -40,7 +40,13 @@ def main():
     parser.add_argument('nets', nargs='+', help='files with one net name a line')
     parser.add_argument('--out', required=True)
     parser.add_argument('--whole', help='nets, one a line, that take only the new wiring')
+    parser.add_argument('--branches', help='new pins (net, instance, pin), one a line, of nets that keep '
+                                           'their connections and wiring and gain the routed branches')
     args = parser.parse_args()
+
+    branches = set()
+    if args.branches:
+        branches = {line.split()[0] for line in open(args.branches) if line.strip()}
 
     names = []
     for path in args.nets:
@@ -64,6 +70,18 @@ def main():
         old = base[slice(*base_entries[key])]
         # The router's taps on kept wiring are no pins of the layout.
         new = TAP.sub('', routed[slice(*routed_entries[key])])
+        if name in branches:
+            if not set(connections(new)) < set(connections(old)) or '+ ROUTED' not in new or '+ ROUTED' not in old:
+                sys.exit(f'eco_splice: branch net {name} is not a routed part of its old connections')
+            start = old.index('+ ROUTED')
+            kept = old[start + len('+ ROUTED'):].rstrip().rstrip(';').rstrip()
+            branch = new[new.index('+ ROUTED') + len('+ ROUTED'):].rstrip().rstrip(';').rstrip()
+            if '\n      + ' in branch or '\n      + ' in kept:
+                sys.exit(f'eco_splice: branch net {name} has attributes after its wiring')
+            # The old wiring comes first, so that each branch path starts
+            # from a point that the net's wiring already has.
+            replacements.append((base_entries[key], old[:start] + '+ ROUTED' + kept + '\n      NEW' + branch + ' ;\n'))
+            continue
         if connections(old) != connections(new):
             sys.exit(f'eco_splice: net {name} connects differently in the two files')
         if '+ ROUTED' not in new and len(connections(new)) > 1:

@@ -7,6 +7,8 @@ import re
 import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+")
+PLAIN_FLOP = re.compile(r"sg13g2_df\w+")
+SCAN_MUX = re.compile(r"sg13g2_mux2_\w+")
 PASSING = re.compile(r"sg13g2_(buf|dlygate)\w*")
 INVERTING = re.compile(r"sg13g2_inv_\w+")
 
@@ -53,6 +55,14 @@ def next_stage(net, port):
         for name, pin in loads.get(net, []):
             if SCAN_FLOP.fullmatch(instances[name][0]) and pin == "SCD":
                 return ("flop", name, inverted)
+        # A plain flop that an ECO put on a chain takes the chain through a
+        # multiplexer on its D pin.
+        for name, pin in loads.get(net, []):
+            cell, pins = instances[name]
+            if SCAN_MUX.fullmatch(cell) and pin == "A1":
+                for flop, flop_pin in loads.get(pins["X"], []):
+                    if PLAIN_FLOP.fullmatch(instances[flop][0]) and flop_pin == "D":
+                        return ("flop", flop, inverted)
         for name, pin in loads.get(net, []):
             cell, pins = instances[name]
             if PASSING.fullmatch(cell) and pin == "A":

@@ -17,8 +17,9 @@ SRAM_MODELS = \
 # Every release is built and signed off: release 1.0 from the flow,
 # release 1.1 as the functional ECO on it, release 1.2 as the base-layer
 # ECO on release 1.1, release 1.3 as a new layout of release 1.2's
-# function, release 1.4 as its 160 MHz speed grade and release 1.5 as its
-# layout in the smaller outline. Every check runs, and the target fails
+# function, release 1.4 as its 160 MHz speed grade, release 1.5 as its
+# layout in the smaller outline and release 1.6 as the metal-only ECO on
+# release 1.5. Every check runs, and the target fails
 # after them if one failed. The scripts that compare with the sign-off
 # run's report or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
@@ -48,6 +49,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.4 || status=1; \
 	echo "=== release 1.5"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.5 || status=1; \
+	echo "=== release 1.6"; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.6 || status=1; \
 	echo "build folder at the end: $$(du -sh build/ | cut -f1)"; \
 	exit $$status
 
