@@ -6,7 +6,8 @@ The plan was reviewed twice against the requirements alone, by working
 concrete cases through it. The first review's findings are numbered DR-1 to
 DR-13 and the second review's R2-1 to R2-6. A review of the register map
 of release 1.0 gave RM-1, the one change of release 1.1, and release 1.1's
-verification gave RM-2, the one change of release 1.2. Each row below
+verification gave RM-2, the one change of release 1.2. A reading of
+release 1.5 gave RM-3, the one change of release 1.6. Each row below
 gives the failing case, its severity, the change made, and the test or
 run that covers it.
 Bench runs are named by their plusargs, and the Murphi models are described
@@ -91,4 +92,10 @@ The findings and their disposition are listed below.
                     ERR_CORR_COUNT, though they are two           settles it in a cycle without a corrected       the maximum, a held burst of four),
                     codewords, while ERR_UNC_COUNT counts a beat  event, launching no read while one is owed.     test=csr (ID), formal proofs of the
                     with both uncorrectable twice.                ID's revision becomes 0x02.                     owed count and the counters
+   RM-3   low       ERR_INFO holds the first error since it was   Release 1.6 adds ERR_INFO bit 30, OVERFLOW,     test=overflow (one event, a second,
+                    cleared and says nothing of later ones, so    set when a logged event arrives while the log   two in one window, a clear swept
+                    software cannot tell a single error from a    is valid, with the collector's second-event     against two events, each reset
+                    burst and choose between a retry and a        flag for the window that fills the log. ID's    alone, ID), formal proof of
+                    resynchronization.                            revision becomes 0x03. Made as a metal-only     OVERFLOW (make formal-r16)
+                                                                  ECO on release 1.5's layout.
    =====  ========  ============================================  ==============================================  ====================================

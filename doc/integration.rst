@@ -467,3 +467,35 @@ smaller core, and the feed points that the IR-drop figure assumes are
 TopMetal2 lines 300 um apart across them, as for the other releases
 (``signoff/power_sources_1_5.toml``). Everything in sections 1 to 8 that
 is not a coordinate holds for release 1.5 as for release 1.3.
+
+11. Function and ID by release
+==============================
+
+Release 1.6 is release 1.5 with ERR_INFO bit 30, OVERFLOW, and ID
+0x5D0B0103, made in metal only on release 1.5's layout. Its die, core,
+pins and pin order are release 1.5's, which its frozen check holds, so
+the chip takes release 1.6 in release 1.5's place with the same wiring
+to the block. Its views are written by ``make handoff RELEASE=1.6`` into
+``build/sense_dob/r16/handoff``.
+
+Software reads the release from ID's revision. The function, ID, outline
+and grade of each release's views are listed below.
+
+.. table:: Hand-off views by function
+
+   =======  ===========  =============================================  ========================  ========
+   Release  ID           Function beyond release 1.0                    Die                       Grade
+   =======  ===========  =============================================  ========================  ========
+   1.0      0x5D0B0100   none                                           2,004.20 x 1,435.89 um    140 MHz
+   1.1      0x5D0B0101   COUNT_SAT (IRQ_STATUS and IRQ_ENABLE bit 7)    2,004.20 x 1,435.89 um    140 MHz
+   1.2      0x5D0B0102   as 1.1, each corrected codeword counted        2,004.20 x 1,435.89 um    140 MHz
+   1.3      0x5D0B0102   as 1.2                                         2,004.20 x 1,435.89 um    140 MHz
+   1.4      0x5D0B0102   as 1.2                                         2,004.20 x 1,435.89 um    160 MHz
+   1.5      0x5D0B0102   as 1.2                                         1,855.81 x 1,329.90 um    140 MHz
+   1.6      0x5D0B0103   as 1.2, ERR_INFO bit 30 OVERFLOW               1,855.81 x 1,329.90 um    140 MHz
+   =======  ===========  =============================================  ========================  ========
+
+Releases 1.2, 1.4 and 1.5 read ERR_INFO bit 30 as 0 in every case, and
+driver code that uses OVERFLOW must check for revision 0x03 first. The
+port list, the timing model's arcs and the constraints are the same for
+releases 1.5 and 1.6.

@@ -644,3 +644,223 @@ The run sets no floor on beats per memory cycle. The stop-restart run on
 release 1.5's final netlist at 7.142 ns gave release 1.3's counts (17,680
 cycles, 200 stops, 20 resets, 7,141 beats, 0.452 beats a memory cycle)
 with no pulse violation on 886 monitors.
+
+11. Release 1.6
+===============
+
+Release 1.6's bench is release 1.2's with the patch
+``eco/release_1_6/bench.patch``. test=csr and the new run test=overflow
+expect the ID 0x5D0B0103. The model keeps ERR_INFO's OVERFLOW bit. It sets
+the bit for an event that arrives while the log is valid, and clears it
+with the log and on a core reset. The events of one read beat count as one,
+because the design logs the events of one core cycle together. Every
+comparison of ERR_INFO with the model now includes bit 30, and every check
+of an empty log expects bit 30 clear.
+
+test=overflow runs the steps below. Every step reads ERR_INFO and compares
+its valid bit, OVERFLOW, event field and memory-side ID with the expected
+word.
+
+.. table:: Steps of test=overflow
+
+   ======================  ==============================================================
+   Step                    Stimulus and check
+   ======================  ==============================================================
+   ID                      ID reads 0x5D0B0103, and ERR_INFO reads 0 after reset
+   one event               one read beat with two corrected codewords into an empty log;
+                           OVERFLOW stays 0, since the owed second count is no logged
+                           event
+   second and third event  an uncorrectable read, then a corrected one; OVERFLOW is set
+                           and the log still names the first event
+   writes                  a write of bit 30 alone, and a write of bit 31 with WSTRB bit 3
+                           clear, leave ERR_INFO and OVERFLOW; bit 31 with WSTRB bit 3
+                           clears both
+   clear sweep             23 trials with a clear written while two bad beats (corrected,
+                           then uncorrectable) stream out of the read buffer, the beats let
+                           go one core cycle later in each trial
+   into an empty log       the two beats with no clear, once with both in one clk_cfg
+                           window and once in two; OVERFLOW is set in both
+   memory reset            with OVERFLOW set, a memory reset alone leaves ERR_INFO and
+                           OVERFLOW, and a later event keeps the log
+   core reset              a core reset alone clears ERR_INFO and OVERFLOW, and the next
+                           event is logged with OVERFLOW clear
+   ======================  ==============================================================
+
+In the clear sweep and the steps into an empty log the beats wait in the
+read buffer with R held low, behind clean beats of the same burst. ECC_UNC
+is enabled alone, so ``csr_irq`` rises on the clk_cfg edge that takes the
+uncorrectable beat. The clear acts on the edge that raises BVALID, as the
+interface reference gives it (section 8). Before each
+trial the log holds two response errors with OVERFLOW set. A clear after
+the uncorrectable beat's edge must leave ERR_INFO at 0. A clear on or
+before that edge must leave a valid log that names either the corrected
+beat with OVERFLOW set, or the uncorrectable beat with OVERFLOW clear. The
+latter shows that the corrected beat was taken one edge before the clear.
+The run fails unless the sweep meets each of these cases. In the RTL run
+the clear acted on core edge 19. Nine trials cleared after the pair, and
+twelve before it. Letting the beats go after edge 9 put the uncorrectable
+beat alone on the clear's edge (ERR_INFO 0x80000054), and after edge 10
+both beats (ERR_INFO 0xC0000083). The steps into an empty log repeat these
+two release times and must see the uncorrectable beat on the same edge as
+in the sweep.
+
+Sign-off runs twelve of the bench runs, so test=overflow takes the place of
+test=mixed with seed 2, which moves to ``tb/bench_runs.txt`` beside seed
+3. test=mixed keeps seed 1 in the sign-off runs, while test=stops and
+test=resets keep both seeds, because their random stop and reset timing is
+where a second seed finds most. ``make sim`` and the sign-off configuration
+of release 1.6 run 14 runs, and every run passed. The twelve sign-off runs
+take 11.2 s in the sign-off command's bench, and test=overflow takes 4,576
+core cycles.
+
+On release 1.2's RTL, with this bench, six of the twelve sign-off runs
+fail. test=overflow fails with 18 errors, in every step except the
+one-event step and the core reset's own check, whose log had to read
+OVERFLOW set in the step before. test=errors and test=count_sat fail where
+a log with several events reads OVERFLOW 0, and test=csr and both runs of
+test=stops fail on the ID. test=vote passes, because it compares ERR_INFO
+only after a single event.
+
+Seventeen faults are planted in the patched RTL by the sign-off
+configuration: release 1.2's seven, carried over with paths into this
+copy, and the ten below. Each fails the bench.
+
+.. table:: Release 1.6 planted faults
+
+   ==================================  ===============================================
+   Patch                               Fault
+   ==================================  ===============================================
+   r16_overflow_never_set              OVERFLOW is never set
+   r16_overflow_single_event           any logged event sets OVERFLOW
+   r16_window_second_ignored           the second event of a window is not marked
+   r16_overflow_w1c_kept               the clear leaves OVERFLOW set
+   r16_overflow_clear_wins             a clear wins over the second event of its
+                                       window
+   r16_overflow_clear_after            a clear acts after the events of its window
+   r16_overflow_memory_reset           a memory reset clears OVERFLOW
+   r16_overflow_core_reset_kept        a core reset leaves OVERFLOW
+   r16_owed_count_logged               the owed second count is a logged event
+   r16_id_revision                     ID keeps the revision 0x02
+   ==================================  ===============================================
+
+Every new fault fails test=overflow. The owed count taken as a logged
+event is caught only where it falls in the clk_cfg window of its beat, as
+it does in the one-event step of test=overflow and in the first step of
+test=count_sat with two corrected codewords. COUNT_SAT taken as a logged
+event is not planted. Every COUNT_SAT of the bench comes in the window of
+the event that its counter drops, and test=count_sat checks OVERFLOW clear
+after each such event into an empty log. No mutant of the sign-off
+command's draw falls in the new logic, so the planted faults stand for it. An event of
+the voter or the write buffer in the same core cycle as a read beat's event
+is one event in the design and two in the model, which has no cycle times.
+Every run passes, so no comparison of ERR_INFO met such a pair.
+
+.. table:: Release 1.6 source sign-off
+
+   ===============  ============================================================
+   Check            Result
+   ===============  ============================================================
+   bench            12 of 12 runs pass
+   coverage         99.3% of lines (1374 of 1383), 99.3% of branches (539 of
+                    543), the same four branches of the voter left out as in
+                    release 1.2
+   mutants          28 of 30 over all modules, 20 of 20 in control logic, the
+                    same two survivors as release 1.0
+   faults           17 of 17 planted faults fail the bench
+   ===============  ============================================================
+
+11.1 Proof of OVERFLOW
+----------------------
+
+ERR_INFO bit 30 is proved on release 1.6's patched copy of the RTL, with
+the event collector ``dob_csr_events`` on clk_core feeding ``dob_csr`` on
+clk_cfg, as in the block. ``cfg_phase`` toggles on clk_core and is held
+at 0 in reset. clk_cfg comes from the block's own clock gate cell, enabled
+by ``cfg_phase`` or by the reset, so every clk_cfg cycle holds exactly two
+core edges. For the proof the gate is turned into a clock enable on
+clk_core, which leaves the behavior unchanged. ``make formal-r16`` builds
+the copy and runs the proof and its covers, and ``make formal-fault-r16``
+runs the planted faults.
+
+The core reset is asserted in the first cycle and is free afterwards. This
+is the only assumption. Every other input is free, including the event
+pulses, the owed corrected count, quiesce and the AXI4-Lite handshakes.
+
+The proof compares the register with a reference kept in the harness. A
+core cycle with any event pulse is one logged event. The events taken on
+the core edge with ``cfg_phase`` high and on the edge after it reach the
+registers together, on the next clk_cfg edge, so each window brings 0, 1
+or 2 logged events. A clear is taken from the port: a write to ERR_INFO
+whose last W handshake had WSTRB bit 3 and data bit 31 set, applied on the
+clk_cfg edge that raises BVALID. On that edge the clear acts first and the
+window follows it, and the reference then gives the valid bit and OVERFLOW
+of the table "ERR_INFO on one clk_cfg edge" in the Sense-DOB interface
+reference (section 8). Both are 0 in reset.
+
+The properties below hold in every cycle after the first.
+
+.. table:: OVERFLOW properties
+
+   ====================  ===============================================================
+   Property              Statement
+   ====================  ===============================================================
+   no spurious set       OVERFLOW is never set unless the reference has it set
+   no missed set         OVERFLOW is set whenever the reference has it set
+   needs valid           OVERFLOW is never set while ERR_INFO bit 31 is clear
+   read value            a read of ERR_INFO returns the valid bit and OVERFLOW held
+                         before the clk_cfg edge that raises RVALID, in bits 31 and 30
+   ====================  ===============================================================
+
+The induction closes with the following invariants, which are asserted as
+well: the ERR_INFO valid bit equals the reference, the collector's
+``window_info_valid`` and ``window_info_more`` equal one or more and two
+logged events of the open window, the window holds at most one logged
+event after a clk_cfg edge, and the held AW address, W strobe 3 and bit 31
+and AR address equal those of the last handshakes.
+
+Covers reach each outcome of the table from reset: OVERFLOW set by a
+second window, set by two events within the window that fills an empty
+log, a clear on the edge of a window with two events (OVERFLOW stays set)
+and with one event (OVERFLOW clears and the log holds the new event), a
+core cycle with two event bits and a window with an owed corrected count,
+both logged once without OVERFLOW, a read returning both bits set, and a
+reset with OVERFLOW set.
+
+The results below are from SBY 0.68, Yosys 0.69 and Z3 4.13.3.
+
+.. table:: OVERFLOW proof results
+
+   ====================  ======  =====  =========  ==============  ======
+   Run                   Mode    Depth  Induction  Result          Time
+   ====================  ======  =====  =========  ==============  ======
+   overflow prove        prove   4      1 step     pass            1 s
+   overflow cover        cover   16     \-         8 of 8 reached  1 s
+   ====================  ======  =====  =========  ==============  ======
+
+Each fault of the table below changes one line of the patched copy. The
+fault runs check the four properties alone, by bounded search to depth
+10, and pass only if the named assertion fails with a counterexample.
+Every fault was rejected within 7 core cycles of reset.
+
+.. table:: OVERFLOW planted faults
+
+   ==============================================================  =====================
+   Fault                                                           Failed assertion
+   ==============================================================  =====================
+   OVERFLOW is set only by a clear that meets two events           ``overflow_missed``
+   an event that meets a valid log does not set OVERFLOW           ``overflow_missed``
+   a single event into an empty log sets OVERFLOW                  ``overflow_spurious``
+   the clear leaves OVERFLOW set                                   ``overflow_spurious``
+   the clear wins over the second event of its window              ``overflow_missed``
+   the collector never flags a second event                        ``overflow_missed``
+   the second-event flag is carried into the next window           ``overflow_spurious``
+   reset sets OVERFLOW                                             ``overflow_spurious``
+   a read of ERR_INFO returns 0 in bit 30                          ``overflow_read``
+   ==============================================================  =====================
+
+Clock stops, scan and the memory-side reset are outside the proof. The
+core gate closes and reopens only with ``cfg_phase`` high, so a stop
+removes whole clk_cfg cycles and the gated logic sees the same sequence
+of edges. The memory-side reset does not reach either module. The event,
+ID and replica fields of ERR_INFO and the IRQ_STATUS bits are not checked
+here.

@@ -104,3 +104,21 @@ sense_dob_r15,setup_slack_ns,0.508054
 sense_dob_r15,synth_cells,37259
 sense_dob_r15,timed_endpoints,52644
 sense_dob_r15,wire_length_um,3.47662e+06
+sense_dob_r16,bench_cycles,1347
+sense_dob_r16,bench_resync_cycles,5
+sense_dob_r16,bench_single_write_mbps,1000
+sense_dob_r16,bench_write_mbps,1000
+sense_dob_r16,cell_area_um2,1.10413e+06
+sense_dob_r16,core_area_um2,2.41387e+06
+sense_dob_r16,die_area_um2,2.46804e+06
+sense_dob_r16,excepted_endpoints,3626
+sense_dob_r16,exceptions,14
+sense_dob_r16,hold_slack_ns,0.028194
+sense_dob_r16,max_delays_ns,55.142
+sense_dob_r16,period_ns,7.142
+sense_dob_r16,placed_instances_no_spares,48902
+sense_dob_r16,power_mw,73.0908
+sense_dob_r16,setup_slack_ns,0.508052
+sense_dob_r16,synth_cells,36662
+sense_dob_r16,timed_endpoints,52652
+sense_dob_r16,wire_length_um,3.48344e+06

@@ -61,6 +61,17 @@ step "release 1.4 sign-off lock, design and bench at 6.25 ns" \
 step "release 1.5 sign-off lock and design" \
     signoff run signoff/sense_dob_r15.toml --only lock,design --out build/so_r15_src
 step "release 1.5 floorplan and scan targets at 62%" make check-floorplan-r15
+
+# Release 1.6: its patched sources, bench, proof and planted faults, and
+# its bench against release 1.5's RTL, which must fail
+step "release 1.6 sources" make r16-src
+step "release 1.6 four-state bench" make sim-r16
+step "release 1.6 sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob_r16.toml --only lock,design,bench,coverage,mutants --out build/so_r16_src
+step "release 1.6 formal proof" make formal-r16
+step "release 1.6 formal proof rejects faults" make formal-fault-r16
+step "release 1.6 bench rejects release 1.5's RTL" make r16-bench-on-r15
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place

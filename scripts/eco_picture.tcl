@@ -37,16 +37,27 @@ gui::set_display_controls "Misc/Highlight selected" visible true
 # Highlights
 # ------------------------------------------------------------
 
-# Group 1 draws yellow, group 4 red and group 2 the new wires. Spares
-# come first, so that a used spare shows as new.
-set new_colour   1
+# Group 1 draws yellow, group 4 red and group 2 the new wires. A spare
+# that the patch uses is drawn as new only.
+set new_colour   [expr {[info exists ::env(NEW_COLOUR)] ? $::env(NEW_COLOUR) : 1}]
 set spare_colour 4
 set net_colour   2
-foreach pattern $spare_patterns {
-    if {[select -name $pattern -type Inst -highlight $spare_colour] == 0} {
-        error "eco_picture.tcl: spare cell pattern $pattern matches no instance"
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set spare 0
+    foreach pattern $spare_patterns {
+        if {[string match $pattern $name]} { set spare 1 }
+    }
+    foreach pattern $new_patterns {
+        if {[string match $pattern $name]} { set spare 0 }
+    }
+    if {$spare} {
+        select -name $name -type Inst -highlight $spare_colour
+        incr spares
     }
 }
+if {$spares == 0} { error "eco_picture.tcl: no spare cell outside the new cells matches $spare_patterns" }
 foreach pattern $new_patterns {
     if {[select -name $pattern -type Inst -highlight $new_colour] == 0} {
         error "eco_picture.tcl: new cell pattern $pattern matches no instance"
