@@ -1819,7 +1819,11 @@ only 14 of 217 clk_core leaves and 6 of 22 clk_cfg leaves have room, and
 the nearest clk_core leaf with room is 355 um from the collector. A flop's
 clock wire therefore weighs twelve times a data wire in the assignment,
 so that each spare flop lands beside a leaf with room, and the data wires
-are long instead. Each flop's reset pin joins the core domain's
+are long instead. This is a shortfall of the spare plan of section 8.3,
+which places spare flops but reserves no room for them on the clock
+trees: the next layout should leave a leaf of each tree beside each
+cluster with room for its spare flops, so that a fix joins them to the
+tree near the cluster at a known arrival. Each flop's reset pin joins the core domain's
 synchronized reset tree, which resets the collector and the configuration
 registers. Each flop joins a scan chain through a spare MUX2 on its D
 pin, behind the nearest chain link of its own clock tree, with that
