@@ -2,11 +2,12 @@
 Sense-DOB release history
 ===========================
 
-Sense-DOB has six releases. Release 1.0 is the block built from the frozen
-RTL. Releases 1.1 and 1.2 change the register map and the counters as ECOs
-on the routed database of the release before. Releases 1.3, 1.4 and 1.5
-keep release 1.2's function and lay it out anew, for power and area, for
-the 160 MHz grade and for a smaller outline. Each release keeps its own
+Sense-DOB has seven releases. Release 1.0 is the block built from the
+frozen RTL. Releases 1.1 and 1.2 change the register map and the counters
+as ECOs on the routed database of the release before. Releases 1.3, 1.4
+and 1.5 keep release 1.2's function and lay it out anew, for power and
+area, for the 160 MHz grade and for a smaller outline. Release 1.6 adds
+ERR_INFO's OVERFLOW bit to release 1.5 in metal only. Each release keeps its own
 sign-off configuration, and ``make signoff`` rebuilds all of them from a
 clean checkout.
 
@@ -35,14 +36,25 @@ record and the verdict of the sign-off command.
             (clk_core at 6.25 ns)                                                                  under ``--release`` 32 checks
    1.5      release 1.2's function at 140 MHz in the     527af02  ``runs/14_release_1_5.rst``      ``SIGNOFF PASS`` (31 checks),
             smaller outline                                                                        under ``--release`` 32 checks
+   1.6      release 1.5 with OVERFLOW, ID 0x5D0B0103, a  9677858  ``runs/15_release_1_6.rst``      ``SIGNOFF PASS`` (31 checks),
+            metal-only ECO on release 1.5                                                          under ``--release`` 32 checks
    =======  ===========================================  =======  ===============================  ===================================
 
-The block is **signed off** in five releases, and release 1.3 is built
+The block is **signed off** in six releases, and release 1.3 is built
 and checked with one target open. Release 1.5 (section 8), the 140 MHz
 grade in a smaller outline (die 14.2% smaller, 62% utilization at the
-start), is the newest signed-off release. Release 1.4 is the 160 MHz
-grade, and release 1.2 stays the current 140 MHz one in the first
-outline.
+start), and release 1.6 (section 9), release 1.5 with ERR_INFO's
+OVERFLOW bit made in metal only, are the newest signed-off releases.
+Release 1.4 is the 160 MHz grade, and release 1.2 stays the current 140
+MHz one in the first outline.
+
+Run 15, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone
+of commit 9677858 from an empty build folder, ran in one go in 2 h 56 min
+and left a build folder of 30 GB. It rebuilt releases 1.0 to 1.5 byte for
+byte with their earlier verdicts and built release 1.6, which ended
+``SIGNOFF PASS`` (31 checks) with every own script passing; ``signoff run
+--release`` on release 1.6 ended ``SIGNOFF PASS`` with 32 checks and
+nothing open (``runs/15_release_1_6.rst``).
 
 Run 14, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on a clean clone
 of commit 527af02 from an empty build folder, ran in one go in 2 h 23 min
@@ -918,3 +930,89 @@ Not run, or open, with the reason:
   widths with routed delays, removal on port-released reset paths) stand
   for release 1.5 too. Release 1.3's open instance target stays open for
   release 1.3; release 1.5 has no instance goal.
+- Traced after run 14 (``doc/spec.rst``, section 12.9,
+  ``runs/notes/clk_cfg_skew_1_5.txt``): the skew's early end is a tie
+  between the clk_cfg branch and a lone clk_core leaf, and the branch's
+  balancing chain of 0.10 ns steps stopped 0.033 ns early where release
+  1.3's stopped 0.039 ns late; the estimate costs both releases 0.044 ns.
+
+9. Release 1.6
+==============
+
+Release 1.6 is release 1.5 with ERR_INFO bit 30, OVERFLOW, and ID
+0x5D0B0103, made as a metal-only ECO on release 1.5's routed layout with
+release 1.5's spare cells. Every cell keeps its place and orientation,
+and only wires and vias change, on Metal1 to Metal3 with Via1 and Via2.
+Its RTL, bench and model changes are patches after release 1.2's
+(``eco/release_1_6``), its plan is ``doc/spec.rst``, section 13, and its
+layout is that of commit 9677858, built in run 15
+(``runs/15_release_1_6.rst``).
+
+.. table:: Release 1.6 against release 1.5
+
+   ======================================================  ======================  ======================  ======================
+   Figure                                                  Release 1.5, run 14     Release 1.6, run 15     Target
+   ======================================================  ======================  ======================  ======================
+   cells_added, removed, resized, moved                    (new layout)            0, 0, 0, 0              0
+   spare cells used, nets rerouted                         (none)                  31, 78                  at most 40, 100
+   masks changed                                           (new layout)            Metal1 to Metal3, Via1  those five at most
+                                                                                   and Via2
+   setup slack, func, slow / typical / fast                +0.508 / +1.840 /       +0.508 / +1.840 /       at least 0
+                                                           +2.532 ns               +2.532 ns
+   hold slack, fast corner, func / shift                   +0.089 / +0.028 ns      +0.089 / +0.028 ns      at least 0
+   the patch's own paths, setup slow / hold fast           (none)                  +3.332 / +0.141 ns      +0.5 / +0.05 ns
+   clk_core insertion and skew                             2.664 and 0.501 ns      2.664 and 0.500 ns      at most 2.7 and 0.6
+   clk_mem insertion and skew                              2.357 and 0.299 ns      2.357 and 0.299 ns      at most 2.7 and 0.6
+   IR drop, VDD                                            0.17%                   0.17%                   at most 3%
+   power_mw (sign-off workload)                            73.07 mW                73.09 mW                at most 75.1 (goal)
+   cell_area_um2, die_area_um2                             1,104,128, 2,468,043    as release 1.5 (frozen  goals of release 1.5
+                                                                                   cells and outline)
+   placed instances, spares, their ties and fill apart     48,902                  48,902                  recorded
+   stop-restart run                                        17,680 cycles, 7,141    17,680 cycles, 7,141
+                                                           beats, 0 violations     beats, 0 violations
+   ======================================================  ======================  ======================  ======================
+
+Release 1.6 is built and checked by the targets below.
+
+.. table:: Build targets of release 1.6
+
+   ====================================  ========================================================================
+   Command                               Builds
+   ====================================  ========================================================================
+   ``make r16``                          release 1.6: its patched copy and synthesis, then the ECO stages on
+                                         release 1.5's database to GDS, in ``build/sense_dob/r16/final``
+   ``make r16-patch-check``              the patch before routing, by the sign-off command's equiv check
+   ``make signoff-release RELEASE=1.6``  release 1.6 alone with the sign-off run and every own script
+   ``make r16-start-fault``,             the start check, the patch check and the bench seen to fail on a
+   ``make r16-patch-fault``,             changed DEF, a NAND gate on a NOR spare and release 1.5's RTL
+   ``make r16-bench-on-r15``
+   ``make r16-picture``,                 the changed region, the patch's own paths and the changed masks
+   ``make r16-patch-paths``,
+   ``make r16-masks``
+   ``make formal-r16``,                  the proof of OVERFLOW and its planted faults
+   ``make formal-fault-r16``
+   ``make handoff RELEASE=1.6``          release 1.6's hand-off views, in ``build/sense_dob/r16/handoff``
+   ====================================  ========================================================================
+
+``signoff run signoff/sense_dob_r16.toml`` is release 1.6's sign-off. It
+includes the locked limits and release 1.5's feed points, holds release
+1.5's die, power and area goals, and has a ``[frozen]`` table that starts
+from release 1.5's final DEF, keeps its ports, pins, pin order, outline
+and base layers, and holds Via3 to TopMetal2 with ``layers``, with no
+exception. equiv and rtl compare against release 1.6's resynthesized
+netlist. It ends ``SIGNOFF PASS`` (31 checks) in both modes at every
+corner, and every own script passes (``runs/signoff_excerpt_1_6.txt``);
+``signoff run --release`` ends ``SIGNOFF PASS`` with nothing open
+(``runs/release_1_6_excerpt.txt``). The integration notes
+(``doc/integration.rst``, section 11) say which views carry which
+function and ID.
+
+Not run, or open, with the reason:
+
+- Only 14 of the 217 clk_core leaves had room for another sink, so the
+  collector's spare flop sits beside a leaf 547 um from the collector,
+  and its data wires are long instead of its clock wire. The spare plan
+  of ``doc/spec.rst``, section 8.3, gives no clock leaf room of its own.
+- The spare map weighs wire lengths and leaf arrivals, not path timing,
+  which the sign-off run judges after routing.
+- The items not run for release 1.0 stand for release 1.6 too.

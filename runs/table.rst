@@ -51,4 +51,7 @@ the 676,577 um2 of the eight SRAMs too.
         release 1.5 in                                     over the adjusted
         the smaller                                        capacity)
         outline
+   15   GDS, sign-off,    +0.508 ns  0.0 ns     +0.028 ns  none (touched nets  0      1,104,128 um2, 73.8%
+        release 1.6,                                       routed with every
+        metal-only ECO                                     other net held)
    ===  ================  =========  =========  =========  ==================  =====  ======================
