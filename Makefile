@@ -11,6 +11,10 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 PYTHON ?= /usr/bin/python3
 
+# SRAM macros of the release being built. Release 1.7's targets and
+# RELEASE=1.7 name its deeper macros.
+export SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
 # RTL sources as design.json lists them
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 

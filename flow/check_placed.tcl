@@ -12,8 +12,9 @@ proc fail {message} {
 }
 
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+}
 read_db $::env(PLACED_DB)
 source $platform/setRC.tcl
 set block [ord::get_db_block]

@@ -458,13 +458,14 @@ proc groups_by_side_within_span {items span_um {limit 8}} {
     return $groups
 }
 
-# Builds the levels from the leaves up until at most 8 items remain, and
-# returns those. Each side is grouped on its own; a side with a single
-# item left passes it up through one buffer a level.
-proc build_levels {prefix items} {
+# Builds the levels from the leaves up until at most limit items remain
+# (8 unless given), and returns those. Each side is grouped on its own; a
+# side with a single item left passes it up through one buffer a level.
+proc build_levels {prefix items {limit 0}} {
     global fanout inner_master first_level_master
+    if {!$limit} { set limit $fanout }
     set level 0
-    while {[llength $items] > $fanout} {
+    while {[llength $items] > $limit} {
         incr level
         set sides [dict create]
         foreach item $items { dict lappend sides [side_of $item] $item }
@@ -541,14 +542,16 @@ proc build_trunk {name source_net start end run_y loads} {
 proc build_tree {name root_net run_y} {
     set sinks [loads_of $root_net]
     lassign [leaf_drivers $name $sinks] drivers gates pins
-    lassign [build_levels $name $drivers] top levels
+    set macro_pins [expr {$::macro_clock_tap ? $::tap_macro_pins : {}}]
+    set ::tap_macro_pins {}
+    # The macro tap takes one of the trunk's eight loads.
+    global fanout
+    lassign [build_levels $name $drivers [expr {$fanout - ([llength $macro_pins] ? 1 : 0)}]] top levels
     foreach iterm [$root_net getITerms] {
         if {[$iterm getIoType] eq "OUTPUT"} { set gate_xy [pin_xy $iterm] }
     }
     set tap_loads [lmap item $top {lindex $item 2}]
     set tap_xy [item_centre $top]
-    set macro_pins [expr {$::macro_clock_tap ? $::tap_macro_pins : {}}]
-    set ::tap_macro_pins {}
     if {[llength $macro_pins]} {
         # Release 1.4: the macros' clock pins hang on a buffer at the tap,
         # each through a leaf of its own at the macro, ahead of every

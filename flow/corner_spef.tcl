@@ -9,7 +9,7 @@ set design   $::env(DESIGN)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro $::env(SRAM_MACROS) {
     read_lef $sram_dir/lef/$macro.lef
 }
 read_def $::env(FINAL_DEF)

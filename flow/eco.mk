@@ -74,8 +74,7 @@ eco-start-fault: $(FINAL_DEF)
 # ------------------------------------------------------------
 
 ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 # Cones that differ between the released netlist and the new one
 $(ECO_WORK)/cones.tcl: $(ECO_DIR)/start.ok $(ECO_SYNTH_NETLIST) $(call content,scripts/eco_cones.py)

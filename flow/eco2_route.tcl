@@ -10,7 +10,7 @@
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-foreach sram {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach sram $::env(SRAM_MACROS) {
     read_lef $::env(SRAM_DIR)/lef/$sram.lef
 }
 read_def $::env(PATCH_DEF)

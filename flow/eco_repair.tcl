@@ -4,7 +4,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
-set srams    {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set srams    $::env(SRAM_MACROS)
 
 # ------------------------------------------------------------
 # Corners and constraints

@@ -14,7 +14,7 @@ set corner_libs {
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 lassign [dict get $corner_libs $corner] cell_lib macro_corner
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros $::env(SRAM_MACROS)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # the shortest pin segment (VDD! of the single-port macro, 38.8 um) is
 # longer than the pitch plus one strap width.
 define_pdn_grid -name sram -macro -voltage_domains CORE -grid_over_boundary \
-    -cells {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+    -cells $::env(SRAM_MACROS)
 add_pdn_stripe -grid sram -layer Metal5 -width 1.60 -pitch 30.24 -spacing 13.52 -offset 3.78
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

@@ -7,8 +7,9 @@ set sram_dir $::env(SRAM_DIR)
 
 # Slow corner
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
-read_liberty $sram_dir/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $sram_dir/lib/${macro}_slow_1p08V_125C.lib
+}
 read_db $::env(PLACED_DB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl

@@ -20,7 +20,7 @@ set corner_libs {
 lassign [dict get $corner_libs $corner] cell_lib macro_corner
 
 read_liberty $platform/lib/$cell_lib.lib
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro $::env(SRAM_MACROS) {
     read_liberty $sram_dir/lib/${macro}_$macro_corner.lib
 }
 

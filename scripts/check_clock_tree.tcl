@@ -6,7 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set corner   $::env(CORNER)
 set sdc      $::env(SDC)
-set macros   {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros   $::env(SRAM_MACROS)
 
 set failures 0
 proc fail {key message} {

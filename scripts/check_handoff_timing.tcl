@@ -24,7 +24,7 @@ set corner_libs {
     typ  {sg13g2_stdcell_typ_1p20V_25C   typ_1p20V_25C}
     fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
-set macros {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros $::env(SRAM_MACROS)
 
 set failures 0
 proc fail {key message} {

@@ -4,7 +4,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
-set macros   {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros   $::env(SRAM_MACROS)
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef

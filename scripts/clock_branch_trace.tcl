@@ -166,7 +166,7 @@ if {[info exists ::env(TRACE_NOTE)] && $::env(TRACE_NOTE) ne ""} {
 # its wire values for each. Every figure below is the slow corner's.
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
-set macros   {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros   $::env(SRAM_MACROS)
 
 define_corners slow fast
 read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib

@@ -9,7 +9,7 @@
 set platform $::env(PLATFORM_DIR)
 set sram_dir $::env(SRAM_DIR)
 set corner   $::env(CORNER)
-set macros   {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros   $::env(SRAM_MACROS)
 
 set corner_libs {
     slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}

@@ -54,7 +54,7 @@ if {![dict exists $corner_libs $corner]} {
 lassign [dict get $corner_libs $corner] cell_lib macro_corner
 
 set inputs [list $::env(ODB) $spef $sdc $::env(PLATFORM_DIR)/lib/$cell_lib.lib]
-foreach macro {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro $::env(SRAM_MACROS) {
     lappend inputs $::env(SRAM_DIR)/lib/${macro}_$macro_corner.lib
 }
 foreach file $inputs {

@@ -17,8 +17,9 @@ echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
 echo "-v $cells"
 echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
-echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-echo "-v $kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
+for macro in ${SRAM_MACROS:-RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}; do
+    echo "-v $kit/sg13g2_sram/verilog/$macro.v"
+done
 
 # Design
 if [ "$mode" = rtl ]; then
