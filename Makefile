@@ -42,6 +42,7 @@ include flow/release_1_3.mk
 include flow/release_1_4.mk
 include flow/release_1_5.mk
 include flow/release_1_6.mk
+include flow/release_1_7.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
