@@ -23,12 +23,12 @@ import tomllib
 d = json.load(open("$design"))
 print("-DFUNCTIONAL")
 print("--timescale 1ns/1ps")
+# The SRAM models are the macros that the design lists
 for f in ["$kit/sg13g2_stdcell/verilog/sg13g2_udp.v",
           "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
           "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-          "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-          "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-          "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]:
+          "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"] + \
+         ["$kit/sg13g2_sram/verilog/" + macro + ".v" for macro in d["macros"]]:
     print("-v " + f)
 # The bench with the internal monitors where sign-off lists one, which
 # then fails unless they are bound

@@ -9,7 +9,7 @@ set sdc       $::env(SYNTH_SDC)
 set out       $::env(SYNTH_OUT)
 set platform  $::env(PLATFORM_DIR)
 set sram_dir  $::env(SRAM_DIR)
-set macros    {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set macros    $::env(SRAM_MACROS)
 file mkdir $out
 
 set_thread_count $::env(SYNTH_THREADS)

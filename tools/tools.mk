@@ -56,6 +56,15 @@ $(R16_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R16_RTL_PATCHES) $(filter-ou
 	    > $(R16_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R16_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R16_SYNTH_DIR)/synth.log
 
+# Release 1.7: the copy with release 1.6's patches and its own, and the
+# deeper macros
+$(R17_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R17_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R17_DESIGN)
+	mkdir -p $(R17_SYNTH_DIR)
+	$(SYNTH_ENV) SRAM_MACROS="$(R17_SRAMS)" SYNTH_SOURCES="$(R17_RTL_FILES)" SYNTH_OUT=$(R17_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R17_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R17_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R17_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
@@ -86,8 +95,7 @@ LAYOUT_TCL = $(LAYOUT_EXE) -exit -no_splash -threads $(THREADS)
 EQUIV_PASS     = $(BUILD)/eqcheck/pass
 EQUIV_LIBS = \
     $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
-    $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 empty :=
 space := $(empty) $(empty)
