@@ -87,7 +87,15 @@ plusargs  = ["+test=workload",
              "+test=count_sat",
              "+test=overflow",
              "+test=stops +seed=2",
-             "+test=resets +seed=2"]
+             "+test=deep_fill"]
+
+# The words that each replica port takes with the memory port's write
+# channel stalled, exactly as doc/spec.rst section 14.6 derives them: a
+# shallower buffer, a room or a count that binds earlier gives fewer
+[[goal]]
+figure = "bench_deep_fill_words"
+min    = 543
+max    = 543
 
 # The disagreement-to-request limit of five core cycles, the largest count
 # that any run of the design bench prints
@@ -330,4 +338,42 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/r17_id_revision.patch"
+fails = "bench"
+
+# Release 1.7's faults of the deeper buffer, its counts and the tracker
+# rows, each failing test=deep_fill and the runs named in doc/verification.rst
+[[fault]]
+patch = "tests/faults/r17_wbuf_full_511.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_wbuf_full_256.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_wbuf_gray_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_wbuf_read_wrap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_wseq_gap_sign.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_record_room_256.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_record_high_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_record_read_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_record_field_swap.patch"
 fails = "bench"
