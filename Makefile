@@ -11,9 +11,10 @@ SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 PYTHON ?= /usr/bin/python3
 
-# SRAM macros of the release being built. Release 1.7's targets and
-# RELEASE=1.7 name its deeper macros.
-export SRAM_MACROS ?= RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+# SRAM macros of the release being built: releases 1.0 to 1.6 have two.
+# Release 1.7's targets and RELEASE=1.7 name its deeper macros.
+BASE_SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+export SRAM_MACROS ?= $(BASE_SRAMS)
 
 # RTL sources as design.json lists them
 RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -52,8 +53,9 @@ include flow/release_1_7.mk
 # ECO's, RELEASE=1.2 the base-layer ECO's, RELEASE=1.3 the new layout
 # of release 1.2's function, RELEASE=1.4 its 160 MHz speed grade, whose
 # clk_core period every sub-make of the release takes from CORE_PERIOD,
-# RELEASE=1.5 its layout in the smaller outline, and RELEASE=1.6 the
-# metal-only ECO on release 1.5.
+# RELEASE=1.5 its layout in the smaller outline, RELEASE=1.6 the
+# metal-only ECO on release 1.5, and RELEASE=1.7 the 512-word write
+# buffer laid out anew in release 1.3's die.
 RELEASE ?= 1.0
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -108,6 +110,17 @@ SIGNED_DB    := $(R16_RESULTS)/6_final.odb
 SIGNED_UTILIZATION := $(R15_UTILIZATION)
 POWER_SOURCES := signoff/power_sources_1_5.toml
 SIGNED_NEEDS := $(R15_DEF)
+else ifeq ($(RELEASE),1.7)
+SIGNOFF_NAME := $(DESIGN)_r17
+RELEASE_SCRIPTS := check-spares-r17
+SIGNED_BUILD := $(R17_DIR)
+SIGNED_DIR   := $(R17_FINAL)
+SIGNED_SYNTH := $(R17_SYNTH_NETLIST)
+SIGNED_DB    := $(R17_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R17_RESULTS)
+SIGNED_UTILIZATION := $(R17_UTILIZATION)
+SIGNED_NEEDS := r17-frozen-start
+SRAM_MACROS  := $(R17_SRAMS)
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -115,7 +128,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5 or 1.6)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6 or 1.7)
 endif
 SIGNED_NEEDS   ?=
 SIGNED_UTILIZATION ?= 0.53

@@ -537,6 +537,30 @@ proc build_trunk {name source_net start end run_y loads} {
     return [list $x $y]
 }
 
+# Release 1.7 sets levels_toward_tap to 1 ahead of this file. Each level
+# buffer, from the top down, then moves from the centre of its loads to
+# the point of their bounding box nearest its own driver, so that no path
+# from the tap turns back on itself: a top-level buffer at the centre of
+# the east edge's loads sent the southeast corner's clock north and back
+# (run 16).
+proc pull_levels {inst x y} {
+    if {![string match *_level_* [$inst getName]]} { return }
+    set xs {}
+    set ys {}
+    set children {}
+    foreach iterm [loads_of [[$inst findITerm X] getNet]] {
+        lassign [pin_xy $iterm] cx cy
+        lappend xs $cx
+        lappend ys $cy
+        lappend children [$iterm getInst]
+    }
+    set nx [expr {min(max($x, [tcl::mathfunc::min {*}$xs]), [tcl::mathfunc::max {*}$xs])}]
+    set ny [expr {min(max($y, [tcl::mathfunc::min {*}$ys]), [tcl::mathfunc::max {*}$ys])}]
+    lassign [clear_of_macros $nx $ny] nx ny
+    place_at $inst $nx $ny
+    foreach child $children { pull_levels $child $nx $ny }
+}
+
 # A tree below a root gate: leaves and levels, then the trunk from the
 # gate to the centre of the top level.
 proc build_tree {name root_net run_y} {
@@ -552,6 +576,13 @@ proc build_tree {name root_net run_y} {
     }
     set tap_loads [lmap item $top {lindex $item 2}]
     set tap_xy [item_centre $top]
+    # Release 1.7 sets tap_at_sink_centre to 1 ahead of this file: the tap
+    # then stands at the centre of the leaf drivers' bounding box, which
+    # bounds the longest path from it, rather than at the centre of the
+    # top level's buffers, which the dense north band pulled north.
+    if {[info exists ::tap_at_sink_centre] && $::tap_at_sink_centre} {
+        set tap_xy [item_centre $drivers]
+    }
     if {[llength $macro_pins]} {
         # Release 1.4: the macros' clock pins hang on a buffer at the tap,
         # each through a leaf of its own at the macro, ahead of every
@@ -575,6 +606,9 @@ proc build_tree {name root_net run_y} {
         puts [format "macro tap %-9s %d macro clock pins at (%.0f, %.0f)" $name $index {*}$tap_xy]
     }
     set tap [build_trunk $name $root_net $gate_xy $tap_xy $run_y $tap_loads]
+    if {[info exists ::levels_toward_tap] && $::levels_toward_tap} {
+        foreach iterm $tap_loads { pull_levels [$iterm getInst] {*}$tap }
+    }
     puts [format "tree  %-9s %4d gates, %5d other clock pins, %4d leaf drivers, %d levels above them" \
         $name $gates $pins [llength $drivers] $levels]
     return $tap

@@ -34,6 +34,6 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros_1_7.tcl
 # Release 1.4's remedy on every macro: the capture registers stand at the
 # output pins through global placement, and each macro's clock pin hangs
 # at its tree's tap, ahead of its capture registers.
-export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/pre_gp_1_4.tcl
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/pre_gp_1_7.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gp_1_4.tcl
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts_1_4.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts_1_7.tcl

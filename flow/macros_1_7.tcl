@@ -17,22 +17,22 @@ set row     3.78
 set halo    [expr {2 * $row}]
 set channel 70.0
 
-# The upper channel carries four macros' pins and the read buffer pair's
-# write beats along its length, so it is wider than the others.
-set upper_channel 90.0
+# A macro whose pins face open logic keeps half a channel free above them
+# for its pin wiring and capture registers.
+set half_channel [expr {$channel / 2.0}]
 
 # The tracker macros both face north. The lower one's channel, under the
 # upper macro, carries its address, control and data out of both ends.
+# The upper one's pins face the read buffer column, whose channel to them
+# carries them east along 500 um, as wide as a buffer's channel.
 set tracker_channel 50.0
+set read_gap        $channel
 
-# Width left open west of the east column, so that the lower channel's
-# west mouth faces the window and not the tracker macros. The two columns
-# stand two halos apart: an open corridor between them drew the north to
-# south wiring of the centre into it (floorplan A2).
-set mouth    100.0
-set corridor [expr {2 * $halo}]
+# Width left open between the tracker macros and the write buffer column,
+# so that the lower channel's west mouth faces the window
+set mouth 100.0
 
-# The strip and the band are sized at the start utilization, with a
+# The strips and the bands are sized at the start utilization, with a
 # growth of 1.2 for the trees and repair. The registers are scan flops
 # already, since the swap runs ahead of this script.
 set density $::env(START_UTILIZATION)
@@ -84,71 +84,35 @@ lassign [size_of [lindex $write_buffer 0]] write_width write_height
 lassign [size_of [lindex $read_buffer 0]] read_width read_height
 lassign [size_of [lindex $tracker 0]] tracker_width tracker_height
 
+set column_y [expr {$core_ly + $halo}]
+
 # ------------------------------------------------------------
-# East column and strip
+# Write buffer column and east strip
 # ------------------------------------------------------------
 
-# Two facing pairs from the south edge: wbuf0 and wbuf1, then wbuf2 and
-# rbuf0. Each lower macro is mirrored so that its pins face the channel.
-set column_y     [expr {$core_ly + $halo}]
-set upper_pair_y [expr {$column_y + 2 * $write_height + $channel + 2 * $halo}]
-set channel_b_y  [expr {$upper_pair_y + $write_height}]
-set column_top   [expr {$channel_b_y + $upper_channel + $read_height}]
-set column_length [expr {$column_top - $column_y + 2 * $halo}]
-
-# The strip beside the column holds the memory manager, the encoder and
-# the request crossing, sized at the start utilization and never narrower
-# than 150 um. The read buffer macro is the column's widest.
+# wbuf0 and wbuf1 face each other on the south edge, and wbuf2 above them
+# faces north into open logic. The memory side's logic fills the strip
+# beside the column and the open area above it, so the strip is sized
+# over the core's height and never narrower than 150 um.
+set wbuf2_y    [expr {$column_y + 2 * $write_height + $channel + 2 * $halo}]
+set column_top [expr {$wbuf2_y + $write_height}]
 set strip_cells [register_area {^u_(mem_mgr|ecc_enc|req_cdc)\.}]
-set strip [expr {max(150.0, $growth * $strip_cells / $density / $column_length)}]
-set column_x [snap [expr {$core_ux - $strip - $read_width}] 0.48]
+set strip [expr {max(150.0, $growth * $strip_cells / $density / ($core_uy - $core_ly))}]
+set column_x [snap [expr {$core_ux - $strip - $write_width}] 0.48]
 
-# ------------------------------------------------------------
-# Read buffer pair
-# ------------------------------------------------------------
-
-# rbuf1 and rbuf2 face each other west of the column, a corridor away,
-# their channel in line with the upper channel, so that their write beats
-# come along it from the read channel's pins.
-set pair_x [snap [expr {$column_x - $corridor - $read_width}] 0.48]
-
-# ------------------------------------------------------------
-# North band
-# ------------------------------------------------------------
-
-# The replica queues lie under their pins, which span the north edge.
-set band [expr {$core_uy - $halo - $column_top - $halo}]
-set queue_cells [register_area {^u_rep[0-2]\.}]
-set band_need [expr {$growth * $queue_cells / $density / ($core_ux - $core_lx)}]
-puts [format "macros_1_7.tcl: strip %.1f um for %.0f um2 of cells, band %.1f um for %.1f um of replica queues" \
-    $strip $strip_cells $band $band_need]
-if {$band < $band_need} {
-    error "macros_1_7.tcl: the band above the macros is [format %.1f $band] um, the replica queues need [format %.1f $band_need] um"
-}
-
-# ------------------------------------------------------------
-# Placement of the two-port macros
-# ------------------------------------------------------------
-
-set two_port [list \
-    [lindex $write_buffer 0] $column_x $column_y MX \
-    [lindex $write_buffer 1] $column_x [expr {$column_y + $write_height + $channel}] R0 \
-    [lindex $write_buffer 2] $column_x $upper_pair_y MX \
-    [lindex $read_buffer 0]  $column_x [expr {$channel_b_y + $upper_channel}] R0 \
-    [lindex $read_buffer 1]  $pair_x [expr {$channel_b_y - $read_height}] MX \
-    [lindex $read_buffer 2]  $pair_x [expr {$channel_b_y + $upper_channel}] R0]
-foreach {inst x y orient} $two_port {
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
-}
+place_macro -macro_name [[lindex $write_buffer 0] getName] -location [list $column_x $column_y] -orientation MX
+place_macro -macro_name [[lindex $write_buffer 1] getName] \
+    -location [list $column_x [expr {$column_y + $write_height + $channel}]] -orientation R0
+place_macro -macro_name [[lindex $write_buffer 2] getName] -location [list $column_x $wbuf2_y] -orientation MX
 
 # ------------------------------------------------------------
 # Tracker pair
 # ------------------------------------------------------------
 
 # Stacked on the south edge with both pin edges north, east edge a
-# mouth's width west of the column. The slot left at the west edge takes the clock and reset
-# entry, and must be wider than a strap pitch so that a TopMetal1 strap of
-# each supply crosses its rails.
+# mouth's width west of the column. The slot left at the west edge takes
+# the clock and reset entry, and must be wider than a strap pitch so that
+# a TopMetal1 strap of each supply crosses its rails.
 set strap_pitch 75.6
 set strap_width 4.0
 set tracker_x [snap [expr {$column_x - $halo - $mouth - $tracker_width}] 0.48]
@@ -156,10 +120,49 @@ set slot [expr {$tracker_x - $halo - $core_lx}]
 if {$slot < $strap_pitch + $strap_width} {
     error "macros_1_7.tcl: the slot of [format %.1f $slot] um west of the tracker macros holds no strap of each supply"
 }
+set tracker1_y [expr {$column_y + $tracker_height + $tracker_channel}]
 place_macro -macro_name [[lindex $tracker 0] getName] -location [list $tracker_x $column_y] -orientation MX
-place_macro -macro_name [[lindex $tracker 1] getName] \
-    -location [list $tracker_x [expr {$column_y + $tracker_height + $tracker_channel}]] -orientation MX
-set tracker_top [expr {$column_y + 2 * $tracker_height + $tracker_channel + $halo}]
+place_macro -macro_name [[lindex $tracker 1] getName] -location [list $tracker_x $tracker1_y] -orientation MX
+set tracker_top [expr {$tracker1_y + $tracker_height}]
+
+# ------------------------------------------------------------
+# Read buffer column
+# ------------------------------------------------------------
+
+# The read buffer stands at the west side above the tracker macros, rbuf0
+# and rbuf1 facing each other and rbuf2 above them facing north. Its core
+# side reads out of the channel's east mouth toward the window and the
+# replicas' R registers, and its memory side takes the read channel's
+# beats across the core. The configuration port's pins along the column's
+# height wire north and south through the strip between the column and
+# the west edge, which floorplan B's first trial made 54 um wide from the
+# registers' area and found short by 400 tracks. It is as wide as the east
+# strip.
+set read_column_y [expr {$tracker_top + $read_gap}]
+set rbuf2_y [expr {$read_column_y + 2 * $read_height + $channel + 2 * $halo}]
+set read_column_top [expr {$rbuf2_y + $read_height}]
+set csr_strip 150.0
+set read_x [snap [expr {$core_lx + $csr_strip + $halo}] 0.48]
+
+place_macro -macro_name [[lindex $read_buffer 0] getName] -location [list $read_x $read_column_y] -orientation MX
+place_macro -macro_name [[lindex $read_buffer 1] getName] \
+    -location [list $read_x [expr {$read_column_y + $read_height + $channel}]] -orientation R0
+place_macro -macro_name [[lindex $read_buffer 2] getName] -location [list $read_x $rbuf2_y] -orientation MX
+
+# ------------------------------------------------------------
+# North band
+# ------------------------------------------------------------
+
+# The replica queues lie under their pins, which span the north edge.
+# The read buffer column is the highest macro.
+set band [expr {$core_uy - $halo - $read_column_top - $half_channel}]
+set queue_cells [register_area {^u_rep[0-2]\.}]
+set band_need [expr {$growth * $queue_cells / $density / ($core_ux - $core_lx)}]
+puts [format "macros_1_7.tcl: strip %.1f um for %.0f um2 of cells, band %.1f um for %.1f um of replica queues" \
+    $strip $strip_cells $band $band_need]
+if {$band < $band_need} {
+    error "macros_1_7.tcl: the band above the macros is [format %.1f $band] um, the replica queues need [format %.1f $band_need] um"
+}
 
 # ------------------------------------------------------------
 # Halos and channels
@@ -183,11 +186,16 @@ foreach inst [concat $write_buffer $read_buffer $tracker] {
 # the corner, which the clock and reset roots and their wiring take.
 blockage $core_lx $core_ly [expr {$core_lx + $strap_pitch + $strap_width + $halo}] $tracker_top 1
 
-# The channels are left to the macros' pin wiring: a soft blockage over
-# each keeps global placement out, and the capture registers stand at the
-# pins before it runs.
-set channel_a_y [expr {$column_y + $write_height}]
-blockage $column_x $channel_a_y [expr {$column_x + $write_width}] [expr {$channel_a_y + $channel}] 1
-blockage $pair_x $channel_b_y [expr {$column_x + $write_width}] [expr {$channel_b_y + $upper_channel}] 1
+# The channels, and the half channels over pin edges that face open
+# logic, are left to the macros' pin wiring: a soft blockage over each
+# keeps global placement out, and the capture registers stand at the pins
+# before it runs.
+set write_channel_y [expr {$column_y + $write_height}]
+blockage $column_x $write_channel_y [expr {$column_x + $write_width}] [expr {$write_channel_y + $channel}] 1
+blockage $column_x $column_top [expr {$column_x + $write_width}] [expr {$column_top + $half_channel}] 1
+set read_channel_y [expr {$read_column_y + $read_height}]
+blockage $read_x $read_channel_y [expr {$read_x + $read_width}] [expr {$read_channel_y + $channel}] 1
+blockage $read_x $read_column_top [expr {$read_x + $read_width}] [expr {$read_column_top + $half_channel}] 1
 set tracker_channel_y [expr {$column_y + $tracker_height}]
 blockage $tracker_x $tracker_channel_y [expr {$tracker_x + $tracker_width}] [expr {$tracker_channel_y + $tracker_channel}] 1
+blockage $tracker_x $tracker_top [expr {$tracker_x + $tracker_width}] $read_column_y 1

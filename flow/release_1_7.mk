@@ -58,8 +58,8 @@ R17_LAYOUT = SRAM_MACROS="$(R17_SRAMS)" $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$
 
 R17_FLOORPLAN_SCRIPTS := $(filter-out flow/macros.tcl,$(R13_FLOORPLAN_SCRIPTS)) flow/macros_1_7.tcl \
     flow/config_1_5.mk $(R17_CONFIG)
-R17_PLACE_SCRIPTS := flow/scan_chains.tcl flow/pre_gp_1_4.tcl flow/post_gp_1_4.tcl flow/sram_capture.tcl
-R17_CTS_SCRIPTS := $(R13_CTS_SCRIPTS) flow/pre_cts_1_4.tcl
+R17_PLACE_SCRIPTS := flow/scan_chains.tcl flow/pre_gp_1_7.tcl flow/post_gp_1_4.tcl flow/sram_capture.tcl
+R17_CTS_SCRIPTS := $(R13_CTS_SCRIPTS) flow/pre_cts_1_7.tcl
 R17_GRT_SCRIPTS := flow/fastroute.tcl flow/corner_rc.tcl flow/pre_grt_1_3.tcl flow/eco_spares.tcl flow/spares_1_3.txt \
     flow/post_grt_1_3.tcl tools/grt_repair_1_3.tcl flow/share_ties.tcl
 
@@ -113,3 +113,92 @@ r17-cts: $(R17_RESULTS)/4_cts.odb
 r17-grt: $(R17_RESULTS)/5_1_grt.odb
 r17-route: $(R17_RESULTS)/5_route.odb
 r17: $(R17_DEF) $(R17_GDS) $(R17_NETLIST)
+
+# ------------------------------------------------------------
+# Floorplan and scan targets at 62%
+# ------------------------------------------------------------
+
+# Release 1.0's check on release 1.7's placed design, with the start
+# utilization of the deeper macros in release 1.3's core
+R17_PLACE_DIR  := $(R17_DIR)/place
+R17_PLACED_DEF := $(R17_PLACE_DIR)/$(DESIGN).def
+
+$(R17_PLACED_DEF): $(R17_RESULTS)/3_3_place_gp.odb $(call content,flow/write_placed.tcl)
+	mkdir -p $(R17_PLACE_DIR)
+	PLACED_DB=$(R17_RESULTS)/3_3_place_gp.odb PLACE_DIR=$(R17_PLACE_DIR) DESIGN=$(DESIGN) \
+	    $(LAYOUT_TCL) flow/write_placed.tcl > $(R17_PLACE_DIR)/write.log 2>&1 || { tail $(R17_PLACE_DIR)/write.log; exit 1; }
+
+.PHONY: check-floorplan-r17
+check-floorplan-r17: $(R17_PLACED_DEF)
+	PLACED_DEF=$(R17_PLACED_DEF) SYNTH_NETLIST=$(R17_SYNTH_NETLIST) UTILIZATION_TARGET=$(R17_UTILIZATION) \
+	    SRAM_MACROS="$(R17_SRAMS)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(FLOORPLAN_CHECK)
+
+# ------------------------------------------------------------
+# Congestion at global routing
+# ------------------------------------------------------------
+
+R17_GRT_DIR := $(R17_DIR)/grt
+R17_GRT_DEF := $(R17_GRT_DIR)/$(DESIGN).def
+R17_CONGESTION_PNG ?= runs/congestion_1_7.png
+
+$(R17_GRT_DEF): $(R17_RESULTS)/5_1_grt.odb $(call content,flow/write_placed.tcl)
+	mkdir -p $(R17_GRT_DIR)
+	PLACED_DB=$(R17_RESULTS)/5_1_grt.odb PLACE_DIR=$(R17_GRT_DIR) DESIGN=$(DESIGN) \
+	    $(LAYOUT_TCL) flow/write_placed.tcl > $(R17_GRT_DIR)/write.log 2>&1 || { tail $(R17_GRT_DIR)/write.log; exit 1; }
+
+.PHONY: congestion-picture-r17
+congestion-picture-r17: $(R17_GRT_DEF)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) PROJECT_DIR=$(PROJECT_DIR) \
+	    SRAM_MACROS="$(R17_SRAMS)" CONGESTION_DEF=$(R17_GRT_DEF) CONGESTION_CSV=$(R17_GRT_DIR)/heatmap.csv \
+	    openroad -gui -no_splash -threads $(THREADS) scripts/congestion_picture.tcl > $(R17_GRT_DIR)/heatmap.log 2>&1 \
+	    || { tail -20 $(R17_GRT_DIR)/heatmap.log; exit 1; }
+	grep -A8 'Total Overflow' $(R17_GRT_DIR)/heatmap.log | head -9
+	$(PYTHON) scripts/congestion_map.py $(R17_GRT_DIR)/heatmap.csv $(R17_GRT_DEF) $(R17_CONGESTION_PNG)
+
+# ------------------------------------------------------------
+# Spares of release 1.7
+# ------------------------------------------------------------
+
+# Release 1.3's spare set, placed for the new floorplan
+.PHONY: check-spares-r17
+check-spares-r17: $(R17_DEF)
+	$(SPARE_CHECK) $(R17_DEF) $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef flow/spares_1_3.txt
+
+# ------------------------------------------------------------
+# Release 1.7's bench on release 1.6's RTL
+# ------------------------------------------------------------
+
+# The bench of release 1.7 after release 1.6's patches alone must fail:
+# test=deep_fill counts the words that the shallower buffer takes.
+R17_ON_R16 := $(R17_DIR)/bench_on_r16
+
+.PHONY: r17-bench-on-r16
+r17-bench-on-r16: $(R17_DESIGN)
+	rm -rf $(R17_ON_R16)
+	mkdir -p $(R17_ON_R16)/src/tools
+	cp -r design.json rtl tb model $(R17_ON_R16)/src/
+	cp tools/run_bench.sh $(R17_ON_R16)/src/tools/
+	for patch in $(R16_PATCHES) eco/$(R17)/bench.patch; do patch -p1 -s -d $(R17_ON_R16)/src < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py $(R17_ON_R16)/src
+	printf '%s\n' 'include = ["signoff/sense_dob.limits.toml"]' 'design  = "$(R17_ON_R16)/src/design.json"' \
+	    '[limits]' 'size_ratio = 0.75' '[[macro]]' 'name = "RM_IHPSG13_1P_256x32_c2_bm_bist"' \
+	    '[[macro]]' 'name = "RM_IHPSG13_2P_256x32_c2_bm_bist"' > $(R17_ON_R16)/bench_on_r16.toml
+	-signoff run $(R17_ON_R16)/bench_on_r16.toml --only bench --out $(R17_ON_R16)/signoff > $(R17_ON_R16)/signoff.log 2>&1
+	grep -E '^(PASS|FAIL)  bench' $(R17_ON_R16)/signoff.log
+	@grep -q '^FAIL  bench' $(R17_ON_R16)/signoff.log || { echo "release 1.7's bench passed release 1.6's RTL"; exit 1; }
+	@$(PYTHON) -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["bench"]["items"]; \
+	    failed = [item["name"] for item in items if item["status"] == "fail"]; print("failed runs:", ", ".join(failed)); \
+	    sys.exit(0 if "run/test=deep_fill" in failed else 1)' $(R17_ON_R16)/signoff/report.json
+	@grep -o 'FIGURE deep_fill_words [0-9]*' $(R17_ON_R16)/signoff/bench/run.test=deep_fill.log
+	@echo "release 1.7's bench rejects release 1.6's RTL"
+
+# ------------------------------------------------------------
+# Frozen start of the sign-off
+# ------------------------------------------------------------
+
+# Release 1.3's final DEF, which the frozen check compares with, is built
+# by a make of its own with release 1.3's macros, since RELEASE=1.7 names
+# the deeper ones for every other step.
+.PHONY: r17-frozen-start
+r17-frozen-start:
+	$(MAKE) --no-print-directory $(R13_DEF) RELEASE=1.3 SRAM_MACROS="$(BASE_SRAMS)"

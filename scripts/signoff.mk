@@ -11,15 +11,15 @@ KLAYOUT     = klayout -b -r
 SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    $(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-    $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
 # Every release is built and signed off: release 1.0 from the flow,
 # release 1.1 as the functional ECO on it, release 1.2 as the base-layer
 # ECO on release 1.1, release 1.3 as a new layout of release 1.2's
 # function, release 1.4 as its 160 MHz speed grade, release 1.5 as its
-# layout in the smaller outline and release 1.6 as the metal-only ECO on
-# release 1.5. Every check runs, and the target fails
+# layout in the smaller outline, release 1.6 as the metal-only ECO on
+# release 1.5 and release 1.7 as the 512-word derivative laid out anew.
+# Every check runs, and the target fails
 # after them if one failed. The scripts that compare with the sign-off
 # run's report or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
@@ -51,6 +51,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.5 || status=1; \
 	echo "=== release 1.6"; \
 	$(MAKE) --no-print-directory signoff-release RELEASE=1.6 || status=1; \
+	echo "=== release 1.7"; \
+	$(MAKE) --no-print-directory signoff-release RELEASE=1.7 || status=1; \
 	echo "build folder at the end: $$(du -sh build/ | cut -f1)"; \
 	exit $$status
 
@@ -335,8 +337,8 @@ BREAKDOWN        := $(SIGNED_BUILD)/breakdown.txt
 # BREAKDOWN_SCALE=core=160/140 adds the power with each domain's dynamic
 # power scaled, as release 1.4's power goal takes release 1.3's.
 BREAKDOWN_SCALE  ?=
-BREAKDOWN_LEFS   := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-    $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+BREAKDOWN_LEFS    = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
 
 .PHONY: breakdown
 breakdown: $(SIGNED_DEF)
