@@ -1872,3 +1872,418 @@ The targets below were set before the ECO run.
    scan                                         both new registers in a chain, every chain
                                                 shifts
    ===========================================  ===========================================
+
+14. Release 1.7, a 512-word write buffer
+========================================
+
+14.1 Purpose
+------------
+
+The write buffer of releases 1.0 to 1.6 holds 256 words. Under sustained
+full-strobe writes it fills in about 17 us, and a memory fabric that
+stalls its write channel holds the replicas once about 256 words wait.
+Release 1.7 is a derivative for chips whose fabric stalls writes for
+longer: with the memory port stalled, the bridge takes a 4 KB DMA burst
+(512 words) and the replicas are not held. It has release 1.6's function
+(release 1.2's with OVERFLOW) at 140 MHz, clk_cfg 70 MHz and clk_mem
+125 MHz, and a write buffer of 512 words on the kit's deeper macros. It
+is a new layout in release 1.3's die and pins, the slot that releases 1.0
+to 1.4 fill on the chip. Its RTL change is a patch after release 1.6's
+(``eco/release_1_7/design.patch``), so that releases 1.0 to 1.6 stay
+rebuildable byte for byte. It is built by ``make r17``
+(``flow/release_1_7.mk``, ``flow/config_1_7.mk``,
+``flow/macros_1_7.tcl``).
+
+14.2 Memories
+-------------
+
+The block keeps eight macros. The write buffer becomes three two-port
+512x32 macros, one 96-bit entry across the three as before. The tracker
+needs room for more than 512 completion records (section 14.3) beside
+its 256 read records. A single-port 512x32 macro reads in 6.38 to 6.52
+ns, which does not fit one core cycle (below), and four 256x32 macros
+would break the count of eight. The tracker therefore takes two
+single-port 256x64 macros, which read within a core cycle like today's
+and give each record index a 64-bit row with bit masks. The read buffer
+is unchanged.
+
+.. table:: SRAM macros of release 1.7 (slow corner, 1.08 V, 125 C)
+
+   ======================  ================================  ===============  ===============  =======================
+   Instance                Macro                             Size (um)        Read access      Role
+   ======================  ================================  ===============  ===============  =======================
+   u_wbuf_ram0..2          RM_IHPSG13_2P_512x32_c2_bm_bist   685.49 x 219.77  6.56 to 6.70 ns  write buffer, 512 words,
+                                                                                               A clk_core, B clk_mem
+   u_rbuf_ram0..2          RM_IHPSG13_2P_256x32_c2_bm_bist   702.83 x 136.97  5.25 to 5.39 ns  read buffer, 256 beats,
+                                                                                               A clk_mem, B clk_core
+   u_trk_ram0, u_trk_ram1  RM_IHPSG13_1P_256x64_c2_bm_bist   784.48 x 118.78  5.15 to 5.29 ns  completion and read
+                                                                                               records, clk_core
+   ======================  ================================  ===============  ===============  =======================
+
+The macros take 927,111 um2, against 676,577 um2 in release 1.3. Every
+read output is captured by a scan flop at the macro's pins. The budgets
+below are taken at the slow corner with 5% OCV on the access, the
+uncertainty of the capturing clock, and the capture flop's setup at the
+output slew of the largest load in the macro's table (0.064 pF), which
+the kit gives as 0.39 to 0.40 ns.
+
+.. table:: SRAM read budgets at the slow corner
+
+   ====================  =========  ==============================================  ==========
+   Read                  Clock      Budget                                          Left
+   ====================  =========  ==============================================  ==========
+   write buffer, port B  clk_mem    8.000 - 0.240 - 6.70 x 1.05 - 0.40              0.325 ns
+   tracker (256x64)      clk_core   7.142 - 0.214 - 5.30 x 1.05 - 0.40              0.963 ns
+   tracker, 512x32       clk_core   7.142 - 0.214 - 6.52 x 1.05 - 0.40              -0.318 ns
+   (not used)
+   read buffer, port B   clk_core   7.142 - 0.214 - 5.41 x 1.05 - 0.40              0.848 ns
+   ====================  =========  ==============================================  ==========
+
+The write buffer's read leaves about 0.33 ns before the capture
+register's clock offset. The 140 MHz layouts of releases 1.3 and 1.5
+lost 0.43 to 0.5 ns between this kind of budget and routed slack, mostly
+to a macro clock that arrived 0.29 to 0.31 ns after its capture
+register's. Release 1.7 therefore uses release 1.4's remedy on every
+macro: the capture registers stand at the macro's output pins from
+before global placement (``flow/sram_capture.tcl``), inside the channel
+blockage, so that the output net is a short wire and well under the
+macro's load limit; and each macro's clock pin hangs at its tree's tap,
+so that the branch balancing brings it 0.1 ns ahead of its capture
+registers. The lead costs the same time on the paths into the macro's
+inputs, whose setup is short or negative, from registers beside the
+pins.
+
+14.3 Tracker records
+--------------------
+
+Each drained word leaves a completion record, and each read a 12-bit read
+record (ID, length). The window stops draining when the completion
+records reach the room, and a word's record is retired when its memory
+write completes.
+
+.. table:: Completion record (24 bits)
+
+   ========  ==========  ===================================================
+   Bits      Field       Meaning
+   ========  ==========  ===================================================
+   [23]      discard     the word was dropped and completes without a write
+   [22]      has_second  the word carries a second transaction's beat
+   [21:15]   tag_first   tag of the word's first transaction
+   [14:8]    tag_second  tag of the second transaction
+   [7:0]     tag_limit   oldest tag that may still own an undrained word
+   ========  ==========  ===================================================
+
+Records cover every word past the window: the drain register, the
+buffer and the memory side's words written but not yet answered. With a
+room of 512, as a count sized to the buffer would give, the buffer would
+stop near 506 words. Release 1.7 gives the completion records a ring of
+1,024 and a room of 1,021, three short of full as before, because two
+records can be on their way between the drain and the staging register.
+
+A record index selects a macro by its bit 0, a row by its bits 8 to 1
+and a field by its bit 9, so that a row holds the records of indices i
+and i + 512. A read record index (ring of 256, as before) selects a macro
+by its bit 0 and a row by its bits 7 to 1. A write sets only its field's
+bits through the macro's bit mask, and a read returns the whole row, from
+which the fetch buffer takes the field that its index names. With the
+field on the index's top bit, the mask of a macro changes once a lap of
+the ring. Without a write, the mask and data pins keep the staged
+record's values rather than returning to zero. The two tracker macros
+took 10.97 mW on the sign-off workload with the field on bit 1 and the
+pins returning to zero, 10.24 mW with the pins held, and 9.33 mW with the
+field on bit 9 (run 16), since each toggle of a mask or data pin costs
+internal power in the macro.
+
+.. table:: Tracker row layout (each macro, 256 rows of 64 bits)
+
+   ========  ======================================================
+   Bits      Field
+   ========  ======================================================
+   [23:0]    completion record with index bit 9 = 0
+   [47:24]   completion record with index bit 9 = 1
+   [59:48]   read record
+   [63:60]   unused, never written
+   ========  ======================================================
+
+The records outstanding are bounded by what can lie past the window.
+The buffer holds at most 512 words, its write and publish stages
+included, since its full flag counts every accepted word until the
+memory side reads it. The memory side holds at most 66 words taken from
+the buffer and not yet taken by the core (``OWED_LIMIT``, the completion
+crossing's 64 entries and the B queue's 2). With the drain register and
+the two records on their way, that is at most 581 records, below the
+room of 1,021. The room therefore never stops the drain: the buffer's
+own full flag does, at 512 words.
+
+14.4 Pointers, sequence counts and crossings
+--------------------------------------------
+
+Every count that is sized to 256 words follows the new depth.
+
+.. table:: Widths that change
+
+   ===============================  ==============  ==============  ==========================================
+   Item                             Release 1.6     Release 1.7     Reason
+   ===============================  ==============  ==============  ==========================================
+   write buffer address             8 bits          9 bits          512 entries
+   write and read pointers, their   9 bits          10 bits         512 entries and a wrap bit, full at 512
+   Gray codes and synchronizers
+   attribute FIFO word index        9 bits          10 bits         compared with the read pointer
+   words handed, word base,         10 bits         11 bits         a read may wait behind up to 577 words,
+   ``rq_wseq``, ``req_wseq``,                                       so the gap must stay below 1,024
+   done count, gap
+   completion record index          8 bits          10 bits         section 14.3
+   tracker row                      32 bits         64 bits,        section 14.3
+                                                    bit masks
+   ===============================  ==============  ==============  ==========================================
+
+The pointers cross between the clocks in Gray code through two-flop
+synchronizers as before, one bit changing a step, and both sides of
+every crossing are still cleared by either reset.
+
+The write stage's SRAM write enable is cleared by the core reset alone,
+so that a crossing clear never moves the macro's write pins next to the
+edge that samples them. In releases 1.0 to 1.6 the same register marked
+the word for publication, and a memory reset that passed while the core
+clock was stopped, with a word accepted in the cycle before the stop,
+left it set: after the restart the word was published as one that the
+memory side had not been cleared of, and the memory side then wrote a
+stale entry and ran one word behind. Release 1.7's proof found this
+(doc/verification.rst, section 12). In release 1.7 a copy of the enable
+that the crossing clear also clears marks the word for publication, so a
+word accepted before the clear is written to the macro, which no reader
+points at, but never published.
+
+A read or fill request
+waits in the request crossing while its count is ahead of the words
+completed, a comparison modulo 2,048. A request that waits on ARREADY
+while more than 1,024 later writes complete would see its count as
+ahead again and wait for the count to come round; at the 64 writes that
+the memory side may have unanswered, that needs the fabric to refuse
+the AR for over 1,024 write completions, which the integration notes
+exclude.
+
+14.5 Limits below 512
+---------------------
+
+The buffer holds 512 words, but other limits bind first for some
+traffic, and they stay as they are.
+
+.. table:: Limits that stay below 512 words
+
+   =====================================  ========  ====================================================
+   Limit                                  Value     Effect
+   =====================================  ========  ====================================================
+   write tags                             128       every write transaction takes a tag until its B
+                                                    response leaves, so single-beat writes stop at 128
+                                                    outstanding transactions; a burst needs one tag
+   memory writes outstanding              64        words taken from the buffer and not yet answered
+                                                    (``WRITE_LIMIT``); the buffer keeps filling behind
+   read records                           254       outstanding reads, as in release 1.6
+   attribute FIFO                         4         changes of AWCACHE or AWPROT in the buffer
+   =====================================  ========  ====================================================
+
+14.6 Fill with the memory port stalled
+--------------------------------------
+
+With AWREADY and WREADY held low at the memory port and 16-beat
+full-strobe bursts of one ID on all three replicas, the words that the
+replicas complete before their first WREADY falls are the words that
+each stage can hold.
+
+.. table:: Words held with the write channel stalled
+
+   ==================================================  =====
+   Stage                                               Words
+   ==================================================  =====
+   memory side: issue registers, queued word, capture  3
+   write buffer, its write and publish stages          512
+   included
+   drain register                                      1
+   merge window                                        16
+   head register                                       1
+   replica request queue                               10
+   total W beats taken on each replica port            543
+   ==================================================  =====
+
+The buffer reaches 512 because no record or tag limit binds before it:
+the 543 words are 34 transactions of the 128 tags, and 516 records of the
+room of 1,021. Release 1.6's RTL takes fewer, since its completion room
+of 253 binds before its buffer of 256 is full. Once the port opens, every
+word reaches memory once and in order, and the B responses follow in AW
+order.
+
+A read (or a fill) is issued only after every word handed to the buffer
+before it has been written and answered. That is at most 577 words: 512
+in the buffer, 1 in the drain register and 64 taken by the memory side
+and not yet answered (``WRITE_LIMIT``). With the write channel stalled
+the memory side holds 3 of them, so a read behind a full buffer waits
+for 516 words. For an always-ready memory port the wait is those words
+at one a memory cycle plus the last B latency; a stalled write channel
+bounds it by nothing.
+
+14.7 ID
+-------
+
+ID's revision byte is split: bits [3:0] are the function revision (3,
+OVERFLOW, as in release 1.6) and bits [7:4] the write buffer depth code
+(0 for 256 words, 1 for 512 words). Release 1.7 reads 0x5D0B0113.
+Software that sizes a DMA burst or a read's wait reads the depth from
+ID, and releases 1.0 to 1.6 read depth code 0.
+
+14.8 Floorplan
+--------------
+
+The die, core, ports, pins and pin order are release 1.3's, frozen
+against its final DEF: die 2,004.20 x 1,435.89 um, core 1,988.64 x
+1,417.50 um. The first synthesis of release 1.7 (828,120 um2 of cells)
+and the new macros (927,111 um2) fill 62.3% of this core, against the
+requirements' 53%, because the macros alone grow by 250,534 um2 while the
+core is release 1.3's. The outline check holds the start utilization to
+62.3% within half a point, as release 1.5's holds it to 62%.
+
+Release 1.3's column does not fit. Its three facing pairs of three
+219.77 um macros and three 136.97 um macros make it about 1,325 um of the
+1,417.5 um core height with its halos, which leaves no band for rep2's
+queue under its pins (233 um in release 1.5). The macros are therefore
+arranged again from the data flow and the pin sides. Two floorplans were
+judged at global routing (run 16); the second, floorplan B, is the
+release's.
+
+.. table:: Floorplans judged at global routing (run 16)
+
+   ========================================  ===========  ==========  ==========================================
+   Floorplan                                 Overflow     Setup at    Cause
+                                             (tracks)     GRT         
+   ========================================  ===========  ==========  ==========================================
+   A1: east column of wbuf0 to wbuf2 and     1,441        met after   tracker pair's channel mouths (854), the
+   rbuf0, read buffer pair beside it,                     repair      junction of the two upper channels
+   tracker pair facing across 50 um                                   
+   A2: A1, trackers both facing north, a     4,815        met after   the corridor drew the north to south
+   100 um corridor between the columns                    repair      wiring of the centre into 100 um
+   A3: A2 with the columns two halos apart,  635          met after   the merge window split across the macro
+   upper channel 90 um                                    repair      wall; its halves wire through the gap
+   B1: write buffer column east, read        604          met after   configuration strip of 54 um beside the
+   buffer column west above the trackers                  repair      read column; tracker channel under it
+   B2: B1 with a 150 um configuration strip  3            met after   
+   and a 70 um channel over the trackers                  repair      
+   ========================================  ===========  ==========  ==========================================
+
+Floorplan A put both buffers' macros in a wall across the middle of the
+core, between the replica queues in the north band and the window's
+drain to the write buffer in the south, and the window was placed half
+on each side. Floorplan B keeps the centre open from the south edge to
+the replica queues, as release 1.3's column did, and puts the macros on
+the east and west sides.
+
+Write buffer column
+   wbuf0 (MX) and wbuf1 (R0) face each other across a 70 um channel on
+   the south edge, and wbuf2 (MX) stands above them with its pins facing
+   north into open logic under half a channel's soft blockage. The
+   column's west mouths face the window, which drains into it, and its
+   east side faces the memory manager in the strip and the write
+   channel's pins in the south half of the east edge.
+
+East strip
+   The strip between the column and the east edge holds the memory
+   manager, the encoder and the request crossing. With the column only
+   767 um high, the memory side's logic also fills the open area above
+   it, where the read and AR channels' pins and their registers lie, so
+   the strip is sized over the core's height and held to the design
+   review's floor of 150 um.
+
+Read buffer column
+   rbuf0 (MX) and rbuf1 (R0) face each other across a 70 um channel at
+   the west side, above the tracker macros, and rbuf2 (MX) stands above
+   them facing north. Their core side reads out of the channel's east
+   mouth toward the response unit and the replicas' R registers, and
+   their memory side takes the read channel's beats across the core, 80
+   wires on clk_mem. The clk_mem tree reaches the column from the clock
+   corner below it.
+
+Configuration strip
+   A strip of 150 um between the read column and the west edge carries
+   the configuration port's pins, which lie along the column's height,
+   north and south to the configuration registers. Sized from the
+   registers' area (54 um), it was 400 tracks short at global routing.
+
+Tracker macros
+   The two 256x64 macros stand on the south edge, one above the other,
+   both with their pins facing north. The lower one's pins face a 50 um
+   channel under the upper one, and the upper one's a 70 um channel
+   under the read column, both with mouths at each end. Their east edge
+   stands 100 um west of the write buffer column, so that the write
+   channel's west mouth faces the window.
+
+North band
+   The band above the read column is 514 um high across the core and
+   holds the three replica queues under their pins (312 um of their
+   registers at the start utilization with a growth of 1.2), the
+   voter's head registers, the replicas' R and B registers, and in its
+   east end the memory port's AR and upper R registers.
+
+Slot and halos
+   The clock and reset roots take a soft-blocked slot one TopMetal1
+   strap pitch wide at the southwest corner. Every macro keeps a hard
+   halo of 7.56 um, and each channel a soft blockage against global
+   placement; the capture registers stand at the pins before it runs.
+
+Clock reach
+   Both clocks must reach all six two-port macros within 2.7 ns, and
+   the macro clock pins hang at their trees' taps, which the balancing
+   delays to the early part of the domain. The insertion is therefore
+   set by the registers farthest from the clock corner, the replicas' R
+   and B registers at the northeast corner, as in release 1.3.
+
+Power grid
+   The grid is release 1.3's script on the same core. Its Metal5 straps,
+   30.24 um apart, run across every macro. The macros' VDD and VSS pins
+   are Metal4 stripes over their whole height, and their array supply
+   (VDDARRAY) covers a band of 73 um (tracker), 84 um (read buffer) and
+   166 um (write buffer) of the macro's height, so at least two straps
+   cross every band. The static drop target is 3% per rail, and the
+   TopMetal2 spacing check runs as before.
+
+14.9 Clock trees
+----------------
+
+The clock tree script is release 1.3's, with release 1.4's macro clock
+tap, which now leaves the tap room among the trunk's eight loads when
+the levels would fill them. The sign-off record gives each domain's
+insertion and skew with the cause of its early end.
+
+14.10 Targets
+-------------
+
+The targets below were set before the layout run.
+
+.. table:: Release 1.7 targets
+
+   ===========================================  ================================================
+   Item                                         Target
+   ===========================================  ================================================
+   frozen against release 1.3's final DEF       ports, pins, pin order, outline
+   setup and hold, both modes, every corner     at least 0
+   insertion and skew, each functional domain   at most 2.7 ns and 0.6 ns
+   IR drop, each rail                           at most 3%
+   starting utilization                         62.3% within half a point (requirements: 53%)
+   power on the sign-off workload               at most 85.7 mW (goal)
+   standard-cell area                           at most 1,134,600 um2 (goal)
+   fill with the write channel stalled          543 words on each replica port (bench)
+   stop-restart run on the final netlist        within 40,000 cycles, 200 stops, 20 resets,
+                                                no violation
+   ===========================================  ================================================
+
+The power goal starts from release 1.3's 73.66 mW in this die and adds
+OVERFLOW's logic (0.02 mW, release 1.6 against release 1.5) and the
+macros' difference on the same accesses. The kit's Liberty gives a write
+and a read of 42.32 and 36.01 pJ for the 512x32 two-port macro against
+33.45 and 26.01 pJ for the 256x32 one, and 63.44 and 49.63 pJ for the
+256x64 single-port macro against 33.45 and 26.01 pJ. Each buffered word
+is written and read once, so the write buffer's 18.31 mW of release 1.3
+grow by 1.318 to 24.13 mW, and the tracker's 5.05 mW, whose records are
+each written and read once, by 1.902 to 9.61 mW. That is 84.05 mW, and
+2% on that gives 85.7 mW. The area goal is release 1.3's 1,107,678 um2
+plus the 4,468 um2 that release 1.7's synthesis adds to release 1.2's
+(the wider pointers and counts, the tracker's wider capture and
+OVERFLOW's registers), 1,112,146 um2, and 2% on that, 1,134,600 um2.

@@ -132,6 +132,11 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
+# Release 1.3's tracker macro, which the layout does not hold: the frozen
+# check reads release 1.3's DEF, and needs its view.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------
@@ -376,4 +381,8 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/r17_record_field_swap.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_record_low_mask.patch"
 fails = "bench"

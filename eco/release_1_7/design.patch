@@ -264,10 +264,10 @@ index 0000000..f8c1711
 +
 +endmodule
 diff --git a/rtl/dob_tracker.sv b/rtl/dob_tracker.sv
-index a5a848a..a9f492f 100644
+index a5a848a..2153405 100644
 --- a/rtl/dob_tracker.sv
 +++ b/rtl/dob_tracker.sv
-@@ -56,13 +56,22 @@ module dob_tracker
+@@ -56,13 +56,23 @@ module dob_tracker
    output logic [1:0]              ram_enable,
    output logic [1:0]              ram_write,
    output logic [7:0]              ram_addr  [2],
@@ -281,7 +281,8 @@ index a5a848a..a9f492f 100644
 -  localparam int RECORD_BITS = 8;
 +  // A 64-bit row holds two completion records and one read record. The
 +  // completion ring is 1,024 records, so that the buffer's own full flag
-+  // stops the drain before the records do.
++  // stops the drain before the records do. The index's top bit picks the
++  // field, so that the bit mask changes once a lap and not at every write.
 +  localparam int CQ_BITS     = 10;
 +  localparam int RR_BITS     = 8;
    localparam int FETCH_SLOTS = 4;
@@ -293,7 +294,7 @@ index a5a848a..a9f492f 100644
    // --------------------------------------------------------------------------
    // Write tags
    // --------------------------------------------------------------------------
-@@ -138,13 +147,13 @@ module dob_tracker
+@@ -138,13 +148,13 @@ module dob_tracker
    // Completion records
    // --------------------------------------------------------------------------
  
@@ -312,7 +313,7 @@ index a5a848a..a9f492f 100644
    logic [2:0]               cq_slots;
    logic [1:0]               cq_fill_ptr;
    logic [1:0]               cq_pop_ptr;
-@@ -159,7 +168,7 @@ module dob_tracker
+@@ -159,7 +169,7 @@ module dob_tracker
  
    // Two words can be on their way between the drain and the staging
    // register, so the window stops three records short of full.
@@ -321,7 +322,7 @@ index a5a848a..a9f492f 100644
    assign cq_front        = completion_t'(cq_buffer[cq_pop_ptr]);
    assign cq_front_valid  = cq_stored != 3'd0;
    assign cq_fetch_want   = (cq_fetch != cq_written) & (32'(cq_slots) < FETCH_SLOTS) & ~flush;
-@@ -171,14 +180,14 @@ module dob_tracker
+@@ -171,14 +181,14 @@ module dob_tracker
    // Read records
    // --------------------------------------------------------------------------
  
@@ -341,7 +342,7 @@ index a5a848a..a9f492f 100644
    logic [2:0]             rr_slots;
    logic [1:0]             rr_fill_ptr;
    logic [1:0]             rr_pop_ptr;
-@@ -194,12 +203,12 @@ module dob_tracker
+@@ -194,12 +204,12 @@ module dob_tracker
    logic                   end_beat;
  
    (* keep *)
@@ -356,14 +357,24 @@ index a5a848a..a9f492f 100644
    assign rr_front_id    = rr_buffer[rr_pop_ptr][11:8];
    assign rr_front_len   = rr_buffer[rr_pop_ptr][7:0];
    assign rr_front_valid = rr_stored != 3'd0;
-@@ -232,17 +241,21 @@ module dob_tracker
+@@ -212,6 +222,9 @@ module dob_tracker
+ 
+   // Completion writes take their macro first. They alternate between the
+   // two macros, so every other request waits at most one cycle.
++  // Without a write the mask and data pins keep the staged completion's
++  // values, which the macro ignores, rather than returning to zero: each
++  // toggle of those 48 pins costs internal power in the macro.
+   logic [1:0] grant_cq_write;
+   logic [1:0] grant_rr_write;
+   logic [1:0] grant_cq_read;
+@@ -232,17 +245,21 @@ module dob_tracker
        ram_enable[bank] = grant_cq_write[bank] | grant_rr_write[bank] | grant_cq_read[bank] | grant_rr_read[bank];
        ram_write[bank]  = grant_cq_write[bank] | grant_rr_write[bank];
        if (grant_cq_write[bank]) begin
 -        ram_addr[bank]  = {1'b0, cq_stage_index[RECORD_BITS-1:1]};
 -        ram_wdata[bank] = 32'(cq_stage);
-+        ram_addr[bank]  = cq_stage_index[CQ_BITS-1:2];
-+        ram_mask[bank]  = cq_stage_index[1] ? CQ_HIGH_MASK : CQ_LOW_MASK;
++        ram_addr[bank]  = cq_stage_index[CQ_BITS-2:1];
++        ram_mask[bank]  = cq_stage_index[CQ_BITS-1] ? CQ_HIGH_MASK : CQ_LOW_MASK;
 +        ram_wdata[bank] = {16'd0, {2{cq_stage}}};
        end else if (grant_rr_write[bank]) begin
 -        ram_addr[bank]  = {1'b1, rr_stage_index[rr_stage_ptr][RECORD_BITS-1:1]};
@@ -374,19 +385,19 @@ index a5a848a..a9f492f 100644
        end else if (grant_cq_read[bank]) begin
 -        ram_addr[bank]  = {1'b0, cq_fetch[RECORD_BITS-1:1]};
 -        ram_wdata[bank] = 32'd0;
-+        ram_addr[bank]  = cq_fetch[CQ_BITS-1:2];
-+        ram_mask[bank]  = 64'd0;
-+        ram_wdata[bank] = 64'd0;
++        ram_addr[bank]  = cq_fetch[CQ_BITS-2:1];
++        ram_mask[bank]  = cq_stage_index[CQ_BITS-1] ? CQ_HIGH_MASK : CQ_LOW_MASK;
++        ram_wdata[bank] = {16'd0, {2{cq_stage}}};
        end else begin
 -        ram_addr[bank]  = {1'b1, rr_fetch[RECORD_BITS-1:1]};
 -        ram_wdata[bank] = 32'd0;
 +        ram_addr[bank]  = {1'b0, rr_fetch[RR_BITS-1:1]};
-+        ram_mask[bank]  = 64'd0;
-+        ram_wdata[bank] = 64'd0;
++        ram_mask[bank]  = cq_stage_index[CQ_BITS-1] ? CQ_HIGH_MASK : CQ_LOW_MASK;
++        ram_wdata[bank] = {16'd0, {2{cq_stage}}};
        end
      end
    end
-@@ -254,30 +267,38 @@ module dob_tracker
+@@ -254,30 +271,38 @@ module dob_tracker
    // --------------------------------------------------------------------------
  
    // Each macro output is captured by its own register at the edge after the
@@ -422,7 +433,7 @@ index a5a848a..a9f492f 100644
 -      capture_rr  <= read_was_rr;
 +      read_was_cq   <= grant_cq_read & {2{~flush}};
 +      read_was_rr   <= grant_rr_read;
-+      read_field    <= cq_fetch[1];
++      read_field    <= cq_fetch[CQ_BITS-1];
 +      capture_cq    <= read_was_cq & {2{~flush}};
 +      capture_rr    <= read_was_rr;
 +      capture_field <= read_field;
@@ -436,7 +447,7 @@ index a5a848a..a9f492f 100644
  
      assign capture_data[bank] = data_q;
  
-@@ -289,10 +310,12 @@ module dob_tracker
+@@ -289,10 +314,12 @@ module dob_tracker
      );
  
      always_ff @(posedge capture_clock) begin
@@ -450,7 +461,7 @@ index a5a848a..a9f492f 100644
    assign cq_capture = |capture_cq;
    assign rr_capture = |capture_rr;
  
-@@ -355,7 +378,7 @@ module dob_tracker
+@@ -355,7 +382,7 @@ module dob_tracker
  
    always_ff @(posedge cq_stage_clock) begin
      cq_stage       <= completion;
@@ -459,7 +470,7 @@ index a5a848a..a9f492f 100644
    end
  
    for (genvar slot = 0; slot < FETCH_SLOTS; slot++) begin : g_cq_slot
-@@ -372,7 +395,7 @@ module dob_tracker
+@@ -372,7 +399,7 @@ module dob_tracker
      );
  
      always_ff @(posedge slot_clock) begin
@@ -468,7 +479,7 @@ index a5a848a..a9f492f 100644
      end
    end
  
-@@ -470,7 +493,7 @@ module dob_tracker
+@@ -470,7 +497,7 @@ module dob_tracker
    for (genvar slot = 0; slot < 2; slot++) begin : g_rr_stage
      logic                   slot_clock;
      logic [11:0]            data_q;
@@ -477,7 +488,7 @@ index a5a848a..a9f492f 100644
  
      assign rr_stage_data[slot]  = data_q;
      assign rr_stage_index[slot] = index_q;
-@@ -484,7 +507,7 @@ module dob_tracker
+@@ -484,7 +511,7 @@ module dob_tracker
  
      always_ff @(posedge slot_clock) begin
        data_q  <= {take_id, take_len};
@@ -486,7 +497,7 @@ index a5a848a..a9f492f 100644
      end
    end
  
-@@ -502,7 +525,7 @@ module dob_tracker
+@@ -502,7 +529,7 @@ module dob_tracker
      );
  
      always_ff @(posedge slot_clock) begin
@@ -496,7 +507,7 @@ index a5a848a..a9f492f 100644
    end
  
 diff --git a/rtl/dob_wbuf.sv b/rtl/dob_wbuf.sv
-index f203a30..ab6ea8f 100644
+index f203a30..c82d258 100644
 --- a/rtl/dob_wbuf.sv
 +++ b/rtl/dob_wbuf.sv
 @@ -18,9 +18,9 @@ module dob_wbuf (
@@ -615,16 +626,18 @@ index f203a30..ab6ea8f 100644
        if (accept) begin
          attr_last_valid <= 1'b1;
          attr_last_cache <= wb_cache;
-@@ -171,7 +171,7 @@ module dob_wbuf (
+@@ -170,8 +170,9 @@ module dob_wbuf (
+ 
    logic        write_clk;
    logic        write_valid;
++  logic        write_owned;
    logic        written;
 -  logic [7:0]  write_addr;
 +  logic [8:0]  write_addr;
    logic [95:0] write_data;
    logic [63:0] data_flip;
    logic [31:3] addr_flip;
-@@ -198,7 +198,7 @@ module dob_wbuf (
+@@ -198,13 +199,15 @@ module dob_wbuf (
    );
  
    always_ff @(posedge write_clk) begin
@@ -633,7 +646,30 @@ index f203a30..ab6ea8f 100644
      write_data <= {parity, wb_addr ^ addr_flip, wb_data ^ data_flip};
    end
  
-@@ -230,11 +230,11 @@ module dob_wbuf (
+   // The SRAM write enable is cleared by the core reset alone. A crossing
+   // clear after a memory reset then never moves an SRAM write pin just after
+-  // the edge that samples it, and the word it writes is never published.
++  // the edge that samples it. Its copy for the publish is cleared by the
++  // crossing clear too, so that the word is never published, even when the
++  // core clock is stopped through the whole clear and the write lands after it.
+   always_ff @(posedge clk_core_gated or negedge rst_core_sync_n) begin
+     if (!rst_core_sync_n) begin
+       write_valid <= 1'b0;
+@@ -215,9 +218,11 @@ module dob_wbuf (
+ 
+   always_ff @(posedge clk_core_gated or negedge core_link_rst_n) begin
+     if (!core_link_rst_n) begin
+-      written <= 1'b0;
++      write_owned <= 1'b0;
++      written     <= 1'b0;
+     end else begin
+-      written <= write_valid;
++      write_owned <= accept;
++      written     <= write_owned;
+     end
+   end
+ 
+@@ -230,11 +235,11 @@ module dob_wbuf (
    // its attributes.
    always_ff @(posedge clk_core_gated or negedge core_xclr_n) begin
      if (!core_xclr_n) begin
@@ -649,7 +685,7 @@ index f203a30..ab6ea8f 100644
      end
    end
  
-@@ -244,7 +244,7 @@ module dob_wbuf (
+@@ -244,7 +249,7 @@ module dob_wbuf (
  
    for (genvar entry = 0; entry < ATTR_DEPTH; entry++) begin : g_attr
      logic        entry_clk;
@@ -658,7 +694,7 @@ index f203a30..ab6ea8f 100644
  
      dob_icg u_entry_gate (
        .clk         (clk_core_gated),
-@@ -266,7 +266,7 @@ module dob_wbuf (
+@@ -266,7 +271,7 @@ module dob_wbuf (
        attr_write_gray <= 3'd0;
      end else begin
        attr_write_ptr  <= attr_write_ptr_next;
@@ -667,7 +703,7 @@ index f203a30..ab6ea8f 100644
      end
    end
  
-@@ -274,16 +274,16 @@ module dob_wbuf (
+@@ -274,16 +279,16 @@ module dob_wbuf (
    // Core side: word count base for the request crossing
    // --------------------------------------------------------------------------
  
@@ -688,7 +724,7 @@ index f203a30..ab6ea8f 100644
        if (!core_link_up) begin
          word_base <= handed;
        end
-@@ -294,11 +294,11 @@ module dob_wbuf (
+@@ -294,11 +299,11 @@ module dob_wbuf (
    // Memory side: buffer read
    // --------------------------------------------------------------------------
  
@@ -702,7 +738,7 @@ index f203a30..ab6ea8f 100644
    logic        attr_hit;
    logic [3:0]  current_cache;
    logic [2:0]  current_prot;
-@@ -308,7 +308,7 @@ module dob_wbuf (
+@@ -308,7 +313,7 @@ module dob_wbuf (
    logic [2:0]  pending_prot;
  
    dob_sync #(
@@ -711,7 +747,7 @@ index f203a30..ab6ea8f 100644
    ) u_publish_sync (
      .clk   (clk_mem_gated),
      .rst_n (mem_xclr_n),
-@@ -327,27 +327,27 @@ module dob_wbuf (
+@@ -327,27 +332,27 @@ module dob_wbuf (
  
    assign launch         = mem_link_up & (read_gray != publish_gray_seen) & word_credit;
    assign wbuf_rd_enable = launch;
@@ -748,7 +784,7 @@ index f203a30..ab6ea8f 100644
        end
      end
    end
-@@ -367,8 +367,8 @@ module dob_wbuf (
+@@ -367,8 +372,8 @@ module dob_wbuf (
        pending_cache <= launch_cache;
        pending_prot  <= launch_prot;
        if (attr_hit) begin
