@@ -130,7 +130,7 @@ $(R17_PLACED_DEF): $(R17_RESULTS)/3_3_place_gp.odb $(call content,flow/write_pla
 
 .PHONY: check-floorplan-r17
 check-floorplan-r17: $(R17_PLACED_DEF)
-	PLACED_DEF=$(R17_PLACED_DEF) SYNTH_NETLIST=$(R17_SYNTH_NETLIST) UTILIZATION_TARGET=$(R17_UTILIZATION) \
+	PLACED_DEF=$(R17_PLACED_DEF) SYNTH_NETLIST=$(R17_SYNTH_NETLIST) UTILIZATION_TARGET=$(R17_UTILIZATION) FLOORPLAN=two_columns \
 	    SRAM_MACROS="$(R17_SRAMS)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) $(FLOORPLAN_CHECK)
 
 # ------------------------------------------------------------
@@ -202,3 +202,24 @@ r17-bench-on-r16: $(R17_DESIGN)
 .PHONY: r17-frozen-start
 r17-frozen-start:
 	$(MAKE) --no-print-directory $(R13_DEF) RELEASE=1.3 SRAM_MACROS="$(BASE_SRAMS)"
+
+# The placed DEF with rbuf1 turned to face north and the lower tracker
+# macro lifted above the upper one must fail the check on both: the
+# lowest tracker macro then stands off the south edge.
+.PHONY: check-floorplan-r17-fault
+check-floorplan-r17-fault: $(R17_PLACED_DEF)
+	mkdir -p $(R17_PLACE_DIR)/bad
+	sed -e '/- u_rbuf_ram1.u_macro /s/ ) N ;/ ) FS ;/' \
+	    -e '/- u_trk_ram0.u_macro /s/( \([0-9]*\) \([0-9]*\) )/( \1 215120 )/' \
+	    $(R17_PLACED_DEF) > $(R17_PLACE_DIR)/bad/$(DESIGN).def
+	test "$$(diff $(R17_PLACED_DEF) $(R17_PLACE_DIR)/bad/$(DESIGN).def | grep -c '^>')" -eq 2
+	@if PLACED_DEF=$(R17_PLACE_DIR)/bad/$(DESIGN).def SYNTH_NETLIST=$(R17_SYNTH_NETLIST) UTILIZATION_TARGET=$(R17_UTILIZATION) \
+	        FLOORPLAN=two_columns SRAM_MACROS="$(R17_SRAMS)" PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(FLOORPLAN_CHECK) > $(R17_PLACE_DIR)/bad/check.log 2>&1; then \
+	    echo "check_floorplan.tcl passed floorplan B with a turned macro and a lifted tracker"; exit 1; \
+	fi
+	@grep '^FAIL' $(R17_PLACE_DIR)/bad/check.log
+	@grep -q '^FAIL orientation: u_rbuf_ram1' $(R17_PLACE_DIR)/bad/check.log || { echo "the turned rbuf1 was not found"; exit 1; }
+	@grep -q '^FAIL macros: u_trk_ram.\.u_macro is off the south edge' $(R17_PLACE_DIR)/bad/check.log \
+	    || { echo "the lifted tracker was not found"; exit 1; }
+	@echo "check_floorplan.tcl rejected floorplan B's planted faults"

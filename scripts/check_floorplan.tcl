@@ -88,9 +88,53 @@ proc box_of {inst} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
+# Release 1.7 (FLOORPLAN=two_columns) puts each buffer in a column of its
+# own: the write buffer's at the east strip, the read buffer's at the west
+# strip, each a facing pair on a 70 um channel and the third macro above
+# it, mirrored, with its pins up. The tracker macros stand one above the
+# other, both mirrored, the lower on the south edge.
+set two_columns [expr {[info exists ::env(FLOORPLAN)] && $::env(FLOORPLAN) eq "two_columns"}]
+proc check_buffer_column {pattern side} {
+    set insts [macros_matching $pattern]
+    if {[llength $insts] != 3} {
+        fail macros "[llength $insts] macros match $pattern, 3 expected"
+        return {}
+    }
+    set stack [lmap pair [lsort -real -index 0 [lmap inst $insts {list [lindex [box_of $inst] 1] $inst}]] {lindex $pair 1}]
+    lassign $stack lower upper top
+    set x [lindex [box_of $lower] 0]
+    foreach inst $stack orient {MX R0 MX} {
+        if {[$inst getOrient] ne $orient} { fail orientation "[$inst getName] is [$inst getOrient], $orient expected" }
+        if {abs([lindex [box_of $inst] 0] - $x) > 0.01} { fail macros "[$inst getName] is out of its column" }
+    }
+    set gap [expr {[lindex [box_of $upper] 1] - [lindex [box_of $lower] 3]}]
+    if {$gap < $::channel_least} {
+        fail channel "[$lower getName] and [$upper getName] face a channel of [format %.1f $gap] um"
+    }
+    if {$side eq "east"} {
+        set strip [expr {$::core_ux - [tcl::mathfunc::max {*}[lmap inst $stack {lindex [box_of $inst] 2}]]}]
+    } else {
+        set strip [expr {$x - $::core_lx}]
+    }
+    if {$strip < $::strip_least} { fail macros "$side strip of [format %.1f $strip] um beside $pattern" }
+    return [list $lower $upper]
+}
+
+if {$two_columns} {
+    set column [concat [check_buffer_column u_wbuf_ram* east] [check_buffer_column u_rbuf_ram* west]]
+    set trackers [lmap pair [lsort -real -index 0 [lmap inst [macros_matching u_trk_ram*] {list [lindex [box_of $inst] 1] $inst}]] {lindex $pair 1}]
+    foreach inst $trackers {
+        if {[$inst getOrient] ne "MX"} { fail orientation "[$inst getName] is [$inst getOrient], MX expected" }
+    }
+    if {[lindex [box_of [lindex $trackers 0]] 1] > $core_ly + 2 * $halo} {
+        fail macros "[[lindex $trackers 0] getName] is off the south edge"
+    }
+}
+
 # The two-port macros stand in one column as facing pairs, south to north:
 # the lower of each pair mirrored (pins up), the upper upright (pins down).
 set column {}
+if {!$two_columns} {
 foreach inst [concat [macros_matching u_wbuf_ram*] [macros_matching u_rbuf_ram*]] {
     lappend column [list [lindex [box_of $inst] 1] $inst]
 }
@@ -126,6 +170,7 @@ foreach inst [macros_matching u_trk_ram*] {
     if {[$inst getOrient] ne "MX"} { fail orientation "[$inst getName] is [$inst getOrient], MX expected" }
     if {[lindex [box_of $inst] 1] > $core_ly + 2 * $halo} { fail macros "[$inst getName] is off the south edge" }
 }
+}
 
 # Each macro keeps a hard blockage of the halo width on every side.
 set hard {}
@@ -147,7 +192,7 @@ foreach inst [concat $column [macros_matching u_trk_ram*]] {
 }
 
 # Soft blockages at both mouths of every channel
-if {[llength $column] == 6} {
+if {[llength $column] == 6 || ($two_columns && [llength $column] == 4)} {
     foreach {lower upper} $column {
         lassign [box_of $lower] x1 - x2 low
         set high [lindex [box_of $upper] 1]

@@ -72,6 +72,19 @@ step "release 1.6 formal proof" make formal-r16
 step "release 1.6 formal proof rejects faults" make formal-fault-r16
 step "release 1.6 bench rejects release 1.5's RTL" make r16-bench-on-r15
 
+# Release 1.7: its patched sources, bench, proofs and planted faults, its
+# bench against release 1.6's RTL, which must fail, and its floorplan in
+# release 1.3's die placed and held to the floorplan and scan targets
+step "release 1.7 sources" make r17-src
+step "release 1.7 four-state bench" make sim-r17
+step "release 1.7 sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob_r17.toml --only lock,design,bench,coverage,mutants --out build/so_r17_src
+step "release 1.7 formal proofs" make formal-r17
+step "release 1.7 formal proofs reject faults" make formal-fault-r17
+step "release 1.7 bench rejects release 1.6's RTL" make r17-bench-on-r16
+step "release 1.7 floorplan and scan targets at 62.3%" make check-floorplan-r17
+step "release 1.7 floorplan check rejects faults" make check-floorplan-r17-fault
+
 # Flow through global placement, with its own checks on constraints,
 # macros and supplies
 step "flow through global placement" make place

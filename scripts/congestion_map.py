@@ -8,6 +8,7 @@
 # The heat map gives each gcell's routing usage in percent. Macros are
 # drawn grey, since the map counts their blocked layers as full.
 
+import os
 import re
 import struct
 import sys
@@ -28,9 +29,18 @@ def read_heatmap(path):
     return cells
 
 
+def macro_size(name):
+    # The kit's LEF of the macro gives its size.
+    lef = os.path.join(os.environ["SRAM_DIR"], "lef", name + ".lef")
+    with open(lef) as handle:
+        match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read())
+    if not match:
+        sys.exit(f"congestion_map.py: {lef} gives no size")
+    return float(match.group(1)), float(match.group(2))
+
+
 def read_macros(path):
-    sizes = {"RM_IHPSG13_1P_256x32_c2_bm_bist": (416.64, 118.78),
-             "RM_IHPSG13_2P_256x32_c2_bm_bist": (702.83, 136.97)}
+    sizes = {}
     units = 1000.0
     die = None
     boxes = []
@@ -44,6 +54,8 @@ def read_macros(path):
                 die = (numbers[2], numbers[3])
             match = component.match(line)
             if match:
+                if match.group(1) not in sizes:
+                    sizes[match.group(1)] = macro_size(match.group(1))
                 width, height = sizes[match.group(1)]
                 x, y = float(match.group(2)) / units, float(match.group(3)) / units
                 if match.group(4) in ("E", "W", "FE", "FW"):

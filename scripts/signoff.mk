@@ -29,6 +29,11 @@ SRAM_MODELS = \
 # beside the build folder, and prints the folder's size at its end.
 SIGNOFF_FREE_GB ?= 30
 
+# The releases that make signoff rebuilds and signs off, in order. Two
+# clean clones of one commit may each take some (SIGNOFF_RELEASES="1.5
+# 1.6 1.7"), where one go would not fit the disk or the time.
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7
+
 signoff:
 	@mkdir -p $(BUILD)
 	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
@@ -37,22 +42,10 @@ signoff:
 	    echo "make signoff needs $(SIGNOFF_FREE_GB) GB free; remove build folders that no longer serve"; exit 1; \
 	fi
 	status=0; \
-	echo "=== release 1.0"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.0 || status=1; \
-	echo "=== release 1.1"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.1 || status=1; \
-	echo "=== release 1.2"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.2 || status=1; \
-	echo "=== release 1.3"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.3 || status=1; \
-	echo "=== release 1.4"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.4 || status=1; \
-	echo "=== release 1.5"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.5 || status=1; \
-	echo "=== release 1.6"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.6 || status=1; \
-	echo "=== release 1.7"; \
-	$(MAKE) --no-print-directory signoff-release RELEASE=1.7 || status=1; \
+	for release in $(SIGNOFF_RELEASES); do \
+	    echo "=== release $$release"; \
+	    $(MAKE) --no-print-directory signoff-release RELEASE=$$release || status=1; \
+	done; \
 	echo "build folder at the end: $$(du -sh build/ | cut -f1)"; \
 	exit $$status
 
