@@ -28,12 +28,15 @@ export START_UTILIZATION   = 0.62
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros_1_7.tcl
 
 # ------------------------------------------------------------
-# SRAM reads
+# SRAM reads and clock trees
 # ------------------------------------------------------------
 
-# Release 1.4's remedy on every macro: the capture registers stand at the
-# output pins through global placement, and each macro's clock pin hangs
-# at its tree's tap, ahead of its capture registers.
+# Release 1.4's remedy: the capture registers stand at the output pins
+# through global placement, except the lower tracker macro's, whose
+# channel the clock reaches only through its mouths (pre_gp_1_7.tcl); each
+# macro's clock pin hangs at its tree's tap, ahead of its capture
+# registers, and the tap and the level buffers stand where no clock path
+# turns back on itself (pre_cts_1_7.tcl).
 export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_DIR)/flow/pre_gp_1_7.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_gp_1_4.tcl
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts_1_7.tcl
