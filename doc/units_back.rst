@@ -486,7 +486,11 @@ gives a factor of two over these totals for the synchronizer's
 metastability window and an assertion just after an edge. No SRAM write pin
 moves at a clear. The write buffer's write stage is cleared by the core
 reset alone, and the read buffer's write enable falls with the link, one
-cycle before the clear moves its address.
+cycle before the clear moves its address. In releases 1.0 to 1.6 the same
+write stage register marks the word for publication, so a word accepted
+just before a core stop is published after a memory reset that passes
+during the stop; release 1.7 marks it with a copy that the clear also
+clears (specification, section 14.4).
 
 10.3 Release
 ------------

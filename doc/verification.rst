@@ -864,3 +864,186 @@ removes whole clk_cfg cycles and the gated logic sees the same sequence
 of edges. The memory-side reset does not reach either module. The event,
 ID and replica fields of ERR_INFO and the IRQ_STATUS bits are not checked
 here.
+
+12. Release 1.7
+===============
+
+Release 1.7's bench is release 1.6's with the patch
+``eco/release_1_7/bench.patch``. It raises the expected ID to 0x5D0B0113,
+which test=csr, test=stops and the new run test=deep_fill read, and adds
+probes to the agents: W handshakes counted per replica port with the count
+at the first cycle in which WVALID is high and WREADY low, each memory
+write's data beside its word, the count of memory B handshakes, and for
+each AR the B count at the cycle in which ARVALID rose. The model is
+unchanged, since it has no notion of buffer depth.
+
+test=deep_fill runs the steps below.
+
+.. table:: Steps of test=deep_fill
+
+   ==============  ==================================================================
+   Step            Stimulus and check
+   ==============  ==================================================================
+   ID              ID reads 0x5D0B0113
+   fill            AWREADY and WREADY held low; 36 bursts of 16 full-strobe beats
+                   of one ID on all three replicas. Each port takes exactly 543 W
+                   beats before its first refusal (spec section 14.6), the same on
+                   the three, none after it in 300 quiet core cycles, and no
+                   memory write is made. The run prints ``FIGURE deep_fill_words``.
+   open            the port opens; all 576 words reach memory once, in voted
+                   order, with their data, and the 36 B responses are OKAY, each
+                   after every word of its burst was answered, in AW order
+   stream          1,300 words in random bursts of 1 to 16 beats through four
+                   rounds of random stalls, with a read of a voted word every 40
+                   core cycles (86 reads); both pointers pass 512 and 1,024
+   behind full     516 words held with the port stalled, then a read of an early
+                   word and two partial writes, one to the drain register's word
+                   and one to a buffered word. Nothing completes and no AR is
+                   issued in 300 stalled cycles; once the port opens the read and
+                   both fills are issued after exactly 516 B responses, the read
+                   returns the earlier write's data, and both merged words are
+                   right in memory
+   memory reset    the buffer full, a read waiting behind it and a burst open at
+                   the port; ``rst_mem_n`` low for 64 ns at a random phase. Every
+                   write ends with SLVERR, the open burst's remaining beats are
+                   taken, the waiting read ends with SLVERR beats, and the new
+                   write and read after the release complete
+   core reset      the same fill; ``rst_core_n`` low for 64 ns. The new access is
+                   not taken and STATUS bit 5 reads 1 while the port stays
+                   stalled; once it opens, exactly two memory writes follow: the
+                   word presented before the reset, and the new write
+   ==============  ==================================================================
+
+Sign-off runs twelve of the bench runs, so test=deep_fill takes the place
+of test=resets with seed 2, which moves to ``tb/bench_runs.txt``.
+test=deep_fill itself resets each domain alone at the minimum length with
+a full buffer, and test=resets keeps seed 1 in the sign-off runs. The
+sign-off configuration holds ``bench_deep_fill_words`` to exactly 543 as a
+goal. ``make sim-r17`` runs 15 runs, and every run passed; test=deep_fill
+takes 9,041 core cycles and passed with seeds 2 to 6 as well, each with
+543 words.
+
+On release 1.6's RTL, with this bench (``make r17-bench-on-r16``),
+test=deep_fill counts 282 words, since release 1.6's completion room of
+253 binds before its 256-word buffer is full, and stops when the 516-word
+step cannot be voted; test=csr, test=overflow and both runs of test=stops
+fail on the ID. test=mixed's sweep of a partial write against the drain
+register fills 256 to 261 words, which no longer reaches the drain
+register at a depth of 512; test=deep_fill's step behind a full buffer
+covers that case at 516 words.
+
+Twenty-seven faults are planted in the patched RTL by the sign-off
+configuration: release 1.6's seventeen, carried over with paths into this
+copy, and the ten below. Each fails the bench.
+
+.. table:: Planted faults of release 1.7
+
+   =========================  ==================================================  ===============================
+   Patch                      Fault                                               Runs that fail
+   =========================  ==================================================  ===============================
+   r17_wbuf_full_511          the buffer is full at 511 words                     deep_fill (count 542)
+   r17_wbuf_full_256          the buffer is full at 256 words                     deep_fill (count 287)
+   r17_wbuf_gray_wrap         the pointers cross without their wrap bit           workload, single_stream,
+                                                                                  deep_fill
+   r17_wbuf_read_wrap         the read address wraps at 256                       eight runs
+   r17_wseq_gap_sign          a read waits only behind fewer than 512 words       deep_fill (read issued early,
+                                                                                  returns old data)
+   r17_record_room_256        the completion room stays at 253                    deep_fill (count 282)
+   r17_record_high_mask       an upper-field record write also writes the lower   deep_fill
+                              field
+   r17_record_read_mask       an upper-field record write clears the read record  deep_fill
+   r17_record_field_swap      a fetched record takes its field from index bit 0   every run that writes
+   r17_record_low_mask        a lower-field record write also writes the upper    deep_fill
+                              field
+   =========================  ==================================================  ===============================
+
+The record faults were first run with the field on index bit 1, where
+records two apart share a row and the mask faults failed seven runs.
+With the field on bit 9, records 512 apart share a row, and only
+test=deep_fill, with over 512 records outstanding, reaches such a pair;
+it catches a mask fault in either direction. With the field on bit 1 a
+lower-field write that also covered the upper field hit only the
+previous lap's record, which had always retired, and could not be seen.
+
+12.1 Proofs of the deeper buffer
+--------------------------------
+
+Two SBY harnesses run on release 1.7's patched copy with smtbmc z3
+(``make formal-r17``). ``formal/wbuf_depth.sv`` holds the write buffer
+with the memory manager's watch, clears and links and both reset
+synchronizers. Both clocks, their stops and both resets are free: the
+free-running roots tick on free enables on one merged edge sequence, each
+gated clock ticks when its root ticks with a free gate enable, and the
+resets act asynchronously through the RTL's own synchronizers. The only
+assumptions are the specified minimum reset length and functional mode.
+By k-induction, with 27 invariants proved alongside, the buffer never
+holds more than 512 words and takes none with 512 held, the memory side
+never reads an entry that has not been published, every stored word goes
+to its address in order, no word is published before its SRAM write, and
+a write left over from before a crossing clear never lands on a word
+that is written and not yet read. ``formal/record_room.sv`` holds the
+merge window and the tracker, with the window's choice of entry cut free,
+and proves by k-induction that the completion records outstanding never
+exceed the ring of 1,024.
+
+The first harness found a fault that the bench never reached: with a
+word accepted in the core cycle before the root gate closed for a stop,
+a memory reset during the stop left the write stage's enable set, and
+the word was published after the restart as one that the memory side had
+not been cleared of. From a start in reset the fault shows at step 30.
+Releases 1.0 to 1.6 keep it (integration notes, section 12); release
+1.7's RTL marks the word for publication with a copy of the enable that
+the crossing clear also clears, and the proof then passes.
+
+.. table:: Release 1.7 proofs (make formal-r17)
+
+   ========================  ========================================  ======  ======
+   Task                      Kind                                      Result  Time
+   ========================  ========================================  ======  ======
+   wbuf_depth prove          k-induction, unbounded                    pass    285 s
+   wbuf_depth cover          covers from a state of the invariants     pass    1 s
+   wbuf_depth cover_reset    covers from reset (first read at step     pass    144 s
+                             22, a write left over from a clear at
+                             step 30)
+   record_room prove         k-induction, unbounded                    pass    3 s
+   record_room cover         covers from a state of the invariants     pass    4 s
+   record_room cover_reset   covers from reset                         pass    26 s
+   ========================  ========================================  ======  ======
+
+Eight faults are planted by ``make formal-fault-r17``, each a sed on one
+line of the copy, and each fails its named assertion: the full compare
+at 513 (``wbuf_full``) and at 256 (``wbuf_ready``), a read launched
+without the publish check (``wbuf_underflow``), the core side's copy of
+the read pointer or the memory side's copy of the published pointer
+left at 9 bits (``wbuf_ready``, ``wbuf_underflow``), the completion
+room at 1,024 (``record_room``), and the publication marked by the SRAM
+enable again (``wbuf_published``), both from a state of the invariants
+at step 1 and from reset at step 31.
+
+The deep states, a full buffer, a pointer wrap and 1,000 records, lie
+512 to 1,024 cycles from reset, which no cover from reset reached in 30
+minutes; their covers therefore start from a state that meets the proved
+invariants. The bound of 581 records in the specification needs the
+buffer, the memory manager and the completion crossing together and is
+not proved, nor is the attribute FIFO's own limit. The SRAM contents are
+not modelled, so a leftover write is checked by its address only.
+
+12.2 Sign-off figures of the sources
+------------------------------------
+
+The source sign-off of release 1.7 (bench, coverage and mutants of run
+16) gives the figures below.
+
+.. table:: Release 1.7 source sign-off
+
+   ===============  ============================================================
+   Check            Figure
+   ===============  ============================================================
+   bench            12 of 12 runs pass, ``write_mbps`` and ``single_write_mbps``
+                    1000, ``resync_cycles`` at most 5, ``deep_fill_words`` 543
+   coverage         99.4% of lines, 99.3% of branches
+   mutants          28 of 30 over all modules, 20 of 20 in control logic, the
+                    same two survivors as release 1.0
+   faults           27 planted faults, each failing the bench
+   ===============  ============================================================
+

@@ -121,3 +121,52 @@ formal-fault-r16: $(R16_DESIGN)
 	$(call formal_fail,overflow,fault_restart,overflow_spurious)
 	$(call formal_fail,overflow,fault_reset,overflow_spurious)
 	$(call formal_fail,overflow,fault_read,overflow_read)
+
+# ============================================================
+# Release 1.7 write buffer depth and record room proofs
+# ============================================================
+
+# A memory reset that passes while the core clock is stopped with a buffer
+# write pending is covered by the prove task, whose clocks are free, and
+# reached from reset by the leftover_write cover. The stopped_write_owned
+# fault unrolls that case from reset against the old publish enable.
+.PHONY: formal-r17
+formal-r17: $(R17_DESIGN)
+	@mkdir -p $(FORMAL_DIR)
+	$(call formal_pass,wbuf_depth,prove)
+	$(call formal_pass,wbuf_depth,cover)
+	$(call formal_pass,wbuf_depth,cover_reset)
+	$(call formal_pass,record_room,prove)
+	$(call formal_pass,record_room,cover)
+	$(call formal_pass,record_room,cover_reset)
+
+# $(1): fault, $(2): source file, $(3): sed expression that must change
+# exactly one line of release 1.7's patched copy
+plant_r17 = mkdir -p $(FAULT_SRC)/$(1) \
+    && sed -e "$(3)" $(R17_SRC)/rtl/$(2) > $(FAULT_SRC)/$(1)/$(2) \
+    && test "$$(diff $(R17_SRC)/rtl/$(2) $(FAULT_SRC)/$(1)/$(2) | grep -c '^>')" -eq 1
+
+.PHONY: formal-fault-r17
+formal-fault-r17: $(R17_DESIGN)
+	# The buffer takes a word with 512 held
+	$(call plant_r17,r17_full_late,dob_wbuf.sv,s/!= 10'd512/!= 10'd513/)
+	# The buffer fills at 256 words on 10-bit pointers
+	$(call plant_r17,r17_full_early,dob_wbuf.sv,s/!= 10'd512/!= 10'd256/)
+	# A read launches without the publish check
+	$(call plant_r17,r17_unpublished,dob_wbuf.sv,s/ & (read_gray != publish_gray_seen)//)
+	# The core side keeps a 9-bit copy of the read pointer
+	$(call plant_r17,r17_seen_narrow,dob_wbuf.sv,s/logic \[9:0\] read_ptr_seen;/logic [8:0] read_ptr_seen;/)
+	# The memory side keeps a 9-bit copy of the published pointer
+	$(call plant_r17,r17_publish_narrow,dob_wbuf.sv,s/logic \[9:0\]  publish_gray_seen;/logic [8:0]  publish_gray_seen;/)
+	# A write left over from before a crossing clear is published
+	$(call plant_r17,r17_write_owned,dob_wbuf.sv,s/written     <= write_owned;/written     <= write_valid;/)
+	# The window drains until 1,024 records are outstanding
+	$(call plant_r17,r17_room_wide,dob_tracker.sv,s/((1 << CQ_BITS) - 3)/(1 << CQ_BITS)/)
+	$(call formal_fail,wbuf_depth,fault_full_late,wbuf_full)
+	$(call formal_fail,wbuf_depth,fault_full_early,wbuf_ready)
+	$(call formal_fail,wbuf_depth,fault_unpublished,wbuf_underflow)
+	$(call formal_fail,wbuf_depth,fault_seen_narrow,wbuf_ready)
+	$(call formal_fail,wbuf_depth,fault_publish_narrow,wbuf_underflow)
+	$(call formal_fail,wbuf_depth,fault_write_owned,wbuf_published)
+	$(call formal_fail,wbuf_depth,stopped_write_owned,wbuf_published)
+	$(call formal_fail,record_room,fault_room_wide,record_room)
