@@ -7,7 +7,10 @@ concrete cases through it. The first review's findings are numbered DR-1 to
 DR-13 and the second review's R2-1 to R2-6. A review of the register map
 of release 1.0 gave RM-1, the one change of release 1.1, and release 1.1's
 verification gave RM-2, the one change of release 1.2. A reading of
-release 1.5 gave RM-3, the one change of release 1.6. Each row below
+release 1.5 gave RM-3, the one change of release 1.6. The plan of release
+1.7, the 512-word write buffer, was reviewed in the same way against the
+requirements, the plan and the kit's SRAM views, which gave D17-1 to D17-4
+and, in a second reading, R17-1 to R17-7. Each row below
 gives the failing case, its severity, the change made, and the test or
 run that covers it.
 Bench runs are named by their plusargs, and the Murphi models are described
@@ -98,4 +101,56 @@ The findings and their disposition are listed below.
                     burst and choose between a retry and a        flag for the window that fills the log. ID's    alone, ID), formal proof of
                     resynchronization.                            revision becomes 0x03. Made as a metal-only     OVERFLOW (make formal-r16)
                                                                   ECO on release 1.5's layout.
+   D17-1  high      The write buffer's read on clk_mem leaves     The budget is stated in spec section 14.2, and  run 16 (SRAM read class at every
+                    about 0.40 ns (8.000 - 0.240 - 6.70 x 1.05 -  release 1.4's capture registers at the macro    corner, runs/16_release_1_7.rst)
+                    0.32), and the 140 MHz layouts of releases    pins and macro clock lead are applied to every
+                    1.3 and 1.5 lost 0.43 to 0.5 ns between such  macro, the write buffer's read clock included.
+                    a budget and routed slack, mostly to a late
+                    macro clock.
+   D17-2  high      Record room sized to 512 stops the buffer     Completion ring of 1,024 with a room of 1,021,  test=deep_fill (543, and 282 on
+                    near 506 words, and a step that asserts only  which never binds (spec 14.3); the spec         release 1.6's RTL), faults
+                    that 512 words are taken passes with about    derives the exact count of 543 and the bench    r17_record_room_256,
+                    485 records, since the window, queues and     asserts it.                                     r17_wbuf_full_511,
+                    memory side hold 31 more.                                                                     r17_wbuf_full_256, sign-off goal
+                                                                                                                  bench_deep_fill_words
+   D17-3  medium    "Up to 512 memory cycles" bounds no read      The interface reference gives the wait in       test=deep_fill (read and two fills
+                    behind a full buffer: the read waits for      words (577 at most, 516 behind a full buffer    behind a full buffer issued after
+                    every earlier word to be written and          with the channel stalled) and in cycles only    exactly 516 answered words)
+                    answered, which a stalled write channel       for an always-ready port.
+                    delays without bound.
+   D17-4  medium    A fallback to a larger outline breaks the     The derivative keeps release 1.3's slot; after  run 16 (floorplan trials at global
+                    frozen outline and pins, the LEF of release   three well-founded floorplans that miss, the    routing, spec 14.8)
+                    1.3's size and the locked die goal, so no     best routed database goes on with each miss
+                    SIGNOFF PASS under --release can follow.      listed.
+   R17-1  medium    The write buffer's capture registers are      The capture registers are placed at the pins    run 16 (placed capture registers,
+                    meant to sit at B_DOUT, but the channel's     before global placement and held there through  SRAM read class)
+                    soft blockage keeps global placement out, so  it (sram_capture.tcl), inside the blockage.
+                    a mid-macro bit would drive 343 um or more
+                    (0.063 pF, the macro's limit) to a mouth.
+   R17-2  low       The read budgets took the capture flop's      The budget table takes the setup at the slew    spec 14.2, run 16 (SRAM read class)
+                    setup as 0.32 ns; at the macro's output       of the largest load (0.40 ns): 0.325 ns for
+                    slews the kit gives 0.33 to 0.42 ns, so the   the write buffer.
+                    write buffer read leaves 0.32 to 0.34 ns,
+                    not 0.405.
+   R17-3  medium    The requirements fix 53% starting             None: the chip's slot fixes release 1.3's die   check-outline RELEASE=1.7, check-
+                    utilization, and release 1.3's die holds the  for the derivative, so the spec names 62.3%     floorplan-r17
+                    cells and the new macros at 62%; no 53%       beside the requirements' 53% and the outline
+                    outline fits that die.                        check holds it to that, as for release 1.5.
+   R17-4  low       The plan bounded a read's wait by 516 words,  One bound of 577 words in spec 14.6 and the     test=deep_fill (516 behind a full
+                    which holds only with the write channel       interface reference, with 516 for the stalled   buffer), fault r17_wseq_gap_sign
+                    stalled; with B responses late and 64 writes  channel; the fill table counts the write and
+                    unanswered a read waits behind up to 577      publish stages inside the buffer's 512.
+                    words.
+   R17-5  low       The power grid text put the new macros'       Text corrected; the Metal5 straps at 30.24 um   run 16 (power grid and IR drop in
+                    supply pins at their east ends; in the LEF    cross every array band at least twice.          the sign-off report)
+                    VDD and VSS span the macro, and VDDARRAY
+                    covers only a 73 um band of each tracker
+                    macro.
+   R17-6  low       The completion record listed the second tag   A field table with bit positions in spec 14.3.  faults r17_record_high_mask,
+                    twice, so its field positions, on which the                                                   r17_record_read_mask,
+                    bit-masked writes depend, were undefined.                                                     r17_record_field_swap
+   R17-7  low       The east strip ended at the column top,       Floorplan B's write buffer column is 767 um     run 16 (layout picture, global
+                    while the AR and upper R pins and their 90    high and the strip is sized over the core's     routing)
+                    memory-clock registers lie above it, under    height, so the memory side fills the open area
+                    rep2's queue.                                 above the column, beside the AR and R pins.
    =====  ========  ============================================  ==============================================  ====================================

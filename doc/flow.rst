@@ -724,7 +724,58 @@ NAND gate placed on a NOR spare, and ``make r16-start-fault`` the start
 check failing on a changed DEF. ``make r16-bench-on-r15`` runs release
 1.6's bench on release 1.5's RTL and must see it fail.
 
-17. Not done
+17. Release 1.7 layout
+======================
+
+Release 1.7 is laid out by ``flow/release_1_7.mk`` as the variant r17,
+from its own synthesis of the patched copy with the deeper macros, in
+release 1.3's die and pins. Its settings are ``flow/config_1_7.mk``,
+which start from release 1.5's (made for a start utilization of 62%) and
+change the macros, the die and these steps.
+
+.. table:: Steps of release 1.7
+
+   ==============================  ============================================================
+   Step                            Script and purpose
+   ==============================  ============================================================
+   macro placement                 ``flow/macros_1_7.tcl``: floorplan B of spec section 14.8,
+                                   found by query, with the strips and the band sized from the
+                                   units' registers and checked against the replica queues'
+                                   need
+   capture registers               ``flow/pre_gp_1_7.tcl``: release 1.4's registers at the SRAM
+                                   output pins through global placement, except the lower
+                                   tracker macro's, which global placement puts beside its
+                                   channel
+   clock trees                     ``flow/pre_cts_1_7.tcl``: release 1.3's trees with release
+                                   1.4's macro clock tap, the tap at the centre of the leaf
+                                   drivers and each level buffer drawn toward its driver
+   SRAM macro list                 ``SRAM_MACROS``, which the layout flow, the scripts, the
+                                   synthesis and the simulators read; releases 1.0 to 1.6 keep
+                                   their two macros by default
+   ==============================  ============================================================
+
+A channel between stacked macros is reached by the clock only through its
+mouths, since Metal4 is blocked over the macros and Metal5 runs along
+them. The lower tracker macro's 60 capture registers, held at its pins in
+the middle of a 784 um channel, arrived up to 2.82 ns, past the insertion
+target, so they are left to global placement, which puts them beside the
+channel; the tracker's read leaves 0.96 ns for the longer wire. A trial
+that gave the channels a side of their own in the tree added a level and
+took the latest pin to 2.84 ns, and was dropped. The top levels of the
+tree grouped the east edge's loads under one buffer at its centre, which
+sent the southeast corner's clock north and back: drawing each level
+buffer toward its driver, within its loads' bounding box, took the
+latest clk_core pin from 2.761 to 2.590 ns.
+
+``make check-floorplan-r17`` holds the placed design to the floorplan
+and scan targets at 62.3%, ``make congestion-picture-r17`` draws the
+congestion at global routing (``runs/congestion_1_7.png``), and ``make
+r17-bench-on-r16`` runs release 1.7's bench on release 1.6's RTL, which
+must fail. ``make signoff-release RELEASE=1.7`` builds release 1.3's
+final DEF for the frozen check in a make of its own, with release 1.3's
+macros.
+
+18. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -770,3 +821,11 @@ are routed with every other net held, so the router cannot make room by
 moving a neighbour, and a net that loses pins keeps its old wiring on
 Via3 and above as dangling stubs, which the antenna and DRC checks of the
 sign-off run judge with the rest.
+
+Release 1.7's floorplans were judged at global routing by the layout
+tool's overflow report and the placement of the units, and only
+floorplan B was routed. Its spare set is release 1.3's, placed by
+cluster; the clock leaves beside each cluster were not given room for its
+spare flops, which release 1.6's record asked of the next layout, and the
+clk_cfg branch keeps release 1.3's construction, without the changes of
+spec section 12.9.

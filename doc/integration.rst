@@ -493,9 +493,45 @@ and grade of each release's views are listed below.
    1.4      0x5D0B0102   as 1.2                                         2,004.20 x 1,435.89 um    160 MHz
    1.5      0x5D0B0102   as 1.2                                         1,855.81 x 1,329.90 um    140 MHz
    1.6      0x5D0B0103   as 1.2, ERR_INFO bit 30 OVERFLOW               1,855.81 x 1,329.90 um    140 MHz
+   1.7      0x5D0B0113   as 1.6, write buffer of 512 words              2,004.20 x 1,435.89 um    140 MHz
    =======  ===========  =============================================  ========================  ========
 
 Releases 1.2, 1.4 and 1.5 read ERR_INFO bit 30 as 0 in every case, and
 driver code that uses OVERFLOW must check for revision 0x03 first. The
 port list, the timing model's arcs and the constraints are the same for
 releases 1.5 and 1.6.
+
+12. Release 1.7, the 512-word derivative
+========================================
+
+Release 1.7 has release 1.6's function with a write buffer of 512 words.
+Its die, core, ports, pins and pin order are release 1.3's, which its
+frozen check holds, so the chip takes it in the slot of releases 1.0 to
+1.4 with the same wiring to the block. Its views are written by ``make
+handoff RELEASE=1.7`` into ``build/sense_dob/r17/handoff``: the LEF has
+release 1.3's size and pins with new obstructions, since the macros stand
+in new places, and the Liberty models have the same pins with new arcs.
+
+Software tells release 1.7 from release 1.6 by ID's bits [7:4], the write
+buffer depth code (0x1 for 512 words, section 8 of the interface
+reference). A driver that sizes a DMA burst for a fabric that stalls its
+write channel can count on 512 buffered words, and on 543 W beats taken
+on each replica port before WREADY falls with 16-beat bursts. A read, or
+a fill of a partial write, waits behind every word handed to the buffer
+before it: at most 577 words, or 516 behind a full buffer with the write
+channel stalled. Its wait in cycles is bounded only for an always-ready
+memory port, as those words at one a clk_mem cycle plus the last B
+latency. The fabric must not refuse an AR while it accepts more than
+1,024 writes, or the read waits for the word count to come round
+(interface reference, section 3.4).
+
+Release 1.7's write buffer also clears a word in its write stage with the
+crossing after a memory reset while the core clock is stopped. In
+releases 1.0 to 1.6 such a word, accepted in the core cycle before the
+root gate closed for a stop, is published after the reset, and the memory
+side then writes one stale word and runs one word behind (found by
+release 1.7's proof, doc/verification.rst section 12). For those
+releases the chip must not assert ``rst_mem_n`` while the core domain is
+stopped through ``stop_core_req``: it releases the core stop first, or
+resets both domains.
+

@@ -251,7 +251,46 @@ been written to the buffer and its fill, if any, has returned.
 A fill read, and every replica read, is issued on the memory port only after
 every word that was written into the drain register before it was voted has
 been written to memory and has received its B response. This includes a
-word that was in the drain register and not yet in the write buffer.
+word that was in the drain register and not yet in the write buffer. Reads
+and fills that wait behind the same words may be issued in either order.
+
+3.4 Write buffer depth
+----------------------
+
+The write buffer holds 256 words in releases 1.0 to 1.6 and 512 words in
+release 1.7, which ID tells apart (section 8). With AWREADY and WREADY held
+low on the memory port, the words in flight fill the memory side's
+registers, the write buffer, the drain register, the window, each port's
+head register and its request queue, and each port's WREADY then falls.
+With 16-beat full-strobe bursts of one ID, each port takes the number of W
+beats below before WREADY first falls, and the bursts then wait at the
+ports without loss.
+
+.. table:: W beats taken with the memory port's write channel stalled
+
+   =========================  ==========  ============================================
+   Release                    Beats       Limit that stops the buffer
+   =========================  ==========  ============================================
+   1.0 to 1.6                 282         completion records (253), before the
+                                          256-word buffer is full (measured on
+                                          release 1.6's RTL)
+   1.7                        543         the 512-word buffer itself
+   =========================  ==========  ============================================
+
+Other limits bind first for some traffic: 128 write transactions
+outstanding (so single-beat writes stop at 128), 64 memory writes
+unanswered, and 4 changes of AWCACHE or AWPROT in the buffer.
+
+A read or fill waits behind every word handed to the buffer before it. In
+release 1.7 that is at most 577 words: 512 in the buffer, 1 in the drain
+register and 64 written on the memory port and not yet answered. Behind a
+full buffer with the write channel stalled it is 516 words. The wait in
+cycles is given only for an always-ready memory port: the words ahead at
+one a clk_mem cycle, plus the B latency of the last. A stalled write
+channel bounds it by nothing. A read or fill that waits on ARREADY while
+more than 1,024 later writes complete waits again until the count comes
+round, so the fabric must not refuse an AR for that long while it accepts
+writes.
 
 4. Replica reads
 ================
@@ -384,7 +423,8 @@ raises BVALID.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0103   block identification, fields below
+   0x000    ID              RO      0x5D0B0103   block identification, fields below; 0x5D0B0113
+                                                 in release 1.7
    0x004    STATUS          RO      0x00000000   [2:0] flagged replicas, [3] fatal error,
                                                  [4] memory side in reset, [5] ports held closed
                                                  after a reset
@@ -414,9 +454,15 @@ releases apart.
    =======  ======  ==========================================================
    [31:16]  0x5D0B  block number
    [15:8]   0x01    version of the register map
-   [7:0]    0x03    revision: 0x00 in release 1.0, 0x01 in release 1.1, 0x02 in
-                    release 1.2, 0x03 in release 1.6
+   [7:4]    0x0     write buffer depth: 0x0 for 256 words (releases 1.0 to 1.6),
+                    0x1 for 512 words (release 1.7)
+   [3:0]    0x3     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
+                    0x2 in release 1.2, 0x3 in releases 1.6 and 1.7
    =======  ======  ==========================================================
+
+Release 1.7 reads 0x5D0B0113. Its register map and function are release
+1.6's, and its depth field tells software the buffer depth from which a
+DMA burst's size and a read's wait follow (section 3.4).
 
 The interrupt events are these. ``csr_irq`` is high while any bit of
 IRQ_STATUS AND IRQ_ENABLE is set. IRQ_ENABLE bit 7 resets to 0, so
@@ -571,9 +617,13 @@ response is owed on the memory port after it.
 
 A core reset alone leaves the memory logic running. Words still in the
 write buffer when the memory side sees the reset, three clk_mem cycles after
-its assertion at the latest, are discarded, and a write already issued on
-the memory port completes. The memory side keeps RREADY and BREADY high and discards the
-responses owed for earlier transactions, then reports the drain to the core.
+its assertion at the latest, are discarded, and so are the words taken
+from it and not yet presented on the memory port. A write already presented
+on the memory port completes. The memory side keeps RREADY and BREADY high
+and discards the responses owed for earlier transactions, then reports the
+drain to the core. A write channel that stays stalled therefore keeps the
+ports closed after a core reset until the fabric takes the presented
+write.
 
 In shift mode (``test_mode`` = 1) the reset synchronizers are bypassed, so
 the reset ports act on every flop directly.

@@ -1016,3 +1016,71 @@ Not run, or open, with the reason:
 - The spare map weighs wire lengths and leaf arrivals, not path timing,
   which the sign-off run judges after routing.
 - The items not run for release 1.0 stand for release 1.6 too.
+
+10. Release 1.7
+===============
+
+Release 1.7 is release 1.6's function with a write buffer of 512 words
+on the kit's deeper macros (three RM_IHPSG13_2P_512x32 for the buffer,
+two RM_IHPSG13_1P_256x64 for the tracker), and ID 0x5D0B0113, laid out
+anew in release 1.3's die and pins. Its RTL and bench changes are patches
+after release 1.6's (``eco/release_1_7``), its plan is ``doc/spec.rst``,
+section 14, and its layout is that of commit c8f3b24, built in run 16
+(``runs/16_release_1_7.rst``).
+
+.. table:: Release 1.7 against release 1.3 in the same die
+
+   ======================================================  ======================  ======================  ======================
+   Figure                                                  Release 1.3, run 12     Release 1.7, run 16     Target
+   ======================================================  ======================  ======================  ======================
+   write buffer                                            256 words               512 words               512 words
+   W beats taken with the write channel stalled            282 (release 1.6's      543                     543, as derived
+                                                           RTL)
+   setup slack, func, slow / typical / fast                +0.418 ns at slow       +0.461 / +1.784 /       at least 0
+                                                                                   +2.487 ns
+   hold slack, fast corner, func / shift                   +0.083 / +0.035 ns      +0.073 / +0.068 ns      at least 0
+   clk_core insertion and skew                             2.687 and 0.421 ns      2.614 and 0.512 ns      at most 2.7 and 0.6
+   clk_mem insertion and skew                              2.362 and 0.294 ns      2.422 and 0.478 ns      at most 2.7 and 0.6
+   IR drop, VDD                                            0.158%                  0.11%                   at most 3%
+   power_mw (sign-off workload)                            73.66 mW                84.24 mW                at most 85.7 (goal)
+   start utilization                                       53.2%                   62.3%                   62.3% within half a
+                                                                                                           point
+   stop-restart run                                        200 stops, 20 resets,   17,680 cycles, 7,141    no violation
+                                                           0 violations            beats, 0 violations
+   ======================================================  ======================  ======================  ======================
+
+Release 1.7 is built and checked by the targets below.
+
+.. table:: Build targets of release 1.7
+
+   ====================================  ========================================================================
+   Command                               Builds
+   ====================================  ========================================================================
+   ``make r17``                          release 1.7: its patched copy and synthesis with the deeper macros,
+                                         then its layout to GDS, in ``build/sense_dob/r17/final``
+   ``make signoff-release RELEASE=1.7``  release 1.7 alone with the sign-off run and every own script
+   ``make sim-r17``,                     the bench four-state, and release 1.7's bench on release 1.6's RTL,
+   ``make r17-bench-on-r16``             which must fail
+   ``make formal-r17``,                  the proofs of the deeper buffer and the record room, and their
+   ``make formal-fault-r17``             planted faults
+   ``make check-floorplan-r17``,         floorplan B's and the scan targets at 62.3%, and the check seen to
+   ``make check-floorplan-r17-fault``    fail on a turned macro and a lifted tracker
+   ``make congestion-picture-r17``       the congestion at global routing
+   ``make handoff RELEASE=1.7``          release 1.7's hand-off views, in ``build/sense_dob/r17/handoff``
+   ====================================  ========================================================================
+
+``signoff run signoff/sense_dob_r17.toml`` is release 1.7's sign-off. It
+includes the locked limits and release 1.3's feed points, holds the
+goals of spec section 14.10 and the fill count of 543 as a goal, and has
+a ``[frozen]`` table that starts from release 1.3's final DEF and keeps
+its ports, pins, pin order and outline. The integration notes
+(``doc/integration.rst``, section 12) give the views, ID and read wait.
+
+Not run, or open, with the reason:
+
+- The clock trees reserve no leaf with room beside the spare clusters,
+  and the clk_cfg branch keeps release 1.3's construction, without the
+  changes of spec section 12.9.
+- The bound of 581 outstanding completion records is derived, not
+  proved; the proofs cover the ring of 1,024.
+- The items not run for release 1.0 stand for release 1.7 too.
