@@ -125,7 +125,7 @@ congestion-picture-r15: $(R15_GRT_DEF)
 	    openroad -gui -no_splash -threads $(THREADS) scripts/congestion_picture.tcl > $(R15_GRT_DIR)/heatmap.log 2>&1 \
 	    || { tail -20 $(R15_GRT_DIR)/heatmap.log; exit 1; }
 	grep -A8 'Total Overflow' $(R15_GRT_DIR)/heatmap.log | head -9
-	$(PYTHON) scripts/congestion_map.py $(R15_GRT_DIR)/heatmap.csv $(R15_GRT_DEF) $(CONGESTION_PNG)
+	SRAM_DIR=$(SRAM_DIR) $(PYTHON) scripts/congestion_map.py $(R15_GRT_DIR)/heatmap.csv $(R15_GRT_DEF) $(CONGESTION_PNG)
 
 # ------------------------------------------------------------
 # Spares of release 1.5

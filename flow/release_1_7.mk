@@ -153,7 +153,7 @@ congestion-picture-r17: $(R17_GRT_DEF)
 	    openroad -gui -no_splash -threads $(THREADS) scripts/congestion_picture.tcl > $(R17_GRT_DIR)/heatmap.log 2>&1 \
 	    || { tail -20 $(R17_GRT_DIR)/heatmap.log; exit 1; }
 	grep -A8 'Total Overflow' $(R17_GRT_DIR)/heatmap.log | head -9
-	$(PYTHON) scripts/congestion_map.py $(R17_GRT_DIR)/heatmap.csv $(R17_GRT_DEF) $(R17_CONGESTION_PNG)
+	SRAM_DIR=$(SRAM_DIR) $(PYTHON) scripts/congestion_map.py $(R17_GRT_DIR)/heatmap.csv $(R17_GRT_DEF) $(R17_CONGESTION_PNG)
 
 # ------------------------------------------------------------
 # Spares of release 1.7
