@@ -122,3 +122,22 @@ sense_dob_r16,setup_slack_ns,0.508052
 sense_dob_r16,synth_cells,36662
 sense_dob_r16,timed_endpoints,52652
 sense_dob_r16,wire_length_um,3.48344e+06
+sense_dob_r17,bench_cycles,1347
+sense_dob_r17,bench_deep_fill_words,543
+sense_dob_r17,bench_resync_cycles,5
+sense_dob_r17,bench_single_write_mbps,1000
+sense_dob_r17,bench_write_mbps,1000
+sense_dob_r17,cell_area_um2,1.11635e+06
+sense_dob_r17,core_area_um2,2.8189e+06
+sense_dob_r17,die_area_um2,2.87781e+06
+sense_dob_r17,excepted_endpoints,3680
+sense_dob_r17,exceptions,14
+sense_dob_r17,hold_slack_ns,0.068092
+sense_dob_r17,max_delays_ns,55.142
+sense_dob_r17,period_ns,7.142
+sense_dob_r17,placed_instances_no_spares,49511
+sense_dob_r17,power_mw,84.2367
+sense_dob_r17,setup_slack_ns,0.461306
+sense_dob_r17,synth_cells,37630
+sense_dob_r17,timed_endpoints,53616
+sense_dob_r17,wire_length_um,3.76918e+06

@@ -54,4 +54,9 @@ the 676,577 um2 of the eight SRAMs too.
    15   GDS, sign-off,    +0.508 ns  0.0 ns     +0.028 ns  none (touched nets  0      1,104,128 um2, 73.8%
         release 1.6,                                       routed with every
         metal-only ECO                                     other net held)
+   16   GDS, sign-off,    +0.461 ns  0.0 ns     +0.068 ns  none (5 edges over  0      1,116,350 um2, 72.5%
+        release 1.7,                                       the adjusted
+        512-word buffer                                    capacity, each
+        in release 1.3's                                   with free tracks)
+        die
    ===  ================  =========  =========  =========  ==================  =====  ======================
