@@ -45,6 +45,7 @@ include flow/release_1_5.mk
 include flow/release_1_6.mk
 include flow/release_1_7.mk
 include flow/release_1_8.mk
+include flow/release_1_9.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
