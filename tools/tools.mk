@@ -73,6 +73,14 @@ $(R18_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R18_RTL_PATCHES) $(filter-ou
 	    > $(R18_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R18_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R18_SYNTH_DIR)/synth.log
 
+# Release 1.9: the copy with release 1.8's patches and its own
+$(R19_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R19_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R19_DESIGN)
+	mkdir -p $(R19_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_SOURCES="$(R19_RTL_FILES)" SYNTH_OUT=$(R19_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R19_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R19_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R19_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
