@@ -232,15 +232,19 @@ case BRESP is SLVERR.
 
 Voted write beats enter a window of 16 word entries. A beat whose word
 matches a pending entry with the same AWCACHE and AWPROT is merged into that
-entry, lane by lane, so the later beat's lanes win. A full-strobe beat that
-matches no entry takes a free entry. A partial beat that matches no entry
-takes a free entry and a fill read of the word (ARID 16 + entry number), and
-the entry becomes ready once the fill has returned and the beat's lanes have
-been laid over it. Memory receives only whole words (WSTRB 0xFF).
+entry, unless the entry already holds beats of two other transactions. The
+merge is lane by lane, so the later beat's lanes win. A full-strobe beat
+that matches no entry takes a free entry. A partial beat that matches no
+entry takes a free entry and a fill read of the word (ARID 16 + entry
+number), and the entry becomes ready once the fill has returned and the
+beat's lanes have been laid over it. Memory receives only whole words
+(WSTRB 0xFF).
 
 A beat that matches a pending entry's word with different AWCACHE or AWPROT
 waits in the vote stage until that entry has been written into the write
-buffer. It then takes a new entry.
+buffer. It then takes a new entry. A beat whose entry already holds beats of
+two other transactions waits in the vote stage until that entry has been
+written into the write buffer, and then takes a new entry.
 
 The window writes its oldest ready entry into the write buffer. An entry
 that waits for its fill is passed over, and a beat that hits the entry being

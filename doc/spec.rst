@@ -31,7 +31,8 @@ voted bit by bit, and a replica whose head disagrees is flagged to the
 lockstep controller for resynchronization.
 
 Voted write beats enter the merge window. A beat that hits a pending entry
-of the same word and attributes is merged into it lane by lane. A full-strobe
+of the same word and attributes is merged into it lane by lane, unless the
+entry already holds beats of two other transactions. A full-strobe
 beat that misses takes a free entry. A partial beat that misses takes a free
 entry and a fill read of the word, and becomes ready once the fill returns.
 The window writes its oldest ready entry to the write buffer, which crosses
@@ -188,6 +189,9 @@ order. The rules that keep memory equal to the voted write order are these.
 * A beat that matches a pending entry's word but not its attributes waits
   in C2 until that entry is in the write buffer, because the two cannot
   merge and the later one must not reach memory first.
+* A beat whose entry already holds beats of two other transactions waits
+  in C2 in the same way, because a word's completion record lists two
+  transactions at most.
 * A beat that hits the entry selected for drain cancels the drain, and the
   entry is selected again with the merged lanes.
 * A fill of window entry n uses ARID 16 + n, and the entry is freed only
