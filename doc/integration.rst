@@ -138,10 +138,11 @@ fallen. All three replicas must then present identical requests, since
 the block reopens all three ports in the same cycle.
 
 A disagreement reaches ``lock_resync_req`` within five core cycles,
-counted from the handshake of the disagreeing beat. A replica that is late
-by one cycle is waited for and not flagged. A later or silent one is
-flagged, and its count starts in the cycle after the other replicas'
-handshake.
+counted from the handshake of the disagreeing beat and leaving out the
+cycles in which it waits behind older requests of its queue. A replica
+that is late by one cycle is waited for and not flagged. A later or
+silent one is flagged, and its count starts in the cycle after the other
+replicas' handshake.
 
 5. Physical
 ===========

@@ -393,7 +393,8 @@ flagged. The B and R ready inputs of the admitted replicas are voted in the
 same way while the matching valid output is high.
 
 A disagreement reaches ``lock_resync_req`` within five core cycles of the
-cycle in which the port accepted the disagreeing beat.
+cycle in which the port accepted the disagreeing beat, leaving out the
+cycles in which it waits behind older requests of its queue.
 
 7.2 Flagged replica
 -------------------
@@ -663,7 +664,7 @@ always ready, and are those that the testbench measures.
    Quantity                                            Value
    ==================================================  ======================================
    Full-strobe write beat, port to write buffer        at most 7 core cycles
-   Disagreement, port to ``lock_resync_req``           at most 5 core cycles
+   Disagreement, port to ``lock_resync_req``           at most 5 core cycles, queueing aside
    Full-strobe writes voted                            one beat per core cycle
    Full-strobe writes sustained on the memory port     one per clk_mem cycle (1000 MB/s)
    ==================================================  ======================================

@@ -157,13 +157,13 @@ even where several causes meet.
 
 Beats that a reset or the flush after a memory-side loss removes, and words
 discarded after a fill error, are not counted. A disagreement is counted
-from the handshake of the disagreeing beat, and only stopped cycles are
-left out. A replica that is late or silent disagrees only once the
-one-cycle lag that the voter waits for (section 1.4) has passed, so its
-count starts in the cycle after the others' handshake, the last in which
-its own handshake would still have been waited for. Counted from the
-others' handshake, a late read replica reaches its request one cycle
-later, in cycle 6.
+from the handshake of the disagreeing beat, and stopped cycles and the
+queueing of the table above are left out. A replica that is late or
+silent disagrees only once the one-cycle lag that the voter waits for
+(section 1.4) has passed, so its count starts in the cycle after the
+others' handshake, the last in which its own handshake would still have
+been waited for. Counted from the others' handshake, a late read replica
+reaches its request one cycle later, in cycle 6.
 
 1.4 Voting and resynchronization
 --------------------------------

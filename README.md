@@ -71,7 +71,7 @@ held to the release before.
 | Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s (bench at 6.25 ns) | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s |
 | Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s |
 | Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | 6 (5 with no late replica) in core cycles, release 1.2's RTL; the latency monitors' bench ran at 6.25 ns in sign-off | 6 (5 with no late replica), release 1.2's RTL (`make sim-eco2`) | as 1.5, the same datapath RTL; the latency monitors passed in sign-off's bench | as 1.5, the same datapath RTL; the latency monitors passed in sign-off's bench (`port_to_buffer_cycles` 5 and 6) | as 1.6, the same datapath RTL; the latency monitors passed in sign-off's bench |
-| Disagreement to `lock_resync_req` | at most 5 core cycles | 5 | 5 | 5 | 5 | 5 |
+| Disagreement to `lock_resync_req` | at most 5 core cycles, queueing aside | 5 | 5 | 5 | 5 | 5 |
 | Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 35,623, release 1.2's resynthesized netlist (51,112 placed instances with 318 spare cells and 94 ties; 50,700 without) | 35,623, release 1.2's resynthesized netlist (49,314 placed instances with 318 spare cells and 94 ties; 48,902 without) | 35,021, release 1.6's resynthesized netlist (release 1.5's 49,314 placed instances, frozen) | 35,880, release 1.7's synthesized netlist (49,511 placed instances, spares, their ties and fill apart) | 34,833, release 1.8's resynthesized netlist (release 1.6's 49,314 placed instances, frozen) |
 | Queue depth | 6 to 10, planned at 8 | 10 | 10 | 10 | 10 | 10 |
 | Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns: 3% of 6.25 and 12.5 ns lies below the locked floors, which bind | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | as 1.5 | as 1.5 | as 1.5 |
