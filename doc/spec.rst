@@ -2083,7 +2083,7 @@ traffic, and they stay as they are.
                                                     outstanding transactions; a burst needs one tag
    memory writes outstanding              64        words taken from the buffer and not yet answered
                                                     (``WRITE_LIMIT``); the buffer keeps filling behind
-   read records                           254       outstanding reads, as in release 1.6
+   read records                           255       outstanding reads, as in release 1.6
    attribute FIFO                         4         changes of AWCACHE or AWPROT in the buffer
    =====================================  ========  ====================================================
 
