@@ -282,8 +282,10 @@ ports without loss.
    =========================  ==========  ============================================
 
 Other limits bind first for some traffic: 128 write transactions
-outstanding (so single-beat writes stop at 128), 64 memory writes
-unanswered, and 4 changes of AWCACHE or AWPROT in the buffer.
+outstanding, 64 memory writes unanswered, and 4 changes of AWCACHE or
+AWPROT in the buffer. At the tag limit a first beat without a free tag
+waits in the vote stage, so each port takes up to 11 more single-beat
+writes (queue and head), 139 in all.
 
 A read or fill waits behind every word handed to the buffer before it. In
 release 1.7 that is at most 577 words: 512 in the buffer, 1 in the drain

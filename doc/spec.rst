@@ -2079,8 +2079,10 @@ traffic, and they stay as they are.
    Limit                                  Value     Effect
    =====================================  ========  ====================================================
    write tags                             128       every write transaction takes a tag until its B
-                                                    response leaves, so single-beat writes stop at 128
-                                                    outstanding transactions; a burst needs one tag
+                                                    response leaves, and a burst needs one tag. A first
+                                                    beat without a free tag waits in the vote stage, so
+                                                    each port takes up to 11 more single-beat writes
+                                                    (queue and head).
    memory writes outstanding              64        words taken from the buffer and not yet answered
                                                     (``WRITE_LIMIT``); the buffer keeps filling behind
    read records                           255       outstanding reads, as in release 1.6
