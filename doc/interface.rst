@@ -209,7 +209,8 @@ active burst. Beat addresses are generated from AWADDR, AWLEN, AWSIZE and
 AWBURST as AXI4 defines them, for FIXED, INCR and WRAP bursts of 1 to 256
 beats and sizes of 1 to 8 bytes. The byte lanes written are the lanes whose
 WSTRB bit is set. A port writes at most one entry into its request queue in
-a cycle, either a W beat or an AR. A burst must not cross a 4 KB boundary.
+a cycle, either a W beat or an AR. A W beat and an AR accepted in the same
+cycle are voted in that order. A burst must not cross a 4 KB boundary.
 
 With full-strobe single-beat writes presented back to back on AW and W, each
 port accepts one write a cycle while the queues and the merge window have
@@ -237,8 +238,8 @@ merge is lane by lane, so the later beat's lanes win. A full-strobe beat
 that matches no entry takes a free entry. A partial beat that matches no
 entry takes a free entry and a fill read of the word (ARID 16 + entry
 number), and the entry becomes ready once the fill has returned and the
-beat's lanes have been laid over it. Memory receives only whole words
-(WSTRB 0xFF).
+beat's lanes have been laid over it. A beat with WSTRB 0 is a partial beat
+that changes no lane. Memory receives only whole words (WSTRB 0xFF).
 
 A beat that matches a pending entry's word with different AWCACHE or AWPROT
 waits in the vote stage until that entry has been written into the write
