@@ -392,12 +392,15 @@ of three, over every field of the entry. A replica whose head differs from
 the voted entry in any bit is flagged. When two heads are present and the
 third is missing, the vote waits one cycle. If the third head is still
 missing, the two present heads are voted and the missing replica is
-flagged. The B and R ready inputs of the admitted replicas are voted in the
-same way while the matching valid output is high.
+flagged. A head present on one replica alone is waited for one cycle, and
+that replica is flagged. The B and R ready inputs of the admitted replicas
+are voted in the same way while the matching valid output is high.
 
 A disagreement reaches ``lock_resync_req`` within five core cycles of the
 cycle in which the port accepted the disagreeing beat, leaving out the
-cycles in which it waits behind older requests of its queue.
+cycles in which it waits behind older requests of its queue. A B or R
+ready disagreement reaches ``lock_resync_req`` within five core cycles of
+the response handshake.
 
 7.2 Flagged replica
 -------------------
@@ -415,7 +418,9 @@ open together, in the same cycle.
 With one replica out, the other two must agree. A disagreement between them,
 or between all three, is fatal. A fatal error stops acceptance on every
 port until ``rst_core_n``, is logged, and raises ``csr_irq``. Responses owed
-for transactions already voted are still returned.
+for transactions already voted are still returned. After a fatal ready
+disagreement a response is offered until the voted ready takes it, so a
+replica may see it twice.
 
 8. Configuration registers
 ==========================
