@@ -427,9 +427,11 @@ replica may see it twice.
 
 The registers below are reached through the configuration port. Addresses
 are byte addresses. An access to an address not listed returns SLVERR,
-with read data 0. A write to a read-only field is ignored. WSTRB selects the
-bytes written. A write takes effect on the clk_cfg edge on which the port
-raises BVALID.
+with read data 0. A write to a read-only field is ignored. Bits that the
+map does not list read as 0 and ignore writes. WSTRB selects the bytes
+written, and the clear-on-write counters clear the bytes that WSTRB
+enables, so each byte of RESYNC_COUNT clears its own replica's count. A
+write takes effect on the clk_cfg edge on which the port raises BVALID.
 
 .. table:: Register map
 
@@ -438,9 +440,11 @@ raises BVALID.
    =======  ==============  ======  ===========  =================================================
    0x000    ID              RO      0x5D0B0103   block identification, fields below; 0x5D0B0113
                                                  in release 1.7, 0x5D0B0104 in release 1.8
-   0x004    STATUS          RO      0x00000000   [2:0] flagged replicas, [3] fatal error,
-                                                 [4] memory side in reset, [5] ports held closed
-                                                 after a reset
+   0x004    STATUS          RO      0x00000000   [2:0] replicas out of the vote, from the flag
+                                                 until readmission, [3] fatal error, [4] memory
+                                                 side in reset, [5] ports held closed after a
+                                                 reset, or while the memory side is in reset or
+                                                 its words are flushed
    0x008    IRQ_STATUS      W1C     0x00000000   pending events, bits below
    0x00C    IRQ_ENABLE      RW      0x00000001   enables for IRQ_STATUS bits [7:0], bit 0 always 1
    0x010    ERR_INFO        RO/W1C  0x00000000   first error since cleared: [3:0] event bit
@@ -500,7 +504,8 @@ COUNT_SAT raises ``csr_irq`` only once software enables it.
    4    WBUF_PARITY  a write buffer word had a parity error
    5    RBUF_CTRL    a read buffer control field had an uncorrectable error,
                      which is also fatal (the beat is still delivered, with
-                     RRESP SLVERR)
+                     RRESP SLVERR and with the RID and RLAST as stored, which
+                     may be wrong)
    6    MEM_RESP     the memory port returned BRESP or RRESP other than OKAY,
                      or a BID other than 0
    7    COUNT_SAT    an event was not counted, because ERR_CORR_COUNT,
@@ -529,7 +534,8 @@ beat with both uncorrectable counts two in ERR_UNC_COUNT. Each of the two
 counts saturates on its own, so at 0xFFFE such a beat takes the count to
 0xFFFF and sets COUNT_SAT, and at 0xFFFF it sets COUNT_SAT and leaves the
 count. The beat sets IRQ_STATUS bit 2 and is logged in ERR_INFO once, as
-in release 1.1.
+in release 1.1. A write buffer parity error counts once in ERR_UNC_COUNT,
+also when ERR_INJECT bits 0 and 1 flip both data halves of one word.
 
 The first count of such a beat is taken in the core cycle after the beat
 leaves the read buffer's hold stage, like any corrected event. The second
@@ -546,7 +552,11 @@ ERR_INFO logs the first event since it was cleared. A logged event is a
 core cycle in which any of IRQ_STATUS bits 0 to 6 is raised. Bits raised
 in the same core cycle form one event, logged as the lowest of them.
 COUNT_SAT and the owed second count of a beat with two corrected
-codewords are not logged events.
+codewords are not logged events. The memory-side ID, ERR_INFO [8:4], is
+the RID for events of a read beat or a fill, and 0 for write events and
+for FATAL and RESYNC. The replica mask, [11:9], holds the flagged replica
+for RESYNC and is 0 for the events of bits 2 to 6. For FATAL its value is
+free.
 
 OVERFLOW, ERR_INFO bit 30 (release 1.6), tells a single error from a
 burst. It is set when a logged event arrives while the log is valid. This
