@@ -640,10 +640,12 @@ reported that it has drained every response owed for earlier transactions.
 A memory reset alone leaves the core logic running. The core refuses new
 AWs and ARs until the memory side is back, accepts and discards the rest of
 any write burst already open, and ends every outstanding replica
-transaction: each write with a B of SLVERR, each read with its remaining
-beats (RRESP SLVERR, data 0). Words still in the window or the write buffer
-are not written. ``rst_mem_n`` also resets the memory fabric, so no
-response is owed on the memory port after it.
+transaction. Every write whose B has not left gets a B of SLVERR, also one
+whose words had completed, and every read gets its remaining beats (RRESP
+SLVERR, data 0). A beat that the memory port returned before the reset is
+delivered with its data or ended as a remaining beat. Words still in the
+window or the write buffer are not written. ``rst_mem_n`` also resets the
+memory fabric, so no response is owed on the memory port after it.
 
 A core reset alone leaves the memory logic running. Words still in the
 write buffer when the memory side sees the reset, three clk_mem cycles after
