@@ -23,6 +23,10 @@ The block needs the clocks below at its southwest corner.
    clk_scan   40.0 ns    from the test controller, used only with test_mode
    =========  =========  ====================================================
 
+Either functional clock may run slower than rated, in any ratio, and each
+reset must then be held for at least nine clk_core and eight clk_mem
+cycles.
+
 test_mode selects each domain's clock in a test multiplexer that has no
 clock gating check, so it must be static: the test controller changes it
 only while clk_core, clk_mem and clk_scan are held.
@@ -102,7 +106,8 @@ limits.
 =========
 
 Both resets are asynchronous, active low, and must be held for at least
-64 ns. ``rst_mem_n`` must also reset the memory fabric: the block owes no
+64 ns at the rated clocks (section 1 gives the length for slower ones).
+``rst_mem_n`` must also reset the memory fabric: the block owes no
 response on the memory port after it, and a fabric that answered a request
 from before the reset would be matched to a later one. ``rst_core_n`` resets
 the core and configuration logic. The block keeps its replica ports closed
@@ -405,9 +410,9 @@ grade, with clk_core at 6.25 ns and clk_cfg at 12.5 ns. clk_mem (8.0 ns)
 and clk_scan (40 ns) are the same in both. Releases 1.0 to 1.4 share the
 die, core outline, pins and pin order, which the frozen checks of
 releases 1.1 to 1.4 hold to the release before, so the chip takes any of
-them in the same place, and the clock unit must give the block the
-period of the grade that it carries. Release 1.5 has a smaller outline
-(section 10).
+them in the same place, and the clock unit must not give the block a
+shorter period than that of the grade that it carries. Release 1.5 has a
+smaller outline (section 10).
 
 Each release's hand-off views are written by ``make handoff RELEASE=N``
 into its own folder, and belong to that release's grade alone:
