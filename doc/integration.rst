@@ -129,9 +129,14 @@ answers each with its acknowledge once the domain has finished every
 handshake in progress and its root gate is closed. The requester must keep
 the request high until the acknowledge rises, and must then wait for the
 acknowledge to fall after it lowers the request before it counts the domain
-as running.
-The two requests may be raised together or in either order. Each domain
-stops whether the other domain's clock runs or not.
+as running. The two requests may be raised together or in either order.
+Each domain stops whether the other domain's clock runs or not.
+
+A reset of the domain during its stop lowers the acknowledge, and the
+domain stops again if it still sees the request. A request lowered just
+after the reset's release may therefore see one more acknowledge, which
+rises within six cycles of the domain's clock after the request has fallen
+and then falls again.
 
 4. Lockstep controller
 ======================
