@@ -57,9 +57,10 @@ include flow/release_1_9.mk
 # clk_core period every sub-make of the release takes from CORE_PERIOD,
 # RELEASE=1.5 its layout in the smaller outline, RELEASE=1.6 the
 # metal-only ECO on release 1.5, RELEASE=1.7 the 512-word write
-# buffer laid out anew in release 1.3's die, and RELEASE=1.8 the
-# metal-only ECO on release 1.6.
-RELEASE ?= 1.0
+# buffer laid out anew in release 1.3's die, RELEASE=1.8 the
+# metal-only ECO on release 1.6, and RELEASE=1.9, the default, the
+# mended function laid out anew in release 1.5's outline.
+RELEASE ?= 1.9
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
 RELEASE_SCRIPTS := check-spares
@@ -135,6 +136,16 @@ SIGNED_DB    := $(R18_RESULTS)/6_final.odb
 SIGNED_UTILIZATION := $(R15_UTILIZATION)
 POWER_SOURCES := signoff/power_sources_1_5.toml
 SIGNED_NEEDS := $(R16_DEF)
+else ifeq ($(RELEASE),1.9)
+SIGNOFF_NAME := $(DESIGN)_r19
+RELEASE_SCRIPTS := check-spares-r19
+SIGNED_BUILD := $(R19_DIR)
+SIGNED_DIR   := $(R19_FINAL)
+SIGNED_SYNTH := $(R19_SYNTH_NETLIST)
+SIGNED_DB    := $(R19_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R19_RESULTS)
+SIGNED_UTILIZATION := $(R19_UTILIZATION)
+POWER_SOURCES := signoff/power_sources_1_5.toml
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -142,7 +153,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7 or 1.8)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8 or 1.9)
 endif
 SIGNED_NEEDS   ?=
 RELEASE_AFTER_SCRIPTS ?=

@@ -20,7 +20,12 @@ set channel 70.0
 # The strip and the north band are sized at the start utilization, with
 # a growth of 1.2 for the trees and repair. The registers are scan flops
 # already, since the swap runs ahead of this script.
-set density [expr {$::env(CORE_UTILIZATION) / 100.0}]
+# Release 1.9 keeps release 1.5's outline and gives its 62% here.
+if {[info exists ::env(MACRO_UTILIZATION)]} {
+    set density [expr {$::env(MACRO_UTILIZATION) / 100.0}]
+} else {
+    set density [expr {$::env(CORE_UTILIZATION) / 100.0}]
+}
 set growth  1.2
 
 proc snap {value pitch} {

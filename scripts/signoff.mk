@@ -13,27 +13,22 @@ SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-# Every release is built and signed off: release 1.0 from the flow,
-# release 1.1 as the functional ECO on it, release 1.2 as the base-layer
-# ECO on release 1.1, release 1.3 as a new layout of release 1.2's
-# function, release 1.4 as its 160 MHz speed grade, release 1.5 as its
-# layout in the smaller outline, release 1.6 as the metal-only ECO on
-# release 1.5, release 1.7 as the 512-word derivative laid out anew and
-# release 1.8 as the metal-only ECO on release 1.6.
-# Every check runs, and the target fails
-# after them if one failed. The scripts that compare with the sign-off
-# run's report or read its parasitics come after that run.
+# make signoff builds and signs off release 1.9, laid out anew from its
+# RTL. Releases 1.0 to 1.8 were built and signed off by make signoff at
+# commit e05d292; their make files and ECO scripts stay in the tree and
+# are not run here. Every check runs, and the target fails after them
+# if one failed. The scripts that compare with the sign-off run's report
+# or read its parasitics come after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
+
 # The releases' builds and sign-off outputs took about 24 GB for five
-# releases (run 13); run 12 stopped when the disk filled during release 1.2's sign-off.
-# The target so refuses to start with less than SIGNOFF_FREE_GB free
+# releases (run 13); run 12 stopped when the disk filled during release
+# 1.2's sign-off. The target so refuses to start with less than SIGNOFF_FREE_GB free
 # beside the build folder, and prints the folder's size at its end.
 SIGNOFF_FREE_GB ?= 30
 
-# The releases that make signoff rebuilds and signs off, in order. Two
-# clean clones of one commit may each take some (SIGNOFF_RELEASES="1.5
-# 1.6 1.7"), where one go would not fit the disk or the time.
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5 1.6 1.7 1.8
+# The releases that make signoff rebuilds and signs off, in order
+SIGNOFF_RELEASES ?= 1.9
 
 signoff:
 	@mkdir -p $(BUILD)
