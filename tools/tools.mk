@@ -143,6 +143,15 @@ endef
 $(EQUIV_PASS): $(PLACED_NETLIST) $(SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	$(call equiv_job,$(BUILD)/eqcheck,$(RTL_FILES),$(PLACED_NETLIST_NO_SCAN_OUT),$(SYNTH_DIR))
 
+# Release 1.9: its placed netlist against its patched copy's RTL
+R19_EQUIV_DIR := $(R19_DIR)/eqcheck
+
+.PHONY: r19-equiv
+r19-equiv: $(R19_EQUIV_DIR)/pass
+
+$(R19_EQUIV_DIR)/pass: $(R19_PLACED_NETLIST_NO_SCAN_OUT) $(R19_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R19_EQUIV_DIR),$(R19_RTL_FILES),$(R19_PLACED_NETLIST_NO_SCAN_OUT),$(R19_SYNTH_DIR))
+
 # ------------------------------------------------------------
 # Four-state simulation
 # ------------------------------------------------------------
