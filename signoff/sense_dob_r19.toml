@@ -78,8 +78,8 @@ plusargs  = ["+test=workload",
              "+test=csr",
              "+test=count_sat",
              "+test=overflow",
-             "+test=stops +seed=2",
-             "+test=stop_clear"]
+             "+test=stop_clear",
+             "+test=backpressure"]
 
 # The disagreement-to-request limit of five core cycles, the largest count
 # that any run of the design bench prints
