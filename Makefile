@@ -170,6 +170,8 @@ include model/murphi/model.mk
 include tests/stop_restart/stop_restart.mk
 include tests/monitors/monitors.mk
 include formal/formal.mk
+include tests/release_1_9/bench_on_r18.mk
+include tests/crossing_race/crossing_race.mk
 
 # ------------------------------------------------------------
 # Checks of every landing
