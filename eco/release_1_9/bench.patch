@@ -88,6 +88,15 @@ diff -ruN a/tb/dob_rep_agent.sv b/tb/dob_rep_agent.sv
 diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 --- a/tb/dob_tests_pkg.sv
 +++ b/tb/dob_tests_pkg.sv
+@@ -25,7 +25,7 @@
+     localparam bit [11:0] REG_RESYNC     = 12'h01C;
+     localparam bit [11:0] REG_ERR_INJECT = 12'h020;
+ 
+-    localparam bit [31:0] ID_VALUE       = 32'h5D0B_0104;
++    localparam bit [31:0] ID_VALUE       = 32'h5D0B_0105;
+ 
+     // ------------------------------------------------------------
+     // Waiting for the design
 @@ -127,6 +127,76 @@
          stop_run($sformatf("%s: read %0d not complete in %0d cycles", what, read.uid, limit));
      endtask
