@@ -205,7 +205,8 @@ reason = "the chip clock unit's stop requests are asynchronous and enter a two-f
 scheme = "synchroniser"
 from   = ["u_wbuf.attr_write_gray", "u_wbuf.attr_read_gray", "u_wbuf.publish_gray", "u_wbuf.read_gray",
           "u_req_cdc.write_gray", "u_req_cdc.read_gray", "u_rbuf.publish_gray", "u_rbuf.read_gray",
-          "u_mem_mgr.cmp_write_gray", "u_mem_mgr.cmp_read_gray"]
+          "u_mem_mgr.cmp_write_gray", "u_mem_mgr.cmp_read_gray",
+          "u_req_cdc.fill_write_gray", "u_req_cdc.fill_read_gray", "u_rbuf.fill_write_gray", "u_rbuf.fill_read_gray"]
 reason = "buffer and FIFO pointers in Gray code, one bit changing a step, each through the two-flop synchronizer of the reading side"
 
 [[crossing]]
@@ -223,6 +224,16 @@ reason = "attribute FIFO words are written on clk_core and read on clk_mem only 
 scheme = "qualified"
 from   = ["u_req_cdc.g_entry[*].entry_value"]
 reason = "request FIFO words are written on clk_core and read on clk_mem only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_req_cdc.g_fill_entry[*].entry_value"]
+reason = "fill request words are written on clk_core and read on clk_mem only after their write pointer has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rbuf.g_fill_entry[*].entry_value"]
+reason = "fill data words are written on clk_mem and read on clk_core only after their write pointer has crossed"
 
 [[crossing]]
 scheme = "qualified"
