@@ -85,6 +85,19 @@ set column_length [expr {3 * (2 * $two_port_height + $channel) + 2 * 2 * $halo}]
 set strip_cells [register_area {^u_(mem_mgr|ecc_enc|req_cdc)\.}]
 set strip [expr {max(150.0, $growth * $strip_cells / $density / $column_length)}]
 
+# The strip may not push the single-port macros so far west that the
+# slot at the west edge loses its TopMetal1 strap of each supply (see
+# below). Release 1.9's fill queue widens the strip past that in release
+# 1.5's core, so the strip is held there and its cells spill west.
+set strap_pitch 75.6
+set strap_width 4.0
+set strip_most [expr {$core_ux - $core_lx - $two_port_width - 5 * $halo - 2 * $one_port_width \
+    - $strap_pitch - $strap_width - 0.48}]
+if {$strip > $strip_most} {
+    puts [format "macros_1_5.tcl: strip held at %.1f um, %.1f um wanted" $strip_most $strip]
+    set strip $strip_most
+}
+
 set column_x [snap [expr {$core_ux - $strip - $two_port_width}] 0.48]
 set column_y [expr {$core_ly + $halo}]
 
@@ -123,8 +136,6 @@ foreach {lower lower_orient upper upper_orient} $column {
 # write buffer. The slot left at the west edge takes the clock and reset
 # entry, and must be wider than a strap pitch so that a TopMetal1 strap of
 # each supply crosses its rails.
-set strap_pitch 75.6
-set strap_width 4.0
 set east_one_port [expr {$column_x - 2 * $halo - $one_port_width}]
 set west_one_port [expr {$east_one_port - 2 * $halo - $one_port_width}]
 set slot [expr {$west_one_port - $halo - $core_lx}]

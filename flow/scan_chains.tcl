@@ -89,24 +89,15 @@ if {[llength $domains] != 2} { error "scan_chains.tcl: expected flops on two clo
 set total 0
 foreach domain $domains { incr total [llength $flops($domain)] }
 
-# Chains are split between the trees so that the longest chain is as
-# short as it can be, and none crosses between the trees.
-lassign $domains first second
-set shortest $total
-for {set count 1} {$count < $chain_count} {incr count} {
-    set longest [expr {max(([llength $flops($first)] + $count - 1) / $count, \
-        ([llength $flops($second)] + $chain_count - $count - 1) / ($chain_count - $count))}]
-    if {$longest < $shortest} {
-        set shortest $longest
-        set chains($first) $count
-        set chains($second) [expr {$chain_count - $count}]
-    }
-}
-
 # constraints/func.sdc times scan ports 0 to 13 on clk_core and 14 and 15
-# on clk_mem, so a different split must change it too.
-if {$chains(clk_core) != 14 || $chains(clk_mem) != 2} {
-    error "scan_chains.tcl: split $chains(clk_core) and $chains(clk_mem) differs from the 14 and 2 that func.sdc assumes"
+# on clk_mem, so the chains are split 14 and 2 between the trees and none
+# crosses between them. The split follows the SDC rather than the flop
+# counts, so release 1.9's memory-side fill queues lengthen the two
+# clk_mem chains instead of moving a port to the other clock.
+set chains(clk_core) 14
+set chains(clk_mem)  2
+if {$chains(clk_core) + $chains(clk_mem) != $chain_count} {
+    error "scan_chains.tcl: $chain_count chains, not the 16 that func.sdc times"
 }
 
 # ------------------------------------------------------------
