@@ -369,6 +369,17 @@ module crossing_race_tb;
     if (dut.u_wbuf.attr_push === 1'b1 && !forcing)
       attr_pushes++;
 
+  // Whether the last core edge pushed, for trials that need a whole entry
+  // pushed in the cycle before the reset
+  bit request_pushed_last;
+  bit attr_pushed_last;
+  bit follows_push;
+
+  always @(posedge clk_core) begin
+    request_pushed_last = dut.u_req_cdc.push === 1'b1;
+    attr_pushed_last    = dut.u_wbuf.attr_push === 1'b1;
+  end
+
   // ------------------------------------------------------------
   // Memory port: reads
   // ------------------------------------------------------------
@@ -381,6 +392,7 @@ module crossing_race_tb;
   endfunction
 
   int       ars_after_reset;
+  int       published_late;
   int       r_beats [$];
   bit [4:0] r_ids   [$];
   int       r_delay;
@@ -408,6 +420,8 @@ module crossing_race_tb;
           if (pushed[k].pushed > last_reset)
             fail($sformatf("memory port presented %s ahead of %s, pushed before it", show(request),
                            show(pushed[k].request)));
+        if (pushed[found].pushed < last_reset && $realtime > last_reset)
+          published_late++;
         repeat (found + 1)
           void'(pushed.pop_front());
         taken.push_back(request);
@@ -543,32 +557,78 @@ module crossing_race_tb;
 
   // +unforced runs the same resets without the forces, as a control.
   // +attribute runs the trials on the write buffer's attribute FIFO in
-  // place of the request FIFO.
+  // place of the request FIFO. +after asserts the reset just after the
+  // forced edge, at which a FIFO that publishes a cycle after the write
+  // still steps its pointer for the whole entry pushed in the cycle
+  // before. That entry may then reach the memory port once.
   bit unforced;
   bit attribute;
+  bit after;
 
   initial begin
     unforced  = $test$plusargs("unforced");
     attribute = $test$plusargs("attribute");
+    after     = $test$plusargs("after");
   end
+
+  // The entry that a push writes, found by its enabled gate, since the
+  // pointer that selects it differs between the FIFO's forms
+  function automatic int request_entry_written();
+    if (dut.u_req_cdc.g_entry[0].u_entry_gate.enable === 1'b1) return 0;
+    if (dut.u_req_cdc.g_entry[1].u_entry_gate.enable === 1'b1) return 1;
+    if (dut.u_req_cdc.g_entry[2].u_entry_gate.enable === 1'b1) return 2;
+    if (dut.u_req_cdc.g_entry[3].u_entry_gate.enable === 1'b1) return 3;
+    if (dut.u_req_cdc.g_entry[4].u_entry_gate.enable === 1'b1) return 4;
+    if (dut.u_req_cdc.g_entry[5].u_entry_gate.enable === 1'b1) return 5;
+    if (dut.u_req_cdc.g_entry[6].u_entry_gate.enable === 1'b1) return 6;
+    if (dut.u_req_cdc.g_entry[7].u_entry_gate.enable === 1'b1) return 7;
+    return -1;
+  endfunction
+
+  function automatic int attribute_entry_written();
+    if (dut.u_wbuf.g_attr[0].u_entry_gate.enable === 1'b1) return 0;
+    if (dut.u_wbuf.g_attr[1].u_entry_gate.enable === 1'b1) return 1;
+    if (dut.u_wbuf.g_attr[2].u_entry_gate.enable === 1'b1) return 2;
+    if (dut.u_wbuf.g_attr[3].u_entry_gate.enable === 1'b1) return 3;
+    return -1;
+  endfunction
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
   endtask
 
-  // The reset falls SETUP_NS before the push edge and is held RESET_NS.
+  // The reset falls SETUP_NS before the push edge, or SETUP_NS after it
+  // with +after, and is held RESET_NS. With +after a push that follows a
+  // push is preferred for 24 core cycles, then any push is taken, since
+  // a FIFO that publishes with the write never pushes twice in a row.
   task automatic reset_at_push_edge(bit attribute, output int index);
-    if (attribute) begin
-      do @(negedge clk_core); while (dut.u_wbuf.attr_push !== 1'b1);
-      index = int'(dut.u_wbuf.attr_write_ptr[1:0]);
-    end else begin
-      do @(negedge clk_core); while (dut.u_req_cdc.push !== 1'b1);
-      index = int'(dut.u_req_cdc.write_ptr[2:0]);
+    int  waited;
+    bit  push_now;
+    bit  push_last;
+    waited = 0;
+    do begin
+      @(negedge clk_core);
+      waited++;
+      push_now  = attribute ? dut.u_wbuf.attr_push === 1'b1 : dut.u_req_cdc.push === 1'b1;
+      push_last = attribute ? attr_pushed_last : request_pushed_last;
+    end while ((!push_now || (after && !push_last && waited < 24)) && waited < AFTER_LIMIT);
+    follows_push = push_last;
+    if (!push_now) begin
+      fail($sformatf("no push in %0d core cycles to reset at", AFTER_LIMIT));
+      index = -1;
+      return;
     end
+    index = attribute ? attribute_entry_written() : request_entry_written();
+    if (index < 0)
+      fail("no entry gate enabled at a push");
     force_index = index;
     forcing     = !unforced;
     if (unforced) begin
-      #(CORE_PERIOD / 2.0 - SETUP_NS);
+      if (after) begin
+        @(posedge clk_core);
+        #(SETUP_NS);
+      end else
+        #(CORE_PERIOD / 2.0 - SETUP_NS);
       rst_core_n = 1'b0;
       last_reset = $realtime;
       #(RESET_NS);
@@ -582,10 +642,15 @@ module crossing_race_tb;
       -> request_gate_off;
       force dut.u_req_cdc.push = 1'b1;
     end
-    #(CORE_PERIOD / 2.0 - SETUP_NS);
+    if (after) begin
+      @(posedge clk_core);
+      #(SETUP_NS);
+    end else
+      #(CORE_PERIOD / 2.0 - SETUP_NS);
     rst_core_n = 1'b0;
     last_reset = $realtime;
-    @(posedge clk_core);
+    if (!after)
+      @(posedge clk_core);
     #(0.5);
     if (attribute) begin
       release dut.u_wbuf.attr_push;
@@ -603,18 +668,27 @@ module crossing_race_tb;
     int start;
     int index;
     int waited;
+    bit from_idle;
     start        = pushes;
     reads_wanted = reads_sent + 40;
     waited       = 0;
-    while (pushes < start + 9 && waited < AFTER_LIMIT) begin
+
+    // With +after, even trials reset at the second push from idle, so that
+    // the entry written at the reset is the next one but one that the
+    // memory side reads. In traffic it can sit behind older entries until
+    // the memory side is isolated. Other trials reset after nine pushes.
+    from_idle = after && trial % 2 == 0;
+    while (!from_idle && pushes < start + 9 && waited < AFTER_LIMIT) begin
       wait_core(1);
       waited++;
     end
-    if (pushes < start + 9) begin
+    if (!from_idle && pushes < start + 9) begin
       fail($sformatf("request trial %0d: %0d reads pushed in %0d core cycles", trial, pushes - start, waited));
       return;
     end
     reset_at_push_edge(1'b0, index);
+    if (index < 0)
+      return;
     ars_after_reset = 0;
     reads_wanted    = reads_sent + 6;
     waited          = 0;
@@ -622,8 +696,9 @@ module crossing_race_tb;
       wait_core(1);
       waited++;
     end
-    $display("[%0.3f ns] request trial %0d: reset at the push of entry %0d, %0d reads presented after it",
-             $realtime, trial, index, ars_after_reset);
+    $display("[%0.3f ns] request trial %0d: reset at the push of entry %0d%s%s, %0d reads presented after it",
+             $realtime, trial, index, from_idle ? " from idle" : "",
+             follows_push ? ", the edge after another push" : "", ars_after_reset);
     if (ars_after_reset < 6)
       fail($sformatf("request trial %0d: %0d of 6 reads presented on the memory port in %0d core cycles after the reset",
                      trial, ars_after_reset, AFTER_LIMIT));
@@ -647,6 +722,8 @@ module crossing_race_tb;
       return;
     end
     reset_at_push_edge(1'b1, index);
+    if (index < 0)
+      return;
     writes_after_reset = 0;
     writes_wanted      = aw_sent + 6;
     waited             = 0;
@@ -654,8 +731,8 @@ module crossing_race_tb;
       wait_core(1);
       waited++;
     end
-    $display("[%0.3f ns] attribute trial %0d: reset at the push of entry %0d, %0d words written after it",
-             $realtime, trial, index, writes_after_reset);
+    $display("[%0.3f ns] attribute trial %0d: reset at the push of entry %0d%s, %0d words written after it",
+             $realtime, trial, index, follows_push ? ", the edge after another push" : "", writes_after_reset);
     if (writes_after_reset < 6)
       fail($sformatf("attribute trial %0d: %0d of 6 writes reached the memory port in %0d core cycles after the reset",
                      trial, writes_after_reset, AFTER_LIMIT));
@@ -677,9 +754,9 @@ module crossing_race_tb;
       for (int trial = 0; trial < TRIALS; trial++)
         request_trial(trial);
 
-    $display("SUMMARY %0d %s trials%s, %0d reads presented, %0d words written, %0d errors", TRIALS,
-             attribute ? "attribute" : "request", unforced ? " without forces" : "", taken.size(), written.num(),
-             errors);
+    $display("SUMMARY %0d %s trials%s%s, %0d reads presented, %0d of them pushed before a reset and presented after it, %0d words written, %0d errors",
+             TRIALS, attribute ? "attribute" : "request", unforced ? " without forces" : "",
+             after ? " with the reset after the edge" : "", taken.size(), published_late, written.num(), errors);
     if (errors == 0)
       $display("RACE PASS");
     else
