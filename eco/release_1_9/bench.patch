@@ -23,13 +23,14 @@ diff -ruN a/tb/bench_runs.txt b/tb/bench_runs.txt
 diff -ruN a/tb/dob_rep_agent.sv b/tb/dob_rep_agent.sv
 --- a/tb/dob_rep_agent.sv
 +++ b/tb/dob_rep_agent.sv
-@@ -143,7 +143,13 @@
+@@ -143,7 +143,14 @@
      ar_on[r] = 1'b0;
  
      // A silenced replica stops at a W beat of a burst whose AW all
 -    // replicas presented, or at an AR: both are queue entries.
 +    // replicas presented, at an AR, or at an AW when the fault names no
-+    // beat.
++    // beat. A silent AR with a gap stops it only in the cycle in which
++    // the AR is due, so that it still presents the W beats up to then.
 +    if (aw_index[r] < write_list.size()) begin
 +      write = write_list[aw_index[r]];
 +      if (faulty_here(write.fault, write.fault_replica, FAULT_SILENCE, r) && write.fault_beat < 0)
@@ -38,7 +39,28 @@ diff -ruN a/tb/dob_rep_agent.sv b/tb/dob_rep_agent.sv
      if (w_index[r] < aw_index[r]) begin
        write = write_list[w_index[r]];
        if (faulty_here(write.fault, write.fault_replica, FAULT_SILENCE, r) && w_beat[r] == write.fault_beat)
-@@ -577,6 +583,16 @@
+@@ -151,7 +158,7 @@
+     end
+     if (ar_index[r] < read_list.size()) begin
+       read = read_list[ar_index[r]];
+-      if (faulty_here(read.fault, read.fault_replica, FAULT_SILENCE, r))
++      if (faulty_here(read.fault, read.fault_replica, FAULT_SILENCE, r) && read.gap == 0)
+         silent[r] = 1'b1;
+     end
+     if (silent[r]) begin
+@@ -194,7 +201,10 @@
+       read = read_list[ar_index[r]];
+       if (ar_wait[r] < 0)
+         ar_wait[r] = read.gap + (faulty_here(read.fault, read.fault_replica, FAULT_LAG, r) ? read.lag_cycles : 0);
+-      if (ar_wait[r] == 0)
++      if (ar_wait[r] == 0 && faulty_here(read.fault, read.fault_replica, FAULT_SILENCE, r)) begin
++        silent[r]   = 1'b1;
++        excluded[r] = 1'b1;
++      end else if (ar_wait[r] == 0)
+         ar_on[r] = 1'b1;
+       else
+         ar_wait[r]--;
+@@ -577,6 +587,16 @@
      end
    endfunction
  
@@ -55,7 +77,7 @@ diff -ruN a/tb/dob_rep_agent.sv b/tb/dob_rep_agent.sv
    function automatic void commit_write_beat(int r, bit golden);
      dob_write write;
      write = write_list[w_index[r]];
-@@ -598,14 +614,14 @@
+@@ -598,14 +618,14 @@
        end
        if (w_beat[r] == write.fault_beat && write.fault == FAULT_SILENCE)
          expect_flag(write.fault_replica, longint'(core_cycle) + LAG_ALLOWANCE);
@@ -73,7 +95,7 @@ diff -ruN a/tb/dob_rep_agent.sv b/tb/dob_rep_agent.sv
        lag_arrived(r);
      w_beat[r]++;
      w_wait[r] = -1;
-@@ -657,7 +673,10 @@
+@@ -657,13 +677,20 @@
          any |= hs_aw[r] | hs_w[r] | hs_ar[r];
          if (hs_aw[r]) begin
            if (r == golden)
@@ -85,6 +107,28 @@ diff -ruN a/tb/dob_rep_agent.sv b/tb/dob_rep_agent.sv
            aw_index[r]++;
            aw_wait[r] = -1;
          end
+         // A W beat and an AR accepted in one cycle have no voted order, so
+         // the read is taken first: it then owes nothing to that beat.
+         if (hs_ar[r])
++          ar_taken_at[r] = longint'(core_cycle);
++        if (hs_w[r])
++          w_taken_at[r] = longint'(core_cycle);
++        if (hs_ar[r])
+           commit_read(r, r == golden);
+         if (hs_w[r] && r == golden && port_w_log_on)
+           port_w_cycles.push_back(core_cycle);
+diff -ruN a/tb/dob_tb_pkg.sv b/tb/dob_tb_pkg.sv
+--- a/tb/dob_tb_pkg.sv
++++ b/tb/dob_tb_pkg.sv
+@@ -64,6 +64,8 @@
+   int unsigned readmit_total [3];
+   int          flag_latency  [3] = '{-1, -1, -1};
+   int          lag_measured  [3] = '{-1, -1, -1};
++  longint      ar_taken_at   [3] = '{-1, -1, -1};
++  longint      w_taken_at    [3] = '{-1, -1, -1};
+ 
+   // Internal monitors, bound into the RTL only
+   int unsigned path_monitors;
 diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 --- a/tb/dob_tests_pkg.sv
 +++ b/tb/dob_tests_pkg.sv
@@ -174,7 +218,7 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
      function void check_storage(string what);
        foreach (model.words[word])
          if (storage_data_of(word) != model.words[word].memory_data
-@@ -980,6 +1050,215 @@
+@@ -980,6 +1050,355 @@
        golden_replica = 0;
      endtask
  
@@ -370,6 +414,140 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 +      golden_replica = 0;
 +    endtask
 +
++    // Replicas 1 and 2 present an AR in the cycle after the AW of a
++    // single-beat write, so that it is taken together with the W beat.
++    // Replica 0 presents the W beat on time and the AR lag cycles late, or
++    // never when lag is negative.
++    int pair_silent_cycles = -1;
++    int pair_late_cycles   = -1;
++
++    function dob_read pair_read(int lag);
++      dob_read read;
++      read = new_read(4'd5, fresh_words(1));
++      read.gap           = 1;
++      read.fault_replica = 0;
++      if (lag < 0)
++        read.fault = FAULT_SILENCE;
++      else begin
++        read.fault      = FAULT_LAG;
++        read.lag_cycles = lag;
++      end
++      return read;
++    endfunction
++
++    function string cycles_after(longint late, longint base);
++      if (late < 0)
++        return "never";
++      return $sformatf("%0d cycles after the others'", late - base);
++    endfunction
++
++    task pair_taken_together(string what, output bit together);
++      together = ar_taken_at[1] >= 0 && ar_taken_at[1] == w_taken_at[1] && ar_taken_at[2] == w_taken_at[2];
++      if (!together)
++        fail($sformatf("%s: replicas 1 and 2 had the AR taken in cycles %0d and %0d and the W beat in %0d and %0d, not together",
++                       what, ar_taken_at[1], ar_taken_at[2], w_taken_at[1], w_taken_at[2]));
++    endtask
++
++    task vote_pair_missing(int lag);
++      dob_write write;
++      dob_read  read;
++      string    what;
++      bit       done;
++      bit       together;
++      int       flags;
++      int       readmits;
++      int       cycle;
++
++      what = (lag < 0) ? "vote: replica 0 silent on an AR taken with a W beat"
++                       : $sformatf("vote: replica 0 %0d cycles late on an AR taken with a W beat", lag);
++      flags           = flag_total[0];
++      readmits        = readmit_total[0];
++      flag_latency[0] = -1;
++      ar_taken_at     = '{-1, -1, -1};
++      w_taken_at      = '{-1, -1, -1};
++      golden_replica  = 1;
++      lock_hold[0]    = 1'b1;
++
++      write = full_write(4'd4, fresh_words(1));
++      read  = pair_read(lag);
++      push_write(write);
++      push_read(read);
++      wait_read_within(read, MISSING_LIMIT, done);
++      if (done)
++        wait_write_within(write, MISSING_LIMIT, done);
++      if (!done) begin
++        fail($sformatf("%s: the write or the read of replicas 1 and 2 did not complete in %0d core cycles", what,
++                       MISSING_LIMIT));
++        recover(what);
++        return;
++      end
++      pair_taken_together(what, together);
++      if (w_taken_at[0] != w_taken_at[1])
++        fail($sformatf("%s: replica 0 had its W beat taken in cycle %0d, the others in %0d", what, w_taken_at[0],
++                       w_taken_at[1]));
++
++      missing_flag(flags, "AR", what, cycle);
++      if (cycle < 0) begin
++        if (lag >= 0)
++          fail($sformatf("%s: its port took the AR %s, and it was never flagged", what,
++                         cycles_after(ar_taken_at[0], ar_taken_at[1])));
++        recover(what);
++        return;
++      end
++      if (lag < 0)
++        pair_silent_cycles = cycle;
++      else if (cycle > pair_late_cycles)
++        pair_late_cycles = cycle;
++
++      lock_hold[0] = 1'b0;
++      wait_readmitted(0, readmits + 1, what);
++      wait_idle(what);
++      golden_replica = 0;
++    endtask
++
++    // Replica 0 presents the W beat and the AR one cycle after the others.
++    // Its port must take both in that cycle, without a flag.
++    task vote_pair_one_late();
++      dob_write write;
++      dob_read  read;
++      string    what;
++      bit       done;
++      bit       together;
++      int       flags;
++
++      what           = "vote: W beat and AR of replica 0 one cycle late";
++      flags          = flag_total[0];
++      ar_taken_at    = '{-1, -1, -1};
++      w_taken_at     = '{-1, -1, -1};
++      golden_replica = 1;
++
++      write = full_write(4'd6, fresh_words(1));
++      write.fault         = FAULT_LAG;
++      write.fault_replica = 0;
++      write.lag_cycles    = 1;
++      write.lag_beat      = 0;
++      read = pair_read(1);
++      push_write(write);
++      push_read(read);
++      wait_read_within(read, MISSING_LIMIT, done);
++      if (done)
++        wait_write_within(write, MISSING_LIMIT, done);
++      if (!done) begin
++        fail($sformatf("%s: the write or the read did not complete in %0d core cycles", what, MISSING_LIMIT));
++        recover(what);
++        return;
++      end
++      pair_taken_together(what, together);
++      if (together && (ar_taken_at[0] != ar_taken_at[1] + 1 || w_taken_at[0] != w_taken_at[1] + 1))
++        fail($sformatf("%s: its port took the AR %s and the W beat %s, 1 cycle after expected for both", what,
++                       cycles_after(ar_taken_at[0], ar_taken_at[1]), cycles_after(w_taken_at[0], w_taken_at[1])));
++      wait_readmitted(0, flag_total[0], what);
++      if (flag_total[0] != flags)
++        fail($sformatf("%s: replica 0 flagged %0d times, never expected", what, flag_total[0] - flags));
++      wait_idle(what);
++      golden_replica = 0;
++    endtask
++
 +    task vote_missing_replicas();
 +      vote_ar_one_late();
 +      vote_read_missing(-1);
@@ -380,17 +558,23 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 +      vote_aw_missing(2);
 +      vote_aw_missing(3);
 +      vote_aw_missing(99);
++      vote_pair_one_late();
++      vote_pair_missing(-1);
++      vote_pair_missing(2);
++      vote_pair_missing(3);
 +      $display("FIGURE silent_read_resync_cycles %0d", silent_read_cycles);
 +      $display("FIGURE late_read_resync_cycles %0d", late_read_cycles);
 +      $display("FIGURE silent_aw_resync_cycles %0d", silent_aw_cycles);
 +      $display("FIGURE late_aw_resync_cycles %0d", late_aw_cycles);
++      $display("FIGURE pair_silent_ar_resync_cycles %0d", pair_silent_cycles);
++      $display("FIGURE pair_late_ar_resync_cycles %0d", pair_late_cycles);
 +      check_resync_count("vote: missing and late replicas");
 +    endtask
 +
      task run_vote();
        dob_write        write;
        dob_read         read;
-@@ -1206,6 +1485,8 @@
+@@ -1206,6 +1625,8 @@
        random_traffic(20, REGION_MIXED, 64, 50, 50, 0, 3, 4);
        wait_idle("vote: traffic after the three-way disagreement and a core reset");
        check_clean_registers("vote: after the second core reset");
@@ -399,7 +583,7 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
      endtask
  
      // ------------------------------------------------------------
-@@ -1660,6 +1941,44 @@
+@@ -1660,6 +2081,44 @@
        random_traffic(30, REGION_MIXED, 64, 50, 50, 0, 3, 4);
        wait_idle("errors: traffic after the fatal error and a core reset");
        check_clean_registers("errors: after the core reset");
@@ -444,7 +628,7 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
      endtask
  
      // ------------------------------------------------------------
-@@ -3548,6 +3867,192 @@
+@@ -3548,6 +4007,234 @@
      endtask
  
      // ------------------------------------------------------------
@@ -593,6 +777,7 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 +      if (!read.voted)
 +        fail($sformatf("%s: the 8-beat read was not voted", what));
 +
++
 +      for (int i = 0; i < count; i++) begin
 +        writes.push_back(full_write(4'(i % 16), fresh_words(1)));
 +        push_write(writes[i]);
@@ -620,6 +805,46 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 +      wait_idle(what);
 +    endtask
 +
++    // A partial write needs a fill, which must not wait behind a read that
++    // waits for read buffer room.
++    task partial_write_waiting_read();
++      dob_read  held;
++      dob_read  read;
++      dob_write write;
++      string    what;
++      bit       done;
++      int       waited;
++
++      what = "backpressure: partial write behind a read waiting for read buffer room";
++      memory_defaults();
++      held_read(what, held);
++      read = new_read(4'd7, fresh_words(8), 8);
++      push_read(read);
++      waited = 0;
++      while (!read.voted && waited < 100) begin
++        core_cycles(1);
++        waited++;
++      end
++      if (!read.voted)
++        fail($sformatf("%s: the 8-beat read was not voted", what));
++
++      write = strobe_write(4'd8, fresh_words(1), 8'h0F);
++      push_write(write);
++      wait_write_within(write, HELD_LIMIT, done);
++      if (!done) begin
++        fail($sformatf("%s: a WSTRB 0x0F write got no B in %0d core cycles", what, HELD_LIMIT));
++        recover(what);
++        return;
++      end
++      if (read.issued)
++        fail($sformatf("%s: the 8-beat read was issued with 256 read beats held", what));
++
++      rready_percent = 100;
++      wait_read(read, what, 2000);
++      wait_read(held, what, 2000);
++      wait_idle(what);
++    endtask
++
 +    task run_backpressure();
 +      partial_writes_held_read();
 +      read_behind_held_b();
@@ -627,6 +852,7 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
 +      waiting_read(700);
 +      waiting_read(1000);
 +      waiting_read(1100);
++      partial_write_waiting_read();
 +      $display("FIGURE partial_write_b_cycles %0d", partial_b_cycles);
 +      $display("FIGURE held_b_read_cycles %0d", held_b_r_cycles);
 +      $display("FIGURE waiting_read_cycles %0d", waiting_cycles);
@@ -637,7 +863,7 @@ diff -ruN a/tb/dob_tests_pkg.sv b/tb/dob_tests_pkg.sv
      // Run selection
      // ------------------------------------------------------------
  
-@@ -3565,6 +4070,7 @@
+@@ -3565,6 +4252,7 @@
          "count_sat":     run_count_sat();
          "overflow":      run_overflow();
          "stop_clear":    run_stop_clear();
