@@ -340,3 +340,60 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/r19_write_owned_kept.patch"
 fails = "bench"
+
+# ------------------------------------------------------------
+# Faults of the release 1.9 mends
+# ------------------------------------------------------------
+
+# Each reverts one mend in a line or a few. The vote and port faults
+# show in test=vote, the flow-control faults in test=backpressure.
+
+# Open write bursts never compared: a replica silent or late on AW
+# stalls the others unflagged
+[[fault]]
+patch = "tests/faults/r19_burst_vote_off.patch"
+fails = "bench:run/test=vote"
+
+# A lone AR held a cycle in the AR register again: a replica one cycle
+# late on AR is taken two cycles late and flagged
+[[fault]]
+patch = "tests/faults/r19_lone_ar_held.patch"
+fails = "bench:run/test=vote"
+
+# First W beats taken without a free write tag: a read behind writes
+# waits for BREADY
+[[fault]]
+patch = "tests/faults/r19_first_beat_tag_ungated.patch"
+fails = "bench:run/test=backpressure"
+
+# A read buffer control error without FATAL: csr_irq stays low with the
+# reset enables
+[[fault]]
+patch = "tests/faults/r19_rbuf_ctrl_not_fatal.patch"
+fails = "bench:run/test=errors"
+
+# Fills wait for a beat of read buffer room and reserve it, as when fill
+# data shared the read buffer
+[[fault]]
+patch = "tests/faults/r19_fill_waits_for_read_room.patch"
+fails = "bench:run/test=backpressure"
+
+# Fills wait behind a read that waits for read buffer room
+[[fault]]
+patch = "tests/faults/r19_fill_behind_waiting_read.patch"
+fails = "bench:run/test=backpressure"
+
+# The head request's count compared modulo 1,024 in every cycle: a read
+# that waits while over 512 words complete is never issued
+[[fault]]
+patch = "tests/faults/r19_ordered_not_remembered.patch"
+fails = "bench:run/test=backpressure"
+
+# The request FIFO pointer stepped by the push in the edge of the entry
+# write. Only the crossing race harness sees it, with the reset just after
+# the forced edge. The harness runs on the planted copy directly, since
+# make would rebuild the copy from the project's patches.
+[[fault]]
+patch   = "tests/faults/r19_request_pointer_at_push.patch"
+command = "bash tools/run_crossing_race.sh build/crossing_race/fault build/sense_dob/r19/src/design.json +after"
+says    = "matches no request pushed whole"
