@@ -52,8 +52,9 @@ R19_CONFIG   := flow/config_1_9.mk
 R19_RESULTS  := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R19_VARIANT)
 
 # Utilization of the start netlist in release 1.5's core, which the
-# outline check holds to within half a point
-R19_UTILIZATION := 0.62
+# outline check holds to within half a point. The die is release 1.5's,
+# so the fill queues raise it from release 1.5's 62%.
+R19_UTILIZATION := 0.654
 
 R19_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R19_CONFIG) FLOW_VARIANT=$(R19_VARIANT) \
     SYNTH_NETLIST=$(PROJECT_DIR)/$(R19_SYNTH_NETLIST)
