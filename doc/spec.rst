@@ -42,16 +42,23 @@ AXI4 write.
 
 Voted reads wait until no window entry covers their address range, cross to
 the memory clock through the request crossing, and are issued with the
-replica's ARID once the write buffer ahead of them has drained to memory.
-Read data and fill data return through the read buffer, are corrected on
-the core side, and go to the three replicas (reads) or to the window
-(fills).
+replica's ARID once the write buffer ahead of them has drained to memory
+and the read buffer has room for their beats. Fills cross in a request
+queue of their own and take turns with the reads on the memory port's AR
+channel. Read data returns through the read buffer and fill data through
+a fill crossing of flops, so that a fill never waits for read data that
+the replicas have not taken. Both are corrected on the core side and go
+to the three replicas (reads) or to the window (fills). Releases 1.0 to
+1.8 carry fills in the reads' request queue and read buffer (section
+16.6).
 
 The tracker keeps the transaction records. A write's B response is returned
 once every memory write that carries one of its beats has completed. Write
 transactions take one of 128 tags in AW order and their B responses leave
 in tag order, which keeps the order of every ID and is stricter than AXI
-asks.
+asks. A port takes the first W beat of a transaction only when a tag is
+sure for it and for every first beat already in its queue, so no voted
+beat waits for a tag (section 16.3).
 
 1.2 Units
 ---------
@@ -68,20 +75,23 @@ their own chapter.
    Unit                   Clock        Function
    =====================  ===========  ====================================================
    dob_rep_port (x3)      clk_core     AXI4 subordinate, burst address generation,
-                                       request queue, head register
-   dob_voter              clk_core     two-of-three vote of the heads and of B/R ready,
-                                       mismatch and lag detection, resync and readmission
-   dob_merge_window       clk_core     16 word entries, match, merge, allocation, fill
-                                       requests, drain register
+                                       request queue, head register, first-beat count
+   dob_voter              clk_core     two-of-three vote of the heads, open bursts and
+                                       B/R ready, mismatch and lag detection, resync and
+                                       readmission, free write tags
+   dob_merge_window       clk_core     16 word entries, match, merge, allocation, read
+                                       and fill request registers, drain register
    dob_tracker            clk_core     transaction records in two single-port SRAMs,
                                        B attribution and per-ID order
    dob_wbuf               both         write buffer control, Gray pointers, parity,
                                        attribute FIFO
-   dob_req_cdc            both         read and fill request crossing, 8 entries
+   dob_req_cdc            both         read and fill request crossings, 8 entries each,
+                                       ordered pointers
    dob_ecc_enc            clk_mem      (72,64) SEC-DED encoder
-   dob_mem_mgr            clk_mem      AXI4 manager, outstanding counts, completion
-                                       crossing
-   dob_rbuf               both         read buffer control, control-field code
+   dob_mem_mgr            clk_mem      AXI4 manager, AR turn of reads and fills,
+                                       outstanding counts, completion crossing
+   dob_rbuf               both         read buffer control, control-field code, fill
+                                       crossing of 8 entries
    dob_ecc_dec            clk_core     (72,64) SEC-DED corrector
    dob_resp               clk_core     R and B delivery to three replicas
    dob_csr                clk_cfg      AXI4-Lite registers, error log, interrupt
@@ -159,17 +169,26 @@ Beats that a reset or the flush after a memory-side loss removes, and words
 discarded after a fill error, are not counted. A disagreement is counted
 from the handshake of the disagreeing beat, and stopped cycles and the
 queueing of the table above are left out. A replica that is late or
-silent disagrees only once the one-cycle lag that the voter waits for
-(section 1.4) has passed, so its count starts in the cycle after the
-others' handshake, the last in which its own handshake would still have
-been waited for. Counted from the others' handshake, a late read replica
-reaches its request one cycle later, in cycle 6.
+silent is counted from the other replicas' handshake as cycle 1. It
+disagrees once the one-cycle lag that the voter waits for (section 1.4)
+has passed, and its request is high in cycle 5, for a W beat, a lone AR
+and an AW alike (sections 16.2 and 16.4). In releases 1.0 to 1.8 a late
+or silent read replica reaches its request in cycle 6, and a replica late
+or silent on AW is never flagged.
+
+An AR that the other replicas hand over in the same cycle as a W beat
+enters their queues a cycle later. A replica silent on such an AR, or
+three or more cycles late with it, reaches its request in cycle 6 (section
+16.4).
 
 1.4 Voting and resynchronization
 --------------------------------
 
 A head that is missing while the other two are present is waited for one
-cycle and then outvoted, and the missing replica is flagged. A flagged
+cycle and then outvoted, and the missing replica is flagged. The open
+write bursts of the ports (an AW held for its W beats) are compared in the
+same way, so a replica silent or late on AW is flagged and the others go
+on (section 16.2). A flagged
 replica is left out of the vote at once, so throughput does not fall while
 it is out. Readmission after the lockstep controller's handshake follows
 section 7.2 of the interface reference. It closes all three ports until the
@@ -243,9 +262,13 @@ layouts are these.
                  [95:93]      parity of data [31:0], data [63:32], address
    read buffer   [63:0]       data
                  [71:64]      SEC-DED check bits from RUSER
-                 [84:72]      RID, RRESP, RLAST and their own SEC-DED check bits
-                 [95:85]      unused, written as 0
+                 [83:72]      RID, RRESP, RLAST and their own SEC-DED check bits
+                 [95:84]      unused, written as 0
    ============  ===========  ==================================================
+
+Only read beats pass the read buffer, so its RID has 4 bits. In releases
+1.0 to 1.8 fill beats pass it too, with RIDs of 16 and up, and the RID
+fields take [84:72] (section 16.6).
 
 The write buffer has no room for check bits, since 64 data bits, 29 address
 bits and 8 check bits do not fit in 96. The check bits are therefore
@@ -325,12 +348,16 @@ one cycle. In shift mode ``test_mode`` bypasses the synchronizers, so the
 reset ports control the flops directly.
 
 Every crossing (buffer pointers and their synchronizer stages, the request
-crossing, the completion crossing) has state on both sides. When one
-domain's reset asserts, the other domain sees it through a synchronizer on
-its own free-running root, first isolates its logic from the crossing, and
-only then clears its side. Clearing the far side directly from the raw
-reset would change signals that the running domain samples at arbitrary
-times. Because the peer synchronizer runs on the free-running root, the far
+crossings, the fill crossing, the completion crossing) has state on both
+sides. When one domain's reset asserts, the other domain sees it through a
+synchronizer on its own free-running root, first isolates its logic from
+the crossing, and only then clears its side. Clearing the far side
+directly from the raw reset would change signals that the running domain
+samples at arbitrary times. For the same reason the buffers, the request
+crossings and the attribute FIFO step the pointer that the other side
+samples at least one edge after the word or entry that it publishes, from a
+register that this side's reset clears, so a push that meets the reset's
+assertion is never published (section 16.8). Because the peer synchronizer runs on the free-running root, the far
 side is cleared even while that domain's clock is stopped at its gate.
 
 4.2 Minimum reset length
@@ -2061,11 +2088,14 @@ points at, but never published.
 A read or fill request
 waits in the request crossing while its count is ahead of the words
 completed, a comparison modulo 2,048. A request that waits on ARREADY
-while more than 1,024 later writes complete would see its count as
-ahead again and wait for the count to come round; at the 64 writes that
-the memory side may have unanswered, that needs the fabric to refuse
-the AR for over 1,024 write completions, which the integration notes
-exclude.
+or for read buffer room while more than 1,024 later writes complete
+would see its count as ahead again and wait for the count to come
+round. At the 64 writes that the memory side may have unanswered, a
+wait on ARREADY needs the fabric to refuse the AR for over 1,024 write
+completions, which the integration notes exclude. A wait for read
+buffer room needs the replicas to hold the data of earlier reads for as
+long. Release 1.9 remembers a request once its count is reached
+(section 16.7), and release 1.7 keeps the rule.
 
 14.5 Limits below 512
 ---------------------
@@ -2088,6 +2118,10 @@ traffic, and they stay as they are.
    read records                           255       outstanding reads, as in release 1.6
    attribute FIFO                         4         changes of AWCACHE or AWPROT in the buffer
    =====================================  ========  ====================================================
+
+Release 1.9 holds a first beat without a sure tag at the port instead,
+with WREADY low (section 16.3). Release 1.7 carries that fault and the
+others of section 16.1.
 
 14.6 Fill with the memory port stalled
 --------------------------------------
@@ -2460,3 +2494,297 @@ beside release 1.6's.
 If three spare maps, each with a reason, miss a target, the best routed
 database goes on to hand-off, each miss stays in ``signoff/pending`` with
 its figure and cause, and release 1.8 is not signed off.
+
+16. Release 1.9, the flow-control mends
+=======================================
+
+16.1 Purpose
+------------
+
+Releases 1.0 to 1.8 carry the seven faults below, all in lines of RTL that
+every release shares. Release 1.9 is release 1.8's function with each of
+them mended at its cause, and with the count of a late or silent read
+replica brought within the five cycles of section 1.3. Its RTL change is
+a patch after release 1.8's (``eco/release_1_9/design.patch``), so that
+releases 1.0 to 1.8 stay rebuildable byte for byte. It is built by ``make
+r19`` (``flow/release_1_9.mk``, ``flow/config_1_9.mk``).
+
+.. table:: Faults of releases 1.0 to 1.8 and their mends
+
+   ============================================  ======================================================  =====
+   Fault                                         Outcome in releases 1.0 to 1.8                          Mend
+   ============================================  ======================================================  =====
+   a replica silent or late on AW                WREADY stays low on every port, and no replica is       16.2
+                                                 flagged
+   128 write tags in use, BREADY held low        an AR taken behind a first W beat waits for B           16.3
+                                                 handshakes, so the read returns no data
+   an AR one cycle after the other replicas'     the late replica is flagged, and a late or silent read  16.4
+                                                 replica reaches ``lock_resync_req`` in cycle 6
+   uncorrectable read buffer control field       the block stops, but ``csr_irq`` stays low with         16.5
+                                                 IRQ_ENABLE at its reset value
+   partial write while RREADY is held low        no fill is issued while read data fills the read        16.6
+                                                 buffer, so the write gets no B
+   read waiting for read buffer room or ARREADY  once more than 512 later words complete (1,024 in       16.7
+                                                 release 1.7), it waits for the count to come round
+   core reset at a request push                  a stale or mixed AR can be presented on the memory      16.8
+                                                 port
+   ============================================  ======================================================  =====
+
+16.2 Open write bursts in the vote
+----------------------------------
+
+A port takes W beats only while it holds an AW, and WREADY is common to
+the admitted ports. In releases 1.0 to 1.8 a replica silent or late on AW
+therefore held WREADY low on every port. No W beat was taken from any
+replica, so no head was missing and the lag rule of section 1.4 never
+ran.
+
+Each port now reports its open write burst (``burst_valid``, an AW held
+for its W beats), and the voter compares the three like queue heads. A
+burst open on some admitted replicas and not on the others is waited for
+one cycle. If the same difference holds in the next cycle, the replica
+whose burst is missing is flagged, or the replica whose burst alone is
+open. With one replica out the difference is fatal, as for heads. A
+replica one cycle late on AW is waited for and not flagged. A replica
+later or silent is flagged, and ``lock_resync_req`` rises in cycle 5,
+counted from the cycle in which the others' burst opened as cycle 1 (their
+AW handshake, or the last W beat of their burst before when the AW waited
+as the pending one). WREADY rises on the other ports in the same cycle.
+
+16.3 Write tags at the port
+---------------------------
+
+Every first W beat takes a write tag at the vote. In releases 1.0 to 1.8
+a first beat that found all 128 tags in use waited in the vote stage until
+a B handshake freed one, while ARREADY did not depend on tags. An AR taken
+behind such a beat in a port's queue then waited for B responses, and a
+manager that takes a B only after the data of an earlier read deadlocks.
+
+Each port now counts the first write beats in its queue and head
+(``first_count``), and the voter gives every port the number of free tags
+(``tag_free``), worked out from the tracker's ``tag_floor`` and
+``tag_head`` and a copy of the tracker's open-transaction flag. A port
+accepts a first beat only when a tag is sure for it and for every first
+beat already waiting, and tags freed in the same cycle are not counted. A
+first beat without a sure tag waits at the port with WREADY low, so no
+port takes write transactions beyond the 128 tags, no voted beat waits
+for a tag, and an AR never queues behind one that does. The vote stage's
+tag wait is kept.
+
+16.4 Reads taken alone
+----------------------
+
+In releases 1.0 to 1.8 a port held every accepted AR in its own register
+for a cycle and dropped its ARREADY for that cycle. The voter ANDs the
+ports' acceptance, so ARREADY fell on every port in the cycle after each
+AR handshake. A replica that presented its AR one cycle after the others
+was taken two cycles after them and flagged, and a late or silent read
+replica reached ``lock_resync_req`` in cycle 6 of the others' handshake.
+
+An AR taken in a cycle without a W beat now enters its queue, or the head
+register, in its handshake cycle, and ARREADY stays high. Only an AR taken
+in the same cycle as a W beat waits a cycle in the AR register, since a
+queue takes one entry a cycle and the W beat goes first. WREADY and
+ARREADY are low in the cycle after such a pair, and ARREADY is also low
+while the queue has no room. A replica one cycle late with a lone AR is
+waited for and not flagged. A replica later or silent reaches
+``lock_resync_req`` in cycle 5 of the others' handshake, as for a W beat.
+Back-to-back ARs are taken one a cycle, where releases 1.0 to 1.8 take one
+every second cycle.
+
+An AR taken together with a W beat still enters its queue one cycle after
+the others' handshake. A replica silent on such an AR, or three or more
+cycles late with it, reaches ``lock_resync_req`` in cycle 6 of the others'
+handshake, and one two cycles late with it is waited for and not flagged.
+A replica one cycle late with both the W beat and the AR of such a pair is
+taken two cycles after the others and flagged.
+
+16.5 Fatal interrupt of the read buffer control field
+-----------------------------------------------------
+
+An uncorrectable control field in the read buffer raises RBUF_CTRL
+(IRQ_STATUS bit 5) and stops the block through ``back_fatal``. In releases
+1.0 to 1.8 it does not set FATAL (bit 0), whose enable is always set, and
+the enable of bit 5 resets to 0, so ``csr_irq`` stays low unless software
+has enabled bit 5. ``dob_csr`` now sets FATAL together with RBUF_CTRL, so
+``csr_irq`` rises with the reset enables. ERR_INFO still logs the event as
+RBUF_CTRL with the RID as stored, and ERR_UNC_COUNT counts it once.
+
+16.6 Fills apart from reads
+---------------------------
+
+In releases 1.0 to 1.8 fills return through the read buffer, and the
+memory manager loads an AR, fill or read, only when the read buffer has
+room for all its beats. Read data that the replicas have not taken holds
+that room, so with RREADY held low no fill is issued and the partial write
+gets no B. Once 16 partial writes wait, the window is full and every later
+write waits as well.
+
+A fill now has a path of its own at each step:
+
+* the window issues it from a fill request register beside the read
+  request register,
+* the request crossing has a fill queue of 8 entries beside the read queue
+  of 8,
+* the memory manager gives the one AR channel to a fill or a read,
+  alternating when both are ready,
+* the fill's beat returns through a fill crossing of 8 flop entries in
+  ``dob_rbuf``, in which a place is reserved when the fill's AR is loaded.
+
+A fill therefore depends neither on read buffer room nor on read data that
+the replicas have not taken, nor on a read that waits ahead of it. The
+ARID is still 16 + entry. On the core side a fill beat takes the decoder
+for one core cycle, in which no read beat is launched or moved on, and
+goes straight to the window. Like a read beat it is launched only while no
+corrected codeword is owed to the event collector (interface reference,
+section 8). ERR_INJECT bits 3 to 6 act on the next memory R beat to reach
+the decoder, a read beat or a fill beat, with the effect that release 1.8
+has on either.
+
+Read beats no longer carry RID bit 4, which only fills set. The read
+buffer's control field is then 7 bits with 5 check bits, and the request
+queue's ARID 4 bits.
+
+.. table:: Read buffer entry of release 1.9
+
+   ===========  ==================================================
+   Bits         Field
+   ===========  ==================================================
+   [63:0]       data
+   [71:64]      SEC-DED check bits from RUSER
+   [78:72]      RID [3:0], RRESP and RLAST
+   [83:79]      check bits of [78:72], stored inverted
+   [95:84]      unused, written as 0
+   ===========  ==================================================
+
+16.7 Ordered requests
+---------------------
+
+In releases 1.0 to 1.8 the memory manager compares the head request's word
+count with the completed words modulo 1,024 (2,048 in release 1.7) in
+every cycle, also while the request waits for read buffer room or for
+ARREADY. Once more than 512 (1,024) later words have completed, the
+request reads as ahead again and waits until the count comes round. The
+fabric rule of the interface reference, section 3.4, covers the wait for
+ARREADY, and nothing covers the wait for read buffer room.
+
+Each request queue of ``dob_req_cdc`` now keeps an ordered pointer on the
+memory side. The first entry not yet seen to reach its count is compared
+with the completed words (``words_done``) in every cycle. When it reaches
+its count the pointer moves past it, and every entry passed stays ordered
+until the memory manager takes it. A waiting read is therefore issued as
+soon as the read buffer has room, however many words complete meanwhile,
+and the fabric rule does not apply to release 1.9.
+
+The compare stays exact. Let W be an entry's count and D the completed
+words, both as true integers. The compare modulo 1,024 is exact for
+-512 <= W - D <= 511. W - D is at most the words handed over and not
+complete: 256 in the buffer, 1 in the drain register, 64 on the memory
+side and a few in flight, about 325. An entry becomes the compared one
+when it becomes visible on the memory side, with W - D of at least about
+-5, or in the cycle after the entry ahead of it was found. D grows by at
+most 1 a cycle, and once W - D <= 0 every entry ahead has reached its
+count too and is found at its first compare, so the pointer reaches the
+entry within 8 cycles. Every compare is therefore made with W - D of at
+least -13.
+
+16.8 Publication after a push
+-----------------------------
+
+In the request crossing of releases 1.0 to 1.8 the push is the AND of
+registers that the core reset clears asynchronously, and the pointer that
+the memory side samples steps at the edge of the entry write. A core reset
+asserted in the setup window of a push edge can let the entry's clock gate
+and the pointer take different values of the push. The memory side
+isolates itself from the core reset one edge after its peer synchronizer,
+so it can still load the entry and present a duplicate read of an old
+address, or an AR with mixed fields. The write buffer's attribute FIFO
+has the same pattern.
+
+Both request queues and the attribute FIFO now write the entry at the push
+and step the pointer one edge later, from a register of the push
+(``pushed``, ``attr_pushed``) that the core reset clears. A push that
+meets the reset's assertion is never published, whatever the entry's gate
+took. The write buffer publishes each word two core cycles after its SRAM
+write instead of one, so that a word still becomes visible two cycles
+after its attributes.
+
+16.9 Sizes of the fill queues
+-----------------------------
+
+A fill's place in the fill crossing is held from its AR to the core side's
+turn, about the fabric's read latency plus 12 memory cycles. At the
+testbench's nominal read latency of 12 memory cycles the 16-entry window
+sustains about 0.33 fills a memory cycle, and 0.33 x 24 is about 8
+places. A place in the fill request queue is held for the pointer round
+trip and the ordering wait, about 22 cycles, which also gives 8. Further
+fills wait in their window entries until a place frees.
+
+A directed testbench run of 400 single-beat partial writes to new words
+gave the core cycles below.
+
+.. table:: 400 partial writes to new words, core cycles
+
+   ==========================================  ============  ============
+   Fill delay of the testbench's memory model  Release 1.8   Release 1.9
+   ==========================================  ============  ============
+   0 cycles (nominal)                          1,364         1,380
+   40 cycles                                   2,460         3,608
+   ==========================================  ============  ============
+
+With the slower fabric the 8 places bind before the window's 16 entries.
+Each place is then held about 64 memory cycles, and 400 fills through 8
+places take about 3,200 memory cycles, or 3,580 core cycles.
+
+16.10 Latency
+-------------
+
+The mends change the latencies below. The other figures of sections 1.3
+and 7.2, the port-to-buffer limit among them, are unchanged.
+
+.. table:: Latencies of release 1.9 against release 1.8
+
+   ==================================================  ========================  ========================
+   Quantity                                            Release 1.8               Release 1.9
+   ==================================================  ========================  ========================
+   word, SRAM write to the memory side (B latency)     1 core cycle              2 core cycles
+   read or fill request, push to the memory side       pointer at the push       pointer 1 core cycle later
+   fill data, read to the window on the core side      read buffer launch,       fill turn, 2 core cycles
+                                                       capture and output queue  sooner
+   read beat behind a fill beat                        in the read buffer's      1 core cycle later for
+                                                       order                     each fill beat decoded
+   lone AR late or silent, to ``lock_resync_req``      cycle 6                   cycle 5
+   replica late or silent on AW                        never flagged             cycle 5
+   back-to-back lone ARs                               one every second cycle    one a cycle
+   ==================================================  ========================  ========================
+
+16.11 ID and size
+-----------------
+
+ID reads 0x5D0B0105, depth code 0 and function revision 5. The mends are
+present in a release whose revision is 5 or more, and release 1.7, whose
+revision is 3, does not have them. The register map is otherwise release
+1.8's.
+
+The added queues, counters and registers give the synthesized netlist
+below, by the synthesis settings of section 7.3 and the counts of ``make
+cell-counts``, against release 1.8's netlist resynthesized with the same
+settings.
+
+.. table:: Synthesized size of releases 1.8 and 1.9
+
+   ====================================  ============  ============
+   Count                                 Release 1.8   Release 1.9
+   ====================================  ============  ============
+   logic cells, buffers and ties aside   34,833        38,160
+   all synthesized cells, macros aside   36,457        39,927
+   registers                             11,570        12,744
+   clock gates                           383           400
+   ====================================  ============  ============
+
+16.12 Layout
+------------
+
+Release 1.9 is laid out anew in release 1.5's die with release 1.5's
+settings and the same signal pins, so that a chip takes it in the place of
+releases 1.5, 1.6 and 1.8 with the same wiring to the block.
