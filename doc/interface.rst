@@ -212,6 +212,14 @@ WSTRB bit is set. A port writes at most one entry into its request queue in
 a cycle, either a W beat or an AR. A W beat and an AR accepted in the same
 cycle are voted in that order. A burst must not cross a 4 KB boundary.
 
+An AR accepted without a W beat enters the queue in its handshake cycle,
+and ARREADY stays high. An AR accepted in the same cycle as a W beat
+enters it in the next cycle, in which WREADY and ARREADY are low. WREADY
+is common to the admitted ports and is high only while each of them holds
+an AW for the beat, and for a first beat only while a write tag is sure
+for it (section 3.4). In releases 1.0 to 1.8 every AR enters the queue in
+the cycle after its handshake, and ARREADY is low in that cycle.
+
 With full-strobe single-beat writes presented back to back on AW and W, each
 port accepts one write a cycle while the queues and the merge window have
 room. AWREADY, WREADY and ARREADY come from registers and can be low for any
@@ -258,6 +266,11 @@ every word that was written into the drain register before it was voted has
 been written to memory and has received its B response. This includes a
 word that was in the drain register and not yet in the write buffer. Reads
 and fills that wait behind the same words may be issued in either order.
+A fill waits neither for room in the read buffer, nor for read data that
+the replicas have not taken, nor for a read ahead of it. In releases 1.0
+to 1.8 a fill is issued only when the read buffer has room for its beat,
+so with RREADY held low and the read buffer full a partial write gets no
+B until the replicas take read data.
 
 3.4 Write buffer depth
 ----------------------
@@ -284,9 +297,14 @@ ports without loss.
 
 Other limits bind first for some traffic: 128 write transactions
 outstanding, 64 memory writes unanswered, and 4 changes of AWCACHE or
-AWPROT in the buffer. At the tag limit a first beat without a free tag
-waits in the vote stage, so each port takes up to 11 more single-beat
-writes (queue and head), 139 in all.
+AWPROT in the buffer. A port takes a first W beat only when a write tag is
+sure for it and for every first beat already in its queue, so at the tag
+limit a first beat waits at the port with WREADY low, and no port takes
+write transactions beyond the 128 tags. A read accepted meanwhile is not
+held behind it. In releases 1.0 to 1.8 a first beat without a free tag
+waits in the vote stage instead, so each port takes up to 11 more
+single-beat writes (queue and head), 139 in all, and a read accepted
+behind them returns only once B handshakes free tags.
 
 A read or fill waits behind every word handed to the buffer before it. In
 release 1.7 that is at most 577 words: 512 in the buffer, 1 in the drain
@@ -294,10 +312,13 @@ register and 64 written on the memory port and not yet answered. Behind a
 full buffer with the write channel stalled it is 516 words. The wait in
 cycles is given only for an always-ready memory port: the words ahead at
 one a clk_mem cycle, plus the B latency of the last. A stalled write
-channel bounds it by nothing. A read or fill that waits on ARREADY while
-more than 1,024 later writes complete waits again until the count comes
-round, so the fabric must not refuse an AR for that long while it accepts
-writes.
+channel bounds it by nothing. A read or fill that waits on ARREADY or for
+read buffer room is issued once it can be, however many writes complete
+meanwhile. In releases 1.0 to 1.8 such a request waits again until the
+count comes round if more than 512 later writes complete while it waits
+(1,024 in release 1.7). For those releases the fabric must not refuse an
+AR for that long while it accepts writes, and the replicas must not hold
+the data of an earlier read for that long while they write.
 
 4. Replica reads
 ================
@@ -350,6 +371,8 @@ vote stage, which is the order in which the ports accepted them.
    12   Reads of one ID                               R beats in AR order, as the memory port returns them.
    13   Reads of different IDs                        Order and interleaving free, as the memory port returns them.
    14   Write and read of one ID                      The B and R channels are independent. Order free.
+                                                      Releases 1.0 to 1.8 tie them in the cases of sections
+                                                      3.3 and 3.4.
    15   Memory write error (BRESP not OKAY, or a      Every transaction with a beat in that word gets SLVERR.
         BID other than 0)
    16   Write buffer parity error on a data half      The word is written with check bits that always decode as
@@ -396,11 +419,33 @@ flagged. A head present on one replica alone is waited for one cycle, and
 that replica is flagged. The B and R ready inputs of the admitted replicas
 are voted in the same way while the matching valid output is high.
 
+The open write bursts of the ports (an AW accepted whose W beats are not
+all accepted) are compared in the same way, since WREADY waits for an AW
+on every admitted port. A burst open on some admitted replicas and not on
+the others is waited for one cycle. If the same difference holds in the
+next cycle, the replica whose burst is missing is flagged, or the replica
+whose burst alone is open, and WREADY rises on the other ports.
+
 A disagreement reaches ``lock_resync_req`` within five core cycles of the
 cycle in which the port accepted the disagreeing beat, leaving out the
-cycles in which it waits behind older requests of its queue. A B or R
-ready disagreement reaches ``lock_resync_req`` within five core cycles of
-the response handshake.
+cycles in which it waits behind older requests of its queue. A replica
+late by one cycle with a W beat, a lone AR or an AW is waited for and not
+flagged. A replica later or silent reaches ``lock_resync_req`` in cycle 5,
+counting the other replicas' handshake as cycle 1, and for an AW the cycle
+in which their burst opened (their AW handshake, or the last W beat of
+their burst before when the AW waited behind it). A B or R ready
+disagreement reaches ``lock_resync_req`` within five core cycles of the
+response handshake. In releases 1.0 to 1.8 a replica late or silent on AW
+holds WREADY low on every port and is never flagged, a replica whose AR
+comes one cycle after the others' is flagged, and a late or silent read
+replica reaches ``lock_resync_req`` in cycle 6.
+
+An AR that the other replicas hand over in the same cycle as a W beat
+enters their queues one cycle later. A replica silent on such an AR, or
+three or more cycles late with it, reaches ``lock_resync_req`` in cycle 6,
+and one two cycles late with it is waited for and not flagged. A replica
+one cycle late with both the W beat and the AR is accepted two cycles
+after the others and flagged.
 
 7.2 Flagged replica
 -------------------
@@ -415,9 +460,12 @@ ports, the open write bursts of the other two ports are completed, and the
 block waits until their queues and heads are empty. All three ports then
 open together, in the same cycle.
 
-With one replica out, the other two must agree. A disagreement between them,
-or between all three, is fatal. A fatal error stops acceptance on every
-port until ``rst_core_n``, is logged, and raises ``csr_irq``. Responses owed
+With one replica out, the other two must agree, in their heads and in their
+open write bursts. A disagreement between them, or between all three, is
+fatal. A fatal error stops acceptance on every port until ``rst_core_n``,
+is logged, and raises ``csr_irq``. In releases 1.0 to 1.8 the fatal error
+of an uncorrectable read buffer control field (RBUF_CTRL) raises
+``csr_irq`` only once software has enabled IRQ_ENABLE bit 5. Responses owed
 for transactions already voted are still returned. After a fatal ready
 disagreement a response is offered until the voted ready takes it, so a
 replica may see it twice.
@@ -438,8 +486,8 @@ write takes effect on the clk_cfg edge on which the port raises BVALID.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0103   block identification, fields below; 0x5D0B0113
-                                                 in release 1.7, 0x5D0B0104 in release 1.8
+   0x000    ID              RO      0x5D0B0105   block identification, with each release's
+                                                 value in the fields below
    0x004    STATUS          RO      0x00000000   [2:0] replicas out of the vote, from the flag
                                                  until readmission, [3] fatal error, [4] memory
                                                  side in reset, [5] ports held closed after a
@@ -471,11 +519,11 @@ releases apart.
    =======  ======  ==========================================================
    [31:16]  0x5D0B  block number
    [15:8]   0x01    version of the register map
-   [7:4]    0x0     write buffer depth: 0x0 for 256 words (releases 1.0 to 1.6
-                    and 1.8), 0x1 for 512 words (release 1.7)
-   [3:0]    0x3     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
+   [7:4]    0x0     write buffer depth: 0x0 for 256 words (releases 1.0 to 1.6,
+                    1.8 and 1.9), 0x1 for 512 words (release 1.7)
+   [3:0]    0x5     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
                     0x2 in releases 1.2 to 1.5, 0x3 in releases 1.6 and 1.7, 0x4
-                    in release 1.8
+                    in release 1.8, 0x5 in release 1.9
    =======  ======  ==========================================================
 
 Release 1.7 reads 0x5D0B0113. Its register map and function are release
@@ -485,8 +533,31 @@ DMA burst's size and a read's wait follow (section 3.4).
 Release 1.8 reads 0x5D0B0104. Revision 4 is release 1.6's register map
 and function with the write stage's fix for a memory reset during a core
 stop (section 10). The fix is present in a release whose revision is 4
-or more or whose depth code is 1, so releases 1.7 and 1.8 have it and
+or more or whose depth code is 1, so releases 1.7 to 1.9 have it and
 releases 1.0 to 1.6 do not.
+
+Release 1.9 reads 0x5D0B0105. Revision 5 is release 1.8's register map
+and function with the flow-control mends below, which a release has when
+its revision is 5 or more and its depth code 0. Releases 1.0 to 1.8 carry
+every one of these faults, release 1.7 included.
+
+* A replica silent or late on AW is flagged, where it held WREADY low on
+  every port (section 7.1).
+* A first W beat without a sure write tag waits at the port, where it
+  waited in the vote stage and held later reads of its queue (section
+  3.4).
+* An AR accepted alone enters its queue at once, so a replica one cycle
+  late with an AR is not flagged, and a late or silent read replica
+  reaches ``lock_resync_req`` in cycle 5, where it did in cycle 6 (section
+  7.1).
+* RBUF_CTRL sets FATAL, so ``csr_irq`` rises with IRQ_ENABLE at its reset
+  value (section 7.2).
+* A fill depends neither on read buffer room nor on read data that the
+  replicas have not taken (section 3.3).
+* A read or fill that waits is issued however many writes complete
+  meanwhile, where a fabric rule applied (section 3.4).
+* A core reset never presents a request on the memory port that was not
+  pushed whole before it (section 10).
 
 The interrupt events are these. ``csr_irq`` is high while any bit of
 IRQ_STATUS AND IRQ_ENABLE is set. IRQ_ENABLE bit 7 resets to 0, so
@@ -497,7 +568,8 @@ COUNT_SAT raises ``csr_irq`` only once software enables it.
    ===  ===========  ==========================================================
    Bit  Name         Set when
    ===  ===========  ==========================================================
-   0    FATAL        a fatal vote error occurs
+   0    FATAL        a fatal vote error occurs, or RBUF_CTRL is set (release
+                     1.9)
    1    RESYNC       a replica is flagged
    2    ECC_CORR     a read beat or a fill had a correctable error
    3    ECC_UNC      a read beat or a fill had an uncorrectable error
@@ -543,8 +615,8 @@ is owed by the read buffer and taken in the first later core cycle in
 which no corrected event is taken, at most three core cycles after the
 first. ERR_CORR_COUNT shows the first at the next clk_cfg edge and the
 second at the same edge or at one of the next two. While a count is
-owed, the read buffer launches no read from its store, so a stream of
-such beats loses no count. Each such beat pauses launches for two to
+owed, the read buffer launches no read beat from its store and no fill
+beat, so a stream of such beats loses no count. Each such beat pauses launches for two to
 six core cycles, which delays later read data by as much and leaves its
 order unchanged.
 
@@ -552,7 +624,9 @@ ERR_INFO logs the first event since it was cleared. A logged event is a
 core cycle in which any of IRQ_STATUS bits 0 to 6 is raised. Bits raised
 in the same core cycle form one event, logged as the lowest of them.
 COUNT_SAT and the owed second count of a beat with two corrected
-codewords are not logged events. The memory-side ID, ERR_INFO [8:4], is
+codewords are not logged events, and neither is the FATAL bit that
+RBUF_CTRL sets, so an uncorrectable control field is logged as RBUF_CTRL
+with its RID as stored. The memory-side ID, ERR_INFO [8:4], is
 the RID for events of a read beat or a fill, and 0 for write events and
 for FATAL and RESYNC. The replica mask, [11:9], holds the flagged replica
 for RESYNC and is 0 for the events of bits 2 to 6. For FATAL its value is
@@ -594,8 +668,11 @@ events. A write without bit 31 set, or with WSTRB bit 3 clear, leaves
 ERR_INFO and OVERFLOW unchanged.
 
 Error injection flips stored bits so that every check can be exercised in
-the field. The bits of ERR_INJECT are listed below. Each acts on the next
-write buffer write or the next read buffer read, then clears itself.
+the field. The bits of ERR_INJECT are listed below. Bits 0 to 2 act on
+the next write buffer write. Bits 3 to 6 act on the next R beat of the
+memory port to reach the read decoder, a read beat from the read buffer
+or a fill beat from the fill crossing, as in release 1.8, in which both
+pass the read buffer. Each bit clears itself when used.
 
 .. table:: ERR_INJECT bits
 
@@ -605,10 +682,10 @@ write buffer write or the next read buffer read, then clears itself.
    0    flip data bit 0 of the next write buffer word
    1    flip data bit 32 of the next write buffer word
    2    flip address bit 3 of the next write buffer word
-   3    flip data bit 5 of the next read buffer beat (correctable)
-   4    flip data bits 5 and 7 of the next read buffer beat
-   5    flip one control bit of the next read buffer beat (correctable)
-   6    flip two control bits of the next read buffer beat
+   3    flip data bit 5 of the next R beat (correctable)
+   4    flip data bits 5 and 7 of the next R beat
+   5    flip one control bit of the next R beat (correctable)
+   6    flip two control bits of the next R beat
    ===  ============================================================
 
 9. Clock stops
@@ -651,9 +728,13 @@ A core reset alone leaves the memory logic running. Words still in the
 write buffer when the memory side sees the reset, three clk_mem cycles after
 its assertion at the latest, are discarded, and so are the words taken
 from it and not yet presented on the memory port. A write already presented
-on the memory port completes. The memory side keeps RREADY and BREADY high
-and discards the responses owed for earlier transactions, then reports the
-drain to the core. A write channel that stays stalled therefore keeps the
+on the memory port completes. An AR presented after the reset's assertion
+is a read or fill that the core side handed over whole before it. In
+releases 1.0 to 1.8 a core reset whose assertion meets the edge at which
+a read or fill request is handed over can instead present a duplicate
+read of an old address, or an AR with mixed fields. The memory side keeps
+RREADY and BREADY high and discards the responses owed for earlier
+transactions, then reports the drain to the core. A write channel that stays stalled therefore keeps the
 ports closed after a core reset until the fabric takes the presented
 write.
 
@@ -684,7 +765,9 @@ always ready, and are those that the testbench measures.
    Quantity                                            Value
    ==================================================  ======================================
    Full-strobe write beat, port to write buffer        at most 7 core cycles
-   Disagreement, port to ``lock_resync_req``           at most 5 core cycles, queueing aside
+   Disagreement, port to ``lock_resync_req``           at most 5 core cycles, queueing aside,
+                                                       except the AR case at the end of
+                                                       section 7.1
    Full-strobe writes voted                            one beat per core cycle
    Full-strobe writes sustained on the memory port     one per clk_mem cycle (1000 MB/s)
    ==================================================  ======================================
