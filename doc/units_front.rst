@@ -7,10 +7,11 @@ replicas, votes them, merges write beats into whole words, keeps the
 transaction records and returns B and R to the replicas. It is built from
 five units on clk_core_gated, reset by rst_core_sync_n. ``dob_rep_port``
 (three instances) accepts AW, W and AR and queues one entry a cycle.
-``dob_voter`` votes the three queue heads and runs flags, resynchronization,
-readmission, fatal errors and the closing of the ports. ``dob_merge_window``
-holds 16 word entries, requests fills, drains words to the write buffer and
-orders reads behind older words. ``dob_tracker`` keeps write tags, one
+``dob_voter`` votes the three queue heads and open write bursts, counts
+the free write tags, and runs flags, resynchronization, readmission,
+fatal errors and the closing of the ports. ``dob_merge_window`` holds 16
+word entries, requests fills, drains words to the write buffer and orders
+reads behind older words. ``dob_tracker`` keeps write tags, one
 completion record per drained word and one record per read, and returns B
 in AW order. ``dob_resp`` drives the B and R channels of the three replicas
 from three separate register sets. ``sense_dob`` instantiates every unit of
@@ -45,8 +46,10 @@ lane select back to the window entries and to the head registers.
           completion record of the drained word formed
    =====  ==============================================================
 
-The latencies that the smoke runs measured at the ports are these. A cycle
-count starts with the cycle of the port handshake as 1.
+The latencies at the ports are these. The smoke runs measured the write
+rows, and the AR and AW rows follow from the port and voter of release
+1.9. A cycle count starts with the cycle of the port handshake as 1, and
+for a missing request with the other replicas' handshake.
 
 .. table:: Latencies
 
@@ -55,9 +58,19 @@ count starts with the cycle of the port handshake as 1.
    ====================================================  ===================
    full-strobe beat, W handshake to ``wb`` handshake     cycle 4 (3 edges)
    head mismatch, W handshake to ``lock_resync_req``     high in cycle 4
-   missing head, W handshake to ``lock_resync_req``      high in cycle 5
+   missing head, W or lone AR handshake to               high in cycle 5
+   ``lock_resync_req``
+   missing AW, the others' burst opening to              high in cycle 5
+   ``lock_resync_req``
+   missing AR of an AR and a W beat taken together,      high in cycle 6
+   handshake to ``lock_resync_req``
    full-strobe single-beat writes voted                  one a core cycle
+   lone ARs taken                                        one a core cycle
    ====================================================  ===================
+
+Releases 1.0 to 1.8 hold every AR a cycle, so a missing lone AR reaches
+``lock_resync_req`` in cycle 6 and ARs are taken one every second cycle,
+and they do not flag a missing AW (section 3.1).
 
 The disagreement latency holds while the queues are empty at the handshake,
 which is the case when the write buffer is not full and the memory port is
@@ -100,10 +113,26 @@ The port holds an active burst and one pending AW. The active burst gives
 each W beat its address, generated for FIXED, INCR and WRAP inside the
 4 KB page. WREADY is raised only once an AW is held, so a single-beat write
 is accepted one cycle after its AW, and back-to-back single-beat writes
-then run at one a cycle. An accepted AR waits in its own register until a
-cycle without a W beat, and WREADY is held low while an AR waits, so a read
-waits at most one cycle. A W beat and an AR accepted in the same cycle are
-voted in that order.
+then run at one a cycle. The port reports an AW held for its W beats as
+``burst_valid``, which the voter compares across the ports (section 3.1).
+
+An AR accepted in a cycle without a W beat is pushed in its handshake
+cycle, with its fields taken from the port, and ARREADY stays high. An AR
+accepted together with a W beat waits in its own register for the next
+cycle, since the queue takes one entry a cycle and the W beat goes first,
+and WREADY and ARREADY are low in that cycle. A W beat and an AR accepted
+in the same cycle are therefore voted in that order. ARREADY is also low
+while the queue has no room. In releases 1.0 to 1.8 every AR waits in
+the register for a cycle, and ARREADY is low in that cycle.
+
+Every first write beat in the queue or the head takes a write tag at the
+vote. The port counts them (``first_count``) and accepts a first beat only
+while the free tags (``tag_free``, from the voter) cover it and every one
+already counted. Tags freed in the same cycle are not counted. A first
+beat without a sure tag therefore waits at the port with WREADY low, and
+no head ever waits for a B handshake. The voter works out ``tag_free``
+from the tracker's ``tag_floor`` and ``tag_head`` and its own copy of the
+tracker's open-transaction flag, set and cleared by the same voted beats.
 
 The ready outputs are registers. Their next value is worked out from the
 state after the current cycle, but without the current cycle's pop, which
@@ -174,13 +203,23 @@ whose ready differs from the vote is flagged, and with two admitted the
 difference is fatal. These differences are registered in ``dob_resp`` and
 reach the flag logic one cycle later.
 
+The open write bursts (``burst_valid`` of the admitted ports) are compared
+as well, because WREADY waits for an AW on every admitted port and a
+missing AW would otherwise hold the others without a head ever missing. A
+difference is waited for one cycle. If the same ports differ in the next
+cycle, the replica whose burst is missing is flagged, or the replica
+whose burst alone is open, and with two admitted the cycle is fatal. A
+burst flag is taken only in a cycle in which the heads flag nothing and
+nothing is fatal, and a ready flag only in a cycle in which neither does.
+
 A flag is registered at the end of C2 and takes the replica out of the vote
 and of the ready values in the next cycle. The RESYNC event (bit 1) pulses
 with the flagged replica in ``evt_replica``. A fatal error stops the vote
 and every ready output until ``rst_core_n``, sets the status bit and pulses
 FATAL (bit 0). ``back_fatal`` from the memory side is fatal too, without a
-FATAL pulse, since the memory side raises RBUF_CTRL for it. Responses owed
-for voted transactions are still returned.
+FATAL pulse, since the memory side raises RBUF_CTRL for it and the
+configuration registers set IRQ_STATUS bit 0 with RBUF_CTRL. Responses
+owed for voted transactions are still returned.
 
 3.2 Resynchronization and readmission
 -------------------------------------
@@ -280,9 +319,13 @@ in C2 in the cases below, and the queues then fill and the ports stop.
    its word is in an entry that holds two other        that entry has drained
    transactions
    no entry holds its word and none is free            an entry drains
-   first beat and all 128 tags in use                  the oldest B is returned
+   first beat and all 128 tags in use (releases 1.0    the oldest B is returned
+   to 1.8, section 2.2)
    fill data is laid into an entry this cycle          the next cycle
    ==================================================  ==============================
+
+The ports of release 1.9 accept a first beat only with a sure tag
+(section 2.2), and the window keeps its tag wait as a guard.
 
 The last case lets every entry lane take its data from one bus shared by
 beats and fills, which saves a multiplexer per stored bit.
@@ -314,11 +357,15 @@ vote.
 4.4 Fills and reads
 -------------------
 
-Fill requests (ARID 16 + entry, length 0, size 3, INCR, the entry's
-attributes) and reads leave through one request register, alternating when
-both wait. Every request carries ``rq_wseq``, the number of words handed
-over on ``wb`` modulo 1024, plus one if the drain register holds a word not
-yet handed over. That count runs on through a memory-side reset, since the
+Reads leave through the read request register (``rq_*``) and fill requests
+(the entry, its word address and attributes) through the fill request
+register (``fill_rq_*``), each toward its own queue of the request
+crossing, so neither waits for the other. The memory manager makes a fill
+into a read of one word with ARID 16 + entry, size 3 and INCR. In
+releases 1.0 to 1.8 both leave through one request register, alternating
+when both wait. Every request carries ``rq_wseq`` or ``fill_rq_wseq``, the
+number of words handed over on ``wb`` modulo 1024, plus one if the drain
+register holds a word not yet handed over. That count runs on through a memory-side reset, since the
 write buffer orders requests against the count at which its link came up.
 
 A voted read first takes its word range inside the 4 KB page, worked out in
@@ -415,8 +462,9 @@ the memory side loses (section 6).
 While ``mem_down`` is high, and after it until every admitted port is empty
 and every lost read has been ended, the replica side runs a flush:
 
-* the window entries, the drain register, fills, waiting reads, the request
-  register and the completion records are dropped, and no word or request
+* the window entries, the drain register, fills, waiting reads, the read
+  and fill request registers and the completion records are dropped, and
+  no word or request
   is handed over,
 * every tag not yet returned is marked in error and counts as complete,
 * write beats still voted are dropped, their transactions get tags marked
@@ -442,9 +490,11 @@ beat a cycle passes. A flagged replica's outputs keep mirroring the others.
 ============
 
 ``sense_dob`` connects the units by the names of the unit boundaries. Read
-data with an ARID of 16 or more goes to the window as fill data, the rest
-to the replicas, and ``rd_ready`` is the response stage's room, or high
-during a flush. The replica side's events are merged into ``evt_pulse`` with
+data goes to the replicas, and ``rd_ready`` is the response stage's room,
+or high during a flush. Fill data comes from the read buffer unit's fill
+crossing (``fill_valid``, ``fill_entry``, ``fill_data``, ``fill_error``)
+and goes to the window, which takes it in every cycle. In releases 1.0 to
+1.8 fill data arrives on ``rd_*`` with an ARID of 16 or more. The replica side's events are merged into ``evt_pulse`` with
 the memory side's. FATAL and RESYNC are the two lowest bits, so whenever
 one of them pulses ``evt_id`` is 0 and ``evt_replica`` is the replica side's,
 and otherwise ``evt_id`` is the memory side's and ``evt_replica`` is 0.
@@ -464,10 +514,13 @@ shown.
    B order across IDs                              AW order of all IDs (tag order)
    write transactions outstanding                  128
    transactions per window entry                   2, a third waits until the entry drains
-   W beat and AR accepted in one cycle             W beat voted first
-   WREADY before the AW is held                    low
+   W beat and AR accepted in one cycle             W beat voted first, the AR queued a cycle
+                                                   later
+   AR accepted alone                               queued in its handshake cycle
+   WREADY before the AW is held                    low, on every admitted port
+   first W beat without a sure write tag           waits at the port with WREADY low
    ready disagreement of one cycle                 flagged at once, no lag cycle
-   fill and read on the request register           alternate
+   fill and read requests                          a register and a crossing queue each
    reads waiting for older words                   4, then the vote waits
    fill data laid in                               the vote waits one cycle
    fill that returns an error, entry merged into   entry drains as a discard, all its
