@@ -464,8 +464,7 @@ and every lost read has been ended, the replica side runs a flush:
 
 * the window entries, the drain register, fills, waiting reads, the read
   and fill request registers and the completion records are dropped, and
-  no word or request
-  is handed over,
+  no word or request is handed over,
 * every tag not yet returned is marked in error and counts as complete,
 * write beats still voted are dropped, their transactions get tags marked
   in error, and each B of SLVERR is returned once its burst has been
