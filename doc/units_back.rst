@@ -4,9 +4,9 @@ Sense-DOB buffers, crossings and memory port
 
 The memory side of Sense-DOB is built from six units. ``dob_wbuf`` carries
 write words from the core clock to the memory clock through three two-port
-SRAMs, ``dob_req_cdc`` carries read and fill requests through a FIFO of
+SRAMs, ``dob_req_cdc`` carries read and fill requests through two FIFOs of
 flops, and ``dob_rbuf`` carries read beats back through three more two-port
-SRAMs. ``dob_mem_mgr`` is the AXI4 manager on the memory port. It also holds
+SRAMs and fill beats through a FIFO of flops. ``dob_mem_mgr`` is the AXI4 manager on the memory port. It also holds
 the completion crossing and the logic that isolates and clears every
 crossing when one clock domain is reset. ``dob_ecc_enc`` and ``dob_ecc_dec``
 implement the SEC-DED code of the memory port.
@@ -29,12 +29,15 @@ The units, their clocks and their contents are listed below.
    ===========  ==============================  =====================================================
    dob_wbuf     clk_core_gated, clk_mem_gated   write stage and parity, attribute FIFO, buffer
                                                 pointers, memory-side read, capture and parity check
-   dob_req_cdc  clk_core_gated, clk_mem_gated   8-entry request FIFO, pointers
+   dob_req_cdc  clk_core_gated, clk_mem_gated   8-entry read and fill request FIFOs, pointers,
+                                                ordered pointers
    dob_rbuf     clk_mem_gated, clk_core_gated   beat write and control-field code, space
-                                                reservation, core-side read, decode, output queue,
-                                                event merge
+                                                reservation, 8-entry fill crossing and its
+                                                reservation, core-side read, fill turn, decode,
+                                                output queue, event merge
    dob_mem_mgr  clk_mem_gated, clk_core_gated,  AW/W issue, completion order, B and R channels,
-                clk_mem_free, clk_core_free     AR issue, completion crossing, peer reset watch,
+                clk_mem_free, clk_core_free     AR issue and the turn of reads and fills,
+                                                completion crossing, peer reset watch,
                                                 crossing clears, drain, stop handshake
    dob_ecc_enc  none (combinational)            check bits and poison, between the write buffer
                                                 capture register and the issue registers
@@ -78,18 +81,28 @@ the others in clk_mem_gated, and the crossing clears are asynchronous.
    word_check          8      dob_ecc_enc   dob_mem_mgr   check bits of the word (encoder output check)
    word_take           1      dob_mem_mgr   dob_wbuf      the captured word is taken
    req_valid           1      dob_req_cdc   dob_mem_mgr   the request FIFO has a head
-   req_id              5      dob_req_cdc   dob_mem_mgr   head ARID
+   req_id              4      dob_req_cdc   dob_mem_mgr   head ARID
    req_addr            32     dob_req_cdc   dob_mem_mgr   head ARADDR
    req_len             8      dob_req_cdc   dob_mem_mgr   head ARLEN
    req_size            3      dob_req_cdc   dob_mem_mgr   head ARSIZE
    req_burst           2      dob_req_cdc   dob_mem_mgr   head ARBURST
    req_cache           4      dob_req_cdc   dob_mem_mgr   head ARCACHE
    req_prot            3      dob_req_cdc   dob_mem_mgr   head ARPROT
-   req_wseq            10     dob_req_cdc   dob_mem_mgr   head write count, relative to word_base
+   req_ordered         1      dob_req_cdc   dob_mem_mgr   the head has reached its write count
    req_take            1      dob_mem_mgr   dob_req_cdc   the head is taken
+   fill_req_valid      1      dob_req_cdc   dob_mem_mgr   the fill request FIFO has a head
+   fill_req_ordered    1      dob_req_cdc   dob_mem_mgr   the fill head has reached its write count
+   fill_req_entry      4      dob_req_cdc   dob_mem_mgr   window entry of the fill head
+   fill_req_addr       29     dob_req_cdc   dob_mem_mgr   its word address [31:3]
+   fill_req_cache      4      dob_req_cdc   dob_mem_mgr   its AWCACHE
+   fill_req_prot       3      dob_req_cdc   dob_mem_mgr   its AWPROT
+   fill_req_take       1      dob_mem_mgr   dob_req_cdc   the fill head is taken
+   words_done          10     dob_mem_mgr   dob_req_cdc   completion count
    reserve_valid       1      dob_mem_mgr   dob_rbuf      a read is issued
    reserve_beats       9      dob_mem_mgr   dob_rbuf      its beats, ARLEN + 1
    rbuf_free           9      dob_rbuf      dob_mem_mgr   unreserved beats, 0 to 256
+   fill_reserve        1      dob_mem_mgr   dob_rbuf      a fill is issued
+   fill_room           1      dob_rbuf      dob_mem_mgr   the fill crossing has an unreserved place
    beat_valid          1      dob_mem_mgr   dob_rbuf      an R beat was captured at the port
    beat_id             5      dob_mem_mgr   dob_rbuf      its RID
    beat_data           64     dob_mem_mgr   dob_rbuf      its RDATA
@@ -112,7 +125,10 @@ and bits 6 to 3 to ``dob_rbuf``, whose ports are declared with those
 ranges. ``back_evt_pulse``, ``back_evt_id`` and ``back_fatal`` come from
 ``dob_rbuf``, ``cmp_*``, ``mem_down``, ``core_drained``, ``mem_idle`` and the
 memory port from ``dob_mem_mgr``. ``dob_req_cdc`` has no memory-side reset
-input, since all its memory-side state is crossing state.
+input, since all its memory-side state is crossing state. In releases 1.0
+to 1.8 one FIFO carries reads and fills, ``req_id`` has 5 bits and
+``req_wseq`` carries the head's count to ``dob_mem_mgr``, which compares
+it with the completion count itself, and the fill signals are absent.
 
 3. Entry layouts
 ================
@@ -133,15 +149,15 @@ The layouts of the buffer entries and of the flop FIFOs are these. Bits of a
                        [95]       odd parity of the word address before the flips
    read buffer         [63:0]     RDATA
                        [71:64]    RUSER
-                       [76:72]    RID
-                       [78:77]    RRESP
-                       [79]       RLAST
-                       [84:80]    control check bits over [79:72], stored inverted
-                       [95:85]    written 0, not read
+                       [75:72]    RID
+                       [77:76]    RRESP
+                       [78]       RLAST
+                       [83:79]    control check bits over [78:72], stored inverted
+                       [95:84]    written 0, not read
    attribute FIFO      [15:12]    AWCACHE
    (4 entries)         [11:9]     AWPROT
                        [8:0]      write buffer index of the first word with these attributes
-   request FIFO        [66:62]    memory ARID
+   request FIFO        [65:62]    ARID
    (8 entries)         [61:30]    ARADDR
                        [29:22]    ARLEN
                        [21:19]    ARSIZE
@@ -149,12 +165,25 @@ The layouts of the buffer entries and of the flop FIFOs are these. Bits of a
                        [16:13]    ARCACHE
                        [12:10]    ARPROT
                        [9:0]      rq_wseq minus word_base, modulo 1024
+   fill request FIFO   [49:46]    window entry
+   (8 entries)         [45:17]    word address [31:3]
+                       [16:13]    AWCACHE of the entry
+                       [12:10]    AWPROT of the entry
+                       [9:0]      fill_rq_wseq minus word_base, modulo 1024
+   fill crossing       [77:74]    window entry, RID [3:0]
+   (8 entries)         [73:72]    RRESP
+                       [71:64]    RUSER
+                       [63:0]     RDATA
    completion FIFO     [2]        memory response error (BRESP not OKAY or BID not 0)
    (64 entries)        [1:0]      0 written, 2 written poisoned, 3 dropped
    ==================  =========  ===========================================================
 
 Parity is odd, so an entry that reads as all zeros is an error. The control
-check bits are stored inverted for the same reason.
+check bits are stored inverted for the same reason. In releases 1.0 to 1.8
+fill beats pass the read buffer, whose RID then has 5 bits ([76:72], with
+RRESP at [78:77], RLAST at [79] and the check bits at [84:80]), the
+request FIFO holds reads and fills with a 5-bit memory ARID in 67 bits,
+and there is no fill request FIFO or fill crossing.
 
 4. Write path
 =============
@@ -167,11 +196,17 @@ one more word and the attribute FIFO for one more entry after the current
 cycle's handshake, and the link is up. A word accepted at clock edge n is
 held in the write stage registers and written into the SRAM at edge n+1,
 the end of the cycle after the handshake. The pointer that the memory side
-samples moves one cycle later, at edge n+2. A word whose AWCACHE or AWPROT
-differ from the previous word's, and the first word after a link-up, push
-an attribute entry at edge n. Since that pointer moves two core cycles
-before the word's, the memory side never sees a word before its
-attributes.
+samples moves two cycles later, at edge n+3, from registers that the core
+link reset clears (``written``, ``publish_due``). A word whose AWCACHE or
+AWPROT differ from the previous word's, and the first word after a
+link-up, push an attribute entry, which is written at edge n. The
+attribute pointer moves one edge later, at edge n+1, from a register of
+the push (``attr_pushed``) that the core link reset clears, so a push that
+meets a core reset's assertion is never published. Since the attribute
+pointer moves two core cycles before the word's, the memory side never
+sees a word before its attributes. In releases 1.0 to 1.8 the attribute
+pointer moves at edge n, with the entry write, and the word's pointer at
+edge n+2.
 
 4.2 Memory side
 ---------------
@@ -223,7 +258,7 @@ below, without waiting on a full buffer.
    Step                                   Cycles
    =====================================  ===================================
    handshake to SRAM write                1 clk_core
-   SRAM write to pointer move             1 clk_core
+   SRAM write to pointer move             2 clk_core (1 in releases 1.0 to 1.8)
    pointer synchronizer                   2 to 3 clk_mem
    read, capture, issue registers         3 clk_mem (AWVALID and WVALID high)
    =====================================  ===================================
@@ -260,8 +295,9 @@ completion are these.
 at a memory stop (section 9). The B queue cannot overflow, because a word
 is read from the write buffer only when its completion and those of all
 older words have a place in the completion FIFO or the B queue (section
-4.2). The R channel needs no such limit, since every beat of a read or fill
-has its place in the read buffer before the AR is issued (section 6.1).
+4.2). The R channel needs no such limit, since every beat of a read has
+its place in the read buffer, and every fill beat its place in the fill
+crossing, before the AR is issued (section 6.1).
 
 6. Read path
 ============
@@ -269,30 +305,60 @@ has its place in the read buffer before the AR is issued (section 6.1).
 6.1 Issue
 ---------
 
-A request enters the request FIFO with its ``rq_wseq`` made relative to
+A read enters the request FIFO and a fill the fill request FIFO, each with
+its count (``rq_wseq`` or ``fill_rq_wseq``) made relative to
 ``word_base``, the number of words handed over before the last link-up
-(section 10.6). The memory manager loads the head into the AR registers
-when all of these hold:
+(section 10.6). The core side writes the entry at the push and moves the
+pointer that the memory side samples one edge later, from a register of
+the push (``pushed``, ``fill_pushed``) that the core link reset clears.
+
+Each FIFO keeps an ordered pointer on the memory side, between its read
+pointer and its write pointer as seen there. In every cycle the entry at
+the ordered pointer is compared with the completion count
+(``words_done``). It has reached its count when its count minus
+``words_done``, modulo 1024, is 0 or at least 512, and the ordered pointer
+then moves past it at the next edge. Entries that the pointer has passed
+stay ordered until they are taken, and the head is ordered
+(``req_ordered``, ``fill_req_ordered``) when the pointer has passed it or
+passes it in this cycle. Every compare is made with the count about 325
+words ahead of the completions at most, and at most 13 behind them (specification,
+section 16.7), so the modular compare is never ambiguous.
+
+The memory manager loads a head into the AR registers when all of these
+hold:
 
 * the link is up, no drain is running and no stop is requested,
 * the AR registers are free or being taken,
-* the completion count has reached the request's count, which holds when
-  ``req_wseq`` minus the count, modulo 1024, is 0 or at least 512 (fewer
-  than 512 words can be handed over and not completed, so the range is
-  never ambiguous),
-* ``rbuf_free`` is at least ARLEN + 1.
+* for a read, its head is ordered and ``rbuf_free`` is at least ARLEN + 1,
+* for a fill, its head is ordered and ``fill_room`` is high.
 
-The load reserves ARLEN + 1 beats. ``rbuf_free`` is recomputed from a
-register every cycle against the core's read pointer, so reads can issue
-back to back. Since every beat has its place before the read is issued,
-``mem_rready`` stays high except at a stop.
+When a read and a fill are both ready they take turns (``prefer_fill``).
+A fill is issued as a read of its word with ARID 16 + entry, ARLEN 0,
+ARSIZE 3, INCR and the entry's AWCACHE and AWPROT. The load of a read
+reserves ARLEN + 1 beats of the read buffer, and that of a fill one place
+in the fill crossing. ``rbuf_free`` and ``fill_room`` are recomputed from
+registers every cycle against the core's read pointers, so requests can
+issue back to back. Since every beat has its place before the AR is
+issued, ``mem_rready`` stays high except at a stop.
+
+In releases 1.0 to 1.8 one FIFO holds reads and fills, its pointer moves
+at the edge of the entry write, the memory manager compares the head's
+``req_wseq`` with the count in every cycle while the head waits, and a
+fill also needs ``rbuf_free`` for its beat (specification, sections 16.6
+and 16.7).
 
 6.2 Memory side
 ---------------
 
 R beats are captured in the beat registers next to the port and written
 into the read buffer at the next edge, with the control-field code. The
-pointer that the core samples moves one cycle after the write.
+pointer that the core samples moves one cycle after the write. A beat with
+RID 16 or more is a fill beat, and is written instead into the fill
+crossing's entry, whose place was reserved at its AR, with its entry
+number, RRESP, RUSER and RDATA. Its pointer also moves one cycle after the
+write, from a register that the memory link reset clears. ``fill_room``
+is a register, high while fewer than 8 places are reserved and not yet
+freed by the core side's read pointer, as seen through a synchronizer.
 
 6.3 Core side
 -------------
@@ -306,6 +372,21 @@ pin. The injected flips (section 8.2) are applied after the capture
 register. ``dob_ecc_dec`` corrects the data and ``dob_rbuf`` the control
 fields, and the result enters the output queue, whose first entry drives
 ``rd_*``.
+
+A fill beat shares the decoders. It is launched when the fill crossing
+holds a beat and no corrected codeword is owed (interface reference,
+section 8), and then in place of a read launch. In the next cycle, the
+fill turn, the beat is decoded from its flop entry, and the held read
+beat does not move on. The
+fill crossing stores no control check bits, so the fill's control field
+is formed from its entry, RRESP and RLAST 1, and its syndrome is that of
+the injected flips alone. The decoded beat goes straight to the window on
+``fill_valid``, ``fill_entry``, ``fill_data`` and ``fill_error``, which is
+high when the response below is not OKAY. The read pointer of the fill
+crossing moves at the end of the turn. A fill beat therefore reaches the
+window two core cycles sooner than a read beat would through the store,
+the capture register and the output queue, and delays the read beats
+behind it by one core cycle.
 
 The response returned on ``rd_resp`` is chosen in this order.
 
@@ -331,17 +412,21 @@ whose column has bit i set, and inverts bits 0 and 1 for a poisoned word.
 a syndrome of one bit as a check bit error, and flags every other non-zero
 syndrome as uncorrectable, passing the data unchanged.
 
-The control fields of a read buffer entry (RID, RRESP and RLAST, 8 bits) have
+The control fields of a read buffer entry (RID, RRESP and RLAST, 7 bits) have
 a SEC-DED code of five check bits with the weight-3 columns below, stored
 inverted.
 
 .. table:: Control-field code columns
 
-   ==========  =====  =====  =====  =====  =====  =====  =====  =====
-   Bit         RID0   RID1   RID2   RID3   RID4   RESP0  RESP1  LAST
-   ==========  =====  =====  =====  =====  =====  =====  =====  =====
-   Column      0x07   0x0B   0x0D   0x0E   0x13   0x15   0x16   0x19
-   ==========  =====  =====  =====  =====  =====  =====  =====  =====
+   ==========  =====  =====  =====  =====  =====  =====  =====
+   Bit         RID0   RID1   RID2   RID3   RESP0  RESP1  LAST
+   ==========  =====  =====  =====  =====  =====  =====  =====
+   Column      0x07   0x0B   0x0D   0x0E   0x13   0x15   0x16
+   ==========  =====  =====  =====  =====  =====  =====  =====
+
+In releases 1.0 to 1.8 the field has 8 bits with RID4, and the columns
+are 0x07, 0x0B, 0x0D, 0x0E and 0x13 for RID0 to RID4, and 0x15, 0x16 and
+0x19 for RESP0, RESP1 and LAST.
 
 8. Events and error injection
 =============================
@@ -350,20 +435,21 @@ inverted.
 ----------
 
 ``dob_rbuf`` drives ``back_evt_pulse``, ``back_evt_id`` and ``back_fatal``
-from registers. Read events are raised when a beat is decoded into the
-output queue, write events when the core takes a completion.
+from registers. Read events are raised when a read beat is decoded into
+the output queue or a fill beat in its turn, write events when the core
+takes a completion. A fill beat's events carry 16 + entry as their ID.
 
 .. table:: Events raised by the memory side
 
    ===  ===========  ==================================================  ========
    Bit  Name         Raised for                                          ID
    ===  ===========  ==================================================  ========
-   2    ECC_CORR     a read beat with a corrected data or control error  RID
-   3    ECC_UNC      a read beat with uncorrectable data                 RID
+   2    ECC_CORR     an R beat with a corrected data or control error    RID
+   3    ECC_UNC      an R beat with uncorrectable data                   RID
    4    WBUF_PARITY  a completion with status 2 or 3                     0
-   5    RBUF_CTRL    a read beat with uncorrectable control fields,      RID as
-                     also on ``back_fatal``                              stored
-   6    MEM_RESP     a read beat with RRESP not OKAY, or a completion    RID, or
+   5    RBUF_CTRL    an R beat with uncorrectable control fields, also   RID as
+                     on ``back_fatal``                                   stored
+   6    MEM_RESP     an R beat with RRESP not OKAY, or a completion      RID, or
                      with a response error                               0
    ===  ===========  ==================================================  ========
 
@@ -378,21 +464,24 @@ one is owed, so at most three are ever owed and none is lost or merged.
 
 Each ERR_INJECT bit acts on the next buffer access of its kind, pulses its
 ``inject_done`` bit, and does not act again until ``inject_req`` has been
-seen low. Bits requested together flip the union of their bits.
+seen low. Bits requested together flip the union of their bits. Bits 3 to
+6 act on the next R beat to reach the decoders, a read beat as it is
+fetched from the store or a fill beat in its turn, which never meet in
+one cycle. On a fill beat bits 5 and 6 flip bits of its entry number.
 
 .. table:: Injected flips
 
-   ===  ===========================  ===================================================
-   Bit  Applied at                   Flip
-   ===  ===========================  ===================================================
-   0    write buffer write           data bit 0
-   1    write buffer write           data bit 32
-   2    write buffer write           address bit 3
-   3    read buffer capture          data bit 5
-   4    read buffer capture          data bits 5 and 7
-   5    read buffer capture          RID bit 0
-   6    read buffer capture          RID bits 0 and 1
-   ===  ===========================  ===================================================
+   ===  =============================  =================================================
+   Bit  Applied at                     Flip
+   ===  =============================  =================================================
+   0    write buffer write             data bit 0
+   1    write buffer write             data bit 32
+   2    write buffer write             address bit 3
+   3    read beat capture, fill turn   data bit 5
+   4    read beat capture, fill turn   data bits 5 and 7
+   5    read beat capture, fill turn   RID bit 0
+   6    read beat capture, fill turn   RID bits 0 and 1
+   ===  =============================  =================================================
 
 Bit 4 flips data bits 5 and 7 rather than two neighbours, because the
 columns of data bits 5 and 6 (0x15 and 0x16) differ in check bits 0 and 1
@@ -492,6 +581,17 @@ just before a core stop is published after a memory reset that passes
 during the stop; release 1.7 marks it with a copy that the clear also
 clears (specification, section 14.4).
 
+A push that meets a reset's assertion is never published. The request
+FIFOs, the attribute FIFO and the fill crossing write the entry at the
+push and move the published pointer one edge later, from a register of the push that the
+link reset of the pushing side clears, as the buffers do. The link reset
+clears that register at the assertion, whatever the entry's clock gate
+and the pointer took at the edge. In releases 1.0 to 1.8 the request FIFO
+and the attribute FIFO move the pointer at the edge of the entry write,
+from a push that the core reset clears asynchronously, so a core reset
+at that edge can publish an entry that was not written whole
+(specification, section 16.8).
+
 10.3 Release
 ------------
 
@@ -561,6 +661,10 @@ shown.
    injection bits set together               union of their flips
    words between buffer read and completion  64
    attribute FIFO                            4 entries
+   request FIFOs                             8 reads and 8 fills (specification, section 16.9)
+   fill beats                                a crossing of 8 flop entries, a place reserved at
+                                             the AR, one core cycle of the decoders a beat
+   AR channel, reads and fills both ready    alternate
    completion FIFO                           64 entries
    B queue                                   2 entries, with room for every B (section 5)
    mem_down after a memory reset             at least two core cycles
@@ -609,8 +713,9 @@ given.
   ``rst_mem_n``) and of every pointer synchronizer are asynchronous. The
   Gray pointer buses need a maximum delay of one period of the reading
   clock, so that their bits are not skewed by more than a cycle.
-* The flop FIFOs (attribute, request and completion entries) are read on
-  the other clock only after their pointer has crossed. Their data paths
+* The flop FIFOs (attribute, read and fill request, fill crossing and
+  completion entries) are read on the other clock only after their
+  pointer has crossed. Their data paths
   need the same maximum delay and no setup check against the reading clock.
 * The watch registers' reset (the OR of both reset ports) releases
   asynchronously. Every register that it releases already holds its reset
