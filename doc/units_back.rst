@@ -636,7 +636,7 @@ A memory reset clears the completion count, while the core logic keeps
 counting handed-over words for ``rq_wseq``. ``dob_wbuf`` therefore follows
 its own count of handed-over words in ``word_base`` while the link is down
 and freezes it when the link comes up, and ``dob_req_cdc`` stores
-``rq_wseq`` minus ``word_base``. A core reset clears both counts.
+``rq_wseq`` or ``fill_rq_wseq`` minus ``word_base``. A core reset clears both counts.
 
 11. Choices within the interface reference
 ==========================================

@@ -219,7 +219,8 @@ The event sources of the counted registers are listed below.
    ================  ==========================================================
    Register          Source
    ================  ==========================================================
-   IRQ_STATUS        evt_pulse, bit for bit
+   IRQ_STATUS        evt_pulse, bit for bit, and bit 0 (FATAL) also from
+                     evt_pulse[5] (RBUF_CTRL), which releases 1.0 to 1.8 omit
    ERR_CORR_COUNT    evt_pulse[2] (ECC_CORR), one per pulse
    ERR_UNC_COUNT     evt_pulse[3], [4], [5] and [6], one per pulsing bit, so
                      up to four in one core cycle
