@@ -119,7 +119,9 @@ the release reaches every register of the domain within one cycle.
 Recovery and removal are timed inside the block without exceptions on the
 reset trees (``make reset-timing``). Each reset may be asserted alone, in
 traffic, with the other domain running or stopped, and the block's ports
-accept nothing while the logic behind them is in reset.
+accept nothing while the logic behind them is in reset. In releases 1.0
+to 1.8 a core reset alone in read traffic can present a stale or mixed AR
+on the memory port, so those releases keep the rule of section 14.
 
 3. Clock stops
 ==============
@@ -150,9 +152,20 @@ the block reopens all three ports in the same cycle.
 A disagreement reaches ``lock_resync_req`` within five core cycles,
 counted from the handshake of the disagreeing beat and leaving out the
 cycles in which it waits behind older requests of its queue. A replica
-that is late by one cycle is waited for and not flagged. A later or
-silent one is flagged, and its count starts in the cycle after the other
-replicas' handshake.
+that is late by one cycle with a lone AR or with an AW is waited for and
+not flagged. Its AR is accepted one cycle after the others', and its AW
+holds WREADY low on every port for that cycle. A replica later or silent
+is flagged, with ``lock_resync_req`` high in cycle 5, counting the other
+replicas' handshake as cycle 1, and the others go on without it. In releases 1.0 to 1.8 a replica silent or late on AW
+holds WREADY low on every port and is never flagged, a replica that
+presents its AR one cycle after the others is flagged, and a late or
+silent read replica raises ``lock_resync_req`` in cycle 6 (section 14).
+
+An AR that the other replicas present in the same cycle as a W beat is
+queued one cycle later. A replica silent on such an AR, or three or more
+cycles late with it, raises ``lock_resync_req`` in cycle 6, and one two
+cycles late with it is not flagged. A replica one cycle late with both
+the W beat and the AR is flagged.
 
 5. Physical
 ===========
@@ -506,6 +519,7 @@ and grade of each release's views are listed below.
    1.6      0x5D0B0103   as 1.2, ERR_INFO bit 30 OVERFLOW               1,855.81 x 1,329.90 um    140 MHz
    1.7      0x5D0B0113   as 1.6, write buffer of 512 words              2,004.20 x 1,435.89 um    140 MHz
    1.8      0x5D0B0104   as 1.6, stale-word fix of the write stage      1,855.81 x 1,329.90 um    140 MHz
+   1.9      0x5D0B0105   as 1.8, flow-control mends (section 14)        1,855.81 x 1,329.90 um    140 MHz
    =======  ===========  =============================================  ========================  ========
 
 Releases 1.2, 1.4 and 1.5 read ERR_INFO bit 30 as 0 in every case, and
@@ -534,8 +548,11 @@ before it: at most 577 words, or 516 behind a full buffer with the write
 channel stalled. Its wait in cycles is bounded only for an always-ready
 memory port, as those words at one a clk_mem cycle plus the last B
 latency. The fabric must not refuse an AR while it accepts more than
-1,024 writes, or the read waits for the word count to come round
-(interface reference, section 3.4).
+1,024 writes, and the replicas must not hold the data of an earlier read
+for that long while they write, or the read waits for the word count to
+come round (interface reference, section 3.4). Releases 1.0 to 1.6 and
+1.8 keep the same rule at 512 writes, and release 1.9 has none (section
+14).
 
 Release 1.7's write buffer also clears a word in its write stage with the
 crossing after a memory reset while the core clock is stopped. In
@@ -561,10 +578,73 @@ are written by ``make handoff RELEASE=1.8`` into
 and the constraints are release 1.6's.
 
 A chip whose power manager resets the memory fabric while the cores are
-stopped takes release 1.8 for the 140 MHz grade in the smaller outline,
-or release 1.7 where it needs the deeper write buffer. Releases 1.0 to
-1.6 carry the fault, release 1.4, the only 160 MHz grade, among them, so
-a chip that takes one of them keeps the rule of section 12. Software
-tells the releases with the fix by ID: revision 0x4 or more, or depth
-code 0x1.
+stopped takes a release with the fix: release 1.9 for the 140 MHz grade
+in the smaller outline (section 14), or release 1.7 where it needs the
+deeper write buffer. Releases 1.0 to 1.6 carry the fault, release 1.4,
+the only 160 MHz grade, among them, so a chip that takes one of them
+keeps the rule of section 12. Software tells the releases with the fix
+by ID: revision 0x4 or more, or depth code 0x1.
+
+14. Release 1.9, the flow-control mends
+=======================================
+
+Release 1.9 is release 1.8's function with the flow-control mends of the
+specification, section 16, and ID 0x5D0B0105. It is laid out anew in
+release 1.5's die with release 1.5's settings, and keeps release 1.5's
+core, signal pins and pin order, so the chip takes it in the place of
+releases 1.5, 1.6 and 1.8 with the same wiring to the block. Its views
+are written by ``make handoff RELEASE=1.9`` into
+``build/sense_dob/r19/handoff``. Being a new layout, its abstract's
+obstructions, its timing models and its parasitics are its own.
+
+The chip sees these differences from release 1.8:
+
+* A replica silent or late on AW is flagged, and a late or silent replica
+  reaches ``lock_resync_req`` in cycle 5 of the other replicas' handshake,
+  except for an AR presented together with a W beat (section 4).
+* A replica one cycle late with a lone AR is no longer flagged, and ARs
+  are taken one a core cycle.
+* The B and R channels are independent: a partial write completes while
+  the replicas hold RREADY low, and a read returns while they hold BREADY
+  low with every write tag in use.
+* A read or fill is issued however many writes complete while it waits,
+  so the fabric rule of section 12 does not apply.
+* An uncorrectable read buffer control field raises ``csr_irq`` with the
+  interrupt enables at their reset values.
+* A core reset alone may meet read traffic without a stale or partial AR
+  on the memory port.
+* A B response leaves one core cycle later, and a read or fill reaches the
+  memory port one core cycle later.
+
+A chip team takes release 1.9 for the 140 MHz grade in the smaller
+outline, with release 1.5's outline and signal pins. Release 1.4, the 160
+MHz grade, and release 1.7, the 512-word buffer, carry the faults that
+release 1.9 mends and the count of cycle 6, and are not laid out with the
+mends. A chip that takes one of them, or any release from 1.0 to 1.8,
+must keep the rules below, each against one fault of the specification's
+section 16.1.
+
+.. table:: Rules for releases 1.0 to 1.8
+
+   ==============================================  ========================================================
+   Fault                                           Rule for the chip
+   ==============================================  ========================================================
+   a replica silent or late on AW stalls every     the lockstep controller detects a replica that lags on
+   port's WREADY without a flag                    AW by two cycles or more with its own watch, and
+                                                   resynchronizes it
+   a partial write waits for read buffer room      the replicas take read data without waiting for the B
+                                                   of a partial write
+   a read waits behind writes that wait for tags   the replicas take every B without waiting for the data
+                                                   of a read issued after it
+   a read that waits sees its count come round     neither the fabric's ARREADY nor the replicas' RREADY
+                                                   holds a read while more than 512 writes complete (1,024
+                                                   in release 1.7)
+   an AR one cycle late is flagged, a late read    the replicas present each AR in the same cycle, and the
+   replica is flagged in cycle 6                   controller allows six core cycles for a late or silent
+                                                   read replica
+   RBUF_CTRL is fatal without ``csr_irq``          software sets IRQ_ENABLE bit 5 at start-up
+   a core reset at a request push can present a    ``rst_mem_n`` is asserted no later than ``rst_core_n``,
+   stale or mixed AR                               or the core is reset alone only while the replicas have
+                                                   no read and no partial write outstanding
+   ==============================================  ========================================================
 
