@@ -429,7 +429,7 @@ whose burst alone is open, and WREADY rises on the other ports.
 A disagreement reaches ``lock_resync_req`` within five core cycles of the
 cycle in which the port accepted the disagreeing beat, leaving out the
 cycles in which it waits behind older requests of its queue. A replica
-late by one cycle with a W beat, a lone AR or an AW is waited for and not
+late by one cycle with a lone AR or with an AW is waited for and not
 flagged. A replica later or silent reaches ``lock_resync_req`` in cycle 5,
 counting the other replicas' handshake as cycle 1, and for an AW the cycle
 in which their burst opened (their AW handshake, or the last W beat of

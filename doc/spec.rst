@@ -2785,6 +2785,5 @@ settings.
 16.12 Layout
 ------------
 
-Release 1.9 is laid out anew in release 1.5's die with release 1.5's
-settings and the same signal pins, so that a chip takes it in the place of
-releases 1.5, 1.6 and 1.8 with the same wiring to the block.
+Release 1.9 is laid out anew in release 1.5's die, with release 1.5's
+settings and the same signal pins.
