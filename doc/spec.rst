@@ -2504,7 +2504,8 @@ its figure and cause, and release 1.8 is not signed off.
 Releases 1.0 to 1.8 carry the seven faults below, all in lines of RTL that
 every release shares. Release 1.9 is release 1.8's function with each of
 them mended at its cause, and with the count of a late or silent read
-replica brought within the five cycles of section 1.3. Its RTL change is
+replica brought within the five cycles of section 1.3 for an AR taken
+alone (section 16.4). Its RTL change is
 a patch after release 1.8's (``eco/release_1_9/design.patch``), so that
 releases 1.0 to 1.8 stay rebuildable byte for byte. It is built by ``make
 r19`` (``flow/release_1_9.mk``, ``flow/config_1_9.mk``).
