@@ -275,8 +275,8 @@ B until the replicas take read data.
 3.4 Write buffer depth
 ----------------------
 
-The write buffer holds 256 words in releases 1.0 to 1.6 and 512 words in
-release 1.7, which ID tells apart (section 8). With AWREADY and WREADY held
+The write buffer holds 256 words in releases 1.0 to 1.6, 1.8 and 1.9, and
+512 words in release 1.7, which ID tells apart (section 8). With AWREADY and WREADY held
 low on the memory port, the words in flight fill the memory side's
 registers, the write buffer, the drain register, the window, each port's
 head register and its request queue, and each port's WREADY then falls.
