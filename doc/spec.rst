@@ -177,9 +177,10 @@ or silent read replica reaches its request in cycle 6, and a replica late
 or silent on AW is never flagged.
 
 An AR that the other replicas hand over in the same cycle as a W beat
-enters their queues a cycle later. A replica silent on such an AR, or
-three or more cycles late with it, reaches its request in cycle 6 (section
-16.4).
+enters their queues a cycle later. The voter therefore compares the ARs
+taken in that cycle and waits for a missing one until ARREADY is high
+again, so a replica silent on such an AR, or three or more cycles late
+with it, also reaches its request in cycle 5 (section 16.4).
 
 1.4 Voting and resynchronization
 --------------------------------
@@ -2504,8 +2505,7 @@ its figure and cause, and release 1.8 is not signed off.
 Releases 1.0 to 1.8 carry the seven faults below, all in lines of RTL that
 every release shares. Release 1.9 is release 1.8's function with each of
 them mended at its cause, and with the count of a late or silent read
-replica brought within the five cycles of section 1.3 for an AR taken
-alone (section 16.4). Its RTL change is
+replica brought within the five cycles of section 1.3 (section 16.4). Its RTL change is
 a patch after release 1.8's (``eco/release_1_9/design.patch``), so that
 releases 1.0 to 1.8 stay rebuildable byte for byte. It is built by ``make
 r19`` (``flow/release_1_9.mk``, ``flow/config_1_9.mk``).
@@ -2594,11 +2594,17 @@ Back-to-back ARs are taken one a cycle, where releases 1.0 to 1.8 take one
 every second cycle.
 
 An AR taken together with a W beat still enters its queue one cycle after
-the others' handshake. A replica silent on such an AR, or three or more
-cycles late with it, reaches ``lock_resync_req`` in cycle 6 of the others'
-handshake, and one two cycles late with it is waited for and not flagged.
-A replica one cycle late with both the W beat and the AR of such a pair is
-taken two cycles after the others and flagged.
+the others' handshake, so a missing one would time out at the heads in
+cycle 6. Each port therefore reports the AR that it takes (``ar_taken``)
+and the AR that it holds (``ar_held``). In the cycle after such a pair
+the voter records which admitted ports took the AR, and waits for a
+missing one until ARREADY is high again, which is cycle 3 unless a queue
+is full. A replica whose AR is taken in that cycle, one or two cycles
+late, is not flagged. A replica silent or later is flagged in that cycle,
+and reaches ``lock_resync_req`` in cycle 5 of the others' handshake, or
+the fatal error is raised with one replica out. A replica one cycle late
+with both the W beat and the AR of such a pair is taken two cycles after
+the others and flagged by its W beat.
 
 16.5 Fatal interrupt of the read buffer control field
 -----------------------------------------------------
@@ -2754,7 +2760,7 @@ and 7.2, the port-to-buffer limit among them, are unchanged.
                                                        capture and output queue  sooner
    read beat behind a fill beat                        in the read buffer's      1 core cycle later for
                                                        order                     each fill beat decoded
-   lone AR late or silent, to ``lock_resync_req``      cycle 6                   cycle 5
+   AR late or silent, to ``lock_resync_req``           cycle 6                   cycle 5
    replica late or silent on AW                        never flagged             cycle 5
    back-to-back lone ARs                               one every second cycle    one a cycle
    ==================================================  ========================  ========================
@@ -2782,6 +2788,10 @@ settings.
    registers                             11,570        12,744
    clock gates                           383           400
    ====================================  ============  ============
+
+The release 1.9 counts are those of its RTL before the wait for an AR
+taken with a W beat (section 16.4), which adds eight registers and their
+logic.
 
 16.12 Layout
 ------------
