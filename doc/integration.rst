@@ -162,10 +162,10 @@ presents its AR one cycle after the others is flagged, and a late or
 silent read replica raises ``lock_resync_req`` in cycle 6 (section 14).
 
 An AR that the other replicas present in the same cycle as a W beat is
-queued one cycle later. A replica silent on such an AR, or three or more
-cycles late with it, raises ``lock_resync_req`` in cycle 6, and one two
-cycles late with it is not flagged. A replica one cycle late with both
-the W beat and the AR is flagged.
+waited for until ARREADY is high again, normally in cycle 3. A replica
+whose AR is taken then, one or two cycles late, is not flagged, and one
+silent or later raises ``lock_resync_req`` in cycle 5. A replica one
+cycle late with both the W beat and the AR is flagged.
 
 5. Physical
 ===========
@@ -600,8 +600,8 @@ obstructions, its timing models and its parasitics are its own.
 The chip sees these differences from release 1.8:
 
 * A replica silent or late on AW is flagged, and a late or silent replica
-  reaches ``lock_resync_req`` in cycle 5 of the other replicas' handshake,
-  except for an AR presented together with a W beat (section 4).
+  reaches ``lock_resync_req`` in cycle 5 of the other replicas' handshake
+  (section 4).
 * A replica one cycle late with a lone AR is no longer flagged, and ARs
   are taken one a core cycle.
 * The B and R channels are independent: a partial write completes while

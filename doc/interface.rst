@@ -440,12 +440,12 @@ holds WREADY low on every port and is never flagged, a replica whose AR
 comes one cycle after the others' is flagged, and a late or silent read
 replica reaches ``lock_resync_req`` in cycle 6.
 
-An AR that the other replicas hand over in the same cycle as a W beat
-enters their queues one cycle later. A replica silent on such an AR, or
-three or more cycles late with it, reaches ``lock_resync_req`` in cycle 6,
-and one two cycles late with it is waited for and not flagged. A replica
-one cycle late with both the W beat and the AR is accepted two cycles
-after the others and flagged.
+An AR that the other replicas hand over in the same cycle as a W beat is
+waited for until ARREADY is high again, which is cycle 3 unless a queue
+is full. A replica whose AR is accepted in that cycle, one or two cycles
+late, is not flagged, and one silent or later reaches ``lock_resync_req``
+in cycle 5. A replica one cycle late with both the W beat and the AR is
+accepted two cycles after the others and flagged.
 
 7.2 Flagged replica
 -------------------
@@ -765,9 +765,7 @@ always ready, and are those that the testbench measures.
    Quantity                                            Value
    ==================================================  ======================================
    Full-strobe write beat, port to write buffer        at most 7 core cycles
-   Disagreement, port to ``lock_resync_req``           at most 5 core cycles, queueing aside,
-                                                       except the AR case at the end of
-                                                       section 7.1
+   Disagreement, port to ``lock_resync_req``           at most 5 core cycles, queueing aside
    Full-strobe writes voted                            one beat per core cycle
    Full-strobe writes sustained on the memory port     one per clk_mem cycle (1000 MB/s)
    ==================================================  ======================================

@@ -62,7 +62,7 @@ for a missing request with the other replicas' handshake.
    ``lock_resync_req``
    missing AW, the others' burst opening to              high in cycle 5
    ``lock_resync_req``
-   missing AR of an AR and a W beat taken together,      high in cycle 6
+   missing AR of an AR and a W beat taken together,      high in cycle 5
    handshake to ``lock_resync_req``
    full-strobe single-beat writes voted                  one a core cycle
    lone ARs taken                                        one a core cycle
@@ -122,8 +122,10 @@ accepted together with a W beat waits in its own register for the next
 cycle, since the queue takes one entry a cycle and the W beat goes first,
 and WREADY and ARREADY are low in that cycle. A W beat and an AR accepted
 in the same cycle are therefore voted in that order. ARREADY is also low
-while the queue has no room. In releases 1.0 to 1.8 every AR waits in
-the register for a cycle, and ARREADY is low in that cycle.
+while the queue has no room. The port reports the AR that it takes
+(``ar_taken``) and the AR that it holds in the register (``ar_held``) to
+the voter. In releases 1.0 to 1.8 every AR waits in the register for a
+cycle, and ARREADY is low in that cycle.
 
 Every first write beat in the queue or the head takes a write tag at the
 vote. The port counts them (``first_count``) and accepts a first beat only
@@ -208,9 +210,17 @@ as well, because WREADY waits for an AW on every admitted port and a
 missing AW would otherwise hold the others without a head ever missing. A
 difference is waited for one cycle. If the same ports differ in the next
 cycle, the replica whose burst is missing is flagged, or the replica
-whose burst alone is open, and with two admitted the cycle is fatal. A
-burst flag is taken only in a cycle in which the heads flag nothing and
-nothing is fatal, and a ready flag only in a cycle in which neither does.
+whose burst alone is open, and with two admitted the cycle is fatal.
+
+An AR taken together with a W beat reaches the heads a cycle late, where a
+missing one would time out a cycle after the limit. In the cycle after
+such a pair the voter records the ports that took the AR, and waits for
+the others until ARREADY is high again. An AR taken in that cycle counts,
+and a port without one is then flagged as for a missing head, or the
+cycle is fatal with two admitted. The wait ends when a replica leaves the
+vote. A burst or AR flag is taken only in a cycle in which the heads flag
+nothing and nothing is fatal, and a ready flag only in a cycle in which
+none of them does.
 
 A flag is registered at the end of C2 and takes the replica out of the vote
 and of the ready values in the next cycle. The RESYNC event (bit 1) pulses
