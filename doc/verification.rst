@@ -1161,3 +1161,184 @@ Release 1.7's sizing faults were not ported to 256 words, and the prove
 task itself was not run on a faulty copy; the bounded tasks on the same
 assertions were. ``make formal-r17`` and ``make formal-fault-r17`` pass
 with the harness's new widths, with their earlier steps.
+
+14. Proofs of release 1.9
+=========================
+
+Release 1.9 has proofs of its own on its patched copy of the RTL, with
+SymbiYosys on smtbmc and Z3. ``make formal-r19`` runs every proof and
+cover and fails unless each passes, and ``make formal-fault-r19`` plants
+each fault of section 14.4 in a copy and passes only if the named
+assertion fails. Each harness has a target of its own under both, so
+``make -j4`` runs them side by side. The proofs of releases 1.2 to 1.8
+keep their copies and targets.
+
+14.1 Ported proofs
+------------------
+
+The harnesses of sections 7, 11.1, 12.1 and 13.1 run on release 1.9's
+copy with the changes listed below. Each change stands under a define, so
+the earlier tasks build as before.
+
+.. table:: Ported proofs
+
+   ====================  ===============================================================
+   Harness               Change for release 1.9
+   ====================  ===============================================================
+   csr_counters_r19      none for the counters; a read buffer control error
+                         (``window_events`` bit 5) must raise FATAL and
+                         ``csr_irq`` at the same clk_cfg edge (``fatal_raised``)
+   overflow_r19          none
+   rbuf_owed_r19         the fill crossing's synchronized pointer and entries are free;
+                         a fill turn with a corrected data word is one codeword moved
+   record_room_r19       the ring holds 256 records (``RECORD_BITS`` 8), and the window
+                         has its fill request port
+   wbuf_depth_r19        the word is published two cycles after its SRAM write
+                         (``publish_due``), so up to two stored words wait for it, and
+                         the attribute room is taken from ``attr_push_ptr_next``
+   ====================  ===============================================================
+
+The no launch, no wrap, balance and collected properties of the owed
+count hold with fill beats in any cycle. Two invariants are added for the
+induction: the owed count plus the beats in the hold stage and in fetch is
+at most three, and the harness's queue of owed counts is packed.
+
+The delay, edges and settled properties hold only while no fill beat is
+decoded with a count owed, and are proved under that assumption. A fill
+turn with a corrected data word raises the corrected pulse, and the owed
+count waits for a cycle without one, so consecutive fill beats hold it
+back for as long as they last. The cover ``fill_late`` reaches an owed
+count taken at least six core cycles after its beat's first count, beyond the
+three core cycles and two clk_cfg edges of the interface reference,
+section 8. Counted without the cycles of fill pulses, the delay and run
+bounds hold in a bounded search to depth 16 (task ``bounded_fill``), but
+their induction does not close.
+
+14.2 Request crossing under a core reset
+----------------------------------------
+
+``formal/req_cdc.sv`` holds ``dob_req_cdc`` with the memory manager's
+peer watch, clears, links, drain and AR issue, and both reset
+synchronizers. The clocks, their stops and both resets are free as in
+section 12.1. The window's request registers are cleared by the core
+reset, and each read and fill request carries its serial number in the
+address.
+
+The core reset's assertion may fall in the setup window of any clk_core
+edge. At that edge each entry gate may take the push or none, and each
+bit of ``write_ptr`` and ``write_gray`` (and of the fill queue's pointers)
+may take its new value or keep its old one, independently. The script
+gives each gate latch a free input and splits each pointer register from
+the logic that reads it, and the harness holds the two equal at every
+other edge. A runt pulse that writes part of an entry is not modelled.
+
+.. table:: Request crossing properties
+
+   ====================  ===============================================================
+   Property              Statement
+   ====================  ===============================================================
+   read_pushed           a read taken by the memory side was pushed
+   read_whole            it was not pushed at an edge that the reset's assertion met
+   read_in_order         its serial is above that of the previous read taken, so each
+                         is taken once and in order
+   fill_pushed,          the same for fill requests
+   fill_whole,
+   fill_in_order
+   ordered_at_count      the head reads ordered whenever its count of completed words
+                         is reached
+   ordered_kept          once ordered, the head stays ordered until it is taken or the
+                         link drops, whatever the count of completed words does
+   ====================  ===============================================================
+
+The first six are checked by bounded search from reset to depth 26 on the
+merged edge sequence, with the manager's own count of completed words. In
+that bound a push is caught by the reset from step 17 and a request is
+taken after it at step 21. The ordering properties, with their fill
+counterparts, are proved by k-induction on the memory side, with the count
+of completed words free on every clk_mem edge. That proof takes the
+synchronized write pointers free, stepping by at most one entry on a
+clk_mem edge and never more than eight ahead of the reads, and the core
+side writing no entry that the memory side sees.
+
+14.3 Results
+------------
+
+The results below are from ``make -j4 formal-r19`` with SBY 0.68, Yosys
+0.69 and Z3 4.13.3, on a shared machine. The write buffer's prove and
+cover_reset tasks took 360 s and 408 s when run with less beside them.
+
+.. table:: Release 1.9 proof results (make formal-r19)
+
+   ==========================  ======================  ==============================  =======
+   Task                        Kind                    Result                          Time
+   ==========================  ======================  ==============================  =======
+   csr_counters_r19 prove      k-induction             pass                            2 s
+   csr_counters_r19 cover      covers from reset       pass                            2 s
+   csr_counters_r19 cross      covers, preset counts   pass                            3 s
+   overflow_r19 prove          k-induction             pass                            2 s
+   overflow_r19 cover          covers from reset       pass                            4 s
+   rbuf_owed_r19 prove         k-induction             pass                            8 s
+   rbuf_owed_r19 prove_delay   k-induction             pass                            6 s
+   rbuf_owed_r19 cover         covers from reset       pass                            7 s
+   record_room_r19 prove       k-induction             pass                            13 s
+   record_room_r19 cover       covers, warm start      pass                            15 s
+   record_room_r19 cover_reset covers from reset       pass                            32 s
+   ==========================  ======================  ==============================  =======
+   wbuf_depth_r19 prove        k-induction             pass                            607 s
+   wbuf_depth_r19 cover        covers, warm start      pass                            3 s
+   wbuf_depth_r19 cover_reset  covers from reset       pass, first read at step 23,    487 s
+                                                       leftover write at step 30
+   req_cdc_r19 prove_whole     bounded, depth 26       pass                            193 s
+   req_cdc_r19 cover           covers from reset       pass, push caught at step 17,   101 s
+                                                       taken after it at step 21
+   req_cdc_r19 prove_order     k-induction             pass                            11 s
+   req_cdc_r19 cover_order     covers from reset       pass, head kept ordered past    17 s
+                                                       its count at step 18
+   ==========================  ======================  ==============================  =======
+
+14.4 Planted faults
+-------------------
+
+Each fault below changes one line of release 1.9's copy, or two where
+the table says so, and each was rejected by its named assertion. The
+faults of sections 7, 11.1 and 12.1 that apply to release 1.9 are run
+again on its copy.
+
+.. table:: Release 1.9 planted faults (make formal-fault-r19)
+
+   =============================================================  =====================  =====
+   Fault                                                          Failed assertion       Step
+   =============================================================  =====================  =====
+   the three counter faults of section 7                          as in section 7        1 to 3
+   a read buffer control error does not raise FATAL               ``fatal_raised``       2
+   the nine OVERFLOW faults of section 11.1                       as in section 11.1     1 to 7
+   the seven owed count faults of section 7                       as in section 7        4 to 10
+   a corrected fill word is not counted                           ``owed_balance``       3
+   the window drains until 256 records are outstanding            ``record_room``        3
+   a write left over from a crossing clear is published,          ``wbuf_published``     2
+   from the invariants
+   a read request's pointer steps at the push, as in release      ``read_whole``         20
+   1.8 (two lines)
+   a fill request's pointer steps at the push (two lines)         ``fill_whole``         20
+   the head's count is compared again on every cycle, as in       ``ordered_kept``       18
+   release 1.8
+   =============================================================  =====================  =====
+
+The publish fault of the request crossing fails as the issue of the core
+reset describes it: the reset meets a push whose gate stays closed, the
+gray pointer steps while the binary pointer does not, and the memory side,
+whose link is still up, takes the unwritten entry three steps later.
+
+14.5 Limits
+-----------
+
+The write buffer's attribute FIFO and its publish one cycle later are
+proved only as far as the depth proof reaches them, and not under the
+reset race of section 14.2. The leftover write fault of section 12.1 is
+run from the invariants only, since from reset with a stop it lies past
+step 30, where each step of the search takes minutes. The crossing race simulation covers that case.
+The request crossing's race proof is bounded at 26 steps of the merged
+edge sequence and does not model a gate that writes part of an entry. The
+ordering proof assumes the core side of the crossing. Read buffer error
+injection on fill beats is not in the owed count harness, which takes the
+captured injection bits free.

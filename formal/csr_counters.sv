@@ -151,6 +151,7 @@ module csr_counters (
   logic [1:0]  last_corr_window;
   logic [3:0]  last_unc_window;
   logic [2:0]  last_resync_window;
+  logic [6:0]  last_events;
 
   always_ff @(posedge clk) begin
     last_running       <= rst_n;
@@ -167,6 +168,7 @@ module csr_counters (
     last_corr_window   <= window_corr_count;
     last_unc_window    <= window_unc_count;
     last_resync_window <= window_resync;
+    last_events        <= window_events;
   end
 
   // --------------------------------------------------------------------------
@@ -256,6 +258,12 @@ module csr_counters (
       count_sat: assert (dut.irq_status[7] == (dropped || (last_sat && !sat_clear)));
 `endif
 
+`ifdef CHECK_FATAL
+      // A read buffer control error raises FATAL and the interrupt
+      fatal_enabled: assert (dut.irq_enable[0]);
+      fatal_raised: assert (!last_events[5] || (dut.irq_status[0] && csr_irq));
+`endif
+
 `ifdef PRESET_COUNTS
       // Windows that cross a maximum from below
       corr_cross: cover (last_corr == 16'hFFFE && !corr_write && last_corr_window == 2'd3 && !last_sat && dut.irq_status[7] && dut.corr_count == 16'hFFFF);
@@ -272,6 +280,9 @@ module csr_counters (
       corr_write_low: cover (corr_write && write_mask == 16'hFF00 && last_corr_window != 2'd0);
       resync_write_one: cover (resync_write == 3'b010);
       sat_write: cover (sat_clear);
+`ifdef CHECK_FATAL
+      fatal_from_control: cover (last_events == 7'b0100000 && !last_sat && dut.irq_status == 8'h21 && csr_irq);
+`endif
 `endif
     end
   end

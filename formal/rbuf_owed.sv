@@ -30,6 +30,9 @@ module rbuf_owed #(
   input  logic [7:0]  beat_check,
   input  logic        reserve_valid,
   input  logic [8:0]  reserve_beats,
+`ifdef FILL_PATH
+  input  logic        fill_reserve,
+`endif
   input  logic [1:0]  front_evt_pulse,
   input  logic [4:0]  evt_id,
   input  logic [2:0]  evt_replica,
@@ -60,6 +63,13 @@ module rbuf_owed #(
   logic [4:0]  back_evt_id;
   logic        back_fatal;
   logic        back_corr_owed;
+`ifdef FILL_PATH
+  logic        fill_room;
+  logic        fill_valid;
+  logic [3:0]  fill_entry;
+  logic [63:0] fill_data;
+  logic        fill_error;
+`endif
 
   dob_rbuf dut (
     .clk_mem_gated     (clk),
@@ -75,6 +85,14 @@ module rbuf_owed #(
     .reserve_valid     (reserve_valid),
     .reserve_beats     (reserve_beats),
     .rbuf_free         (rbuf_free),
+`ifdef FILL_PATH
+    .fill_reserve      (fill_reserve),
+    .fill_room         (fill_room),
+    .fill_valid        (fill_valid),
+    .fill_entry        (fill_entry),
+    .fill_data         (fill_data),
+    .fill_error        (fill_error),
+`endif
     .rbuf_wr_enable    (rbuf_wr_enable),
     .rbuf_wr_addr      (rbuf_wr_addr),
     .rbuf_wr_data      (rbuf_wr_data),
@@ -178,6 +196,16 @@ module rbuf_owed #(
     assume (!scan_en);
   end
 
+`ifdef FILL_QUIET_OWED
+  // The delays are proved for read beats alone, with no fill decoded while
+  // a count is owed
+  always_comb begin
+    if (!first_cycle) begin
+      assume (!(back_corr_owed && dut.fill_turn));
+    end
+  end
+`endif
+
   // --------------------------------------------------------------------------
   // Codeword balance
   // --------------------------------------------------------------------------
@@ -193,7 +221,12 @@ module rbuf_owed #(
   logic [1:0]  owed;
 
   assign owed      = dut.corr_owed;
+`ifdef FILL_PATH
+  // A fill beat carries its data word alone and is decoded in its own turn
+  assign moved_now = {1'b0, dut.hold_move & dec_corrected} + {1'b0, dut.hold_move & dut.control_corrected} + {1'b0, dut.fill_turn & dec_corrected};
+`else
   assign moved_now = {1'b0, dut.hold_move & dec_corrected} + {1'b0, dut.hold_move & dut.control_corrected};
+`endif
   assign taken_now = back_evt_pulse[2] | back_corr_owed;
 
   always_ff @(posedge clk or negedge rst_core_sync_n) begin
@@ -208,6 +241,26 @@ module rbuf_owed #(
     end
   end
 
+  // A fill beat's corrected pulse holds an owed count back like any other
+  // corrected pulse. Cycles that carry one are left out of the delays below
+  // and counted apart.
+  logic fill_pulse_next;
+  logic fill_pulse;
+
+`ifdef FILL_PATH
+  assign fill_pulse_next = dut.fill_turn & dec_corrected;
+`else
+  assign fill_pulse_next = 1'b0;
+`endif
+
+  always_ff @(posedge clk or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      fill_pulse <= 1'b0;
+    end else begin
+      fill_pulse <= fill_pulse_next;
+    end
+  end
+
   // Consecutive cycles with a count owed
   logic [3:0] owed_run;
 
@@ -216,7 +269,7 @@ module rbuf_owed #(
       owed_run <= 4'd0;
     end else if (!back_corr_owed) begin
       owed_run <= 4'd0;
-    end else if (owed_run != 4'd15) begin
+    end else if (owed_run != 4'd15 && !fill_pulse) begin
       owed_run <= owed_run + 4'd1;
     end
   end
@@ -234,6 +287,8 @@ module rbuf_owed #(
 
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [QUEUE_DEPTH-1:0] queue_phase;
+  logic [QUEUE_DEPTH-1:0] queue_fill;
+  logic [3:0]             queue_raw    [QUEUE_DEPTH];
   logic [2:0]             queue_cycles [QUEUE_DEPTH];
   logic [2:0]             queue_edges  [QUEUE_DEPTH];
   logic [1:0]             queue_count;
@@ -253,13 +308,17 @@ module rbuf_owed #(
     if (!rst_core_sync_n) begin
       queue_valid <= '0;
       queue_phase <= '0;
+      queue_fill  <= '0;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         queue_cycles[index] <= 3'd0;
         queue_edges[index]  <= 3'd0;
+        queue_raw[index]    <= 4'd0;
       end
     end else begin
       logic [QUEUE_DEPTH-1:0] valid_next;
       logic [QUEUE_DEPTH-1:0] phase_next;
+      logic [QUEUE_DEPTH-1:0] fill_next;
+      logic [3:0]             raw_next    [QUEUE_DEPTH];
       logic [2:0]             cycles_next [QUEUE_DEPTH];
       logic [2:0]             edges_next  [QUEUE_DEPTH];
 
@@ -267,7 +326,9 @@ module rbuf_owed #(
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         valid_next[index]  = queue_valid[index];
         phase_next[index]  = queue_phase[index];
-        cycles_next[index] = queue_cycles[index] == 3'd7 ? 3'd7 : queue_cycles[index] + 3'd1;
+        fill_next[index]   = queue_fill[index] | fill_pulse_next;
+        raw_next[index]    = queue_raw[index] == 4'd15 ? 4'd15 : queue_raw[index] + 4'd1;
+        cycles_next[index] = queue_cycles[index] == 3'd7 ? 3'd7 : queue_cycles[index] + 3'(!fill_pulse_next);
         edges_next[index]  = queue_edges[index] == 3'd7 ? 3'd7 : queue_edges[index] + 3'(cfg_phase);
       end
 
@@ -276,6 +337,8 @@ module rbuf_owed #(
         for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
           valid_next[index]  = valid_next[index + 1];
           phase_next[index]  = phase_next[index + 1];
+          fill_next[index]   = fill_next[index + 1];
+          raw_next[index]    = raw_next[index + 1];
           cycles_next[index] = cycles_next[index + 1];
           edges_next[index]  = edges_next[index + 1];
         end
@@ -288,6 +351,8 @@ module rbuf_owed #(
           if (!valid_next[index] && (index == 0 || valid_next[index - 1])) begin
             valid_next[index]  = 1'b1;
             phase_next[index]  = ~cfg_phase;
+            fill_next[index]   = 1'b0;
+            raw_next[index]    = 4'd0;
             cycles_next[index] = 3'd0;
             edges_next[index]  = 3'd0;
           end
@@ -296,7 +361,9 @@ module rbuf_owed #(
 
       queue_valid <= valid_next;
       queue_phase <= phase_next;
+      queue_fill  <= fill_next;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
+        queue_raw[index]    <= raw_next[index];
         queue_cycles[index] <= cycles_next[index];
         queue_edges[index]  <= edges_next[index];
       end
@@ -319,6 +386,12 @@ module rbuf_owed #(
       owed_no_wrap: assert (!(owed == 2'd3 && dut.read_both && !dut.corr_send));
       owed_no_underflow: assert (!(owed == 2'd0 && dut.corr_send));
       owed_queued: assert (queue_count == owed);
+`ifdef CHECK_FLIGHT
+      // Fill turns can stall the hold stage for any time, so the beats still
+      // in flight bound the count
+      owed_queue_packed: assert (queue_valid == 3'b000 || queue_valid == 3'b001 || queue_valid == 3'b011 || queue_valid == 3'b111);
+      owed_in_flight: assert (3'(owed) + 3'(dut.hold_valid) + 3'(dut.fetch_pending) <= 3'd3);
+`endif
 `endif
 
 `ifdef CHECK_BALANCE
@@ -338,7 +411,7 @@ module rbuf_owed #(
 `endif
 
 `ifdef CHECK_EDGES
-      owed_edges: assert (!(dut.corr_send && send_edges > 3'd2));
+      owed_edges: assert (!(dut.corr_send && !queue_fill[0] && send_edges > 3'd2));
 `endif
 
 `ifdef CHECK_SETTLE
@@ -351,6 +424,10 @@ module rbuf_owed #(
       owed_three: cover (owed == 2'd3);
       late_cycles: cover (dut.corr_send && send_cycles == 3'd3);
       late_edges: cover (dut.corr_send && send_edges == 3'd2);
+`ifdef FILL_PATH
+      // Held back by fill pulses past the three cycles
+      fill_late: cover (dut.corr_send && queue_fill[0] && queue_raw[0] >= 4'd6);
+`endif
     end
   end
 

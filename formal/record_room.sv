@@ -15,6 +15,9 @@ module record_room
   input  logic        voted_valid,
   input  logic        wb_ready,
   input  logic        rq_ready,
+`ifdef FILL_QUEUE
+  input  logic        fill_rq_ready,
+`endif
   input  logic        fill_valid,
   input  logic [3:0]  fill_entry,
   input  logic [63:0] fill_data,
@@ -26,10 +29,21 @@ module record_room
   input  logic        read_beat_last,
   input  logic        b_ready,
   input  logic        end_ready,
+`ifdef RING_256
+  input  logic [31:0] ram_rdata [2]
+`else
   input  logic [63:0] ram_rdata [2]
+`endif
 );
 
-  localparam logic [10:0] RING = 11'd1024;
+`ifdef RING_256
+  localparam int RECORD_BITS = 8;
+  localparam int DATA_BITS   = 32;
+`else
+  localparam int RECORD_BITS = 10;
+  localparam int DATA_BITS   = 64;
+`endif
+  localparam logic [10:0] RING = 11'(1 << RECORD_BITS);
 
   // --------------------------------------------------------------------------
   // Merge window and tracker
@@ -60,6 +74,14 @@ module record_room
   logic [3:0]              rq_cache;
   logic [2:0]              rq_prot;
   logic [SEQ_BITS-1:0]     rq_wseq;
+`ifdef FILL_QUEUE
+  logic                    fill_rq_valid;
+  logic [3:0]              fill_rq_entry;
+  logic [31:3]             fill_rq_addr;
+  logic [3:0]              fill_rq_cache;
+  logic [2:0]              fill_rq_prot;
+  logic [SEQ_BITS-1:0]     fill_rq_wseq;
+`endif
   logic                    cmp_ready;
   logic                    b_valid;
   logic [3:0]              b_id;
@@ -72,7 +94,7 @@ module record_room
   logic [1:0]              ram_write;
   logic [7:0]              ram_addr  [2];
   logic [63:0]             ram_mask  [2];
-  logic [63:0]             ram_wdata [2];
+  logic [DATA_BITS-1:0]    ram_wdata [2];
 
   dob_merge_window u_window (
     .clk             (clk),
@@ -106,6 +128,15 @@ module record_room
     .rq_cache        (rq_cache),
     .rq_prot         (rq_prot),
     .rq_wseq         (rq_wseq),
+`ifdef FILL_QUEUE
+    .fill_rq_valid   (fill_rq_valid),
+    .fill_rq_ready   (fill_rq_ready),
+    .fill_rq_entry   (fill_rq_entry),
+    .fill_rq_addr    (fill_rq_addr),
+    .fill_rq_cache   (fill_rq_cache),
+    .fill_rq_prot    (fill_rq_prot),
+    .fill_rq_wseq    (fill_rq_wseq),
+`endif
     .fill_valid      (fill_valid),
     .fill_entry      (fill_entry),
     .fill_data       (fill_data),
@@ -149,7 +180,9 @@ module record_room
     .ram_enable      (ram_enable),
     .ram_write       (ram_write),
     .ram_addr        (ram_addr),
+`ifndef RING_256
     .ram_mask        (ram_mask),
+`endif
     .ram_wdata       (ram_wdata),
     .ram_rdata       (ram_rdata)
   );
@@ -164,10 +197,17 @@ module record_room
   logic [10:0] fetched;
   logic [2:0]  reading;
 
-  assign outstanding = dut.cq_tail - dut.cq_head;
-  assign staged      = dut.cq_tail - dut.cq_written;
-  assign unfetched   = dut.cq_written - dut.cq_fetch;
-  assign fetched     = dut.cq_fetch - dut.cq_head;
+  // Ring distances, taken at the pointer width
+  function automatic logic [10:0] ring_span(input logic [RECORD_BITS:0] later, input logic [RECORD_BITS:0] earlier);
+    logic [RECORD_BITS:0] difference;
+    difference = later - earlier;
+    return 11'(difference);
+  endfunction
+
+  assign outstanding = ring_span(dut.cq_tail, dut.cq_head);
+  assign staged      = ring_span(dut.cq_tail, dut.cq_written);
+  assign unfetched   = ring_span(dut.cq_written, dut.cq_fetch);
+  assign fetched     = ring_span(dut.cq_fetch, dut.cq_head);
   assign reading     = 3'($countones(dut.read_was_cq)) + 3'($countones(dut.capture_cq));
 
   // --------------------------------------------------------------------------
@@ -240,7 +280,7 @@ module record_room
 `ifdef WARM_START
       // The ring filled to its limit, and its pointers wrapping
       records_full: cover (completion_push && outstanding == RING - 11'd2);
-      records_wrap: cover (completion_push && dut.cq_tail == 11'h7FF);
+      records_wrap: cover (completion_push && dut.cq_tail == {(RECORD_BITS + 1){1'b1}});
 `else
       // First record staged after reset
       first_record: cover (dut.cq_stage_valid);

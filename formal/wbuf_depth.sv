@@ -146,6 +146,9 @@ module wbuf_depth (
   logic [3:0]  mgr_unused_arcache;
   logic [2:0]  mgr_unused_arprot;
   logic        mgr_unused_rready;
+  logic        mgr_unused_fill_req_take;
+  logic [9:0]  mgr_unused_words_done;
+  logic        mgr_unused_fill_reserve;
 
   dob_mem_mgr u_mgr (
     .clk_core_free   (clk_core_free),
@@ -185,11 +188,29 @@ module wbuf_depth (
     .req_burst       (2'd0),
     .req_cache       (4'd0),
     .req_prot        (3'd0),
+`ifdef FILL_QUEUE
+    .req_ordered     (1'b0),
+    .req_take        (mgr_unused_req_take),
+    .fill_req_valid  (1'b0),
+    .fill_req_ordered (1'b0),
+    .fill_req_entry  (4'd0),
+    .fill_req_addr   (29'd0),
+    .fill_req_cache  (4'd0),
+    .fill_req_prot   (3'd0),
+    .fill_req_take   (mgr_unused_fill_req_take),
+    .words_done      (mgr_unused_words_done),
+    .reserve_valid   (mgr_unused_reserve_valid),
+    .reserve_beats   (mgr_unused_reserve_beats),
+    .rbuf_free       (9'd0),
+    .fill_reserve    (mgr_unused_fill_reserve),
+    .fill_room       (1'b0),
+`else
     .req_wseq        ('0),
     .req_take        (mgr_unused_req_take),
     .reserve_valid   (mgr_unused_reserve_valid),
     .reserve_beats   (mgr_unused_reserve_beats),
     .rbuf_free       (9'd0),
+`endif
     .beat_valid      (mgr_unused_beat_valid),
     .beat_id         (mgr_unused_beat_id),
     .beat_data       (mgr_unused_beat_data),
@@ -365,7 +386,11 @@ module wbuf_depth (
 
   assign accept_now  = core_tick & wb_valid & wb_ready;
   assign store_now   = core_tick & wbuf_wr_enable & core_xclr_n & (stored != accepted);
+`ifdef PUBLISH_LATE
+  assign publish_now = core_tick & dut.publish_due;
+`else
   assign publish_now = core_tick & dut.written;
+`endif
   assign launch_now  = mem_tick & wbuf_rd_enable;
 
   assign leftover_now    = core_tick & wbuf_wr_enable & core_xclr_n & (stored == accepted);
@@ -410,7 +435,11 @@ module wbuf_depth (
   logic        attribute_room;
 
   assign core_link_rst_n = core_xclr_n & rst_core_sync_n;
+`ifdef PUBLISH_LATE
+  assign attribute_room  = (dut.attr_push_ptr_next - dut.attr_read_ptr_seen) != 3'd4;
+`else
   assign attribute_room  = (dut.attr_write_ptr_next - dut.attr_read_ptr_seen) != 3'd4;
+`endif
 
   assign seen_first  = core_xclr_n ? seen_first_q : 12'd0;
   assign seen_second = core_xclr_n ? seen_second_q : 12'd0;
@@ -492,6 +521,7 @@ module wbuf_depth (
   logic ready_room_ok;
   logic room_bound_ok;
   logic write_owned;
+  logic [11:0] publish_stages;
 
   // Release 1.6 has no write_owned, and its publish flag follows
   // write_valid, so that register stands in for it there.
@@ -499,6 +529,13 @@ module wbuf_depth (
   assign write_owned = dut.write_valid;
 `else
   assign write_owned = dut.write_owned;
+`endif
+
+  // Words written to the SRAM and not yet published
+`ifdef PUBLISH_LATE
+  assign publish_stages = 12'(dut.written) + 12'(dut.publish_due);
+`else
+  assign publish_stages = 12'(dut.written);
 `endif
 
   // Reset chain of each domain
@@ -518,7 +555,7 @@ module wbuf_depth (
   assign publish_pointer_ok = dut.publish_ptr == published[PTR_BITS-1:0] && from_gray(dut.publish_gray) == dut.publish_ptr;
   assign read_pointer_ok = dut.read_ptr == launched[PTR_BITS-1:0] && from_gray(dut.read_gray) == dut.read_ptr;
   assign counts_ordered_ok = published - launched <= DEPTH && accepted - stored <= 12'd1 && held == (published - launched) + (stored - published) + (accepted - stored);
-  assign write_stages_ok = core_stale || !core_xclr_n || accepted - stored == 12'(write_owned) && stored - published == 12'(dut.written);
+  assign write_stages_ok = core_stale || !core_xclr_n || accepted - stored == 12'(write_owned) && stored - published == publish_stages;
   assign write_address_ok = !write_owned || core_stale || !core_xclr_n || dut.write_addr == stored[ADDR_BITS-1:0];
   assign write_leftover_ok = dut.write_valid == write_owned || !core_xclr_n || core_stale || accepted == 12'd0 && stored == 12'd0 && published == 12'd0 && launched == 12'd0 && !dut.ready_q;
   assign core_clear_idle_ok = core_xclr_n || launched == 12'd0;
@@ -605,7 +642,11 @@ module wbuf_depth (
       wbuf_underflow: assert (!(launch_now && launched == published));
       wbuf_read_order: assert (!(launch_now && wbuf_rd_addr != launched[ADDR_BITS-1:0]));
       wbuf_write_order: assert (!(store_now && wbuf_wr_addr != stored[ADDR_BITS-1:0]));
+`ifdef PUBLISH_LATE
+      wbuf_published: assert (!(publish_now && published == stored) && stored - published <= 12'd2);
+`else
       wbuf_published: assert (!(publish_now && published == stored) && stored - published <= 12'd1);
+`endif
 
       // A leftover write never lands on a word still to be read. Once the
       // reads pass the writes no such word is left, and wbuf_underflow fails.

@@ -143,6 +143,7 @@ of each release, and `doc/flow.rst` the stages behind them.
 | `make synth`, `make place`, `make equiv`, `make early`, `make check-floorplan` | synthesis, then floorplan, power grid, scan and global placement with checks, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, and the floorplan and scan targets |
 | `make sim`, `make sim-eco`, `make sim-eco2`, `make sim-r16`, `make sim-r17`, `make sim-r18` | every bench run four-state, with the internal latency and reset watch monitors (design.json's twelve and those of `tb/bench_runs.txt`), and the same runs of releases 1.1, 1.2, 1.6, 1.7 and 1.8 |
 | `make formal`, `make formal-fault`, `make formal-r16`, `make formal-fault-r16`, `make formal-r17`, `make formal-fault-r17`, `make formal-r18`, `make formal-fault-r18` | the proofs of release 1.2's counters and owed count, release 1.6's OVERFLOW, release 1.7's buffer depth and record room, and the write buffer at 256 words on release 1.8's copy (SBY on smtbmc z3), with their planted faults and release 1.6's copy, which must fail |
+| `make -j4 formal-r19`, `make -j4 formal-fault-r19` | release 1.9's proofs on its own copy: the counters, FATAL, OVERFLOW, the owed count with fill beats, the record room, the write buffer at 256 words, and the request crossing under a core reset and its ordering, with their planted faults (`doc/verification.rst`, section 14) |
 | `make final`, `make eco`, `make eco2`, `make r13`, `make r14`, `make r15`, `make r16`, `make r17`, `make r18` | releases 1.0 to 1.8 to GDS, in `build/sense_dob/final`, `eco/final`, `eco2/final`, `r13/final` to `r18/final` (`make r14-design` gives release 1.4's design description with clk_core at 6.25 ns) |
 | `make eco-src`, `make eco-synth`, `make eco-patch`, `make eco-patch-check`, and the same with `eco2-` and `r16-` | the stages of releases 1.1, 1.2 and 1.6 one by one (`make eco2-metal` builds release 1.2's metal-only trial, not signed off; `make r16-route`, `make r16-patch-paths RELEASE=1.6` and `make r16-masks` give release 1.6's routing, the patch's own paths and the changed masks) |
 | `make signoff` | rebuilds the nine releases to GDS and runs the whole sign-off of each with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_RELEASES` picks some releases); it refuses to start with less than 30 GB free and prints the build folder's size at its end |
