@@ -1335,8 +1335,9 @@ whose link is still up, takes the unwritten entry three steps later.
 The write buffer's attribute FIFO and its publish one cycle later are
 proved only as far as the depth proof reaches them, and not under the
 reset race of section 14.2. The leftover write fault of section 12.1 is
-run from the invariants only, since from reset with a stop it lies past
-step 30, where each step of the search takes minutes. The crossing race simulation covers that case.
+run from the invariants only. From reset with a stop it fails
+``wbuf_published`` at step 32, after 24 minutes, so that task
+(``stopped_write_owned``) is run by hand. The crossing race simulation covers that case.
 The request crossing's race proof is bounded at 26 steps of the merged
 edge sequence and does not model a gate that writes part of an entry. The
 ordering proof assumes the core side of the crossing. Read buffer error

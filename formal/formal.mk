@@ -322,8 +322,8 @@ formal-fault-r19-wbuf:
 	$(call plant_r19,r19_write_owned,dob_wbuf.sv,s/written     <= write_owned;/written     <= write_valid;/)
 	$(call formal_fail,wbuf_depth_r19,fault_write_owned,wbuf_published,wbuf_depth)
 
-# The same fault from reset with a stop lies past step 30 of the bounded
-# search, where each step takes minutes, so it runs only by hand:
+# The same fault from reset with a stop fails at step 32 after some 24
+# minutes, so it runs only by hand:
 # sby -f wbuf_depth_r19.sby stopped_write_owned
 
 formal-fault-r19-request:
