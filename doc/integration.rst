@@ -163,9 +163,11 @@ silent read replica raises ``lock_resync_req`` in cycle 6 (section 14).
 
 An AR that the other replicas present in the same cycle as a W beat is
 waited for until ARREADY is high again, normally in cycle 3. A replica
-whose AR is taken then, one or two cycles late, is not flagged, and one
-silent or later raises ``lock_resync_req`` in cycle 5. A replica one
-cycle late with both the W beat and the AR is flagged.
+that presents ARVALID in cycle 2 and whose AR is taken then is one cycle
+late and is not flagged. One silent or later raises ``lock_resync_req``
+in cycle 5. A replica one cycle late with both the W beat and the AR is
+flagged, because the common ready cannot take its pair a cycle after the
+others' (spec section 16.4).
 
 5. Physical
 ===========

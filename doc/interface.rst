@@ -442,10 +442,11 @@ replica reaches ``lock_resync_req`` in cycle 6.
 
 An AR that the other replicas hand over in the same cycle as a W beat is
 waited for until ARREADY is high again, which is cycle 3 unless a queue
-is full. A replica whose AR is accepted in that cycle, one or two cycles
-late, is not flagged, and one silent or later reaches ``lock_resync_req``
-in cycle 5. A replica one cycle late with both the W beat and the AR is
-accepted two cycles after the others and flagged.
+is full. A replica that presents ARVALID in cycle 2 and whose AR is
+accepted in that cycle is one cycle late and is not flagged. One silent
+or later reaches ``lock_resync_req`` in cycle 5. A replica one cycle late
+with both the W beat and the AR is accepted two cycles after the others
+and flagged.
 
 7.2 Flagged replica
 -------------------

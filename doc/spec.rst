@@ -2599,12 +2599,23 @@ cycle 6. Each port therefore reports the AR that it takes (``ar_taken``)
 and the AR that it holds (``ar_held``). In the cycle after such a pair
 the voter records which admitted ports took the AR, and waits for a
 missing one until ARREADY is high again, which is cycle 3 unless a queue
-is full. A replica whose AR is taken in that cycle, one or two cycles
-late, is not flagged. A replica silent or later is flagged in that cycle,
-and reaches ``lock_resync_req`` in cycle 5 of the others' handshake, or
-the fatal error is raised with one replica out. A replica one cycle late
-with both the W beat and the AR of such a pair is taken two cycles after
-the others and flagged by its W beat.
+is full. The voter also takes each port's ARVALID in cycle 2, while
+ARREADY is low (``ar_late``). A replica that presents ARVALID in cycle 2
+and whose AR is taken in the reopening cycle is one cycle late and is not
+flagged. A replica silent or later is flagged in that cycle, and reaches
+``lock_resync_req`` in cycle 5 of the others' handshake, or the fatal
+error is raised with one replica out.
+
+A replica one cycle late with both the W beat and the AR of such a pair
+is taken two cycles after the others and flagged by its W beat. A W beat
+and an AR taken in one cycle need two queue entries, and the queue takes
+one a cycle, so the on-time ports hold the AR and take nothing in the
+next cycle. With equal readies on every admitted port, the late port
+cannot take anything then either, and waiting a second cycle for its pair
+would put a silent replica's request in cycle 6. A replica one cycle late
+on the last W beat of a burst, when the others have no further AW
+waiting, is flagged for the same reason, since WREADY falls on every port
+after the others' beat.
 
 16.5 Fatal interrupt of the read buffer control field
 -----------------------------------------------------

@@ -215,8 +215,10 @@ whose burst alone is open, and with two admitted the cycle is fatal.
 An AR taken together with a W beat reaches the heads a cycle late, where a
 missing one would time out a cycle after the limit. In the cycle after
 such a pair the voter records the ports that took the AR, and waits for
-the others until ARREADY is high again. An AR taken in that cycle counts,
-and a port without one is then flagged as for a missing head, or the
+the others until ARREADY is high again. In the cycle after the pair,
+while ARREADY is low, it also keeps which of those ports present ARVALID
+(``ar_late``). An AR taken in the reopening cycle counts only from such a
+port, and a port without one is then flagged as for a missing head, or the
 cycle is fatal with two admitted. The wait ends when a replica leaves the
 vote. A burst or AR flag is taken only in a cycle in which the heads flag
 nothing and nothing is fatal, and a ready flag only in a cycle in which
