@@ -1178,7 +1178,8 @@ keep their copies and targets.
 
 The harnesses of sections 7, 11.1, 12.1 and 13.1 run on release 1.9's
 copy with the changes listed below. Each change stands under a define, so
-the earlier tasks build as before.
+the earlier tasks build as before. The harnesses take the 4-bit read ID
+of release 1.9 and read the package that its memory manager imports.
 
 .. table:: Ported proofs
 
@@ -1190,7 +1191,9 @@ the earlier tasks build as before.
                          ``csr_irq`` at the same clk_cfg edge (``fatal_raised``)
    overflow_r19          none
    rbuf_owed_r19         the fill crossing's synchronized pointer and entries are free;
-                         a fill turn with a corrected data word is one codeword moved
+                         a fill turn moves its data word and the control field made up
+                         for it, each one codeword when corrected; no launch covers the
+                         fill launch too
    record_room_r19       the ring holds 256 records (``RECORD_BITS`` 8), and the window
                          has its fill request port
    wbuf_depth_r19        the word is published two cycles after its SRAM write
@@ -1203,16 +1206,18 @@ count hold with fill beats in any cycle. Two invariants are added for the
 induction: the owed count plus the beats in the hold stage and in fetch is
 at most three, and the harness's queue of owed counts is packed.
 
-The delay, edges and settled properties hold only while no fill beat is
-decoded with a count owed, and are proved under that assumption. A fill
-turn with a corrected data word raises the corrected pulse, and the owed
-count waits for a cycle without one, so consecutive fill beats hold it
-back for as long as they last. The cover ``fill_late`` reaches an owed
-count taken at least six core cycles after its beat's first count, beyond the
-three core cycles and two clk_cfg edges of the interface reference,
-section 8. Counted without the cycles of fill pulses, the delay and run
-bounds hold in a bounded search to depth 16 (task ``bounded_fill``), but
-their induction does not close.
+The delay, edges and settled properties are proved with fill beats free
+in every cycle, and the delay counts every core cycle. No fill is launched
+while a count is owed, so only the two beats already in flight, read or
+fill, can raise the corrected pulse before the owed count is taken. Each
+owed count is therefore taken at most three core cycles after its beat's
+first count and handed on within two clk_cfg edges, as the interface
+reference states in section 8. The covers reach a fill beat with both
+codewords corrected (``fill_owes``) and an owed count taken three core
+cycles after its beat's first count with a corrected fill beat decoded in
+between (``fill_late``). With the fill launch gate removed, consecutive
+corrected fill beats hold the count back for as long as they last, and
+``owed_delay`` fails (section 14.4).
 
 14.2 Request crossing under a core reset
 ----------------------------------------
@@ -1264,37 +1269,37 @@ side writing no entry that the memory side sees.
 ------------
 
 The results below are from ``make -j4 formal-r19`` with SBY 0.68, Yosys
-0.69 and Z3 4.13.3, on a shared machine. The write buffer's prove and
-cover_reset tasks took 360 s and 408 s when run with less beside them.
+0.69 and Z3 4.13.3, on a shared machine. The whole target took 5 minutes,
+set by the write buffer's prove and cover_reset tasks, which run side by
+side.
 
 .. table:: Release 1.9 proof results (make formal-r19)
 
-   ==========================  ======================  ==============================  =======
-   Task                        Kind                    Result                          Time
-   ==========================  ======================  ==============================  =======
-   csr_counters_r19 prove      k-induction             pass                            2 s
-   csr_counters_r19 cover      covers from reset       pass                            2 s
-   csr_counters_r19 cross      covers, preset counts   pass                            3 s
-   overflow_r19 prove          k-induction             pass                            2 s
-   overflow_r19 cover          covers from reset       pass                            4 s
-   rbuf_owed_r19 prove         k-induction             pass                            8 s
-   rbuf_owed_r19 prove_delay   k-induction             pass                            6 s
-   rbuf_owed_r19 cover         covers from reset       pass                            7 s
-   record_room_r19 prove       k-induction             pass                            13 s
-   record_room_r19 cover       covers, warm start      pass                            15 s
-   record_room_r19 cover_reset covers from reset       pass                            32 s
-   ==========================  ======================  ==============================  =======
-   wbuf_depth_r19 prove        k-induction             pass                            607 s
-   wbuf_depth_r19 cover        covers, warm start      pass                            3 s
-   wbuf_depth_r19 cover_reset  covers from reset       pass, first read at step 23,    487 s
-                                                       leftover write at step 30
-   req_cdc_r19 prove_whole     bounded, depth 26       pass                            193 s
-   req_cdc_r19 cover           covers from reset       pass, push caught at step 17,   101 s
-                                                       taken after it at step 21
-   req_cdc_r19 prove_order     k-induction             pass                            11 s
-   req_cdc_r19 cover_order     covers from reset       pass, head kept ordered past    17 s
-                                                       its count at step 18
-   ==========================  ======================  ==============================  =======
+   ============================  ======================  ==============================  =======
+   Task                          Kind                    Result                          Time
+   ============================  ======================  ==============================  =======
+   csr_counters_r19 prove        k-induction             pass                            1 s
+   csr_counters_r19 cover        covers from reset       pass                            1 s
+   csr_counters_r19 cross        covers, preset counts   pass                            1 s
+   overflow_r19 prove            k-induction             pass                            1 s
+   overflow_r19 cover            covers from reset       pass                            2 s
+   rbuf_owed_r19 prove           k-induction             pass                            4 s
+   rbuf_owed_r19 prove_delay     k-induction             pass                            4 s
+   rbuf_owed_r19 cover           covers from reset       pass, 6 of 6 reached            2 s
+   record_room_r19 prove         k-induction             pass                            5 s
+   record_room_r19 cover         covers, warm start      pass                            6 s
+   record_room_r19 cover_reset   covers from reset       pass                            60 s
+   wbuf_depth_r19 prove          k-induction             pass                            298 s
+   wbuf_depth_r19 cover          covers, warm start      pass                            1 s
+   wbuf_depth_r19 cover_reset    covers from reset       pass, first read at step 23,    296 s
+                                                         leftover write at step 30
+   req_cdc_r19 prove_whole       bounded, depth 26       pass                            110 s
+   req_cdc_r19 cover             covers from reset       pass, push caught at step 17,   43 s
+                                                         taken after it at step 21
+   req_cdc_r19 prove_order       k-induction             pass                            10 s
+   req_cdc_r19 cover_order       covers from reset       pass, head kept ordered past    6 s
+                                                         its count at step 18
+   ============================  ======================  ==============================  =======
 
 14.4 Planted faults
 -------------------
@@ -1312,22 +1317,29 @@ again on its copy.
    the three counter faults of section 7                          as in section 7        1 to 3
    a read buffer control error does not raise FATAL               ``fatal_raised``       2
    the nine OVERFLOW faults of section 11.1                       as in section 11.1     1 to 7
-   the seven owed count faults of section 7                       as in section 7        4 to 10
-   a corrected fill word is not counted                           ``owed_balance``       3
+   the seven owed count faults of section 7                       as in section 7        3 to 10
+   fills launch while a count is owed                             ``owed_no_launch``,    3,
+                                                                  ``owed_delay``         7
+   a corrected fill beat is not counted                           ``owed_balance``       3
+   a fill beat with both codewords corrected counts once          ``owed_balance``       3
    the window drains until 256 records are outstanding            ``record_room``        3
    a write left over from a crossing clear is published,          ``wbuf_published``     2
    from the invariants
    a read request's pointer steps at the push, as in release      ``read_whole``         20
    1.8 (two lines)
-   a fill request's pointer steps at the push (two lines)         ``fill_whole``         20
+   a fill request's pointer steps at the push (two lines)         ``fill_pushed``        20
    the head's count is compared again on every cycle, as in       ``ordered_kept``       18
    release 1.8
    =============================================================  =====================  =====
 
-The publish fault of the request crossing fails as the issue of the core
-reset describes it: the reset meets a push whose gate stays closed, the
-gray pointer steps while the binary pointer does not, and the memory side,
-whose link is still up, takes the unwritten entry three steps later.
+The publish faults of the request crossing fail as a core reset at a push
+does: the reset meets a push whose gate stays closed, the gray pointer
+steps while the binary pointer does not, and the memory side, whose link
+is still up, takes the unwritten entry three steps later. In the fill
+queue that entry was never written after reset, so the request taken was
+never pushed (``fill_pushed``).
+
+``make -j4 formal-fault-r19`` takes 37 s.
 
 14.5 Limits
 -----------
@@ -1340,6 +1352,7 @@ run from the invariants only. From reset with a stop it fails
 (``stopped_write_owned``) is run by hand. The crossing race simulation covers that case.
 The request crossing's race proof is bounded at 26 steps of the merged
 edge sequence and does not model a gate that writes part of an entry. The
-ordering proof assumes the core side of the crossing. Read buffer error
-injection on fill beats is not in the owed count harness, which takes the
-captured injection bits free.
+ordering proof assumes the core side of the crossing. The owed count
+harness takes the decoder's flags, the captured read beat and its
+injection bits free, and applies ERR_INJECT bits 3 to 6 to fill beats
+through the RTL.

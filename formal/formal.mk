@@ -229,7 +229,6 @@ formal-r19-overflow:
 formal-r19-owed:
 	$(call formal_pass,rbuf_owed_r19,prove)
 	$(call formal_pass,rbuf_owed_r19,prove_delay)
-	$(call formal_pass,rbuf_owed_r19,bounded_fill)
 	$(call formal_pass,rbuf_owed_r19,cover)
 
 formal-r19-room:
@@ -296,11 +295,15 @@ formal-fault-r19-overflow:
 
 formal-fault-r19-owed:
 	# Reads launch while a count is owed
-	$(call plant_r19,r19_rbuf_launch,dob_rbuf.sv,s/ & ~back_corr_owed//)
+	$(call plant_r19,r19_rbuf_launch,dob_rbuf.sv,/assign launch /s/ & ~back_corr_owed//)
+	# Fills launch while a count is owed
+	$(call plant_r19,r19_rbuf_fill_launch,dob_rbuf.sv,/assign fill_launch /s/ & ~back_corr_owed//)
 	# An owed count is settled in a cycle with a corrected pulse
 	$(call plant_r19,r19_rbuf_send,dob_rbuf.sv,s/ & ~back_evt_pulse\[2\];/;/)
-	# A corrected fill word is not counted
-	$(call plant_r19,r19_rbuf_fill_count,dob_rbuf.sv,s/ | (fill_turn & dec_corrected);/;/)
+	# A corrected fill beat is not counted
+	$(call plant_r19,r19_rbuf_fill_count,dob_rbuf.sv,/assign read_corrected /s/= beat_move/= hold_move/)
+	# A fill beat with both codewords corrected counts once
+	$(call plant_r19,r19_rbuf_fill_both,dob_rbuf.sv,/assign read_both /s/= beat_move/= hold_move/)
 	# The collector does not count an owed codeword
 	$(call plant_r19,r19_events_owed,dob_csr_events.sv,s/evt_pulse\[2\] | corr_owed/evt_pulse[2]/)
 	$(call formal_fail,rbuf_owed_r19,fault_launch,owed_no_launch,rbuf_owed)
@@ -310,7 +313,10 @@ formal-fault-r19-owed:
 	$(call formal_fail,rbuf_owed_r19,fault_edges,owed_edges,rbuf_owed)
 	$(call formal_fail,rbuf_owed_r19,fault_balance,owed_balance,rbuf_owed)
 	$(call formal_fail,rbuf_owed_r19,fault_collect,owed_collected,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r19,fault_fill_launch,owed_no_launch,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r19,fault_fill_delay,owed_delay,rbuf_owed)
 	$(call formal_fail,rbuf_owed_r19,fault_fill_count,owed_balance,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r19,fault_fill_both,owed_balance,rbuf_owed)
 
 formal-fault-r19-room:
 	# The window drains until 256 records are outstanding
@@ -334,5 +340,5 @@ formal-fault-r19-request:
 	# The head's count is compared again on every cycle, as in release 1.8
 	$(call plant_r19,r19_compare_each_cycle,dob_req_cdc.sv,s/assign req_ordered   = (ordered_ptr != read_ptr) | ordered_now;/assign req_ordered   = ((entry[read_ptr[2:0]][9:0] - words_done) == 10'd0) | ((entry[read_ptr[2:0]][9:0] - words_done) >= 10'd512);/)
 	$(call formal_fail,req_cdc_r19,fault_publish,read_whole,req_cdc)
-	$(call formal_fail,req_cdc_r19,fault_fill_publish,fill_whole,req_cdc)
+	$(call formal_fail,req_cdc_r19,fault_fill_publish,fill_pushed,req_cdc)
 	$(call formal_fail,req_cdc_r19,fault_order,ordered_kept,req_cdc)

@@ -53,7 +53,11 @@ module rbuf_owed #(
   logic [63:0] dec_data_in;
   logic [7:0]  dec_check_in;
   logic        rd_valid;
+`ifdef FILL_PATH
+  logic [3:0]  rd_id;
+`else
   logic [4:0]  rd_id;
+`endif
   logic [63:0] rd_data;
   logic [1:0]  rd_resp;
   logic        rd_last;
@@ -196,16 +200,6 @@ module rbuf_owed #(
     assume (!scan_en);
   end
 
-`ifdef FILL_QUIET_OWED
-  // The delays are proved for read beats alone, with no fill decoded while
-  // a count is owed
-  always_comb begin
-    if (!first_cycle) begin
-      assume (!(back_corr_owed && dut.fill_turn));
-    end
-  end
-`endif
-
   // --------------------------------------------------------------------------
   // Codeword balance
   // --------------------------------------------------------------------------
@@ -222,8 +216,9 @@ module rbuf_owed #(
 
   assign owed      = dut.corr_owed;
 `ifdef FILL_PATH
-  // A fill beat carries its data word alone and is decoded in its own turn
-  assign moved_now = {1'b0, dut.hold_move & dec_corrected} + {1'b0, dut.hold_move & dut.control_corrected} + {1'b0, dut.fill_turn & dec_corrected};
+  // A fill beat is decoded in its own turn, and an injection can correct
+  // the control field made up for it as well as its data word
+  assign moved_now = {1'b0, dut.beat_move & dec_corrected} + {1'b0, dut.beat_move & dut.control_corrected};
 `else
   assign moved_now = {1'b0, dut.hold_move & dec_corrected} + {1'b0, dut.hold_move & dut.control_corrected};
 `endif
@@ -241,25 +236,18 @@ module rbuf_owed #(
     end
   end
 
-  // A fill beat's corrected pulse holds an owed count back like any other
-  // corrected pulse. Cycles that carry one are left out of the delays below
-  // and counted apart.
-  logic fill_pulse_next;
-  logic fill_pulse;
-
 `ifdef FILL_PATH
-  assign fill_pulse_next = dut.fill_turn & dec_corrected;
-`else
-  assign fill_pulse_next = 1'b0;
-`endif
+  // A corrected fill beat decoded while a count is owed
+  logic fill_in_run;
 
   always_ff @(posedge clk or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
-      fill_pulse <= 1'b0;
+      fill_in_run <= 1'b0;
     end else begin
-      fill_pulse <= fill_pulse_next;
+      fill_in_run <= back_corr_owed & (fill_in_run | (dut.fill_turn & dut.read_corrected));
     end
   end
+`endif
 
   // Consecutive cycles with a count owed
   logic [3:0] owed_run;
@@ -269,7 +257,7 @@ module rbuf_owed #(
       owed_run <= 4'd0;
     end else if (!back_corr_owed) begin
       owed_run <= 4'd0;
-    end else if (owed_run != 4'd15 && !fill_pulse) begin
+    end else if (owed_run != 4'd15) begin
       owed_run <= owed_run + 4'd1;
     end
   end
@@ -287,8 +275,6 @@ module rbuf_owed #(
 
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [QUEUE_DEPTH-1:0] queue_phase;
-  logic [QUEUE_DEPTH-1:0] queue_fill;
-  logic [3:0]             queue_raw    [QUEUE_DEPTH];
   logic [2:0]             queue_cycles [QUEUE_DEPTH];
   logic [2:0]             queue_edges  [QUEUE_DEPTH];
   logic [1:0]             queue_count;
@@ -308,17 +294,13 @@ module rbuf_owed #(
     if (!rst_core_sync_n) begin
       queue_valid <= '0;
       queue_phase <= '0;
-      queue_fill  <= '0;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         queue_cycles[index] <= 3'd0;
         queue_edges[index]  <= 3'd0;
-        queue_raw[index]    <= 4'd0;
       end
     end else begin
       logic [QUEUE_DEPTH-1:0] valid_next;
       logic [QUEUE_DEPTH-1:0] phase_next;
-      logic [QUEUE_DEPTH-1:0] fill_next;
-      logic [3:0]             raw_next    [QUEUE_DEPTH];
       logic [2:0]             cycles_next [QUEUE_DEPTH];
       logic [2:0]             edges_next  [QUEUE_DEPTH];
 
@@ -326,9 +308,7 @@ module rbuf_owed #(
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
         valid_next[index]  = queue_valid[index];
         phase_next[index]  = queue_phase[index];
-        fill_next[index]   = queue_fill[index] | fill_pulse_next;
-        raw_next[index]    = queue_raw[index] == 4'd15 ? 4'd15 : queue_raw[index] + 4'd1;
-        cycles_next[index] = queue_cycles[index] == 3'd7 ? 3'd7 : queue_cycles[index] + 3'(!fill_pulse_next);
+        cycles_next[index] = queue_cycles[index] == 3'd7 ? 3'd7 : queue_cycles[index] + 3'd1;
         edges_next[index]  = queue_edges[index] == 3'd7 ? 3'd7 : queue_edges[index] + 3'(cfg_phase);
       end
 
@@ -337,8 +317,6 @@ module rbuf_owed #(
         for (int index = 0; index < QUEUE_DEPTH - 1; index++) begin
           valid_next[index]  = valid_next[index + 1];
           phase_next[index]  = phase_next[index + 1];
-          fill_next[index]   = fill_next[index + 1];
-          raw_next[index]    = raw_next[index + 1];
           cycles_next[index] = cycles_next[index + 1];
           edges_next[index]  = edges_next[index + 1];
         end
@@ -351,8 +329,6 @@ module rbuf_owed #(
           if (!valid_next[index] && (index == 0 || valid_next[index - 1])) begin
             valid_next[index]  = 1'b1;
             phase_next[index]  = ~cfg_phase;
-            fill_next[index]   = 1'b0;
-            raw_next[index]    = 4'd0;
             cycles_next[index] = 3'd0;
             edges_next[index]  = 3'd0;
           end
@@ -361,9 +337,7 @@ module rbuf_owed #(
 
       queue_valid <= valid_next;
       queue_phase <= phase_next;
-      queue_fill  <= fill_next;
       for (int index = 0; index < QUEUE_DEPTH; index++) begin
-        queue_raw[index]    <= raw_next[index];
         queue_cycles[index] <= cycles_next[index];
         queue_edges[index]  <= edges_next[index];
       end
@@ -378,7 +352,11 @@ module rbuf_owed #(
     if (!first_cycle) begin
 `ifdef CHECK_GATE
       // No launch while a count is owed
+`ifdef FILL_PATH
+      owed_no_launch: assert (!(back_corr_owed && (rbuf_rd_enable || dut.fill_launch)));
+`else
       owed_no_launch: assert (!(back_corr_owed && rbuf_rd_enable));
+`endif
 `endif
 
 `ifdef CHECK_WRAP
@@ -411,7 +389,7 @@ module rbuf_owed #(
 `endif
 
 `ifdef CHECK_EDGES
-      owed_edges: assert (!(dut.corr_send && !queue_fill[0] && send_edges > 3'd2));
+      owed_edges: assert (!(dut.corr_send && send_edges > 3'd2));
 `endif
 
 `ifdef CHECK_SETTLE
@@ -425,8 +403,9 @@ module rbuf_owed #(
       late_cycles: cover (dut.corr_send && send_cycles == 3'd3);
       late_edges: cover (dut.corr_send && send_edges == 3'd2);
 `ifdef FILL_PATH
-      // Held back by fill pulses past the three cycles
-      fill_late: cover (dut.corr_send && queue_fill[0] && queue_raw[0] >= 4'd6);
+      // Fill beats owing a count and holding one back
+      fill_owes: cover (dut.fill_turn && dut.read_both);
+      fill_late: cover (dut.corr_send && send_cycles == 3'd3 && fill_in_run);
 `endif
     end
   end

@@ -14,7 +14,7 @@ module req_cdc (
 
   // Merge window, write buffer and memory port, free
   input  logic        rq_valid,
-  input  logic [4:0]  rq_id,
+  input  logic [3:0]  rq_id,
   input  logic [31:0] rq_addr,
   input  logic [7:0]  rq_len,
   input  logic [2:0]  rq_size,
@@ -123,7 +123,7 @@ module req_cdc (
 
   logic        req_valid;
   logic        req_ordered;
-  logic [4:0]  req_id;
+  logic [3:0]  req_id;
   logic [31:0] req_addr;
   logic [7:0]  req_len;
   logic [2:0]  req_size;

@@ -22,10 +22,10 @@ smtbmc z3
 
 [script]
 read_verilog sg13g2_slgcp_1.v
-whole: read_slang -D CHECK_WHOLE req_cdc.sv dob_req_cdc.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
-cover: read_slang req_cdc.sv dob_req_cdc.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
-order: read_slang -D FREE_DONE -D CHECK_ORDER req_cdc.sv dob_req_cdc.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
-order_source: read_slang -D FREE_DONE req_cdc.sv dob_req_cdc.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
+whole: read_slang -D CHECK_WHOLE req_cdc.sv dob_req_cdc.sv dob_pkg.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
+cover: read_slang req_cdc.sv dob_req_cdc.sv dob_pkg.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
+order: read_slang -D FREE_DONE -D CHECK_ORDER req_cdc.sv dob_req_cdc.sv dob_pkg.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
+order_source: read_slang -D FREE_DONE req_cdc.sv dob_req_cdc.sv dob_pkg.sv dob_mem_mgr.sv dob_rst_sync.sv dob_sync.sv dob_icg.sv --top req_cdc
 prep -flatten -top req_cdc
 
 # Each entry gate latches the race input, which the harness holds equal
@@ -95,6 +95,7 @@ connect -set dut.fill_write_gray race_fill_write_gray
 [files]
 req_cdc.sv
 ../tests/models/sg13g2_slgcp_1.v
+../build/sense_dob/r19/src/rtl/dob_pkg.sv
 ../build/sense_dob/r19/src/rtl/dob_mem_mgr.sv
 ../build/sense_dob/r19/src/rtl/dob_rst_sync.sv
 ../build/sense_dob/r19/src/rtl/dob_sync.sv

@@ -181,7 +181,7 @@ module wbuf_depth (
     .word_credit     (mgr_unused_credit),
     .word_take       (mgr_unused_take),
     .req_valid       (1'b0),
-    .req_id          (5'd0),
+    .req_id          ('0),
     .req_addr        (32'd0),
     .req_len         (8'd0),
     .req_size        (3'd0),
