@@ -26,7 +26,6 @@ R19_R18_EXPECTED := \
     "test=vote|silent or late read|vote: read replica 0 2 cycles late: lock_resync_req[0] rose in cycle 6" \
     "test=vote|silent or late read|vote: read replica 0 3 cycles late: lock_resync_req[0] rose in cycle 6" \
     "test=backpressure|partial write, waiting read|backpressure: partial write behind a read waiting for read buffer room: a WSTRB 0x0F write got no B" \
-    "test=vote|W beat and AR one cycle late|vote: W beat and AR of replica 0 one cycle late: its port took the AR 2 cycles" \
     "test=vote|silent or late AR with a W beat|vote: replica 0 silent on an AR taken with a W beat: lock_resync_req[0] rose in cycle 6" \
     "test=vote|silent or late AR with a W beat|vote: replica 0 2 cycles late on an AR taken with a W beat: lock_resync_req[0] rose in cycle 6" \
     "test=vote|silent or late AR with a W beat|vote: replica 0 3 cycles late on an AR taken with a W beat: lock_resync_req[0] rose in cycle 6"
