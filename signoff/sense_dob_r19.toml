@@ -32,16 +32,18 @@ gds   = "build/sense_dob/r19/final/sense_dob.gds"
 figure = "die_area_um2"
 max    = 2468100
 
-# Power on the sign-off workload: release 1.6's 73.09 mW and 0.5%
+# Power on the sign-off workload, release 1.5's goal in the same outline,
+# release 1.3's target of 75.1 mW
 [[goal]]
 figure = "power_mw"
-max    = 73.45
+max    = 75.1
 
-# Standard-cell area, release 1.6's goal, 2% above release 1.3's
-# 1,107,678 um2
+# Standard-cell area: the layout's growth over the synthesized cells,
+# 1.342 for release 1.8's netlist in release 1.9's flow (1,102,268 um2
+# from 821,036 um2, run 18), on release 1.9's 900,585 um2, and 2% on that
 [[goal]]
 figure = "cell_area_um2"
-max    = 1130000
+max    = 1233200
 
 # Placed instances with spares, their ties and fill apart, recorded
 # with no bound. placed_cells counts the spare set of flow/spares_1_3.txt
