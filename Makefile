@@ -171,6 +171,7 @@ include tests/stop_restart/stop_restart.mk
 include tests/monitors/monitors.mk
 include formal/formal.mk
 include tests/release_1_9/bench_on_r18.mk
+include tests/release_1_9/known_misses.mk
 include tests/crossing_race/crossing_race.mk
 
 # ------------------------------------------------------------
