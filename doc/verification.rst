@@ -1356,3 +1356,120 @@ ordering proof assumes the core side of the crossing. The owed count
 harness takes the decoder's flags, the captured read beat and its
 injection bits free, and applies ERR_INJECT bits 3 to 6 to fill beats
 through the RTL.
+
+15. Release 1.9 bench
+=====================
+
+Release 1.9's bench is release 1.8's with the patch
+``eco/release_1_9/bench.patch``. It raises the expected ID to
+0x5D0B0105, adds cases to test=vote and test=errors, and adds the run
+test=backpressure, which takes the place of test=stops with seed 2 in the
+sign-off runs (that run moves to ``tb/bench_runs.txt``). The replica agent
+counts a replica silent or late on AW from the other replicas' AW
+handshake, and a silent read with a gap silences its replica only when
+the AR is due, so that its W beat is still presented. The model is
+unchanged. Each new case fails on release 1.8's RTL with a line of its
+own, and ``make r19-bench-on-r18`` runs the bench there and fails unless
+every one of those lines appears.
+
+15.1 New cases
+--------------
+
+The table below lists each case with the fault of spec section 16 that
+it covers and what it checks. Counts of ``lock_resync_req`` start at the
+handshake that completes the majority, cycle 1.
+
+.. table:: Cases of release 1.9's bench
+
+   ===================  ==================================  ==================================================
+   Run                  Case                                Check
+   ===================  ==================================  ==================================================
+   test=vote            AW of replica 0 silent, or 2, 3     the write of replicas 1 and 2 gets its B within
+                        and 99 cycles late                  1,000 cycles, replica 0 is flagged by cycle 5,
+                                                            six writes and a read-back complete without it,
+                                                            and it is readmitted; one cycle late it is not
+                                                            flagged
+   test=vote            lone AR of replica 0 one cycle      its port takes the AR one cycle late and it is
+                        late                                never flagged
+   test=vote            silent read replica, reads 2 and 3  ``lock_resync_req[0]`` by cycle 5
+                        cycles late
+   test=vote            AR taken with a W beat by replicas  ``lock_resync_req[0]`` by cycle 5
+                        1 and 2, replica 0 silent on it or
+                        2 and 3 cycles late
+   test=backpressure    a 256-beat read held with RREADY    the B within 500 cycles, then the 21 B's within
+                        low, a WSTRB 0x0F write, then 20    1,000 cycles with RREADY still low, then the read
+                        partial writes and a full one       data
+   test=backpressure    a partial write behind a read that  its B within 500 cycles
+                        waits for read buffer room
+   test=backpressure    BREADY low, 140 writes, a read      the R within 500 cycles with BREADY low, then
+                        2,000 cycles later                  all 140 B's
+   test=backpressure    a held 256-beat read, an 8-beat     the 8-beat read returns within 1,000 cycles of
+                        read, then 600, 700, 1,000 and      RREADY rising
+                        1,100 writes complete
+   test=backpressure    13 partial writes whose fills       every partial word in memory once the writes are
+                        return out of order, with the       released
+                        write buffer full
+   test=backpressure    124 two-beat writes with BREADY     each first beat is taken within 200 cycles while
+                        low, then single-beat writes and    its tag is free
+                        reads around the tag limit
+   test=errors          ERR_INJECT 0x40 after a core reset  the beat ends with SLVERR, STATUS shows the fatal
+                        with IRQ_ENABLE at its reset value  state and ``csr_irq`` rises within 40 cycles
+   ===================  ==================================  ==================================================
+
+The run prints ``FIGURE`` lines for the resynchronization counts of each
+kind of late replica (all 5), the cycles from the partial write to its B
+(60), from the read to its R with BREADY low (34), and from RREADY to the
+waiting read (264). A step that hangs ends with an error and a core
+reset, so the run goes on and every case reports its own line.
+
+Two cases were written to catch mutants that the earlier runs left:
+``fill_here`` of window entry 12 stuck at 1, which needs fills that return
+out of order, and the first-beat count of the replica ports, which needs
+first beats queued at the tag limit while heads pop. Both are caught.
+
+15.2 Listed misses
+------------------
+
+Two cases fail on release 1.9 by design and are listed as misses:
+replica 0's W beat and AR one cycle late on a pair that the others
+present in the same cycle, and replica 0 one cycle late on the last beat
+of a 4-beat burst with no AW behind it. Each is flagged, where
+``doc/integration.rst`` section 4 waits for a replica one cycle late; spec
+section 16.4 gives the cause. They stand in the run test=vote_pair_lag,
+which is neither a sign-off run nor in ``tb/bench_runs.txt``, and ``make
+r19-known-misses`` runs it and passes only while it fails with exactly
+their four lines.
+
+15.3 Crossing race
+------------------
+
+A core reset that the request crossing's entry gate and its pointer see
+differently cannot be shown without delays, and the sign-off bench may not
+reach inside the design. ``tests/crossing_race/`` is a four-state harness
+of its own on the whole design: in read traffic it asserts ``rst_core_n``
+0.25 ns before a clk_core edge at which a request is pushed, and for that
+edge forces the enable of the entry's clock gate to 0 and ``push`` to 1.
+The memory port may present only requests that were pushed whole, once
+each and in push order, and six reads must go through after each reset.
+A second mode asserts the reset just after the forced edge, where a whole
+entry pushed in the cycle before may still be presented once. Each runs 8
+trials and once without the forces. On release 1.8's RTL every trial of
+the first mode presents a request that it had presented before, the
+stale entry of eight pushes earlier. The same harness on the write
+buffer's attribute FIFO checks every memory write's attributes and data;
+it passes on release 1.8 too, so it shows no fault there, and a fault
+that steps the attribute FIFO's pointer at the push is not caught by it
+or by the bench.
+
+15.4 Faults
+-----------
+
+The sign-off faults of release 1.9 are release 1.8's eighteen as patches
+of the mended copy (the ID kept at revision 4), and one for each mend:
+open write bursts never compared, a lone AR held in the AR register,
+first W beats without the tag gate, RBUF_CTRL without FATAL, fills waiting
+for and reserving read buffer room, fills behind a waiting read, the
+head's count compared modulo 1,024 every cycle, and the request FIFO
+pointer stepped by the push, which the crossing race's second mode
+catches. Each entry of ``signoff/sense_dob_r19.toml`` names the run that
+must fail.
