@@ -94,25 +94,59 @@ $(R19_RESULTS)/6_final.def: $(R19_RESULTS)/5_route.odb
 $(R19_RESULTS)/6_final.gds: $(R19_RESULTS)/6_final.def
 	$(R19_LAYOUT) do-gds
 
+# ------------------------------------------------------------
+# Hold ECO on the routed layout
+# ------------------------------------------------------------
+
+# Delay cells ahead of the port buffers of the configuration outputs that
+# miss hold in shift mode at the fast corner, or meet it by less than the
+# margin, on the layout tool's extraction of the routed layout. The
+# result is the fill database of a variant of its own, which the stock
+# steps report and stream.
+R19_ECO_VARIANT := r19_hold
+R19_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R19_ECO_VARIANT)
+R19_ECO_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R19_CONFIG) FLOW_VARIANT=$(R19_ECO_VARIANT) \
+    SYNTH_NETLIST=$(PROJECT_DIR)/$(R19_SYNTH_NETLIST)
+R19_HOLD_MARGIN := 0.05
+R19_DELAY_CELL  := sg13g2_dlygate4sd1_1
+
+$(R19_ECO_RESULTS)/6_1_fill.odb: $(R19_RESULTS)/6_final.def $(call content,flow/eco_hold_1_9.tcl flow/corner_rc.tcl constraints/shift.sdc)
+	mkdir -p $(R19_ECO_RESULTS)
+	cp $(R19_RESULTS)/5_route.sdc $(R19_RESULTS)/6_1_fill.sdc $(R19_ECO_RESULTS)/
+	PROJECT_DIR=$(PROJECT_DIR) FINAL_DB=$(R19_RESULTS)/6_final.odb FINAL_SPEF=$(R19_RESULTS)/6_final.spef \
+	    HOLD_MARGIN=$(R19_HOLD_MARGIN) DELAY_CELL=$(R19_DELAY_CELL) OUT_DIR=$(R19_ECO_RESULTS) \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(LAYOUT_TCL) flow/eco_hold_1_9.tcl > $(R19_ECO_RESULTS)/eco_hold.log 2>&1 \
+	    || { tail -20 $(R19_ECO_RESULTS)/eco_hold.log; exit 1; }
+	grep '^eco_hold_1_9:' $(R19_ECO_RESULTS)/eco_hold.log
+
+$(R19_ECO_RESULTS)/6_final.def: $(R19_ECO_RESULTS)/6_1_fill.odb
+	$(R19_ECO_LAYOUT) do-6_final.sdc do-6_report
+
+$(R19_ECO_RESULTS)/6_final.gds: $(R19_ECO_RESULTS)/6_final.def
+	$(R19_ECO_LAYOUT) do-gds
+
 R19_FINAL   := $(R19_DIR)/final
 R19_DEF     := $(R19_FINAL)/$(DESIGN).def
 R19_GDS     := $(R19_FINAL)/$(DESIGN).gds
 R19_NETLIST := $(R19_FINAL)/$(DESIGN).v
 
-$(R19_DEF) $(R19_GDS) $(R19_NETLIST): $(R19_RESULTS)/6_final.gds
+$(R19_DEF) $(R19_GDS) $(R19_NETLIST): $(R19_ECO_RESULTS)/6_final.gds
 	mkdir -p $(R19_FINAL)
-	cp $(R19_RESULTS)/6_final.def $(R19_DEF)
-	cp $(R19_RESULTS)/6_final.gds $(R19_GDS)
-	cp $(R19_RESULTS)/6_final.v $(R19_NETLIST)
-	cp $(R19_RESULTS)/6_final.sdc $(R19_FINAL)/$(DESIGN).sdc
-	cp $(R19_RESULTS)/6_final.spef $(R19_FINAL)/$(DESIGN).spef
+	cp $(R19_ECO_RESULTS)/6_final.def $(R19_DEF)
+	cp $(R19_ECO_RESULTS)/6_final.gds $(R19_GDS)
+	cp $(R19_ECO_RESULTS)/6_final.v $(R19_NETLIST)
+	cp $(R19_ECO_RESULTS)/6_final.sdc $(R19_FINAL)/$(DESIGN).sdc
+	cp $(R19_ECO_RESULTS)/6_final.spef $(R19_FINAL)/$(DESIGN).spef
 
-.PHONY: r19-floorplan r19-place r19-cts r19-grt r19-route r19
+.PHONY: r19-floorplan r19-place r19-cts r19-grt r19-route r19-hold r19
 r19-floorplan: $(R19_RESULTS)/2_floorplan.odb
 r19-place: $(R19_RESULTS)/3_place.odb
 r19-cts: $(R19_RESULTS)/4_cts.odb
 r19-grt: $(R19_RESULTS)/5_1_grt.odb
 r19-route: $(R19_RESULTS)/5_route.odb
+r19-hold: $(R19_ECO_RESULTS)/6_1_fill.odb
 r19: $(R19_DEF) $(R19_GDS) $(R19_NETLIST)
 
 # ------------------------------------------------------------
