@@ -822,7 +822,54 @@ r18-start-fault`` the patch and start checks failing as for release 1.6,
 and ``make r18-bench-on-r16`` release 1.8's bench failing on release
 1.6's RTL.
 
-19. Not done
+19. Release 1.9 layout
+======================
+
+Release 1.9 is laid out anew from its synthesized netlist by the stages
+of ``flow/release_1_9.mk``, which are release 1.5's with release 1.5's
+scripts and settings (``flow/config_1_9.mk`` includes
+``flow/config_1_5.mk``). The chip keeps release 1.8's outline and
+signal pins, so the die and core are release 1.5's, given by
+``DIE_AREA`` and ``CORE_AREA`` rather than by a utilization, and
+``flow/pins.tcl`` places the same pins at the same places. The fill
+queues raise the start utilization in that core from 62.2% to 65.4%,
+which the outline check holds (``R19_UTILIZATION``).
+
+Three changes follow from the larger netlist.
+
+.. table:: Release 1.9 layout stages beyond release 1.5's
+
+   ====================================  ======================================================
+   Stage                                 Change
+   ====================================  ======================================================
+   macros (``flow/macros_1_5.tcl``)      the strip beside the two-port column is sized at
+                                         release 1.5's 62% (``MACRO_UTILIZATION``) and held
+                                         where the slot at the west edge keeps a TopMetal1
+                                         strap of each supply: 186.3 um held, 233.2 um wanted,
+                                         so the strip's cells spill west into the band
+   scan (``flow/scan_chains.tcl``)       the chains split 14 and 2 between the trees as
+                                         ``constraints/func.sdc`` times the scan ports, where
+                                         the flop counts alone would give 13 and 3, so the two
+                                         clk_mem chains grow longer
+   hold ECO (``flow/eco_hold_1_9.tcl``)  on the routed layout, each configuration output
+                                         whose shift-mode hold slack at the fast corner lies
+                                         below 0.05 ns on the layout tool's extraction gets a
+                                         delay cell (``sg13g2_dlygate4sd1_1``) ahead of its
+                                         port buffer, placed with every other cell locked and
+                                         routed alone; the result is the fill database of the
+                                         variant ``r19_hold``, which the stock steps report and
+                                         stream
+   ====================================  ======================================================
+
+The configuration outputs miss hold in shift mode because clk_scan
+reaches the configuration registers through the clk_cfg branch, which
+``flow/post_cts_1_3.tcl`` balances to the median clk_core arrival on the
+placement's estimate, about 0.17 ns before the registers whose arrival
+the port budgets count from. Fourteen outputs met hold by less than
+0.05 ns, the worst at -0.019 ns as sign-off read it, and the ECO mends
+them without touching the tree.
+
+20. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -876,3 +923,12 @@ cluster; the clock leaves beside each cluster were not given room for its
 spare flops, which release 1.6's record asked of the next layout, and the
 clk_cfg branch keeps release 1.3's construction, without the changes of
 spec section 12.9.
+
+Release 1.9's signal pins are compared with release 1.5's floorplan by a
+one-off listing of the pin shapes, not by a [frozen] check of its
+sign-off configuration, which would need release 1.5's layout in the
+build: the signal pins are equal, and two TopMetal1 supply pins moved
+with the straps over the strip. The hold ECO's margin is set on the
+layout tool's extraction, and its effect is judged by the sign-off run
+alone. Release 1.9's spare set is release 1.3's, placed by cluster as in
+release 1.5, without clock-leaf room reserved beside the clusters.
