@@ -160,3 +160,31 @@ sense_dob_r18,setup_slack_ns,0.508053
 sense_dob_r18,synth_cells,36457
 sense_dob_r18,timed_endpoints,52656
 sense_dob_r18,wire_length_um,3.48649e+06
+sense_dob_r19,bench_closing_accepts,17
+sense_dob_r19,bench_cycles,1347
+sense_dob_r19,bench_held_b_read_cycles,34
+sense_dob_r19,bench_late_aw_resync_cycles,5
+sense_dob_r19,bench_late_read_resync_cycles,5
+sense_dob_r19,bench_pair_late_ar_resync_cycles,5
+sense_dob_r19,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r19,bench_partial_write_b_cycles,60
+sense_dob_r19,bench_resync_cycles,5
+sense_dob_r19,bench_silent_aw_resync_cycles,5
+sense_dob_r19,bench_silent_read_resync_cycles,5
+sense_dob_r19,bench_single_write_mbps,1000
+sense_dob_r19,bench_waiting_read_cycles,264
+sense_dob_r19,bench_write_mbps,1000
+sense_dob_r19,cell_area_um2,1.20971e+06
+sense_dob_r19,core_area_um2,2.41387e+06
+sense_dob_r19,die_area_um2,2.46804e+06
+sense_dob_r19,excepted_endpoints,4534
+sense_dob_r19,exceptions,14
+sense_dob_r19,hold_slack_ns,0.049033
+sense_dob_r19,max_delays_ns,55.142
+sense_dob_r19,period_ns,7.142
+sense_dob_r19,placed_instances_no_spares,52954
+sense_dob_r19,power_mw,74.4431
+sense_dob_r19,setup_slack_ns,0.276218
+sense_dob_r19,synth_cells,40235
+sense_dob_r19,timed_endpoints,57794
+sense_dob_r19,wire_length_um,3.72331e+06

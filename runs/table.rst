@@ -63,4 +63,10 @@ the 676,577 um2 of the eight SRAMs too.
         release 1.8,                                       routed with every
         stale-word fix                                     other net held)
         in metal only
+   18   GDS, sign-off,    +0.276 ns  0.0 ns     +0.049 ns  none (27 edges      0      1,209,700 um2, 79.3%
+        release 1.9,                                       over the adjusted
+        flow-control                                       capacity, each
+        mends laid out                                     with free tracks)
+        in release 1.5's
+        outline
    ===  ================  =========  =========  =========  ==================  =====  ======================
