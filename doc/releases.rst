@@ -2,16 +2,19 @@
 Sense-DOB release history
 ===========================
 
-Sense-DOB has nine releases. Release 1.0 is the block built from the
+Sense-DOB has ten releases. Release 1.0 is the block built from the
 frozen RTL. Releases 1.1 and 1.2 change the register map and the counters
 as ECOs on the routed database of the release before. Releases 1.3, 1.4
 and 1.5 keep release 1.2's function and lay it out anew, for power and
 area, for the 160 MHz grade and for a smaller outline. Release 1.6 adds
 ERR_INFO's OVERFLOW bit to release 1.5 in metal only. Release 1.7 is
 release 1.6's function with a 512-word write buffer, and release 1.8 is
-release 1.6 with the stale-word fix, in metal only. Each release keeps its own
-sign-off configuration, and ``make signoff`` rebuilds all of them from a
-clean checkout.
+release 1.6 with the stale-word fix, in metal only. Release 1.9 mends
+release 1.8's flow control, vote timing, fatal interrupt and request
+crossing, and is laid out anew in release 1.5's outline. Each release
+keeps its own sign-off configuration. ``make signoff`` rebuilds release
+1.9 from a clean checkout, and releases 1.0 to 1.8 are rebuilt by ``make
+signoff`` at commit e05d292.
 
 1. Releases
 ===========
@@ -44,16 +47,29 @@ record and the verdict of the sign-off command.
             write buffer, ID 0x5D0B0113                                                            under ``--release`` 32 checks
    1.8      release 1.6 with the stale-word fix, ID      a503ec6  ``runs/17_release_1_8.rst``      ``SIGNOFF PASS`` (31 checks),
             0x5D0B0104, a metal-only ECO on release 1.6                                            under ``--release`` 32 checks
+   1.9      release 1.8 with the flow-control mends, ID  3fb97e5  ``runs/18_release_1_9.rst``      ``SIGNOFF PASS`` (30 checks),
+            0x5D0B0105, laid out anew in release 1.5's                                             not run under ``--release``
+            outline
    =======  ===========================================  =======  ===============================  ===================================
 
-The block is **signed off** in eight releases, and release 1.3 is built
-and checked with one target open. Release 1.8 (section 11), release 1.6
+Release 1.9 (section 12) is the 140 MHz grade in the smaller outline:
+release 1.8's function with the mends of spec section 16, in release
+1.5's die and with its signal pins. Run 18, ``make signoff-release
+RELEASE=1.9 THREADS=8 SIGNOFF_FLAGS=--record`` on the working tree at
+commit 3fb97e5 and ``make signoff THREADS=8`` on a clean clone of it,
+signed it off; the clean clone's layout is the working tree's byte for
+byte (``runs/18_release_1_9.rst``).
+
+Releases 1.0 to 1.8 below are as run 17 left them at commit e05d292. The
+block is **signed off** in eight of them, and release 1.3 is built and
+checked with one target open. Release 1.8 (section 11), release 1.6
 with the fix of a stale word that a memory reset during a core stop could
 publish, made in metal only, is the 140 MHz grade in the smaller outline
 (die 14.2% smaller than release 1.0's). Release 1.7 (section 10) has the
 same fix with a 512-word write buffer in release 1.3's die. Release 1.4
 is the 160 MHz grade and carries the fault, as releases 1.0 to 1.6 do
-(``doc/integration.rst``, sections 12 and 13).
+(``doc/integration.rst``, sections 12 and 13). Releases 1.0 to 1.8 carry
+the faults that release 1.9 mends (``doc/integration.rst``, section 14).
 
 Run 17, ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on two clean
 clones of commit a503ec6 from empty build folders, which split the
@@ -1182,3 +1198,79 @@ Not run, or open, with the reason:
   largest by 84.9 ps, each still met. The keep-out covers only the paths
   within 10 ps of each check's worst.
 - The items not run for release 1.0 stand for release 1.8 too.
+
+12. Release 1.9
+===============
+
+Release 1.9 is release 1.8's function with the mends of seven faults of
+its flow control, vote timing, fatal interrupt and request crossing, and
+of the count of a late or silent read replica, ID 0x5D0B0105. Its RTL and
+bench changes are patches after release 1.8's (``eco/release_1_9``), its
+plan is ``doc/spec.rst``, section 16, and it is laid out anew in release
+1.5's die and core with release 1.5's settings (``doc/flow.rst``, section
+19), by run 18 (``runs/18_release_1_9.rst``).
+
+.. table:: Release 1.9 against release 1.8
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.8, run 17         Release 1.9, run 18         Target
+   ==========================================  ==========================  ==========================  ======================
+   logic cells, synthesized                    34,833                      38,599                      at most 48,000
+   placed instances, spares, ties, fill apart  48,902                      52,954                      recorded
+   utilization, start / final                  62.2% / 73.8%               65.4% / 79.3%               release 1.5's die
+   setup slack, func, slow / typical / fast    +0.508 / +1.840 / +2.532    +0.276 / +1.676 / +2.375    at least 0
+   hold slack, fast corner, func / shift       +0.089 / +0.029 ns          +0.080 / +0.049 ns          at least 0
+   clk_core insertion and skew                 2.664 and 0.500 ns          2.663 and 0.525 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.357 and 0.299 ns          2.638 and 0.453 ns          at most 2.7 and 0.6
+   clock slew, typical                         132.1 ps                    120.1 ps                    at most 150 ps
+   IR drop, VDD                                0.17%                       0.21%                       at most 3%
+   power_mw (sign-off workload)                73.11 mW                    74.443 mW                   at most 75.1 (goal)
+   cell_area_um2                               1,104,128                   1,209,700                   at most 1,233,200
+   disagreement to ``lock_resync_req``         6 for a late or silent      5 for every late or silent  at most 5
+                                               read replica                replica
+   stop-restart run                            17,680 cycles, 7,141        17,147 cycles, 7,188        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+Release 1.9 is built and checked by the targets below.
+
+.. table:: Build targets of release 1.9
+
+   =====================================  ========================================================================
+   Command                                Builds
+   =====================================  ========================================================================
+   ``make r19``                           release 1.9: its patched copy and synthesis, the layout in release 1.5's
+                                          outline and the hold ECO, to GDS in ``build/sense_dob/r19/final``
+   ``make signoff``                       release 1.9 with the sign-off run and every own script
+   ``make sim-r19``,                      the bench four-state, release 1.9's bench on release 1.8's RTL, which
+   ``make r19-bench-on-r18``,             must fail in each new case, and the listed misses, which must fail as
+   ``make r19-known-misses``              listed
+   ``make crossing-race``,                the core reset at a request push, on the request and attribute FIFOs
+   ``make crossing-race-attribute``
+   ``make -j4 formal-r19``,               release 1.9's proofs and their planted faults
+   ``make -j4 formal-fault-r19``
+   ``make handoff``                       release 1.9's hand-off views, in ``build/sense_dob/r19/handoff``
+   =====================================  ========================================================================
+
+``signoff run signoff/sense_dob_r19.toml`` is release 1.9's sign-off. It
+includes the locked limits and release 1.5's feed points, holds release
+1.5's die, a power goal of 75.1 mW and a standard-cell area of at most
+1,233,200 um2, at least one closing accept in test=stop_clear and a
+resynchronization count of at most 5, and plants release 1.8's eighteen
+faults and one for each mend. It has no ``[frozen]`` table, since the
+layout is new.
+
+Not run, or open, with the reason:
+
+- A replica one cycle late on a W beat and an AR taken in one cycle, or on
+  the last W beat of a burst with no AW behind it, is flagged: the common
+  ready cannot take its beat a cycle after the others' (spec section
+  16.4). ``make r19-known-misses`` holds both as listed misses.
+- No check catches a fault of the write buffer's attribute FIFO under a
+  core reset at a push, and the request crossing's race proof is bounded
+  at 26 steps (``doc/verification.rst``, sections 14.5 and 15.3).
+- ``signoff run --release`` was not run on release 1.9.
+- As for every release: the kit's density and extra DRC rules, pulse
+  widths with routed delays and removal on port-released reset paths.
+- Releases 1.4 and 1.7, the 160 MHz grade and the 512-word buffer, are
+  not laid out with the mends.
