@@ -2794,18 +2794,20 @@ settings.
    ====================================  ============  ============
    Count                                 Release 1.8   Release 1.9
    ====================================  ============  ============
-   logic cells, buffers and ties aside   34,833        38,160
-   all synthesized cells, macros aside   36,457        39,927
-   registers                             11,570        12,744
+   logic cells, buffers and ties aside   34,833        38,599
+   all synthesized cells, macros aside   36,457        40,235
+   registers                             11,570        12,755
    clock gates                           383           400
    ====================================  ============  ============
-
-The release 1.9 counts are those of its RTL before the wait for an AR
-taken with a W beat (section 16.4), which adds eight registers and their
-logic.
 
 16.12 Layout
 ------------
 
 Release 1.9 is laid out anew in release 1.5's die, with release 1.5's
-settings and the same signal pins.
+settings and the same signal pins (``doc/flow.rst``, section 19). The
+netlist fills 65.4% of release 1.5's core at the start and 79.3% at the
+end, against 62.2% and 73.8%. The strip beside the two-port column is
+held at 186.3 um so that the west slot keeps its supply straps, the scan
+chains split 14 and 2 as the SDC times them, and a hold ECO puts delay
+cells ahead of 14 configuration outputs that met hold in shift mode by
+less than 0.05 ns. Run 18 gives the figures (``runs/18_release_1_9.rst``).
