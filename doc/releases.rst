@@ -48,7 +48,7 @@ record and the verdict of the sign-off command.
    1.8      release 1.6 with the stale-word fix, ID      a503ec6  ``runs/17_release_1_8.rst``      ``SIGNOFF PASS`` (31 checks),
             0x5D0B0104, a metal-only ECO on release 1.6                                            under ``--release`` 32 checks
    1.9      release 1.8 with the flow-control mends, ID  3fb97e5  ``runs/18_release_1_9.rst``      ``SIGNOFF PASS`` (30 checks),
-            0x5D0B0105, laid out anew in release 1.5's                                             not run under ``--release``
+            0x5D0B0105, laid out anew in release 1.5's                                             under ``--release`` 31 checks
             outline
    =======  ===========================================  =======  ===============================  ===================================
 
@@ -57,8 +57,9 @@ release 1.8's function with the mends of spec section 16, in release
 1.5's die and with its signal pins. Run 18, ``make signoff-release
 RELEASE=1.9 THREADS=8 SIGNOFF_FLAGS=--record`` on the working tree at
 commit 3fb97e5 and ``make signoff THREADS=8`` on a clean clone of it,
-signed it off; the clean clone's layout is the working tree's byte for
-byte (``runs/18_release_1_9.rst``).
+signed it off, and ``signoff run --release`` ended ``SIGNOFF PASS`` with
+31 checks and nothing open; the clean clone's layout is the working
+tree's byte for byte (``runs/18_release_1_9.rst``).
 
 Releases 1.0 to 1.8 below are as run 17 left them at commit e05d292. The
 block is **signed off** in eight of them, and release 1.3 is built and
@@ -1269,7 +1270,6 @@ Not run, or open, with the reason:
 - No check catches a fault of the write buffer's attribute FIFO under a
   core reset at a push, and the request crossing's race proof is bounded
   at 26 steps (``doc/verification.rst``, sections 14.5 and 15.3).
-- ``signoff run --release`` was not run on release 1.9.
 - As for every release: the kit's density and extra DRC rules, pulse
   widths with routed delays and removal on port-released reset paths.
 - Releases 1.4 and 1.7, the 160 MHz grade and the 512-word buffer, are

@@ -156,13 +156,18 @@ as in release 1.7:
    0.3402 | clk_core | Startpoint: rep2_wvalid (input port clocked by clk_core) | Endpoint: u_rep2.head[110]$_DFFE_PP_
 
 ``runs/signoff_excerpt_1_9.txt`` has the sign-off command's lines, the
-own scripts' lines and the worst paths of run 18.
+own scripts' lines and the worst paths of run 18. ``signoff run
+signoff/sense_dob_r19.toml --release`` on the same layout, after the
+record, ended ``SIGNOFF PASS`` with 31 checks, the record among them, and
+nothing open (``runs/release_1_9_excerpt.txt``).
 
 6. Clean clone
 ==============
 
 ``make signoff THREADS=8`` on a clean clone of commit 3fb97e5, from an
-empty build folder, rebuilt release 1.9 from committed files: its DEF and
+empty build folder, ran from 14:33 to 15:19 beside the working tree's
+runs and left a build folder of 5.4 GB. It rebuilt release 1.9 from
+committed files: its DEF and
 final netlist are byte for byte the working tree's (sha256 5cbbbd9b...
 and 7d0d7d4f...), every own script passed, and its sign-off run passed
 the same 30 checks with the same 128 figures, the simulation's wall time

@@ -20,7 +20,8 @@ releases are in `doc/releases.rst`.
 
 Release 1.9 is **signed off**: `signoff run` ends `SIGNOFF PASS` in run
 18, with 30 checks passed and frozen, rebuilt, levels and record not
-applicable (`runs/18_release_1_9.rst`). It is release 1.8's function with
+applicable, and `signoff run --release` ends `SIGNOFF PASS` with 31
+checks and nothing open (`runs/18_release_1_9.rst`). It is release 1.8's function with
 the mends of seven flow-control, vote, interrupt and crossing faults and
 of the late read replica's count (`doc/spec.rst`, section 16), laid out
 anew in release 1.5's outline. Releases 1.0 to 1.8 were built and signed
@@ -30,7 +31,7 @@ outside `make signoff` and `make ci`, and run at that commit.
 
 | Release | Commit | Run record | Verdict | Open |
 |---|---|---|---|---|
-| 1.9 | 3fb97e5 | `runs/18_release_1_9.rst` | `SIGNOFF PASS` (30 checks), not run under `--release` | a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses, `make r19-known-misses`); no check catches a fault of the write buffer's attribute FIFO under a core reset; the request crossing's race proof is bounded; not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths |
+| 1.9 | 3fb97e5 | `runs/18_release_1_9.rst` | `SIGNOFF PASS` (30 checks), under `--release` 31 checks and nothing open | a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses, `make r19-known-misses`); no check catches a fault of the write buffer's attribute FIFO under a core reset; the request crossing's race proof is bounded; not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths |
 | 1.0 | fcf2b4a (RTL of bd7ac01) | `runs/09_confirming_run.rst` | `SIGNOFF PASS` (29 checks), under `--release` 30 checks and nothing open | not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths; these stand for every release |
 | 1.1 | d7bc34a | `runs/10_release_1_1_eco.rst` | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.0; a read beat with two corrected fields counts once in the RTL and twice in the model, which the interface reference leaves open |
 | 1.2 | ff57fce | `runs/11_release_1_2_eco.rst` | `SIGNOFF PASS` (31 checks), under `--release` 32 checks | as 1.0; a base-layer ECO, not the metal-only change that was planned |
