@@ -1368,9 +1368,12 @@ sign-off runs (that run moves to ``tb/bench_runs.txt``). The replica agent
 counts a replica silent or late on AW from the other replicas' AW
 handshake, and a silent read with a gap silences its replica only when
 the AR is due, so that its W beat is still presented. The model is
-unchanged. Each new case fails on release 1.8's RTL with a line of its
-own, and ``make r19-bench-on-r18`` runs the bench there and fails unless
-every one of those lines appears.
+unchanged. Each case of a fault fails on release 1.8's RTL with a line
+of its own, and ``make r19-bench-on-r18`` runs the bench there and fails
+unless every one of those 19 lines appears. The other new cases pass on
+release 1.8 as they should: the read after 1,100 writes, where release
+1.8's count has come round again, the AW one cycle late, and the two
+cases written for mutants (section 15.1).
 
 15.1 New cases
 --------------
