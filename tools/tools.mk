@@ -81,6 +81,14 @@ $(R19_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R19_RTL_PATCHES) $(filter-ou
 	    > $(R19_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R19_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R19_SYNTH_DIR)/synth.log
 
+# Release 1.10: the copy with release 1.9's patches and its own
+$(R110_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R110_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R110_DESIGN)
+	mkdir -p $(R110_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_SOURCES="$(R110_RTL_FILES)" SYNTH_OUT=$(R110_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R110_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R110_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R110_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
@@ -151,6 +159,15 @@ r19-equiv: $(R19_EQUIV_DIR)/pass
 
 $(R19_EQUIV_DIR)/pass: $(R19_PLACED_NETLIST_NO_SCAN_OUT) $(R19_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	$(call equiv_job,$(R19_EQUIV_DIR),$(R19_RTL_FILES),$(R19_PLACED_NETLIST_NO_SCAN_OUT),$(R19_SYNTH_DIR))
+
+# Release 1.10: its placed netlist against its patched copy's RTL
+R110_EQUIV_DIR := $(R110_DIR)/eqcheck
+
+.PHONY: r110-equiv
+r110-equiv: $(R110_EQUIV_DIR)/pass
+
+$(R110_EQUIV_DIR)/pass: $(R110_PLACED_NETLIST_NO_SCAN_OUT) $(R110_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R110_EQUIV_DIR),$(R110_RTL_FILES),$(R110_PLACED_NETLIST_NO_SCAN_OUT),$(R110_SYNTH_DIR))
 
 # ------------------------------------------------------------
 # Four-state simulation
