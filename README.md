@@ -69,7 +69,7 @@ has the figures of every release.
 | Sustained full-strobe writes, memory port | at least 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s (bench at 6.25 ns) |
 | Single-beat writes, memory port | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s | 1000 MB/s |
 | Agreeing beat, port handshake to write-buffer SRAM write | at most 7 core cycles, back-pressure aside | as 1.8, the write path to the SRAM unchanged; the latency monitors passed in `make sim-r19` (CI at 3fb97e5) | 6 (5 with no late replica), release 1.2's RTL (`make sim-eco2`), the same datapath RTL; the latency monitors passed in sign-off's bench, the same datapath RTL; the latency monitors passed in sign-off's bench | 6 (5 with no late replica), release 1.2's RTL (`make sim-eco2`), the same datapath RTL; the latency monitors passed in sign-off's bench (`port_to_buffer_cycles` 5 and 6) | 6 (5 with no late replica) in core cycles, release 1.2's RTL; the latency monitors' bench ran at 6.25 ns in sign-off |
-| Disagreement to `lock_resync_req` | at most 5 core cycles, queueing aside | 5 for a replica silent or late on AW, W or AR, an AR taken with a W beat included; a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses) | 5 | 5 | 5 |
+| Disagreement to `lock_resync_req` | at most 5 core cycles, queueing aside | 5 for a replica silent or late on AW, W or AR, an AR taken with a W beat included; a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses) | 5, and 6 for a late or silent read replica | 5, and 6 for a late or silent read replica | 5, and 6 for a late or silent read replica |
 | Logic cells (buffers and ties aside) | about 32,000, at most 48,000 | 38,599, release 1.9's synthesized netlist (52,954 placed instances, spares, their ties and fill apart) | 34,833, release 1.8's resynthesized netlist (release 1.6's 49,314 placed instances, frozen) | 35,880, release 1.7's synthesized netlist (49,511 placed instances, spares, their ties and fill apart) | 35,623, release 1.2's resynthesized netlist (51,112 placed instances with 318 spare cells and 94 ties; 50,700 without) |
 | Queue depth | 6 to 10, planned at 8 | 10 | 10 | 10 | 10 |
 | Setup uncertainty, 3% of each period | 0.214 / 0.240 / 0.429 / 1.200 ns | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 0.215 / 0.240 / 0.429 / 1.200 ns on clk_core / clk_mem / clk_cfg / clk_scan | 0.215 / 0.240 / 0.429 / 1.200 ns: 3% of 6.25 and 12.5 ns lies below the locked floors, which bind |
