@@ -61,7 +61,7 @@ include flow/release_1_10.mk
 # buffer laid out anew in release 1.3's die, RELEASE=1.8 the
 # metal-only ECO on release 1.6, and RELEASE=1.9, the default, the
 # mended function laid out anew in release 1.5's outline.
-RELEASE ?= 1.9
+RELEASE ?= 1.10
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
 RELEASE_SCRIPTS := check-spares
@@ -147,6 +147,16 @@ SIGNED_DB    := $(R19_ECO_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R19_RESULTS)
 SIGNED_UTILIZATION := $(R19_UTILIZATION)
 POWER_SOURCES := signoff/power_sources_1_5.toml
+else ifeq ($(RELEASE),1.10)
+SIGNOFF_NAME := $(DESIGN)_r110
+RELEASE_SCRIPTS := check-spares-r110
+SIGNED_BUILD := $(R110_DIR)
+SIGNED_DIR   := $(R110_FINAL)
+SIGNED_SYNTH := $(R110_SYNTH_NETLIST)
+SIGNED_DB    := $(R110_ECO_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R110_RESULTS)
+SIGNED_UTILIZATION := $(R110_UTILIZATION)
+POWER_SOURCES := signoff/power_sources_1_5.toml
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -154,7 +164,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8 or 1.9)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9 or 1.10)
 endif
 SIGNED_NEEDS   ?=
 RELEASE_AFTER_SCRIPTS ?=
