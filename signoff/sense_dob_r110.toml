@@ -399,3 +399,14 @@ fails = "bench:run/test=backpressure"
 patch   = "tests/faults/r110_request_pointer_at_push.patch"
 command = "bash tools/run_crossing_race.sh build/crossing_race/fault build/sense_dob/r110/src/design.json +after"
 says    = "matches no request pushed whole"
+
+# ------------------------------------------------------------
+# Faults of the release 1.10 mend
+# ------------------------------------------------------------
+
+# The AR wait judged against the replicas admitted now: a replica flagged
+# while the vote waits for its own AR leaves the other two with a fatal
+# error
+[[fault]]
+patch = "tests/faults/r110_wait_across_flag.patch"
+fails = "bench:run/test=vote"
