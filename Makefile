@@ -184,6 +184,7 @@ include formal/formal.mk
 include tests/release_1_9/bench_on_r18.mk
 include tests/release_1_9/known_misses.mk
 include tests/release_1_10/bench_on_r19.mk
+include tests/release_1_10/known_misses.mk
 include tests/crossing_race/crossing_race.mk
 
 # ------------------------------------------------------------
