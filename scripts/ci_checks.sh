@@ -22,34 +22,36 @@ step() {
     fi
 }
 
-# Release 1.9's patched sources, their bench four-state and under
+# Release 1.10's patched sources, their bench four-state and under
 # sign-off with coverage and mutants
-step "release 1.9 sources" make r19-src
-step "release 1.9 four-state bench" make sim-r19
-step "release 1.9 sign-off lock, design, bench, coverage, mutants" \
-    signoff run signoff/sense_dob_r19.toml --only lock,design,bench,coverage,mutants --out build/so_r19_src
+step "release 1.10 sources" make r110-src
+step "release 1.10 four-state bench" make sim-r110
+step "release 1.10 sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob_r110.toml --only lock,design,bench,coverage,mutants --out build/so_r110_src
 
-# The new tests against release 1.8's RTL, which each must reject, and
-# the crossing race with and without its forces
+# The new tests against the RTL of the release before, which each must
+# reject, the listed misses, and the crossing race with and without its
+# forces
+step "release 1.10 bench rejects release 1.9's RTL" make r110-bench-on-r19
 step "release 1.9 bench rejects release 1.8's RTL" make r19-bench-on-r18
-step "release 1.9 listed misses still fail as listed" make r19-known-misses
+step "release 1.10 listed misses still fail as listed" make r110-known-misses
 step "crossing race" make crossing-race
 step "crossing race, attribute FIFO" make crossing-race-attribute
 
-# Proofs on release 1.9's copy and their planted faults
-step "release 1.9 formal proofs" make -j4 formal-r19
-step "release 1.9 formal proofs reject faults" make -j4 formal-fault-r19
+# Proofs on release 1.10's copy and their planted faults
+step "release 1.10 formal proofs" make -j4 formal-r110
+step "release 1.10 formal proofs reject faults" make -j4 formal-fault-r110
 
-# Release 1.9's flow through global placement with its checks,
+# Release 1.10's flow through global placement with its checks,
 # equivalence with the RTL and the early sign-off on the placed DEF
-step "release 1.9 flow through global placement" make r19-placed
-step "release 1.9 equivalence" make r19-equiv
-step "release 1.9 early sign-off" make r19-early
+step "release 1.10 flow through global placement" make r110-placed
+step "release 1.10 equivalence" make r110-equiv
+step "release 1.10 early sign-off" make r110-early
 
 # Floorplan and scan targets, and the checks' own planted faults
-step "release 1.9 floorplan check" make check-floorplan-r19
-step "floorplan check rejects faults" make check-floorplan-r19-fault
-step "placed check rejects faults" make check-placed-r19-fault
+step "release 1.10 floorplan check" make check-floorplan-r110
+step "floorplan check rejects faults" make check-floorplan-r110-fault
+step "placed check rejects faults" make check-placed-r110-fault
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
