@@ -463,7 +463,12 @@ open together, in the same cycle.
 
 With one replica out, the other two must agree, in their heads and in their
 open write bursts. A disagreement between them, or between all three, is
-fatal. A fatal error stops acceptance on every port until ``rst_core_n``,
+fatal. A wait of section 7.1 that is still open when a replica is flagged
+or readmitted is not judged in that cycle. A wait for a head or an open
+burst starts again with the replicas then admitted, and a wait for an AR
+taken with a W beat ends, so a flagged replica's own request never counts
+as a disagreement of the other two. Release 1.9 ends that wait for an AR
+in a fatal error. A fatal error stops acceptance on every port until ``rst_core_n``,
 is logged, and raises ``csr_irq``. In releases 1.0 to 1.8 the fatal error
 of an uncorrectable read buffer control field (RBUF_CTRL) raises
 ``csr_irq`` only once software has enabled IRQ_ENABLE bit 5. Responses owed
@@ -487,7 +492,7 @@ write takes effect on the clk_cfg edge on which the port raises BVALID.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0105   block identification, with each release's
+   0x000    ID              RO      0x5D0B0106   block identification, with each release's
                                                  value in the fields below
    0x004    STATUS          RO      0x00000000   [2:0] replicas out of the vote, from the flag
                                                  until readmission, [3] fatal error, [4] memory
@@ -520,11 +525,12 @@ releases apart.
    =======  ======  ==========================================================
    [31:16]  0x5D0B  block number
    [15:8]   0x01    version of the register map
-   [7:4]    0x0     write buffer depth: 0x0 for 256 words (releases 1.0 to 1.6,
-                    1.8 and 1.9), 0x1 for 512 words (release 1.7)
-   [3:0]    0x5     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
+   [7:4]    0x0     write buffer depth: 0x0 for 256 words (releases 1.0 to 1.6
+                    and 1.8 to 1.11), 0x1 for 512 words (releases 1.7 and 1.12)
+   [3:0]    0x6     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
                     0x2 in releases 1.2 to 1.5, 0x3 in releases 1.6 and 1.7, 0x4
-                    in release 1.8, 0x5 in release 1.9
+                    in release 1.8, 0x5 in release 1.9, 0x6 in releases 1.10 to
+                    1.12
    =======  ======  ==========================================================
 
 Release 1.7 reads 0x5D0B0113. Its register map and function are release
@@ -539,8 +545,8 @@ releases 1.0 to 1.6 do not.
 
 Release 1.9 reads 0x5D0B0105. Revision 5 is release 1.8's register map
 and function with the flow-control mends below, which a release has when
-its revision is 5 or more and its depth code 0. Releases 1.0 to 1.8 carry
-every one of these faults, release 1.7 included.
+its revision is 5 or more. Releases 1.0 to 1.8 carry every one of these
+faults, release 1.7 included.
 
 * A replica silent or late on AW is flagged, where it held WREADY low on
   every port (section 7.1).
@@ -560,6 +566,11 @@ every one of these faults, release 1.7 included.
 * A core reset never presents a request on the memory port that was not
   pushed whole before it (section 10).
 
+Releases 1.10 and 1.11 read 0x5D0B0106, and release 1.12 reads
+0x5D0B0116. Revision 6 is release 1.9's register map and function with the
+vote's waits of section 7.2, and release 1.12 has them with the write
+buffer of 512 words (depth code 1).
+
 The interrupt events are these. ``csr_irq`` is high while any bit of
 IRQ_STATUS AND IRQ_ENABLE is set. IRQ_ENABLE bit 7 resets to 0, so
 COUNT_SAT raises ``csr_irq`` only once software enables it.
@@ -569,8 +580,8 @@ COUNT_SAT raises ``csr_irq`` only once software enables it.
    ===  ===========  ==========================================================
    Bit  Name         Set when
    ===  ===========  ==========================================================
-   0    FATAL        a fatal vote error occurs, or RBUF_CTRL is set (release
-                     1.9)
+   0    FATAL        a fatal vote error occurs, or RBUF_CTRL is set (releases
+                     1.9 to 1.12)
    1    RESYNC       a replica is flagged
    2    ECC_CORR     a read beat or a fill had a correctable error
    3    ECC_UNC      a read beat or a fill had an uncorrectable error

@@ -2811,3 +2811,40 @@ held at 186.3 um so that the west slot keeps its supply straps, the scan
 chains split 14 and 2 as the SDC times them, and a hold ECO puts delay
 cells ahead of 14 configuration outputs that met hold in shift mode by
 less than 0.05 ns. Run 18 gives the figures (``runs/18_release_1_9.rst``).
+
+17. Release 1.10, the vote's waits
+==================================
+
+17.1 Purpose
+------------
+
+A single faulty replica must neither corrupt memory nor stall the others
+(section 1). In release 1.9 the voter judges its wait for an AR taken with
+a W beat (section 16.4) against the replicas admitted in the cycle in which
+it ends, not those admitted when it began. When the replica that took such
+a pair alone is flagged in the next cycle by its W beat, its AR leaves the
+recorded set with it, the two replicas that remain have none, and the wait
+ends in a fatal error although those two agree. Release 1.10 is release
+1.9's function with the voter's waits judged against the replicas admitted
+when they began, and ID 0x5D0B0106. Its RTL change is a patch after
+release 1.9's (``eco/release_1_10/design.patch``), and it is built by
+``make r110`` (``flow/release_1_10.mk``).
+
+17.2 Waits in the vote
+----------------------
+
+The voter waits in three cases: for a missing queue head (section 1.4),
+for an open write burst that some admitted replicas lack (section 16.2),
+and for an AR that some admitted replicas took with a W beat (section
+16.4). Each wait is now judged only in a cycle in which the set of
+admitted replicas equals that of the cycle before (``admitted_same``).
+In a cycle in which a replica leaves the vote, or is readmitted, no wait
+times out. The head and burst waits start again with the replicas that
+remain and are judged a cycle later, and the AR wait ends, leaving a
+missing AR to the heads.
+
+A flagged replica's own head, burst or AR therefore never counts as a
+disagreement of the others, which go on without it. A disagreement of the
+two replicas that remain is still fatal, one core cycle later than it
+would be if judged at once. With three replicas admitted throughout, the
+waits and the counts of sections 1.3 and 16.4 are those of release 1.9.

@@ -1476,3 +1476,54 @@ head's count compared modulo 1,024 every cycle, and the request FIFO
 pointer stepped by the push, which the crossing race's second mode
 catches. Each entry of ``signoff/sense_dob_r19.toml`` names the run that
 must fail.
+
+16. Release 1.10 bench
+======================
+
+Release 1.10's bench is release 1.9's with the patch
+``eco/release_1_10/bench.patch``. It raises the expected ID to
+0x5D0B0106 and adds two cases to test=vote, in which one replica is
+flagged by a W beat while its own port holds an AR that the other
+replicas do not present. The replica agent cannot have one replica alone
+present a read, so the faulty replica presents it 40 core cycles ahead of
+the other two, which read the word later as an ordinary read of two.
+
+.. table:: Cases of release 1.10's bench
+
+   =========  ==================================  ==================================================
+   Run        Case                                Check
+   =========  ==================================  ==================================================
+   test=vote  a four-beat write whose beat 0       the port takes the AR with beat 0, the write gets
+              differs in bit 5 on one replica,    an OKAY B, the replica is flagged once, STATUS
+              whose port takes its own AR with    shows it alone, FATAL stays clear, RESYNC_COUNT
+              that beat, for each replica         counts it, the other two's read returns, the
+                                                  replica is readmitted and memory holds the
+                                                  majority's words
+   test=vote  18 rounds of traffic, each opened   no fatal error and no stall within 600 core
+              by a write of 2 to 8 beats with     cycles, every write with an OKAY B, every read
+              one differing beat, the faulty      with its data, memory as the model gives, one
+              replica's AR with the beat before,  flag and a readmission, and at least one round
+              the same beat or the one after,     with the AR taken with the differing beat
+              and 24 random transactions behind
+   =========  ==================================  ==================================================
+
+Each round seeds its own generator, so that its traffic stays the same
+when earlier steps change. ``make r110-bench-on-r19`` runs the bench on
+release 1.9's RTL and passes only if every new case rejects it with a line
+of its own: a fatal error with STATUS 0x09, 0x0A or 0x0C and 3 of 4 beats
+taken for the three replicas, and a fatal error in 6 of 18 rounds, which
+are the rounds in which the AR came with the differing beat. The fault
+``tests/faults/r110_wait_across_flag.patch`` judges the AR wait against
+the replicas admitted at its end again, and sign-off expects test=vote to
+fail with it. ``make r110-known-misses`` runs test=vote_pair_lag on
+release 1.10 and passes only while it fails with the two listed misses of
+section 15.2 alone.
+
+The bench has no case of a head wait or an open-burst wait that a flag
+interrupts. These waits count only the replicas present in the current
+cycle, so with one faulty replica either nobody remains present once it
+is flagged, or the other two are all the replicas admitted, and neither
+wait can end in a fatal error. Such a case needs a second deviating
+replica. No check either reads the memory port for the faulty replica's
+own AR: a read that reached memory early would show only if its data
+reached a replica.
