@@ -1493,7 +1493,7 @@ the other two, which read the word later as an ordinary read of two.
    =========  ==================================  ==================================================
    Run        Case                                Check
    =========  ==================================  ==================================================
-   test=vote  a four-beat write whose beat 0       the port takes the AR with beat 0, the write gets
+   test=vote  a four-beat write whose beat 0      the port takes the AR with beat 0, the write gets
               differs in bit 5 on one replica,    an OKAY B, the replica is flagged once, STATUS
               whose port takes its own AR with    shows it alone, FATAL stays clear, RESYNC_COUNT
               that beat, for each replica         counts it, the other two's read returns, the
