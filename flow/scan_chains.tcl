@@ -208,12 +208,25 @@ proc drive_port {name net} {
         return
     }
     $bterm disconnect
-    $bterm connect $net
     if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
         drop_if_unread [$driver getInst]
     } elseif {$port_net ne "NULL" && [llength [$port_net getITerms]] == 0} {
         odb::dbNet_destroy $port_net
     }
+
+    # An output whose buffer the placement's repair took out gets a new one
+    # beside its pin, kept from the repairs, so that the port never shares
+    # the chain's last net with that flop's other loads.
+    set label [string map {[ _ ] {}} $name]
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_2] port_buffer_$label]
+    lassign [$bterm getFirstPinLocation] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $::block port_buffered_$label]
+    $bterm connect $buffered
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    $buffer setDoNotTouch 1
 }
 
 set index 0
