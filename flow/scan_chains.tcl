@@ -243,3 +243,6 @@ foreach item $orders {
     puts "scan_chains.tcl: chain $index on $domain, [llength $order] flops"
     incr index
 }
+
+# The new port buffers take their supplies by the floorplan's rules
+global_connect
