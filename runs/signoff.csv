@@ -50,6 +50,34 @@ sense_dob_eco2,setup_slack_ns,0.408662
 sense_dob_eco2,synth_cells,37259
 sense_dob_eco2,timed_endpoints,53368
 sense_dob_eco2,wire_length_um,3.86504e+06
+sense_dob_r110,bench_closing_accepts,17
+sense_dob_r110,bench_cycles,1347
+sense_dob_r110,bench_held_b_read_cycles,34
+sense_dob_r110,bench_late_aw_resync_cycles,5
+sense_dob_r110,bench_late_read_resync_cycles,5
+sense_dob_r110,bench_pair_late_ar_resync_cycles,5
+sense_dob_r110,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r110,bench_partial_write_b_cycles,60
+sense_dob_r110,bench_resync_cycles,5
+sense_dob_r110,bench_silent_aw_resync_cycles,5
+sense_dob_r110,bench_silent_read_resync_cycles,5
+sense_dob_r110,bench_single_write_mbps,1000
+sense_dob_r110,bench_waiting_read_cycles,264
+sense_dob_r110,bench_write_mbps,1000
+sense_dob_r110,cell_area_um2,1.21583e+06
+sense_dob_r110,core_area_um2,2.41387e+06
+sense_dob_r110,die_area_um2,2.46804e+06
+sense_dob_r110,excepted_endpoints,4538
+sense_dob_r110,exceptions,14
+sense_dob_r110,hold_slack_ns,0.079088
+sense_dob_r110,max_delays_ns,55.142
+sense_dob_r110,period_ns,7.142
+sense_dob_r110,placed_instances_no_spares,54083
+sense_dob_r110,power_mw,74.3027
+sense_dob_r110,setup_slack_ns,0.139101
+sense_dob_r110,synth_cells,40600
+sense_dob_r110,timed_endpoints,57788
+sense_dob_r110,wire_length_um,3.73185e+06
 sense_dob_r13,bench_cycles,1347
 sense_dob_r13,bench_resync_cycles,5
 sense_dob_r13,bench_single_write_mbps,1000
