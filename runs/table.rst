@@ -69,4 +69,10 @@ the 676,577 um2 of the eight SRAMs too.
         mends laid out                                     with free tracks)
         in release 1.5's
         outline
+   19   GDS, sign-off,    +0.139 ns  0.0 ns     +0.079 ns  none (64 edges      0      1,215,830 um2, 78.4%
+        release 1.10,                                      over the adjusted
+        the vote's                                         capacity, each
+        waits, in                                          with free tracks)
+        release 1.5's
+        outline
    ===  ================  =========  =========  =========  ==================  =====  ======================
