@@ -869,7 +869,34 @@ the port budgets count from. Fourteen outputs met hold by less than
 0.05 ns, the worst at -0.019 ns as sign-off read it, and the ECO mends
 them without touching the tree.
 
-20. Not done
+20. Release 1.10 layout
+=======================
+
+Release 1.10 is laid out anew from its synthesized netlist by the stages,
+scripts and settings of release 1.9 (``flow/release_1_10.mk``, with
+``flow/config_1_9.mk`` and the hold ECO ``flow/eco_hold_1_9.tcl``), in
+release 1.5's die and core and with the same signal pins. The netlist
+fills 65.4% of the core at the start (``R110_UTILIZATION``). A one-off
+listing of every pin shape of release 1.9's and release 1.10's final
+layouts is equal, the names of the nets on the scan outputs aside.
+
+The scan stitch (``flow/scan_chains.tcl``) gives each scan output a
+buffer of its own. The placement's repair removes the synthesis buffers of
+the scan outputs before the chains are stitched, and an output joined
+straight to its chain's last flop then shares that net with the flop's
+other loads, which the port-buffer rule forbids. Where the port has no
+buffer left, the stitch places a ``sg13g2_buf_2`` beside its pin, keeps it
+from the repairs and connects its supplies. Release 1.9's layout met the
+rule only because a repair buffer for load stood between each scan output
+and its flop.
+
+The hold ECO's margin and cells are release 1.9's. On release 1.10's
+routed layout it found 84 outputs below 0.05 ns in shift mode at the fast
+corner, the configuration outputs among them and 53 of the memory port's
+write data and address, the worst at -0.020 ns, and each got a delay cell
+ahead of its port buffer.
+
+21. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
