@@ -123,7 +123,10 @@ ready, where release 1.9's was the read buffer's SRAM read:
 
 ``runs/signoff_excerpt_1_10.txt`` has the sign-off command's lines, the
 own scripts' lines and the worst paths, and
-``runs/stop_restart_1_10_excerpt.txt`` the stop-restart run's.
+``runs/stop_restart_1_10_excerpt.txt`` the stop-restart run's. ``signoff
+run signoff/sense_dob_r110.toml --release`` on the same layout, after the
+record, ended ``SIGNOFF PASS`` with 31 checks, the record among them, and
+nothing open (``runs/release_1_10_excerpt.txt``).
 
 6. Not run or open
 ==================
