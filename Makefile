@@ -47,6 +47,7 @@ include flow/release_1_7.mk
 include flow/release_1_8.mk
 include flow/release_1_9.mk
 include flow/release_1_10.mk
+include flow/release_1_12.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
