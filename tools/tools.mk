@@ -89,6 +89,15 @@ $(R110_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R110_RTL_PATCHES) $(filter-
 	    > $(R110_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R110_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R110_SYNTH_DIR)/synth.log
 
+# Release 1.12: the copy with release 1.10's patches and its own, and the
+# deeper macros
+$(R112_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R112_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R112_DESIGN)
+	mkdir -p $(R112_SYNTH_DIR)
+	$(SYNTH_ENV) SRAM_MACROS="$(R112_SRAMS)" SYNTH_SOURCES="$(R112_RTL_FILES)" SYNTH_OUT=$(R112_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R112_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R112_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R112_SYNTH_DIR)/synth.log
+
 # ------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------
