@@ -3,7 +3,14 @@
 // Request crossing under a core reset at a push
 // ----------------------------------------------------------------------------
 
-module req_cdc (
+// Word counts are 10 bits wide, or 11 with the 512-word buffer
+module req_cdc #(
+`ifdef COUNT_2048
+  parameter int COUNT_BITS = 11
+`else
+  parameter int COUNT_BITS = 10
+`endif
+) (
   input  logic        clk,
   input  logic        core_free_tick,
   input  logic        core_gate_open,
@@ -21,21 +28,21 @@ module req_cdc (
   input  logic [1:0]  rq_burst,
   input  logic [3:0]  rq_cache,
   input  logic [2:0]  rq_prot,
-  input  logic [9:0]  rq_wseq,
+  input  logic [COUNT_BITS-1:0] rq_wseq,
   input  logic        fill_rq_valid,
   input  logic [3:0]  fill_rq_entry,
   input  logic [31:3] fill_rq_addr,
   input  logic [3:0]  fill_rq_cache,
   input  logic [2:0]  fill_rq_prot,
-  input  logic [9:0]  fill_rq_wseq,
-  input  logic [9:0]  word_base,
+  input  logic [COUNT_BITS-1:0] fill_rq_wseq,
+  input  logic [COUNT_BITS-1:0] word_base,
   input  logic [8:0]  rbuf_free,
   input  logic        fill_room,
   input  logic        mem_arready,
   input  logic        mem_rvalid,
   input  logic [4:0]  mem_rid,
   input  logic        mem_rlast,
-  input  logic [9:0]  free_words_done,
+  input  logic [COUNT_BITS-1:0] free_words_done,
 
   // Race at the edge before the core reset is seen. The script connects
   // these to the entry gates and to the pointer registers.
@@ -138,8 +145,8 @@ module req_cdc (
   logic [3:0]  fill_req_cache;
   logic [2:0]  fill_req_prot;
   logic        fill_req_take;
-  logic [9:0]  mgr_words_done;
-  logic [9:0]  words_done;
+  logic [COUNT_BITS-1:0] mgr_words_done;
+  logic [COUNT_BITS-1:0] words_done;
 
   // The manager's links, drain and read issue are the RTL. Its write path
   // and read data path are tied off or left unobserved.
@@ -293,7 +300,7 @@ module req_cdc (
   // most one entry on a clk_mem edge, cleared by the crossing clear and
   // never more than eight entries ahead of the reads. The race proof covers
   // the core side and the synchronizers.
-  logic [9:0] free_done_q;
+  logic [COUNT_BITS-1:0] free_done_q;
 
   always_ff @(posedge clk) begin
     if (mem_tick) begin
@@ -600,22 +607,23 @@ module req_cdc (
   // Ordering
   // --------------------------------------------------------------------------
 
-  // The head's count is reached when the completed words, modulo 1,024, are
-  // at most 511 behind and not ahead of it. Once reached the head stays
-  // ordered until it is taken, whatever the count does afterwards.
+  // The head's count is reached when the completed words, modulo 1,024
+  // (2,048), are at most 511 (1,023) behind and not ahead of it. Once
+  // reached the head stays ordered until it is taken, whatever the count
+  // does afterwards.
   logic       head_reached;
   logic       last_ordered = 1'b0;
   logic       last_kept = 1'b0;
-  logic [9:0] head_gap;
-  logic [9:0] fill_head_gap;
+  logic [COUNT_BITS-1:0] head_gap;
+  logic [COUNT_BITS-1:0] fill_head_gap;
   logic       fill_head_reached;
   logic       last_fill_ordered = 1'b0;
   logic       last_fill_kept = 1'b0;
 
-  assign head_gap          = dut.entry[dut.read_ptr[2:0]][9:0] - words_done;
-  assign head_reached      = req_valid & ((head_gap == 10'd0) | head_gap[9]);
-  assign fill_head_gap     = dut.fill_entry[dut.fill_read_ptr[2:0]][9:0] - words_done;
-  assign fill_head_reached = fill_req_valid & ((fill_head_gap == 10'd0) | fill_head_gap[9]);
+  assign head_gap          = dut.entry[dut.read_ptr[2:0]][COUNT_BITS-1:0] - words_done;
+  assign head_reached      = req_valid & ((head_gap == '0) | head_gap[COUNT_BITS-1]);
+  assign fill_head_gap     = dut.fill_entry[dut.fill_read_ptr[2:0]][COUNT_BITS-1:0] - words_done;
+  assign fill_head_reached = fill_req_valid & ((fill_head_gap == '0) | fill_head_gap[COUNT_BITS-1]);
 
   always_ff @(posedge clk) begin
     last_ordered      <= req_valid & req_ordered;
@@ -641,7 +649,7 @@ module req_cdc (
 `endif
 
 `ifdef FREE_DONE
-      // A head ordered and then passed by more than 512 completed words
+      // A head ordered and then passed by more than half the count range
       ordered_past_half: cover (last_kept && req_valid && req_ordered && !head_reached);
       fill_ordered_past_half: cover (last_fill_kept && fill_req_valid && fill_req_ordered && !fill_head_reached);
 `endif

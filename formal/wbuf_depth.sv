@@ -147,7 +147,11 @@ module wbuf_depth (
   logic [2:0]  mgr_unused_arprot;
   logic        mgr_unused_rready;
   logic        mgr_unused_fill_req_take;
+`ifdef COUNT_2048
+  logic [10:0] mgr_unused_words_done;
+`else
   logic [9:0]  mgr_unused_words_done;
+`endif
   logic        mgr_unused_fill_reserve;
 
   dob_mem_mgr u_mgr (
