@@ -198,6 +198,7 @@ include tests/release_1_9/known_misses.mk
 include tests/release_1_10/bench_on_r19.mk
 include tests/release_1_10/known_misses.mk
 include tests/crossing_race/crossing_race.mk
+include tests/release_1_11/bench_on_r14.mk
 include tests/release_1_12/bench_on_r17.mk
 
 # ------------------------------------------------------------
