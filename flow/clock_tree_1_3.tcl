@@ -356,10 +356,19 @@ proc leaf_drivers {prefix sinks} {
         }
     }
 
-    # Leaves of the other clock pins, on small buffers in the gates' place
+    # Leaves of the other clock pins, on small buffers in the gates' place.
+    # A layout that sets PLAIN_LEAF_SPAN_UM also splits their groups by
+    # span: release 1.12's free-running pins lie on both sides of a macro
+    # column, and one group of eight then spanned 1,000 um, whose leaf
+    # missed the clock slew limit.
+    if {[info exists ::env(PLAIN_LEAF_SPAN_UM)]} {
+        set plain_groups [groups_by_side_within_span $plain $::env(PLAIN_LEAF_SPAN_UM)]
+    } else {
+        set plain_groups [groups_by_side $plain]
+    }
     set leaves {}
     set index 0
-    foreach group [groups_by_side $plain] {
+    foreach group $plain_groups {
         lassign [item_centroid $group] x y
         lassign [add_buffer [leaf_master_for $group] ${prefix}_leaf_$index $x $y] leaf leaf_net
         move_loads [lmap item $group {lindex $item 2}] $leaf_net
