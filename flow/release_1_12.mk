@@ -51,8 +51,9 @@ R112_CONFIG   := flow/config_1_12.mk
 R112_RESULTS  := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R112_VARIANT)
 
 # Utilization of the start netlist in release 1.3's core, which the
-# outline checks hold to within half a point
-R112_UTILIZATION := 0.623
+# outline checks hold to within half a point. The mends' logic raises it
+# from release 1.7's 62.3%.
+R112_UTILIZATION := 0.651
 
 R112_LAYOUT = SRAM_MACROS="$(R112_SRAMS)" $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R112_CONFIG) \
     FLOW_VARIANT=$(R112_VARIANT) SYNTH_NETLIST=$(PROJECT_DIR)/$(R112_SYNTH_NETLIST)
