@@ -119,9 +119,7 @@ the release reaches every register of the domain within one cycle.
 Recovery and removal are timed inside the block without exceptions on the
 reset trees (``make reset-timing``). Each reset may be asserted alone, in
 traffic, with the other domain running or stopped, and the block's ports
-accept nothing while the logic behind them is in reset. In releases 1.0
-to 1.8 a core reset alone in read traffic can present a stale or mixed AR
-on the memory port, so those releases keep the rule of section 14.
+accept nothing while the logic behind them is in reset.
 
 3. Clock stops
 ==============
@@ -156,10 +154,10 @@ that is late by one cycle with a lone AR or with an AW is waited for and
 not flagged. Its AR is accepted one cycle after the others', and its AW
 holds WREADY low on every port for that cycle. A replica later or silent
 is flagged, with ``lock_resync_req`` high in cycle 5, counting the other
-replicas' handshake as cycle 1, and the others go on without it. In releases 1.0 to 1.8 a replica silent or late on AW
-holds WREADY low on every port and is never flagged, a replica that
-presents its AR one cycle after the others is flagged, and a late or
-silent read replica raises ``lock_resync_req`` in cycle 6 (section 14).
+replicas' handshake as cycle 1, and the others go on without it. A
+replica flagged while the others wait for it, or while they wait for a
+request of its own, is left out and the others go on; only a
+disagreement of the two that remain is then fatal.
 
 An AR that the other replicas present in the same cycle as a W beat is
 waited for until ARREADY is high again, normally in cycle 3. A replica
@@ -209,9 +207,9 @@ the kit's density rules are checked on the chip.
 6. Hand-off views
 =================
 
-The chip receives the views that ``make handoff`` writes into
-``build/sense_dob/handoff``. Every file with a corner in its name belongs
-to that corner alone.
+The chip receives the views that ``make handoff RELEASE=N`` writes into
+the folder of its release (section 9). Every file with a corner in its
+name belongs to that corner alone.
 
 .. table:: Hand-off views
 
@@ -421,93 +419,85 @@ pulse short. The run uses the cells' functional models without routed
 delays, and the minimum pulse widths with routed delays are checked
 statically by the sign-off run.
 
-9. Speed grades and their views
-===============================
+9. Releases and grades
+======================
 
-The block comes in two speed grades. Releases 1.0 to 1.3 and 1.5 run
-clk_core at 7.142 ns (140 MHz) and clk_cfg at 14.284 ns; release 1.4 is the 160 MHz
-grade, with clk_core at 6.25 ns and clk_cfg at 12.5 ns. clk_mem (8.0 ns)
-and clk_scan (40 ns) are the same in both. Releases 1.0 to 1.4 share the
-die, core outline, pins and pin order, which the frozen checks of
-releases 1.1 to 1.4 hold to the release before, so the chip takes any of
-them in the same place, and the clock unit must not give the block a
-shorter period than that of the grade that it carries. Release 1.5 has a
-smaller outline (section 10).
+Three releases are offered to chips. Each has the mends of the
+specification's sections 16 and 17, function revision 6, and its own
+layout, signed off by its own run.
 
-Each release's hand-off views are written by ``make handoff RELEASE=N``
-into its own folder, and belong to that release's grade alone:
+.. table:: Releases offered
 
-.. table:: Hand-off views by grade
+   =======  ===========  ========  ===================  ============  ========================  ================================
+   Release  ID           Grade     clk_core / clk_cfg   Write buffer  Die                       Views
+   =======  ===========  ========  ===================  ============  ========================  ================================
+   1.10     0x5D0B0106   140 MHz   7.142 / 14.284 ns    256 words     1,855.81 x 1,329.90 um    ``build/sense_dob/r110/handoff``
+   1.11     0x5D0B0106   160 MHz   6.25 / 12.5 ns       256 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r111/handoff``
+   1.12     0x5D0B0116   140 MHz   7.142 / 14.284 ns    512 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r112/handoff``
+   =======  ===========  ========  ===================  ============  ========================  ================================
 
-   =======  ==================================  ========  =========
-   Release  Folder                              clk_core  clk_cfg
-   =======  ==================================  ========  =========
-   1.0      ``build/sense_dob/handoff``         7.142 ns  14.284 ns
-   1.1      ``build/sense_dob/eco/handoff``     7.142 ns  14.284 ns
-   1.2      ``build/sense_dob/eco2/handoff``    7.142 ns  14.284 ns
-   1.3      ``build/sense_dob/r13/handoff``     7.142 ns  14.284 ns
-   1.4      ``build/sense_dob/r14/handoff``     6.25 ns   12.5 ns
-   1.5      ``build/sense_dob/r15/handoff``     7.142 ns  14.284 ns
-   =======  ==================================  ========  =========
+clk_mem (8.0 ns) and clk_scan (40 ns) are the same in every release.
+Each release's views are written by ``make handoff RELEASE=N`` into the
+folder above and belong to that release alone. Release 1.11's mode
+constraints carry ``create_clock -period 6.250000`` on clk_core, and its
+timing models were written from them, so a chip that runs the core clock
+at 160 MHz takes release 1.11's views. The clock unit must not give the
+block a shorter period than that of its grade. Sections 1 to 8 were
+written for the 140 MHz grade; where they give a figure in core periods,
+release 1.11 takes 6.25 ns for it.
 
-Release 1.4's mode constraints carry ``create_clock -period 6.250000`` on
-clk_core, and its timing models were written from them: the slow model's
-minimum period on clk_core is 6.160 ns (run 13), under the grade's 6.25
-ns, where a 140 MHz model's is bound by 7.142 ns. A chip that runs the
-core clock at 160 MHz must take release 1.4's views; release 1.3's views
-are not valid there, since release 1.3's layout misses 6.25 ns by 0.474
-ns (``doc/spec.rst``, section 11.4). Sections 1 to 8 were written for
-the 140 MHz grade; where they give a figure in core periods, release 1.4
-takes 6.25 ns for it.
+Releases 1.0 to 1.9 are no longer offered, and these notes give no rules
+for them. Each carries faults that releases 1.10 to 1.12 mend: releases
+1.0 to 1.8 those of the specification's section 16.1, and release 1.9
+that of section 17.1. A chip that
+holds one of them takes the offered release of the same outline in its
+place, with the same wiring to the block.
 
-10. The smaller outline
-=======================
+.. table:: Offered release for each release no longer offered
 
-Release 1.5 is the 140 MHz grade in a smaller outline, for the smaller
-member of the processor family. Its die is 1,855.81 x 1,329.90 um
-(2,468,043 um2) against 2,004.20 x 1,435.89 um (2,877,811 um2) for
-releases 1.0 to 1.4, and its LEF (``build/sense_dob/r15/handoff``) gives
-that size. It has the same ports, and each pin stays on its edge and in
-its order along the edge: the replica ports on the north edge, rep0 to
-rep2 from west to east in AXI channel order, the memory port on the east
-edge with its read channels in the north half, the configuration,
+   ==========================  ==================================================
+   Release no longer offered   Offered release in its place
+   ==========================  ==================================================
+   1.5, 1.6, 1.8, 1.9          1.10, with the same die, core, signal pins and pin
+                               order
+   1.4                         1.11, with the same die, core, pins and pin order
+   1.7                         1.12, with the same die, core, pins and pin order
+   1.0 to 1.3                  1.11 or 1.12, with the same die, core, pins and
+                               pin order
+   ==========================  ==================================================
+
+10. The two outlines
+====================
+
+Release 1.10 has the smaller outline, for the smaller member of the
+processor family: its die is 1,855.81 x 1,329.90 um (2,468,043 um2),
+against 2,004.20 x 1,435.89 um (2,877,811 um2) for releases 1.11 and
+1.12. Both have the same ports, and each pin stays on its edge and in its
+order along the edge: the replica ports on the north edge, rep0 to rep2
+from west to east in AXI channel order, the memory port on the east edge
+with its read channels in the north half, the configuration,
 resynchronization, stop and test ports on the west edge, and the clocks
-and resets at the southwest corner. The pins stand at new places, spread
-over the shorter edges by the same rule, so the chip's wiring to the
-block keeps its order but not its coordinates, and release 1.5 does not
-drop into the outline of the other releases, nor they into its.
-
-.. table:: Hand-off views by outline
-
-   ===============  ================================  ===========================
-   Releases         Die                               Grade
-   ===============  ================================  ===========================
-   1.0 to 1.3       2,004.20 x 1,435.89 um            140 MHz
-   1.4              2,004.20 x 1,435.89 um            160 MHz
-   1.5              1,855.81 x 1,329.90 um            140 MHz
-   ===============  ================================  ===========================
+and resets at the southwest corner. The pins stand at other places, spread
+over the shorter edges by the same rule, so the chip's wiring to the block
+keeps its order but not its coordinates between the two outlines, and
+neither drops into the other.
 
 The supply pins are the TopMetal1 straps at the same pitch (75.6 um) and
 offset from the core's west edge, 24 VDD and 25 VSS straps over the
-smaller core, and the feed points that the IR-drop figure assumes are
-TopMetal2 lines 300 um apart across them, as for the other releases
-(``signoff/power_sources_1_5.toml``). Everything in sections 1 to 8 that
-is not a coordinate holds for release 1.5 as for release 1.3.
+smaller core. The feed points that the IR-drop figure assumes are
+TopMetal2 lines 300 um apart across them in both outlines
+(``signoff/power_sources_1_5.toml`` for release 1.10,
+``signoff/power_sources.toml`` for releases 1.11 and 1.12). Everything in
+sections 1 to 8 that is not a coordinate holds for both outlines.
 
 11. Function and ID by release
 ==============================
 
-Release 1.6 is release 1.5 with ERR_INFO bit 30, OVERFLOW, and ID
-0x5D0B0103, made in metal only on release 1.5's layout. Its die, core,
-pins and pin order are release 1.5's, which its frozen check holds, so
-the chip takes release 1.6 in release 1.5's place with the same wiring
-to the block. Its views are written by ``make handoff RELEASE=1.6`` into
-``build/sense_dob/r16/handoff``.
+Software reads the release from ID. The function, ID, outline and grade
+of every release are listed below, the releases no longer offered
+included, so that software can tell them apart.
 
-Software reads the release from ID's revision. The function, ID, outline
-and grade of each release's views are listed below.
-
-.. table:: Hand-off views by function
+.. table:: Function and ID by release
 
    =======  ===========  =============================================  ========================  ========
    Release  ID           Function beyond release 1.0                    Die                       Grade
@@ -521,132 +511,61 @@ and grade of each release's views are listed below.
    1.6      0x5D0B0103   as 1.2, ERR_INFO bit 30 OVERFLOW               1,855.81 x 1,329.90 um    140 MHz
    1.7      0x5D0B0113   as 1.6, write buffer of 512 words              2,004.20 x 1,435.89 um    140 MHz
    1.8      0x5D0B0104   as 1.6, stale-word fix of the write stage      1,855.81 x 1,329.90 um    140 MHz
-   1.9      0x5D0B0105   as 1.8, flow-control mends (section 14)        1,855.81 x 1,329.90 um    140 MHz
+   1.9      0x5D0B0105   as 1.8, flow-control mends                     1,855.81 x 1,329.90 um    140 MHz
+   1.10     0x5D0B0106   as 1.9, the vote's waits                       1,855.81 x 1,329.90 um    140 MHz
+   1.11     0x5D0B0106   as 1.10                                        2,004.20 x 1,435.89 um    160 MHz
+   1.12     0x5D0B0116   as 1.10, write buffer of 512 words             2,004.20 x 1,435.89 um    140 MHz
    =======  ===========  =============================================  ========================  ========
 
-Releases 1.2, 1.4 and 1.5 read ERR_INFO bit 30 as 0 in every case, and
-driver code that uses OVERFLOW must check for revision 0x03 first. The
-port list, the timing model's arcs and the constraints are the same for
-releases 1.5 and 1.6.
+ID bits [7:4] give the write buffer's depth (0x1 for 512 words) and bits
+[3:0] the function revision, so software that sizes a DMA burst reads the
+depth from ID. The port list, the timing models' arcs and the constraints
+are the same for every offered release, clk_core's period aside.
 
-12. Release 1.7, the 512-word derivative
-========================================
+12. Release 1.12, the 512-word grade
+====================================
 
-Release 1.7 has release 1.6's function with a write buffer of 512 words.
-Its die, core, ports, pins and pin order are release 1.3's, which its
-frozen check holds, so the chip takes it in the slot of releases 1.0 to
-1.4 with the same wiring to the block. Its views are written by ``make
-handoff RELEASE=1.7`` into ``build/sense_dob/r17/handoff``: the LEF has
-release 1.3's size and pins with new obstructions, since the macros stand
-in new places, and the Liberty models have the same pins with new arcs.
+A driver that sizes a DMA burst for a fabric that stalls its write
+channel can count on 512 buffered words in release 1.12, and on 543 W
+beats taken on each replica port before WREADY falls with 16-beat bursts.
+A read, or a fill of a partial write, waits behind every word handed to
+the buffer before it: at most 577 words, or 516 behind a full buffer with
+the write channel stalled. Its wait in cycles is bounded only for an
+always-ready memory port, as those words at one a clk_mem cycle plus the
+last B latency. A read that waits is issued however many writes complete
+meanwhile, so release 1.12 asks nothing of the fabric's ARREADY or of the
+replicas' RREADY beyond section 1.
 
-Software tells release 1.7 from release 1.6 by ID's bits [7:4], the write
-buffer depth code (0x1 for 512 words, section 8 of the interface
-reference). A driver that sizes a DMA burst for a fabric that stalls its
-write channel can count on 512 buffered words, and on 543 W beats taken
-on each replica port before WREADY falls with 16-beat bursts. A read, or
-a fill of a partial write, waits behind every word handed to the buffer
-before it: at most 577 words, or 516 behind a full buffer with the write
-channel stalled. Its wait in cycles is bounded only for an always-ready
-memory port, as those words at one a clk_mem cycle plus the last B
-latency. The fabric must not refuse an AR while it accepts more than
-1,024 writes, and the replicas must not hold the data of an earlier read
-for that long while they write, or the read waits for the word count to
-come round (interface reference, section 3.4). Releases 1.0 to 1.6 and
-1.8 keep the same rule at 512 writes, and release 1.9 has none (section
-14).
+13. Differences from the releases replaced
+==========================================
 
-Release 1.7's write buffer also clears a word in its write stage with the
-crossing after a memory reset while the core clock is stopped. In
-releases 1.0 to 1.6 such a word, accepted in the core cycle before the
-root gate closed for a stop, is published after the reset, and the memory
-side then writes one stale word and runs one word behind (found by
-release 1.7's proof, doc/verification.rst section 12). For those
-releases the chip must not assert ``rst_mem_n`` while the core domain is
-stopped through ``stop_core_req``: it releases the core stop first, or
-resets both domains. Release 1.8 (section 13) has the same fix at 256
-words in release 1.6's outline.
-
-13. Release 1.8, the stale-word fix
-===================================
-
-Release 1.8 is release 1.6 with the write stage's fix of section 12, ID
-0x5D0B0104, made in metal only on release 1.6's layout. Its die, core,
-pins and pin order are release 1.6's, which its frozen check holds, and
-its abstract has release 1.6's size and pins, so the chip takes release
-1.8 in release 1.6's place with the same wiring to the block. Its views
-are written by ``make handoff RELEASE=1.8`` into
-``build/sense_dob/r18/handoff``. The port list, the timing model's arcs
-and the constraints are release 1.6's.
-
-A chip whose power manager resets the memory fabric while the cores are
-stopped takes a release with the fix: release 1.9 for the 140 MHz grade
-in the smaller outline (section 14), or release 1.7 where it needs the
-deeper write buffer. Releases 1.0 to 1.6 carry the fault, release 1.4,
-the only 160 MHz grade, among them, so a chip that takes one of them
-keeps the rule of section 12. Software tells the releases with the fix
-by ID: revision 0x4 or more, or depth code 0x1.
-
-14. Release 1.9, the flow-control mends
-=======================================
-
-Release 1.9 is release 1.8's function with the flow-control mends of the
-specification, section 16, and ID 0x5D0B0105. It is laid out anew in
-release 1.5's die with release 1.5's settings, and keeps release 1.5's
-core, signal pins and pin order, so the chip takes it in the place of
-releases 1.5, 1.6 and 1.8 with the same wiring to the block. Its views
-are written by ``make handoff RELEASE=1.9`` into
-``build/sense_dob/r19/handoff``. Being a new layout, its abstract's
-obstructions, its timing models and its parasitics are its own.
-
-The chip sees these differences from release 1.8:
+A chip that moves from a release no longer offered to the offered release
+in its place sees these differences, each from the specification's
+section given. The function of the offered releases is release 1.10's,
+with the write buffer of 512 words in release 1.12.
 
 * A replica silent or late on AW is flagged, and a late or silent replica
   reaches ``lock_resync_req`` in cycle 5 of the other replicas' handshake
-  (section 4).
-* A replica one cycle late with a lone AR is no longer flagged, and ARs
-  are taken one a core cycle.
+  (section 4; specification 16.2 and 16.4).
+* A replica one cycle late with a lone AR is not flagged, and ARs are taken
+  one a core cycle (specification 16.4).
+* A replica flagged while the vote waits for the others, for a head, an
+  open burst or an AR taken with a W beat, is left out and the others go
+  on; release 1.9 stopped the block with a fatal error when the flagged
+  replica's own AR was awaited (specification 17).
 * The B and R channels are independent: a partial write completes while
   the replicas hold RREADY low, and a read returns while they hold BREADY
-  low with every write tag in use.
-* A read or fill is issued however many writes complete while it waits,
-  so the fabric rule of section 12 does not apply.
+  low with every write tag in use (specification 16.3 and 16.6).
+* A read or fill is issued however many writes complete while it waits
+  (specification 16.7).
 * An uncorrectable read buffer control field raises ``csr_irq`` with the
-  interrupt enables at their reset values.
+  interrupt enables at their reset values (specification 16.5).
 * A core reset alone may meet read traffic without a stale or partial AR
-  on the memory port.
+  on the memory port (specification 16.8).
+* A memory reset while the core clock is stopped leaves no stale word in
+  the write buffer (specification 15), and ERR_INFO bit 30 gives OVERFLOW
+  (interface reference, section 8); releases 1.0 to 1.5 have neither, and
+  release 1.6 has OVERFLOW alone.
 * A B response leaves one core cycle later, and a read or fill reaches the
-  memory port one core cycle later.
-
-A chip team takes release 1.9 for the 140 MHz grade in the smaller
-outline, with release 1.5's outline and signal pins. Release 1.4, the 160
-MHz grade, and release 1.7, the 512-word buffer, carry the faults that
-release 1.9 mends and the count of cycle 6, and are not laid out with the
-mends. A chip that takes one of them, or any release from 1.0 to 1.8,
-must keep the rules below, each against one fault of the specification's
-section 16.1.
-
-.. table:: Rules for releases 1.0 to 1.8
-
-   ==============================================  ========================================================
-   Fault                                           Rule for the chip
-   ==============================================  ========================================================
-   a replica silent or late on AW stalls every     the lockstep controller detects a replica that lags on
-   port's WREADY without a flag                    AW by two cycles or more with its own watch, and
-                                                   resynchronizes it
-   a partial write waits for read buffer room      the replicas take read data without waiting for the B
-                                                   of a partial write
-   a read waits behind writes that wait for tags   the replicas take every B without waiting for the data
-                                                   of a read issued after it
-   a read that waits sees its count come round     neither the fabric's ARREADY nor the replicas' RREADY
-                                                   holds a read while more than 512 writes complete (1,024
-                                                   in release 1.7)
-   an AR one cycle late is flagged, a late read    the replicas present each AR in the same cycle, and the
-   replica is flagged in cycle 6                   controller allows six core cycles for a late or silent
-                                                   read replica
-   RBUF_CTRL is fatal without ``csr_irq``          software sets IRQ_ENABLE bit 5 at start-up
-   a core reset at a request push can present a    ``rst_mem_n`` is asserted no later than ``rst_core_n``,
-   stale or mixed AR                               or the core is reset alone only while the replicas have
-                                                   no read and no partial write outstanding
-   ==============================================  ========================================================
-
+  memory port one core cycle later, than in releases 1.0 to 1.8
+  (specification 16.10).
