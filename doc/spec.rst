@@ -2848,3 +2848,74 @@ disagreement of the others, which go on without it. A disagreement of the
 two replicas that remain is still fatal, one core cycle later than it
 would be if judged at once. With three replicas admitted throughout, the
 waits and the counts of sections 1.3 and 16.4 are those of release 1.9.
+
+18. Release 1.11, the 160 MHz grade of release 1.10
+===================================================
+
+18.1 Purpose
+------------
+
+Release 1.4 is the 160 MHz grade of release 1.2's function and carries
+every fault of sections 16.1 and 17.1. Release 1.11 is release 1.10's RTL
+and function, ID 0x5D0B0106, laid out anew with clk_core at 6.25 ns and
+clk_cfg at 12.5 ns in release 1.3's die and with its pins, so that the
+chip takes it in release 1.4's place. Its netlist is release 1.10's copy
+synthesized with the flow constraints at 6.25 ns, and it is built by
+``make r111`` (``flow/release_1_11.mk``, ``flow/config_1_11.mk``).
+
+19. Release 1.12, the 512-word grade of release 1.10
+====================================================
+
+19.1 Purpose
+------------
+
+Release 1.7 has the write buffer of 512 words (section 14) and every
+fault of sections 16.1 and 17.1. Release 1.12 is release 1.10's function
+with release 1.7's write buffer of 512 words on the kit's deeper macros,
+laid out anew in release 1.3's die and with its pins, so that the chip
+takes it in release 1.7's place. Its RTL change is a patch after release
+1.10's (``eco/release_1_12/design.patch``), which carries release 1.7's
+changes of sections 14.2 to 14.4 over onto the mended RTL, and it is built
+by ``make r112`` (``flow/release_1_12.mk``, ``flow/config_1_12.mk``).
+
+19.2 The mends at 512 words
+---------------------------
+
+Each mend of sections 16 and 17 holds with the deeper buffer as below.
+
+.. table:: Mends of releases 1.9 and 1.10 in release 1.12
+
+   ==============================  ===========================================================
+   Mend                            Release 1.12
+   ==============================  ===========================================================
+   open write bursts (16.2), AR    as release 1.10, since the voter and the ports do not depend
+   taken alone (16.4), RBUF_CTRL   on the buffer's depth
+   (16.5), the vote's waits (17)
+   write tags at the port (16.3)   as release 1.10; the limit of section 14.5 that let each
+                                   port take up to 11 more single-beat writes is gone, since a
+                                   first beat without a sure tag waits at the port
+   fills apart from reads (16.6)   as release 1.10, with the fill requests' counts at 11 bits
+   ordered requests (16.7)         every count of the request crossing is 11 bits and the
+                                   compare is made modulo 2,048, as release 1.7's
+   publication after a push        as release 1.10; the extra publish stage lies inside the
+   (16.8)                          count of the full flag
+   ==============================  ===========================================================
+
+The ordered compare stays exact by the argument of section 16.7 with the
+deeper buffer. W - D is at most the words handed over and not complete,
+512 in the buffer, 1 in the drain register, 64 on the memory side and a
+few in flight, about 583, and at least about -13, so every compare lies
+within -1,024 <= W - D <= 1,023, where the compare modulo 2,048 is exact.
+At 10 bits a read behind 516 words would be issued early, which the
+planted fault ``tests/faults/r112_wseq_gap_sign.patch`` shows.
+
+19.3 Fill with the memory port stalled
+--------------------------------------
+
+The stages of section 14.6 hold the same words in release 1.12: 3 on the
+memory side, 512 in the write buffer, 1 in the drain register, 16 in the
+merge window, 1 in the head register and 10 in the replica request queue,
+543 W beats on each replica port before WREADY falls. The 543 words are
+34 transactions of the 128 tags and 516 records of the room of 1,021, so
+neither binds first. A read or fill waits behind at most 577 words handed
+to the buffer before it, as in section 14.6.
