@@ -13,8 +13,12 @@ THREADS ?= 8
 # Synthesis
 # ------------------------------------------------------------
 
-# synth.tcl reads these from the environment.
+# synth.tcl reads these from the environment. CORE_PERIOD is cleared
+# because the 160 MHz releases export it to every sub-make, and a netlist
+# must come out at 7.142 ns whatever release is being built. A rule that
+# synthesizes at another period sets it after SYNTH_ENV.
 SYNTH_ENV = \
+    CORE_PERIOD= \
     SYNTH_TOP=$(DESIGN) \
     SYNTH_SOURCES="$(RTL_FILES)" \
     SYNTH_SDC=$(FLOW_SDC) \
