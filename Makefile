@@ -47,6 +47,7 @@ include flow/release_1_7.mk
 include flow/release_1_8.mk
 include flow/release_1_9.mk
 include flow/release_1_10.mk
+include flow/release_1_11.mk
 include flow/release_1_12.mk
 
 # ------------------------------------------------------------
@@ -60,8 +61,12 @@ include flow/release_1_12.mk
 # RELEASE=1.5 its layout in the smaller outline, RELEASE=1.6 the
 # metal-only ECO on release 1.5, RELEASE=1.7 the 512-word write
 # buffer laid out anew in release 1.3's die, RELEASE=1.8 the
-# metal-only ECO on release 1.6, and RELEASE=1.9, the default, the
-# mended function laid out anew in release 1.5's outline.
+# metal-only ECO on release 1.6, RELEASE=1.9 the mended function laid
+# out anew in release 1.5's outline, RELEASE=1.10, the default, with the
+# vote's waits mended, RELEASE=1.11 release 1.10's function at the 160 MHz
+# grade in release 1.3's die, which takes CORE_PERIOD as RELEASE=1.4
+# does, and RELEASE=1.12 release 1.10's function with the 512-word write
+# buffer in release 1.3's die.
 RELEASE ?= 1.10
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -158,6 +163,17 @@ SIGNED_DB    := $(R110_ECO_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R110_RESULTS)
 SIGNED_UTILIZATION := $(R110_UTILIZATION)
 POWER_SOURCES := signoff/power_sources_1_5.toml
+else ifeq ($(RELEASE),1.11)
+SIGNOFF_NAME := $(DESIGN)_r111
+RELEASE_SCRIPTS := check-spares-r111
+SIGNED_BUILD := $(R111_DIR)
+SIGNED_DIR   := $(R111_FINAL)
+SIGNED_SYNTH := $(R111_SYNTH_NETLIST)
+SIGNED_DB    := $(R111_ECO_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R111_RESULTS)
+SIGNED_UTILIZATION := $(R111_UTILIZATION)
+export CORE_PERIOD := $(R111_CORE_PERIOD)
+SIGNED_NEEDS := $(R111_DESIGN_JSON) $(R13_DEF)
 else ifeq ($(RELEASE),1.12)
 SIGNOFF_NAME := $(DESIGN)_r112
 RELEASE_SCRIPTS := check-spares-r112
@@ -176,7 +192,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9, 1.10 or 1.12)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9, 1.10, 1.11 or 1.12)
 endif
 SIGNED_NEEDS   ?=
 RELEASE_AFTER_SCRIPTS ?=
