@@ -93,6 +93,15 @@ $(R110_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R110_RTL_PATCHES) $(filter-
 	    > $(R110_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R110_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R110_SYNTH_DIR)/synth.log
 
+# Release 1.11: release 1.10's copy synthesized with clk_core at the
+# 160 MHz grade's period
+$(R111_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R110_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R110_DESIGN)
+	mkdir -p $(R111_SYNTH_DIR)
+	$(SYNTH_ENV) CORE_PERIOD=$(R111_CORE_PERIOD) SYNTH_SOURCES="$(R110_RTL_FILES)" SYNTH_OUT=$(R111_SYNTH_DIR) \
+	    $(SYNTH_EXE) tools/synth.tcl > $(R111_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R111_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R111_SYNTH_DIR)/synth.log
+
 # Release 1.12: the copy with release 1.10's patches and its own, and the
 # deeper macros
 $(R112_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R112_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
