@@ -75,4 +75,9 @@ the 676,577 um2 of the eight SRAMs too.
         waits, in                                          with free tracks)
         release 1.5's
         outline
+   20   GDS, sign-off,    +0.070 ns  0.0 ns     +0.076 ns  none (39 edges      0      1,229,702 um2, 67.6%
+        release 1.11 at                                    over the adjusted
+        6.25 ns in                                         capacity, each
+        release 1.3's                                      with free tracks)
+        die
    ===  ================  =========  =========  =========  ==================  =====  ======================
