@@ -202,7 +202,20 @@ passed: clock trees, TopMetal2 (no shape), outline, scan shift through
 clock multiplexer pins and the spare check (318 spares and 94 ties in 13
 clusters). ``make reset-timing RELEASE=1.11 SIGNOFF_OUT=build/so_r111``
 met the release rule on 1,583 reset pins in both modes at every corner,
-with recovery +0.906 ns in func mode at the slow corner.
+with recovery +0.906 ns in func mode at the slow corner. ``make handoff
+RELEASE=1.11 SIGNOFF_OUT=build/so_r111`` wrote the LEF, Liberty, SPEF and
+mode constraints (clk_core at 6.25 ns) and held them within 0.005 ns of
+sign-off in every mode and corner.
+
+The stop-restart run ran four-state at 6.25 ns on the final netlist
+(``make stop-restart-netlist RELEASE=1.11
+NETLIST=build/sense_dob/r111/final/sense_dob.v``) and passed with no
+pulse violation::
+
+   SUMMARY cycles 18529, stops core 128 memory 114 (200 events, 42 joint: [...]), resets core 10
+   memory 10 (64.0 to 189.0 ns), beats checked 6377 (4909 written, 1468 read), pulses measured
+   1219120 on 1022 monitors, shortest high/low ns, clk_core_gated 3.125/3.125, [...]
+   clk_mem_gated 4.000/4.000
 
 6. Sums
 =======
@@ -217,9 +230,11 @@ The layout is drawn in ``runs/layout_1_11.png``.
 7. Not run
 ==========
 
-The hand-off views, the stop-restart run at 6.25 ns on the final netlist,
-the power and area breakdown (``make breakdown``), the clock-branch trace
-and ``make signoff`` on a clean clone were not run. The kit's density and
+The power and area breakdown (``make breakdown``), the clock-branch
+trace, equivalence of the placed netlist by the project's own checker
+(the sign-off command's equiv and rtl checks passed) and ``make signoff``
+on a clean clone were not run; release 1.3's DEF came from a build whose
+release 1.2 netlist was copied in, not rebuilt. The kit's density and
 extra DRC rules were not run, as for the earlier releases. The power goal
 rests on release 1.9's domain split, since release 1.10 had no sign-off
 run when it was derived. The hold ECO's reading differs from sign-off's
