@@ -144,15 +144,40 @@ r112: $(R112_DEF) $(R112_GDS) $(R112_NETLIST)
 # Floorplan and scan targets
 # ------------------------------------------------------------
 
-# Release 1.0's check on release 1.12's placed design, with the start
-# utilization of the deeper macros in release 1.3's core
+# Release 1.0's checks on release 1.12's design after global placement:
+# constraints matched in each SDC, setup at placement, the floorplan and
+# scan targets with the start utilization of the deeper macros in release
+# 1.3's core, and the early sign-off.
 R112_PLACE_DIR  := $(R112_DIR)/place
 R112_PLACED_DEF := $(R112_PLACE_DIR)/$(DESIGN).def
+R112_PLACED_NETLIST_NO_SCAN_OUT := $(R112_PLACE_DIR)/$(DESIGN).no_scan_out.v
 
-$(R112_PLACED_DEF): $(R112_RESULTS)/3_3_place_gp.odb $(call content,flow/write_placed.tcl)
+$(R112_PLACED_DEF) $(R112_PLACED_NETLIST_NO_SCAN_OUT): $(R112_RESULTS)/3_3_place_gp.odb $(call content,flow/write_placed.tcl)
 	mkdir -p $(R112_PLACE_DIR)
 	PLACED_DB=$(R112_RESULTS)/3_3_place_gp.odb PLACE_DIR=$(R112_PLACE_DIR) DESIGN=$(DESIGN) \
 	    $(LAYOUT_TCL) flow/write_placed.tcl > $(R112_PLACE_DIR)/write.log 2>&1 || { tail $(R112_PLACE_DIR)/write.log; exit 1; }
+
+$(R112_PLACE_DIR)/checked: $(R112_PLACED_DEF) $(call content,flow/check_placed.tcl $(SDC_FILES))
+	for sdc in $(FLOW_SDC) $(MODE_SDCS); do \
+	    PLACED_DB=$(R112_RESULTS)/3_3_place_gp.odb SDC=$$sdc SRAM_MACROS="$(R112_SRAMS)" \
+	        PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	        $(LAYOUT_TCL) flow/check_placed.tcl > $(R112_PLACE_DIR)/check_$$(basename $$sdc .sdc).log 2>&1 \
+	        || { tail -20 $(R112_PLACE_DIR)/check_$$(basename $$sdc .sdc).log; exit 1; }; \
+	    tail -1 $(R112_PLACE_DIR)/check_$$(basename $$sdc .sdc).log; \
+	done
+	touch $@
+
+$(R112_PLACE_DIR)/timing_%.txt: $(R112_RESULTS)/3_3_place_gp.odb $(call content,flow/report_placed.tcl $(SDC_FILES))
+	mkdir -p $(R112_PLACE_DIR)
+	PLACED_DB=$(R112_RESULTS)/3_3_place_gp.odb SDC=constraints/$*.sdc SRAM_MACROS="$(R112_SRAMS)" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(LAYOUT_TCL) flow/report_placed.tcl > $@ 2>&1 || { tail $@; exit 1; }
+
+.PHONY: r112-placed r112-early
+r112-placed: $(R112_PLACED_DEF) $(R112_PLACE_DIR)/checked $(R112_PLACE_DIR)/timing_func.txt $(R112_PLACE_DIR)/timing_shift.txt
+
+r112-early: $(R112_PLACED_DEF)
+	signoff run signoff/$(DESIGN)_r112.toml --early $(R112_PLACED_DEF) --out build/so_r112_early
 
 .PHONY: check-floorplan-r112
 check-floorplan-r112: $(R112_PLACED_DEF)
