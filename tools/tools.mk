@@ -191,6 +191,27 @@ r110-equiv: $(R110_EQUIV_DIR)/pass
 $(R110_EQUIV_DIR)/pass: $(R110_PLACED_NETLIST_NO_SCAN_OUT) $(R110_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	$(call equiv_job,$(R110_EQUIV_DIR),$(R110_RTL_FILES),$(R110_PLACED_NETLIST_NO_SCAN_OUT),$(R110_SYNTH_DIR))
 
+# Release 1.11: its placed netlist, synthesized at 6.25 ns, against
+# release 1.10's RTL
+R111_EQUIV_DIR := $(R111_DIR)/eqcheck
+
+.PHONY: r111-equiv
+r111-equiv: $(R111_EQUIV_DIR)/pass
+
+$(R111_EQUIV_DIR)/pass: $(R111_PLACED_NETLIST_NO_SCAN_OUT) $(R111_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R111_EQUIV_DIR),$(R110_RTL_FILES),$(R111_PLACED_NETLIST_NO_SCAN_OUT),$(R111_SYNTH_DIR))
+
+# Release 1.12: its placed netlist against its patched copy's RTL, with
+# the deeper macros' views
+R112_EQUIV_DIR := $(R112_DIR)/eqcheck
+
+.PHONY: r112-equiv
+r112-equiv: $(R112_EQUIV_DIR)/pass
+
+$(R112_EQUIV_DIR)/pass: SRAM_MACROS = $(R112_SRAMS)
+$(R112_EQUIV_DIR)/pass: $(R112_PLACED_NETLIST_NO_SCAN_OUT) $(R112_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R112_EQUIV_DIR),$(R112_RTL_FILES),$(R112_PLACED_NETLIST_NO_SCAN_OUT),$(R112_SYNTH_DIR))
+
 # ------------------------------------------------------------
 # Four-state simulation
 # ------------------------------------------------------------
