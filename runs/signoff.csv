@@ -78,6 +78,34 @@ sense_dob_r110,setup_slack_ns,0.139101
 sense_dob_r110,synth_cells,40600
 sense_dob_r110,timed_endpoints,57788
 sense_dob_r110,wire_length_um,3.73185e+06
+sense_dob_r112,bench_closing_accepts,17
+sense_dob_r112,bench_cycles,1347
+sense_dob_r112,bench_deep_fill_words,543
+sense_dob_r112,bench_held_b_read_cycles,34
+sense_dob_r112,bench_late_aw_resync_cycles,5
+sense_dob_r112,bench_late_read_resync_cycles,5
+sense_dob_r112,bench_pair_late_ar_resync_cycles,5
+sense_dob_r112,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r112,bench_partial_write_b_cycles,60
+sense_dob_r112,bench_resync_cycles,5
+sense_dob_r112,bench_silent_aw_resync_cycles,5
+sense_dob_r112,bench_silent_read_resync_cycles,5
+sense_dob_r112,bench_waiting_read_cycles,264
+sense_dob_r112,bench_write_mbps,1000
+sense_dob_r112,cell_area_um2,1.22795e+06
+sense_dob_r112,core_area_um2,2.8189e+06
+sense_dob_r112,die_area_um2,2.87781e+06
+sense_dob_r112,excepted_endpoints,4592
+sense_dob_r112,exceptions,14
+sense_dob_r112,hold_slack_ns,0.085339
+sense_dob_r112,max_delays_ns,55.142
+sense_dob_r112,period_ns,7.142
+sense_dob_r112,placed_instances_no_spares,53882
+sense_dob_r112,power_mw,85.5426
+sense_dob_r112,setup_slack_ns,0.080336
+sense_dob_r112,synth_cells,39977
+sense_dob_r112,timed_endpoints,58748
+sense_dob_r112,wire_length_um,3.97015e+06
 sense_dob_r13,bench_cycles,1347
 sense_dob_r13,bench_resync_cycles,5
 sense_dob_r13,bench_single_write_mbps,1000
