@@ -80,4 +80,9 @@ the 676,577 um2 of the eight SRAMs too.
         6.25 ns in                                         capacity, each
         release 1.3's                                      with free tracks)
         die
+   21   GDS, sign-off,    +0.080 ns  0.0 ns     +0.085 ns  none (10 edges      0      1,227,948 um2, 76.5%
+        release 1.12,                                      over the adjusted
+        512-word grade,                                    capacity, each
+        in release 1.3's                                   with free tracks)
+        die
    ===  ================  =========  =========  =========  ==================  =====  ======================
