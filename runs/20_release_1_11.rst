@@ -8,11 +8,12 @@ pins and pin order of release 1.3, so that a chip that took release 1.4
 takes release 1.11 in its place. The layout is built by ``make r111
 RELEASE=1.11`` (``flow/release_1_11.mk``, ``flow/config_1_11.mk``) and
 signed off by ``signoff/sense_dob_r111.toml``. The run that this record
-names is ``signoff run signoff/sense_dob_r111.toml --record`` on the
-working tree at commit d7128c6 (then differing from it only in a comment
-of ``flow/release_1_11.mk``), after ``make r111 RELEASE=1.11 THREADS=6``
-had rebuilt the layout from the committed files; the trials before it are
-in section 3.
+names is ``make signoff-release RELEASE=1.11 THREADS=8
+SIGNOFF_FLAGS=--record`` on the working tree at commit d0f371e, after
+``make r111 THREADS=8`` had built the layout with release 1.10's scan
+stitch, which gives each scan output a buffer of its own
+(``doc/flow.rst``, section 20). The trials before it, in section 3, were
+made with the stitch of release 1.9.
 
 1. Sources and netlist
 ======================
@@ -129,101 +130,92 @@ not kept.
 4. Release 1.11 at the end
 ==========================
 
-``make paths RELEASE=1.11 PATHS_SLACK=100 SIGNOFF_OUT=build/so_r111``
-gives each class's worst slack at 6.25 ns on the sign-off layout
-(``runs/paths_1_11.txt``); no endpoint misses at any corner.
+Run 5's settings with release 1.10's scan stitch gave the final layout.
+Global routing left 34 gcell edges over the adjusted capacity by 36
+tracks, each with free tracks, and the hold ECO put delay cells ahead of
+2 outputs. ``make paths RELEASE=1.11 PATHS_SLACK=100`` gives each class's
+worst slack at 6.25 ns on the sign-off layout (``runs/paths_1_11.txt``);
+no endpoint misses at any corner.
 
 .. table:: Worst setup slack by class, func mode at 6.25 ns (ns)
 
    ================  ===================  ===================  ===================
    Class             Release 1.4, slow    Release 1.11, slow   Release 1.11, fast
    ================  ===================  ===================  ===================
-   SRAM read         +0.093               +0.156               +3.852
-   vote-then-merge   +0.526               +0.299               +3.895
-   port              +0.223               +0.070               +1.709
-   other             +0.431               +0.367               +3.788
-   crossing          +0.752               +0.799               +4.047
-   reset release     +0.830               +0.906               +3.897
+   SRAM read         +0.093               +0.202               +3.872
+   vote-then-merge   +0.526               +0.377               +3.858
+   port              +0.223               +0.167               +1.717
+   other             +0.431               +0.416               +3.815
+   crossing          +0.752               +0.722               +4.039
+   reset release     +0.830               +0.677               +3.830
    ================  ===================  ===================  ===================
 
-A port path binds: rep1_rready, at 3.2 ns after the mean clock arrival,
-through 16 cells to the enable of the response copy's clock gate
-u_resp.g_copy[2].u_r_gate, whose own clock arrives at 1.62 ns, early in
-the tree. The SRAM read's worst path has the macro clock at 2.12 ns and
-the register's at 2.00 ns, with 0.12 ns of common path given back.
+A port path binds: rep2_arvalid, at 3.2 ns after the mean clock arrival,
+to the voter's flag event register ``u_voter.evt_replica[0]``.
 
 .. table:: Release 1.11 against its targets
 
    ===========================================  ===========================  =======================
    Item                                         Release 1.11                 Target
    ===========================================  ===========================  =======================
-   setup, func, slow / typical / fast           +0.070 / +1.133 / +1.709 ns  at least 0
-   setup, shift, slow / typical / fast          +25.04 / +26.48 / +27.31 ns  at least 0
-   hold, func, slow / typical / fast            +0.261 / +0.155 / +0.088 ns  at least 0
-   hold, shift, slow / typical / fast           +0.261 / +0.155 / +0.076 ns  at least 0
-   recovery, func, slow; removal, fast          +0.906; +0.602 ns            at least 0
-   clk_core insertion and skew (own check)      2.511 and 0.484 ns           at most 2.7 and 0.6
-   clk_mem insertion and skew (own check)       2.509 and 0.390 ns           at most 2.7 and 0.6
-   port skew, worst (clk_mem, slow)             0.240 ns                     at most 0.5
-   clock slew at register pins, typical         116.0 ps                     at most 150 ps
-   worst data slew, slow (u_rbuf_ram0 A_ADDR)   0.329 ns                     at most 0.595 ns
-   IR drop, VDD / VSS                           0.115% / 0.112%              at most 3%
-   power on the sign-off workload               77.35 mW                     at most 84.95 mW
-   standard-cell area                           1,229,702 um2                at most 1,257,400 um2
-   placed instances, spares and fill apart      55,196                       recorded
+   setup, func, slow / typical / fast           +0.167 / +1.171 / +1.717 ns  at least 0
+   setup, shift, slow / typical / fast          +24.98 / +26.45 / +27.30 ns  at least 0
+   hold, func, slow / typical / fast            +0.262 / +0.156 / +0.090 ns  at least 0
+   hold, shift, slow / typical / fast           +0.262 / +0.152 / +0.063 ns  at least 0
+   recovery, func, slow; removal, fast          +0.677; +0.478 ns            at least 0
+   clk_core insertion and skew (own check)      2.538 and 0.509 ns           at most 2.7 and 0.6
+   clk_mem insertion and skew (own check)       2.548 and 0.383 ns           at most 2.7 and 0.6
+   port skew, clk_core / clk_mem, slow          0.225 / 0.227 ns             at most 0.5
+   clock slew at register pins, typical         112.9 ps                     at most 150 ps
+   worst data slew, slow (u_wbuf_ram2 B_REN)    0.261 ns                     at most 0.595 ns
+   IR drop, VDD / VSS                           0.151% / 0.161%              at most 3%
+   power on the sign-off workload               77.32 mW                     at most 84.95 mW
+   standard-cell area                           1,231,805 um2                at most 1,257,400 um2
+   placed instances, spares and fill apart      55,007                       recorded
    start utilization                            56.1%                        outline check at 56.1%
    DRC, LVS, antenna                            0, clean, 0                  none
    ===========================================  ===========================  =======================
 
-The layout has 5 hold delay cells from the ECO and 4.14 m of signal
-wire. clk_core's tree has 999 leaf drivers under 3 levels, with 384
-clock gates and 549 clones among them.
+The layout has 2 hold delay cells from the ECO and 4.12 m of signal
+wire.
 
 5. Sign-off
 ===========
 
 The first full sign-off run, on run 3's layout, passed 31 checks and
 failed ``record``, since ``runs/signoff.csv`` had no row for
-sense_dob_r111 yet. The run that this record names was made with
-``--record`` on run 5's layout, 1,973 s on six cores::
+sense_dob_r111 yet. Run 5's layout then passed a full run with
+``--record``. The run that this record names, on the final layout,
+ended::
 
-   PASS  frozen       4 of 4 items passed, 446 s
-   PASS  slack        39 of 39 items passed, 461 s
-   PASS  drc          3 of 3 items passed, 953 s
-   PASS  lvs          11 of 11 items passed, 1183 s
-   PASS  goals        9 of 9 items passed, 0 s
-   PASS  faults       26 of 26 items passed, 488 s
-   N/A   record       28 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS sense_dob_r111: 31 passed; not applicable: rebuilt, levels, record
 
-Every own sign-off script of ``make signoff-scripts RELEASE=1.11``
-passed: clock trees, TopMetal2 (no shape), outline, scan shift through
-16 chains, the four-state run from reset (30 control outputs known), the
-clock multiplexer pins and the spare check (318 spares and 94 ties in 13
-clusters). ``make reset-timing RELEASE=1.11 SIGNOFF_OUT=build/so_r111``
-met the release rule on 1,583 reset pins in both modes at every corner,
-with recovery +0.906 ns in func mode at the slow corner. ``make handoff
-RELEASE=1.11 SIGNOFF_OUT=build/so_r111`` wrote the LEF, Liberty, SPEF and
-mode constraints (clk_core at 6.25 ns) and held them within 0.005 ns of
-sign-off in every mode and corner.
+with the frozen check of release 1.3's die, core outline, ports, pins and
+pin order, the bench at 6.25 ns and the 26 faults among its checks. Every
+own script passed: clock trees, TopMetal2 (no shape), outline at 56.1%
+start utilization, scan shift through 16 chains, the four-state run from
+reset (30 control outputs known), the clock multiplexer pins, the spare
+check (318 spares and 94 ties in 13 clusters), the hand-off views (LEF,
+Liberty, SPEF and mode constraints with clk_core at 6.25 ns, within 0.005
+ns of sign-off in every mode and corner) and the reset timing on 1,583
+reset pins in both modes at every corner. ``runs/signoff_excerpt_1_11.txt``
+has the lines.
 
 The stop-restart run ran four-state at 6.25 ns on the final netlist
-(``make stop-restart-netlist RELEASE=1.11
+(``make stop-restart-netlist CORE_PERIOD=6.25
 NETLIST=build/sense_dob/r111/final/sense_dob.v``) and passed with no
-pulse violation::
+pulse violation (``runs/stop_restart_1_11_excerpt.txt``)::
 
    SUMMARY cycles 18529, stops core 128 memory 114 (200 events, 42 joint: [...]), resets core 10
-   memory 10 (64.0 to 189.0 ns), beats checked 6377 (4909 written, 1468 read), pulses measured
-   1219120 on 1022 monitors, shortest high/low ns, clk_core_gated 3.125/3.125, [...]
-   clk_mem_gated 4.000/4.000
+   memory 10 (64.0 to 189.0 ns), beats checked 6377, [...] on 1012 monitors, 0 violations
 
 6. Sums
 =======
 
-``make r111`` rebuilt the same layout from the committed files::
+The final layout of this record::
 
-   dc6ec199df3bf6f687767dab1709d9b886350af94f5303075ec616c266d84922  final DEF
-   3216d276b5264c15592628f8d8514e14313195988989350c9b5c5818f78c17cd  final netlist
+   c60ec8aaaaed55ba134ea92c51a91f7e45186b07ad631f3165dc3aaed1eab2cf  final DEF
+   072d96300d3b4815ac9704c0c0312c96d0b4b510f4e1e0ec9959f9149d408303  final netlist
 
 The layout is drawn in ``runs/layout_1_11.png``.
 
@@ -231,10 +223,7 @@ The layout is drawn in ``runs/layout_1_11.png``.
 ==========
 
 The power and area breakdown (``make breakdown``), the clock-branch
-trace, equivalence of the placed netlist by the project's own checker
-(the sign-off command's equiv and rtl checks passed) and ``make signoff``
-on a clean clone were not run; release 1.3's DEF came from a build whose
-release 1.2 netlist was copied in, not rebuilt. The kit's density and
+trace and ``make signoff`` on a clean clone were not run. The kit's density and
 extra DRC rules were not run, as for the earlier releases. The power goal
 rests on release 1.9's domain split, since release 1.10 had no sign-off
 run when it was derived. The hold ECO's reading differs from sign-off's

@@ -78,6 +78,34 @@ sense_dob_r110,setup_slack_ns,0.139101
 sense_dob_r110,synth_cells,40600
 sense_dob_r110,timed_endpoints,57788
 sense_dob_r110,wire_length_um,3.73185e+06
+sense_dob_r111,bench_closing_accepts,17
+sense_dob_r111,bench_cycles,1536
+sense_dob_r111,bench_held_b_read_cycles,38
+sense_dob_r111,bench_late_aw_resync_cycles,5
+sense_dob_r111,bench_late_read_resync_cycles,5
+sense_dob_r111,bench_pair_late_ar_resync_cycles,5
+sense_dob_r111,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r111,bench_partial_write_b_cycles,65
+sense_dob_r111,bench_resync_cycles,5
+sense_dob_r111,bench_silent_aw_resync_cycles,5
+sense_dob_r111,bench_silent_read_resync_cycles,5
+sense_dob_r111,bench_single_write_mbps,1000
+sense_dob_r111,bench_waiting_read_cycles,264
+sense_dob_r111,bench_write_mbps,1000
+sense_dob_r111,cell_area_um2,1.23181e+06
+sense_dob_r111,core_area_um2,2.8189e+06
+sense_dob_r111,die_area_um2,2.87781e+06
+sense_dob_r111,excepted_endpoints,4542
+sense_dob_r111,exceptions,14
+sense_dob_r111,hold_slack_ns,0.063122
+sense_dob_r111,max_delays_ns,54.25
+sense_dob_r111,period_ns,6.25
+sense_dob_r111,placed_instances_no_spares,55007
+sense_dob_r111,power_mw,77.3194
+sense_dob_r111,setup_slack_ns,0.16682
+sense_dob_r111,synth_cells,40346
+sense_dob_r111,timed_endpoints,57918
+sense_dob_r111,wire_length_um,4.12052e+06
 sense_dob_r112,bench_closing_accepts,17
 sense_dob_r112,bench_cycles,1347
 sense_dob_r112,bench_deep_fill_words,543

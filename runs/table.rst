@@ -75,7 +75,7 @@ the 676,577 um2 of the eight SRAMs too.
         waits, in                                          with free tracks)
         release 1.5's
         outline
-   20   GDS, sign-off,    +0.070 ns  0.0 ns     +0.076 ns  none (39 edges      0      1,229,702 um2, 67.6%
+   20   GDS, sign-off,    +0.167 ns  0.0 ns     +0.063 ns  none (34 edges      0      1,231,805 um2, 67.7%
         release 1.11 at                                    over the adjusted
         6.25 ns in                                         capacity, each
         release 1.3's                                      with free tracks)
