@@ -53,5 +53,27 @@ step "release 1.10 floorplan check" make check-floorplan-r110
 step "floorplan check rejects faults" make check-floorplan-r110-fault
 step "placed check rejects faults" make check-placed-r110-fault
 
+# Release 1.12, the 512-word grade: its own RTL's sources, bench, source
+# sign-off and proofs, and its flow through global placement
+step "release 1.12 sources" make r112-src
+step "release 1.12 four-state bench" make sim-r112
+step "release 1.12 sign-off lock, design, bench, coverage, mutants" \
+    signoff run signoff/sense_dob_r112.toml --only lock,design,bench,coverage,mutants --out build/so_r112_src
+step "release 1.12 formal proofs" make -j4 formal-r112
+step "release 1.12 formal proofs reject faults" make -j4 formal-fault-r112
+step "release 1.12 flow through global placement" make r112-placed
+step "release 1.12 equivalence" make r112-equiv
+step "release 1.12 floorplan check" make check-floorplan-r112
+
+# Release 1.11, the 160 MHz grade: release 1.10's RTL synthesized at
+# 6.25 ns, its flow through global placement and equivalence
+step "release 1.11 flow through global placement" make r111-placed
+step "release 1.11 equivalence" make r111-equiv
+step "release 1.11 floorplan check" make check-floorplan-r111
+
+# The grades' benches against the RTL of the releases that they replace
+step "release 1.12 bench rejects release 1.7's RTL" make r112-bench-on-r17
+step "release 1.11 bench rejects release 1.4's RTL" make r111-bench-on-r14
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -13,12 +13,13 @@ SRAM_MODELS = \
     $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/verilog/$(macro).v)
 
-# make signoff builds and signs off release 1.9, laid out anew from its
-# RTL. Releases 1.0 to 1.8 were built and signed off by make signoff at
-# commit e05d292; their make files and ECO scripts stay in the tree and
-# are not run here. Every check runs, and the target fails after them
-# if one failed. The scripts that compare with the sign-off run's report
-# or read its parasitics come after that run.
+# make signoff builds and signs off releases 1.10, 1.11 and 1.12, each laid
+# out anew from its RTL. Releases 1.0 to 1.8 were built and signed off by
+# make signoff at commit e05d292, and release 1.9 at commit c13da3b; their
+# make files and ECO scripts stay in the tree and are not run here. Every
+# check runs, and the target fails after them if one failed. The scripts
+# that compare with the sign-off run's report or read its parasitics come
+# after that run.
 .PHONY: signoff signoff-release signoff-run signoff-scripts
 
 # The releases' builds and sign-off outputs took about 24 GB for five
@@ -28,7 +29,7 @@ SRAM_MODELS = \
 SIGNOFF_FREE_GB ?= 30
 
 # The releases that make signoff rebuilds and signs off, in order
-SIGNOFF_RELEASES ?= 1.9
+SIGNOFF_RELEASES ?= 1.10 1.11 1.12
 
 signoff:
 	@mkdir -p $(BUILD)
