@@ -2,7 +2,7 @@
 Sense-DOB release history
 ===========================
 
-Sense-DOB has ten releases. Release 1.0 is the block built from the
+Sense-DOB has thirteen releases. Release 1.0 is the block built from the
 frozen RTL. Releases 1.1 and 1.2 change the register map and the counters
 as ECOs on the routed database of the release before. Releases 1.3, 1.4
 and 1.5 keep release 1.2's function and lay it out anew, for power and
@@ -11,10 +11,13 @@ ERR_INFO's OVERFLOW bit to release 1.5 in metal only. Release 1.7 is
 release 1.6's function with a 512-word write buffer, and release 1.8 is
 release 1.6 with the stale-word fix, in metal only. Release 1.9 mends
 release 1.8's flow control, vote timing, fatal interrupt and request
-crossing, and is laid out anew in release 1.5's outline. Each release
-keeps its own sign-off configuration. ``make signoff`` rebuilds release
-1.9 from a clean checkout, and releases 1.0 to 1.8 are rebuilt by ``make
-signoff`` at commit e05d292.
+crossing, and is laid out anew in release 1.5's outline. Release 1.10
+mends the vote's waits of release 1.9, and releases 1.11 and 1.12 are
+its 160 MHz grade and its 512-word grade in release 1.3's die; these
+three are the releases offered to chips. Each release keeps its own
+sign-off configuration. ``make signoff`` rebuilds releases 1.10 to 1.12
+from a clean checkout, releases 1.0 to 1.8 are rebuilt by ``make
+signoff`` at commit e05d292, and release 1.9 at commit c13da3b.
 
 1. Releases
 ===========
@@ -50,7 +53,23 @@ record and the verdict of the sign-off command.
    1.9      release 1.8 with the flow-control mends, ID  3fb97e5  ``runs/18_release_1_9.rst``      ``SIGNOFF PASS`` (30 checks),
             0x5D0B0105, laid out anew in release 1.5's                                             under ``--release`` 31 checks
             outline
+   1.10     release 1.9 with the vote's waits mended,    c2935d7  ``runs/19_release_1_10.rst``     ``SIGNOFF PASS`` (30 checks),
+            ID 0x5D0B0106, laid out anew in release                                                under ``--release`` 31 checks
+            1.5's outline
+   1.11     release 1.10's function at 160 MHz in        d0f371e  ``runs/20_release_1_11.rst``     ``SIGNOFF PASS`` (31 checks)
+            release 1.3's die
+   1.12     release 1.10's function with a 512-word      5812d6c  ``runs/21_release_1_12.rst``     ``SIGNOFF PASS`` (31 checks)
+            write buffer, ID 0x5D0B0116, in release
+            1.3's die
    =======  ===========================================  =======  ===============================  ===================================
+
+Releases 1.10, 1.11 and 1.12 (sections 13 to 15) are the releases
+offered to chips, each signed off by its own run of ``make
+signoff-release`` with ``SIGNOFF_FLAGS=--record``: release 1.10 for the
+140 MHz grade in the smaller outline, release 1.11 for the 160 MHz grade
+and release 1.12 for the 512-word write buffer, both in release 1.3's
+die and with its pins. Releases 1.0 to 1.9 are no longer offered, since
+each carries faults that these mend (``doc/integration.rst``, section 9).
 
 Release 1.9 (section 12) is the 140 MHz grade in the smaller outline:
 release 1.8's function with the mends of spec section 16, in release
@@ -1272,5 +1291,118 @@ Not run, or open, with the reason:
   at 26 steps (``doc/verification.rst``, sections 14.5 and 15.3).
 - As for every release: the kit's density and extra DRC rules, pulse
   widths with routed delays and removal on port-released reset paths.
-- Releases 1.4 and 1.7, the 160 MHz grade and the 512-word buffer, are
-  not laid out with the mends.
+- A replica flagged by a W beat while its own port holds an AR taken with
+  that beat stops the block with a fatal error, which release 1.10 mends
+  (section 13).
+
+13. Release 1.10
+================
+
+Release 1.10 is release 1.9's function with the vote's waits judged
+against the replicas admitted when they began, ID 0x5D0B0106. Its RTL and
+bench changes are patches after release 1.9's (``eco/release_1_10``), its
+plan is ``doc/spec.rst``, section 17, and it is laid out anew with release
+1.9's settings in release 1.5's die (``doc/flow.rst``, section 20), by run
+19 (``runs/19_release_1_10.rst``).
+
+.. table:: Release 1.10 against release 1.9
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.9, run 18         Release 1.10, run 19        Target
+   ==========================================  ==========================  ==========================  ======================
+   logic cells, synthesized                    38,599                      38,892                      at most 48,000
+   placed instances, spares, ties, fill apart  52,954                      54,083                      recorded
+   utilization, start / final                  65.4% / 79.3%               65.4% / 78.4%               release 1.5's die
+   setup slack, func, slow / typical / fast    +0.276 / +1.676 / +2.375    +0.139 / +1.580 / +2.376    at least 0
+   hold slack, fast corner, func / shift       +0.080 / +0.049 ns          +0.082 / +0.079 ns          at least 0
+   clk_core insertion and skew                 2.663 and 0.525 ns          2.635 and 0.544 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.638 and 0.453 ns          2.555 and 0.400 ns          at most 2.7 and 0.6
+   clock slew, typical                         120.1 ps                    122.1 ps                    at most 150 ps
+   IR drop, VDD                                0.21%                       0.14%                       at most 3%
+   power_mw (sign-off workload)                74.443 mW                   74.303 mW                   at most 75.1 (goal)
+   cell_area_um2                               1,209,700                   1,215,830                   at most 1,233,200
+   stop-restart run                            17,147 cycles, 7,188        17,147 cycles, 7,188        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+``make r110`` builds it, ``make sim-r110``, ``make r110-bench-on-r19`` and
+``make r110-known-misses`` run its bench, and ``make -j4 formal-r110``
+its proofs. ``signoff run signoff/sense_dob_r110.toml`` holds release
+1.9's goals and plants release 1.9's faults and the AR wait judged
+against the replicas admitted at its end. Open: release 1.9's listed
+misses, no bench case of a head or open-burst wait that a flag
+interrupts, and, as for every release, the kit's density and extra DRC
+rules, pulse widths with routed delays and removal on port-released reset
+paths.
+
+14. Release 1.11
+================
+
+Release 1.11 is release 1.10's RTL and function, ID 0x5D0B0106, laid out
+anew at 160 MHz (clk_core 6.25 ns, clk_cfg 12.5 ns) in release 1.3's die
+and with its pins, in the place of release 1.4 (``doc/spec.rst``, section
+18). Its netlist is release 1.10's copy synthesized at 6.25 ns, and its
+settings are release 1.4's with release 1.7's tap and level places, by
+run 20 (``runs/20_release_1_11.rst``).
+
+.. table:: Release 1.11 against release 1.4
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.4, run 13         Release 1.11, run 20        Target
+   ==========================================  ==========================  ==========================  ======================
+   logic cells, synthesized                    35,623                      38,560                      at most 48,000
+   placed instances, spares, ties, fill apart  50,700                      55,007                      recorded
+   utilization, start / final                  53.2% / 63.8%               56.1% / 67.7%               release 1.3's die
+   setup slack at 6.25 ns, func, slow /        +0.093 / +1.215 / +1.759    +0.167 / +1.171 / +1.717    at least 0
+   typical / fast
+   hold slack, fast corner, func / shift       +0.078 / +0.017 ns          +0.090 / +0.063 ns          at least 0
+   clk_core insertion and skew                 2.669 and 0.401 ns          2.538 and 0.509 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.361 and 0.274 ns          2.548 and 0.383 ns          at most 2.7 and 0.6
+   clock slew, typical                         136.0 ps                    112.9 ps                    at most 150 ps
+   IR drop, VDD                                0.164%                      0.15%                       at most 3%
+   power_mw (sign-off workload)                75.713 mW                   77.32 mW                    at most 84.95 (goal)
+   cell_area_um2                               1,123,030                   1,231,805                   at most 1,257,400
+   stop-restart run at 6.25 ns                 18,285 cycles, 6,270        18,529 cycles, 6,377        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+``make r111`` builds it, ``make r111-bench-on-r14`` runs its bench on
+release 1.4's RTL, which must fail in 19 cases of the mends, and
+``signoff run signoff/sense_dob_r111.toml`` holds release 1.3's die and
+pins in its frozen check and the grade's periods among its goals.
+
+15. Release 1.12
+================
+
+Release 1.12 is release 1.10's function with release 1.7's write buffer
+of 512 words, ID 0x5D0B0116, laid out anew with release 1.7's settings in
+release 1.3's die and with its pins, in the place of release 1.7
+(``doc/spec.rst``, section 19), by run 21 (``runs/21_release_1_12.rst``).
+
+.. table:: Release 1.12 against release 1.7
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.7, run 16         Release 1.12, run 21        Target
+   ==========================================  ==========================  ==========================  ======================
+   logic cells, synthesized                    35,880                      38,232                      at most 48,000
+   placed instances, spares, ties, fill apart  49,511                      53,882                      recorded
+   utilization, start / final                  62.3%                       65.1% / 76.5%               release 1.3's die
+   W beats with the write channel stalled      543                         543                         as spec 14.6
+   setup slack, func, slow / typical / fast    +0.461 / +1.784 / +2.487    +0.080 / +1.564 / +2.402    at least 0
+   hold slack, fast corner, func / shift       +0.073 / +0.068 ns          +0.085 / +0.085 ns          at least 0
+   clk_core insertion and skew                 2.614 and 0.512 ns          2.572 and 0.467 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.422 and 0.478 ns          2.501 and 0.454 ns          at most 2.7 and 0.6
+   clock slew, typical                         114.4 ps                    114.5 ps                    at most 150 ps
+   IR drop, VDD                                0.109%                      0.08%                       at most 3%
+   power_mw (sign-off workload)                84.237 mW                   85.543 mW                   at most 87.1 (goal)
+   cell_area_um2                               1,116,350                   1,227,948                   at most 1,240,000
+   stop-restart run                            17,680 cycles, 7,141        17,147 cycles, 7,188        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+``make r112`` builds it, ``make sim-r112`` and ``make r112-bench-on-r17``
+run its bench, the latter on release 1.7's RTL, which must fail in 17
+cases of the mends, and ``make -j4 formal-r112`` its proofs at 512
+words. ``signoff run signoff/sense_dob_r112.toml`` holds release 1.3's die
+and pins in its frozen check, the 543 words exactly, and plants release
+1.10's faults and release 1.7's deep-buffer faults.

@@ -73,8 +73,9 @@ figures of the three releases offered, release 1.10 (run 19), release
 that they replace, release 1.8 (run 17), release 1.7 (run 16) and release
 1.4 (run 13, at 6.25 ns), from each run's sign-off, own scripts and the
 stop-restart run on its final netlist. Release 1.8's and 1.7's columns
-are from commit e05d292. `doc/releases.rst`, section 2, has the figures
-of every release.
+are from commit e05d292. `doc/releases.rst` has the figures of every
+release: section 2 those of releases 1.0 to 1.9, sections 13 to 15 those
+of releases 1.10 to 1.12.
 
 | Target | Required | Release 1.10 (140 MHz, smaller outline), run 19 | Release 1.11 (160 MHz), run 20 | Release 1.12 (512-word buffer), run 21 | Release 1.8 (stale-word fix, metal-only ECO), run 17 | Release 1.7 (512-word buffer, release 1.3's die), run 16 | Release 1.4 (160 MHz), run 13 |
 |---|---|---|---|---|---|---|---|
