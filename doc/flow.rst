@@ -896,7 +896,45 @@ corner, the configuration outputs among them and 53 of the memory port's
 write data and address, the worst at -0.020 ns, and each got a delay cell
 ahead of its port buffer.
 
-21. Not done
+21. Release 1.11 layout
+=======================
+
+Release 1.11 is laid out by ``flow/release_1_11.mk`` as the variant
+r111, from release 1.10's copy synthesized with the flow constraints at
+6.25 ns (``make r111-synth``), in release 1.3's die and pins. Its settings
+are ``flow/config_1_11.mk``, which are release 1.4's (``flow/config_1_4.mk``:
+the SRAM capture registers at the macro pins and each macro clock at its
+tree's tap, 0.1 ns ahead of its capture registers) with release 1.7's
+clock-tree placement (``flow/pre_cts_1_7.tcl``: the tap at the centre of
+the leaf drivers and each level buffer drawn toward its driver). With
+release 1.4's tree alone the latest clk_core pin arrived at 2.739 ns,
+past the insertion limit, and release 1.7's placement brought it to about
+2.5 ns. The hold ECO is release 1.10's, and the start utilization in the
+frozen core is 56.1% (``R111_UTILIZATION``). Every sub-make of the
+release takes the grade's period from ``CORE_PERIOD``, which
+``RELEASE=1.11`` exports.
+
+22. Release 1.12 layout
+=======================
+
+Release 1.12 is laid out by ``flow/release_1_12.mk`` as the variant
+r112, from its own synthesis of the patched copy with the deeper macros,
+with release 1.7's stages and scripts (``flow/config_1_12.mk`` includes
+``flow/config_1_7.mk``) in release 1.3's die and pins, and release 1.10's
+hold ECO. The start utilization in the frozen core is 65.1%
+(``R112_UTILIZATION``), against release 1.7's 62.3%.
+
+One step differs from release 1.7's. The tree script groups the clock
+pins of free-running registers by side and count alone, and in release
+1.7's floorplan a group of eight then held four tracker registers west of
+the macro column and four registers of the request crossing and write
+buffer east of it, about 1,000 um apart, whose leaf reached 195 ps of
+slew. Where a layout sets ``PLAIN_LEAF_SPAN_UM``, the groups of those pins
+are split by span as the leaves of the register banks are, and release
+1.12 sets 250 um, the span up to which a ``sg13g2_buf_8`` leaf serves. The
+other layouts do not set it and are unchanged.
+
+23. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -959,3 +997,12 @@ with the straps over the strip. The hold ECO's margin is set on the
 layout tool's extraction, and its effect is judged by the sign-off run
 alone. Release 1.9's spare set is release 1.3's, placed by cluster as in
 release 1.5, without clock-leaf room reserved beside the clusters.
+
+Release 1.10's pins are compared with release 1.9's in the same way. The
+hold ECO's reading differs from sign-off's by up to 0.085 ns in shift
+mode at the configuration outputs, partly because it takes the port
+budgets' reference before it reads the parasitics, so its margin of 0.05
+ns delays more outputs than sign-off would see below it: 84 in release
+1.10, 2 in release 1.11 and 163 in release 1.12. Releases 1.11 and 1.12
+share release 1.3's spare set and its placement by cluster, without
+clock-leaf room reserved beside the clusters.
