@@ -2849,6 +2849,19 @@ two replicas that remain is still fatal, one core cycle later than it
 would be if judged at once. With three replicas admitted throughout, the
 waits and the counts of sections 1.3 and 16.4 are those of release 1.9.
 
+17.3 ID, size and layout
+------------------------
+
+ID reads 0x5D0B0106: depth code 0 and function revision 6. The voter
+keeps the admitted set of the cycle before in three registers, and
+synthesis gives 40,600 cells, macros aside, 12,758 of them registers, and
+38,892 logic cells with buffers and ties aside. Release 1.10 is laid out
+anew in release 1.5's die with release 1.9's settings and signal pins,
+and the scan stitch gives each scan output a buffer of its own
+(``doc/flow.rst``, section 20). The netlist fills 65.4% of the core at
+the start and 78.4% at the end. Run 19 gives the figures
+(``runs/19_release_1_10.rst``).
+
 18. Release 1.11, the 160 MHz grade of release 1.10
 ===================================================
 
@@ -2862,6 +2875,20 @@ clk_cfg at 12.5 ns in release 1.3's die and with its pins, so that the
 chip takes it in release 1.4's place. Its netlist is release 1.10's copy
 synthesized with the flow constraints at 6.25 ns, and it is built by
 ``make r111`` (``flow/release_1_11.mk``, ``flow/config_1_11.mk``).
+
+18.2 Size and layout
+--------------------
+
+Synthesis at 6.25 ns gives 40,346 cells, macros aside, and 38,560 logic
+cells with buffers and ties aside, against 40,600 and 38,892 at 7.142 ns
+for the same area. The netlist fills 56.1% of release 1.3's core at the
+start and 67.7% at the end. The layout takes release 1.4's SRAM capture
+registers at the macro pins, with each macro clock 0.1 ns ahead of its
+capture registers, and release 1.7's placement of the clock tree's tap
+and levels, without which the latest clk_core pin arrived at 2.739 ns
+(``doc/flow.rst``, section 21). Run 20 gives the figures
+(``runs/20_release_1_11.rst``): setup +0.167 ns at the slow corner at
+6.25 ns, where a replica port's ARVALID binds.
 
 19. Release 1.12, the 512-word grade of release 1.10
 ====================================================
@@ -2919,3 +2946,14 @@ merge window, 1 in the head register and 10 in the replica request queue,
 34 transactions of the 128 tags and 516 records of the room of 1,021, so
 neither binds first. A read or fill waits behind at most 577 words handed
 to the buffer before it, as in section 14.6.
+
+19.4 ID, size and layout
+------------------------
+
+ID reads 0x5D0B0116: depth code 1 and function revision 6. Synthesis
+gives 39,977 cells, macros aside, 12,879 of them registers, and 38,232
+logic cells with buffers and ties aside. The netlist fills 65.1% of
+release 1.3's core at the start and 76.5% at the end, with release 1.7's
+floorplan B and the free-running clock leaves split by span
+(``doc/flow.rst``, section 22). Run 21 gives the figures
+(``runs/21_release_1_12.rst``).
