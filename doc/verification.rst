@@ -1527,3 +1527,72 @@ wait can end in a fatal error. Such a case needs a second deviating
 replica. No check either reads the memory port for the faulty replica's
 own AR: a read that reached memory early would show only if its data
 reached a replica.
+
+17. Releases 1.11 and 1.12
+==========================
+
+Release 1.11's bench is release 1.10's, run by sign-off with clk_core at
+6.25 ns from a design description of its own (``make r111-design``), and
+its fault patches are release 1.10's. Release 1.12's bench is release
+1.10's with release 1.7's changes for the deeper buffer carried over
+(``eco/release_1_12/bench.patch``): the expected ID 0x5D0B0116,
+test=deep_fill in the sign-off runs in place of test=single_stream, which
+moves to ``tb/bench_runs.txt``, and the out-of-order fill case of
+test=backpressure with 36 bursts, so that it still holds the window full
+at 512 words. Its sign-off plants release 1.10's faults, remade where a
+count is now 11 bits, and release 1.7's deep-buffer faults, 37 in all,
+and each fails the run that it names.
+
+17.1 The mends against the releases replaced
+--------------------------------------------
+
+Each grade's bench runs on the RTL of the release that it replaces, and
+must fail there with a line of its own in every case of the mends that
+the older RTL carries. ``make r112-bench-on-r17`` puts release 1.12's
+bench on release 1.7's RTL and ``make r111-bench-on-r14`` release 1.11's
+on release 1.4's, that is release 1.2's RTL at 6.25 ns. Each checks that
+its copy's RTL and bench equal those of the two releases, and runs the
+crossing race on it.
+
+.. table:: Cases of the mends on the RTL replaced
+
+   ===========================================  ==================  ==================
+   Cases                                        Release 1.7's RTL   Release 1.4's RTL
+   ===========================================  ==================  ==================
+   AW silent, 2, 3 and 99 cycles late           fail                fail
+   partial write with RREADY low, read with     fail                fail
+   BREADY low, partial write behind a waiting
+   read
+   read waiting while 600, 700 and 1,000        pass (count         fail
+   writes complete                              modulo 2,048)
+   read waiting while 1,100 writes complete     fail                pass (count
+                                                                    modulo 1,024)
+   AR one cycle late, two lines                 fail                fail
+   fatal error without interrupt                fail                fail
+   silent or late read replica, three lines     fail                fail
+   silent or late AR with a W beat, three       fail                fail
+   lines
+   crossing race, forced                        fail                fail
+   release 1.10's four cases of a flagged       pass (no AR wait)   pass (no AR wait)
+   replica's own AR
+   ===========================================  ==================  ==================
+
+A read waiting while writes complete fails on an older RTL only when the
+completed words bring its count round: beyond 512 words at 10 bits,
+beyond 1,024 at 11. Release 1.10's four cases pass on both, since neither
+release has release 1.9's AR wait, so they are not listed; they fail on
+release 1.9's RTL (section 16). Each target lists only lines that appear,
+17 and 19, and was seen to fail with a line that does not.
+
+17.2 Proofs at 512 words
+------------------------
+
+``make -j4 formal-r112`` runs release 1.9's proofs on release 1.12's copy
+with the write buffer at 512 words, the record ring of 1,024 and the
+request counts at 11 bits (the harnesses take the count width from
+``COUNT_2048``), and ``make -j4 formal-fault-r112`` plants release 1.9's
+faults and release 1.7's deep-buffer faults there; every proof passes
+and 34 faults are rejected. The case of release 1.8's stale word from
+reset with a stop, which fails at step 32 after about ten minutes, runs
+only by hand, as for releases 1.9 and 1.10, and fails there as it
+should.
