@@ -401,23 +401,26 @@ The requirements' stop-restart run puts sustained traffic through the
 block within 40,000 cycles, with 200 clock stops and 20 single-domain
 resets taken at idle, and checks that no beat is lost, duplicated or
 corrupted and that no gated clock breaks the minimum pulse width. It ran
-on the final netlist of run 09 (the netlist of run 08, rebuilt
-unchanged), with a pulse monitor on every clock root and on each of the
-1,248 clock gates, and in run 05 on the RTL and on the synthesized and
-placed netlists of that time. The final netlist's summary line is below
-(``make stop-restart-netlist``, seed 1).
+four-state on the final netlist of each offered release, with a pulse
+monitor on every clock root and on each clock gate (``make
+stop-restart-netlist``, seed 1).
 
-::
+.. table:: Stop-restart runs on the final netlists
 
-   SUMMARY cycles 17680, stops core 128 memory 114 (200 events, 42 joint),
-   resets core 10 memory 10 (64.0 to 189.0 ns), beats checked 7141,
-   pulses measured 2160653 on 1248 monitors, shortest high/low 3.571 ns
-   on the core clocks and 4.000 ns on the memory clocks
+   =======  ========================  =========  ============  ========  ==========
+   Release  Run                       Cycles     Beats         Monitors  Violations
+   =======  ========================  =========  ============  ========  ==========
+   1.10     19                        17,147     7,188         947       0
+   1.11     20, clk_core at 6.25 ns   18,529     6,377         1,012     0
+   1.12     21                        17,147     7,188         963       0
+   =======  ========================  =========  ============  ========  ==========
 
-The shortest pulses are half a period of each clock, so no gate cut a
-pulse short. The run uses the cells' functional models without routed
-delays, and the minimum pulse widths with routed delays are checked
-statically by the sign-off run.
+Each run took 200 stops (128 of the core domain and 114 of the memory
+domain, 42 of them joint) and 20 resets of 64 to 189 ns. The shortest
+pulses are half a period of each clock, so no gate cut a pulse short. The
+run uses the cells' functional models without routed delays, and the
+minimum pulse widths with routed delays are checked statically by the
+sign-off run.
 
 9. Releases and grades
 ======================
