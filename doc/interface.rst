@@ -275,8 +275,8 @@ B until the replicas take read data.
 3.4 Write buffer depth
 ----------------------
 
-The write buffer holds 256 words in releases 1.0 to 1.6, 1.8 and 1.9, and
-512 words in release 1.7, which ID tells apart (section 8). With AWREADY and WREADY held
+The write buffer holds 256 words in releases 1.0 to 1.6 and 1.8 to 1.11,
+and 512 words in releases 1.7 and 1.12, which ID tells apart (section 8). With AWREADY and WREADY held
 low on the memory port, the words in flight fill the memory side's
 registers, the write buffer, the drain register, the window, each port's
 head register and its request queue, and each port's WREADY then falls.
@@ -292,7 +292,7 @@ ports without loss.
    1.0 to 1.6                 282         completion records (253), before the
                                           256-word buffer is full (measured on
                                           release 1.6's RTL)
-   1.7                        543         the 512-word buffer itself
+   1.7 and 1.12               543         the 512-word buffer itself
    =========================  ==========  ============================================
 
 Other limits bind first for some traffic: 128 write transactions
@@ -307,7 +307,7 @@ single-beat writes (queue and head), 139 in all, and a read accepted
 behind them returns only once B handshakes free tags.
 
 A read or fill waits behind every word handed to the buffer before it. In
-release 1.7 that is at most 577 words: 512 in the buffer, 1 in the drain
+releases 1.7 and 1.12 that is at most 577 words: 512 in the buffer, 1 in the drain
 register and 64 written on the memory port and not yet answered. Behind a
 full buffer with the write channel stalled it is 516 words. The wait in
 cycles is given only for an always-ready memory port: the words ahead at
@@ -316,9 +316,7 @@ channel bounds it by nothing. A read or fill that waits on ARREADY or for
 read buffer room is issued once it can be, however many writes complete
 meanwhile. In releases 1.0 to 1.8 such a request waits again until the
 count comes round if more than 512 later writes complete while it waits
-(1,024 in release 1.7). For those releases the fabric must not refuse an
-AR for that long while it accepts writes, and the replicas must not hold
-the data of an earlier read for that long while they write.
+(1,024 in release 1.7).
 
 4. Replica reads
 ================
