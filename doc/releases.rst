@@ -56,10 +56,10 @@ record and the verdict of the sign-off command.
    1.10     release 1.9 with the vote's waits mended,    c2935d7  ``runs/19_release_1_10.rst``     ``SIGNOFF PASS`` (30 checks),
             ID 0x5D0B0106, laid out anew in release                                                under ``--release`` 31 checks
             1.5's outline
-   1.11     release 1.10's function at 160 MHz in        d0f371e  ``runs/20_release_1_11.rst``     ``SIGNOFF PASS`` (31 checks)
-            release 1.3's die
-   1.12     release 1.10's function with a 512-word      5812d6c  ``runs/21_release_1_12.rst``     ``SIGNOFF PASS`` (31 checks)
-            write buffer, ID 0x5D0B0116, in release
+   1.11     release 1.10's function at 160 MHz in        d0f371e  ``runs/20_release_1_11.rst``     ``SIGNOFF PASS`` (31 checks),
+            release 1.3's die                                                                      under ``--release`` 32 checks
+   1.12     release 1.10's function with a 512-word      5812d6c  ``runs/21_release_1_12.rst``     ``SIGNOFF PASS`` (31 checks),
+            write buffer, ID 0x5D0B0116, in release                                                under ``--release`` 32 checks
             1.3's die
    =======  ===========================================  =======  ===============================  ===================================
 

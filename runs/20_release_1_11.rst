@@ -191,7 +191,10 @@ ended::
    SIGNOFF PASS sense_dob_r111: 31 passed; not applicable: rebuilt, levels, record
 
 with the frozen check of release 1.3's die, core outline, ports, pins and
-pin order, the bench at 6.25 ns and the 26 faults among its checks. Every
+pin order, the bench at 6.25 ns and the 26 faults among its checks.
+``signoff run signoff/sense_dob_r111.toml --release`` on the same layout,
+after the record, ended ``SIGNOFF PASS`` with 32 checks, the record among
+them, and nothing open (``runs/release_1_11_excerpt.txt``). Every
 own script passed: clock trees, TopMetal2 (no shape), outline at 56.1%
 start utilization, scan shift through 16 chains, the four-state run from
 reset (30 control outputs known), the clock multiplexer pins, the spare

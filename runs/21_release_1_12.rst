@@ -119,7 +119,10 @@ func mode, and the worst internal path the replica port's head:
 
 ``runs/signoff_excerpt_1_12.txt`` has the sign-off command's lines, the
 own scripts' lines and the worst paths, and
-``runs/stop_restart_1_12_excerpt.txt`` the stop-restart run's.
+``runs/stop_restart_1_12_excerpt.txt`` the stop-restart run's. ``signoff
+run signoff/sense_dob_r112.toml --release`` on the same layout, after the
+record, ended ``SIGNOFF PASS`` with 32 checks, the record among them, and
+nothing open (``runs/release_1_12_excerpt.txt``).
 
 6. Not run or open
 ==================
