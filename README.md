@@ -27,9 +27,9 @@ replicas admitted when they began (`doc/spec.rst`, sections 16 and 17).
 
 | Release | Grade and outline | ID | Run record | Verdict | Open |
 |---|---|---|---|---|---|
-| 1.10 | 140 MHz, 256-word write buffer, release 1.5's outline (1,855.81 x 1,329.90 um) | 0x5D0B0106 | `runs/19_release_1_10.rst` | `SIGNOFF PASS` (30 checks), under `--release` 31 checks and nothing open | a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses, `make r110-known-misses`); no bench case interrupts a head or open-burst wait by a flag; no check catches a fault of the write buffer's attribute FIFO under a core reset; the request crossing's race proof is bounded; not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths |
-| 1.11 | 160 MHz, 256-word write buffer, release 1.3's outline (2,004.20 x 1,435.89 um) | 0x5D0B0106 | `runs/20_release_1_11.rst` | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.10; start utilization 56.1% in the frozen die, against the requirements' 53% |
-| 1.12 | 140 MHz, 512-word write buffer, release 1.3's outline | 0x5D0B0116 | `runs/21_release_1_12.rst` | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.10; start utilization 65.1% in the frozen die |
+| 1.10 | 140 MHz, 256-word write buffer, release 1.5's outline (1,855.81 x 1,329.90 um) | 0x5D0B0106 | `runs/19_release_1_10.rst`, at c2935d7 | `SIGNOFF PASS` (30 checks), under `--release` 31 checks and nothing open | a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses, `make r110-known-misses`); no bench case interrupts a head or open-burst wait by a flag; no check catches a fault of the write buffer's attribute FIFO under a core reset; the request crossing's race proof is bounded; not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths |
+| 1.11 | 160 MHz, 256-word write buffer, release 1.3's outline (2,004.20 x 1,435.89 um) | 0x5D0B0106 | `runs/20_release_1_11.rst`, at d0f371e | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.10; start utilization 56.1% in the frozen die, against the requirements' 53% |
+| 1.12 | 140 MHz, 512-word write buffer, release 1.3's outline | 0x5D0B0116 | `runs/21_release_1_12.rst`, at 5812d6c | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.10; start utilization 65.1% in the frozen die |
 
 A chip team takes release 1.10 for the 140 MHz grade in the smaller
 outline, in the place of releases 1.5, 1.6, 1.8 and 1.9 with the same
