@@ -197,8 +197,9 @@ check-spares-r112: $(R112_DEF)
 # Frozen start of the sign-off
 # ------------------------------------------------------------
 
-# Release 1.3's final DEF, which the frozen check compares with, is built
-# by a make of its own with release 1.3's macros.
-.PHONY: r112-frozen-start
-r112-frozen-start:
-	$(MAKE) --no-print-directory $(R13_DEF) RELEASE=1.3 SRAM_MACROS="$(BASE_SRAMS)"
+# Release 1.3's final DEF, which the frozen checks of releases 1.11 and
+# 1.12 compare with, is built by a make of its own with release 1.3's
+# macros and period, since RELEASE=1.11 exports the grade's CORE_PERIOD.
+.PHONY: r112-frozen-start r111-frozen-start
+r112-frozen-start r111-frozen-start:
+	$(MAKE) --no-print-directory $(R13_DEF) RELEASE=1.3 SRAM_MACROS="$(BASE_SRAMS)" CORE_PERIOD=
