@@ -222,6 +222,13 @@ The final layout of this record::
 
 The layout is drawn in ``runs/layout_1_11.png``.
 
+``make r110 r111 r112 THREADS=8`` on a clean clone of commit 485c356,
+from the empty build folder that its CI run (29 steps passed) had begun,
+rebuilt the three layouts from committed files: every final DEF and
+netlist is the working tree's byte for byte (DEF sha256 11d153e7...,
+c60ec8aa... and f9ff9e72... for releases 1.10, 1.11 and 1.12). The sign-off
+runs were not repeated on that clone.
+
 7. Not run
 ==========
 

@@ -124,7 +124,17 @@ run signoff/sense_dob_r112.toml --release`` on the same layout, after the
 record, ended ``SIGNOFF PASS`` with 32 checks, the record among them, and
 nothing open (``runs/release_1_12_excerpt.txt``).
 
-6. Not run or open
+6. Clean clone
+==============
+
+``make r110 r111 r112 THREADS=8`` on a clean clone of commit 485c356,
+from the empty build folder that its CI run (29 steps passed) had begun,
+rebuilt the three layouts from committed files: every final DEF and
+netlist is the working tree's byte for byte (DEF sha256 11d153e7...,
+c60ec8aa... and f9ff9e72... for releases 1.10, 1.11 and 1.12). The sign-off
+runs were not repeated on that clone.
+
+7. Not run or open
 ==================
 
 - The listed misses, the unshown fault of the attribute FIFO and the
