@@ -49,6 +49,7 @@ include flow/release_1_9.mk
 include flow/release_1_10.mk
 include flow/release_1_11.mk
 include flow/release_1_12.mk
+include flow/release_1_13.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
@@ -65,8 +66,10 @@ include flow/release_1_12.mk
 # out anew in release 1.5's outline, RELEASE=1.10, the default, with the
 # vote's waits mended, RELEASE=1.11 release 1.10's function at the 160 MHz
 # grade in release 1.3's die, which takes CORE_PERIOD as RELEASE=1.4
-# does, and RELEASE=1.12 release 1.10's function with the 512-word write
-# buffer in release 1.3's die.
+# does, RELEASE=1.12 release 1.10's function with the 512-word write
+# buffer in release 1.3's die, and RELEASE=1.13 the 160 MHz grade with
+# eight completion slots in release 1.3's die, which takes CORE_PERIOD
+# too.
 RELEASE ?= 1.10
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -185,6 +188,17 @@ SIGNED_STAGES := $(R112_RESULTS)
 SIGNED_UTILIZATION := $(R112_UTILIZATION)
 SIGNED_NEEDS := r112-frozen-start
 SRAM_MACROS  := $(R112_SRAMS)
+else ifeq ($(RELEASE),1.13)
+SIGNOFF_NAME := $(DESIGN)_r113
+RELEASE_SCRIPTS := check-spares-r113
+SIGNED_BUILD := $(R113_DIR)
+SIGNED_DIR   := $(R113_FINAL)
+SIGNED_SYNTH := $(R113_SYNTH_NETLIST)
+SIGNED_DB    := $(R113_ECO_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R113_RESULTS)
+SIGNED_UTILIZATION := $(R113_UTILIZATION)
+export CORE_PERIOD := $(R113_CORE_PERIOD)
+SIGNED_NEEDS := $(R113_DESIGN_JSON) r113-frozen-start
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -192,7 +206,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9, 1.10, 1.11 or 1.12)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9, 1.10, 1.11, 1.12 or 1.13)
 endif
 SIGNED_NEEDS   ?=
 RELEASE_AFTER_SCRIPTS ?=
