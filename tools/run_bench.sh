@@ -55,13 +55,15 @@ print("\n".join(runs))
 PY
 [ -s "$out/runs.txt" ] || { echo "no run of $design matches '${2:-.}'"; exit 1; }
 
-# Every run of the design, with the core period that sign-off appends
+# Every run of the design, with the core period that sign-off appends:
+# BENCH_PERIOD_NS gives a grade's
+period=${BENCH_PERIOD_NS:-7.142}
 passed=0
 failed=0
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
     log="$out/$name.log"
-    poppy sim -f "$out/files.f" --top sense_dob_tb --seed 1 $plusargs +period_ns=7.142 > "$log" 2>&1
+    poppy sim -f "$out/files.f" --top sense_dob_tb --seed 1 $plusargs +period_ns=$period > "$log" 2>&1
     status=$?
     if [ $status -eq 0 ] && [ "$(grep -v "^poppy: warning" "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
         echo "PASS $plusargs"

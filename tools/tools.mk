@@ -102,6 +102,15 @@ $(R111_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R110_RTL_PATCHES) $(filter-
 	    $(SYNTH_EXE) tools/synth.tcl > $(R111_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R111_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R111_SYNTH_DIR)/synth.log
 
+# Release 1.13: the copy with release 1.10's patches and its own,
+# synthesized with clk_core at the 160 MHz grade's period
+$(R113_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R113_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R113_DESIGN)
+	mkdir -p $(R113_SYNTH_DIR)
+	$(SYNTH_ENV) CORE_PERIOD=$(R113_CORE_PERIOD) SYNTH_SOURCES="$(R113_RTL_FILES)" SYNTH_OUT=$(R113_SYNTH_DIR) \
+	    $(SYNTH_EXE) tools/synth.tcl > $(R113_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R113_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R113_SYNTH_DIR)/synth.log
+
 # Release 1.12: the copy with release 1.10's patches and its own, and the
 # deeper macros
 $(R112_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R112_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
@@ -200,6 +209,16 @@ r111-equiv: $(R111_EQUIV_DIR)/pass
 
 $(R111_EQUIV_DIR)/pass: $(R111_PLACED_NETLIST_NO_SCAN_OUT) $(R111_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	$(call equiv_job,$(R111_EQUIV_DIR),$(R110_RTL_FILES),$(R111_PLACED_NETLIST_NO_SCAN_OUT),$(R111_SYNTH_DIR))
+
+# Release 1.13: its placed netlist, synthesized at 6.25 ns, against its
+# patched copy's RTL
+R113_EQUIV_DIR := $(R113_DIR)/eqcheck
+
+.PHONY: r113-equiv
+r113-equiv: $(R113_EQUIV_DIR)/pass
+
+$(R113_EQUIV_DIR)/pass: $(R113_PLACED_NETLIST_NO_SCAN_OUT) $(R113_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R113_EQUIV_DIR),$(R113_RTL_FILES),$(R113_PLACED_NETLIST_NO_SCAN_OUT),$(R113_SYNTH_DIR))
 
 # Release 1.12: its placed netlist against its patched copy's RTL, with
 # the deeper macros' views
