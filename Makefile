@@ -230,6 +230,7 @@ include tests/release_1_10/known_misses.mk
 include tests/crossing_race/crossing_race.mk
 include tests/release_1_11/bench_on_r14.mk
 include tests/release_1_12/bench_on_r17.mk
+include tests/release_1_13/bench_on_r111.mk
 
 # ------------------------------------------------------------
 # Checks of every landing
