@@ -486,6 +486,152 @@ formal-fault-r110-request:
 	$(call formal_fail,req_cdc_r110,fault_order,ordered_kept,req_cdc)
 
 # ============================================================
+# Release 1.13 proofs
+# ============================================================
+
+# Release 1.10's proofs and planted faults on release 1.13's copy, whose
+# proven units differ from release 1.10's in ID and in the tracker's eight
+# completion slots, and a planted fault that fetches a ninth
+R113_PROOFS := formal-r113-csr formal-r113-overflow formal-r113-owed formal-r113-room \
+    formal-r113-wbuf formal-r113-wbuf-reset formal-r113-request
+R113_FAULTS := formal-fault-r113-csr formal-fault-r113-overflow formal-fault-r113-owed \
+    formal-fault-r113-room formal-fault-r113-wbuf formal-fault-r113-request
+
+.PHONY: formal-r113 $(R113_PROOFS)
+formal-r113: $(R113_PROOFS)
+
+$(R113_PROOFS) $(R113_FAULTS): $(R113_DESIGN) | $(FORMAL_DIR)
+
+formal-r113-csr:
+	$(call formal_pass,csr_counters_r113,prove)
+	$(call formal_pass,csr_counters_r113,cover)
+	$(call formal_pass,csr_counters_r113,cross)
+
+formal-r113-overflow:
+	$(call formal_pass,overflow_r113,prove)
+	$(call formal_pass,overflow_r113,cover)
+
+formal-r113-owed:
+	$(call formal_pass,rbuf_owed_r113,prove)
+	$(call formal_pass,rbuf_owed_r113,prove_delay)
+	$(call formal_pass,rbuf_owed_r113,cover)
+
+formal-r113-room:
+	$(call formal_pass,record_room_r113,prove)
+	$(call formal_pass,record_room_r113,cover)
+	$(call formal_pass,record_room_r113,cover_reset)
+
+formal-r113-wbuf:
+	$(call formal_pass,wbuf_depth_r113,prove)
+	$(call formal_pass,wbuf_depth_r113,cover)
+
+formal-r113-wbuf-reset:
+	$(call formal_pass,wbuf_depth_r113,cover_reset)
+
+formal-r113-request:
+	$(call formal_pass,req_cdc_r113,prove_whole)
+	$(call formal_pass,req_cdc_r113,cover)
+	$(call formal_pass,req_cdc_r113,prove_order)
+	$(call formal_pass,req_cdc_r113,cover_order)
+
+# $(1): fault, $(2): source file, $(3): sed expression, $(4): lines that it
+# must change in release 1.10's patched copy, when not one
+plant_r113 = mkdir -p $(FAULT_SRC)/$(1) \
+    && sed -e "$(3)" $(R113_SRC)/rtl/$(2) > $(FAULT_SRC)/$(1)/$(2) \
+    && test "$$(diff $(R113_SRC)/rtl/$(2) $(FAULT_SRC)/$(1)/$(2) | grep -c '^>')" -eq $(or $(4),1)
+
+.PHONY: formal-fault-r113 $(R113_FAULTS)
+formal-fault-r113: $(R113_FAULTS)
+
+formal-fault-r113-csr:
+	# ERR_CORR_COUNT wraps instead of saturating
+	$(call plant_r113,r113_csr_wrap,dob_csr.sv,s/corr_sum\[16\] ? 16'hFFFF : corr_sum\[15:0\]/corr_sum[15:0]/)
+	# A counter write clears both bytes whatever the strobes
+	$(call plant_r113,r113_csr_strobe,dob_csr.sv,s/(corr_count & ~byte_mask)/16'd0/)
+	# A dropped resynchronization does not set COUNT_SAT
+	$(call plant_r113,r113_csr_sat,dob_csr.sv,s/ | (|resync_lost);/;/)
+	# A read buffer control error does not raise FATAL
+	$(call plant_r113,r113_csr_fatal,dob_csr.sv,s/window_events\[0\] | window_events\[5\]}/window_events[0]}/)
+	$(call formal_fail,csr_counters_r113,fault_wrap,corr_no_fall,csr_counters)
+	$(call formal_fail,csr_counters_r113,fault_strobe,corr_value,csr_counters)
+	$(call formal_fail,csr_counters_r113,fault_sat,count_sat,csr_counters)
+	$(call formal_fail,csr_counters_r113,fault_fatal,fatal_raised,csr_counters)
+
+formal-fault-r113-overflow:
+	# The nine OVERFLOW faults of release 1.6 on release 1.10's copy
+	$(call plant_r113,r113_never,dob_csr.sv,s/info_overflow <= info_overflow | .*;/info_overflow <= info_overflow;/)
+	$(call plant_r113,r113_later,dob_csr.sv,s/ | (info_valid & window_info_valid)//)
+	$(call plant_r113,r113_single,dob_csr.sv,s/(info_valid & window_info_valid)/window_info_valid/)
+	$(call plant_r113,r113_kept,dob_csr.sv,s/info_overflow <= window_info_more;/info_overflow <= info_overflow | window_info_more;/)
+	$(call plant_r113,r113_clear,dob_csr.sv,s/info_overflow <= window_info_more;/info_overflow <= 1'b0;/)
+	$(call plant_r113,r113_more,dob_csr_events.sv,s/window_info_more <= keep_window .*/window_info_more <= 1'b0;/)
+	$(call plant_r113,r113_restart,dob_csr_events.sv,/window_info_more <= keep_window/s/keep_window & //)
+	$(call plant_r113,r113_reset,dob_csr.sv,s/info_overflow <= 1'b0;/info_overflow <= 1'b1;/)
+	$(call plant_r113,r113_read,dob_csr.sv,/WORD_ERR_INFO: *read_value/s/info_overflow/1'b0/)
+	$(call formal_fail,overflow_r113,fault_never,overflow_missed,overflow)
+	$(call formal_fail,overflow_r113,fault_later,overflow_missed,overflow)
+	$(call formal_fail,overflow_r113,fault_single,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r113,fault_kept,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r113,fault_clear,overflow_missed,overflow)
+	$(call formal_fail,overflow_r113,fault_more,overflow_missed,overflow)
+	$(call formal_fail,overflow_r113,fault_restart,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r113,fault_reset,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r113,fault_read,overflow_read,overflow)
+
+formal-fault-r113-owed:
+	# Reads launch while a count is owed
+	$(call plant_r113,r113_rbuf_launch,dob_rbuf.sv,/assign launch /s/ & ~back_corr_owed//)
+	# Fills launch while a count is owed
+	$(call plant_r113,r113_rbuf_fill_launch,dob_rbuf.sv,/assign fill_launch /s/ & ~back_corr_owed//)
+	# An owed count is settled in a cycle with a corrected pulse
+	$(call plant_r113,r113_rbuf_send,dob_rbuf.sv,s/ & ~back_evt_pulse\[2\];/;/)
+	# A corrected fill beat is not counted
+	$(call plant_r113,r113_rbuf_fill_count,dob_rbuf.sv,/assign read_corrected /s/= beat_move/= hold_move/)
+	# A fill beat with both codewords corrected counts once
+	$(call plant_r113,r113_rbuf_fill_both,dob_rbuf.sv,/assign read_both /s/= beat_move/= hold_move/)
+	# The collector does not count an owed codeword
+	$(call plant_r113,r113_events_owed,dob_csr_events.sv,s/evt_pulse\[2\] | corr_owed/evt_pulse[2]/)
+	$(call formal_fail,rbuf_owed_r113,fault_launch,owed_no_launch,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_wrap,owed_no_wrap,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_settle,owed_settled,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_delay,owed_delay,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_edges,owed_edges,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_balance,owed_balance,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_collect,owed_collected,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_fill_launch,owed_no_launch,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_fill_delay,owed_delay,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_fill_count,owed_balance,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r113,fault_fill_both,owed_balance,rbuf_owed)
+
+formal-fault-r113-room:
+	# The window drains until 256 records are outstanding
+	$(call plant_r113,r113_room_wide,dob_tracker.sv,s/((1 << RECORD_BITS) - 3)/(1 << RECORD_BITS)/)
+	$(call formal_fail,record_room_r113,fault_room_wide,record_room,record_room)
+	# A ninth completion record is fetched while eight wait in the slots
+	$(call plant_r113,r113_slots_over,dob_tracker.sv,s/(32'(cq_slots) < CQ_SLOTS)/(32'(cq_slots) <= CQ_SLOTS)/)
+	$(call formal_fail,record_room_r113,fault_slots_over,record_slots,record_room)
+
+formal-fault-r113-wbuf:
+	# A write left over from before a crossing clear is published
+	$(call plant_r113,r113_write_owned,dob_wbuf.sv,s/written     <= write_owned;/written     <= write_valid;/)
+	$(call formal_fail,wbuf_depth_r113,fault_write_owned,wbuf_published,wbuf_depth)
+
+# The same fault from reset with a stop fails at step 32 after some 24
+# minutes, so it runs only by hand:
+# sby -f wbuf_depth_r113.sby stopped_write_owned
+
+formal-fault-r113-request:
+	# A read request's pointer steps at the push, as in release 1.8
+	$(call plant_r113,r113_publish_early,dob_req_cdc.sv,s/end else if (pushed) begin/end else if (push) begin/; s/assign push_ptr      = write_ptr + .*;/assign push_ptr      = write_ptr;/,2)
+	# A fill request's pointer steps at the push
+	$(call plant_r113,r113_fill_publish_early,dob_req_cdc.sv,s/end else if (fill_pushed) begin/end else if (fill_push) begin/; s/assign fill_push_ptr      = fill_write_ptr + .*;/assign fill_push_ptr      = fill_write_ptr;/,2)
+	# The head's count is compared again on every cycle, as in release 1.8
+	$(call plant_r113,r113_compare_each_cycle,dob_req_cdc.sv,s/assign req_ordered   = (ordered_ptr != read_ptr) | ordered_now;/assign req_ordered   = ((entry[read_ptr[2:0]][9:0] - words_done) == 10'd0) | ((entry[read_ptr[2:0]][9:0] - words_done) >= 10'd512);/)
+	$(call formal_fail,req_cdc_r113,fault_publish,read_whole,req_cdc)
+	$(call formal_fail,req_cdc_r113,fault_fill_publish,fill_pushed,req_cdc)
+	$(call formal_fail,req_cdc_r113,fault_order,ordered_kept,req_cdc)
+
+# ============================================================
 # Release 1.12 proofs
 # ============================================================
 
@@ -645,3 +791,166 @@ formal-fault-r112-request:
 	$(call formal_fail,req_cdc_r112,fault_publish,read_pushed,req_cdc)
 	$(call formal_fail,req_cdc_r112,fault_fill_publish,fill_whole,req_cdc)
 	$(call formal_fail,req_cdc_r112,fault_order,ordered_kept,req_cdc)
+
+# ============================================================
+# Release 1.15 proofs
+# ============================================================
+
+# Release 1.12's proofs and planted faults on release 1.15's copy, whose
+# proven units differ from release 1.12's in ID and in the tracker's eight
+# completion slots, and a planted fault that fetches a ninth
+R115_PROOFS := formal-r115-csr formal-r115-overflow formal-r115-owed formal-r115-room \
+    formal-r115-wbuf formal-r115-wbuf-reset formal-r115-request
+R115_FAULTS := formal-fault-r115-csr formal-fault-r115-overflow formal-fault-r115-owed \
+    formal-fault-r115-room formal-fault-r115-wbuf formal-fault-r115-request
+
+.PHONY: formal-r115 $(R115_PROOFS)
+formal-r115: $(R115_PROOFS)
+
+$(R115_PROOFS) $(R115_FAULTS): $(R115_DESIGN) | $(FORMAL_DIR)
+
+formal-r115-csr:
+	$(call formal_pass,csr_counters_r115,prove)
+	$(call formal_pass,csr_counters_r115,cover)
+	$(call formal_pass,csr_counters_r115,cross)
+
+formal-r115-overflow:
+	$(call formal_pass,overflow_r115,prove)
+	$(call formal_pass,overflow_r115,cover)
+
+formal-r115-owed:
+	$(call formal_pass,rbuf_owed_r115,prove)
+	$(call formal_pass,rbuf_owed_r115,prove_delay)
+	$(call formal_pass,rbuf_owed_r115,cover)
+
+formal-r115-room:
+	$(call formal_pass,record_room_r115,prove)
+	$(call formal_pass,record_room_r115,cover)
+	$(call formal_pass,record_room_r115,cover_reset)
+
+formal-r115-wbuf:
+	$(call formal_pass,wbuf_depth_r115,prove)
+	$(call formal_pass,wbuf_depth_r115,cover)
+
+formal-r115-wbuf-reset:
+	$(call formal_pass,wbuf_depth_r115,cover_reset)
+
+formal-r115-request:
+	$(call formal_pass,req_cdc_r115,prove_whole)
+	$(call formal_pass,req_cdc_r115,cover)
+	$(call formal_pass,req_cdc_r115,prove_order)
+	$(call formal_pass,req_cdc_r115,cover_order)
+
+# $(1): fault, $(2): source file, $(3): sed expression, $(4): lines that it
+# must change in release 1.12's patched copy, when not one
+plant_r115 = mkdir -p $(FAULT_SRC)/$(1) \
+    && sed -e "$(3)" $(R115_SRC)/rtl/$(2) > $(FAULT_SRC)/$(1)/$(2) \
+    && test "$$(diff $(R115_SRC)/rtl/$(2) $(FAULT_SRC)/$(1)/$(2) | grep -c '^>')" -eq $(or $(4),1)
+
+.PHONY: formal-fault-r115 $(R115_FAULTS)
+formal-fault-r115: $(R115_FAULTS)
+
+formal-fault-r115-csr:
+	# ERR_CORR_COUNT wraps instead of saturating
+	$(call plant_r115,r115_csr_wrap,dob_csr.sv,s/corr_sum\[16\] ? 16'hFFFF : corr_sum\[15:0\]/corr_sum[15:0]/)
+	# A counter write clears both bytes whatever the strobes
+	$(call plant_r115,r115_csr_strobe,dob_csr.sv,s/(corr_count & ~byte_mask)/16'd0/)
+	# A dropped resynchronization does not set COUNT_SAT
+	$(call plant_r115,r115_csr_sat,dob_csr.sv,s/ | (|resync_lost);/;/)
+	# A read buffer control error does not raise FATAL
+	$(call plant_r115,r115_csr_fatal,dob_csr.sv,s/window_events\[0\] | window_events\[5\]}/window_events[0]}/)
+	$(call formal_fail,csr_counters_r115,fault_wrap,corr_no_fall,csr_counters)
+	$(call formal_fail,csr_counters_r115,fault_strobe,corr_value,csr_counters)
+	$(call formal_fail,csr_counters_r115,fault_sat,count_sat,csr_counters)
+	$(call formal_fail,csr_counters_r115,fault_fatal,fatal_raised,csr_counters)
+
+formal-fault-r115-overflow:
+	# The nine OVERFLOW faults of release 1.6 on release 1.12's copy
+	$(call plant_r115,r115_never,dob_csr.sv,s/info_overflow <= info_overflow | .*;/info_overflow <= info_overflow;/)
+	$(call plant_r115,r115_later,dob_csr.sv,s/ | (info_valid & window_info_valid)//)
+	$(call plant_r115,r115_single,dob_csr.sv,s/(info_valid & window_info_valid)/window_info_valid/)
+	$(call plant_r115,r115_kept,dob_csr.sv,s/info_overflow <= window_info_more;/info_overflow <= info_overflow | window_info_more;/)
+	$(call plant_r115,r115_clear,dob_csr.sv,s/info_overflow <= window_info_more;/info_overflow <= 1'b0;/)
+	$(call plant_r115,r115_more,dob_csr_events.sv,s/window_info_more <= keep_window .*/window_info_more <= 1'b0;/)
+	$(call plant_r115,r115_restart,dob_csr_events.sv,/window_info_more <= keep_window/s/keep_window & //)
+	$(call plant_r115,r115_reset,dob_csr.sv,s/info_overflow <= 1'b0;/info_overflow <= 1'b1;/)
+	$(call plant_r115,r115_read,dob_csr.sv,/WORD_ERR_INFO: *read_value/s/info_overflow/1'b0/)
+	$(call formal_fail,overflow_r115,fault_never,overflow_missed,overflow)
+	$(call formal_fail,overflow_r115,fault_later,overflow_missed,overflow)
+	$(call formal_fail,overflow_r115,fault_single,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r115,fault_kept,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r115,fault_clear,overflow_missed,overflow)
+	$(call formal_fail,overflow_r115,fault_more,overflow_missed,overflow)
+	$(call formal_fail,overflow_r115,fault_restart,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r115,fault_reset,overflow_spurious,overflow)
+	$(call formal_fail,overflow_r115,fault_read,overflow_read,overflow)
+
+formal-fault-r115-owed:
+	# Reads launch while a count is owed
+	$(call plant_r115,r115_rbuf_launch,dob_rbuf.sv,/assign launch /s/ & ~back_corr_owed//)
+	# Fills launch while a count is owed
+	$(call plant_r115,r115_rbuf_fill_launch,dob_rbuf.sv,/assign fill_launch /s/ & ~back_corr_owed//)
+	# An owed count is settled in a cycle with a corrected pulse
+	$(call plant_r115,r115_rbuf_send,dob_rbuf.sv,s/ & ~back_evt_pulse\[2\];/;/)
+	# A corrected fill beat is not counted
+	$(call plant_r115,r115_rbuf_fill_count,dob_rbuf.sv,/assign read_corrected /s/= beat_move/= hold_move/)
+	# A fill beat with both codewords corrected counts once
+	$(call plant_r115,r115_rbuf_fill_both,dob_rbuf.sv,/assign read_both /s/= beat_move/= hold_move/)
+	# The collector does not count an owed codeword
+	$(call plant_r115,r115_events_owed,dob_csr_events.sv,s/evt_pulse\[2\] | corr_owed/evt_pulse[2]/)
+	$(call formal_fail,rbuf_owed_r115,fault_launch,owed_no_launch,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_wrap,owed_no_wrap,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_settle,owed_settled,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_delay,owed_delay,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_edges,owed_edges,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_balance,owed_balance,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_collect,owed_collected,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_fill_launch,owed_no_launch,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_fill_delay,owed_delay,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_fill_count,owed_balance,rbuf_owed)
+	$(call formal_fail,rbuf_owed_r115,fault_fill_both,owed_balance,rbuf_owed)
+
+formal-fault-r115-room:
+	# The window drains until 1,024 records are outstanding
+	$(call plant_r115,r115_room_wide,dob_tracker.sv,s/((1 << CQ_BITS) - 3)/(1 << CQ_BITS)/)
+	$(call formal_fail,record_room_r115,fault_room_wide,record_room,record_room)
+	# A ninth completion record is fetched while eight wait in the slots
+	$(call plant_r115,r115_slots_over,dob_tracker.sv,s/(32'(cq_slots) < CQ_SLOTS)/(32'(cq_slots) <= CQ_SLOTS)/)
+	$(call formal_fail,record_room_r115,fault_slots_over,record_slots,record_room)
+
+formal-fault-r115-wbuf:
+	# The buffer takes a word with 512 held
+	$(call plant_r115,r115_full_late,dob_wbuf.sv,s/!= 10'd512/!= 10'd513/)
+	# The buffer fills at 256 words on 10-bit pointers
+	$(call plant_r115,r115_full_early,dob_wbuf.sv,s/!= 10'd512/!= 10'd256/)
+	# A read launches without the publish check
+	$(call plant_r115,r115_unpublished,dob_wbuf.sv,s/ & (read_gray != publish_gray_seen)//)
+	# The core side keeps a 9-bit copy of the read pointer
+	$(call plant_r115,r115_seen_narrow,dob_wbuf.sv,s/logic \[9:0\] read_ptr_seen;/logic [8:0] read_ptr_seen;/)
+	# The memory side keeps a 9-bit copy of the published pointer
+	$(call plant_r115,r115_publish_narrow,dob_wbuf.sv,s/logic \[9:0\]  publish_gray_seen;/logic [8:0]  publish_gray_seen;/)
+	# A write left over from before a crossing clear is published
+	$(call plant_r115,r115_write_owned,dob_wbuf.sv,s/written     <= write_owned;/written     <= write_valid;/)
+	$(call formal_fail,wbuf_depth_r115,fault_full_late,wbuf_full,wbuf_depth)
+	$(call formal_fail,wbuf_depth_r115,fault_full_early,wbuf_ready,wbuf_depth)
+	$(call formal_fail,wbuf_depth_r115,fault_unpublished,wbuf_underflow,wbuf_depth)
+	$(call formal_fail,wbuf_depth_r115,fault_seen_narrow,wbuf_ready,wbuf_depth)
+	$(call formal_fail,wbuf_depth_r115,fault_publish_narrow,wbuf_underflow,wbuf_depth)
+	$(call formal_fail,wbuf_depth_r115,fault_write_owned,wbuf_published,wbuf_depth)
+
+# As for release 1.9, the same fault from reset with a stop runs only by
+# hand: sby -f wbuf_depth_r115.sby stopped_write_owned
+
+formal-fault-r115-request:
+	# A read request's pointer steps at the push, as in release 1.8
+	$(call plant_r115,r115_publish_early,dob_req_cdc.sv,s/end else if (pushed) begin/end else if (push) begin/; s/assign push_ptr      = write_ptr + .*;/assign push_ptr      = write_ptr;/,2)
+	# A fill request's pointer steps at the push
+	$(call plant_r115,r115_fill_publish_early,dob_req_cdc.sv,s/end else if (fill_pushed) begin/end else if (fill_push) begin/; s/assign fill_push_ptr      = fill_write_ptr + .*;/assign fill_push_ptr      = fill_write_ptr;/,2)
+	# The head's count is compared again on every cycle, modulo 2,048
+	$(call plant_r115,r115_compare_each_cycle,dob_req_cdc.sv,s/assign req_ordered   = (ordered_ptr != read_ptr) | ordered_now;/assign req_ordered   = ((entry[read_ptr[2:0]][10:0] - words_done) == 11'd0) | ((entry[read_ptr[2:0]][10:0] - words_done) >= 11'd1024);/)
+	# At 11 bits the solver's first traces differ from release 1.9's. The
+	# read fault's presents an entry that the race left unwritten, so
+	# read_pushed fails, and the fill fault's the push that met the reset
+	$(call formal_fail,req_cdc_r115,fault_publish,read_pushed,req_cdc)
+	$(call formal_fail,req_cdc_r115,fault_fill_publish,fill_whole,req_cdc)
+	$(call formal_fail,req_cdc_r115,fault_order,ordered_kept,req_cdc)

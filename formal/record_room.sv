@@ -44,6 +44,11 @@ module record_room
   localparam int DATA_BITS   = 64;
 `endif
   localparam logic [10:0] RING = 11'(1 << RECORD_BITS);
+`ifdef CQ_SLOTS_8
+  localparam int CQ_SLOTS = 8;
+`else
+  localparam int CQ_SLOTS = 4;
+`endif
 
   // --------------------------------------------------------------------------
   // Merge window and tracker
@@ -225,9 +230,9 @@ module record_room
   assign on_way_ok = 12'(outstanding) + 12'(u_window.drain_loaded) <= 12'(RING) - 12'd1;
   assign stage_ok  = staged == 11'(dut.cq_stage_valid);
   assign order_ok  = 12'(staged) + 12'(unfetched) + 12'(fetched) == 12'(outstanding);
-  assign slots_ok  = fetched == 11'(dut.cq_slots) && dut.cq_slots <= 3'd4;
+  assign slots_ok  = fetched == 11'(dut.cq_slots) && 32'(dut.cq_slots) <= CQ_SLOTS;
   assign reads_ok  = $countones(dut.read_was_cq) <= 1 && $countones(dut.capture_cq) <= 1 &&
-                     4'(dut.cq_stored) + 4'(reading) == 4'(dut.cq_slots);
+                     5'(dut.cq_stored) + 5'(reading) == 5'(dut.cq_slots);
 
   // --------------------------------------------------------------------------
   // Start state
