@@ -50,6 +50,8 @@ include flow/release_1_10.mk
 include flow/release_1_11.mk
 include flow/release_1_12.mk
 include flow/release_1_13.mk
+include flow/release_1_14.mk
+include flow/release_1_15.mk
 
 # ------------------------------------------------------------
 # Release under sign-off
@@ -69,7 +71,9 @@ include flow/release_1_13.mk
 # does, RELEASE=1.12 release 1.10's function with the 512-word write
 # buffer in release 1.3's die, and RELEASE=1.13 the 160 MHz grade with
 # eight completion slots in release 1.3's die, which takes CORE_PERIOD
-# too.
+# too, RELEASE=1.14 the 140 MHz grade with eight completion slots in
+# release 1.5's outline, and RELEASE=1.15 the 512-word grade with eight
+# completion slots in release 1.3's die.
 RELEASE ?= 1.10
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
@@ -194,11 +198,33 @@ RELEASE_SCRIPTS := check-spares-r113
 SIGNED_BUILD := $(R113_DIR)
 SIGNED_DIR   := $(R113_FINAL)
 SIGNED_SYNTH := $(R113_SYNTH_NETLIST)
-SIGNED_DB    := $(R113_ECO_RESULTS)/6_final.odb
+SIGNED_DB    := $(R113_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R113_RESULTS)
 SIGNED_UTILIZATION := $(R113_UTILIZATION)
 export CORE_PERIOD := $(R113_CORE_PERIOD)
 SIGNED_NEEDS := $(R113_DESIGN_JSON) r113-frozen-start
+else ifeq ($(RELEASE),1.14)
+SIGNOFF_NAME := $(DESIGN)_r114
+RELEASE_SCRIPTS := check-spares-r114
+SIGNED_BUILD := $(R114_DIR)
+SIGNED_DIR   := $(R114_FINAL)
+SIGNED_SYNTH := $(R114_SYNTH_NETLIST)
+SIGNED_DB    := $(R114_ECO_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R114_RESULTS)
+SIGNED_UTILIZATION := $(R114_UTILIZATION)
+POWER_SOURCES := signoff/power_sources_1_5.toml
+SIGNED_NEEDS := $(R114_DESIGN)
+else ifeq ($(RELEASE),1.15)
+SIGNOFF_NAME := $(DESIGN)_r115
+RELEASE_SCRIPTS := check-spares-r115
+SIGNED_BUILD := $(R115_DIR)
+SIGNED_DIR   := $(R115_FINAL)
+SIGNED_SYNTH := $(R115_SYNTH_NETLIST)
+SIGNED_DB    := $(R115_ECO_RESULTS)/6_final.odb
+SIGNED_STAGES := $(R115_RESULTS)
+SIGNED_UTILIZATION := $(R115_UTILIZATION)
+SIGNED_NEEDS := r115-frozen-start
+SRAM_MACROS  := $(R115_SRAMS)
 else ifeq ($(RELEASE),1.0)
 SIGNOFF_NAME := $(DESIGN)
 SIGNED_BUILD := $(BUILD)
@@ -206,7 +232,7 @@ SIGNED_DIR   := $(FINAL_DIR)
 SIGNED_SYNTH := $(SYNTH_NETLIST)
 SIGNED_DB    := $(RESULTS)/6_final.odb
 else
-$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9, 1.10, 1.11, 1.12 or 1.13)
+$(error RELEASE must be 1.0, 1.1, 1.2, 1.3, 1.4, 1.5, 1.6, 1.7, 1.8, 1.9, 1.10, 1.11, 1.12, 1.13, 1.14 or 1.15)
 endif
 SIGNED_NEEDS   ?=
 RELEASE_AFTER_SCRIPTS ?=

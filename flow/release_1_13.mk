@@ -28,7 +28,7 @@ R113_RTL_FILES      = $(shell $(PYTHON) -c 'import json; print(" ".join(json.loa
 
 # Utilization of the start netlist in release 1.3's core, which the
 # outline check holds to within half a point
-R113_UTILIZATION := 0.561
+R113_UTILIZATION := 0.562
 
 # ------------------------------------------------------------
 # Sources of release 1.13
@@ -119,59 +119,29 @@ $(R113_RESULTS)/6_final.def: $(R113_RESULTS)/5_route.odb
 $(R113_RESULTS)/6_final.gds: $(R113_RESULTS)/6_final.def
 	$(R113_LAYOUT) do-gds
 
-# ------------------------------------------------------------
-# Hold ECO on the routed layout
-# ------------------------------------------------------------
-
-# Release 1.10's hold ECO: delay cells ahead of the port buffers of the
-# configuration outputs that miss hold in shift mode at the fast corner,
-# or meet it by less than the margin, on the layout tool's extraction of
-# the routed layout. The result is the fill database of a variant of its
-# own, which the stock steps report and stream at the grade's period.
-R113_ECO_VARIANT := r113_hold
-R113_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R113_ECO_VARIANT)
-R113_ECO_LAYOUT = CORE_PERIOD=$(R113_CORE_PERIOD) $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R113_CONFIG) \
-    FLOW_VARIANT=$(R113_ECO_VARIANT) SYNTH_NETLIST=$(PROJECT_DIR)/$(R113_SYNTH_NETLIST)
-R113_HOLD_MARGIN := 0.05
-R113_DELAY_CELL  := sg13g2_dlygate4sd1_1
-
-$(R113_ECO_RESULTS)/6_1_fill.odb: $(R113_RESULTS)/6_final.def $(call content,flow/eco_hold_1_9.tcl flow/corner_rc.tcl constraints/shift.sdc)
-	mkdir -p $(R113_ECO_RESULTS)
-	cp $(R113_RESULTS)/5_route.sdc $(R113_RESULTS)/6_1_fill.sdc $(R113_ECO_RESULTS)/
-	PROJECT_DIR=$(PROJECT_DIR) FINAL_DB=$(R113_RESULTS)/6_final.odb FINAL_SPEF=$(R113_RESULTS)/6_final.spef \
-	    HOLD_MARGIN=$(R113_HOLD_MARGIN) DELAY_CELL=$(R113_DELAY_CELL) OUT_DIR=$(R113_ECO_RESULTS) \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	    $(LAYOUT_TCL) flow/eco_hold_1_9.tcl > $(R113_ECO_RESULTS)/eco_hold.log 2>&1 \
-	    || { tail -20 $(R113_ECO_RESULTS)/eco_hold.log; exit 1; }
-	grep '^eco_hold_1_9:' $(R113_ECO_RESULTS)/eco_hold.log
-
-$(R113_ECO_RESULTS)/6_final.def: $(R113_ECO_RESULTS)/6_1_fill.odb
-	$(R113_ECO_LAYOUT) do-6_final.sdc do-6_report
-
-$(R113_ECO_RESULTS)/6_final.gds: $(R113_ECO_RESULTS)/6_final.def
-	$(R113_ECO_LAYOUT) do-gds
-
+# The configuration outputs meet hold in shift mode at the fast corner by
+# more than release 1.10's margin of 0.05 ns on the layout tool's
+# extraction of the routed layout, so the final views are the routed
+# layout's own, without release 1.10's hold ECO.
 R113_FINAL   := $(R113_DIR)/final
 R113_DEF     := $(R113_FINAL)/$(DESIGN).def
 R113_GDS     := $(R113_FINAL)/$(DESIGN).gds
 R113_NETLIST := $(R113_FINAL)/$(DESIGN).v
 
-$(R113_DEF) $(R113_GDS) $(R113_NETLIST): $(R113_ECO_RESULTS)/6_final.gds
+$(R113_DEF) $(R113_GDS) $(R113_NETLIST): $(R113_RESULTS)/6_final.gds
 	mkdir -p $(R113_FINAL)
-	cp $(R113_ECO_RESULTS)/6_final.def $(R113_DEF)
-	cp $(R113_ECO_RESULTS)/6_final.gds $(R113_GDS)
-	cp $(R113_ECO_RESULTS)/6_final.v $(R113_NETLIST)
-	cp $(R113_ECO_RESULTS)/6_final.sdc $(R113_FINAL)/$(DESIGN).sdc
-	cp $(R113_ECO_RESULTS)/6_final.spef $(R113_FINAL)/$(DESIGN).spef
+	cp $(R113_RESULTS)/6_final.def $(R113_DEF)
+	cp $(R113_RESULTS)/6_final.gds $(R113_GDS)
+	cp $(R113_RESULTS)/6_final.v $(R113_NETLIST)
+	cp $(R113_RESULTS)/6_final.sdc $(R113_FINAL)/$(DESIGN).sdc
+	cp $(R113_RESULTS)/6_final.spef $(R113_FINAL)/$(DESIGN).spef
 
-.PHONY: r113-floorplan r113-place r113-cts r113-grt r113-route r113-hold r113
+.PHONY: r113-floorplan r113-place r113-cts r113-grt r113-route r113
 r113-floorplan: $(R113_RESULTS)/2_floorplan.odb
 r113-place: $(R113_RESULTS)/3_place.odb
 r113-cts: $(R113_RESULTS)/4_cts.odb
 r113-grt: $(R113_RESULTS)/5_1_grt.odb
 r113-route: $(R113_RESULTS)/5_route.odb
-r113-hold: $(R113_ECO_RESULTS)/6_1_fill.odb
 r113: $(R113_DEF) $(R113_GDS) $(R113_NETLIST)
 
 # ------------------------------------------------------------

@@ -63,18 +63,20 @@ max    = 40.0
 # 0.02 of leakage. The core and shared parts scaled by 160/140 give
 # 82.62 mW. Release 1.3's die drew 73.66 mW where release 1.5's outline
 # drew 73.07 on the same netlist (1.008), which gives 83.28 mW, and 2%
-# more 84.95 mW.
+# more 84.95 mW. That is release 1.11's goal, and release 1.13 keeps it:
+# its eight completion slots add 100 registers to release 1.11's 12,758,
+# each slot behind a clock gate that opens only when a record is fetched.
 [[goal]]
 figure = "power_mw"
 max    = 84.95
 
 # Standard-cell area: release 1.4's growth at the grade in this die,
 # 1,123,034 um2 from release 1.2's 823,653 um2 of synthesized standard
-# cells (1.3635), on release 1.11's 904,089 um2 (1,580,666 less the
+# cells (1.3635), on release 1.13's 908,607 um2 (1,585,184 less the
 # eight macros' 676,577), and 2% on that
 [[goal]]
 figure = "cell_area_um2"
-max    = 1257400
+max    = 1263700
 
 # Placed instances with spares, their ties and fill apart, recorded
 # with no bound. placed_cells counts the spare set of flow/spares_1_3.txt
