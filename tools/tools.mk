@@ -111,6 +111,14 @@ $(R113_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R113_RTL_PATCHES) $(filter-
 	    $(SYNTH_EXE) tools/synth.tcl > $(R113_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R113_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R113_SYNTH_DIR)/synth.log
 
+# Release 1.14: release 1.13's copy synthesized at 7.142 ns
+$(R114_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R113_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R113_DESIGN)
+	mkdir -p $(R114_SYNTH_DIR)
+	$(SYNTH_ENV) SYNTH_SOURCES="$(R113_RTL_FILES)" SYNTH_OUT=$(R114_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R114_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R114_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R114_SYNTH_DIR)/synth.log
+
 # Release 1.12: the copy with release 1.10's patches and its own, and the
 # deeper macros
 $(R112_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R112_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
@@ -119,6 +127,15 @@ $(R112_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R112_RTL_PATCHES) $(filter-
 	$(SYNTH_ENV) SRAM_MACROS="$(R112_SRAMS)" SYNTH_SOURCES="$(R112_RTL_FILES)" SYNTH_OUT=$(R112_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
 	    > $(R112_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R112_SYNTH_DIR)/synth.log; exit 1; }
 	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R112_SYNTH_DIR)/synth.log
+
+# Release 1.15: the copy with release 1.12's patches and its own, and the
+# deeper macros
+$(R115_SYNTH_NETLIST): $(call content,$(RTL_FILES) $(R115_RTL_PATCHES) $(filter-out $(MODE_SDCS),$(SDC_FILES)) tools/synth.tcl) \
+        | $(R115_DESIGN)
+	mkdir -p $(R115_SYNTH_DIR)
+	$(SYNTH_ENV) SRAM_MACROS="$(R115_SRAMS)" SYNTH_SOURCES="$(R115_RTL_FILES)" SYNTH_OUT=$(R115_SYNTH_DIR) $(SYNTH_EXE) tools/synth.tcl \
+	    > $(R115_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(R115_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h 'FLOW-040\|SEQ-011\|PROOF-001' $(R115_SYNTH_DIR)/synth.log
 
 # ------------------------------------------------------------
 # Layout
@@ -220,6 +237,15 @@ r113-equiv: $(R113_EQUIV_DIR)/pass
 $(R113_EQUIV_DIR)/pass: $(R113_PLACED_NETLIST_NO_SCAN_OUT) $(R113_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	$(call equiv_job,$(R113_EQUIV_DIR),$(R113_RTL_FILES),$(R113_PLACED_NETLIST_NO_SCAN_OUT),$(R113_SYNTH_DIR))
 
+# Release 1.14: its placed netlist against release 1.13's RTL
+R114_EQUIV_DIR := $(R114_DIR)/eqcheck
+
+.PHONY: r114-equiv
+r114-equiv: $(R114_EQUIV_DIR)/pass
+
+$(R114_EQUIV_DIR)/pass: $(R114_PLACED_NETLIST_NO_SCAN_OUT) $(R114_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R114_EQUIV_DIR),$(R113_RTL_FILES),$(R114_PLACED_NETLIST_NO_SCAN_OUT),$(R114_SYNTH_DIR))
+
 # Release 1.12: its placed netlist against its patched copy's RTL, with
 # the deeper macros' views
 R112_EQUIV_DIR := $(R112_DIR)/eqcheck
@@ -230,6 +256,17 @@ r112-equiv: $(R112_EQUIV_DIR)/pass
 $(R112_EQUIV_DIR)/pass: SRAM_MACROS = $(R112_SRAMS)
 $(R112_EQUIV_DIR)/pass: $(R112_PLACED_NETLIST_NO_SCAN_OUT) $(R112_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
 	$(call equiv_job,$(R112_EQUIV_DIR),$(R112_RTL_FILES),$(R112_PLACED_NETLIST_NO_SCAN_OUT),$(R112_SYNTH_DIR))
+
+# Release 1.15: its placed netlist against its patched copy's RTL, with
+# the deeper macros' views
+R115_EQUIV_DIR := $(R115_DIR)/eqcheck
+
+.PHONY: r115-equiv
+r115-equiv: $(R115_EQUIV_DIR)/pass
+
+$(R115_EQUIV_DIR)/pass: SRAM_MACROS = $(R115_SRAMS)
+$(R115_EQUIV_DIR)/pass: $(R115_PLACED_NETLIST_NO_SCAN_OUT) $(R115_SYNTH_NETLIST) $(call content,tools/equiv.yaml)
+	$(call equiv_job,$(R115_EQUIV_DIR),$(R115_RTL_FILES),$(R115_PLACED_NETLIST_NO_SCAN_OUT),$(R115_SYNTH_DIR))
 
 # ------------------------------------------------------------
 # Four-state simulation
