@@ -65,16 +65,16 @@ include flow/release_1_15.mk
 # metal-only ECO on release 1.5, RELEASE=1.7 the 512-word write
 # buffer laid out anew in release 1.3's die, RELEASE=1.8 the
 # metal-only ECO on release 1.6, RELEASE=1.9 the mended function laid
-# out anew in release 1.5's outline, RELEASE=1.10, the default, with the
-# vote's waits mended, RELEASE=1.11 release 1.10's function at the 160 MHz
-# grade in release 1.3's die, which takes CORE_PERIOD as RELEASE=1.4
-# does, RELEASE=1.12 release 1.10's function with the 512-word write
-# buffer in release 1.3's die, and RELEASE=1.13 the 160 MHz grade with
-# eight completion slots in release 1.3's die, which takes CORE_PERIOD
-# too, RELEASE=1.14 the 140 MHz grade with eight completion slots in
-# release 1.5's outline, and RELEASE=1.15 the 512-word grade with eight
+# out anew in release 1.5's outline, RELEASE=1.10 with the vote's waits
+# mended, RELEASE=1.11 release 1.10's function at the 160 MHz grade in
+# release 1.3's die, which takes CORE_PERIOD as RELEASE=1.4 does,
+# RELEASE=1.12 release 1.10's function with the 512-word write buffer in
+# release 1.3's die, RELEASE=1.13 the 160 MHz grade with eight completion
+# slots in release 1.3's die, which takes CORE_PERIOD too, RELEASE=1.14,
+# the default, the 140 MHz grade with eight completion slots in release
+# 1.5's outline, and RELEASE=1.15 the 512-word grade with eight
 # completion slots in release 1.3's die.
-RELEASE ?= 1.10
+RELEASE ?= 1.14
 ifeq ($(RELEASE),1.1)
 SIGNOFF_NAME := $(DESIGN)_eco
 RELEASE_SCRIPTS := check-spares
@@ -209,7 +209,7 @@ RELEASE_SCRIPTS := check-spares-r114
 SIGNED_BUILD := $(R114_DIR)
 SIGNED_DIR   := $(R114_FINAL)
 SIGNED_SYNTH := $(R114_SYNTH_NETLIST)
-SIGNED_DB    := $(R114_ECO_RESULTS)/6_final.odb
+SIGNED_DB    := $(R114_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R114_RESULTS)
 SIGNED_UTILIZATION := $(R114_UTILIZATION)
 POWER_SOURCES := signoff/power_sources_1_5.toml
@@ -220,7 +220,7 @@ RELEASE_SCRIPTS := check-spares-r115
 SIGNED_BUILD := $(R115_DIR)
 SIGNED_DIR   := $(R115_FINAL)
 SIGNED_SYNTH := $(R115_SYNTH_NETLIST)
-SIGNED_DB    := $(R115_ECO_RESULTS)/6_final.odb
+SIGNED_DB    := $(R115_RESULTS)/6_final.odb
 SIGNED_STAGES := $(R115_RESULTS)
 SIGNED_UTILIZATION := $(R115_UTILIZATION)
 SIGNED_NEEDS := r115-frozen-start
@@ -257,6 +257,10 @@ include tests/crossing_race/crossing_race.mk
 include tests/release_1_11/bench_on_r14.mk
 include tests/release_1_12/bench_on_r17.mk
 include tests/release_1_13/bench_on_r111.mk
+include tests/release_1_14/bench_on_r110.mk
+include tests/release_1_15/bench_on_r112.mk
+include tests/release_1_14/known_misses.mk
+include tests/release_1_15/known_misses.mk
 
 # ------------------------------------------------------------
 # Checks of every landing

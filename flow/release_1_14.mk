@@ -14,8 +14,11 @@ R114_RTL_FILES = $(R113_RTL_FILES)
 R114_SYNTH_DIR     := $(R114_DIR)/synth
 R114_SYNTH_NETLIST := $(R114_SYNTH_DIR)/$(DESIGN).v
 
-.PHONY: r114-synth
+.PHONY: r114-synth sim-r114
 r114-synth: $(R114_SYNTH_NETLIST)
+
+sim-r114: $(R114_DESIGN)
+	DESIGN_JSON=$(R114_DESIGN) SIGNOFF_CONFIG=signoff/$(DESIGN)_r114.toml bash tools/run_bench.sh build/sim_r114
 
 # ------------------------------------------------------------
 # Layout
@@ -69,59 +72,29 @@ $(R114_RESULTS)/6_final.def: $(R114_RESULTS)/5_route.odb
 $(R114_RESULTS)/6_final.gds: $(R114_RESULTS)/6_final.def
 	$(R114_LAYOUT) do-gds
 
-# ------------------------------------------------------------
-# Hold ECO on the routed layout
-# ------------------------------------------------------------
-
-# Delay cells ahead of the port buffers of the configuration outputs that
-# miss hold in shift mode at the fast corner, or meet it by less than the
-# margin, on the layout tool's extraction of the routed layout. The
-# result is the fill database of a variant of its own, which the stock
-# steps report and stream.
-R114_ECO_VARIANT := r114_hold
-R114_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R114_ECO_VARIANT)
-R114_ECO_LAYOUT = $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R114_CONFIG) FLOW_VARIANT=$(R114_ECO_VARIANT) \
-    SYNTH_NETLIST=$(PROJECT_DIR)/$(R114_SYNTH_NETLIST)
-R114_HOLD_MARGIN := 0.05
-R114_DELAY_CELL  := sg13g2_dlygate4sd1_1
-
-$(R114_ECO_RESULTS)/6_1_fill.odb: $(R114_RESULTS)/6_final.def $(call content,flow/eco_hold_1_9.tcl flow/corner_rc.tcl constraints/shift.sdc)
-	mkdir -p $(R114_ECO_RESULTS)
-	cp $(R114_RESULTS)/5_route.sdc $(R114_RESULTS)/6_1_fill.sdc $(R114_ECO_RESULTS)/
-	PROJECT_DIR=$(PROJECT_DIR) FINAL_DB=$(R114_RESULTS)/6_final.odb FINAL_SPEF=$(R114_RESULTS)/6_final.spef \
-	    HOLD_MARGIN=$(R114_HOLD_MARGIN) DELAY_CELL=$(R114_DELAY_CELL) OUT_DIR=$(R114_ECO_RESULTS) \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
-	    $(LAYOUT_TCL) flow/eco_hold_1_9.tcl > $(R114_ECO_RESULTS)/eco_hold.log 2>&1 \
-	    || { tail -20 $(R114_ECO_RESULTS)/eco_hold.log; exit 1; }
-	grep '^eco_hold_1_9:' $(R114_ECO_RESULTS)/eco_hold.log
-
-$(R114_ECO_RESULTS)/6_final.def: $(R114_ECO_RESULTS)/6_1_fill.odb
-	$(R114_ECO_LAYOUT) do-6_final.sdc do-6_report
-
-$(R114_ECO_RESULTS)/6_final.gds: $(R114_ECO_RESULTS)/6_final.def
-	$(R114_ECO_LAYOUT) do-gds
-
+# The configuration outputs meet hold in shift mode at the fast corner by
+# more than release 1.10's margin of 0.05 ns on the layout tool's
+# extraction of the routed layout, so the final views are the routed
+# layout's own, without release 1.10's hold ECO.
 R114_FINAL   := $(R114_DIR)/final
 R114_DEF     := $(R114_FINAL)/$(DESIGN).def
 R114_GDS     := $(R114_FINAL)/$(DESIGN).gds
 R114_NETLIST := $(R114_FINAL)/$(DESIGN).v
 
-$(R114_DEF) $(R114_GDS) $(R114_NETLIST): $(R114_ECO_RESULTS)/6_final.gds
+$(R114_DEF) $(R114_GDS) $(R114_NETLIST): $(R114_RESULTS)/6_final.gds
 	mkdir -p $(R114_FINAL)
-	cp $(R114_ECO_RESULTS)/6_final.def $(R114_DEF)
-	cp $(R114_ECO_RESULTS)/6_final.gds $(R114_GDS)
-	cp $(R114_ECO_RESULTS)/6_final.v $(R114_NETLIST)
-	cp $(R114_ECO_RESULTS)/6_final.sdc $(R114_FINAL)/$(DESIGN).sdc
-	cp $(R114_ECO_RESULTS)/6_final.spef $(R114_FINAL)/$(DESIGN).spef
+	cp $(R114_RESULTS)/6_final.def $(R114_DEF)
+	cp $(R114_RESULTS)/6_final.gds $(R114_GDS)
+	cp $(R114_RESULTS)/6_final.v $(R114_NETLIST)
+	cp $(R114_RESULTS)/6_final.sdc $(R114_FINAL)/$(DESIGN).sdc
+	cp $(R114_RESULTS)/6_final.spef $(R114_FINAL)/$(DESIGN).spef
 
-.PHONY: r114-floorplan r114-place r114-cts r114-grt r114-route r114-hold r114
+.PHONY: r114-floorplan r114-place r114-cts r114-grt r114-route r114
 r114-floorplan: $(R114_RESULTS)/2_floorplan.odb
 r114-place: $(R114_RESULTS)/3_place.odb
 r114-cts: $(R114_RESULTS)/4_cts.odb
 r114-grt: $(R114_RESULTS)/5_1_grt.odb
 r114-route: $(R114_RESULTS)/5_route.odb
-r114-hold: $(R114_ECO_RESULTS)/6_1_fill.odb
 r114: $(R114_DEF) $(R114_GDS) $(R114_NETLIST)
 
 # ------------------------------------------------------------

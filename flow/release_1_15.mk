@@ -45,8 +45,8 @@ sim-r115: $(R115_DESIGN)
 # ------------------------------------------------------------
 
 # Release 1.12's stages, scripts and settings, with release 1.15's
-# netlist in release 1.3's die and pins, and release 1.10's hold ECO. The
-# layout runs as a variant of its own.
+# netlist in release 1.3's die and pins. The layout runs as a variant of
+# its own.
 R115_VARIANT  := r115
 R115_CONFIG   := flow/config_1_12.mk
 R115_RESULTS  := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R115_VARIANT)
@@ -90,54 +90,32 @@ $(R115_RESULTS)/5_route.odb: $(R115_RESULTS)/5_1_grt.odb
 $(R115_RESULTS)/6_final.def: $(R115_RESULTS)/5_route.odb
 	$(R115_LAYOUT) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
-# ------------------------------------------------------------
-# Hold ECO on the routed layout
-# ------------------------------------------------------------
+$(R115_RESULTS)/6_final.gds: $(R115_RESULTS)/6_final.def
+	$(R115_LAYOUT) do-gds
 
-# Release 1.10's hold ECO: a delay cell ahead of the port buffer of each
-# output below the margin in shift mode at the fast corner
-R115_ECO_VARIANT := r115_hold
-R115_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R115_ECO_VARIANT)
-R115_ECO_LAYOUT = SRAM_MACROS="$(R115_SRAMS)" $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R115_CONFIG) \
-    FLOW_VARIANT=$(R115_ECO_VARIANT) SYNTH_NETLIST=$(PROJECT_DIR)/$(R115_SYNTH_NETLIST)
-
-$(R115_ECO_RESULTS)/6_1_fill.odb: $(R115_RESULTS)/6_final.def $(call content,flow/eco_hold_1_9.tcl flow/corner_rc.tcl constraints/shift.sdc)
-	mkdir -p $(R115_ECO_RESULTS)
-	cp $(R115_RESULTS)/5_route.sdc $(R115_RESULTS)/6_1_fill.sdc $(R115_ECO_RESULTS)/
-	PROJECT_DIR=$(PROJECT_DIR) FINAL_DB=$(R115_RESULTS)/6_final.odb FINAL_SPEF=$(R115_RESULTS)/6_final.spef \
-	    HOLD_MARGIN=$(R110_HOLD_MARGIN) DELAY_CELL=$(R110_DELAY_CELL) OUT_DIR=$(R115_ECO_RESULTS) \
-	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
-	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SRAM_MACROS="$(R115_SRAMS)" \
-	    $(LAYOUT_TCL) flow/eco_hold_1_9.tcl > $(R115_ECO_RESULTS)/eco_hold.log 2>&1 \
-	    || { tail -20 $(R115_ECO_RESULTS)/eco_hold.log; exit 1; }
-	grep '^eco_hold_1_9:' $(R115_ECO_RESULTS)/eco_hold.log | tail -1
-
-$(R115_ECO_RESULTS)/6_final.def: $(R115_ECO_RESULTS)/6_1_fill.odb
-	$(R115_ECO_LAYOUT) do-6_final.sdc do-6_report
-
-$(R115_ECO_RESULTS)/6_final.gds: $(R115_ECO_RESULTS)/6_final.def
-	$(R115_ECO_LAYOUT) do-gds
-
+# The configuration outputs meet hold in shift mode at the fast corner by
+# more than release 1.10's margin of 0.05 ns on the layout tool's
+# extraction of the routed layout, so the final views are the routed
+# layout's own, without release 1.10's hold ECO.
 R115_FINAL   := $(R115_DIR)/final
 R115_DEF     := $(R115_FINAL)/$(DESIGN).def
 R115_GDS     := $(R115_FINAL)/$(DESIGN).gds
 R115_NETLIST := $(R115_FINAL)/$(DESIGN).v
 
-$(R115_DEF) $(R115_GDS) $(R115_NETLIST): $(R115_ECO_RESULTS)/6_final.gds
+$(R115_DEF) $(R115_GDS) $(R115_NETLIST): $(R115_RESULTS)/6_final.gds
 	mkdir -p $(R115_FINAL)
-	cp $(R115_ECO_RESULTS)/6_final.def $(R115_DEF)
-	cp $(R115_ECO_RESULTS)/6_final.gds $(R115_GDS)
-	cp $(R115_ECO_RESULTS)/6_final.v $(R115_NETLIST)
-	cp $(R115_ECO_RESULTS)/6_final.sdc $(R115_FINAL)/$(DESIGN).sdc
-	cp $(R115_ECO_RESULTS)/6_final.spef $(R115_FINAL)/$(DESIGN).spef
+	cp $(R115_RESULTS)/6_final.def $(R115_DEF)
+	cp $(R115_RESULTS)/6_final.gds $(R115_GDS)
+	cp $(R115_RESULTS)/6_final.v $(R115_NETLIST)
+	cp $(R115_RESULTS)/6_final.sdc $(R115_FINAL)/$(DESIGN).sdc
+	cp $(R115_RESULTS)/6_final.spef $(R115_FINAL)/$(DESIGN).spef
 
-.PHONY: r115-floorplan r115-place r115-cts r115-grt r115-route r115-hold r115
+.PHONY: r115-floorplan r115-place r115-cts r115-grt r115-route r115
 r115-floorplan: $(R115_RESULTS)/2_floorplan.odb
 r115-place: $(R115_RESULTS)/3_place.odb
 r115-cts: $(R115_RESULTS)/4_cts.odb
 r115-grt: $(R115_RESULTS)/5_1_grt.odb
 r115-route: $(R115_RESULTS)/5_route.odb
-r115-hold: $(R115_ECO_RESULTS)/6_1_fill.odb
 r115: $(R115_DEF) $(R115_GDS) $(R115_NETLIST)
 
 # ------------------------------------------------------------

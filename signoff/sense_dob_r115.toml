@@ -41,20 +41,23 @@ keep   = ["ports", "pins", "pin_order", "outline"]
 # Power on the sign-off workload: release 1.7's 84.05 mW before its
 # margin, plus the 1.333 mW that the mends added in release 1.5's die
 # (release 1.9's 74.443 mW against release 1.8's 73.110 mW, runs 17 and
-# 18), 85.38 mW, and 2% on that. The layout may revise it.
+# 18), 85.38 mW, and 2% on that. That is release 1.12's goal, and
+# release 1.15 keeps it: its eight completion slots add 100 registers to
+# release 1.12's 12,879, each slot behind a clock gate that opens only
+# when a record is fetched.
 [[goal]]
 figure = "power_mw"
 max    = 87.1
 
 # Standard-cell area: release 1.7's 1,112,146 um2 before its margin, plus
-# the 76,987 um2 of cells that the mends add in synthesis (907,569 um2 for
-# release 1.12 against 830,582 um2 for release 1.7, same synthesis and
-# settings) grown by release 1.7's layout in this die (1,116,350 um2 in
-# run 16 from 830,582 um2, a factor of 1.344), 1,215,616 um2, and 2% on
-# that. The layout may revise it.
+# the 82,979 um2 of cells that the mends and the eight completion slots add
+# in synthesis (913,561 um2 for release 1.15 against 830,582 um2 for
+# release 1.7, same synthesis and settings) grown by release 1.7's layout
+# in this die (1,116,350 um2 in run 16 from 830,582 um2, a factor of
+# 1.344), 1,223,670 um2, and 2% on that.
 [[goal]]
 figure = "cell_area_um2"
-max    = 1240000
+max    = 1248200
 
 # Placed instances with spares, their ties and fill apart, recorded
 # with no bound. placed_cells counts the spare set of flow/spares_1_3.txt
@@ -500,8 +503,10 @@ fails = "bench:run/test=deep_fill"
 # ------------------------------------------------------------
 
 # Completion records fetched at most four ahead, as in release 1.12: the
-# single-beat stream falls short of one write a memory cycle once the
-# memory's B delay steps from one cycle to two
+# sustained single-beat stream, which test=workload runs here since
+# test=single_stream is not among the sign-off runs, falls short of one
+# write a memory cycle once the memory's B delay steps from one cycle to
+# two
 [[fault]]
 patch = "tests/faults/r115_completion_fetch_four.patch"
-fails = "bench:run/test=single_stream"
+fails = "bench:run/test=workload"
