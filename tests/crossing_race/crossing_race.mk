@@ -12,7 +12,7 @@
 # pushed in the cycle before is still published, and may then be presented
 # once.
 CROSSING_DIR    := build/crossing_race
-CROSSING_DESIGN ?= $(R110_DESIGN)
+CROSSING_DESIGN ?= $(R113_DESIGN)
 
 # $(1): folder, $(2): design.json of the copy, $(3): plusargs
 crossing_run = THREADS=$(THREADS) bash tools/run_crossing_race.sh $(1) $(2) $(3)
