@@ -29,7 +29,7 @@ SRAM_MODELS = \
 SIGNOFF_FREE_GB ?= 30
 
 # The releases that make signoff rebuilds and signs off, in order
-SIGNOFF_RELEASES ?= 1.10 1.11 1.12
+SIGNOFF_RELEASES ?= 1.13 1.14 1.15
 
 signoff:
 	@mkdir -p $(BUILD)
