@@ -415,12 +415,12 @@ patch = "tests/faults/r113_wait_across_flag.patch"
 fails = "bench:run/test=vote"
 
 # ------------------------------------------------------------
-# Faults of the release 1.13 mend
+# Fault of the eight completion slots
 # ------------------------------------------------------------
 
-# Completion records fetched at most four ahead, as in release 1.10: the
-# single-beat stream falls short of one write a memory cycle once the
-# memory's B delay steps from one cycle to two
-[[fault]]
-patch = "tests/faults/r113_completion_fetch_four.patch"
-fails = "bench:run/test=single_stream"
+# The four-slot fetch is not planted here. At 7.142 ns it shows only
+# once a phase of the sustained stream brings the fetch into step with
+# the record writes, which the four-state runs do and this check's two-
+# state simulator does not on the same stimulus. make r114-bench-on-r110
+# runs release 1.10's RTL four-state instead, which has the four slots
+# and differs from this copy otherwise in ID alone.

@@ -499,14 +499,12 @@ patch = "tests/faults/r115_record_low_mask.patch"
 fails = "bench:run/test=deep_fill"
 
 # ------------------------------------------------------------
-# Faults of the release 1.15 mend
+# Fault of the eight completion slots
 # ------------------------------------------------------------
 
-# Completion records fetched at most four ahead, as in release 1.12: the
-# sustained single-beat stream, which test=workload runs here since
-# test=single_stream is not among the sign-off runs, falls short of one
-# write a memory cycle once the memory's B delay steps from one cycle to
-# two
-[[fault]]
-patch = "tests/faults/r115_completion_fetch_four.patch"
-fails = "bench:run/test=workload"
+# The four-slot fetch is not planted here. At 7.142 ns it shows only
+# once a phase of the sustained stream brings the fetch into step with
+# the record writes, which the four-state runs do and this check's two-
+# state simulator does not on the same stimulus. make r115-bench-on-r112
+# runs release 1.12's RTL four-state instead, which has the four slots
+# and differs from this copy otherwise in ID alone.
