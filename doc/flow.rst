@@ -934,7 +934,21 @@ are split by span as the leaves of the register banks are, and release
 1.12 sets 250 um, the span up to which a ``sg13g2_buf_8`` leaf serves. The
 other layouts do not set it and are unchanged.
 
-23. Not done
+23. Release 1.13 layout
+=======================
+
+Release 1.13 is laid out by ``flow/release_1_13.mk`` as the variant
+r113, from its own copy synthesized with the flow constraints at 6.25 ns
+(``make r113-synth``), with release 1.11's stages and settings
+(``flow/config_1_11.mk``) in release 1.3's die and pins. The start
+utilization in the frozen core is 56.2% (``R113_UTILIZATION``). On the
+layout tool's extraction of the routed layout every configuration output
+meets hold in shift mode at the fast corner by more than release 1.10's
+margin of 0.05 ns, so the final views are the routed layout's own and
+release 1.10's hold ECO is not run. Every sub-make of the release takes
+the grade's period from ``CORE_PERIOD``, which ``RELEASE=1.13`` exports.
+
+24. Not done
 ============
 
 The kit's extra DRC rules and its density rules are not part of the
@@ -1003,6 +1017,8 @@ hold ECO's reading differs from sign-off's by up to 0.085 ns in shift
 mode at the configuration outputs, partly because it takes the port
 budgets' reference before it reads the parasitics, so its margin of 0.05
 ns delays more outputs than sign-off would see below it: 84 in release
-1.10, 2 in release 1.11 and 163 in release 1.12. Releases 1.11 and 1.12
+1.10, 2 in release 1.11 and 163 in release 1.12. Releases 1.11 to 1.13
 share release 1.3's spare set and its placement by cluster, without
-clock-leaf room reserved beside the clusters.
+clock-leaf room reserved beside the clusters. Release 1.13's hold in
+shift mode at the configuration outputs is judged by the sign-off run
+alone.

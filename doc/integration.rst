@@ -411,8 +411,8 @@ stop-restart-netlist``, seed 1).
    Release  Run                       Cycles     Beats         Monitors  Violations
    =======  ========================  =========  ============  ========  ==========
    1.10     19                        17,147     7,188         947       0
-   1.11     20, clk_core at 6.25 ns   18,529     6,377         1,012     0
    1.12     21                        17,147     7,188         963       0
+   1.13     22, clk_core at 6.25 ns   18,402     6,372         1,042     0
    =======  ========================  =========  ============  ========  ==========
 
 Each run took 200 stops (128 of the core domain and 114 of the memory
@@ -426,8 +426,9 @@ sign-off run.
 ======================
 
 Three releases are offered to chips. Each has the mends of the
-specification's sections 16 and 17, function revision 6, and its own
-layout, signed off by its own run.
+specification's sections 16 and 17 and its own layout, signed off by its
+own run. Release 1.13 adds the eight completion slots of section 20,
+function revision 7.
 
 .. table:: Releases offered
 
@@ -435,24 +436,25 @@ layout, signed off by its own run.
    Release  ID           Grade     clk_core / clk_cfg   Write buffer  Die                       Views
    =======  ===========  ========  ===================  ============  ========================  ================================
    1.10     0x5D0B0106   140 MHz   7.142 / 14.284 ns    256 words     1,855.81 x 1,329.90 um    ``build/sense_dob/r110/handoff``
-   1.11     0x5D0B0106   160 MHz   6.25 / 12.5 ns       256 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r111/handoff``
    1.12     0x5D0B0116   140 MHz   7.142 / 14.284 ns    512 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r112/handoff``
+   1.13     0x5D0B0107   160 MHz   6.25 / 12.5 ns       256 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r113/handoff``
    =======  ===========  ========  ===================  ============  ========================  ================================
 
 clk_mem (8.0 ns) and clk_scan (40 ns) are the same in every release.
 Each release's views are written by ``make handoff RELEASE=N`` into the
-folder above and belong to that release alone. Release 1.11's mode
+folder above and belong to that release alone. Release 1.13's mode
 constraints carry ``create_clock -period 6.250000`` on clk_core, and its
 timing models were written from them, so a chip that runs the core clock
-at 160 MHz takes release 1.11's views. The clock unit must not give the
+at 160 MHz takes release 1.13's views. The clock unit must not give the
 block a shorter period than that of its grade. Sections 1 to 8 were
 written for the 140 MHz grade; where they give a figure in core periods,
-release 1.11 takes 6.25 ns for it.
+release 1.13 takes 6.25 ns for it.
 
-Releases 1.0 to 1.9 are no longer offered, and these notes give no rules
-for them. Each carries faults that releases 1.10 to 1.12 mend: releases
-1.0 to 1.8 those of the specification's section 16.1, and release 1.9
-that of section 17.1. A chip that
+Releases 1.0 to 1.9 and 1.11 are no longer offered, and these notes give
+no rules for them. Each carries faults that the offered releases mend:
+releases 1.0 to 1.8 those of the specification's section 16.1, release
+1.9 that of section 17.1, and release 1.11 that of section 20.1, which
+holds single-beat writes at 160 MHz to 931 MB/s. A chip that
 holds one of them takes the offered release of the same outline in its
 place, with the same wiring to the block.
 
@@ -463,9 +465,9 @@ place, with the same wiring to the block.
    ==========================  ==================================================
    1.5, 1.6, 1.8, 1.9          1.10, with the same die, core, signal pins and pin
                                order
-   1.4                         1.11, with the same die, core, pins and pin order
+   1.4, 1.11                   1.13, with the same die, core, pins and pin order
    1.7                         1.12, with the same die, core, pins and pin order
-   1.0 to 1.3                  1.11 or 1.12, with the same die, core, pins and
+   1.0 to 1.3                  1.13 or 1.12, with the same die, core, pins and
                                pin order
    ==========================  ==================================================
 
@@ -474,8 +476,8 @@ place, with the same wiring to the block.
 
 Release 1.10 has the smaller outline, for the smaller member of the
 processor family: its die is 1,855.81 x 1,329.90 um (2,468,043 um2),
-against 2,004.20 x 1,435.89 um (2,877,811 um2) for releases 1.11 and
-1.12. Both have the same ports, and each pin stays on its edge and in its
+against 2,004.20 x 1,435.89 um (2,877,811 um2) for releases 1.12 and
+1.13. Both have the same ports, and each pin stays on its edge and in its
 order along the edge: the replica ports on the north edge, rep0 to rep2
 from west to east in AXI channel order, the memory port on the east edge
 with its read channels in the north half, the configuration,
@@ -490,7 +492,7 @@ offset from the core's west edge, 24 VDD and 25 VSS straps over the
 smaller core. The feed points that the IR-drop figure assumes are
 TopMetal2 lines 300 um apart across them in both outlines
 (``signoff/power_sources_1_5.toml`` for release 1.10,
-``signoff/power_sources.toml`` for releases 1.11 and 1.12). Everything in
+``signoff/power_sources.toml`` for releases 1.12 and 1.13). Everything in
 sections 1 to 8 that is not a coordinate holds for both outlines.
 
 11. Function and ID by release
@@ -518,6 +520,7 @@ included, so that software can tell them apart.
    1.10     0x5D0B0106   as 1.9, the vote's waits                       1,855.81 x 1,329.90 um    140 MHz
    1.11     0x5D0B0106   as 1.10                                        2,004.20 x 1,435.89 um    160 MHz
    1.12     0x5D0B0116   as 1.10, write buffer of 512 words             2,004.20 x 1,435.89 um    140 MHz
+   1.13     0x5D0B0107   as 1.10, eight completion record slots         2,004.20 x 1,435.89 um    160 MHz
    =======  ===========  =============================================  ========================  ========
 
 ID bits [7:4] give the write buffer's depth (0x1 for 512 words) and bits
@@ -545,7 +548,8 @@ replicas' RREADY beyond section 1.
 A chip that moves from a release no longer offered to the offered release
 in its place sees these differences, each from the specification's
 section given. The function of the offered releases is release 1.10's,
-with the write buffer of 512 words in release 1.12.
+with the write buffer of 512 words in release 1.12 and eight completion
+slots in release 1.13.
 
 * A replica silent or late on AW is flagged, and a late or silent replica
   reaches ``lock_resync_req`` in cycle 5 of the other replicas' handshake

@@ -2957,3 +2957,95 @@ release 1.3's core at the start and 76.5% at the end, with release 1.7's
 floorplan B and the free-running clock leaves split by span
 (``doc/flow.rst``, section 22). Run 21 gives the figures
 (``runs/21_release_1_12.rst``).
+
+20. Releases 1.13 to 1.15, eight completion slots
+=================================================
+
+20.1 Purpose
+------------
+
+Full-strobe writes must be sustained at one per memory cycle (section
+7.2). In releases 1.0 to 1.12 a stream of single-beat full-strobe writes
+can settle below that rate and stay there. Release 1.11, the 160 MHz
+grade, settles at 931 MB/s once the stream has run for 2,000 core cycles.
+At 7.142 ns releases 1.10 and 1.12 hold 1000 MB/s from idle, but settle
+at 815 MB/s once the memory's B delay steps from one cycle to two in the
+middle of the stream, and stay there whatever the delay does afterwards.
+Releases 1.13 to 1.15 give the tracker eight completion record slots,
+where the earlier releases have four, and take the place of the three
+releases offered before them.
+
+.. table:: Releases with eight completion slots
+
+   =======  ==========  =========================  ======================================  ================
+   Release  ID          Function                   Layout                                  In the place of
+   =======  ==========  =========================  ======================================  ================
+   1.13     0x5D0B0107  release 1.10's, eight      release 1.11's settings at 6.25 ns,     1.4, 1.11
+                        completion slots           release 1.3's die and pins
+   1.14     0x5D0B0107  as 1.13                    release 1.10's settings at 7.142 ns,    1.5, 1.6, 1.8,
+                                                   release 1.5's outline and pins          1.9, 1.10
+   1.15     0x5D0B0117  release 1.12's, eight      release 1.12's settings at 7.142 ns,    1.7, 1.12
+                        completion slots           release 1.3's die and pins
+   =======  ==========  =========================  ======================================  ================
+
+The RTL change is a patch after release 1.10's for releases 1.13 and 1.14
+(``eco/release_1_13/design.patch``) and after release 1.12's for release
+1.15 (``eco/release_1_15/design.patch``). They are built by ``make r113``,
+``make r114`` and ``make r115`` (``flow/release_1_13.mk`` to
+``flow/release_1_15.mk``).
+
+20.2 Completion fetch
+---------------------
+
+The tracker fetches completion records from its SRAMs into a slot buffer
+ahead of the memory side's completions, which arrive at up to one a
+clk_mem cycle, and takes a completion only once its record is in a slot.
+A fetch takes three core cycles from its grant to its slot, and it is
+granted only a macro that no record write holds. Consecutive record
+writes alternate between the two macros, but after a core cycle without
+a record write the next one may fall on the macro that the next fetch
+needs, and the fetch is refused for that cycle. Each gap in the record
+writes therefore costs the fetch a cycle, so the fetch keeps pace with
+the writes but seldom gets ahead of them.
+
+With four slots the buffer can then run dry, and once it does the fetch
+and the completions fall into step with the refusals. In a four-state
+run of the stream at 6.25 ns (16 IDs, B two memory cycles after each W
+beat), 1,047 of 3,840 core cycles refused the fetch, and a completion
+waited for its record in the same 1,047. The completion crossing filled,
+the write buffer never emptied and the memory port settled at 0.931
+writes a clk_mem cycle. At 7.142 ns the same lock-step sets in after the
+step of the B delay, with 545 refused cycles and 545 waiting completions
+in every 2,000, and the port settles at 0.815. With eight slots, which
+hold the fetches that three cycles of latency and the refusals leave
+outstanding, 840 of the 3,840 cycles refused the fetch and no completion
+waited, and the port took one write a clk_mem cycle at both periods.
+Five slots were enough in that run. Eight leave room for the read record
+writes, which also take a macro ahead of a fetch, and keep the slot
+pointers a power of two.
+
+Read records are retired off the memory path, since a retirement only
+frees room in the record window, and keep four slots.
+
+20.3 ID, size and layout
+------------------------
+
+ID reads 0x5D0B0107 in releases 1.13 and 1.14 (depth code 0, function
+revision 7) and 0x5D0B0117 in release 1.15 (depth code 1). The four
+further slots of 24 bits, their clock gates and the wider pointers add
+100 registers. Synthesis gives the sizes below.
+
+.. table:: Synthesized size of releases 1.13 to 1.15
+
+   =======  ============  ===============  =========  ======================================
+   Release  clk_core      Cells, macros    Registers  Logic cells, buffers and ties aside
+                          aside
+   =======  ============  ===============  =========  ======================================
+   1.13     6.25 ns       40,417           12,858     38,819
+   1.14     7.142 ns      40,030           12,858     38,262
+   1.15     7.142 ns      40,229           12,979     38,570
+   =======  ============  ===============  =========  ======================================
+
+Each release is laid out anew with the settings of the release that it
+replaces (``doc/flow.rst``, section 23). Runs 22 to 24 give the figures
+(``runs/22_release_1_13.rst`` to ``runs/24_release_1_15.rst``).

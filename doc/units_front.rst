@@ -454,8 +454,11 @@ memory cycle that single-beat writes need. Completion records are written
 first in their macro, from a staging register. Read records wait in a
 two-entry staging queue, and record fetches take a macro only when no write
 wants it. Every macro output is captured by its own register at the edge
-after the read and moved into a four-record fetch buffer one cycle later,
-so fetches run ahead of the completions that consume them. The window stops
+after the read and moved into a fetch buffer one cycle later, so fetches
+run ahead of the completions and retirements that consume them. The
+buffer holds four records of each kind, and eight completion records in
+release 1.13, whose completions at 160 MHz need them (the Sense-DOB
+specification, section 20.2). The window stops
 draining while more than 253 completion records are outstanding, and reads
 wait while more than 254 read records are.
 

@@ -504,7 +504,7 @@ fails = "bench:run/test=deep_fill"
 
 # The four-slot fetch is not planted here. At 7.142 ns it shows only
 # once a phase of the sustained stream brings the fetch into step with
-# the record writes, which the four-state runs do and this check's two-
-# state simulator does not on the same stimulus. make r115-bench-on-r112
-# runs release 1.12's RTL four-state instead, which has the four slots
-# and differs from this copy otherwise in ID alone.
+# the record writes, which the four-state runs do and this check's
+# two-state simulator does not on the same stimulus. make
+# r115-bench-on-r112 runs release 1.12's RTL four-state instead, which
+# has the four slots and differs from this copy otherwise in ID alone.
