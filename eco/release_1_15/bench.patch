@@ -9,7 +9,7 @@
  
      // ------------------------------------------------------------
      // Waiting for the design
-@@ -607,6 +607,130 @@
+@@ -607,6 +607,123 @@
      endtask
  
      // ------------------------------------------------------------
@@ -129,37 +129,26 @@
 +      measure_sustained();
 +    endtask
 +
-+    // test=single_stream is not among the sign-off runs at 512 words, so
-+    // the workload run measures the sustained stream as well.
-+    task run_workload();
-+      measure_stream("write_mbps", 1'b0);
-+      measure_sustained();
-+    endtask
-+
 +    // ------------------------------------------------------------
      // Mixed traffic and ordering cases
      // ------------------------------------------------------------
  
-@@ -5132,8 +5256,8 @@
-     task run(string test);
+@@ -5133,7 +5250,7 @@
        core_cycles(8);
        case (test)
--        "workload":      measure_stream("write_mbps", 1'b0);
+         "workload":      measure_stream("write_mbps", 1'b0);
 -        "single_stream": measure_stream("single_write_mbps", 1'b1);
-+        "workload":      run_workload();
 +        "single_stream": run_single_stream();
          "mixed":         run_mixed();
          "vote":          run_vote();
          "vote_pair_lag": run_vote_pair_lag();
 --- a/tb/sense_dob_tb.sv
 +++ b/tb/sense_dob_tb.sv
-@@ -600,8 +600,8 @@
-     tests     = new;
+@@ -601,7 +601,7 @@
  
      case (test)
--      "workload":      watchdog_ns = 40000.0;
+       "workload":      watchdog_ns = 40000.0;
 -      "single_stream": watchdog_ns = 40000.0;
-+      "workload":      watchdog_ns = 400000.0;
 +      "single_stream": watchdog_ns = 400000.0;
        "mixed":         watchdog_ns = 500000.0;
        "csr":           watchdog_ns = 60000.0;

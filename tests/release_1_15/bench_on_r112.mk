@@ -6,24 +6,23 @@
 # runs on release 1.12's RTL with clk_core at 7.142 ns. There the four
 # completion record slots keep up with the stream's first phase, and fall
 # behind for good once the memory's B delay steps from one cycle to two,
-# so every later phase must reject that RTL with its own line. The phases
-# run in test=workload, since test=single_stream is not among the
-# sign-off runs at 512 words. Release 1.12 reads another ID, so test=csr
-# fails as well. The two runs are the four-state ones of
-# tools/run_bench.sh: on this stimulus the sign-off's own two-state
-# simulator does not bring release 1.12's fetch to that state at 7.142 ns.
+# so every later phase must reject that RTL with its own line. Release
+# 1.12 reads another ID, so test=csr fails as well. The two runs are the
+# four-state ones of tools/run_bench.sh: on this stimulus the sign-off's
+# own two-state simulator does not bring release 1.12's fetch to that
+# state at 7.142 ns.
 R115_ON_R112 := $(R115_DIR)/bench_on_r112
 
 # Run, case and the start of the line that rejects release 1.12
 R115_R112_EXPECTED := \
-    "test=workload|sustained, 1 ID, B after 2|sustained single-beat writes on 1 ID, B 2 memory cycles after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 1 ID, B after 12|sustained single-beat writes on 1 ID, B 12 memory cycles after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 4 IDs, B after 1|sustained single-beat writes on 4 IDs, B 1 memory cycle after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 4 IDs, B after 2|sustained single-beat writes on 4 IDs, B 2 memory cycles after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 4 IDs, B after 12|sustained single-beat writes on 4 IDs, B 12 memory cycles after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 16 IDs, B after 1|sustained single-beat writes on 16 IDs, B 1 memory cycle after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 16 IDs, B after 2|sustained single-beat writes on 16 IDs, B 2 memory cycles after W: fewer than one write a memory cycle" \
-    "test=workload|sustained, 16 IDs, B after 12|sustained single-beat writes on 16 IDs, B 12 memory cycles after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 1 ID, B after 2|sustained single-beat writes on 1 ID, B 2 memory cycles after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 1 ID, B after 12|sustained single-beat writes on 1 ID, B 12 memory cycles after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 4 IDs, B after 1|sustained single-beat writes on 4 IDs, B 1 memory cycle after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 4 IDs, B after 2|sustained single-beat writes on 4 IDs, B 2 memory cycles after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 4 IDs, B after 12|sustained single-beat writes on 4 IDs, B 12 memory cycles after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 16 IDs, B after 1|sustained single-beat writes on 16 IDs, B 1 memory cycle after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 16 IDs, B after 2|sustained single-beat writes on 16 IDs, B 2 memory cycles after W: fewer than one write a memory cycle" \
+    "test=single_stream|sustained, 16 IDs, B after 12|sustained single-beat writes on 16 IDs, B 12 memory cycles after W: fewer than one write a memory cycle" \
     "test=csr|ID|csr: ID: register 000 reads 5d0b0116, expected 5d0b0117"
 
 # Release 1.12's patches go first and release 1.15's bench patch after
@@ -51,7 +50,7 @@ r115-bench-on-r112: $(R112_DESIGN) $(R115_DESIGN)
 	printf '%s\n' 'include = ["signoff/sense_dob.limits.toml"]' 'design  = "$(R115_ON_R112)/src/design.json"' \
 	    > $(R115_ON_R112)/bench.toml
 	-DESIGN_JSON=$(R115_ON_R112)/src/design.json SIGNOFF_CONFIG=$(R115_ON_R112)/bench.toml \
-	    bash tools/run_bench.sh $(R115_ON_R112)/runs '^\+test=(workload|csr)$$' > $(R115_ON_R112)/runs.log 2>&1
+	    bash tools/run_bench.sh $(R115_ON_R112)/runs '^\+test=(single_stream|csr)$$' > $(R115_ON_R112)/runs.log 2>&1
 	cat $(R115_ON_R112)/runs.log
 	@missing=0; \
 	for expected in $(R115_R112_EXPECTED); do \
