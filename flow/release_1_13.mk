@@ -119,29 +119,68 @@ $(R113_RESULTS)/6_final.def: $(R113_RESULTS)/5_route.odb
 $(R113_RESULTS)/6_final.gds: $(R113_RESULTS)/6_final.def
 	$(R113_LAYOUT) do-gds
 
+# ------------------------------------------------------------
+# Clock ECO on the routed layout
+# ------------------------------------------------------------
+
 # The configuration outputs meet hold in shift mode at the fast corner by
 # more than release 1.10's margin of 0.05 ns on the layout tool's
-# extraction of the routed layout, so the final views are the routed
-# layout's own, without release 1.10's hold ECO.
+# extraction, so release 1.10's hold ECO is not run. One clock leaf
+# brings its registers past the insertion limit of 2.7 ns at the slow
+# corner instead: each leaf whose clock pins arrive later than the limit
+# less the margin, on the slow corner's hand-off extraction of the routed
+# layout, becomes the next larger buffer. The result is the fill database
+# of a variant of its own, which the stock steps report and stream at the
+# grade's period.
+R113_ECO_VARIANT := r113_clock
+R113_ECO_RESULTS := $(ORFS_DIR)/results/ihp-sg13g2/$(DESIGN)/$(R113_ECO_VARIANT)
+R113_ECO_LAYOUT = CORE_PERIOD=$(R113_CORE_PERIOD) $(LAYOUT) DESIGN_CONFIG=$(PROJECT_DIR)/$(R113_CONFIG) \
+    FLOW_VARIANT=$(R113_ECO_VARIANT) SYNTH_NETLIST=$(PROJECT_DIR)/$(R113_SYNTH_NETLIST)
+R113_INSERTION_MARGIN := 0.02
+
+$(R113_ECO_RESULTS)/6_1_fill.odb: $(R113_RESULTS)/6_final.def \
+        $(call content,flow/eco_clock_1_13.tcl flow/corner_spef.tcl constraints/func.sdc)
+	mkdir -p $(R113_ECO_RESULTS)/spef
+	cp $(R113_RESULTS)/5_route.sdc $(R113_RESULTS)/6_1_fill.sdc $(R113_ECO_RESULTS)/
+	FINAL_DEF=$(R113_RESULTS)/6_final.def HANDOFF_DIR=$(R113_ECO_RESULTS)/spef DESIGN=$(DESIGN) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    openroad -exit -no_splash -threads $(THREADS) -no_init flow/corner_spef.tcl \
+	    > $(R113_ECO_RESULTS)/corner_spef.log 2>&1 || { tail -20 $(R113_ECO_RESULTS)/corner_spef.log; exit 1; }
+	CORE_PERIOD=$(R113_CORE_PERIOD) PROJECT_DIR=$(PROJECT_DIR) FINAL_DB=$(R113_RESULTS)/6_final.odb \
+	    SLOW_SPEF=$(R113_ECO_RESULTS)/spef/$(DESIGN)_slow.spef INSERTION_LIMIT=2.7 \
+	    INSERTION_MARGIN=$(R113_INSERTION_MARGIN) OUT_DIR=$(R113_ECO_RESULTS) \
+	    MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) \
+	    $(LAYOUT_TCL) flow/eco_clock_1_13.tcl > $(R113_ECO_RESULTS)/eco_clock.log 2>&1 \
+	    || { tail -20 $(R113_ECO_RESULTS)/eco_clock.log; exit 1; }
+	grep '^eco_clock_1_13:' $(R113_ECO_RESULTS)/eco_clock.log
+
+$(R113_ECO_RESULTS)/6_final.def: $(R113_ECO_RESULTS)/6_1_fill.odb
+	$(R113_ECO_LAYOUT) do-6_final.sdc do-6_report
+
+$(R113_ECO_RESULTS)/6_final.gds: $(R113_ECO_RESULTS)/6_final.def
+	$(R113_ECO_LAYOUT) do-gds
+
 R113_FINAL   := $(R113_DIR)/final
 R113_DEF     := $(R113_FINAL)/$(DESIGN).def
 R113_GDS     := $(R113_FINAL)/$(DESIGN).gds
 R113_NETLIST := $(R113_FINAL)/$(DESIGN).v
 
-$(R113_DEF) $(R113_GDS) $(R113_NETLIST): $(R113_RESULTS)/6_final.gds
+$(R113_DEF) $(R113_GDS) $(R113_NETLIST): $(R113_ECO_RESULTS)/6_final.gds
 	mkdir -p $(R113_FINAL)
-	cp $(R113_RESULTS)/6_final.def $(R113_DEF)
-	cp $(R113_RESULTS)/6_final.gds $(R113_GDS)
-	cp $(R113_RESULTS)/6_final.v $(R113_NETLIST)
-	cp $(R113_RESULTS)/6_final.sdc $(R113_FINAL)/$(DESIGN).sdc
-	cp $(R113_RESULTS)/6_final.spef $(R113_FINAL)/$(DESIGN).spef
+	cp $(R113_ECO_RESULTS)/6_final.def $(R113_DEF)
+	cp $(R113_ECO_RESULTS)/6_final.gds $(R113_GDS)
+	cp $(R113_ECO_RESULTS)/6_final.v $(R113_NETLIST)
+	cp $(R113_ECO_RESULTS)/6_final.sdc $(R113_FINAL)/$(DESIGN).sdc
+	cp $(R113_ECO_RESULTS)/6_final.spef $(R113_FINAL)/$(DESIGN).spef
 
-.PHONY: r113-floorplan r113-place r113-cts r113-grt r113-route r113
+.PHONY: r113-floorplan r113-place r113-cts r113-grt r113-route r113-clock r113
 r113-floorplan: $(R113_RESULTS)/2_floorplan.odb
 r113-place: $(R113_RESULTS)/3_place.odb
 r113-cts: $(R113_RESULTS)/4_cts.odb
 r113-grt: $(R113_RESULTS)/5_1_grt.odb
 r113-route: $(R113_RESULTS)/5_route.odb
+r113-clock: $(R113_ECO_RESULTS)/6_1_fill.odb
 r113: $(R113_DEF) $(R113_GDS) $(R113_NETLIST)
 
 # ------------------------------------------------------------
