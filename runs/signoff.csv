@@ -134,6 +134,35 @@ sense_dob_r112,setup_slack_ns,0.080336
 sense_dob_r112,synth_cells,39977
 sense_dob_r112,timed_endpoints,58748
 sense_dob_r112,wire_length_um,3.97015e+06
+sense_dob_r114,bench_closing_accepts,17
+sense_dob_r114,bench_cycles,1347
+sense_dob_r114,bench_held_b_read_cycles,34
+sense_dob_r114,bench_late_aw_resync_cycles,5
+sense_dob_r114,bench_late_read_resync_cycles,5
+sense_dob_r114,bench_pair_late_ar_resync_cycles,5
+sense_dob_r114,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r114,bench_partial_write_b_cycles,60
+sense_dob_r114,bench_resync_cycles,5
+sense_dob_r114,bench_silent_aw_resync_cycles,5
+sense_dob_r114,bench_silent_read_resync_cycles,5
+sense_dob_r114,bench_single_write_mbps,1000
+sense_dob_r114,bench_sustained_single_write_mbps,1000
+sense_dob_r114,bench_waiting_read_cycles,264
+sense_dob_r114,bench_write_mbps,1000
+sense_dob_r114,cell_area_um2,1.22274e+06
+sense_dob_r114,core_area_um2,2.41387e+06
+sense_dob_r114,die_area_um2,2.46804e+06
+sense_dob_r114,excepted_endpoints,4546
+sense_dob_r114,exceptions,14
+sense_dob_r114,hold_slack_ns,0.045266
+sense_dob_r114,max_delays_ns,55.142
+sense_dob_r114,period_ns,7.142
+sense_dob_r114,placed_instances_no_spares,53521
+sense_dob_r114,power_mw,74.6357
+sense_dob_r114,setup_slack_ns,0.258633
+sense_dob_r114,synth_cells,40030
+sense_dob_r114,timed_endpoints,58274
+sense_dob_r114,wire_length_um,3.72217e+06
 sense_dob_r13,bench_cycles,1347
 sense_dob_r13,bench_resync_cycles,5
 sense_dob_r13,bench_single_write_mbps,1000
