@@ -163,6 +163,34 @@ sense_dob_r114,setup_slack_ns,0.258633
 sense_dob_r114,synth_cells,40030
 sense_dob_r114,timed_endpoints,58274
 sense_dob_r114,wire_length_um,3.72217e+06
+sense_dob_r115,bench_closing_accepts,17
+sense_dob_r115,bench_cycles,1347
+sense_dob_r115,bench_deep_fill_words,543
+sense_dob_r115,bench_held_b_read_cycles,34
+sense_dob_r115,bench_late_aw_resync_cycles,5
+sense_dob_r115,bench_late_read_resync_cycles,5
+sense_dob_r115,bench_pair_late_ar_resync_cycles,5
+sense_dob_r115,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r115,bench_partial_write_b_cycles,60
+sense_dob_r115,bench_resync_cycles,5
+sense_dob_r115,bench_silent_aw_resync_cycles,5
+sense_dob_r115,bench_silent_read_resync_cycles,5
+sense_dob_r115,bench_waiting_read_cycles,264
+sense_dob_r115,bench_write_mbps,1000
+sense_dob_r115,cell_area_um2,1.23626e+06
+sense_dob_r115,core_area_um2,2.8189e+06
+sense_dob_r115,die_area_um2,2.87781e+06
+sense_dob_r115,excepted_endpoints,4604
+sense_dob_r115,exceptions,14
+sense_dob_r115,hold_slack_ns,0.062178
+sense_dob_r115,max_delays_ns,55.142
+sense_dob_r115,period_ns,7.142
+sense_dob_r115,placed_instances_no_spares,54219
+sense_dob_r115,power_mw,86.145
+sense_dob_r115,setup_slack_ns,0.41059
+sense_dob_r115,synth_cells,40229
+sense_dob_r115,timed_endpoints,59216
+sense_dob_r115,wire_length_um,3.98835e+06
 sense_dob_r13,bench_cycles,1347
 sense_dob_r13,bench_resync_cycles,5
 sense_dob_r13,bench_single_write_mbps,1000
