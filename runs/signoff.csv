@@ -134,6 +134,35 @@ sense_dob_r112,setup_slack_ns,0.080336
 sense_dob_r112,synth_cells,39977
 sense_dob_r112,timed_endpoints,58748
 sense_dob_r112,wire_length_um,3.97015e+06
+sense_dob_r113,bench_closing_accepts,17
+sense_dob_r113,bench_cycles,1536
+sense_dob_r113,bench_held_b_read_cycles,38
+sense_dob_r113,bench_late_aw_resync_cycles,5
+sense_dob_r113,bench_late_read_resync_cycles,5
+sense_dob_r113,bench_pair_late_ar_resync_cycles,5
+sense_dob_r113,bench_pair_silent_ar_resync_cycles,5
+sense_dob_r113,bench_partial_write_b_cycles,65
+sense_dob_r113,bench_resync_cycles,5
+sense_dob_r113,bench_silent_aw_resync_cycles,5
+sense_dob_r113,bench_silent_read_resync_cycles,5
+sense_dob_r113,bench_single_write_mbps,1000
+sense_dob_r113,bench_sustained_single_write_mbps,1000
+sense_dob_r113,bench_waiting_read_cycles,264
+sense_dob_r113,bench_write_mbps,1000
+sense_dob_r113,cell_area_um2,1.24077e+06
+sense_dob_r113,core_area_um2,2.8189e+06
+sense_dob_r113,die_area_um2,2.87781e+06
+sense_dob_r113,excepted_endpoints,4550
+sense_dob_r113,exceptions,14
+sense_dob_r113,hold_slack_ns,0.072944
+sense_dob_r113,max_delays_ns,54.25
+sense_dob_r113,period_ns,6.25
+sense_dob_r113,placed_instances_no_spares,55495
+sense_dob_r113,power_mw,77.5228
+sense_dob_r113,setup_slack_ns,0.0032
+sense_dob_r113,synth_cells,40417
+sense_dob_r113,timed_endpoints,58372
+sense_dob_r113,wire_length_um,4.17396e+06
 sense_dob_r114,bench_closing_accepts,17
 sense_dob_r114,bench_cycles,1347
 sense_dob_r114,bench_held_b_read_cycles,34
