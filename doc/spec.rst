@@ -2968,9 +2968,10 @@ Full-strobe writes must be sustained at one per memory cycle (section
 7.2). In releases 1.0 to 1.12 a stream of single-beat full-strobe writes
 can settle below that rate and stay there. Release 1.11, the 160 MHz
 grade, settles at 931 MB/s once the stream has run for 2,000 core cycles.
-At 7.142 ns releases 1.10 and 1.12 hold 1000 MB/s from idle, but settle
-at 815 MB/s once the memory's B delay steps from one cycle to two in the
-middle of the stream, and stay there whatever the delay does afterwards.
+At 7.142 ns releases 1.10 and 1.12 hold 1000 MB/s from idle, but in the
+four-state runs they settle at 815 MB/s once the memory's B delay steps
+from one cycle to two after some 2,000 core cycles of stream, and stay
+there through the later steps of the delay and of the IDs.
 Releases 1.13 to 1.15 give the tracker eight completion record slots,
 where the earlier releases have four, and take the place of the three
 releases offered before them.
@@ -3011,18 +3012,24 @@ the writes but seldom gets ahead of them.
 With four slots the buffer can then run dry, and once it does the fetch
 and the completions fall into step with the refusals. In a four-state
 run of the stream at 6.25 ns (16 IDs, B two memory cycles after each W
-beat), 1,047 of 3,840 core cycles refused the fetch, and a completion
+beat), with a probe of the tracker's fetch and completion handshakes
+bound in for the trial and not kept in the project, 1,047 of 3,840 core
+cycles refused the fetch, and a completion
 waited for its record in the same 1,047. The completion crossing filled,
 the write buffer never emptied and the memory port settled at 0.931
-writes a clk_mem cycle. At 7.142 ns the same lock-step sets in after the
+writes a clk_mem cycle. At 7.142 ns the same lock-step sets in at the
 step of the B delay, with 545 refused cycles and 545 waiting completions
-in every 2,000, and the port settles at 0.815. With eight slots, which
+in every 2,000, and the port settles at 0.815. The state is reached only
+from some states of the stream: with the delay stepped every 500 or 1,000
+core cycles, after test=workload's bursts, or in the two-state
+simulation of the sign-off bench, the four slots kept the port at one
+write a clk_mem cycle. With eight slots, which
 hold the fetches that three cycles of latency and the refusals leave
 outstanding, 840 of the 3,840 cycles refused the fetch and no completion
 waited, and the port took one write a clk_mem cycle at both periods.
-Five slots were enough in that run. Eight leave room for the read record
-writes, which also take a macro ahead of a fetch, and keep the slot
-pointers a power of two.
+Trials of five and six slots on the same stream sustained it too. Eight
+leave room for the read record writes, which also take a macro ahead of
+a fetch, and keep the slot pointers a power of two.
 
 Read records are retired off the memory path, since a retirement only
 frees room in the record window, and keep four slots.
