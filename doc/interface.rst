@@ -275,9 +275,9 @@ B until the replicas take read data.
 3.4 Write buffer depth
 ----------------------
 
-The write buffer holds 256 words in releases 1.0 to 1.6, 1.8 to 1.11 and
-1.13, and 512 words in releases 1.7 and 1.12, which ID tells apart
-(section 8). With AWREADY and WREADY held
+The write buffer holds 256 words in releases 1.0 to 1.6, 1.8 to 1.11,
+1.13 and 1.14, and 512 words in releases 1.7, 1.12 and 1.15, which ID
+tells apart (section 8). With AWREADY and WREADY held
 low on the memory port, the words in flight fill the memory side's
 registers, the write buffer, the drain register, the window, each port's
 head register and its request queue, and each port's WREADY then falls.
@@ -491,7 +491,7 @@ write takes effect on the clk_cfg edge on which the port raises BVALID.
    =======  ==============  ======  ===========  =================================================
    Address  Name            Access  Reset        Function
    =======  ==============  ======  ===========  =================================================
-   0x000    ID              RO      0x5D0B0106   block identification, with each release's
+   0x000    ID              RO      0x5D0B0107   block identification, with each release's
                                                  value in the fields below
    0x004    STATUS          RO      0x00000000   [2:0] replicas out of the vote, from the flag
                                                  until readmission, [3] fatal error, [4] memory
@@ -525,12 +525,12 @@ releases apart.
    [31:16]  0x5D0B  block number
    [15:8]   0x01    version of the register map
    [7:4]    0x0     write buffer depth: 0x0 for 256 words (releases 1.0 to 1.6,
-                    1.8 to 1.11 and 1.13), 0x1 for 512 words (releases 1.7 and
-                    1.12)
-   [3:0]    0x6     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
+                    1.8 to 1.11, 1.13 and 1.14), 0x1 for 512 words (releases
+                    1.7, 1.12 and 1.15)
+   [3:0]    0x7     function revision: 0x0 in release 1.0, 0x1 in release 1.1,
                     0x2 in releases 1.2 to 1.5, 0x3 in releases 1.6 and 1.7, 0x4
                     in release 1.8, 0x5 in release 1.9, 0x6 in releases 1.10 to
-                    1.12, 0x7 in release 1.13
+                    1.12, 0x7 in releases 1.13 to 1.15
    =======  ======  ==========================================================
 
 Release 1.7 reads 0x5D0B0113. Its register map and function are release
@@ -571,10 +571,10 @@ Releases 1.10 and 1.11 read 0x5D0B0106, and release 1.12 reads
 vote's waits of section 7.2, and release 1.12 has them with the write
 buffer of 512 words (depth code 1).
 
-Release 1.13 reads 0x5D0B0107. Revision 7 is revision 6 with eight
-completion record slots in the tracker, so that single-beat full-strobe
-writes are sustained at one a clk_mem cycle with clk_core at 6.25 ns
-(section 11).
+Releases 1.13 and 1.14 read 0x5D0B0107, and release 1.15 reads
+0x5D0B0117. Revision 7 is revision 6 with eight completion record slots
+in the tracker, so that single-beat full-strobe writes are sustained at
+one a clk_mem cycle (section 11).
 
 The interrupt events are these. ``csr_irq`` is high while any bit of
 IRQ_STATUS AND IRQ_ENABLE is set. IRQ_ENABLE bit 7 resets to 0, so
@@ -586,7 +586,7 @@ COUNT_SAT raises ``csr_irq`` only once software enables it.
    Bit  Name         Set when
    ===  ===========  ==========================================================
    0    FATAL        a fatal vote error occurs, or RBUF_CTRL is set (releases
-                     1.9 to 1.13)
+                     1.9 to 1.15)
    1    RESYNC       a replica is flagged
    2    ECC_CORR     a read beat or a fill had a correctable error
    3    ECC_UNC      a read beat or a fill had an uncorrectable error
@@ -787,7 +787,10 @@ always ready, and are those that the testbench measures.
    Full-strobe writes sustained on the memory port     one per clk_mem cycle (1000 MB/s)
    ==================================================  ======================================
 
-Release 1.11, with clk_core at 6.25 ns, sustains 0.931 single-beat
-full-strobe writes a clk_mem cycle (931 MB/s) once such a stream has run
-for 2,000 core cycles, since its tracker fetches completion records at
-most four ahead. Release 1.13 takes its place and meets the table.
+Releases 1.0 to 1.12 fetch completion records at most four ahead, and a
+stream of single-beat full-strobe writes can then settle below the
+table's rate. Release 1.11, with clk_core at 6.25 ns, sustains 0.931
+writes a clk_mem cycle (931 MB/s) once such a stream has run for 2,000
+core cycles. Releases 1.10 and 1.12, at 7.142 ns, can settle at 0.815
+(815 MB/s) after the memory's B delay steps from one cycle to two.
+Releases 1.13 to 1.15 fetch eight ahead and meet the table.
