@@ -410,9 +410,9 @@ stop-restart-netlist``, seed 1).
    =======  ========================  =========  ============  ========  ==========
    Release  Run                       Cycles     Beats         Monitors  Violations
    =======  ========================  =========  ============  ========  ==========
-   1.10     19                        17,147     7,188         947       0
-   1.12     21                        17,147     7,188         963       0
-   1.13     22, clk_core at 6.25 ns   18,402     6,372         1,042     0
+   1.14     23                        17,786     7,072         986       0
+   1.13     22, clk_core at 6.25 ns   18,402     6,372         1,035     0
+   1.15     24                        17,786     7,072         992       0
    =======  ========================  =========  ============  ========  ==========
 
 Each run took 200 stops (128 of the core domain and 114 of the memory
@@ -426,18 +426,18 @@ sign-off run.
 ======================
 
 Three releases are offered to chips. Each has the mends of the
-specification's sections 16 and 17 and its own layout, signed off by its
-own run. Release 1.13 adds the eight completion slots of section 20,
-function revision 7.
+specification's sections 16 and 17, the eight completion slots of
+section 20 (function revision 7) and its own layout, signed off by its
+own run.
 
 .. table:: Releases offered
 
    =======  ===========  ========  ===================  ============  ========================  ================================
    Release  ID           Grade     clk_core / clk_cfg   Write buffer  Die                       Views
    =======  ===========  ========  ===================  ============  ========================  ================================
-   1.10     0x5D0B0106   140 MHz   7.142 / 14.284 ns    256 words     1,855.81 x 1,329.90 um    ``build/sense_dob/r110/handoff``
-   1.12     0x5D0B0116   140 MHz   7.142 / 14.284 ns    512 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r112/handoff``
+   1.14     0x5D0B0107   140 MHz   7.142 / 14.284 ns    256 words     1,855.81 x 1,329.90 um    ``build/sense_dob/r114/handoff``
    1.13     0x5D0B0107   160 MHz   6.25 / 12.5 ns       256 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r113/handoff``
+   1.15     0x5D0B0117   140 MHz   7.142 / 14.284 ns    512 words     2,004.20 x 1,435.89 um    ``build/sense_dob/r115/handoff``
    =======  ===========  ========  ===================  ============  ========================  ================================
 
 clk_mem (8.0 ns) and clk_scan (40 ns) are the same in every release.
@@ -450,11 +450,13 @@ block a shorter period than that of its grade. Sections 1 to 8 were
 written for the 140 MHz grade; where they give a figure in core periods,
 release 1.13 takes 6.25 ns for it.
 
-Releases 1.0 to 1.9 and 1.11 are no longer offered, and these notes give
-no rules for them. Each carries faults that the offered releases mend:
+Releases 1.0 to 1.12 are no longer offered, and these notes give no
+rules for them. Each carries faults that the offered releases mend:
 releases 1.0 to 1.8 those of the specification's section 16.1, release
-1.9 that of section 17.1, and release 1.11 that of section 20.1, which
-holds single-beat writes at 160 MHz to 931 MB/s. A chip that
+1.9 that of section 17.1, and every one of them the four completion
+slots of section 20.1, with which a stream of single-beat writes can
+settle at 931 MB/s (release 1.11) or 815 MB/s (releases 1.10 and 1.12).
+A chip that
 holds one of them takes the offered release of the same outline in its
 place, with the same wiring to the block.
 
@@ -463,21 +465,21 @@ place, with the same wiring to the block.
    ==========================  ==================================================
    Release no longer offered   Offered release in its place
    ==========================  ==================================================
-   1.5, 1.6, 1.8, 1.9          1.10, with the same die, core, signal pins and pin
+   1.5, 1.6, 1.8 to 1.10       1.14, with the same die, core, signal pins and pin
                                order
    1.4, 1.11                   1.13, with the same die, core, pins and pin order
-   1.7                         1.12, with the same die, core, pins and pin order
-   1.0 to 1.3                  1.13 or 1.12, with the same die, core, pins and
+   1.7, 1.12                   1.15, with the same die, core, pins and pin order
+   1.0 to 1.3                  1.13 or 1.15, with the same die, core, pins and
                                pin order
    ==========================  ==================================================
 
 10. The two outlines
 ====================
 
-Release 1.10 has the smaller outline, for the smaller member of the
+Release 1.14 has the smaller outline, for the smaller member of the
 processor family: its die is 1,855.81 x 1,329.90 um (2,468,043 um2),
-against 2,004.20 x 1,435.89 um (2,877,811 um2) for releases 1.12 and
-1.13. Both have the same ports, and each pin stays on its edge and in its
+against 2,004.20 x 1,435.89 um (2,877,811 um2) for releases 1.13 and
+1.15. Both have the same ports, and each pin stays on its edge and in its
 order along the edge: the replica ports on the north edge, rep0 to rep2
 from west to east in AXI channel order, the memory port on the east edge
 with its read channels in the north half, the configuration,
@@ -491,8 +493,8 @@ The supply pins are the TopMetal1 straps at the same pitch (75.6 um) and
 offset from the core's west edge, 24 VDD and 25 VSS straps over the
 smaller core. The feed points that the IR-drop figure assumes are
 TopMetal2 lines 300 um apart across them in both outlines
-(``signoff/power_sources_1_5.toml`` for release 1.10,
-``signoff/power_sources.toml`` for releases 1.12 and 1.13). Everything in
+(``signoff/power_sources_1_5.toml`` for release 1.14,
+``signoff/power_sources.toml`` for releases 1.13 and 1.15). Everything in
 sections 1 to 8 that is not a coordinate holds for both outlines.
 
 11. Function and ID by release
@@ -521,6 +523,8 @@ included, so that software can tell them apart.
    1.11     0x5D0B0106   as 1.10                                        2,004.20 x 1,435.89 um    160 MHz
    1.12     0x5D0B0116   as 1.10, write buffer of 512 words             2,004.20 x 1,435.89 um    140 MHz
    1.13     0x5D0B0107   as 1.10, eight completion record slots         2,004.20 x 1,435.89 um    160 MHz
+   1.14     0x5D0B0107   as 1.13                                        1,855.81 x 1,329.90 um    140 MHz
+   1.15     0x5D0B0117   as 1.12, eight completion record slots         2,004.20 x 1,435.89 um    140 MHz
    =======  ===========  =============================================  ========================  ========
 
 ID bits [7:4] give the write buffer's depth (0x1 for 512 words) and bits
@@ -528,18 +532,18 @@ ID bits [7:4] give the write buffer's depth (0x1 for 512 words) and bits
 depth from ID. The port list, the timing models' arcs and the constraints
 are the same for every offered release, clk_core's period aside.
 
-12. Release 1.12, the 512-word grade
+12. Release 1.15, the 512-word grade
 ====================================
 
 A driver that sizes a DMA burst for a fabric that stalls its write
-channel can count on 512 buffered words in release 1.12, and on 543 W
+channel can count on 512 buffered words in release 1.15, and on 543 W
 beats taken on each replica port before WREADY falls with 16-beat bursts.
 A read, or a fill of a partial write, waits behind every word handed to
 the buffer before it: at most 577 words, or 516 behind a full buffer with
 the write channel stalled. Its wait in cycles is bounded only for an
 always-ready memory port, as those words at one a clk_mem cycle plus the
 last B latency. A read that waits is issued however many writes complete
-meanwhile, so release 1.12 asks nothing of the fabric's ARREADY or of the
+meanwhile, so release 1.15 asks nothing of the fabric's ARREADY or of the
 replicas' RREADY beyond section 1.
 
 13. Differences from the releases replaced
@@ -547,9 +551,9 @@ replicas' RREADY beyond section 1.
 
 A chip that moves from a release no longer offered to the offered release
 in its place sees these differences, each from the specification's
-section given. The function of the offered releases is release 1.10's,
-with the write buffer of 512 words in release 1.12 and eight completion
-slots in release 1.13.
+section given. The function of the offered releases is release 1.10's
+with eight completion slots, and with the write buffer of 512 words in
+release 1.15.
 
 * A replica silent or late on AW is flagged, and a late or silent replica
   reaches ``lock_resync_req`` in cycle 5 of the other replicas' handshake
@@ -576,3 +580,7 @@ slots in release 1.13.
 * A B response leaves one core cycle later, and a read or fill reaches the
   memory port one core cycle later, than in releases 1.0 to 1.8
   (specification 16.10).
+* A stream of single-beat full-strobe writes is sustained at one a
+  clk_mem cycle at each grade, where the four completion slots of
+  releases 1.0 to 1.12 could let it settle at 931 MB/s (release 1.11) or
+  815 MB/s (releases 1.10 and 1.12) (specification 20).
