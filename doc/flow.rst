@@ -183,7 +183,8 @@ source the common parts, as listed below.
                    scan ports on both functional clocks
    shift.sdc       test_mode and scan_en at 1, clk_scan, every port on the scan
                    budget, asynchronous inputs bounded by one scan period
-   flow.sdc        both modes' clocks, test_mode and scan_en left free
+   flow.sdc        both modes' clocks, test_mode and scan_en left free, scan
+                   outputs on both the scan and the functional budget
    electrical.sdc  drivers (sg13g2_buf_4), loads (10 fF), 5% derates
    functional.sdc  clk_core, clk_cfg, clk_mem, port budgets, crossings
    scan.sdc        clk_scan and the scan port budgets
@@ -212,7 +213,8 @@ The option -combinational, which would do the same, is not accepted
 together with -edges.
 
 The clk_core period is 7.142 ns unless the environment sets
-``CORE_PERIOD``, which release 1.4's grade sets to 6.25 ns; the bounds
+``CORE_PERIOD``, which the 160 MHz grade (releases 1.4, 1.11 and 1.13)
+sets to 6.25 ns; the bounds
 that follow it and the uncertainties are written from it in
 ``functional.sdc`` (``doc/spec.rst``, section 11.2). Crossings between
 clk_core (with clk_cfg) and clk_mem are bounded by the shorter period,
@@ -223,7 +225,11 @@ no clock groups in the mode files. The flow file alone sets clk_scan
 physically exclusive with the functional clocks, which share every tree
 behind the test multiplexers, and gives scan_en and test_mode a plain
 delay from the clk_scan edge, since both gate or select clocks ahead of
-every register.
+every register. It also gives each scan output its chain's functional
+budget beside the scan one (``-add_delay``), since the chain's last flop
+keeps toggling in functional mode and func.sdc times that path. Without
+it the layout left the path from a last flop in a replica port to its
+scan output 0.402 ns late at 6.25 ns in release 1.13's first layout.
 
 The port budgets need the built trees. After clock tree synthesis the
 flow marks the trees as built, reads the flow SDC again, and only then
@@ -934,19 +940,40 @@ are split by span as the leaves of the register banks are, and release
 1.12 sets 250 um, the span up to which a ``sg13g2_buf_8`` leaf serves. The
 other layouts do not set it and are unchanged.
 
-23. Release 1.13 layout
-=======================
+23. Releases 1.13 to 1.15 layout
+================================
 
-Release 1.13 is laid out by ``flow/release_1_13.mk`` as the variant
-r113, from its own copy synthesized with the flow constraints at 6.25 ns
-(``make r113-synth``), with release 1.11's stages and settings
-(``flow/config_1_11.mk``) in release 1.3's die and pins. The start
-utilization in the frozen core is 56.2% (``R113_UTILIZATION``). On the
-layout tool's extraction of the routed layout every configuration output
-meets hold in shift mode at the fast corner by more than release 1.10's
-margin of 0.05 ns, so the final views are the routed layout's own and
-release 1.10's hold ECO is not run. Every sub-make of the release takes
-the grade's period from ``CORE_PERIOD``, which ``RELEASE=1.13`` exports.
+Each release with eight completion slots is laid out anew with the
+stages and settings of the release that it replaces, as a variant of its
+own, from its own synthesis.
+
+.. table:: Layouts of releases 1.13 to 1.15
+
+   =======  ===================  ===========================  ======================  ===========
+   Release  Make file            Settings                     Die and pins            Start
+   =======  ===================  ===========================  ======================  ===========
+   1.13     release_1_13.mk      config_1_11.mk, at 6.25 ns   release 1.3's (frozen)  @U113@
+   1.14     release_1_14.mk      config_1_9.mk                release 1.5's outline   @U114@
+   1.15     release_1_15.mk      config_1_12.mk               release 1.3's (frozen)  @U115@
+   =======  ===================  ===========================  ======================  ===========
+
+On the layout tool's extraction of each routed layout every
+configuration output meets hold in shift mode at the fast corner by more
+than release 1.10's margin of 0.05 ns, so release 1.10's hold ECO is not
+run. The final views of releases 1.14 and 1.15 are the routed layouts'
+own. In release 1.13's one leaf of sg13g2_buf_2 brought eight write
+buffer capture registers to 2.706 ns at the slow corner, past the
+insertion limit of 2.7 ns, while every other clock pin arrived by 2.663
+ns. Its clock ECO (``flow/eco_clock_1_13.tcl``, ``make r113-clock``)
+reads the slow corner's hand-off extraction of the routed layout, makes
+each leaf whose pins arrive later than 2.68 ns the next larger buffer,
+legalizes it with every other cell locked and routes its nets again. It
+made that one leaf sg13g2_buf_4, without displacement and with no
+routing violation, and the stock steps report and stream the result as
+the variant r113_clock. The start
+utilization is the outline check's target (``R113_UTILIZATION`` to
+``R115_UTILIZATION``). Every sub-make of release 1.13 takes the grade's
+period from ``CORE_PERIOD``, which ``RELEASE=1.13`` exports.
 
 24. Not done
 ============
@@ -1017,8 +1044,8 @@ hold ECO's reading differs from sign-off's by up to 0.085 ns in shift
 mode at the configuration outputs, partly because it takes the port
 budgets' reference before it reads the parasitics, so its margin of 0.05
 ns delays more outputs than sign-off would see below it: 84 in release
-1.10, 2 in release 1.11 and 163 in release 1.12. Releases 1.11 to 1.13
+1.10, 2 in release 1.11 and 163 in release 1.12. Releases 1.11 to 1.15
 share release 1.3's spare set and its placement by cluster, without
-clock-leaf room reserved beside the clusters. Release 1.13's hold in
-shift mode at the configuration outputs is judged by the sign-off run
-alone.
+clock-leaf room reserved beside the clusters. The hold in shift mode at
+the configuration outputs of releases 1.13 to 1.15 is judged by the
+sign-off run alone.
