@@ -1596,3 +1596,93 @@ and 34 faults are rejected. The case of release 1.8's stale word from
 reset with a stop, which fails at step 32 after about ten minutes, runs
 only by hand, as for releases 1.9 and 1.10, and fails there as it
 should.
+
+18. Releases 1.13 to 1.15 bench
+===============================
+
+Release 1.13's bench is release 1.10's with the patch
+``eco/release_1_13/bench.patch``, and release 1.14 runs the same bench
+with clk_core at 7.142 ns. The patch raises the expected ID to 0x5D0B0107
+and lets test=single_stream measure the sustained rate after its first
+window. Release 1.15's bench is release 1.12's with the same change
+(``eco/release_1_15/bench.patch``) and the expected ID 0x5D0B0117. Its
+sign-off runs keep test=deep_fill in the place of test=single_stream
+(section 17), so the sustained stream runs there in ``make sim-r115``
+and in its bench on release 1.12's RTL alone.
+
+.. table:: Sustained single-beat stream of test=single_stream
+
+   ===========  ==============================================================
+   Item         Content
+   ===========  ==============================================================
+   stimulus     single-beat full-strobe writes (AWLEN 0, AWSIZE 3, INCR,
+                WSTRB 0xFF), each to a word of its own, back to back with no
+                reads, made 64 ahead of the vote so that the stream never
+                breaks; BREADY, RREADY and the memory port's ready signals
+                high, every replica admitted
+   phases       AWIDs in turn over 1, 4 and 16 IDs, each with B 1, 2 and 12
+                memory cycles after the W beat, in that order, with no break
+                between phases
+   window       after 2,000 core cycles of each phase, the memory W beats of
+                2,000 memory cycles
+   checks       exactly 2,000 writes in each window, the stream never dry and
+                no replica flagged inside it; ``FIGURE
+                sustained_single_write_mbps`` gives the lowest rate
+   ===========  ==============================================================
+
+The run takes 2.5 s, and the twelve sign-off runs of release 1.13 stay
+within 17 s of simulation. The phases keep their order because the
+four-slot fetch of the earlier releases falls behind at 7.142 ns only at
+the step of the B delay from one cycle to two after a long stream.
+
+18.1 The mend against the releases replaced
+-------------------------------------------
+
+Each release's bench runs on the RTL of the release that it replaces,
+which has the four slots and another ID, and must fail there in every
+phase that the four slots lose and in the ID read of test=csr.
+
+.. table:: Sustained stream on the RTL replaced
+
+   ========================  ================  ==================================  ========================
+   Target                    RTL, clk_core     Phases that fail                    Simulation
+   ========================  ================  ==================================  ========================
+   make r113-bench-on-r111   1.11, 6.25 ns     all nine, at 930 and 931 MB/s       sign-off's bench check
+   make r114-bench-on-r110   1.10, 7.142 ns    the eight after the first, at 814   four-state
+                                               and 815 MB/s
+   make r115-bench-on-r112   1.12, 7.142 ns    the eight after the first, at 814   four-state
+                                               and 815 MB/s
+   ========================  ================  ==================================  ========================
+
+Each target checks that its copy's RTL and bench equal those of the two
+releases. On release 1.13's RTL every phase gives 1000 MB/s at 6.25 and
+at 7.142 ns. Release 1.13's sign-off plants the four-slot fetch
+(``tests/faults/r113_completion_fetch_four.patch``) and expects
+test=single_stream to fail with it.
+
+At 7.142 ns the four slots lose only from some states of the stream. In
+the two-state simulation of the sign-off bench, after test=workload's
+bursts, or with the B delay stepped every 500 or 1,000 core cycles, the
+four slots kept one write a memory cycle. The 7.142 ns targets therefore
+run the four-state simulation, and the sign-off runs of releases 1.14
+and 1.15 plant no four-slot fault. A test that brings the four-slot fetch
+to 815 MB/s from any state is not known.
+
+A trial run outside the bench put a single-beat read every 16 core cycles,
+to words that no write touched, beside the single-beat write stream at
+7.142 ns. The writes then reached 910 MB/s on the memory port, with four
+completion slots and with eight alike, so the slots do not cause it. The
+requirements give the rate for a write stream, and no run looks into it
+further.
+
+18.2 Proofs
+-----------
+
+``make -j4 formal-r113`` runs release 1.10's proofs on the copy of
+releases 1.13 and 1.14, and ``make -j4 formal-r115`` release 1.12's on
+release 1.15's, with the record room proved for eight completion slots
+(the harness takes the slot count from ``CQ_SLOTS_8``). Every proof
+passes, 18 in each. ``make -j4 formal-fault-r113`` and
+``formal-fault-r115`` plant the faults of releases 1.10 and 1.12 and one
+more that fetches a ninth record while eight wait, which fails
+``record_slots``; 30 and 35 faults are rejected.
