@@ -91,7 +91,10 @@ rep2_wvalid to its head register (+0.259 ns), and the read buffer's SRAM
 read follows at +0.271 ns.
 ``runs/signoff_excerpt_1_14.txt`` has the sign-off command's lines, the
 own scripts' lines and the worst paths, and
-``runs/stop_restart_1_14_excerpt.txt`` the stop-restart run's.
+``runs/stop_restart_1_14_excerpt.txt`` the stop-restart run's. ``signoff
+run signoff/sense_dob_r114.toml --release`` on the same layout, after the
+record, ended ``SIGNOFF PASS`` with 31 checks, the record among them, and
+nothing open (``runs/release_1_14_excerpt.txt``).
 
 4. Not run or open
 ==================

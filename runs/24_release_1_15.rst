@@ -77,7 +77,10 @@ first SRAM into its capture register (+0.411 ns), and a replica port's
 response register to scan_out[11] in functional mode follows at +0.425
 ns. ``runs/signoff_excerpt_1_15.txt`` has the sign-off command's lines,
 the own scripts' lines and the worst paths, and
-``runs/stop_restart_1_15_excerpt.txt`` the stop-restart run's.
+``runs/stop_restart_1_15_excerpt.txt`` the stop-restart run's. ``signoff
+run signoff/sense_dob_r115.toml --release`` on the same layout, after the
+record, ended ``SIGNOFF PASS`` with 32 checks, the record among them, and
+nothing open (``runs/release_1_15_excerpt.txt``).
 
 4. Not run or open
 ==================

@@ -85,4 +85,23 @@ the 676,577 um2 of the eight SRAMs too.
         512-word grade,                                    capacity, each
         in release 1.3's                                   with free tracks)
         die
+   22   GDS, sign-off,    +0.003 ns  0.0 ns     +0.073 ns  none (35 edges      0      1,240,772 um2, 68.0%
+        release 1.13,                                      over the adjusted
+        eight                                              capacity, each
+        completion                                         with free tracks)
+        slots at 6.25
+        ns, clock ECO
+   23   GDS, sign-off,    +0.259 ns  0.0 ns     +0.045 ns  none (11 edges      0      1,222,737 um2, 78.7%
+        release 1.14,                                      over the adjusted
+        eight                                              capacity, each
+        completion                                         with free tracks)
+        slots in
+        release 1.5's
+        outline
+   24   GDS, sign-off,    +0.411 ns  0.0 ns     +0.062 ns  none (8 edges       0      1,236,261 um2, 76.7%
+        release 1.15,                                      over the adjusted
+        eight                                              capacity, each
+        completion                                         with free tracks)
+        slots at 512
+        words
    ===  ================  =========  =========  =========  ==================  =====  ======================
