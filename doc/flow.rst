@@ -952,9 +952,9 @@ own, from its own synthesis.
    =======  ===================  ===========================  ======================  ===========
    Release  Make file            Settings                     Die and pins            Start
    =======  ===================  ===========================  ======================  ===========
-   1.13     release_1_13.mk      config_1_11.mk, at 6.25 ns   release 1.3's (frozen)  @U113@
-   1.14     release_1_14.mk      config_1_9.mk                release 1.5's outline   @U114@
-   1.15     release_1_15.mk      config_1_12.mk               release 1.3's (frozen)  @U115@
+   1.13     release_1_13.mk      config_1_11.mk, at 6.25 ns   release 1.3's (frozen)  56.2%
+   1.14     release_1_14.mk      config_1_9.mk                release 1.5's outline   65.7%
+   1.15     release_1_15.mk      config_1_12.mk               release 1.3's (frozen)  65.3%
    =======  ===================  ===========================  ======================  ===========
 
 On the layout tool's extraction of each routed layout every
