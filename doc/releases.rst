@@ -2,7 +2,7 @@
 Sense-DOB release history
 ===========================
 
-Sense-DOB has thirteen releases. Release 1.0 is the block built from the
+Sense-DOB has sixteen releases. Release 1.0 is the block built from the
 frozen RTL. Releases 1.1 and 1.2 change the register map and the counters
 as ECOs on the routed database of the release before. Releases 1.3, 1.4
 and 1.5 keep release 1.2's function and lay it out anew, for power and
@@ -13,11 +13,14 @@ release 1.6 with the stale-word fix, in metal only. Release 1.9 mends
 release 1.8's flow control, vote timing, fatal interrupt and request
 crossing, and is laid out anew in release 1.5's outline. Release 1.10
 mends the vote's waits of release 1.9, and releases 1.11 and 1.12 are
-its 160 MHz grade and its 512-word grade in release 1.3's die; these
-three are the releases offered to chips. Each release keeps its own
-sign-off configuration. ``make signoff`` rebuilds releases 1.10 to 1.12
+its 160 MHz grade and its 512-word grade in release 1.3's die. Releases
+1.13, 1.14 and 1.15 give those three grades eight completion record
+slots, so that single-beat writes are sustained at one a memory cycle,
+and are the releases offered to chips. Each release keeps its own
+sign-off configuration. ``make signoff`` rebuilds releases 1.13 to 1.15
 from a clean checkout, releases 1.0 to 1.8 are rebuilt by ``make
-signoff`` at commit e05d292, and release 1.9 at commit c13da3b.
+signoff`` at commit e05d292, release 1.9 at commit c13da3b, and releases
+1.10 to 1.12 at commit 6a621df.
 
 1. Releases
 ===========
@@ -61,15 +64,29 @@ record and the verdict of the sign-off command.
    1.12     release 1.10's function with a 512-word      5812d6c  ``runs/21_release_1_12.rst``     ``SIGNOFF PASS`` (31 checks),
             write buffer, ID 0x5D0B0116, in release                                                under ``--release`` 32 checks
             1.3's die
+   1.13     release 1.10's function with eight           f0e5501  ``runs/22_release_1_13.rst``     ``SIGNOFF PASS`` (31 checks),
+                                                                                                   under ``--release`` 32 checks
+            completion slots, ID 0x5D0B0107, at 160
+            MHz in release 1.3's die
+   1.14     release 1.13's function at 140 MHz in        f577c39  ``runs/23_release_1_14.rst``     ``SIGNOFF PASS`` (30 checks),
+            release 1.5's outline                                                                  under ``--release`` 31 checks
+   1.15     release 1.12's function with eight           f577c39  ``runs/24_release_1_15.rst``     ``SIGNOFF PASS`` (31 checks),
+                                                                                                   under ``--release`` 32 checks
+            completion slots, ID 0x5D0B0117, in
+            release 1.3's die
    =======  ===========================================  =======  ===============================  ===================================
 
-Releases 1.10, 1.11 and 1.12 (sections 13 to 15) are the releases
+Releases 1.13, 1.14 and 1.15 (sections 16 to 18) are the releases
 offered to chips, each signed off by its own run of ``make
-signoff-release`` with ``SIGNOFF_FLAGS=--record``: release 1.10 for the
-140 MHz grade in the smaller outline, release 1.11 for the 160 MHz grade
-and release 1.12 for the 512-word write buffer, both in release 1.3's
-die and with its pins. Releases 1.0 to 1.9 are no longer offered, since
+signoff-release`` with ``SIGNOFF_FLAGS=--record``: release 1.14 for the
+140 MHz grade in the smaller outline, release 1.13 for the 160 MHz grade
+and release 1.15 for the 512-word write buffer, both in release 1.3's
+die and with its pins. Releases 1.0 to 1.12 are no longer offered, since
 each carries faults that these mend (``doc/integration.rst``, section 9).
+Releases 1.10, 1.11 and 1.12 (sections 13 to 15), signed off by runs 19
+to 21, fetch completion records at most four ahead, with which a stream
+of single-beat writes can settle at 931 MB/s (release 1.11) or 815 MB/s
+(releases 1.10 and 1.12).
 
 Release 1.9 (section 12) is the 140 MHz grade in the smaller outline:
 release 1.8's function with the mends of spec section 16, in release
@@ -1406,3 +1423,121 @@ cases of the mends, and ``make -j4 formal-r112`` its proofs at 512
 words. ``signoff run signoff/sense_dob_r112.toml`` holds release 1.3's die
 and pins in its frozen check, the 543 words exactly, and plants release
 1.10's faults and release 1.7's deep-buffer faults.
+
+16. Release 1.13
+================
+
+Release 1.13 is release 1.10's function with eight completion record
+slots in the tracker, ID 0x5D0B0107, laid out anew at 160 MHz (clk_core
+6.25 ns, clk_cfg 12.5 ns) with release 1.11's settings in release 1.3's
+die and with its pins, in the place of releases 1.4 and 1.11
+(``doc/spec.rst``, section 20). Its RTL and bench changes are patches
+after release 1.10's (``eco/release_1_13``), its netlist is that copy
+synthesized at 6.25 ns, and a clock ECO enlarges the one leaf that left
+its registers past the insertion limit (``doc/flow.rst``, section 23), by
+run 22 (``runs/22_release_1_13.rst``).
+
+.. table:: Release 1.13 against release 1.11
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.11, run 20        Release 1.13, run 22        Target
+   ==========================================  ==========================  ==========================  ======================
+   single-beat writes, sustained stream        931 MB/s                    1000 MB/s in every phase    1000 MB/s
+   logic cells, synthesized                    38,560                      38,819                      at most 48,000
+   placed instances, spares, ties, fill apart  55,007                      55,495                      recorded
+   utilization, start / final                  56.1% / 67.7%               56.2% / 68.0%               release 1.3's die
+   setup slack at 6.25 ns, func, slow /        +0.167 / +1.171 / +1.717    +0.003 / +1.142 / +1.746    at least 0
+   typical / fast
+   hold slack, fast corner, func / shift       +0.090 / +0.063 ns          +0.083 / +0.073 ns          at least 0
+   clk_core insertion and skew                 2.538 and 0.509 ns          2.570 and 0.472 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.548 and 0.383 ns          2.684 and 0.362 ns          at most 2.7 and 0.6
+   clock slew, typical                         112.9 ps                    128.4 ps                    at most 150 ps
+   IR drop, VDD                                0.15%                       0.17%                       at most 3%
+   power_mw (sign-off workload)                77.32 mW                    77.523 mW                   at most 84.95 (goal)
+   cell_area_um2                               1,231,805                   1,240,772                   at most 1,263,700
+   stop-restart run at 6.25 ns                 18,529 cycles, 6,377        18,402 cycles, 6,372        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+``make r113`` builds it, ``make sim-r113`` runs its bench at 6.25 ns,
+``make r113-bench-on-r111`` runs that bench on release 1.11's RTL, which
+must fail in every phase of the sustained stream, and ``make -j4
+formal-r113`` its proofs. ``signoff run signoff/sense_dob_r113.toml``
+holds release 1.3's die and pins in its frozen check and the grade's
+periods among its goals, and plants release 1.10's faults and the
+four-slot fetch.
+
+17. Release 1.14
+================
+
+Release 1.14 is release 1.13's RTL and function at 140 MHz, laid out
+anew with release 1.10's settings in release 1.5's die, with release
+1.10's pins, in the place of release 1.10 (``doc/spec.rst``, section 20),
+by run 23 (``runs/23_release_1_14.rst``).
+
+.. table:: Release 1.14 against release 1.10
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.10, run 19        Release 1.14, run 23        Target
+   ==========================================  ==========================  ==========================  ======================
+   single-beat writes, sustained stream        815 MB/s after the B step   1000 MB/s in every phase    1000 MB/s
+                                               (four-state)
+   logic cells, synthesized                    38,892                      38,262                      at most 48,000
+   placed instances, spares, ties, fill apart  54,083                      53,521                      recorded
+   utilization, start / final                  65.4% / 78.4%               65.7% / 78.7%               release 1.5's die
+   setup slack, func, slow / typical / fast    +0.139 / +1.580 / +2.376    +0.259 / +1.616 / +2.344    at least 0
+   hold slack, fast corner, func / shift       +0.082 / +0.079 ns          +0.075 / +0.045 ns          at least 0
+   clk_core insertion and skew                 2.635 and 0.544 ns          2.663 and 0.509 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.555 and 0.400 ns          2.508 and 0.278 ns          at most 2.7 and 0.6
+   clock slew, typical                         122.1 ps                    122.9 ps                    at most 150 ps
+   IR drop, VDD                                0.14%                       0.15%                       at most 3%
+   power_mw (sign-off workload)                74.303 mW                   74.636 mW                   at most 75.1 (goal)
+   cell_area_um2                               1,215,830                   1,222,737                   at most 1,243,200
+   stop-restart run                            17,147 cycles, 7,188        17,786 cycles, 7,072        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+``make r114`` builds it, ``make sim-r114``, ``make r114-bench-on-r110``
+and ``make r113-known-misses`` run its bench, the second on release
+1.10's RTL four-state, and ``make -j4 formal-r113`` its proofs.
+``signoff run signoff/sense_dob_r114.toml`` holds release 1.10's goals,
+the area grown by the slots, and plants release 1.10's faults.
+
+18. Release 1.15
+================
+
+Release 1.15 is release 1.12's function with eight completion record
+slots, ID 0x5D0B0117, laid out anew with release 1.12's settings in
+release 1.3's die and with its pins, in the place of releases 1.7 and
+1.12 (``doc/spec.rst``, section 20), by run 24
+(``runs/24_release_1_15.rst``).
+
+.. table:: Release 1.15 against release 1.12
+
+   ==========================================  ==========================  ==========================  ======================
+   Figure                                      Release 1.12, run 21        Release 1.15, run 24        Target
+   ==========================================  ==========================  ==========================  ======================
+   single-beat writes, sustained stream        815 MB/s after the B step   1000 MB/s in every phase    1000 MB/s
+                                               (four-state)                (four-state)
+   logic cells, synthesized                    38,232                      38,570                      at most 48,000
+   placed instances, spares, ties, fill apart  53,882                      54,219                      recorded
+   utilization, start / final                  65.1% / 76.5%               65.3% / 76.7%               release 1.3's die
+   W beats with the write channel stalled      543                         543                         as spec 14.6
+   setup slack, func, slow / typical / fast    +0.080 / +1.564 / +2.402    +0.411 / +1.743 / +2.470    at least 0
+   hold slack, fast corner, func / shift       +0.085 / +0.085 ns          +0.083 / +0.062 ns          at least 0
+   clk_core insertion and skew                 2.572 and 0.467 ns          2.557 and 0.544 ns          at most 2.7 and 0.6
+   clk_mem insertion and skew                  2.501 and 0.454 ns          2.515 and 0.515 ns          at most 2.7 and 0.6
+   clock slew, typical                         114.5 ps                    119.5 ps                    at most 150 ps
+   IR drop, VDD                                0.08%                       0.08%                       at most 3%
+   power_mw (sign-off workload)                85.543 mW                   86.145 mW                   at most 87.1 (goal)
+   cell_area_um2                               1,227,948                   1,236,261                   at most 1,248,200
+   stop-restart run                            17,147 cycles, 7,188        17,786 cycles, 7,072        no violation
+                                               beats, 0 violations         beats, 0 violations
+   ==========================================  ==========================  ==========================  ======================
+
+``make r115`` builds it, ``make sim-r115`` and ``make
+r115-bench-on-r112`` run its bench, the latter on release 1.12's RTL
+four-state, ``make r115-known-misses`` the listed misses, and ``make -j4
+formal-r115`` its proofs at 512 words. ``signoff run
+signoff/sense_dob_r115.toml`` holds release 1.3's die and pins in its
+frozen check, the 543 words exactly, and plants release 1.12's faults.
