@@ -139,7 +139,10 @@ reads every endpoint met.
 
 ``runs/signoff_excerpt_1_13.txt`` has the sign-off command's lines, the
 own scripts' lines and the worst paths, and
-``runs/stop_restart_1_13_excerpt.txt`` the stop-restart run's at 6.25 ns.
+``runs/stop_restart_1_13_excerpt.txt`` the stop-restart run's at 6.25 ns. ``signoff
+run signoff/sense_dob_r113.toml --release`` on the same layout, after the
+record, ended ``SIGNOFF PASS`` with 32 checks, the record among them, and
+nothing open (``runs/release_1_13_excerpt.txt``).
 
 5. Not run or open
 ==================
