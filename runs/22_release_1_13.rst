@@ -144,7 +144,17 @@ run signoff/sense_dob_r113.toml --release`` on the same layout, after the
 record, ended ``SIGNOFF PASS`` with 32 checks, the record among them, and
 nothing open (``runs/release_1_13_excerpt.txt``).
 
-5. Not run or open
+5. Clean clone
+==============
+
+``make r113 r114 r115 THREADS=4`` on a clean clone of commit f2a12bc,
+from the build folder that its CI run (34 steps passed) had begun,
+rebuilt the three layouts from committed files: every final DEF and
+netlist is the working tree's byte for byte (release 1.13's DEF sha256
+d9e5641c...), and every GDS record is equal but the dates of its library and
+structure headers. The sign-off runs were not repeated on that clone.
+
+6. Not run or open
 ==================
 
 - Release 1.9's two listed misses hold (``make r113-known-misses``), as

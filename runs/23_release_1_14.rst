@@ -96,7 +96,17 @@ run signoff/sense_dob_r114.toml --release`` on the same layout, after the
 record, ended ``SIGNOFF PASS`` with 31 checks, the record among them, and
 nothing open (``runs/release_1_14_excerpt.txt``).
 
-4. Not run or open
+4. Clean clone
+==============
+
+``make r113 r114 r115 THREADS=4`` on a clean clone of commit f2a12bc,
+from the build folder that its CI run (34 steps passed) had begun,
+rebuilt the three layouts from committed files: every final DEF and
+netlist is the working tree's byte for byte (release 1.14's DEF sha256
+ff332cc1...), and every GDS record is equal but the dates of its library and
+structure headers. The sign-off runs were not repeated on that clone.
+
+5. Not run or open
 ==================
 
 - At 7.142 ns the four-slot fetch reaches its 815 MB/s state only from

@@ -82,7 +82,17 @@ run signoff/sense_dob_r115.toml --release`` on the same layout, after the
 record, ended ``SIGNOFF PASS`` with 32 checks, the record among them, and
 nothing open (``runs/release_1_15_excerpt.txt``).
 
-4. Not run or open
+4. Clean clone
+==============
+
+``make r113 r114 r115 THREADS=4`` on a clean clone of commit f2a12bc,
+from the build folder that its CI run (34 steps passed) had begun,
+rebuilt the three layouts from committed files: every final DEF and
+netlist is the working tree's byte for byte (release 1.15's DEF sha256
+5054bbfa...), and every GDS record is equal but the dates of its library and
+structure headers. The sign-off runs were not repeated on that clone.
+
+5. Not run or open
 ==================
 
 - test=single_stream, which holds the sustained stream, runs in ``make
