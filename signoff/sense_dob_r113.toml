@@ -455,3 +455,18 @@ fails = "bench:run/test=vote"
 [[fault]]
 patch = "tests/faults/r113_completion_fetch_four.patch"
 fails = "bench:run/test=single_stream"
+
+# ------------------------------------------------------------
+# Faults of the configuration port's reset
+# ------------------------------------------------------------
+
+# csr_bvalid, then csr_rvalid, left out of the core reset: a response
+# that waits for its ready when the core reset comes stays up through the
+# reset and after it. test=resets takes a core reset while each waits.
+[[fault]]
+patch = "tests/faults/r113_csr_bvalid_reset_kept.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r113_csr_rvalid_reset_kept.patch"
+fails = "bench:run/test=resets"

@@ -508,3 +508,18 @@ fails = "bench:run/test=deep_fill"
 # two-state simulator does not on the same stimulus. make
 # r115-bench-on-r112 runs release 1.12's RTL four-state instead, which
 # has the four slots and differs from this copy otherwise in ID alone.
+
+# ------------------------------------------------------------
+# Faults of the configuration port's reset
+# ------------------------------------------------------------
+
+# csr_bvalid, then csr_rvalid, left out of the core reset: a response
+# that waits for its ready when the core reset comes stays up through the
+# reset and after it. test=resets takes a core reset while each waits.
+[[fault]]
+patch = "tests/faults/r115_csr_bvalid_reset_kept.patch"
+fails = "bench:run/test=resets"
+
+[[fault]]
+patch = "tests/faults/r115_csr_rvalid_reset_kept.patch"
+fails = "bench:run/test=resets"

@@ -1,3 +1,13 @@
+--- a/tb/dob_tb_pkg.sv
++++ b/tb/dob_tb_pkg.sv
+@@ -37,6 +37,7 @@
+   logic            seen_stop_mem_ack;
+   logic            seen_csr_irq;
+   logic            seen_csr_bvalid;
++  logic            seen_csr_rvalid;
+   logic            seen_cfg_phase;
+   logic [31:0]     seen_controls;
+ 
 --- a/tb/dob_tests_pkg.sv
 +++ b/tb/dob_tests_pkg.sv
 @@ -25,7 +25,7 @@
@@ -133,7 +143,71 @@
      // Mixed traffic and ordering cases
      // ------------------------------------------------------------
  
-@@ -5133,7 +5250,7 @@
+@@ -2716,6 +2833,53 @@
+       wait_idle(what);
+     endtask
+ 
++    // A core reset while a configuration response waits for its ready. The
++    // response must fall with the reset and stay down after it, since the
++    // access that it answered went with the reset; the agent also fails
++    // any configuration output that is high in the reset and any response
++    // offered with no access outstanding. The ready stays low for some
++    // cycles after the release, so a response held through the reset is
++    // still there to be seen.
++    task reset_with_csr_response(bit write, string what);
++      dob_csr_access access;
++      int            waited;
++
++      csr_ready_percent = 0;
++      access       = new;
++      access.write = write;
++      access.addr  = write ? REG_IRQ_ENABLE : REG_ID;
++      access.data  = 32'h7E;
++      csr_queue.push_back(access);
++      waited = 0;
++      while ((write ? seen_csr_bvalid : seen_csr_rvalid) !== 1'b1 && waited < 100) begin
++        core_cycles(1);
++        waited++;
++      end
++      if ((write ? seen_csr_bvalid : seen_csr_rvalid) !== 1'b1)
++        stop_run($sformatf("%s: no response offered in %0d core cycles", what, waited));
++      core_cycles(rng.range(2, 9));
++      #(real'(rng.range(100, 6900)) / 1000.0);
++
++      drive_rst_core_n = 1'b0;
++      #(8.0);
++      if (seen_csr_bvalid !== 1'b0 || seen_csr_rvalid !== 1'b0)
++        fail($sformatf("%s: csr_bvalid %b and csr_rvalid %b 8 ns into the core reset, 0 expected",
++                       what, seen_csr_bvalid, seen_csr_rvalid));
++      #(56.0);
++      drive_rst_core_n = 1'b1;
++
++      core_cycles(12);
++      if (seen_csr_bvalid !== 1'b0 || seen_csr_rvalid !== 1'b0)
++        fail($sformatf("%s: csr_bvalid %b and csr_rvalid %b 12 core cycles after the reset, with no access outstanding",
++                       what, seen_csr_bvalid, seen_csr_rvalid));
++      if (!access.aborted)
++        fail($sformatf("%s: the access was answered, not ended by the reset", what));
++      csr_ready_percent = 100;
++      core_cycles(8);
++      csr_expect(REG_IRQ_ENABLE, 32'h1, 32'h7F, {what, ": IRQ_ENABLE after the reset"});
++      csr_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, {what, ": ID after the reset"});
++    endtask
++
+     task run_resets();
+       dob_write        writes [$];
+       dob_write        first_write;
+@@ -2817,6 +2981,9 @@
+       if (!first_write.b_seen || first_write.b_resp != RESP_OKAY || !first_read.done || first_read.rresp[0] != RESP_OKAY)
+         fail("resets: the access presented right after the core reset did not complete with OKAY");
+ 
++      reset_with_csr_response(1'b1, "resets: core reset while a configuration B waits");
++      reset_with_csr_response(1'b0, "resets: core reset while a configuration R waits");
++
+       random_traffic(40, REGION_MIXED, 64, 50, 50, 0, 3, 4);
+       wait_idle("resets: traffic after the resets");
+     endtask
+@@ -5133,7 +5300,7 @@
        core_cycles(8);
        case (test)
          "workload":      measure_stream("write_mbps", 1'b0);
@@ -144,7 +218,16 @@
          "vote_pair_lag": run_vote_pair_lag();
 --- a/tb/sense_dob_tb.sv
 +++ b/tb/sense_dob_tb.sv
-@@ -601,7 +601,7 @@
+@@ -572,6 +572,8 @@
+     seen_csr_irq = csr_irq;
+   always @(csr_bvalid)
+     seen_csr_bvalid = csr_bvalid;
++  always @(csr_rvalid)
++    seen_csr_rvalid = csr_rvalid;
+   always @(cfg_phase)
+     seen_cfg_phase = cfg_phase;
+   always @(core_controls or memory_controls)
+@@ -601,7 +603,7 @@
  
      case (test)
        "workload":      watchdog_ns = 40000.0;
