@@ -254,6 +254,7 @@ include tests/release_1_9/known_misses.mk
 include tests/release_1_10/bench_on_r19.mk
 include tests/release_1_10/known_misses.mk
 include tests/crossing_race/crossing_race.mk
+include tests/reset_x/reset_x_rtl.mk
 include tests/release_1_11/bench_on_r14.mk
 include tests/release_1_12/bench_on_r17.mk
 include tests/release_1_13/bench_on_r111.mk

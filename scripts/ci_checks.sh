@@ -23,10 +23,12 @@ step() {
 }
 
 # Releases 1.13 and 1.14 share one patched copy. Its bench four-state at
-# both grades, its source sign-off at 140 MHz with coverage and mutants,
-# and its sign-off bench at 160 MHz
+# both grades, its RTL four-state from reset, its source sign-off at 140
+# MHz with coverage and mutants, and its sign-off bench at 160 MHz
 step "release 1.13 and 1.14 sources" make r113-src r113-design
 step "release 1.14 four-state bench" make sim-r114
+step "releases 1.13 and 1.14 four-state run from reset on the RTL" make reset-x-r113
+step "four-state run from reset rejects csr_bvalid and csr_rvalid left out of the reset" make reset-x-r113-fault
 step "release 1.14 sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/sense_dob_r114.toml --only lock,design,bench,coverage,mutants --out build/so_r114_src
 step "release 1.13 four-state bench at 6.25 ns" make sim-r113
@@ -73,6 +75,8 @@ step "release 1.13 floorplan check" make check-floorplan-r113
 # sign-off and proofs, and its flow through global placement
 step "release 1.15 sources" make r115-src
 step "release 1.15 four-state bench" make sim-r115
+step "release 1.15 four-state run from reset on the RTL" make reset-x-r115
+step "release 1.15 four-state run from reset rejects csr_bvalid and csr_rvalid left out of the reset" make reset-x-r115-fault
 step "release 1.15 sign-off lock, design, bench, coverage, mutants" \
     signoff run signoff/sense_dob_r115.toml --only lock,design,bench,coverage,mutants --out build/so_r115_src
 step "release 1.15 formal proofs" make -j4 formal-r115
