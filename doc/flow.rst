@@ -437,7 +437,10 @@ eco-patch-fault``, ``make eco2-start-fault`` and ``make eco2-patch-fault``.
    check-outline     scripts/check_outline.tcl     aspect 1.4, 53% at the start, final utilization
    scan-shift        scripts/scan_chains.py,       random bits through every chain of the final
                      tests/scan_shift_tb.sv        netlist, with cells from Liberty
-   reset-x           tests/reset_x_tb.sv           no control output unknown after reset, four states
+   reset-x           tests/reset_x_tb.sv           no control output unknown after reset, four states,
+                                                   on the final netlist; ``make reset-x-r113`` and
+                                                   ``reset-x-r115`` run it on the RTL of the copies
+                                                   in CI (``tests/reset_x/reset_x_rtl.mk``)
    handoff           scripts/check_handoff*.tcl    every port in the LEF and the three timing models,
                                                    SPEF by corner against sign-off's, and each mode
                                                    file alone in a fresh timer session

@@ -731,6 +731,14 @@ After release the domain's ports accept transfers again only once the other
 domain is out of reset and, after a core reset, once the memory side has
 reported that it has drained every response owed for earlier transactions.
 
+A core reset also ends the configuration access in progress. From the
+reset's assertion every configuration port output is low (``csr_awready``,
+``csr_wready``, ``csr_arready``, ``csr_bvalid``, ``csr_rvalid`` and
+``csr_irq``), also a B or R response that waited for its ready, and no
+response for an access begun before the reset is offered after it. The
+reset returns every register to its reset value, so a write whose B was
+not taken leaves nothing behind it.
+
 A memory reset alone leaves the core logic running. The core refuses new
 AWs and ARs until the memory side is back, accepts and discards the rest of
 any write burst already open, and ends every outstanding replica

@@ -1604,7 +1604,8 @@ Release 1.13's bench is release 1.10's with the patch
 ``eco/release_1_13/bench.patch``, and release 1.14 runs the same bench
 with clk_core at 7.142 ns. The patch raises the expected ID to 0x5D0B0107
 and lets test=single_stream measure the sustained rate after its first
-window. Release 1.15's bench is release 1.12's with the same change
+window, and test=resets reset the core while a configuration response
+waits (section 18.3). Release 1.15's bench is release 1.12's with the same change
 (``eco/release_1_15/bench.patch``) and the expected ID 0x5D0B0117. Its
 sign-off runs keep test=deep_fill in the place of test=single_stream
 (section 17), so the sustained stream runs there in ``make sim-r115``
@@ -1686,3 +1687,72 @@ passes, 18 in each. ``make -j4 formal-fault-r113`` and
 ``formal-fault-r115`` plant the faults of releases 1.10 and 1.12 and one
 more that fetches a ninth record while eight wait, which fails
 ``record_slots``; 30 and 35 faults are rejected.
+
+18.3 Configuration responses at a core reset
+--------------------------------------------
+
+A configuration B or R that waits for its ready when the core reset
+comes must fall with the reset and not come back, since the access that
+it answered ended with the reset (interface reference, section 10). The
+configuration agent fails any configuration output that is high during
+a core reset and any B or R with no access outstanding. With
+``csr_bvalid`` left out of the core reset, every CI check passed before
+the case below was added, so no other run resets the core while
+``csr_bvalid`` is high; for ``csr_rvalid`` only test=resets was run
+with the fault. A register of the two that the reset leaves alone
+starts unknown in the four-state runs, yet their checks begin 12 core
+cycles after the first reset and the agent raises BREADY and RREADY at the first clk_cfg
+edge, which clears it before it is judged. The four-state run from
+reset, with every ready held low, shows it instead, on the RTL as well
+as on the netlists. The case is in ``eco/release_1_13/bench.patch`` and
+``eco/release_1_15/bench.patch``.
+
+.. table:: Checks of the configuration responses at a core reset
+
+   =====================  ===========================================================
+   Check                  Content
+   =====================  ===========================================================
+   test=resets            after the core reset with the memory clock stopped, a core
+                          reset of 64 ns while a write's B waits (IRQ_ENABLE written
+                          0x7E) and one while a read's R waits (ID), with BREADY and
+                          RREADY low from the access until 12 core cycles after the
+                          release; fails if ``csr_bvalid`` or ``csr_rvalid`` is high
+                          8 ns into the reset or 12 core cycles after it, or if the
+                          access was answered, then reads IRQ_ENABLE (0x01, its
+                          reset value) and ID with the readies high
+   ``make reset-x-r113``  ``tests/reset_x_tb.sv`` four-state on the RTL of the copy
+   ``make reset-x-r115``  of releases 1.13 and 1.14 and on release 1.15's: every
+                          input low, the readies too, and no control output unknown
+                          in the 200 core cycles after both resets
+   =====================  ===========================================================
+
+Each check was seen to fail on a planted fault. The patches under
+``tests/faults`` leave one register out of the core reset in the copy of
+releases 1.13 and 1.14 (``r113_``) and in release 1.15's (``r115_``).
+
+.. table:: Planted faults of the configuration port's reset
+
+   ================================  ==============================  ==========================================
+   Patch                             Where it fails                  Line
+   ================================  ==============================  ==========================================
+   ``*_csr_bvalid_reset_kept``       test=resets, four-state         ``resets: core reset while a configuration
+                                     (both seeds) and in sign-off's  B waits: csr_bvalid 1 and csr_rvalid 0 8 ns
+                                     faults check of releases 1.13   into the core reset, 0 expected``, with the
+                                     to 1.15                         agent's ``configuration port outputs active
+                                                                     during the core reset`` and ``configuration
+                                                                     B without a write outstanding``
+   \                                 ``make reset-x-r113-fault``,    ``unknown: csr_awready csr_bvalid
+                                     ``make reset-x-r115-fault``     csr_wready`` in all 200 cycles
+   ``*_csr_rvalid_reset_kept``       test=resets, four-state and in  ``resets: core reset while a configuration
+                                     sign-off's faults check         R waits: csr_bvalid 0 and csr_rvalid 1 8 ns
+                                                                     into the core reset, 0 expected``
+   \                                 ``make reset-x-r113-fault``,    ``unknown: csr_arready csr_rvalid`` in all
+                                     ``make reset-x-r115-fault``     200 cycles
+   ================================  ==============================  ==========================================
+
+On the unpatched copies both runs of test=resets pass four-state (``make
+sim-r114``, ``make sim-r113``, ``make sim-r115``) and in sign-off's bench,
+and the four-state run from reset passes on both copies' RTL. The case
+holds no interrupt pending at its resets, so ``csr_irq`` is judged there
+only by the agent's check that it is low in the reset; whether another
+run resets the core with ``csr_irq`` high was not looked into.

@@ -140,7 +140,8 @@ completion slots add 100 registers.
 
 The test command is `make ci`, which `.ci/run` calls. Releases 1.13 and
 1.14 share one patched copy: it runs that copy's sources, the bench
-four-state at 7.142 and at 6.25 ns, the source sign-off at 7.142 ns
+four-state at 7.142 and at 6.25 ns, the four-state run from reset on
+the RTL with its two planted faults, the source sign-off at 7.142 ns
 (lock, design, bench, coverage and mutants) and the sign-off bench at
 6.25 ns, each grade's bench on the RTL of the release that it replaces
 and the benches of releases 1.10 and 1.9 on the RTL before them, which
@@ -152,7 +153,8 @@ RTL, the early sign-off on the placed DEF, and the floorplan and scan
 check with the planted faults of the floorplan and placed checks; for
 release 1.13 the flow through global placement at 6.25 ns, equivalence
 and the floorplan check; for release 1.15 the patched sources, the
-bench, the source sign-off, the proofs with their faults, the flow
+bench, the four-state run from reset on the RTL with its faults, the
+source sign-off, the proofs with their faults, the flow
 through global placement, equivalence and the floorplan check.
 
 The main targets are listed below. `doc/flow.rst` gives the stages
@@ -174,6 +176,7 @@ order and outline.
 | `make r114-placed`, `make r114-equiv`, `make r114-early`, `make check-floorplan-r114` | the flow through global placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off and the floorplan and scan targets; the same with `r113` and `r115` |
 | `make sim-r114`, `make sim-r113`, `make sim-r115` | every bench run four-state, with the internal latency and reset watch monitors (design.json's twelve and those of `tb/bench_runs.txt`), `sim-r113` at 6.25 ns |
 | `make r114-bench-on-r110`, `make r113-bench-on-r111`, `make r115-bench-on-r112`, `make r110-bench-on-r19`, `make r19-bench-on-r18`, `make r112-bench-on-r17` | a release's bench on the RTL of the release that it mends or replaces, which must fail in each case of the mends; `make r113-known-misses` and `make r115-known-misses` run the two listed misses, which must fail as listed |
+| `make reset-x-r113`, `make reset-x-r115`, `make reset-x-r113-fault`, `make reset-x-r115-fault` | the four-state run from reset (`tests/reset_x_tb.sv`, every input low) on the RTL of the copy of releases 1.13 and 1.14 and on release 1.15's, in which no control output may be unknown; the `-fault` targets leave `csr_bvalid`, then `csr_rvalid`, out of the core reset and must fail on that register (`doc/verification.rst`, section 18.3) |
 | `make crossing-race`, `make crossing-race-attribute` | the four-state harness of a core reset at a request push, with and without its forces, on the request FIFO and the attribute FIFO |
 | `make -j4 formal-r113`, `make -j4 formal-fault-r113` | the proofs on the copy of releases 1.13 and 1.14: the counters, FATAL, OVERFLOW, the owed count with fill beats, the record room with eight completion slots, the write buffer at 256 words, and the request crossing under a core reset and its ordering, with their planted faults (`doc/verification.rst`, sections 14 and 18); `formal-r115` and `formal-fault-r115` run them on release 1.15's copy at 512 words, with release 1.7's deep-buffer faults |
 | `make signoff` | rebuilds releases 1.13, 1.14 and 1.15 to GDS and runs each one's whole sign-off with the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`); it refuses to start with less than 30 GB free and prints the build folder's size at its end |
