@@ -77,8 +77,11 @@ record and the verdict of the sign-off command.
    =======  ===========================================  =======  ===============================  ===================================
 
 Releases 1.13, 1.14 and 1.15 (sections 16 to 18) are the releases
-offered to chips, each signed off by its own run of ``make
-signoff-release`` with ``SIGNOFF_FLAGS=--record``: release 1.14 for the
+offered to chips. Runs 22 to 24 laid them out and signed them off, and
+runs 25 to 27 signed the same layouts off again once their benches held
+a core reset while a configuration response waits
+(``runs/25_releases_1_13_to_1_15_reset_case.rst``), each by its own
+run of ``make signoff-release`` with ``SIGNOFF_FLAGS=--record``: release 1.14 for the
 140 MHz grade in the smaller outline, release 1.13 for the 160 MHz grade
 and release 1.15 for the 512-word write buffer, both in release 1.3's
 die and with its pins. Releases 1.0 to 1.12 are no longer offered, since
@@ -1464,8 +1467,11 @@ run 22 (``runs/22_release_1_13.rst``).
 must fail in every phase of the sustained stream, and ``make -j4
 formal-r113`` its proofs. ``signoff run signoff/sense_dob_r113.toml``
 holds release 1.3's die and pins in its frozen check and the grade's
-periods among its goals, and plants release 1.10's faults and the
-four-slot fetch.
+periods among its goals, and plants release 1.10's faults, the
+four-slot fetch and ``csr_bvalid`` and ``csr_rvalid`` each left out of
+the core reset. Run 25 signed the same layout off again with the bench
+that resets the core while a configuration response waits
+(``doc/verification.rst``, section 18.3).
 
 17. Release 1.14
 ================
@@ -1501,7 +1507,9 @@ by run 23 (``runs/23_release_1_14.rst``).
 and ``make r113-known-misses`` run its bench, the second on release
 1.10's RTL four-state, and ``make -j4 formal-r113`` its proofs.
 ``signoff run signoff/sense_dob_r114.toml`` holds release 1.10's goals,
-the area grown by the slots, and plants release 1.10's faults.
+the area grown by the slots, and plants release 1.10's faults and the
+two faults of the configuration port's reset. Run 26 signed the same
+layout off again with that bench.
 
 18. Release 1.15
 ================
@@ -1540,4 +1548,6 @@ r115-bench-on-r112`` run its bench, the latter on release 1.12's RTL
 four-state, ``make r115-known-misses`` the listed misses, and ``make -j4
 formal-r115`` its proofs at 512 words. ``signoff run
 signoff/sense_dob_r115.toml`` holds release 1.3's die and pins in its
-frozen check, the 543 words exactly, and plants release 1.12's faults.
+frozen check, the 543 words exactly, and plants release 1.12's faults
+and the two faults of the configuration port's reset. Run 27 signed the
+same layout off again with that bench.

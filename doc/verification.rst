@@ -1696,10 +1696,10 @@ comes must fall with the reset and not come back, since the access that
 it answered ended with the reset (interface reference, section 10). The
 configuration agent fails any configuration output that is high during
 a core reset and any B or R with no access outstanding. With
-``csr_bvalid`` left out of the core reset, every CI check passed before
-the case below was added, so no other run resets the core while
-``csr_bvalid`` is high; for ``csr_rvalid`` only test=resets was run
-with the fault. A register of the two that the reset leaves alone
+``csr_bvalid`` left out of the core reset, the bench without the case
+below passed both runs of test=resets and test=csr four-state; the
+other runs were not tried with that fault, and ``csr_rvalid``'s fault
+was run only on the bench with the case. A register of the two that the reset leaves alone
 starts unknown in the four-state runs, yet their checks begin 12 core
 cycles after the first reset and the agent raises BREADY and RREADY at the first clk_cfg
 edge, which clears it before it is judged. The four-state run from
@@ -1735,17 +1735,17 @@ releases 1.13 and 1.14 (``r113_``) and in release 1.15's (``r115_``).
    ================================  ==============================  ==========================================
    Patch                             Where it fails                  Line
    ================================  ==============================  ==========================================
-   ``*_csr_bvalid_reset_kept``       test=resets, four-state         ``resets: core reset while a configuration
-                                     (both seeds) and in sign-off's  B waits: csr_bvalid 1 and csr_rvalid 0 8 ns
-                                     faults check of releases 1.13   into the core reset, 0 expected``, with the
-                                     to 1.15                         agent's ``configuration port outputs active
-                                                                     during the core reset`` and ``configuration
+   ``*_csr_bvalid_reset_kept``       test=resets, four-state at      ``resets: core reset while a configuration
+                                     7.142 ns (both seeds, the       B waits: csr_bvalid 1 and csr_rvalid 0 8 ns
+                                     ``r113_`` copy), and in         into the core reset, 0 expected``, with the
+                                     sign-off's faults check of      agent's ``configuration port outputs active
+                                     releases 1.13 to 1.15           during the core reset`` and ``configuration
                                                                      B without a write outstanding``
    \                                 ``make reset-x-r113-fault``,    ``unknown: csr_awready csr_bvalid
                                      ``make reset-x-r115-fault``     csr_wready`` in all 200 cycles
-   ``*_csr_rvalid_reset_kept``       test=resets, four-state and in  ``resets: core reset while a configuration
-                                     sign-off's faults check         R waits: csr_bvalid 0 and csr_rvalid 1 8 ns
-                                                                     into the core reset, 0 expected``
+   ``*_csr_rvalid_reset_kept``       test=resets, four-state (seed   ``resets: core reset while a configuration
+                                     1, ``r113_``), and in           R waits: csr_bvalid 0 and csr_rvalid 1 8 ns
+                                     sign-off's faults check         into the core reset, 0 expected``
    \                                 ``make reset-x-r113-fault``,    ``unknown: csr_arready csr_rvalid`` in all
                                      ``make reset-x-r115-fault``     200 cycles
    ================================  ==============================  ==========================================

@@ -104,4 +104,16 @@ the 676,577 um2 of the eight SRAMs too.
         completion                                         with free tracks)
         slots at 512
         words
+   25   sign-off again,   +0.003 ns  0.0 ns     +0.073 ns  as run 22           0      1,240,772 um2, 68.0%
+        release 1.13,
+        bench with the
+        configuration
+        reset case, run
+        22's layout
+   26   the same,         +0.259 ns  0.0 ns     +0.045 ns  as run 23           0      1,222,737 um2, 78.7%
+        release 1.14,
+        run 23's layout
+   27   the same,         +0.411 ns  0.0 ns     +0.062 ns  as run 24           0      1,236,261 um2, 76.7%
+        release 1.15,
+        run 24's layout
    ===  ================  =========  =========  =========  ==================  =====  ======================

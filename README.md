@@ -25,13 +25,18 @@ own script passing, and its run of record wrote its row of
 1.9's flow-control mends with the vote's waits judged against the
 replicas admitted when they began, and eight completion record slots in
 the tracker, so that single-beat full-strobe writes are sustained at one
-a memory cycle (`doc/spec.rst`, sections 16, 17 and 20).
+a memory cycle (`doc/spec.rst`, sections 16, 17 and 20). Runs 22 to 24
+laid the three out and signed them off; runs 25 to 27 signed the same
+layouts off again once the bench reset the core while a configuration
+response waits and the sign-off configurations planted `csr_bvalid` and
+`csr_rvalid` left out of the core reset (`doc/verification.rst`,
+section 18.3).
 
 | Release | Grade and outline | ID | Run record | Verdict | Open |
 |---|---|---|---|---|---|
-| 1.14 | 140 MHz, 256-word write buffer, release 1.5's outline (1,855.81 x 1,329.90 um) | 0x5D0B0107 | `runs/23_release_1_14.rst`, at f577c39 | `SIGNOFF PASS` (30 checks), under `--release` 31 checks and nothing open | a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses, `make r113-known-misses`); the sustained single-beat test rejects the four-slot fetch at 7.142 ns in four-state runs only, and the sign-off's faults check plants no four-slot fault; no bench case interrupts a head or open-burst wait by a flag; no check catches a fault of the write buffer's attribute FIFO under a core reset; the request crossing's race proof is bounded; not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths |
-| 1.13 | 160 MHz, 256-word write buffer, release 1.3's outline (2,004.20 x 1,435.89 um) | 0x5D0B0107 | `runs/22_release_1_13.rst`, at f0e5501 | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.14, except that its sign-off plants the four-slot fault and rejects it at 6.25 ns; setup met by 3 ps at the slow corner; start utilization 56.2% in the frozen die, against the requirements' 53% |
-| 1.15 | 140 MHz, 512-word write buffer, release 1.3's outline | 0x5D0B0117 | `runs/24_release_1_15.rst`, at f577c39 | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open | as 1.14 (`make r115-known-misses`), and test=single_stream, which holds the sustained stream, is outside its twelve sign-off runs; start utilization 65.3% in the frozen die |
+| 1.14 | 140 MHz, 256-word write buffer, release 1.5's outline (1,855.81 x 1,329.90 um) | 0x5D0B0107 | `runs/23_release_1_14.rst`, at f577c39; signed off again by run 26 (`runs/25_releases_1_13_to_1_15_reset_case.rst`), at eb8e9d4 | `SIGNOFF PASS` (30 checks), under `--release` 31 checks and nothing open; run 26 the same | a replica one cycle late on a W beat and AR taken together, or on the last W beat of a burst, is flagged (listed misses, `make r113-known-misses`); the sustained single-beat test rejects the four-slot fetch at 7.142 ns in four-state runs only, and the sign-off's faults check plants no four-slot fault; no bench case interrupts a head or open-burst wait by a flag; no check catches a fault of the write buffer's attribute FIFO under a core reset; the request crossing's race proof is bounded; not run: the kit's density and extra DRC rules, pulse widths with routed delays, removal on port-released reset paths |
+| 1.13 | 160 MHz, 256-word write buffer, release 1.3's outline (2,004.20 x 1,435.89 um) | 0x5D0B0107 | `runs/22_release_1_13.rst`, at f0e5501; again by run 25, at eb8e9d4 | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open; run 25 the same | as 1.14, except that its sign-off plants the four-slot fault and rejects it at 6.25 ns; setup met by 3 ps at the slow corner; start utilization 56.2% in the frozen die, against the requirements' 53% |
+| 1.15 | 140 MHz, 512-word write buffer, release 1.3's outline | 0x5D0B0117 | `runs/24_release_1_15.rst`, at f577c39; again by run 27, at eb8e9d4 | `SIGNOFF PASS` (31 checks), under `--release` 32 checks and nothing open; run 27 the same | as 1.14 (`make r115-known-misses`), and test=single_stream, which holds the sustained stream, is outside its twelve sign-off runs; start utilization 65.3% in the frozen die |
 
 A chip team takes release 1.14 for the 140 MHz grade in the smaller
 outline, in the place of releases 1.5, 1.6 and 1.8 to 1.10 with the same
